@@ -1,0 +1,462 @@
+.. ===========================================================================
+.. interface.rst   Bobolink-SPF ports, transfers and registers
+.. ===========================================================================
+
+=================================
+Bobolink-SPF interface definition
+=================================
+
+Bobolink-SPF sits between the NVMe host-interface block and the eight
+back-end flash controllers. Host reads are looked up in eight slices of sector
+buffers, hits are returned from SRAM at one 128-bit beat per cycle, and misses
+are forwarded to the normal read path. This document defines every port,
+field, transfer and register of the top level ``bobolink_spf`` and of the
+hardened slice ``spf_slice`` fully enough to verify the block from it. The
+architecture behind it is given in the Bobolink-SPF specification.
+
+1 Conventions
+=============
+
+All core-domain ports are sampled and driven on the rising edge of ``clk``.
+The ``ahb_`` ports belong to ``hclk``. A valid/ready transfer takes place at a
+rising edge where both ``valid`` and ``ready`` are high. Once ``valid`` is high
+it stays high, with its fields unchanged, until the transfer. ``ready`` may
+depend on nothing but the block's own state. A credit output is a one-cycle
+pulse that returns exactly one credit.
+
+A sector is 512 bytes, carried as 32 beats of 128 bits. Beat ``b`` of a
+sector holds bytes ``16*b`` to ``16*b+15``, with byte ``16*b`` in bits
+``[7:0]``. Logical block addresses (LBA) are 48-bit sector numbers. Stripe
+units are 8 sectors. The owning slice of LBA ``x`` is ``x[5:3]`` and its
+slice-local address is the 42-bit value ``{x[44:6], x[2:0]}``. Only sectors
+below 2^45 are buffered.
+
+2 Top-level ports
+=================
+
+The top-level ports are listed in the following table. Directions are seen
+from the block.
+
+==================  ====  =====  =================================================
+Port                Dir   Width  Function
+==================  ====  =====  =================================================
+``clk``             in    1      core clock, 1.175 GHz
+``rst_n``           in    1      core reset, active low, asynchronous assertion
+``hclk``            in    1      fabric clock, 500 MHz, asynchronous to ``clk``
+``hresetn``         in    1      fabric reset, active low, asynchronous assertion
+``scan_en``         in    1      scan shift enable, 0 in functional mode
+``scan_in``         in    64     scan chain inputs
+``scan_out``        out   64     scan chain outputs
+``hc_valid``        in    1      host command valid
+``hc_ready``        out   1      host command ready
+``hc_opcode``       in    3      command code (section 3.1)
+``hc_lba``          in    48     first sector
+``hc_count``        in    16     sector count minus one
+``hc_tag``          in    13     command tag, returned with every sector
+``hc_link_up``      out   1      low while the core is in reset
+``hd_valid``        out   1      host data valid
+``hd_ready``        in    1      host data ready
+``hd_data``         out   128    one beat of sector data
+``hd_tag``          out   13     tag of the command the sector belongs to
+``hd_sector``       out   16     index of the sector within its command
+``hd_last``         out   1      last (32nd) beat of the sector
+``mf_valid``        out   1      miss forward valid
+``mf_ready``        in    1      miss forward ready
+``mf_lba``          out   48     first sector of the missed run
+``mf_tag``          out   13     tag of the command the run belongs to
+``mf_count``        out   3      run length minus one (1 to 8 sectors)
+``beN_ra_valid``    out   1      read-ahead request valid, back end N (0 to 7)
+``beN_ra_ready``    in    1      read-ahead request ready
+``beN_ra_slot``     out   6      slot that the fill must name
+``beN_ra_addr``     out   42     slice-local sector address
+``beN_fl_valid``    in    1      fill beat valid (credit based, no ready)
+``beN_fl_slot``     in    6      slot named by the request
+``beN_fl_data``     in    128    one beat of sector data
+``beN_fl_last``     in    1      last beat of the fill
+``beN_fl_error``    in    1      the fill failed; ends the fill
+``beN_fl_credit``   out   1      one fill-beat credit returned
+``beN_link_up``     out   1      low while the core is in reset
+``ahb_hsel``        in    1      AHB-Lite slave select
+``ahb_haddr``       in    12     byte address
+``ahb_htrans``      in    2      transfer type
+``ahb_hwrite``      in    1      write
+``ahb_hsize``       in    3      transfer size; only 3'b010 (word) is accepted
+``ahb_hwdata``      in    32     write data
+``ahb_hready``      in    1      previous transfer complete on the bus
+``ahb_hrdata``      out   32     read data
+``ahb_hreadyout``   out   1      transfer done
+``ahb_hresp``       out   1      1 for ERROR
+==================  ====  =====  =================================================
+
+The ``beN_`` ports of back end N pass through the top to the pins of
+``u_sliceN`` without logic. ``scan_in[6*N+5:6*N]`` and ``scan_out[6*N+5:6*N]``
+are the six chains of ``u_sliceN``, ``scan_in[62:48]`` and ``scan_out[62:48]``
+are the top's chains on ``clk``, and ``scan_in[63]`` and ``scan_out[63]`` the
+top's chain on ``hclk``.
+
+3 Host command interface
+========================
+
+3.1 Command codes
+-----------------
+
+The command codes are listed in the following table.
+
+=======  ============  =====================================================
+Code     Name          Action
+=======  ============  =====================================================
+3'd0     READ          return each sector on ``hd_`` or forward it on ``mf_``
+3'd1     INVALIDATE    mark every buffered slot in the range stale
+3'd2     READ_FUA      forward every sector on ``mf_``; nothing is buffered
+others   reserved      accepted and dropped, counted in ``CMD_OTHER``
+=======  ============  =====================================================
+
+A command covers the sectors ``hc_lba`` to ``hc_lba + hc_count``. The range
+end is computed in 49 bits, so a range near 2^48 does not wrap. The block
+accepts one command per cycle while ``hc_ready`` is high. ``hc_ready`` is low
+while the core is in reset and in the partial cycle in which ``rst_n`` falls.
+
+3.2 Outcome of a READ
+---------------------
+
+Every sector of a READ leaves the block exactly once, either as a sector on
+``hd_`` or inside a run on ``mf_``. Nothing else marks the end of a command.
+The host-interface block counts the sectors of each tag.
+
+* A READ whose range reaches to 2^45 or above is forwarded whole, as for
+  READ_FUA, and neither trains nor uses the stream table.
+* Otherwise each sector is looked up in its slice. A sector held valid is a
+  hit and is returned on ``hd_``. A sector whose fill is still outstanding is
+  a late hit: the read is parked on the slot and returned once the fill ends.
+  Any other sector is a miss and is forwarded.
+* A parked read whose fill ends with an error, or whose slot times out, is
+  forwarded as a one-sector run.
+
+Sectors may leave ``hd_`` and ``mf_`` in any order, within a command and
+across commands. The 32 beats of one sector are always consecutive on
+``hd_``. ``hd_sector`` is the index of the sector within its command, counted
+from 0 at ``hc_lba`` modulo 2^16.
+
+3.3 Miss runs
+-------------
+
+A run names up to eight consecutive sectors of one command. ``mf_lba`` is the
+first sector's LBA, computed modulo 2^48. The host-interface block finds the
+index within the command as ``mf_lba - hc_lba``. Runs are formed as follows.
+
+* A command is split into issue groups of up to eight consecutive stripe
+  units, the first group starting at the stripe unit of ``hc_lba``.
+* The missed sectors of one issue group form maximal runs of consecutive
+  sectors. Each such run is sent in pieces of eight sectors from its first
+  sector, the last piece shorter.
+* A forwarded READ or READ_FUA is one maximal run over the whole command.
+* A parked read that is forwarded after a fill error or a time-out is a run of
+  one sector.
+
+A 4 KiB read that misses, aligned or not, therefore takes one ``mf_``
+transfer.
+
+3.4 Outcome of an INVALIDATE
+----------------------------
+
+Every slot that holds a sector of the range, valid or pending, is marked
+stale before the next command is looked up in the same slice. A stale slot
+never hits again. The part of a range at or above 2^45 is ignored, and the
+part below is invalidated. An INVALIDATE has no response.
+
+A stale slot that is still pending stays allocated until its fill ends. A
+read that was looked up before the invalidate and is queued or parked on the
+slot still returns the slot's data, because it was ordered before the
+invalidate. The host-interface block must send the INVALIDATE only after the
+write, trim or format that it stands for is visible to back-end reads, and
+before it reports that command complete to the host. A read-ahead issued
+after the INVALIDATE then reads the new data, and one issued before it is
+stale when its data arrives.
+
+3.5 Collisions on one sector
+----------------------------
+
+The outcome of requests that meet on one sector is given in the following
+table. Commands are ordered by their acceptance on ``hc_``.
+
+=============================================  ==========================================
+Case                                           Outcome
+=============================================  ==========================================
+READ, then INVALIDATE of the sector            the READ returns the slot's data (hit or
+                                               late hit) or forwards it; never both
+INVALIDATE, then READ of the sector            the READ misses, unless a read-ahead
+                                               issued after the INVALIDATE holds it
+READ and the fill of its slot in one cycle     the lookup sees the completed fill: a hit
+two read-aheads of one LBA                     the second finds the first's slot and is
+                                               dropped; one slot per non-stale LBA
+read-ahead and READ of one sector              whichever is looked up first decides; the
+                                               READ is a hit, late hit or miss, never lost
+fill error or time-out under parked reads      each parked read is forwarded as a run of
+                                               one sector
+two READs of one sector                        each is served independently
+=============================================  ==========================================
+
+3.6 Host data
+-------------
+
+``hd_`` carries one beat per transfer, at most one per cycle. Between the
+first and the last beat of a sector no beat of another sector appears, but
+``hd_valid`` may fall between beats. ``hd_valid`` is low while the core is in
+reset and in the partial cycle in which ``rst_n`` falls, and so is
+``mf_valid``.
+
+3.7 Host link after a core reset
+--------------------------------
+
+``hc_link_up`` is low while the core is in reset. When it falls, every
+command that the block had accepted is lost, including sectors whose beats
+were only partly sent. The host-interface block must discard partial
+sectors and reissue every read that had not completed, after ``hc_link_up``
+is high again.
+
+4 Back-end interface
+====================
+
+4.1 Read-ahead requests
+-----------------------
+
+Each back end receives one request per allocated slot on ``beN_ra_``. The
+request names the slot and the slice-local address of the sector, and the
+back end rebuilds the LBA as ``{addr[41:3], N[2:0], addr[2:0]}`` with the
+top three bits zero. Requests leave in any order, and a back end may hold
+``ra_ready`` low for as long as it needs.
+
+4.2 Fills
+---------
+
+The back end returns each requested sector as one fill of 32 beats on
+``beN_fl_``, beat 0 first, with ``fl_slot`` set to the request's slot and
+``fl_last`` set on beat 31. Fills of different slots are never interleaved.
+A fill may end early, on any beat, with ``fl_error`` and ``fl_last`` both
+set. The slot is then freed and its parked reads are forwarded. A fill that
+ends with ``fl_last`` before beat 31 and without ``fl_error`` counts as a
+fill error. Beats for a slot that is not pending are dropped, and their
+credits returned.
+
+The fill link is credit based. A back end sends a beat only while it holds a
+credit, and each ``beN_fl_credit`` pulse gives it one more. The slice holds
+eight beats of fill buffer.
+
+4.3 Link reset
+--------------
+
+``beN_link_up`` is low while the core is in reset. While it is low, the back
+end must drop every outstanding request, abandon any fill in progress and
+clear its credits. After the reset ``beN_link_up`` rises, and the slice then
+returns all eight credits, one pulse per cycle.
+
+4.4 Fill time-out
+-----------------
+
+Every pending slot has a 2-bit age, cleared when the slot is allocated and
+raised by each tick of the shared time-out tick (register ``TICK``). A tick
+that finds an age of 3 times the slot out: its parked reads are forwarded and
+the slot is marked stale. It stays pending, and so is never reallocated,
+until its last or error beat arrives or the core is reset, because a late
+fill names only the slot and would otherwise land in the slot's next sector.
+A slot whose fill never comes stays out of use until the next core reset.
+
+5 Latency and throughput
+========================
+
+The hit latency is counted from the rising edge at which ``hc_`` accepts the
+command (edge 0) to the rising edge that first drives ``hd_valid`` high for
+that command. The register stages are fixed in the following table, and the
+figure is 9 cycles for a READ that hits on an idle block, in every slice.
+
+=====  =========================================================
+Edge   Register stage
+=====  =========================================================
+0      intake register (command accepted)
+1      issue register, after the split into stripe units
+2      top link stage beside the slice
+3      slice input register
+4      lookup done; SRAM address and enable registered
+5      SRAM captures the address; read data 218 ps later
+6      slice output register, fed from the selected SRAM
+7      top link stage beside the slice
+8      return buffer
+9      ``hd_`` output register; the first beat is valid
+=====  =========================================================
+
+The block accepts one command per cycle while the intake queue has room.
+READs of up to 8 sectors that miss keep that rate, because each is one issue
+group and one run. A longer command takes one cycle per issue group. Hits
+leave ``hd_`` at one beat per cycle while ``hd_ready`` is high.
+
+6 AHB-Lite registers
+====================
+
+6.1 Transfers
+-------------
+
+The slave decodes ``ahb_haddr[11:2]``. It accepts NONSEQ and SEQ transfers of
+word size, and gives an OKAY response with no wait state to IDLE and BUSY
+transfers. A transfer gets a two-cycle ERROR response when its size is not a
+word, its address is not listed below, or it needs the core while the core is
+in reset. ``ID`` and ``STATUS`` are served in the ``hclk`` domain. Every other
+register lives in the core domain and is reached through a request and
+acknowledge crossing, with ``ahb_hreadyout`` low meanwhile. While
+``hresetn`` is low the slave holds ``ahb_hreadyout`` high with an OKAY
+response and takes no transfer.
+
+6.2 Register map
+----------------
+
+The registers are listed in the following table. Counters are 32 bits,
+wrap, and are cleared by a core reset and by ``STAT_CLEAR``. Writes to
+read-only registers are ignored with an OKAY response.
+
+======  =============  ====  ===========  ===============================================
+Offset  Name           Type  Reset        Content
+======  =============  ====  ===========  ===============================================
+0x000   ID             RO    0x5350_4601  block identifier and revision
+0x004   CTRL           RW    0x0000_0001  [0] read-ahead enable
+0x008   WINDOW         RW    0x0830_0410  [7:0] initial, [15:8] minimum, [23:16] maximum,
+                                          [31:24] step, all in sectors
+0x00C   TICK           RW    0x0000_FFFF  [19:0] time-out tick period minus one, in cycles
+0x010   STATUS         RO    (state)      [0] core in reset
+0x014   STAT_CLEAR     WO    0            writing 1 to [0] clears every counter
+0x018   STREAM_SEL     RW    0            [4:0] stream-table entry shown in STREAM_INFO
+0x01C   STREAM_INFO    RO    0            [0] valid, [1] confirmed, [3:2] generation,
+                                          [15:8] window, [27:16] stride
+0x040   CMD_READ       RO    0            READ commands accepted
+0x044   CMD_INVAL      RO    0            INVALIDATE commands accepted
+0x048   CMD_OTHER      RO    0            READ_FUA and reserved commands accepted
+0x04C   SECT_HIT       RO    0            sectors returned on ``hd_``
+0x050   SECT_LATE      RO    0            sectors that found their slot pending
+0x054   SECT_MISS      RO    0            sectors forwarded on ``mf_``
+0x058   INSERTS        RO    0            read-ahead inserts sent to the slices
+0x05C   EVICT_UNUSED   RO    0            valid slots evicted before any read
+0x060   FILL_ERROR     RO    0            fills that ended with an error
+0x064   TIMEOUT        RO    0            slots that timed out
+0x068   STREAMS        RO    0            stream-table entries confirmed
+======  =============  ====  ===========  ===============================================
+
+The window limits take effect as ``minimum <= window <= min(maximum, SLOTS)``.
+A register write that is acknowledged takes effect before the next command is
+looked up. A write that ends in ERROR because the core entered reset may or
+may not have been written, and the core reset restores the default anyway.
+
+7 Resets
+========
+
+7.1 Reset lengths
+-----------------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain, and is also synchronized, on both edges, into
+the other domain. Each reset must be held low for at least 8 ns with both
+clocks running. That is four ``hclk`` periods, enough for the other domain's
+two-stage copy to capture it, and more than nine ``clk`` periods, which clear
+every core pipeline and crossing half.
+
+7.2 Core reset alone
+--------------------
+
+While the core is in reset, ``hc_ready``, ``hd_valid``, ``mf_valid``,
+``beN_ra_valid``, ``beN_fl_credit``, ``beN_link_up`` and ``hc_link_up`` are
+low, from the moment ``rst_n`` falls. The stream table, the slices and every
+queue are cleared, and configuration registers return to their reset values.
+The fabric domain keeps working: ``ID`` and ``STATUS`` are served, and every
+other access gets ERROR until the core is out of reset. The core is ready
+for a command in the first cycle after its synchronized reset ends, with
+``hc_ready`` high.
+
+7.3 Fabric reset alone
+----------------------
+
+While the fabric domain is in reset, the slave takes no transfer. The core
+keeps working with its configuration. A request that was in flight across
+the crossing when ``hresetn`` fell either completes in the core or does not
+start there, and its data is never corrupted, because the crossing's data
+registers are not reset and change only when a new request starts. The core
+half of each crossing is held in reset by its two-stage copy of ``hresetn``
+until that copy ends, and a new transfer is accepted in the first cycle after
+the fabric reset ends.
+
+8 Slice ports
+=============
+
+The slice ``spf_slice`` is hardened once and placed eight times. Its ports
+are listed in the following table. The back-end ports carry the same
+transfers as the top's ``beN_`` ports. Every input is registered at the
+slice's edge, and every output comes from a register, apart from the gating
+by ``rst_n``.
+
+================  ====  =====  =====================================================
+Port              Dir   Width  Function
+================  ====  =====  =====================================================
+``clk``           in    1      core clock
+``rst_n``         in    1      core reset, from the top's synchronizer
+``scan_en``       in    1      scan shift enable
+``scan_in``       in    6      scan chain inputs
+``scan_out``      out   6      scan chain outputs
+``lk_valid``      in    1      an operation for the lookup
+``lk_op``         in    2      0 read, 1 invalidate, 2 insert
+``lk_addr``       in    42     slice-local address; the stripe unit is [41:3]
+``lk_mask``       in    8      sectors of the stripe unit (read, invalidate)
+``lk_tag``        in    13     command tag (read)
+``lk_sector``     in    16     command index of stripe offset 0 (read)
+``lk_stream``     in    5      stream-table entry (insert)
+``lk_gen``        in    2      entry generation (insert)
+``lk_tick``       in    1      time-out tick
+``rs_valid``      out   1      result of a read operation
+``rs_hit``        out   8      sectors found valid
+``rs_pend``       out   8      sectors found pending (late hits)
+``rs_miss``       out   8      sectors not held
+``rs_credit``     out   4      read-queue entries released this cycle
+``dt_valid``      out   1      a beat or a miss record
+``dt_miss``       out   1      a forwarded parked read; ``dt_data[41:0]`` is its address
+``dt_data``       out   128    beat data
+``dt_tag``        out   13     command tag
+``dt_sector``     out   16     index of the sector within its command
+``dt_last``       out   1      last beat of the sector (set on a miss record)
+``dt_credit``     in    1      one return-buffer entry freed at the top
+``ev_valid``      out   1      a window event
+``ev_kind``       out   1      0 late hit, 1 unused eviction
+``ev_stream``     out   5      stream-table entry stored in the slot
+``ev_gen``        out   2      generation stored in the slot
+``ev_fill_error`` out   1      a fill ended with an error
+``ev_timeout``    out   1      a slot timed out
+``ra_*``          out   49     read-ahead request, as ``beN_ra_*``
+``fl_*``          in    137    fill beats, as ``beN_fl_*``
+``fl_credit``     out   1      fill credit, as ``beN_fl_credit``
+``link_up``       out   1      as ``beN_link_up``
+================  ====  =====  =====================================================
+
+8.1 Lookup link
+---------------
+
+The top sends at most one operation per cycle to a slice, and the slice takes
+every one; ``lk_`` has no ready. An operation sampled at edge t gives its
+``rs_`` result and its ``ev_`` event from the register loaded at edge t+1.
+A read with ``lk_mask`` bit j set asks for the sector at offset j of the
+stripe unit, whose command index is ``lk_sector + j`` modulo 2^16. The top
+sends a read only while it holds at least eight read-queue credits for the
+slice, and spends eight. The slice holds sixteen read-queue entries and
+returns, through ``rs_credit``, the credits of the sectors that missed at
+once and one credit for each queued read when it leaves.
+
+8.2 Data link
+-------------
+
+The slice sends a beat or a miss record only while it holds a data credit.
+It starts with eight, the depth of its return buffer at the top, and each
+``dt_credit`` pulse returns one. The 32 beats of one sector leave in order,
+with no other sector's beat or miss record between them.
+
+8.3 Events
+----------
+
+The lookup gives at most one window event per cycle. A read with late hits
+gives one late-hit event, named by the stream and generation of its lowest
+pending sector's slot. An insert that evicts a valid slot that was never read
+gives one unused-eviction event with that slot's stream and generation.
+``ev_fill_error`` and ``ev_timeout`` pulse once per fill error and once per
+timed-out slot.
