@@ -224,7 +224,8 @@ Each back end receives one request per allocated slot on ``beN_ra_``. The
 request names the slot and the slice-local address of the sector, and the
 back end rebuilds the LBA as ``{addr[41:3], N[2:0], addr[2:0]}`` with the
 top three bits zero. Requests leave in any order, and a back end may hold
-``ra_ready`` low for as long as it needs.
+``ra_ready`` low for as long as it needs. The request of a pending slot is
+sent even when the slot has turned stale, because only its fill frees it.
 
 4.2 Fills
 ---------
@@ -247,7 +248,9 @@ eight beats of fill buffer.
 
 ``beN_link_up`` is low while the core is in reset. While it is low, the back
 end must drop every outstanding request, abandon any fill in progress and
-clear its credits. After the reset ``beN_link_up`` rises, and the slice then
+clear its credits, and it must have finished doing so before
+``beN_link_up`` rises, because a later fill would name a slot of a new
+allocation. After the reset ``beN_link_up`` rises, and the slice then
 returns all eight credits, one pulse per cycle.
 
 4.4 Fill time-out
@@ -439,9 +442,10 @@ every one; ``lk_`` has no ready. An operation sampled at edge t gives its
 A read with ``lk_mask`` bit j set asks for the sector at offset j of the
 stripe unit, whose command index is ``lk_sector + j`` modulo 2^16. The top
 sends a read only while it holds at least eight read-queue credits for the
-slice, and spends eight. The slice holds sixteen read-queue entries and
-returns, through ``rs_credit``, the credits of the sectors that missed at
-once and one credit for each queued read when it leaves.
+slice, and spends eight. The slice holds sixteen read-queue entries. It
+returns through ``rs_credit``, in the cycle after the lookup, every one of
+the eight credits that no queued read holds, whether its mask bit is set or
+not, and one credit for each queued read when it leaves.
 
 8.2 Data link
 -------------

@@ -72,6 +72,9 @@ chooses a victim for an insert, and writes slot state at the end of that same
 cycle. A fill that completes in the same cycle is seen by the compare: the
 slot counts as valid. The compare and the victim choice cannot be split over
 two cycles, because the next operation depends on the slot state they write.
+A fill error and a time-out processed in the lookup cycle are seen by the
+compare too, so the slot counts as free or stale, and a slot freed by an
+error can be the victim of an insert in that cycle.
 
 * Read: for each sector in the mask, a matching valid slot is a hit and a
   matching pending slot is a late hit. Either adds a read-queue entry and
@@ -109,12 +112,20 @@ lookup cycle starts its SRAM read at the end of that cycle.
 ------------------------------
 
 Fill beats enter an eight-beat buffer and are written to the SRAM of their
-slot when no read uses it. A fill completes when its last beat is written:
-the slot turns valid and its parked reads turn ready. A completed fill on a
-stale slot leaves it valid and stale. A fill error frees the slot, clears its
+slot when no read uses it. A fill completes in the cycle in which the SRAM
+takes the write of its last beat, which was granted in the cycle before, so
+the compare never depends on the port grant of its own cycle. The slot then
+turns valid and its parked reads turn ready. A completed fill on a stale
+slot leaves it valid and stale. A fill error frees the slot, clears its
 reads and forwards its parked reads. A time-out forwards the parked reads,
 clears reads and sets stale, and the slot stays pending until its fill ends.
-One timed-out slot is processed a cycle.
+
+A tick that finds a slot's age at 3 marks its time-out as due. Due time-outs
+are processed one a cycle, lowest slot first, and a due time-out is dropped
+when the fill ends first. A stale pending slot with no reads is not timed
+out, because it has nothing to forward, so each slot gives at most one
+``ev_timeout`` pulse. A read-queue entry is released, and its slot's reads
+lowered, in the cycle in which the SRAM takes the read of its last beat.
 
 3 Stream table
 ==============
