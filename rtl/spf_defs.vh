@@ -6,6 +6,8 @@
 `define SPF_DEFS_VH
 
 // directory slots per slice, 8 to 64 in steps of 8
+`ifndef SPF_SLOTS
 `define SPF_SLOTS 48
+`endif
 
 `endif

@@ -1,0 +1,197 @@
+// ============================================================================
+// spf_fill_receiver.v   Fill buffer, fill credits and SRAM writes
+// ============================================================================
+
+module spf_fill_receiver #(
+    parameter SLOTS = 48,
+    parameter BANKS = 6
+) (
+    input  wire               clk,
+    input  wire               reset,
+    input  wire               scan_en,
+
+    input  wire               fill_valid,
+    input  wire [5:0]         fill_slot,
+    input  wire [127:0]       fill_data,
+    input  wire               fill_last,
+    input  wire               fill_error,
+
+    input  wire [SLOTS-1:0]   slot_pending,
+    input  wire [BANKS-1:0]   read_enable,
+
+    output wire               write_enable,
+    output wire [BANKS-1:0]   write_bank,
+    output wire [7:0]         write_word,
+    output wire [127:0]       write_data,
+
+    output reg                done_valid,
+    output reg                done_error,
+    output reg  [5:0]         done_slot,
+    output reg                ev_fill_error,
+
+    output wire               head_end,
+    output wire [5:0]         head_slot,
+
+    output reg                fl_credit,
+    output reg                link_up
+);
+
+    localparam DEPTH = 8;
+
+    // ------------------------------------------------------------------------
+    // Fill buffer
+    // ------------------------------------------------------------------------
+
+    reg  [2:0]   write_pointer;
+    reg  [2:0]   read_pointer;
+    reg  [3:0]   count;
+
+    wire [127:0] entry_data  [0:DEPTH-1];
+    wire [5:0]   entry_slot  [0:DEPTH-1];
+    wire         entry_last  [0:DEPTH-1];
+    wire         entry_error [0:DEPTH-1];
+
+    wire         pop;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
+            wire entry_clk;
+
+            spf_clock_gate u_gate (
+                .clk         (clk),
+                .enable      ((fill_valid & (write_pointer == entry)) | reset),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            reg [127:0] data;
+            reg [5:0]   slot;
+            reg         last;
+            reg         error;
+
+            always @(posedge entry_clk) begin
+                data  <= fill_data;
+                slot  <= fill_slot;
+                last  <= fill_last;
+                error <= fill_error;
+            end
+
+            assign entry_data[entry]  = data;
+            assign entry_slot[entry]  = slot;
+            assign entry_last[entry]  = last;
+            assign entry_error[entry] = error;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (reset) begin
+            write_pointer <= 3'd0;
+            read_pointer  <= 3'd0;
+            count         <= 4'd0;
+        end else begin
+            if (fill_valid) begin
+                write_pointer <= write_pointer + 3'd1;
+            end
+            if (pop) begin
+                read_pointer <= read_pointer + 3'd1;
+            end
+            count <= count + {3'd0, fill_valid} - {3'd0, pop};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Head beat
+    // ------------------------------------------------------------------------
+
+    reg  [4:0]   beat;
+
+    wire         head_valid = (count != 4'd0);
+    wire [127:0] head_data  = entry_data[read_pointer];
+    wire         head_last  = entry_last[read_pointer];
+    wire         head_error = entry_error[read_pointer];
+
+    assign head_slot = entry_slot[read_pointer];
+    assign head_end  = head_valid & (head_last | head_error);
+
+    // A slot whose fill ended at the last edge still reads as pending in
+    // this cycle, so stray beats behind that end are dropped here.
+    wire         ended_now    = done_valid & (done_slot == head_slot);
+    wire         head_pending = slot_pending[head_slot] & ~ended_now;
+
+    // A fill that ends before beat 31 without the error flag is a failed fill.
+    wire         head_good = head_last & ~head_error & (beat == 5'd31);
+    wire         head_bad  = head_error | (head_last & (beat != 5'd31));
+
+    reg  [BANKS-1:0] bank_onehot;
+    integer          bank;
+
+    always @(*) begin
+        for (bank = 0; bank < BANKS; bank = bank + 1) begin
+            bank_onehot[bank] = (head_slot[5:3] == bank[2:0]);
+        end
+    end
+
+    wire         needs_write = head_valid & head_pending & ~head_bad;
+    wire         bank_busy   = |(read_enable & bank_onehot);
+
+    assign write_enable = needs_write & ~bank_busy;
+    assign write_bank   = bank_onehot;
+    assign write_word   = {head_slot[2:0], beat};
+    assign write_data   = head_data;
+
+    assign pop = head_valid & (~head_pending | head_bad | ~bank_busy);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            beat <= 5'd0;
+        end else if (pop) begin
+            if (head_last | head_error) begin
+                beat <= 5'd0;
+            end else begin
+                beat <= beat + 5'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Fill completion and error
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (reset) begin
+            done_valid    <= 1'b0;
+            ev_fill_error <= 1'b0;
+        end else begin
+            done_valid    <= head_valid & head_pending & (head_bad | (head_good & ~bank_busy));
+            ev_fill_error <= head_valid & head_pending & head_bad;
+        end
+    end
+
+    always @(posedge clk) begin
+        done_error <= head_bad;
+        done_slot  <= head_slot;
+    end
+
+    // ------------------------------------------------------------------------
+    // Link and credits
+    // ------------------------------------------------------------------------
+
+    // All eight credits are owed from reset and leave one per cycle once the
+    // link is up, the same path that returns each popped beat.
+    reg  [3:0] owed;
+    wire       credit_next = link_up & (owed != 4'd0);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            link_up   <= 1'b0;
+            owed      <= 4'd8;
+            fl_credit <= 1'b0;
+        end else begin
+            link_up   <= 1'b1;
+            owed      <= owed + {3'd0, pop} - {3'd0, credit_next};
+            fl_credit <= credit_next;
+        end
+    end
+
+endmodule
