@@ -1,0 +1,273 @@
+// ============================================================================
+// spf_core_regs.v   Core half of the crossing, configuration and counters
+// ============================================================================
+
+module spf_core_regs (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         fabric_in_reset,
+    input  wire         scan_en,
+
+    // request and acknowledge crossing
+    input  wire         req,
+    input  wire [4:0]   req_index,
+    input  wire         req_write,
+    input  wire [31:0]  req_wdata,
+    output reg          ack,
+    output reg  [31:0]  rdata,
+
+    // configuration
+    output reg          config_enable,
+    output reg  [31:0]  config_window,
+    output reg  [4:0]   stream_select,
+    input  wire [31:0]  stream_info,
+    output reg          tick,
+
+    // events
+    input  wire         cmd_read,
+    input  wire         cmd_inval,
+    input  wire         cmd_other,
+    input  wire         hit_sector,
+    input  wire [7:0]   rs_valid,
+    input  wire [63:0]  rs_pend,
+    input  wire         miss_valid,
+    input  wire [3:0]   miss_sectors,
+    input  wire         insert,
+    input  wire [7:0]   ev_valid,
+    input  wire [7:0]   ev_kind,
+    input  wire [7:0]   ev_fill_error,
+    input  wire [7:0]   ev_timeout,
+    input  wire         stream_confirm
+);
+
+    localparam [4:0] REG_CTRL        = 5'd1;
+    localparam [4:0] REG_WINDOW      = 5'd2;
+    localparam [4:0] REG_TICK        = 5'd3;
+    localparam [4:0] REG_STAT_CLEAR  = 5'd5;
+    localparam [4:0] REG_STREAM_SEL  = 5'd6;
+    localparam [4:0] REG_STREAM_INFO = 5'd7;
+
+    // ------------------------------------------------------------------------
+    // Core half of the crossing
+    // ------------------------------------------------------------------------
+
+    wire crossing_reset = reset | fabric_in_reset;
+    wire req_sync;
+
+    spf_sync2 u_req_sync (
+        .clk         (clk),
+        .reset       (crossing_reset),
+        .reset_value (1'b0),
+        .async_in    (req),
+        .sync_out    (req_sync)
+    );
+
+    wire access = req_sync & ~ack;
+    wire write  = access & req_write;
+
+    always @(posedge clk) begin
+        if (crossing_reset) begin
+            ack <= 1'b0;
+        end else if (access) begin
+            ack <= 1'b1;
+        end else if (~req_sync) begin
+            ack <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Configuration
+    // ------------------------------------------------------------------------
+
+    reg [19:0] tick_period;
+
+    wire write_window = write && (req_index == REG_WINDOW);
+    wire write_tick   = write && (req_index == REG_TICK);
+    wire window_clk;
+    wire tick_clk;
+
+    spf_clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (write_window | reset),
+        .test_enable (scan_en),
+        .gated_clk   (window_clk)
+    );
+
+    spf_clock_gate u_tick_gate (
+        .clk         (clk),
+        .enable      (write_tick | reset),
+        .test_enable (scan_en),
+        .gated_clk   (tick_clk)
+    );
+
+    always @(posedge window_clk) begin
+        config_window <= reset ? 32'h0830_0410 : req_wdata;
+    end
+
+    always @(posedge tick_clk) begin
+        tick_period <= reset ? 20'h0_ffff : req_wdata[19:0];
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            config_enable <= 1'b1;
+            stream_select <= 5'd0;
+        end else begin
+            if (write && req_index == REG_CTRL) begin
+                config_enable <= req_wdata[0];
+            end
+            if (write && req_index == REG_STREAM_SEL) begin
+                stream_select <= req_wdata[4:0];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Time-out tick
+    // ------------------------------------------------------------------------
+
+    reg [19:0] tick_count;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            tick_count <= 20'h0_ffff;
+            tick       <= 1'b0;
+        end else if (tick_count == 20'd0) begin
+            tick_count <= tick_period;
+            tick       <= 1'b1;
+        end else begin
+            tick_count <= tick_count - 20'd1;
+            tick       <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Event counts
+    // ------------------------------------------------------------------------
+
+    reg [3:0] late_slice [0:7];
+    reg [6:0] late_total;
+    reg [3:0] unused_total;
+    reg [3:0] error_total;
+    reg [3:0] timeout_total;
+    reg       insert_q;
+
+    wire [7:0] unused_event = ev_valid & ev_kind;
+
+    function [3:0] ones8;
+        input [7:0] bits;
+        integer j;
+        begin
+            ones8 = 4'd0;
+            for (j = 0; j < 8; j = j + 1) begin
+                ones8 = ones8 + {3'd0, bits[j]};
+            end
+        end
+    endfunction
+
+    integer n;
+    always @(posedge clk) begin
+        if (reset) begin
+            for (n = 0; n < 8; n = n + 1) begin
+                late_slice[n] <= 4'd0;
+            end
+            late_total    <= 7'd0;
+            unused_total  <= 4'd0;
+            error_total   <= 4'd0;
+            timeout_total <= 4'd0;
+            insert_q      <= 1'b0;
+        end else begin
+            for (n = 0; n < 8; n = n + 1) begin
+                late_slice[n] <= ones8(rs_pend[n*8 +: 8] & {8{rs_valid[n]}});
+            end
+            late_total <= {3'd0, late_slice[0]} + {3'd0, late_slice[1]}
+                            + {3'd0, late_slice[2]} + {3'd0, late_slice[3]}
+                            + {3'd0, late_slice[4]} + {3'd0, late_slice[5]}
+                            + {3'd0, late_slice[6]} + {3'd0, late_slice[7]};
+            unused_total  <= ones8(unused_event);
+            error_total   <= ones8(ev_fill_error);
+            timeout_total <= ones8(ev_timeout);
+            insert_q      <= insert;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Counters
+    // ------------------------------------------------------------------------
+
+    wire clear = reset | (write && req_index == REG_STAT_CLEAR && req_wdata[0]);
+
+    reg [31:0] count_read;
+    reg [31:0] count_inval;
+    reg [31:0] count_other;
+    reg [31:0] count_hit;
+    reg [31:0] count_late;
+    reg [31:0] count_miss;
+    reg [31:0] count_insert;
+    reg [31:0] count_unused;
+    reg [31:0] count_error;
+    reg [31:0] count_timeout;
+    reg [31:0] count_streams;
+
+    always @(posedge clk) begin
+        if (clear) begin
+            count_read    <= 32'd0;
+            count_inval   <= 32'd0;
+            count_other   <= 32'd0;
+            count_hit     <= 32'd0;
+            count_late    <= 32'd0;
+            count_miss    <= 32'd0;
+            count_insert  <= 32'd0;
+            count_unused  <= 32'd0;
+            count_error   <= 32'd0;
+            count_timeout <= 32'd0;
+            count_streams <= 32'd0;
+        end else begin
+            count_read    <= count_read + {31'd0, cmd_read};
+            count_inval   <= count_inval + {31'd0, cmd_inval};
+            count_other   <= count_other + {31'd0, cmd_other};
+            count_hit     <= count_hit + {31'd0, hit_sector};
+            count_late    <= count_late + {25'd0, late_total};
+            count_miss    <= count_miss + (miss_valid ? {28'd0, miss_sectors} : 32'd0);
+            count_insert  <= count_insert + {31'd0, insert_q};
+            count_unused  <= count_unused + {28'd0, unused_total};
+            count_error   <= count_error + {28'd0, error_total};
+            count_timeout <= count_timeout + {28'd0, timeout_total};
+            count_streams <= count_streams + {31'd0, stream_confirm};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Read data
+    // ------------------------------------------------------------------------
+
+    reg [31:0] read_value;
+    always @(*) begin
+        case (req_index)
+            REG_CTRL:        read_value = {31'd0, config_enable};
+            REG_WINDOW:      read_value = config_window;
+            REG_TICK:        read_value = {12'd0, tick_period};
+            REG_STREAM_SEL:  read_value = {27'd0, stream_select};
+            REG_STREAM_INFO: read_value = stream_info;
+            5'd16:           read_value = count_read;
+            5'd17:           read_value = count_inval;
+            5'd18:           read_value = count_other;
+            5'd19:           read_value = count_hit;
+            5'd20:           read_value = count_late;
+            5'd21:           read_value = count_miss;
+            5'd22:           read_value = count_insert;
+            5'd23:           read_value = count_unused;
+            5'd24:           read_value = count_error;
+            5'd25:           read_value = count_timeout;
+            5'd26:           read_value = count_streams;
+            default:         read_value = 32'd0;
+        endcase
+    end
+
+    always @(posedge clk) begin
+        if (access) begin
+            rdata <= read_value;
+        end
+    end
+
+endmodule
