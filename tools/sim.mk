@@ -1,0 +1,78 @@
+# ============================================================================
+# sim.mk   Simulator command lines for the testbench runs
+# ============================================================================
+
+SIM_BUILD     ?= build/tb
+SIM_PERIOD_NS ?= 0.851
+SIM_JOBS      ?= 4
+
+RTL_FILES   := $(wildcard rtl/common/*.v) $(wildcard rtl/slice/*.v) $(wildcard rtl/top/*.v)
+MODEL_FILES := $(wildcard tb/models/*.v)
+BENCH_FILES := model/ref/spf_ref_pkg.sv tb/spf_tb_pkg.sv tests/cases/spf_cases_pkg.sv \
+               tb/spf_backend.sv tb/bobolink_spf_tb.sv
+
+# one entry per bench run, as the sign-off configuration lists them
+BENCH_RUNS := test=workload \
+              test=random+seed=1 \
+              test=slow_fill \
+              test=queued_reads \
+              test=fill_timeout \
+              test=streams33 \
+              test=edges \
+              test=collisions \
+              test=reset_core \
+              test=reset_fabric \
+              test=reset_both \
+              test=reset_sweep
+
+VERILATOR_FLAGS := --binary --timing -j $(SIM_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+                   -Wno-TIMESCALEMOD -Wno-ZERODLY -Irtl
+
+.PHONY: sim sim-build xcheck xcheck-noreset
+
+# ----------------------------------------------------------------------------
+# Bench runs in Verilator, from the project root, period appended last
+# ----------------------------------------------------------------------------
+
+sim-build: $(SIM_BUILD)/verilator/Vbobolink_spf_tb
+
+$(SIM_BUILD)/verilator/Vbobolink_spf_tb: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+	verilator $(VERILATOR_FLAGS) --top-module bobolink_spf_tb -Mdir $(SIM_BUILD)/verilator \
+	    $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+
+sim: sim-build
+	@mkdir -p $(SIM_BUILD)/logs
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	    args=$$(echo "+$$run" | sed 's/+/ +/g'); \
+	    log=$(SIM_BUILD)/logs/$$(echo $$run | tr '+=' ',='  | tr '/' '_').log; \
+	    start=$$(date +%s.%N); \
+	    $(SIM_BUILD)/verilator/Vbobolink_spf_tb $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	    end=$$(date +%s.%N); \
+	    last=$$(grep -v '^- ' $$log | tail -1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	    printf '%-24s %s %6.2f s\n' "$$run" "$$verdict" $$(echo "$$end - $$start" | bc); \
+	    grep '^FIGURE' $$log || true; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Four-state reset check in Poppy
+# ----------------------------------------------------------------------------
+
+XCHECK_FILES := $(RTL_FILES) $(MODEL_FILES) tb/spf_xcheck_tb.sv
+
+xcheck:
+	@mkdir -p $(SIM_BUILD)/xcheck
+	poppy sim -Irtl --timescale 1ns/1ps --top spf_xcheck_tb $(XCHECK_FILES) > $(SIM_BUILD)/xcheck/xcheck.log 2>&1; \
+	    status=$$?; tail -3 $(SIM_BUILD)/xcheck/xcheck.log; exit $$status
+
+# The same check with the reset never applied must fail.
+xcheck-noreset:
+	@mkdir -p $(SIM_BUILD)/xcheck
+	@if poppy sim -Irtl --timescale 1ns/1ps --top spf_xcheck_tb $(XCHECK_FILES) +reset_ns=0 \
+	        > $(SIM_BUILD)/xcheck/noreset.log 2>&1; then \
+	    echo "xcheck without reset passed, so the check sees nothing"; exit 1; \
+	else \
+	    grep -m 3 'unknown' $(SIM_BUILD)/xcheck/noreset.log; echo "xcheck without reset failed as it must"; \
+	fi
