@@ -1,0 +1,162 @@
+# ============================================================================
+# Makefile   Synthesis, flow, checks and sign-off of Bobolink-SPF
+# ============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -c
+.DEFAULT_GOAL := check
+
+TOP   := bobolink_spf
+SLICE := spf_slice
+
+include tools/tools.mk
+
+SIGNOFF ?= signoff
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+DEFS       := rtl/spf_defs.vh
+COMMON_RTL := $(sort $(wildcard rtl/common/*.v))
+SLICE_RTL  := $(sort $(wildcard rtl/slice/*.v))
+TOP_RTL    := $(sort $(wildcard rtl/top/*.v))
+
+# Directory slots per slice; empty takes the value in the definitions header
+SLOTS ?=
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SLICE_SYNTH_DIR := build/$(SLICE)/synth
+TOP_SYNTH_DIR   := build/$(TOP)/synth
+SLICE_SYNTH     := $(SLICE_SYNTH_DIR)/$(SLICE).v
+TOP_SYNTH       := $(TOP_SYNTH_DIR)/$(TOP).v
+
+# The top takes the slice as a black box until the slice's slow view is
+# newer than its netlist.
+SLICE_SLOW_VIEW := build/$(SLICE)/views/$(SLICE)_ss.lib
+TOP_SLICE_VIEW   = $(shell test -f $(SLICE_SYNTH) && test $(SLICE_SLOW_VIEW) -nt $(SLICE_SYNTH) && echo $(SLICE_SLOW_VIEW))
+
+.PHONY: synth synth-slice synth-top synth-trial
+
+synth: synth-slice synth-top
+synth-slice: $(SLICE_SYNTH)
+synth-top:   $(TOP_SYNTH)
+
+$(SLICE_SYNTH): $(DEFS) $(COMMON_RTL) $(SLICE_RTL) constraints/$(SLICE)_func.sdc $(SYNTH_SCRIPT)
+	$(call synthesize,$(SLICE),$(@D),$(SLOTS),)
+
+$(TOP_SYNTH): $(DEFS) $(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL) constraints/$(TOP)_func.sdc $(SYNTH_SCRIPT)
+	$(call synthesize,$(TOP),$(@D),$(SLOTS),$(TOP_SLICE_VIEW))
+
+# Sizing trials of the slice, e.g. make synth-trial SLOTS=64
+synth-trial:
+	$(call synthesize,$(SLICE),build/synth/$(SLICE)_slots$(or $(SLOTS),header),$(SLOTS),)
+	cat build/synth/$(SLICE)_slots$(or $(SLOTS),header)/counts.txt
+
+# ============================================================================
+# Lint and simulation
+# ============================================================================
+
+.PHONY: lint sim
+
+# The clock gate's model holds the one latch of the design, which is waived.
+lint:
+	$(call lint_rtl,$(SLICE),$(COMMON_RTL) $(SLICE_RTL))
+	$(call lint_rtl,$(TOP),$(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL))
+	mkdir -p build/lint
+	printf '`verilator_config\nlint_off -rule LATCH -file "*tb/models/*"\n' > build/lint/models.vlt
+	verilator --lint-only --timing -Irtl --top-module $(TOP) build/lint/models.vlt \
+		tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v \
+		$(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL)
+
+ifneq ($(wildcard tools/sim.mk),)
+include tools/sim.mk
+else
+sim:
+	@echo "sim: tools/sim.mk, which holds the simulator's command lines, is missing"
+	@exit 1
+endif
+
+# ============================================================================
+# Reference model
+# ============================================================================
+
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+.PHONY: model
+model:
+	@echo "model: model/model.mk, which runs the protocol models, is missing"
+	@exit 1
+endif
+
+# ============================================================================
+# Physical flow
+# ============================================================================
+
+# Each fragment defines its stages; the last one of each level is named
+# here, and a fragment may name a later one.
+SLICE_FLOW_LAST ?= slice-groute slice-views
+TOP_FLOW_LAST   ?= top-eco
+
+-include flow/slice.mk
+-include flow/top.mk
+
+.PHONY: flow flow-slice flow-top equiv
+
+flow: flow-slice flow-top
+
+flow-slice:
+	$(if $(wildcard flow/slice.mk),$(MAKE) $(SLICE_FLOW_LAST),@echo "flow-slice: flow/slice.mk is missing"; exit 1)
+
+flow-top:
+	$(if $(wildcard flow/top.mk),$(MAKE) $(TOP_FLOW_LAST),@echo "flow-top: flow/top.mk is missing"; exit 1)
+
+# Last netlist of each level against its RTL
+SLICE_EQUIV_NETLIST ?= $(SLICE_SYNTH)
+TOP_EQUIV_NETLIST   ?= $(TOP_SYNTH)
+
+equiv: $(SLICE_EQUIV_NETLIST) $(TOP_EQUIV_NETLIST)
+	$(call equivalence,$(SLICE),$(SLICE_EQUIV_NETLIST),clk,rst_n)
+	$(call equivalence,$(TOP),$(TOP_EQUIV_NETLIST),clk hclk,rst_n hresetn)
+
+# ============================================================================
+# Checks and sign-off
+# ============================================================================
+
+.PHONY: test early check signoff
+
+SIGNOFF_DIR := build/signoff
+
+# The README's test command
+test:
+	status=0; \
+	for level in $(SLICE) $(TOP); do \
+		$(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_DIR)/$$level.test || status=1; \
+	done; \
+	exit $$status
+
+# Constraints of each level on its placed layout where that is newer than
+# the netlist, else on the netlist
+newer_or = $(shell test -f $(2) && test $(1) -nt $(2) && echo $(1) || echo $(2))
+SLICE_EARLY_INPUT = $(call newer_or,build/$(SLICE)/pnr/placed.def,$(SLICE_SYNTH))
+TOP_EARLY_INPUT   = $(call newer_or,build/$(TOP)/pnr/3_place.def,$(TOP_SYNTH))
+
+early: $(SLICE_SYNTH) $(TOP_SYNTH)
+	status=0; \
+	$(SIGNOFF) run signoff/$(SLICE).toml --early $(SLICE_EARLY_INPUT) --out $(SIGNOFF_DIR)/$(SLICE).early || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_EARLY_INPUT) --out $(SIGNOFF_DIR)/$(TOP).early || status=1; \
+	exit $$status
+
+# What CI runs, in its order
+check:
+	bash .ci/run
+
+# Whole sign-off, slice first, outside CI
+signoff: synth
+	$(MAKE) flow
+	$(SIGNOFF) run signoff/$(SLICE).toml --out $(SIGNOFF_DIR)/$(SLICE)
+	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_DIR)/$(TOP)

@@ -1,0 +1,52 @@
+{
+  "top": "bobolink_spf",
+  "files": [
+    "rtl/common/spf_clock_gate.v",
+    "rtl/common/spf_reset_sync.v",
+    "rtl/common/spf_sram.v",
+    "rtl/common/spf_sync2.v",
+    "rtl/slice/*.v",
+    "rtl/top/*.v"
+  ],
+  "inc": ["rtl"],
+  "clocks": [
+    {"port": "clk",  "period_ns": 0.851, "target_ns": 0.851},
+    {"port": "hclk", "period_ns": 2.0,   "target_ns": 2.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "bobolink_spf_tb",
+    "files": [
+      "model/ref/spf_ref_pkg.sv",
+      "tb/spf_tb_pkg.sv",
+      "tests/cases/spf_cases_pkg.sv",
+      "tb/spf_backend.sv",
+      "tb/bobolink_spf_tb.sv"
+    ],
+    "inc": ["rtl"],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=slow_fill",
+      "+test=queued_reads",
+      "+test=fill_timeout",
+      "+test=streams33",
+      "+test=edges",
+      "+test=collisions",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=reset_sweep"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ref/spf_ref_pkg.sv",
+  "macros": ["fakeram_256x128", "spf_slice"],
+  "platform": "asap7",
+  "flow": {"config": "flow/top.mk", "sdc": ["constraints/bobolink_spf_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,84 @@
+.. ===========================================================================
+.. synthesis.rst   First synthesis and slot sizing
+.. ===========================================================================
+
+=====================================
+First synthesis and SLOTS, run record
+=====================================
+
+1 Runs
+======
+
+The slice was synthesized alone with the SRAM's Liberty at ``SLOTS`` = 48
+(the header's value) and 64, and the top was synthesized with ``spf_slice``
+as a black box at both values. Every run used the slow corner with RVT, LVT
+and SLVT, the functional SDC and the register policy of the synthesis script
+(``tools/README.rst``). The commands were these.
+
+.. code-block:: sh
+
+   make synth                      # both levels at the header's SLOTS
+   make synth-trial SLOTS=64       # slice trial
+   make synth-trial SLOTS=48
+
+The top at 64 slots was run by hand with the same script and ``slots=64``.
+Cells are counted as the size check counts them, with macros apart, and
+logic cells leave out buffers and tie cells. The count was confirmed by
+``signoff run signoff/spf_slice.toml --only size`` on an earlier slice
+netlist (``synth_cells=24698 logic_cells=24691 registers=6449``, equal to
+the script's own count).
+
+2 Results
+=========
+
+The counts and the synthesis tool's slack estimate are listed in the
+following table. The slack is its estimate of the layout, not a timing of
+the netlist.
+
+============  =====  ======  ===========  =========  ====  =====  ============  =========
+Level         SLOTS  Cells   Logic cells  Registers  SRAM  SLVT   Area (um2)    Slack (ps)
+============  =====  ======  ===========  =========  ====  =====  ============  =========
+spf_slice     48     27,056  27,049       6,593      6     19.3%  12,375        -2
+spf_slice     64     33,471  33,464       7,673      8     24.6%  16,048        0
+bobolink_spf  48     58,293  58,227       21,730     0     5.8%   10,234        -18
+bobolink_spf  64     58,247  58,172       21,730     0     5.8%   10,230        -14
+============  =====  ======  ===========  =========  ====  =====  ============  =========
+
+Slice areas include the SRAMs (1,404 um2 each), and top areas leave out the
+eight slices.
+
+3 Choice of SLOTS
+=================
+
+Each eight slots add one SRAM and about 3,200 cells, which is 401 cells and
+68 registers a slot, on a fixed part of about 7,800 cells (input and output
+registers, read queue, fill buffer, read engine). The rule of the nearest
+35,000 cells a slice would need about 68 slots, above the accepted 64, so
+the largest accepted value is the nearest. SLOTS = 64 is proposed, which
+gives 33,471 cells, 4% below 35,000. ``rtl/spf_defs.vh`` still holds 48, so
+the netlists in ``build/LEVEL/synth`` are of 48 slots.
+
+At 64 slots the SRAMs no longer fit one row of the slice, so the outline and
+the grid of the floorplan follow from two rows. The SLVT share of the slice
+is 24.6% against the specification's 28%. An earlier version of the slice
+RTL reached 27.9% at 64 slots, so the share should be watched.
+
+4 Open points
+=============
+
+* The top has 58,293 cells, 67% over the 35,000 of the plan. Of its 21,730
+  registers, 10,700 are in the return unit (eight return buffers of eight
+  128-bit beats alone are 8,192) and 7,093 in the stream table. The RTL of
+  both levels was still being changed during these runs. Earlier runs of the
+  top gave 54,398 and 59,458 cells, and of the slice at 48 and 64 slots
+  24,698 and 30,909, and the table gives the last ones.
+* By the estimate the slice meets 851 ps at 64 slots and misses it by 2 ps
+  at 48, on the path from ``u_ra_requester.ra_valid`` to its port. The top
+  misses by 18 ps in the return unit's miss runs (``u_return.u_runs``).
+* The slice reads ``slot_pending`` at a 6-bit index, which passes the end of
+  its 48 bits (a warning of the linter at ``spf_fill_receiver.v``), so the
+  equivalence job takes an x of the RTL as free.
+* Equivalence of both netlists at 48 slots to their RTL passed with
+  ``make equiv``. No timing of the netlists by the sign-off command was run,
+  the trials at 64 slots were not proved, and the bench was not run on any
+  netlist.
