@@ -224,7 +224,10 @@ Each back end receives one request per allocated slot on ``beN_ra_``. The
 request names the slot and the slice-local address of the sector, and the
 back end rebuilds the LBA as ``{addr[41:3], N[2:0], addr[2:0]}`` with the
 top three bits zero. Requests leave in any order, and a back end may hold
-``ra_ready`` low for as long as it needs. The request of a pending slot is
+``ra_ready`` low for as long as it needs. A slice sends at most one request
+every two cycles, because its request register loads only while empty and
+``ra_ready`` acts on nothing but the register that holds ``ra_valid``. The
+request of a pending slot is
 sent even when the slot has turned stale, because only its fill frees it.
 
 4.2 Fills
@@ -390,7 +393,8 @@ The slice ``spf_slice`` is hardened once and placed eight times. Its ports
 are listed in the following table. The back-end ports carry the same
 transfers as the top's ``beN_`` ports. Every input is registered at the
 slice's edge, and every output comes from a register, apart from the gating
-by ``rst_n``.
+by ``rst_n``. The one exception is ``ra_ready``, which clears ``ra_valid`` in
+its own cycle as valid/ready requires.
 
 ================  ====  =====  =====================================================
 Port              Dir   Width  Function

@@ -112,7 +112,9 @@ lookup cycle starts its SRAM read at the end of that cycle.
 ------------------------------
 
 Fill beats enter an eight-beat buffer and are written to the SRAM of their
-slot when no read uses it. A fill completes in the cycle in which the SRAM
+slot when no read uses it or may use it in that cycle. A lookup that hits on
+an idle engine holds back fill writes to every SRAM in which it hits, so the
+write never waits for the bypass choice. A fill completes in the cycle in which the SRAM
 takes the write of its last beat, which was granted in the cycle before, so
 the compare never depends on the port grant of its own cycle. The slot then
 turns valid and its parked reads turn ready. A completed fill on a stale
@@ -173,7 +175,10 @@ whose generation does not match are dropped. With at least one late hit the
 window rises by the step, otherwise it falls by the number of unused
 evictions, and it is then held within ``minimum`` and
 ``min(maximum, SLOTS)``. The window never exceeds ``SLOTS`` because a
-stream's sectors may all fall in one slice.
+stream's sectors may all fall in one slice. The window changes two cycles
+after the events that move it. An allocated entry takes the initial window
+one cycle after its allocation, and events counted in the allocation cycle
+are dropped.
 
 3.4 Read-ahead issuer
 ---------------------
@@ -185,6 +190,10 @@ cycle in which no host operation goes to that slice. It then moves the
 position to the next sector of the predicted command, or to offset 0 of the
 command one stride further after its last sector, and counts one sector
 issued ahead and one ``INSERTS``. A position at or above 2^45 is not issued.
+The issuer sends at most one insert every four cycles, and waits while a
+command update reads the position fields. That is eight times the sector
+rate at which hits leave ``hd_``, so the window of a stream that hits stays
+full.
 
 4 Return unit
 =============

@@ -7,7 +7,7 @@
 
 // directory slots per slice, 8 to 64 in steps of 8
 `ifndef SPF_SLOTS
-`define SPF_SLOTS 48
+`define SPF_SLOTS 64
 `endif
 
 `endif

@@ -18,11 +18,9 @@ module spf_directory #(
     input  wire [4:0]           lookup_stream,
     input  wire [1:0]           lookup_gen,
 
-    input  wire                 done_valid,
-    input  wire                 done_error,
-    input  wire [5:0]           done_slot,
-    input  wire                 timeout_valid,
-    input  wire [5:0]           timeout_slot,
+    input  wire [SLOTS-1:0]     complete_slots,
+    input  wire [SLOTS-1:0]     error_slots,
+    input  wire [SLOTS-1:0]     timeout_slots,
 
     input  wire                 release_valid,
     input  wire [5:0]           release_slot,
@@ -40,6 +38,7 @@ module spf_directory #(
     output wire [2:0]           bypass_offset,
     output wire [7:0]           bypass_sector,
     output wire [47:0]          sector_slot,
+    output wire [BANKS-1:0]     bank_hit,
 
     output reg                  rs_valid,
     output reg  [7:0]           rs_hit,
@@ -84,17 +83,14 @@ module spf_directory #(
     assign slot_address = address;
 
     // events of this cycle, registered by the fill receiver and time-out unit
-    reg  [SLOTS-1:0] complete_now;
-    reg  [SLOTS-1:0] error_now;
-    reg  [SLOTS-1:0] timeout_now;
+    wire [SLOTS-1:0] complete_now = complete_slots;
+    wire [SLOTS-1:0] error_now    = error_slots;
+    wire [SLOTS-1:0] timeout_now  = timeout_slots;
     reg  [SLOTS-1:0] release_now;
 
     always @(*) begin
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin
-            complete_now[slot] = done_valid & ~done_error & (done_slot == slot[5:0]);
-            error_now[slot]    = done_valid & done_error & (done_slot == slot[5:0]);
-            timeout_now[slot]  = timeout_valid & (timeout_slot == slot[5:0]);
-            release_now[slot]  = release_valid & (release_slot == slot[5:0]);
+            release_now[slot] = release_valid & (release_slot == slot[5:0]);
         end
     end
 
@@ -105,10 +101,15 @@ module spf_directory #(
     // A fill that completes now counts as valid. A slot that errors or times
     // out now no longer matches, so a read of it misses instead of parking on
     // a slot whose reads are being cleared.
+    // The qualifiers need no address, so they are ready before the stripe
+    // compare and join it in the last gate.
     reg  [SLOTS-1:0]   stripe_equal;
     reg  [SLOTS-1:0]   exact_equal;
-    reg  [SLOTS-1:0]   selected;
+    reg  [SLOTS-1:0]   masked;
     reg  [SLOTS-1:0]   live;
+    reg  [SLOTS-1:0]   hit_ready;
+    reg  [SLOTS-1:0]   pend_ready;
+    reg  [SLOTS-1:0]   stale_ready;
     reg  [SLOTS-1:0]   hit_slot;
     reg  [SLOTS-1:0]   pend_slot;
     reg  [SLOTS-1:0]   stale_slot;
@@ -117,16 +118,20 @@ module spf_directory #(
     always @(*) begin
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin
             offset_onehot[8*slot +: 8] = 8'd1 << address[42*slot +: 3];
-            stripe_equal[slot] = (address[42*slot+3 +: 39] == lookup_addr[41:3]);
-            exact_equal[slot]  = stripe_equal[slot] & (address[42*slot +: 3] == lookup_addr[2:0]);
-            selected[slot]     = stripe_equal[slot] & |(offset_onehot[8*slot +: 8] & lookup_mask);
+            masked[slot]       = |(offset_onehot[8*slot +: 8] & lookup_mask);
             live[slot]         = (valid[slot] | pending[slot]) & ~stale[slot]
                                & ~error_now[slot] & ~timeout_now[slot];
-            hit_slot[slot]     = lookup_read & selected[slot] & live[slot]
+            hit_ready[slot]    = lookup_read & masked[slot] & live[slot]
                                & (valid[slot] | complete_now[slot]);
-            pend_slot[slot]    = lookup_read & selected[slot] & live[slot]
+            pend_ready[slot]   = lookup_read & masked[slot] & live[slot]
                                & ~valid[slot] & ~complete_now[slot];
-            stale_slot[slot]   = lookup_invalidate & selected[slot] & (valid[slot] | pending[slot]);
+            stale_ready[slot]  = lookup_invalidate & masked[slot] & (valid[slot] | pending[slot]);
+
+            stripe_equal[slot] = (address[42*slot+3 +: 39] == lookup_addr[41:3]);
+            exact_equal[slot]  = stripe_equal[slot] & (address[42*slot +: 3] == lookup_addr[2:0]);
+            hit_slot[slot]     = stripe_equal[slot] & hit_ready[slot];
+            pend_slot[slot]    = stripe_equal[slot] & pend_ready[slot];
+            stale_slot[slot]   = stripe_equal[slot] & stale_ready[slot];
         end
     end
 
@@ -172,13 +177,23 @@ module spf_directory #(
         end
     end
 
+    // Banks come straight from the slots, without the slot number, and
+    // bank_hit lets the fill receiver keep off every bank that the bypass
+    // could take.
     reg  [BANKS-1:0] first_hit_bank;
+    reg  [BANKS-1:0] any_hit_bank;
 
     always @(*) begin
-        for (step = 0; step < BANKS; step = step + 1) begin
-            first_hit_bank[step] = (first_hit_slot[5:3] == step[2:0]);
+        first_hit_bank = {BANKS{1'b0}};
+        any_hit_bank   = {BANKS{1'b0}};
+        for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+            first_hit_bank[slot/8] = first_hit_bank[slot/8]
+                                   | (hit_slot[slot] & |(offset_onehot[8*slot +: 8] & first_hit));
+            any_hit_bank[slot/8]   = any_hit_bank[slot/8] | hit_slot[slot];
         end
     end
+
+    assign bank_hit = any_hit_bank;
 
     assign bypass_hit    = |sector_hit;
     assign bypass_bank   = first_hit_bank;
@@ -205,23 +220,44 @@ module spf_directory #(
     wire used_any   = |used_class;
     wire unused_any = |unused_class;
 
+    wire             evict_unused = ~free_any & ~stale_any & ~used_any;
+    wire             victim_any   = free_any | stale_any | used_any | unused_any;
+
+    // Rotating start: upper marks the slots at or above the pointer. The
+    // search runs once over a doubled vector, the slots from the pointer
+    // first and then all from slot 0, so no test of the upper half comes
+    // before it.
+    reg  [SLOTS-1:0] upper;
+
+    function [SLOTS-1:0] first_from_pointer;
+        input [SLOTS-1:0] members;
+        input [SLOTS-1:0] start;
+        reg   [2*SLOTS-1:0] ranked;
+        reg   [2*SLOTS-1:0] earlier;
+        integer           span;
+        begin
+            ranked  = {members, members & start};
+            earlier = ranked << 1;
+            for (span = 1; span < 2*SLOTS; span = span * 2) begin
+                earlier = earlier | (earlier << span);
+            end
+            ranked             = ranked & ~earlier;
+            first_from_pointer = ranked[SLOTS-1:0] | ranked[2*SLOTS-1:SLOTS];
+        end
+    endfunction
+
     wire [SLOTS-1:0] class_vector = free_any  ? free_class
                                   : stale_any ? stale_class
                                   : used_any  ? used_class
                                   :             unused_class;
-    wire             evict_unused = ~free_any & ~stale_any & ~used_any;
-    wire             victim_any   = free_any | stale_any | used_any | unused_any;
+    wire [SLOTS-1:0] victim       = first_from_pointer(class_vector, upper);
+    wire [SLOTS-1:0] first_unused = first_from_pointer(unused_class, upper);
 
-    // rotating start: upper marks the slots at or above the pointer
-    reg  [SLOTS-1:0] upper;
-    wire [SLOTS-1:0] class_upper = class_vector & upper;
-    wire             use_upper   = |class_upper;
-    wire [SLOTS-1:0] search      = use_upper ? class_upper : class_vector;
+    // slots after the victim, where the next search starts
     reg  [SLOTS-1:0] preceded;
-    wire [SLOTS-1:0] victim      = search & ~preceded;
 
     always @(*) begin
-        preceded = search << 1;
+        preceded = victim << 1;
         for (step = 1; step < SLOTS; step = step * 2) begin
             preceded = preceded | (preceded << step);
         end
@@ -256,23 +292,33 @@ module spf_directory #(
         end
     end
 
-    reg  [SLOTS-1:0] late_select;
+    // Each sector's owner is muxed beside the compare, and the lowest
+    // pending sector picks among the eight at the end. An unused eviction
+    // always takes the first unused slot, so its owner skips the class pick.
+    reg  [7*8-1:0]   sector_owner;
     reg  [4:0]       late_stream;
     reg  [1:0]       late_gen;
     reg  [4:0]       victim_stream;
     reg  [1:0]       victim_gen;
 
     always @(*) begin
-        late_stream   = 5'd0;
-        late_gen      = 2'd0;
+        sector_owner  = {7*8{1'b0}};
         victim_stream = 5'd0;
         victim_gen    = 2'd0;
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin
-            late_select[slot] = pend_slot[slot] & |(offset_onehot[8*slot +: 8] & first_pend);
-            late_stream   = late_stream   | (stream[5*slot +: 5]     & {5{late_select[slot]}});
-            late_gen      = late_gen      | (generation[2*slot +: 2] & {2{late_select[slot]}});
-            victim_stream = victim_stream | (stream[5*slot +: 5]     & {5{victim[slot]}});
-            victim_gen    = victim_gen    | (generation[2*slot +: 2] & {2{victim[slot]}});
+            for (sector = 0; sector < 8; sector = sector + 1) begin
+                sector_owner[7*sector +: 7] = sector_owner[7*sector +: 7]
+                    | ({stream[5*slot +: 5], generation[2*slot +: 2]}
+                       & {7{pend_slot[slot] & offset_onehot[8*slot+sector]}});
+            end
+            victim_stream = victim_stream | (stream[5*slot +: 5]     & {5{first_unused[slot]}});
+            victim_gen    = victim_gen    | (generation[2*slot +: 2] & {2{first_unused[slot]}});
+        end
+        late_stream = 5'd0;
+        late_gen    = 2'd0;
+        for (sector = 0; sector < 8; sector = sector + 1) begin
+            late_stream = late_stream | (sector_owner[7*sector+2 +: 5] & {5{first_pend[sector]}});
+            late_gen    = late_gen    | (sector_owner[7*sector +: 2]   & {2{first_pend[sector]}});
         end
     end
 

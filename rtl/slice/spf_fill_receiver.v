@@ -17,7 +17,9 @@ module spf_fill_receiver #(
     input  wire               fill_error,
 
     input  wire [SLOTS-1:0]   slot_pending,
-    input  wire [BANKS-1:0]   read_enable,
+    input  wire [BANKS-1:0]   read_early,
+    input  wire               bypass_open,
+    input  wire [BANKS-1:0]   bank_hit,
 
     output wire               write_enable,
     output wire [BANKS-1:0]   write_bank,
@@ -27,6 +29,8 @@ module spf_fill_receiver #(
     output reg                done_valid,
     output reg                done_error,
     output reg  [5:0]         done_slot,
+    output reg  [SLOTS-1:0]   complete_slots,
+    output reg  [SLOTS-1:0]   error_slots,
     output reg                ev_fill_error,
 
     output wire               head_end,
@@ -133,7 +137,11 @@ module spf_fill_receiver #(
     end
 
     wire         needs_write = head_valid & head_pending & ~head_bad;
-    wire         bank_busy   = |(read_enable & bank_onehot);
+    // A bypass read may take any bank in which the lookup hits. Writes keep
+    // off all of them, so the grant waits only for the per-bank hits and
+    // not for the bypass choice.
+    wire         bank_busy   = |(read_early & bank_onehot)
+                             | (bypass_open & |(bank_hit & bank_onehot));
 
     assign write_enable = needs_write & ~bank_busy;
     assign write_bank   = bank_onehot;
@@ -171,6 +179,30 @@ module spf_fill_receiver #(
     always @(posedge clk) begin
         done_error <= head_bad;
         done_slot  <= head_slot;
+    end
+
+    // The lookup compare and the victim choice read these one-hot copies,
+    // because a slot decode there would sit on their longest paths.
+    reg  [SLOTS-1:0] head_onehot;
+    integer          slot;
+
+    always @(*) begin
+        for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+            head_onehot[slot] = (head_slot == slot[5:0]);
+        end
+    end
+
+    wire complete_next = head_valid & head_pending & head_good & ~bank_busy;
+    wire error_next    = head_valid & head_pending & head_bad;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            complete_slots <= {SLOTS{1'b0}};
+            error_slots    <= {SLOTS{1'b0}};
+        end else begin
+            complete_slots <= head_onehot & {SLOTS{complete_next}};
+            error_slots    <= head_onehot & {SLOTS{error_next}};
+        end
     end
 
     // ------------------------------------------------------------------------

@@ -54,16 +54,17 @@ module spf_ra_requester #(
     // Output register
     // ------------------------------------------------------------------------
 
-    // ra_ready is the one input that acts in the cycle it arrives. A request
-    // must drop at the edge of its transfer, or it would go out twice.
-    wire load = (~ra_valid | ra_ready) & (|waiting);
+    // The register loads only while empty, so ra_ready reaches nothing but
+    // the clearing of ra_valid. A request then leaves at most every second
+    // cycle, far above the rate at which fills can return.
+    wire load = ~ra_valid & (|waiting);
 
     always @(posedge clk) begin
         if (reset) begin
             ra_valid  <= 1'b0;
             requested <= {SLOTS{1'b0}};
         end else begin
-            ra_valid  <= (ra_valid & ~ra_ready) | (|waiting);
+            ra_valid  <= ra_valid ? ~ra_ready : (|waiting);
             requested <= (requested | (chosen & {SLOTS{load}})) & ~slot_allocate;
         end
     end

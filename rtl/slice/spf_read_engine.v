@@ -29,6 +29,8 @@ module spf_read_engine #(
 
     output wire [BANKS-1:0]   read_enable,
     output wire [7:0]         read_word,
+    output wire [BANKS-1:0]   read_early,
+    output wire               bypass_open,
 
     output wire               release_valid,
     output wire [5:0]         release_slot,
@@ -77,6 +79,7 @@ module spf_read_engine #(
 
     assign queue_take   = free & candidate_valid;
     assign bypass_taken = take_bypass;
+    assign bypass_open  = free & ~candidate_valid;
 
     // the bypass decision arrives last, so it is the outer term
     wire [BANKS-1:0] early_enable = (current_onehot & {BANKS{continuing}})
@@ -85,6 +88,7 @@ module spf_read_engine #(
                                                : {current_slot[2:0], beat};
 
     assign read_enable = early_enable | (bypass_bank & {BANKS{take_bypass}});
+    assign read_early  = early_enable;
     assign read_word   = take_bypass ? {bypass_slot[2:0], 5'd0} : early_word;
 
     // An entry is released in the cycle in which the SRAM takes its last
@@ -146,11 +150,17 @@ module spf_read_engine #(
     // Data credits
     // ------------------------------------------------------------------------
 
+    // both sums are formed from registers, and the late issue picks one
+    wire [3:0] credits_kept  = credits + {3'd0, data_credit};
+    wire [3:0] credits_spent = credits_kept - 4'd1;
+
     always @(posedge clk) begin
         if (reset) begin
             credits <= 4'd8;
+        end else if (issue) begin
+            credits <= credits_spent;
         end else begin
-            credits <= credits + {3'd0, data_credit} - {3'd0, issue};
+            credits <= credits_kept;
         end
     end
 

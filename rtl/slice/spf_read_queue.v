@@ -15,7 +15,6 @@ module spf_read_queue (
     input  wire [7:0]   bypass_sector,
     input  wire         bypass_taken,
 
-    input  wire         result_valid,
     input  wire [7:0]   result_hit,
     input  wire [7:0]   result_pend,
 
@@ -68,8 +67,9 @@ module spf_read_queue (
         end
     end
 
-    // sectors of the staged read that need an entry
-    wire [7:0] request = (result_hit | result_pend) & ~stage_skip & {8{result_valid}};
+    // sectors of the staged read that need an entry; both masks are zero
+    // after any other operation
+    wire [7:0] request = (result_hit | result_pend) & ~stage_skip;
 
     // ------------------------------------------------------------------------
     // Entry state

@@ -143,8 +143,12 @@ module spf_slice #(
     wire                done_valid;
     wire                done_error;
     wire [5:0]          done_slot;
+    wire [SLOTS-1:0]    complete_slots;
+    wire [SLOTS-1:0]    error_slots;
     wire                timeout_valid;
     wire [5:0]          timeout_slot;
+    wire [SLOTS-1:0]    timeout_slots;
+    wire [BANKS-1:0]    bank_hit;
 
     wire                release_valid;
     wire [5:0]          release_slot;
@@ -171,11 +175,9 @@ module spf_slice #(
         .lookup_mask       (lookup_mask),
         .lookup_stream     (lookup_stream),
         .lookup_gen        (lookup_gen),
-        .done_valid        (done_valid),
-        .done_error        (done_error),
-        .done_slot         (done_slot),
-        .timeout_valid     (timeout_valid),
-        .timeout_slot      (timeout_slot),
+        .complete_slots    (complete_slots),
+        .error_slots       (error_slots),
+        .timeout_slots     (timeout_slots),
         .release_valid     (release_valid),
         .release_slot      (release_slot),
         .credit_release    (credit_release),
@@ -190,6 +192,7 @@ module spf_slice #(
         .bypass_offset     (bypass_offset),
         .bypass_sector     (bypass_sector),
         .sector_slot       (sector_slot),
+        .bank_hit          (bank_hit),
         .rs_valid          (result_valid),
         .rs_hit            (result_hit),
         .rs_pend           (result_pend),
@@ -225,7 +228,6 @@ module spf_slice #(
         .sector_slot       (sector_slot),
         .bypass_sector     (bypass_sector),
         .bypass_taken      (bypass_taken),
-        .result_valid      (result_valid),
         .result_hit        (result_hit),
         .result_pend       (result_pend),
         .done_valid        (done_valid),
@@ -245,6 +247,8 @@ module spf_slice #(
 
     wire [BANKS-1:0]    read_enable;
     wire [7:0]          read_word;
+    wire [BANKS-1:0]    read_early;
+    wire                bypass_open;
     wire                out_valid;
     wire                out_miss;
     wire                out_last;
@@ -276,6 +280,8 @@ module spf_slice #(
         .bypass_taken      (bypass_taken),
         .read_enable       (read_enable),
         .read_word         (read_word),
+        .read_early        (read_early),
+        .bypass_open       (bypass_open),
         .release_valid     (release_valid),
         .release_slot      (release_slot),
         .credit_release    (credit_release),
@@ -315,7 +321,9 @@ module spf_slice #(
         .fill_last     (fill_last),
         .fill_error    (fill_error),
         .slot_pending  (slot_pending),
-        .read_enable   (read_enable),
+        .read_early    (read_early),
+        .bypass_open   (bypass_open),
+        .bank_hit      (bank_hit),
         .write_enable  (write_enable),
         .write_bank    (write_bank),
         .write_word    (write_word),
@@ -323,6 +331,8 @@ module spf_slice #(
         .done_valid    (done_valid),
         .done_error    (done_error),
         .done_slot     (done_slot),
+        .complete_slots (complete_slots),
+        .error_slots   (error_slots),
         .ev_fill_error (fill_error_event),
         .head_end      (head_end),
         .head_slot     (head_slot),
@@ -340,12 +350,13 @@ module spf_slice #(
         .slot_stale    (slot_stale),
         .slot_busy     (slot_busy),
         .slot_allocate (slot_allocate),
-        .done_valid    (done_valid),
-        .done_slot     (done_slot),
+        .complete_slots (complete_slots),
+        .error_slots   (error_slots),
         .head_end      (head_end),
         .head_slot     (head_slot),
         .timeout_valid (timeout_valid),
-        .timeout_slot  (timeout_slot)
+        .timeout_slot  (timeout_slot),
+        .timeout_slots (timeout_slots)
     );
 
     wire                request_valid;

@@ -14,13 +14,14 @@ module spf_timeout #(
     input  wire [SLOTS-1:0]   slot_busy,
     input  wire [SLOTS-1:0]   slot_allocate,
 
-    input  wire               done_valid,
-    input  wire [5:0]         done_slot,
+    input  wire [SLOTS-1:0]   complete_slots,
+    input  wire [SLOTS-1:0]   error_slots,
     input  wire               head_end,
     input  wire [5:0]         head_slot,
 
     output reg                timeout_valid,
-    output reg  [5:0]         timeout_slot
+    output reg  [5:0]         timeout_slot,
+    output reg  [SLOTS-1:0]   timeout_slots
 );
 
     integer slot;
@@ -29,15 +30,13 @@ module spf_timeout #(
     reg  [2*SLOTS-1:0] age;
     reg  [SLOTS-1:0]   expired;
 
-    reg  [SLOTS-1:0] done_now;
+    wire [SLOTS-1:0] done_now   = complete_slots | error_slots;
+    wire [SLOTS-1:0] timing_now = timeout_slots;
     reg  [SLOTS-1:0] head_now;
-    reg  [SLOTS-1:0] timing_now;
 
     always @(*) begin
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin
-            done_now[slot]   = done_valid & (done_slot == slot[5:0]);
-            head_now[slot]   = head_end & (head_slot == slot[5:0]);
-            timing_now[slot] = timeout_valid & (timeout_slot == slot[5:0]);
+            head_now[slot] = head_end & (head_slot == slot[5:0]);
         end
     end
 
@@ -91,9 +90,11 @@ module spf_timeout #(
         if (reset) begin
             expired       <= {SLOTS{1'b0}};
             timeout_valid <= 1'b0;
+            timeout_slots <= {SLOTS{1'b0}};
         end else begin
             expired       <= slot_pending & ~chosen & ~slot_allocate & (expired | expire);
             timeout_valid <= |waiting;
+            timeout_slots <= chosen;
         end
     end
 

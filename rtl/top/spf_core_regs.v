@@ -132,6 +132,9 @@ module spf_core_regs (
         if (reset) begin
             tick_count <= 20'h0_ffff;
             tick       <= 1'b0;
+        end else if (write_tick) begin
+            tick_count <= req_wdata[19:0];
+            tick       <= 1'b0;
         end else if (tick_count == 20'd0) begin
             tick_count <= tick_period;
             tick       <= 1'b1;
@@ -209,6 +212,150 @@ module spf_core_regs (
     reg [31:0] count_timeout;
     reg [31:0] count_streams;
 
+    // Carry-select adders keep the 32-bit sums within a cycle.
+    wire [31:0] next_read;
+    wire        carry_read;
+
+    spf_adder #(
+        .WIDTH (32)
+    ) u_next_read (
+        .a         (count_read),
+        .b         ({31'd0, cmd_read}),
+        .carry_in  (1'b0),
+        .sum       (next_read),
+        .carry_out (carry_read)
+    );
+
+    wire [31:0] next_inval;
+    wire        carry_inval;
+
+    spf_adder #(
+        .WIDTH (32)
+    ) u_next_inval (
+        .a         (count_inval),
+        .b         ({31'd0, cmd_inval}),
+        .carry_in  (1'b0),
+        .sum       (next_inval),
+        .carry_out (carry_inval)
+    );
+
+    wire [31:0] next_other;
+    wire        carry_other;
+
+    spf_adder #(
+        .WIDTH (32)
+    ) u_next_other (
+        .a         (count_other),
+        .b         ({31'd0, cmd_other}),
+        .carry_in  (1'b0),
+        .sum       (next_other),
+        .carry_out (carry_other)
+    );
+
+    wire [31:0] next_hit;
+    wire        carry_hit;
+
+    spf_adder #(
+        .WIDTH (32)
+    ) u_next_hit (
+        .a         (count_hit),
+        .b         ({31'd0, hit_sector}),
+        .carry_in  (1'b0),
+        .sum       (next_hit),
+        .carry_out (carry_hit)
+    );
+
+    wire [31:0] next_late;
+    wire        carry_late;
+
+    spf_adder #(
+        .WIDTH (32)
+    ) u_next_late (
+        .a         (count_late),
+        .b         ({25'd0, late_total}),
+        .carry_in  (1'b0),
+        .sum       (next_late),
+        .carry_out (carry_late)
+    );
+
+    wire [31:0] next_miss;
+    wire        carry_miss;
+
+    spf_adder #(
+        .WIDTH (32)
+    ) u_next_miss (
+        .a         (count_miss),
+        .b         ((miss_valid ? {28'd0, miss_sectors} : 32'd0)),
+        .carry_in  (1'b0),
+        .sum       (next_miss),
+        .carry_out (carry_miss)
+    );
+
+    wire [31:0] next_insert;
+    wire        carry_insert;
+
+    spf_adder #(
+        .WIDTH (32)
+    ) u_next_insert (
+        .a         (count_insert),
+        .b         ({31'd0, insert_q}),
+        .carry_in  (1'b0),
+        .sum       (next_insert),
+        .carry_out (carry_insert)
+    );
+
+    wire [31:0] next_unused;
+    wire        carry_unused;
+
+    spf_adder #(
+        .WIDTH (32)
+    ) u_next_unused (
+        .a         (count_unused),
+        .b         ({28'd0, unused_total}),
+        .carry_in  (1'b0),
+        .sum       (next_unused),
+        .carry_out (carry_unused)
+    );
+
+    wire [31:0] next_error;
+    wire        carry_error;
+
+    spf_adder #(
+        .WIDTH (32)
+    ) u_next_error (
+        .a         (count_error),
+        .b         ({28'd0, error_total}),
+        .carry_in  (1'b0),
+        .sum       (next_error),
+        .carry_out (carry_error)
+    );
+
+    wire [31:0] next_timeout;
+    wire        carry_timeout;
+
+    spf_adder #(
+        .WIDTH (32)
+    ) u_next_timeout (
+        .a         (count_timeout),
+        .b         ({28'd0, timeout_total}),
+        .carry_in  (1'b0),
+        .sum       (next_timeout),
+        .carry_out (carry_timeout)
+    );
+
+    wire [31:0] next_streams;
+    wire        carry_streams;
+
+    spf_adder #(
+        .WIDTH (32)
+    ) u_next_streams (
+        .a         (count_streams),
+        .b         ({31'd0, stream_confirm}),
+        .carry_in  (1'b0),
+        .sum       (next_streams),
+        .carry_out (carry_streams)
+    );
+
     always @(posedge clk) begin
         if (clear) begin
             count_read    <= 32'd0;
@@ -223,17 +370,17 @@ module spf_core_regs (
             count_timeout <= 32'd0;
             count_streams <= 32'd0;
         end else begin
-            count_read    <= count_read + {31'd0, cmd_read};
-            count_inval   <= count_inval + {31'd0, cmd_inval};
-            count_other   <= count_other + {31'd0, cmd_other};
-            count_hit     <= count_hit + {31'd0, hit_sector};
-            count_late    <= count_late + {25'd0, late_total};
-            count_miss    <= count_miss + (miss_valid ? {28'd0, miss_sectors} : 32'd0);
-            count_insert  <= count_insert + {31'd0, insert_q};
-            count_unused  <= count_unused + {28'd0, unused_total};
-            count_error   <= count_error + {28'd0, error_total};
-            count_timeout <= count_timeout + {28'd0, timeout_total};
-            count_streams <= count_streams + {31'd0, stream_confirm};
+            count_read    <= next_read;
+            count_inval   <= next_inval;
+            count_other   <= next_other;
+            count_hit     <= next_hit;
+            count_late    <= next_late;
+            count_miss    <= next_miss;
+            count_insert  <= next_insert;
+            count_unused  <= next_unused;
+            count_error   <= next_error;
+            count_timeout <= next_timeout;
+            count_streams <= next_streams;
         end
     end
 

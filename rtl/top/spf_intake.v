@@ -168,8 +168,37 @@ module spf_intake (
     wire        last_group = first ? queue_single[0] : last_q;
     wire [15:0] current_sector = first ? (16'd0 - {13'd0, head_lba[2:0]}) : sector_q;
 
-    wire [41:0] base_high      = current_base[44:3];
-    wire [42:0] base_high_next = {1'b0, base_high} + 43'd1;
+    wire [41:0] base_high = current_base[44:3];
+
+    // Both candidates for the next stripe unit are summed at once, and
+    // the first group only selects.
+    wire [41:0] head_high_next;
+    wire [41:0] queued_high_next;
+    wire        head_high_carry;
+    wire        queued_high_carry;
+
+    spf_adder #(
+        .WIDTH (42)
+    ) u_head_next (
+        .a         (head_lba[47:6]),
+        .b         (42'd0),
+        .carry_in  (1'b1),
+        .sum       (head_high_next),
+        .carry_out (head_high_carry)
+    );
+
+    spf_adder #(
+        .WIDTH (42)
+    ) u_queued_next (
+        .a         (base_q[44:3]),
+        .b         (42'd0),
+        .carry_in  (1'b1),
+        .sum       (queued_high_next),
+        .carry_out (queued_high_carry)
+    );
+
+    wire [42:0] base_high_next = first ? {head_high_carry, head_high_next}
+                                       : {queued_high_carry, queued_high_next};
     wire [10:0] left_next      = current_left - 11'd1;
 
     // an invalidate stops once the next group starts at or above 2^45

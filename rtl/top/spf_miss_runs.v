@@ -83,50 +83,49 @@ module spf_miss_runs (
     // Descriptor queue
     // ------------------------------------------------------------------------
 
+    // The queue holds descriptors behind the one being split, which sits in
+    // its own register so that the run search reads no queue entry.
     reg [2:0]  write_ptr;
     reg [2:0]  read_ptr;
     reg [3:0]  used;
+    reg        current_valid;
+    reg [63:0] current_mask;
+    reg [41:0] current_base;
+    reg [38:0] current_base_next;
+    reg [12:0] current_tag;
+
     wire [511:0] descriptor_mask;
     wire [335:0] descriptor_base;
     wire [103:0] descriptor_tag;
 
-    wire descriptor_write = result_valid & group_has_miss;
-    wire head_valid = (used != 4'd0);
     wire advance;
-    wire [63:0] mask_left;
-    wire head_done = advance & (mask_left == 64'd0);
+    wire current_done;
+    wire queue_empty  = (used == 4'd0);
+    wire current_free = ~current_valid | current_done;
+    wire arrive       = result_valid & group_has_miss;
+    wire bypass       = arrive & queue_empty & current_free;
+    wire enqueue      = arrive & ~bypass;
+    wire dequeue      = ~queue_empty & current_free;
 
     genvar n;
     generate
         for (n = 0; n < 8; n = n + 1) begin : g_desc
-            wire write_here  = descriptor_write && (write_ptr == n);
-            wire update_here = advance && (read_ptr == n);
-            wire mask_clk;
-            wire field_clk;
+            wire write_here = enqueue && (write_ptr == n);
+            wire entry_clk;
 
-            spf_clock_gate u_mask_gate (
-                .clk         (clk),
-                .enable      (write_here | update_here | reset),
-                .test_enable (scan_en),
-                .gated_clk   (mask_clk)
-            );
-
-            spf_clock_gate u_field_gate (
+            spf_clock_gate u_gate (
                 .clk         (clk),
                 .enable      (write_here | reset),
                 .test_enable (scan_en),
-                .gated_clk   (field_clk)
+                .gated_clk   (entry_clk)
             );
 
             reg [63:0] mask_q;
             reg [41:0] base_q;
             reg [12:0] tag_q;
 
-            always @(posedge mask_clk) begin
-                mask_q <= write_here ? group_miss : mask_left;
-            end
-
-            always @(posedge field_clk) begin
+            always @(posedge entry_clk) begin
+                mask_q <= group_miss;
                 base_q <= result_base;
                 tag_q  <= result_tag;
             end
@@ -137,75 +136,140 @@ module spf_miss_runs (
         end
     endgenerate
 
+    wire [63:0] load_mask = bypass ? group_miss : descriptor_mask[read_ptr*64 +: 64];
+    wire [41:0] load_base = bypass ? result_base : descriptor_base[read_ptr*42 +: 42];
+    wire [12:0] load_tag  = bypass ? result_tag : descriptor_tag[read_ptr*13 +: 13];
+    wire        load      = bypass | dequeue;
+
+    // upper stripe-unit bits plus one, for a run that starts in a later unit
+    wire [38:0] load_base_next;
+    wire        base_carry;
+
+    spf_adder #(
+        .WIDTH (39)
+    ) u_base_next (
+        .a         (load_base[41:3]),
+        .b         (39'd0),
+        .carry_in  (1'b1),
+        .sum       (load_base_next),
+        .carry_out (base_carry)
+    );
+
     always @(posedge clk) begin
         if (reset) begin
             write_ptr <= 3'd0;
             read_ptr  <= 3'd0;
             used      <= 4'd0;
         end else begin
-            write_ptr <= write_ptr + {2'd0, descriptor_write};
-            read_ptr  <= read_ptr + {2'd0, head_done};
-            used      <= used + {3'd0, descriptor_write} - {3'd0, head_done};
+            write_ptr <= write_ptr + {2'd0, enqueue};
+            read_ptr  <= read_ptr + {2'd0, dequeue};
+            used      <= used + {3'd0, enqueue} - {3'd0, dequeue};
         end
     end
-
-    assign descriptor_free = {1'b0, result_valid & ~group_has_miss} + {1'b0, head_done};
 
     // ------------------------------------------------------------------------
     // Run extraction
     // ------------------------------------------------------------------------
 
-    wire [63:0] mask = descriptor_mask[read_ptr*64 +: 64];
+    wire [63:0] mask = current_mask;
 
     // lowest missed sector, one-hot
-    wire [63:0] first = mask & (~mask + 64'd1);
+    wire [63:0] spread_0 = {mask[62:0], 1'b0};
+    wire [63:0] spread_1 = spread_0 | {spread_0[62:0], 1'b0};
+    wire [63:0] spread_2 = spread_1 | {spread_1[61:0], 2'b0};
+    wire [63:0] spread_3 = spread_2 | {spread_2[59:0], 4'b0};
+    wire [63:0] spread_4 = spread_3 | {spread_3[55:0], 8'b0};
+    wire [63:0] spread_5 = spread_4 | {spread_4[47:0], 16'b0};
+    wire [63:0] spread_6 = spread_5 | {spread_5[31:0], 32'b0};
+    wire [63:0] first    = mask & ~spread_6;
 
-    // sectors of the first run, at most eight from its first sector
-    wire [63:0] piece;
-    wire [63:0] piece_end;
+    // run[k] marks sectors that start k + 1 consecutive misses
+    wire [511:0] run;
+    wire [7:0]   reach_length;
+    wire [63:0]  piece;
 
     genvar b;
     genvar k;
     generate
+        for (k = 0; k < 8; k = k + 1) begin : g_run
+            if (k == 0) begin : g_one
+                assign run[63:0] = mask;
+            end else begin : g_more
+                assign run[k*64 +: 64] = run[(k-1)*64 +: 64] & {{k{1'b0}}, mask[63:k]};
+            end
+            assign reach_length[k] = |(first & run[k*64 +: 64]);
+        end
         for (b = 0; b < 64; b = b + 1) begin : g_piece
             wire [7:0] reach;
             for (k = 0; k < 8; k = k + 1) begin : g_reach
                 if (k <= b) begin : g_in
-                    assign reach[k] = first[b-k] & (&mask[b:b-k]);
+                    assign reach[k] = first[b-k] & run[k*64 + b - k];
                 end else begin : g_out
                     assign reach[k] = 1'b0;
                 end
             end
             assign piece[b] = |reach;
         end
-        for (b = 0; b < 63; b = b + 1) begin : g_end
-            assign piece_end[b] = piece[b] & ~piece[b+1];
-        end
     endgenerate
-    assign piece_end[63] = piece[63];
 
     reg [5:0] first_index;
-    reg [5:0] end_index;
     integer i;
     always @(*) begin
         first_index = 6'd0;
-        end_index   = 6'd0;
         for (i = 0; i < 64; i = i + 1) begin
             if (first[i]) begin
                 first_index = first_index | i[5:0];
             end
-            if (piece_end[i]) begin
-                end_index = end_index | i[5:0];
-            end
         end
     end
 
-    wire [41:0] head_base = descriptor_base[read_ptr*42 +: 42];
-    wire [41:0] run_unit  = head_base + {39'd0, first_index[5:3]};
-    wire [2:0]  run_span  = end_index[2:0] - first_index[2:0];
+    // run length less one, from the thermometer of reached lengths
+    wire [2:0] run_span = {reach_length[4],
+                           reach_length[2] & ~reach_length[4] | reach_length[6],
+                           reach_length[1] & ~reach_length[2] | reach_length[3] & ~reach_length[4]
+                           | reach_length[5] & ~reach_length[6] | reach_length[7]};
 
-    assign mask_left = mask & ~piece;
-    assign advance   = head_valid & (~run_valid | run_taken);
+    wire [3:0]  unit_low  = {1'b0, current_base[2:0]} + {1'b0, first_index[5:3]};
+    wire [41:0] run_unit  = {unit_low[3] ? current_base_next : current_base[41:3], unit_low[2:0]};
+    wire [63:0] mask_left = mask & ~piece;
+
+    assign advance      = current_valid & (~run_valid | run_taken);
+    assign current_done = advance & (mask_left == 64'd0);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            current_valid <= 1'b0;
+        end else if (load) begin
+            current_valid <= 1'b1;
+        end else if (current_done) begin
+            current_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (load) begin
+            current_mask      <= load_mask;
+            current_base      <= load_base;
+            current_base_next <= load_base_next;
+            current_tag       <= load_tag;
+        end else if (advance) begin
+            current_mask <= mask_left;
+        end
+    end
+
+    // Freed reservations reach the intake a cycle late, which only delays
+    // a later command when all of them are taken.
+    reg [1:0] free_q;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            free_q <= 2'd0;
+        end else begin
+            free_q <= {1'b0, result_valid & ~group_has_miss} + {1'b0, current_done};
+        end
+    end
+
+    assign descriptor_free = free_q;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -221,7 +285,7 @@ module spf_miss_runs (
         if (advance) begin
             run_lba   <= {3'd0, run_unit, first_index[2:0]};
             run_count <= run_span;
-            run_tag   <= descriptor_tag[read_ptr*13 +: 13];
+            run_tag   <= current_tag;
         end
     end
 

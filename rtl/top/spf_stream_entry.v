@@ -18,14 +18,17 @@ module spf_stream_entry #(
     output reg          equal_q,
     output reg  [11:0]  distance_q,
 
-    // search update
+    // search update, with this entry's own match after forwarding
     input  wire         update,
-    input  wire         alloc,
-    input  wire         confirm,
+    input  wire         near_now,
+    input  wire         equal_now,
+    input  wire [11:0]  distance_now,
     input  wire [44:0]  new_start,
     input  wire [15:0]  new_count,
-    input  wire [11:0]  new_stride,
     input  wire [7:0]   window_init,
+
+    // allocation of the cycle before
+    input  wire         allocated,
 
     // recency
     input  wire         touch_valid,
@@ -45,6 +48,7 @@ module spf_stream_entry #(
     input  wire [7:0]   step,
     input  wire [7:0]   lower,
     input  wire [7:0]   upper,
+    input  wire         lower_above,
 
     output reg          valid,
     output reg          confirmed,
@@ -56,7 +60,8 @@ module spf_stream_entry #(
     output reg  [7:0]   ahead,
     output reg  [7:0]   window,
     output reg  [4:0]   rank,
-    output wire         eligible
+    input  wire         enable,
+    output reg          eligible
 );
 
     reg [44:0] start;
@@ -69,9 +74,21 @@ module spf_stream_entry #(
     // S and start are equal or adjacent, so no full-width subtract is needed.
     wire        high_equal = (start[44:12] == find_high);
     wire        high_next  = find_high_nonzero & (start[44:12] == find_high_less);
-    wire [12:0] low_diff   = {1'b0, find_low} - {1'b0, start[11:0]};
-    wire        near = valid & ((high_equal & ~low_diff[12] & (low_diff[11:0] != 12'd0))
-                              | (high_next & low_diff[12]));
+    wire        low_above  = (find_low > start[11:0]);
+    wire        low_below  = (find_low < start[11:0]);
+    wire        near       = valid & ((high_equal & low_above) | (high_next & low_below));
+    wire [11:0] low_diff;
+    wire        low_carry;
+
+    spf_adder #(
+        .WIDTH (12)
+    ) u_low_diff (
+        .a         (find_low),
+        .b         (~start[11:0]),
+        .carry_in  (1'b1),
+        .sum       (low_diff),
+        .carry_out (low_carry)
+    );
 
     always @(posedge clk) begin
         if (reset) begin
@@ -79,18 +96,19 @@ module spf_stream_entry #(
             equal_q <= 1'b0;
         end else begin
             near_q  <= near;
-            equal_q <= near & (low_diff[11:0] == stride);
+            equal_q <= near & (low_diff == stride);
         end
     end
 
     always @(posedge clk) begin
-        distance_q <= low_diff[11:0];
+        distance_q <= low_diff;
     end
 
     // ------------------------------------------------------------------------
     // Search fields
     // ------------------------------------------------------------------------
 
+    wire alloc = ~near_now;
     wire search_clk;
 
     spf_clock_gate u_search_gate (
@@ -107,7 +125,7 @@ module spf_stream_entry #(
             gen       <= 2'd0;
         end else begin
             valid     <= 1'b1;
-            confirmed <= confirm;
+            confirmed <= equal_now;
             gen       <= alloc ? gen + 2'd1 : gen;
         end
     end
@@ -115,7 +133,7 @@ module spf_stream_entry #(
     always @(posedge search_clk) begin
         start  <= new_start;
         count  <= new_count;
-        stride <= alloc ? 12'd0 : new_stride;
+        stride <= alloc ? 12'd0 : distance_now;
     end
 
     // ------------------------------------------------------------------------
@@ -153,15 +171,22 @@ module spf_stream_entry #(
         ahead  <= ahead_data;
     end
 
-    assign eligible = valid & confirmed & (ahead < window) & ~pos[45];
+    // The issuer picks from the eligibility of the cycle before.
+    always @(posedge clk) begin
+        if (reset) begin
+            eligible <= 1'b0;
+        end else begin
+            eligible <= enable & valid & confirmed & (ahead < window) & ~pos[45];
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Depth controller
     // ------------------------------------------------------------------------
 
-    reg       late_q;
-    reg [3:0] unused_q;
-    reg       alloc_q;
+    reg       adjust_q;
+    reg [8:0] addend_q;
+    reg       carry_q;
 
     wire [7:0] match;
 
@@ -174,44 +199,54 @@ module spf_stream_entry #(
 
     wire [7:0] late_match   = match & ~ev_kind;
     wire [7:0] unused_match = match & ev_kind;
-    wire [3:0] unused_count = {3'd0, unused_match[0]} + {3'd0, unused_match[1]}
-                            + {3'd0, unused_match[2]} + {3'd0, unused_match[3]}
-                            + {3'd0, unused_match[4]} + {3'd0, unused_match[5]}
-                            + {3'd0, unused_match[6]} + {3'd0, unused_match[7]};
 
+    // unused evictions counted as a tree of pairs
+    wire [1:0] pair_0   = {1'b0, unused_match[0]} + {1'b0, unused_match[1]};
+    wire [1:0] pair_1   = {1'b0, unused_match[2]} + {1'b0, unused_match[3]};
+    wire [1:0] pair_2   = {1'b0, unused_match[4]} + {1'b0, unused_match[5]};
+    wire [1:0] pair_3   = {1'b0, unused_match[6]} + {1'b0, unused_match[7]};
+    wire [2:0] quad_0   = {1'b0, pair_0} + {1'b0, pair_1};
+    wire [2:0] quad_1   = {1'b0, pair_2} + {1'b0, pair_3};
+    wire [3:0] unused_count = {1'b0, quad_0} + {1'b0, quad_1};
+
+    // A late hit raises the window by the step, else it falls by the
+    // unused evictions. The signed addend is registered, a negative one
+    // as its complement with the carry apart.
     always @(posedge clk) begin
         if (reset) begin
-            late_q   <= 1'b0;
-            unused_q <= 4'd0;
-            alloc_q  <= 1'b0;
+            adjust_q <= 1'b0;
+            addend_q <= 9'd0;
+            carry_q  <= 1'b0;
         end else begin
-            late_q   <= |late_match;
-            unused_q <= unused_count;
-            alloc_q  <= update & alloc;
+            adjust_q <= (|late_match) | (unused_count != 4'd0);
+            addend_q <= (|late_match) ? {1'b0, step} : {5'h1f, ~unused_count};
+            carry_q  <= ~(|late_match);
         end
     end
 
-    // Counts taken one cycle before an allocation belong to the previous
-    // stream, so they are dropped.
-    wire       adjust  = (late_q | (unused_q != 4'd0)) & ~alloc_q;
-    wire [9:0] raised  = {2'd0, window} + {2'd0, step};
-    wire [9:0] lowered = {2'd0, window} - {6'd0, unused_q};
-    wire [9:0] moved   = late_q ? raised : lowered;
-    wire       too_low = moved[9] | (moved[8:0] < {1'b0, lower});
-    wire [8:0] floored = too_low ? {1'b0, lower} : moved[8:0];
-    wire [7:0] limited = (floored > {1'b0, upper}) ? upper : floored[7:0];
+    // The initial window is written a cycle after the allocation. Counts
+    // taken in the allocation cycle belong to the previous stream, so they
+    // are dropped then. Both limits are compared at once, and
+    // the maximum wins when the limits cross.
+    wire       adjust   = adjust_q & ~allocated;
+    wire [9:0] moved    = {2'd0, window} + {addend_q[8], addend_q} + {9'd0, carry_q};
+    wire       too_low  = moved[9] | (moved[8:0] < {1'b0, lower});
+    wire       too_high = ~moved[9] & (moved[8:0] > {1'b0, upper});
+    wire [7:0] limited  = (too_high | (too_low & lower_above)) ? upper
+                        : too_low ? lower
+                        : moved[7:0];
 
     wire window_clk;
 
     spf_clock_gate u_window_gate (
         .clk         (clk),
-        .enable      ((update & alloc) | adjust | reset),
+        .enable      (allocated | adjust | reset),
         .test_enable (scan_en),
         .gated_clk   (window_clk)
     );
 
     always @(posedge window_clk) begin
-        window <= (update & alloc) ? window_init : limited;
+        window <= allocated ? window_init : limited;
     end
 
 endmodule

@@ -41,16 +41,60 @@ module spf_stream_table (
     localparam [7:0] SLOTS = `SPF_SLOTS;
 
     // ------------------------------------------------------------------------
+    // Prefix helpers
+    // ------------------------------------------------------------------------
+
+    // bit i is set when any bit at or below i is set
+    function [31:0] prefix_or;
+        input [31:0] bits;
+        reg   [31:0] spread;
+        begin
+            spread    = bits;
+            spread    = spread | {spread[30:0], 1'b0};
+            spread    = spread | {spread[29:0], 2'b0};
+            spread    = spread | {spread[27:0], 4'b0};
+            spread    = spread | {spread[23:0], 8'b0};
+            spread    = spread | {spread[15:0], 16'b0};
+            prefix_or = spread;
+        end
+    endfunction
+
+    function [31:0] first_one;
+        input [31:0] bits;
+        reg   [31:0] spread;
+        begin
+            spread    = prefix_or(bits);
+            first_one = bits & ~{spread[30:0], 1'b0};
+        end
+    endfunction
+
+    integer i;
+
+    // ------------------------------------------------------------------------
     // Window limits
     // ------------------------------------------------------------------------
 
-    wire [7:0] step      = config_window[31:24];
-    wire [7:0] maximum   = config_window[23:16];
-    wire [7:0] lower     = config_window[15:8];
-    wire [7:0] initial_w = config_window[7:0];
-    wire [7:0] upper     = (maximum < SLOTS) ? maximum : SLOTS;
-    wire [7:0] init_low  = (initial_w < lower) ? lower : initial_w;
-    wire [7:0] init_w    = (init_low > upper) ? upper : init_low;
+    // The limits are registered once for all entries, a cycle after a
+    // register write, which is long before the write is acknowledged.
+    wire [7:0] maximum        = config_window[23:16];
+    wire [7:0] minimum        = config_window[15:8];
+    wire [7:0] initial_window = config_window[7:0];
+    wire [7:0] upper_now      = (maximum < SLOTS) ? maximum : SLOTS;
+    wire [7:0] init_low       = (initial_window < minimum) ? minimum : initial_window;
+
+    reg [7:0] step;
+    reg [7:0] lower;
+    reg [7:0] upper;
+    reg [7:0] init_w;
+    reg       lower_above;
+
+    always @(posedge clk) begin
+        step        <= config_window[31:24];
+        lower       <= minimum;
+        upper       <= upper_now;
+        init_w      <= (init_low > upper_now) ? upper_now : init_low;
+        lower_above <= (minimum > upper_now);
+    end
 
     // ------------------------------------------------------------------------
     // Entry buses
@@ -78,16 +122,99 @@ module spf_stream_table (
     reg [47:0] s0_lba;
     reg [15:0] s0_count;
 
-    wire s0_valid = find_valid;
-
     always @(posedge clk) begin
         s0_lba   <= find_lba;
         s0_count <= find_count;
     end
 
+    wire        low_carry = (s0_count > ~s0_lba[15:0]);
+    wire        over      = (s0_lba[47:45] != 3'd0) | (low_carry & (&s0_lba[44:16]));
+    wire [32:0] s0_high_less;
+    wire        s0_high_borrow;
+
+    spf_adder #(
+        .WIDTH (33)
+    ) u_high_less (
+        .a         (s0_lba[44:12]),
+        .b         ({33{1'b1}}),
+        .carry_in  (1'b0),
+        .sum       (s0_high_less),
+        .carry_out (s0_high_borrow)
+    );
+
     // ------------------------------------------------------------------------
     // Search stage 1: compare in every entry
     // ------------------------------------------------------------------------
+
+    reg        s1_valid;
+    reg [44:0] s1_start;
+    reg [15:0] s1_count;
+    reg [32:0] s1_high_less;
+    reg [32:0] s1_high_more;
+    reg        s1_high_below_top;
+    reg        s1_near_forward;
+    reg [11:0] s1_distance_forward;
+
+    // The compare against the command one stage ahead runs here, a cycle
+    // early, and travels with the command. That command's entry update is
+    // not visible to the entries when this one is compared.
+    wire [32:0] s0_high_more;
+    wire        s0_high_carry;
+
+    spf_adder #(
+        .WIDTH (33)
+    ) u_high_more (
+        .a         (s0_lba[44:12]),
+        .b         (33'd0),
+        .carry_in  (1'b1),
+        .sum       (s0_high_more),
+        .carry_out (s0_high_carry)
+    );
+
+    wire        forward_equal = (s1_start[44:12] == s0_lba[44:12]);
+    wire        forward_next  = s1_high_below_top & (s1_high_more == s0_lba[44:12]);
+    wire        forward_above = (s0_lba[11:0] > s1_start[11:0]);
+    wire        forward_below = (s0_lba[11:0] < s1_start[11:0]);
+    wire        near_forward  = (forward_equal & forward_above) | (forward_next & forward_below);
+    wire [11:0] forward_diff;
+    wire        forward_carry;
+
+    spf_adder #(
+        .WIDTH (12)
+    ) u_forward_diff (
+        .a         (s0_lba[11:0]),
+        .b         (~s1_start[11:0]),
+        .carry_in  (1'b1),
+        .sum       (forward_diff),
+        .carry_out (forward_carry)
+    );
+
+    always @(posedge clk) begin
+        if (reset) begin
+            s1_valid <= 1'b0;
+        end else begin
+            s1_valid <= find_valid & ~over;
+        end
+    end
+
+    // The decrement has no carry out only when the block number is zero.
+    always @(posedge clk) begin
+        s1_start     <= s0_lba[44:0];
+        s1_count     <= s0_count;
+        s1_high_less        <= s0_high_less;
+        s1_high_more        <= s0_high_more;
+        s1_high_below_top   <= ~s0_high_carry;
+        s1_near_forward     <= near_forward;
+        s1_distance_forward <= forward_diff;
+    end
+
+    wire [32:0] find_high         = s1_start[44:12];
+    wire [11:0] find_low          = s1_start[11:0];
+    reg         s1_high_nonzero;
+
+    always @(posedge clk) begin
+        s1_high_nonzero <= s0_high_borrow;
+    end
 
     reg        s2_valid;
     reg [44:0] s2_start;
@@ -95,36 +222,19 @@ module spf_stream_table (
     reg        s2_near_forward;
     reg [11:0] s2_distance_forward;
 
-    wire        low_carry = (s0_count > ~s0_lba[15:0]);
-    wire        over      = (s0_lba[47:45] != 3'd0) | (low_carry & (&s0_lba[44:16]));
-    wire        s1_ok     = s0_valid & ~over;
-
-    wire [32:0] find_high         = s0_lba[44:12];
-    wire [32:0] find_high_less    = find_high - 33'd1;
-    wire        find_high_nonzero = (find_high != 33'd0);
-    wire [11:0] find_low          = s0_lba[11:0];
-
-    // The same compare runs against the command now in stage 2, whose entry
-    // update the entries do not see yet.
-    wire        forward_equal = (s2_start[44:12] == find_high);
-    wire        forward_next  = find_high_nonzero & (s2_start[44:12] == find_high_less);
-    wire [12:0] forward_diff  = {1'b0, find_low} - {1'b0, s2_start[11:0]};
-    wire        near_forward  = (forward_equal & ~forward_diff[12] & (forward_diff[11:0] != 12'd0))
-                              | (forward_next & forward_diff[12]);
-
     always @(posedge clk) begin
         if (reset) begin
             s2_valid <= 1'b0;
         end else begin
-            s2_valid <= s1_ok;
+            s2_valid <= s1_valid;
         end
     end
 
     always @(posedge clk) begin
-        s2_start        <= s0_lba[44:0];
-        s2_count        <= s0_count;
-        s2_near_forward <= near_forward;
-        s2_distance_forward <= forward_diff[11:0];
+        s2_start            <= s1_start;
+        s2_count            <= s1_count;
+        s2_near_forward     <= s1_near_forward;
+        s2_distance_forward <= s1_distance_forward;
     end
 
     // ------------------------------------------------------------------------
@@ -140,18 +250,13 @@ module spf_stream_table (
     reg [15:0] s3_count;
     reg        previous_alloc;
 
-    // The command now in stage 3 is the one just before.
-    wire [31:0] previous_hot       = s3_hot;
-    wire [11:0] previous_distance  = s3_distance;
-    wire        previous_confirmed = s3_newly | s3_predicted;
-
-    // The previous command's entry is judged with the forwarded compare.
-    wire equal_forward     = s2_near_forward & ~previous_alloc & (s2_distance_forward == previous_distance);
-    wire predicted_forward = equal_forward & previous_confirmed;
+    // The command now in stage 3 is the one just before. Its entry's
+    // search fields are written already, its compare is forwarded.
+    wire [31:0] previous_hot  = s3_hot;
+    wire        equal_forward = s2_near_forward & ~previous_alloc & (s2_distance_forward == s3_distance);
 
     wire [31:0]  near_all;
     wire [31:0]  equal_all;
-    wire [31:0]  predicted_all;
     wire [383:0] distance_all;
     wire [31:0]  rank_last;
     wire [31:0]  rank_next_last;
@@ -161,22 +266,21 @@ module spf_stream_table (
         for (e = 0; e < 32; e = e + 1) begin : g_select
             assign near_all[e]              = previous_hot[e] ? s2_near_forward : entry_near[e];
             assign equal_all[e]             = previous_hot[e] ? equal_forward : entry_equal[e];
-            assign predicted_all[e]         = previous_hot[e] ? predicted_forward : (entry_equal[e] & entry_confirmed[e]);
             assign distance_all[e*12 +: 12] = previous_hot[e] ? s2_distance_forward : entry_distance[e*12 +: 12];
             assign rank_last[e]             = (entry_rank[e*5 +: 5] == 5'd31);
             assign rank_next_last[e]        = (entry_rank[e*5 +: 5] == 5'd30);
         end
     endgenerate
 
+    wire [31:0] predicted_all = equal_all & entry_confirmed;
     wire [31:0] invalid       = ~entry_valid;
     wire        has_predicted = |predicted_all;
     wire        has_near      = |near_all;
     wire        has_free      = |invalid;
-    wire        matched       = has_predicted | has_near;
 
-    wire [31:0] pick_predicted = predicted_all & (~predicted_all + 32'd1);
-    wire [31:0] pick_near      = near_all & (~near_all + 32'd1);
-    wire [31:0] pick_free      = invalid & (~invalid + 32'd1);
+    wire [31:0] pick_predicted = first_one(predicted_all);
+    wire [31:0] pick_near      = first_one(near_all);
+    wire [31:0] pick_free      = first_one(invalid);
 
     // The previous command's rank update lands this cycle, so if it took
     // the least recently used entry the next one in line is the victim.
@@ -187,21 +291,27 @@ module spf_stream_table (
                        : has_free ? pick_free
                        : pick_lru;
 
-    reg  [11:0] chosen_distance;
-    integer i;
+    wire [31:0] update = {32{s2_valid}} & chosen;
+    reg  [31:0] pick_hot;
+    reg  [31:0] port_hot;
+    wire        write_next;
+    wire [31:0] pick_hot_next;
+
+    // A near entry without a predicted match is never confirmed, so the
+    // outcome follows from the two picks without the final choice.
+    wire newly     = ~has_predicted & (|(pick_near & equal_all));
+    wire predicted = has_predicted;
+
+    reg [11:0] distance_predicted;
+    reg [11:0] distance_near;
     always @(*) begin
-        chosen_distance = 12'd0;
+        distance_predicted = 12'd0;
+        distance_near      = 12'd0;
         for (i = 0; i < 32; i = i + 1) begin
-            chosen_distance = chosen_distance | (distance_all[i*12 +: 12] & {12{chosen[i]}});
+            distance_predicted = distance_predicted | (distance_all[i*12 +: 12] & {12{pick_predicted[i]}});
+            distance_near      = distance_near | (distance_all[i*12 +: 12] & {12{pick_near[i]}});
         end
     end
-
-    wire chosen_equal     = |(equal_all & chosen);
-    wire chosen_confirmed = |(entry_confirmed & chosen);
-    wire confirm          = matched & chosen_equal;
-    wire newly            = confirm & ~chosen_confirmed;
-    wire predicted        = confirm & chosen_confirmed;
-    wire [31:0] update    = {32{s2_valid}} & chosen;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -217,17 +327,23 @@ module spf_stream_table (
         end
     end
 
+    assign write_next = s2_valid & (newly | has_predicted);
+
     always @(posedge clk) begin
-        previous_alloc <= ~matched;
+        port_hot <= write_next ? update : pick_hot_next;
+    end
+
+    always @(posedge clk) begin
+        previous_alloc <= ~has_near;
         s3_start       <= s2_start;
-        s3_distance    <= chosen_distance;
+        s3_distance    <= has_predicted ? distance_predicted : distance_near;
         s3_count       <= s2_count;
     end
 
     assign confirm_pulse = s3_newly;
 
     // ------------------------------------------------------------------------
-    // Search stage 3: recency and read-ahead position
+    // Search stage 3: recency, and the position read of the command
     // ------------------------------------------------------------------------
 
     reg [4:0] s3_rank;
@@ -238,11 +354,11 @@ module spf_stream_table (
         end
     end
 
+    wire s3_write = s3_newly | s3_predicted;
+
     // One read port for the position fields serves the command update and
-    // the issuer, which waits while a command update needs the port.
-    wire        cmd_write = s3_newly | s3_predicted;
-    reg  [31:0] pick_hot;
-    wire [31:0] port_hot = cmd_write ? s3_hot : pick_hot;
+    // the issuer, which waits while a command needs the port. Its select is
+    // registered beside stage 3.
 
     reg [45:0] port_pos;
     reg [15:0] port_offset;
@@ -258,15 +374,89 @@ module spf_stream_table (
         end
     end
 
-    wire [45:0] target    = {1'b0, s3_start} + {34'd0, s3_distance};
-    wire        caught_up = (port_pos <= {1'b0, s3_start});
-    wire [16:0] length    = {1'b0, s3_count} + 17'd1;
-    wire        restart   = s3_newly | (s3_predicted & caught_up);
-    wire [7:0]  ahead_cut = (length >= {9'd0, port_ahead}) ? 8'd0 : port_ahead - length[7:0];
+    wire [45:0] s3_target;
+    wire [16:0] s3_length;
+    wire        target_carry;
+    wire        length_carry;
 
-    wire [45:0] cmd_pos    = restart ? target : port_pos;
-    wire [15:0] cmd_offset = restart ? 16'd0 : port_offset;
-    wire [7:0]  cmd_ahead  = restart ? 8'd0 : ahead_cut;
+    spf_adder #(
+        .WIDTH (46)
+    ) u_target (
+        .a         ({1'b0, s3_start}),
+        .b         ({34'd0, s3_distance}),
+        .carry_in  (1'b0),
+        .sum       (s3_target),
+        .carry_out (target_carry)
+    );
+
+    spf_adder #(
+        .WIDTH (17)
+    ) u_length (
+        .a         ({1'b0, s3_count}),
+        .b         (17'd0),
+        .carry_in  (1'b1),
+        .sum       (s3_length),
+        .carry_out (length_carry)
+    );
+
+    // ------------------------------------------------------------------------
+    // Search stage 4: position update of the command
+    // ------------------------------------------------------------------------
+
+    reg        c4_write;
+    reg        c4_newly;
+    reg        c4_predicted;
+    reg [31:0] c4_hot;
+    reg [45:0] c4_pos;
+    reg [15:0] c4_offset;
+    reg [7:0]  c4_ahead_cut;
+    reg [45:0] c4_target;
+    reg [16:0] c4_length;
+
+    reg        c4_restart;
+
+    wire       restart   = c4_restart;
+
+    wire [45:0] cmd_pos    = restart ? c4_target : c4_pos;
+    wire [15:0] cmd_offset = restart ? 16'd0 : c4_offset;
+    wire [7:0]  cmd_ahead  = restart ? 8'd0 : c4_ahead_cut;
+
+    // Back-to-back commands of one entry take the position from the update
+    // of the one before, which the entry has not stored yet.
+    wire same_as_c4 = c4_write & (|(s3_hot & c4_hot));
+
+    // The position is caught up when it lies at or below S. The compare
+    // runs on every position the command can see, so that stage 4 only
+    // selects.
+    wire read_caught   = (port_pos <= {1'b0, s3_start});
+    wire target_caught = (c4_target <= {1'b0, s3_start});
+    wire pos_caught    = (c4_pos <= {1'b0, s3_start});
+
+    // issued-ahead count less min(ahead, L), also precomputed
+    wire [7:0] read_cut    = (s3_length >= {9'd0, port_ahead}) ? 8'd0 : port_ahead - s3_length[7:0];
+    wire [7:0] forward_cut = (s3_length >= {9'd0, c4_ahead_cut}) ? 8'd0 : c4_ahead_cut - s3_length[7:0];
+
+    always @(posedge clk) begin
+        if (reset) begin
+            c4_write     <= 1'b0;
+            c4_newly     <= 1'b0;
+            c4_predicted <= 1'b0;
+        end else begin
+            c4_write     <= s3_write;
+            c4_newly     <= s3_newly;
+            c4_predicted <= s3_predicted;
+        end
+    end
+
+    always @(posedge clk) begin
+        c4_hot    <= s3_hot;
+        c4_pos    <= same_as_c4 ? cmd_pos : port_pos;
+        c4_offset <= same_as_c4 ? cmd_offset : port_offset;
+        c4_ahead_cut <= same_as_c4 ? (restart ? 8'd0 : forward_cut) : read_cut;
+        c4_restart <= s3_newly | (s3_predicted & (same_as_c4 ? (restart ? target_caught : pos_caught) : read_caught));
+        c4_target <= s3_target;
+        c4_length <= s3_length;
+    end
 
     // ------------------------------------------------------------------------
     // Read-ahead issuer
@@ -274,88 +464,138 @@ module spf_stream_table (
 
     localparam [1:0] ISSUE_IDLE = 2'd0;
     localparam [1:0] ISSUE_READ = 2'd1;
-    localparam [1:0] ISSUE_HOLD = 2'd2;
+    localparam [1:0] ISSUE_CALC = 2'd2;
+    localparam [1:0] ISSUE_HOLD = 2'd3;
 
     reg [1:0]  issue_state;
     reg [31:0] issue_next;
-    reg [31:0] candidate_hot;
-    reg [1:0]  candidate_gen;
-    reg [2:0]  candidate_slice;
-    reg [41:0] candidate_addr;
+    reg        pick_dirty;
+    reg [45:0] pick_pos;
+    reg [15:0] pick_offset;
+    reg [7:0]  pick_ahead;
+    reg [7:0]  pick_window;
+    reg [15:0] pick_count;
+    reg [16:0] pick_delta;
+    reg [1:0]  pick_gen;
+    reg [4:0]  pick_index;
     reg [45:0] candidate_pos_next;
     reg [15:0] candidate_offset_next;
     reg [7:0]  candidate_ahead_next;
-    reg [4:0]  candidate_stream;
 
-    wire [31:0] eligible       = entry_eligible & {32{config_enable}};
+    wire [31:0] eligible       = entry_eligible;
     wire [31:0] eligible_above = eligible & issue_next;
     wire [31:0] round_from     = (|eligible_above) ? eligible_above : eligible;
-    wire [31:0] round_pick     = round_from & (~round_from + 32'd1);
+    wire [31:0] round_pick     = first_one(round_from);
+    wire [31:0] round_above    = prefix_or({round_pick[30:0], 1'b0});
 
-    reg [15:0] pick_count;
-    reg [11:0] pick_stride;
-    reg [1:0]  pick_gen;
-    reg [1:0]  candidate_gen_now;
+    // read port of the issuer
+    reg [7:0]  read_window;
+    reg [15:0] read_count;
+    reg [11:0] read_stride;
+    reg [1:0]  read_gen;
+    reg [4:0]  read_index;
     reg        candidate_confirmed;
     always @(*) begin
-        pick_count          = 16'd0;
-        pick_stride         = 12'd0;
-        pick_gen            = 2'd0;
-        candidate_gen_now   = 2'd0;
+        read_window         = 8'd0;
+        read_count          = 16'd0;
+        read_stride         = 12'd0;
+        read_gen            = 2'd0;
+        read_index          = 5'd0;
         candidate_confirmed = 1'b0;
         for (i = 0; i < 32; i = i + 1) begin
-            pick_count          = pick_count | (entry_count[i*16 +: 16] & {16{pick_hot[i]}});
-            pick_stride         = pick_stride | (entry_stride[i*12 +: 12] & {12{pick_hot[i]}});
-            pick_gen            = pick_gen | (entry_gen[i*2 +: 2] & {2{pick_hot[i]}});
-            candidate_gen_now   = candidate_gen_now | (entry_gen[i*2 +: 2] & {2{candidate_hot[i]}});
-            candidate_confirmed = candidate_confirmed | (entry_confirmed[i] & candidate_hot[i]);
+            read_window         = read_window | (entry_window[i*8 +: 8]   & {8{pick_hot[i]}});
+            read_count          = read_count  | (entry_count[i*16 +: 16]  & {16{pick_hot[i]}});
+            read_stride         = read_stride | (entry_stride[i*12 +: 12] & {12{pick_hot[i]}});
+            read_gen            = read_gen    | (entry_gen[i*2 +: 2]      & {2{pick_hot[i]}});
+            read_index          = read_index  | (i[4:0] & {5{pick_hot[i]}});
+            candidate_confirmed = candidate_confirmed | (entry_confirmed[i] & pick_hot[i]);
         end
     end
 
-    wire        pick_still = |(pick_hot & eligible);
-    wire        pick_last  = (port_offset == pick_count);
+    // stride less count, the step from the last sector to the next command
+    wire [16:0] read_delta;
+    wire        delta_carry;
 
-    reg [4:0] pick_index;
-    always @(*) begin
-        pick_index = 5'd0;
-        for (i = 0; i < 32; i = i + 1) begin
-            if (pick_hot[i]) begin
-                pick_index = pick_index | i[4:0];
-            end
-        end
-    end
+    spf_adder #(
+        .WIDTH (17)
+    ) u_delta (
+        .a         ({5'd0, read_stride}),
+        .b         (~{1'b0, read_count}),
+        .carry_in  (1'b1),
+        .sum       (read_delta),
+        .carry_out (delta_carry)
+    );
 
-    wire [45:0] pick_after = port_pos - {30'd0, pick_count} + {34'd0, pick_stride};
+    wire [45:0] pick_after;
+    wire [45:0] pick_step;
+    wire        after_carry;
+    wire        step_carry;
 
-    // A command update of the candidate's entry cancels the candidate,
-    // because it may move the position under it.
-    wire candidate_touched = cmd_write & |(s3_hot & candidate_hot);
-    wire candidate_live    = candidate_confirmed & (candidate_gen_now == candidate_gen) & config_enable & ~candidate_touched;
+    spf_adder #(
+        .WIDTH (46)
+    ) u_after (
+        .a         (pick_pos),
+        .b         ({{29{pick_delta[16]}}, pick_delta}),
+        .carry_in  (1'b0),
+        .sum       (pick_after),
+        .carry_out (after_carry)
+    );
 
-    // The position fields have one write bus, so the candidate waits while
-    // a command update writes any entry.
-    assign insert_valid  = (issue_state == ISSUE_HOLD) & candidate_live & ~cmd_write;
-    assign insert_slice  = candidate_slice;
-    assign insert_addr   = candidate_addr;
-    assign insert_stream = candidate_stream;
-    assign insert_gen    = candidate_gen;
+    spf_adder #(
+        .WIDTH (46)
+    ) u_step (
+        .a         (pick_pos),
+        .b         (46'd0),
+        .carry_in  (1'b1),
+        .sum       (pick_step),
+        .carry_out (step_carry)
+    );
+
+    // A command can shorten the entry's length below the offset already
+    // reached, so the end of the predicted command is an inequality.
+    wire pick_last  = (pick_offset >= pick_count);
+    wire pick_room  = (pick_ahead < pick_window) & ~pick_pos[45];
+
+    // A command update of the picked entry between the issuer's read and
+    // its write drops the pick, because it may move the position under it.
+    wire touch_now      = c4_write & (|(c4_hot & pick_hot));
+    wire candidate_live = candidate_confirmed & (read_gen == pick_gen) & config_enable
+                        & ~pick_dirty & ~touch_now;
+
+    // The position fields have one write port, taken first by a command
+    // update. The command in stage 3 reads the position now, so its entry
+    // is not written under it.
+    wire stage3_same = s3_write & (|(s3_hot & pick_hot));
+
+    assign insert_valid  = (issue_state == ISSUE_HOLD) & candidate_live & ~c4_write & ~stage3_same;
+    assign insert_slice  = pick_pos[5:3];
+    assign insert_addr   = {pick_pos[44:6], pick_pos[2:0]};
+    assign insert_stream = pick_index;
+    assign insert_gen    = pick_gen;
 
     always @(posedge clk) begin
         if (reset) begin
             issue_state <= ISSUE_IDLE;
             issue_next  <= 32'hffff_ffff;
+            pick_dirty  <= 1'b0;
         end else begin
             case (issue_state)
                 ISSUE_IDLE: begin
+                    pick_dirty <= 1'b0;
                     if (|eligible) begin
                         issue_state <= ISSUE_READ;
-                        issue_next  <= ~((round_pick << 1) - 32'd1);
+                        issue_next  <= round_above;
                     end
                 end
                 ISSUE_READ: begin
-                    if (~cmd_write) begin
-                        issue_state <= pick_still ? ISSUE_HOLD : ISSUE_IDLE;
+                    if (~s3_write) begin
+                        pick_dirty  <= touch_now;
+                        issue_state <= ISSUE_CALC;
                     end
+                end
+                ISSUE_CALC: begin
+                    pick_dirty  <= pick_dirty | touch_now;
+                    issue_state <= (pick_room & ~pick_dirty & ~touch_now) ? ISSUE_HOLD : ISSUE_IDLE;
                 end
                 default: begin
                     if (insert_taken | ~candidate_live) begin
@@ -366,41 +606,64 @@ module spf_stream_table (
         end
     end
 
+    assign pick_hot_next = (issue_state == ISSUE_IDLE) ? round_pick : pick_hot;
+
     always @(posedge clk) begin
-        if (issue_state == ISSUE_IDLE) begin
-            pick_hot <= round_pick;
+        pick_hot <= pick_hot_next;
+    end
+
+    always @(posedge clk) begin
+        if (issue_state == ISSUE_READ && !s3_write) begin
+            pick_pos    <= port_pos;
+            pick_offset <= port_offset;
+            pick_ahead  <= port_ahead;
+            pick_window <= read_window;
+            pick_count  <= read_count;
+            pick_delta  <= read_delta;
+            pick_gen    <= read_gen;
+            pick_index  <= read_index;
         end
     end
 
     always @(posedge clk) begin
-        if (issue_state == ISSUE_READ && !cmd_write) begin
-            candidate_hot         <= pick_hot;
-            candidate_gen         <= pick_gen;
-            candidate_stream      <= pick_index;
-            candidate_slice       <= port_pos[5:3];
-            candidate_addr        <= {port_pos[44:6], port_pos[2:0]};
-            candidate_pos_next    <= pick_last ? pick_after : port_pos + 46'd1;
-            candidate_offset_next <= pick_last ? 16'd0 : port_offset + 16'd1;
-            candidate_ahead_next  <= port_ahead + 8'd1;
+        if (issue_state == ISSUE_CALC) begin
+            candidate_pos_next    <= pick_last ? pick_after : pick_step;
+            candidate_offset_next <= pick_last ? 16'd0 : pick_offset + 16'd1;
+            candidate_ahead_next  <= pick_ahead + 8'd1;
         end
     end
 
-    wire [45:0] write_pos    = cmd_write ? cmd_pos : candidate_pos_next;
-    wire [15:0] write_offset = cmd_write ? cmd_offset : candidate_offset_next;
-    wire [7:0]  write_ahead  = cmd_write ? cmd_ahead : candidate_ahead_next;
+    wire [45:0] write_pos    = c4_write ? cmd_pos : candidate_pos_next;
+    wire [15:0] write_offset = c4_write ? cmd_offset : candidate_offset_next;
+    wire [7:0]  write_ahead  = c4_write ? cmd_ahead : candidate_ahead_next;
 
     // ------------------------------------------------------------------------
     // Window events, decoded once for all entries
     // ------------------------------------------------------------------------
 
-    wire [255:0] event_hot;
+    // The events are registered once more here, decoded, so that the
+    // depth controller acts a cycle after the link stage.
+    reg [255:0] event_hot;
+    reg [7:0]   event_kind;
+    reg [15:0]  event_gen;
 
     genvar k;
     generate
         for (k = 0; k < 8; k = k + 1) begin : g_event
-            assign event_hot[k*32 +: 32] = ev_valid[k] ? (32'd1 << ev_stream[k*5 +: 5]) : 32'd0;
+            always @(posedge clk) begin
+                if (reset) begin
+                    event_hot[k*32 +: 32] <= 32'd0;
+                end else begin
+                    event_hot[k*32 +: 32] <= ev_valid[k] ? (32'd1 << ev_stream[k*5 +: 5]) : 32'd0;
+                end
+            end
         end
     endgenerate
+
+    always @(posedge clk) begin
+        event_kind <= ev_kind;
+        event_gen  <= ev_gen;
+    end
 
     // ------------------------------------------------------------------------
     // Entries
@@ -415,23 +678,24 @@ module spf_stream_table (
                 .reset             (reset),
                 .scan_en           (scan_en),
                 .find_high         (find_high),
-                .find_high_less    (find_high_less),
-                .find_high_nonzero (find_high_nonzero),
+                .find_high_less    (s1_high_less),
+                .find_high_nonzero (s1_high_nonzero),
                 .find_low          (find_low),
                 .near_q            (entry_near[e]),
                 .equal_q           (entry_equal[e]),
                 .distance_q        (entry_distance[e*12 +: 12]),
                 .update            (update[e]),
-                .alloc             (~matched),
-                .confirm           (confirm),
+                .near_now          (near_all[e]),
+                .equal_now         (equal_all[e]),
+                .distance_now      (distance_all[e*12 +: 12]),
                 .new_start         (s2_start),
                 .new_count         (s2_count),
-                .new_stride        (chosen_distance),
                 .window_init       (init_w),
+                .allocated         (s3_hot[e] & previous_alloc),
                 .touch_valid       (s3_valid),
                 .touched           (s3_hot[e]),
                 .touched_rank      (s3_rank),
-                .pos_write         ((cmd_write & s3_hot[e]) | (insert_taken & candidate_hot[e])),
+                .pos_write         ((c4_write & c4_hot[e]) | (insert_taken & pick_hot[e])),
                 .pos_data          (write_pos),
                 .offset_data       (write_offset),
                 .ahead_data        (write_ahead),
@@ -439,22 +703,24 @@ module spf_stream_table (
                                       event_hot[5*32+e], event_hot[4*32+e],
                                       event_hot[3*32+e], event_hot[2*32+e],
                                       event_hot[1*32+e], event_hot[0*32+e]}),
-                .ev_kind   (ev_kind),
-                .ev_gen    (ev_gen),
-                .step      (step),
-                .lower     (lower),
-                .upper     (upper),
-                .valid     (entry_valid[e]),
-                .confirmed (entry_confirmed[e]),
-                .gen       (entry_gen[e*2 +: 2]),
-                .count     (entry_count[e*16 +: 16]),
-                .stride    (entry_stride[e*12 +: 12]),
-                .pos       (entry_pos[e*46 +: 46]),
-                .offset    (entry_offset[e*16 +: 16]),
-                .ahead     (entry_ahead[e*8 +: 8]),
-                .window    (entry_window[e*8 +: 8]),
-                .rank      (entry_rank[e*5 +: 5]),
-                .eligible  (entry_eligible[e])
+                .ev_kind           (event_kind),
+                .ev_gen            (event_gen),
+                .step              (step),
+                .lower             (lower),
+                .upper             (upper),
+                .lower_above       (lower_above),
+                .valid             (entry_valid[e]),
+                .confirmed         (entry_confirmed[e]),
+                .gen               (entry_gen[e*2 +: 2]),
+                .count             (entry_count[e*16 +: 16]),
+                .stride            (entry_stride[e*12 +: 12]),
+                .pos               (entry_pos[e*46 +: 46]),
+                .offset            (entry_offset[e*16 +: 16]),
+                .ahead             (entry_ahead[e*8 +: 8]),
+                .window            (entry_window[e*8 +: 8]),
+                .rank              (entry_rank[e*5 +: 5]),
+                .enable            (config_enable),
+                .eligible          (entry_eligible[e])
             );
         end
     endgenerate
