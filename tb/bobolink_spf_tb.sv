@@ -1,0 +1,2099 @@
+// ============================================================================
+// bobolink_spf_tb.sv   Self-checking testbench of the Bobolink-SPF top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module bobolink_spf_tb;
+
+    import spf_ref_pkg::*;
+    import spf_tb_pkg::*;
+    import spf_cases_pkg::*;
+
+    localparam byte EXPECT_ANY     = 0;
+    localparam byte EXPECT_HIT     = 1;
+    localparam byte EXPECT_MISS    = 2;
+    localparam byte EXPECT_LATE    = 3;
+    localparam byte EXPECT_PREDICT = 4;
+
+    localparam int RESPONSE_OKAY    = 0;
+    localparam int RESPONSE_ERROR   = 1;
+    localparam int RESPONSE_ABORTED = 2;
+
+    // ========================================================================
+    // Clocks and resets
+    // ========================================================================
+
+    real  clk_period_ns;
+    real  hclk_period_ns;
+    logic clk;
+    logic hclk;
+    logic rst_n;
+    logic hresetn;
+
+    // Reset pins driven through events
+    // The simulator does not re-evaluate the design's logic on a module
+    // variable written from a class task, so the sequences raise an event
+    // and a module process drives the pin.
+    logic rst_n_next;
+    logic hresetn_next;
+    event rst_n_event;
+    event hresetn_event;
+
+    always @(rst_n_event) rst_n = rst_n_next;
+    always @(hresetn_event) hresetn = hresetn_next;
+    longint watchdog_cycles;
+
+    initial begin
+        clk_period_ns = 0.851;
+        hclk_period_ns = 2.0;
+        if ($value$plusargs("period_ns=%f", clk_period_ns)) begin
+        end
+        clk = 1'b0;
+        hclk = 1'b0;
+    end
+
+    // the high phase is rounded to the picosecond, so the period stays exact
+    initial begin
+        real high;
+        #0.001;
+        high = $floor(clk_period_ns * 500.0 + 0.5) / 1000.0;
+        forever begin
+            #(clk_period_ns - high) clk = 1'b1;
+            #(high) clk = 1'b0;
+        end
+    end
+
+    // hclk starts at a phase that no multiple of either period reaches
+    initial begin
+        #0.377;
+        forever begin
+            #(hclk_period_ns / 2.0) hclk = ~hclk;
+        end
+    end
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (cycle > watchdog_cycles) begin
+            fail($sformatf("watchdog: run still busy after %0d cycles", watchdog_cycles));
+            $display("BENCH FAIL %s: watchdog", run_name);
+            $finish;
+        end
+    end
+
+    // ========================================================================
+    // Ports
+    // ========================================================================
+
+    logic         scan_en;
+    logic [63:0]  scan_in;
+    wire  [63:0]  scan_out;
+
+    logic         hc_valid;
+    wire          hc_ready;
+    logic [2:0]   hc_opcode;
+    logic [47:0]  hc_lba;
+    logic [15:0]  hc_count;
+    logic [12:0]  hc_tag;
+    wire          hc_link_up;
+
+    wire          hd_valid;
+    logic         hd_ready;
+    wire  [127:0] hd_data;
+    wire  [12:0]  hd_tag;
+    wire  [15:0]  hd_sector;
+    wire          hd_last;
+
+    wire          mf_valid;
+    logic         mf_ready;
+    wire  [47:0]  mf_lba;
+    wire  [12:0]  mf_tag;
+    wire  [2:0]   mf_count;
+
+    wire  [7:0]   ra_valid;
+    wire  [7:0]   ra_ready;
+    wire  [5:0]   ra_slot  [8];
+    wire  [41:0]  ra_addr  [8];
+    wire  [7:0]   fl_valid;
+    wire  [5:0]   fl_slot  [8];
+    wire  [127:0] fl_data  [8];
+    wire  [7:0]   fl_last;
+    wire  [7:0]   fl_error;
+    wire  [7:0]   fl_credit;
+    wire  [7:0]   link_up;
+
+    logic         ahb_hsel;
+    logic [11:0]  ahb_haddr;
+    logic [1:0]   ahb_htrans;
+    logic         ahb_hwrite;
+    logic [2:0]   ahb_hsize;
+    logic [31:0]  ahb_hwdata;
+    wire          ahb_hready;
+    wire  [31:0]  ahb_hrdata;
+    wire          ahb_hreadyout;
+    wire          ahb_hresp;
+
+    // one slave on the bus
+    assign ahb_hready = ahb_hreadyout;
+
+    // ========================================================================
+    // Design under test
+    // ========================================================================
+
+    bobolink_spf dut (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .hclk           (hclk),
+        .hresetn        (hresetn),
+        .scan_en        (scan_en),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out),
+        .hc_valid       (hc_valid),
+        .hc_ready       (hc_ready),
+        .hc_opcode      (hc_opcode),
+        .hc_lba         (hc_lba),
+        .hc_count       (hc_count),
+        .hc_tag         (hc_tag),
+        .hc_link_up     (hc_link_up),
+        .hd_valid       (hd_valid),
+        .hd_ready       (hd_ready),
+        .hd_data        (hd_data),
+        .hd_tag         (hd_tag),
+        .hd_sector      (hd_sector),
+        .hd_last        (hd_last),
+        .mf_valid       (mf_valid),
+        .mf_ready       (mf_ready),
+        .mf_lba         (mf_lba),
+        .mf_tag         (mf_tag),
+        .mf_count       (mf_count),
+        .be0_ra_valid   (ra_valid[0]),
+        .be0_ra_ready   (ra_ready[0]),
+        .be0_ra_slot    (ra_slot[0]),
+        .be0_ra_addr    (ra_addr[0]),
+        .be0_fl_valid   (fl_valid[0]),
+        .be0_fl_slot    (fl_slot[0]),
+        .be0_fl_data    (fl_data[0]),
+        .be0_fl_last    (fl_last[0]),
+        .be0_fl_error   (fl_error[0]),
+        .be0_fl_credit  (fl_credit[0]),
+        .be0_link_up    (link_up[0]),
+        .be1_ra_valid   (ra_valid[1]),
+        .be1_ra_ready   (ra_ready[1]),
+        .be1_ra_slot    (ra_slot[1]),
+        .be1_ra_addr    (ra_addr[1]),
+        .be1_fl_valid   (fl_valid[1]),
+        .be1_fl_slot    (fl_slot[1]),
+        .be1_fl_data    (fl_data[1]),
+        .be1_fl_last    (fl_last[1]),
+        .be1_fl_error   (fl_error[1]),
+        .be1_fl_credit  (fl_credit[1]),
+        .be1_link_up    (link_up[1]),
+        .be2_ra_valid   (ra_valid[2]),
+        .be2_ra_ready   (ra_ready[2]),
+        .be2_ra_slot    (ra_slot[2]),
+        .be2_ra_addr    (ra_addr[2]),
+        .be2_fl_valid   (fl_valid[2]),
+        .be2_fl_slot    (fl_slot[2]),
+        .be2_fl_data    (fl_data[2]),
+        .be2_fl_last    (fl_last[2]),
+        .be2_fl_error   (fl_error[2]),
+        .be2_fl_credit  (fl_credit[2]),
+        .be2_link_up    (link_up[2]),
+        .be3_ra_valid   (ra_valid[3]),
+        .be3_ra_ready   (ra_ready[3]),
+        .be3_ra_slot    (ra_slot[3]),
+        .be3_ra_addr    (ra_addr[3]),
+        .be3_fl_valid   (fl_valid[3]),
+        .be3_fl_slot    (fl_slot[3]),
+        .be3_fl_data    (fl_data[3]),
+        .be3_fl_last    (fl_last[3]),
+        .be3_fl_error   (fl_error[3]),
+        .be3_fl_credit  (fl_credit[3]),
+        .be3_link_up    (link_up[3]),
+        .be4_ra_valid   (ra_valid[4]),
+        .be4_ra_ready   (ra_ready[4]),
+        .be4_ra_slot    (ra_slot[4]),
+        .be4_ra_addr    (ra_addr[4]),
+        .be4_fl_valid   (fl_valid[4]),
+        .be4_fl_slot    (fl_slot[4]),
+        .be4_fl_data    (fl_data[4]),
+        .be4_fl_last    (fl_last[4]),
+        .be4_fl_error   (fl_error[4]),
+        .be4_fl_credit  (fl_credit[4]),
+        .be4_link_up    (link_up[4]),
+        .be5_ra_valid   (ra_valid[5]),
+        .be5_ra_ready   (ra_ready[5]),
+        .be5_ra_slot    (ra_slot[5]),
+        .be5_ra_addr    (ra_addr[5]),
+        .be5_fl_valid   (fl_valid[5]),
+        .be5_fl_slot    (fl_slot[5]),
+        .be5_fl_data    (fl_data[5]),
+        .be5_fl_last    (fl_last[5]),
+        .be5_fl_error   (fl_error[5]),
+        .be5_fl_credit  (fl_credit[5]),
+        .be5_link_up    (link_up[5]),
+        .be6_ra_valid   (ra_valid[6]),
+        .be6_ra_ready   (ra_ready[6]),
+        .be6_ra_slot    (ra_slot[6]),
+        .be6_ra_addr    (ra_addr[6]),
+        .be6_fl_valid   (fl_valid[6]),
+        .be6_fl_slot    (fl_slot[6]),
+        .be6_fl_data    (fl_data[6]),
+        .be6_fl_last    (fl_last[6]),
+        .be6_fl_error   (fl_error[6]),
+        .be6_fl_credit  (fl_credit[6]),
+        .be6_link_up    (link_up[6]),
+        .be7_ra_valid   (ra_valid[7]),
+        .be7_ra_ready   (ra_ready[7]),
+        .be7_ra_slot    (ra_slot[7]),
+        .be7_ra_addr    (ra_addr[7]),
+        .be7_fl_valid   (fl_valid[7]),
+        .be7_fl_slot    (fl_slot[7]),
+        .be7_fl_data    (fl_data[7]),
+        .be7_fl_last    (fl_last[7]),
+        .be7_fl_error   (fl_error[7]),
+        .be7_fl_credit  (fl_credit[7]),
+        .be7_link_up    (link_up[7]),
+        .ahb_hsel       (ahb_hsel),
+        .ahb_haddr      (ahb_haddr),
+        .ahb_htrans     (ahb_htrans),
+        .ahb_hwrite     (ahb_hwrite),
+        .ahb_hsize      (ahb_hsize),
+        .ahb_hwdata     (ahb_hwdata),
+        .ahb_hready     (ahb_hready),
+        .ahb_hrdata     (ahb_hrdata),
+        .ahb_hreadyout  (ahb_hreadyout),
+        .ahb_hresp      (ahb_hresp)
+    );
+
+    // ========================================================================
+    // Back ends
+    // ========================================================================
+
+    logic checks_on;
+
+    for (genvar n = 0; n < 8; n++) begin : gen_backend
+        spf_backend #(.INDEX(n)) u_backend (
+            .clk          (clk),
+            .core_reset_n (rst_n),
+            .checks_on    (checks_on),
+            .ra_valid     (ra_valid[n]),
+            .ra_ready     (ra_ready[n]),
+            .ra_slot      (ra_slot[n]),
+            .ra_addr      (ra_addr[n]),
+            .fl_valid     (fl_valid[n]),
+            .fl_slot      (fl_slot[n]),
+            .fl_data      (fl_data[n]),
+            .fl_last      (fl_last[n]),
+            .fl_error     (fl_error[n]),
+            .fl_credit    (fl_credit[n]),
+            .link_up      (link_up[n])
+        );
+    end
+
+    // read-ahead requests against the stream model
+    spf_stream_table model;
+
+    always @(posedge clk) begin
+        logic [47:0] lba;
+        if (checks_on && rst_n) begin
+            for (int n = 0; n < 8; n++) begin
+                if (ra_valid[n] && ra_ready[n]) begin
+                    lba = rebuild_lba(ra_addr[n], n);
+                    if (!model.read_ahead_allowed(lba)) begin
+                        fail($sformatf("back end %0d: read-ahead of LBA %h belongs to no predicted command", n, lba));
+                    end
+                end
+            end
+        end
+    end
+
+    // ========================================================================
+    // Scoreboard
+    // ========================================================================
+
+    class command_record;
+        logic [2:0]  opcode;
+        logic [47:0] lba;
+        int unsigned length;
+        int unsigned remaining;
+        bit          whole;
+        bit          exact_runs;
+        longint      accepted;
+        longint      first_data;
+        longint      last_data;
+        int          phase;
+        byte         expect_of[];
+        bit          done[];
+        int          slot_of[];
+        run_t        runs[$];
+    endclass
+
+    typedef struct {
+        logic [2:0]  opcode;
+        logic [47:0] lba;
+        logic [15:0] count;
+        logic [12:0] tag;
+        byte         expect_kind;
+        int          phase;
+    } host_command_t;
+
+    command_record   commands[int];
+    int              latency_of[int];
+    int unsigned     streams_base;
+    host_command_t   host_queue[$];
+    logic [12:0]     next_tag;
+    int              host_max_live;
+    int              hd_ready_percent;
+    int              hd_budget;
+    int              mf_ready_percent;
+    byte             default_expect;
+
+    int unsigned     count_cmd_read;
+    int unsigned     count_cmd_inval;
+    int unsigned     count_cmd_other;
+    int unsigned     count_sectors_hd;
+    int unsigned     count_sectors_mf;
+    int unsigned     count_late_predicted;
+    longint          accept_cycles[$];
+    int              accept_phase[$];
+    longint          last_accept_cycle;
+    longint          core_activity;
+
+    function automatic void host_counts_clear();
+        count_cmd_read = 0;
+        count_cmd_inval = 0;
+        count_cmd_other = 0;
+        count_sectors_hd = 0;
+        count_sectors_mf = 0;
+        count_late_predicted = 0;
+    endfunction
+
+    function automatic bit tag_in_use(logic [12:0] tag);
+        if (commands.exists(int'(tag))) return 1;
+        foreach (host_queue[i]) begin
+            if (host_queue[i].tag == tag) return 1;
+        end
+        return 0;
+    endfunction
+
+    function automatic logic [12:0] push_command(logic [2:0] opcode, logic [47:0] lba, int count,
+                                                 byte expect_kind, int phase);
+        host_command_t command;
+        while (tag_in_use(next_tag)) next_tag++;
+        command.opcode = opcode;
+        command.lba = lba;
+        command.count = count[15:0];
+        command.tag = next_tag;
+        command.expect_kind = expect_kind;
+        command.phase = phase;
+        host_queue.push_back(command);
+        next_tag++;
+        return command.tag;
+    endfunction
+
+    function automatic logic [12:0] push_read(logic [47:0] lba, int count, byte expect_kind = EXPECT_ANY,
+                                              int phase = 0);
+        return push_command(OP_READ, lba, count, expect_kind, phase);
+    endfunction
+
+    function automatic void push_invalidate(logic [47:0] lba, int count);
+        void'(push_command(OP_INVALIDATE, lba, count, EXPECT_ANY, 0));
+    endfunction
+
+    // outcome of one sector as the mirror predicts it, and the slot it uses
+    function automatic byte predict_sector(logic [47:0] lba, output int slot_key);
+        int n;
+        int s;
+        slot_key = -1;
+        n = owner_slice(lba);
+        s = mirror_find(lba);
+        if (s < 0) return EXPECT_MISS;
+        slot_key = n * 64 + s;
+        slot_reads[n][s]++;
+        if (slot_state[n][s] == SLOT_VALID) begin
+            slot_used[n][s] = 1;
+            return EXPECT_HIT;
+        end
+        count_late_predicted++;
+        return EXPECT_LATE;
+    endfunction
+
+    function automatic void accept_command(host_command_t request);
+        command_record record;
+        int            slot_key;
+        byte           kind;
+
+        last_accept_cycle = cycle;
+        core_activity++;
+        if (verbose) $display("[%0d] accept tag %0d op %0d LBA %h count %0d", cycle, request.tag, request.opcode,
+                              request.lba, request.count);
+        accept_cycles.push_back(cycle);
+        accept_phase.push_back(request.phase);
+
+        case (request.opcode)
+            OP_READ: count_cmd_read++;
+            OP_INVALIDATE: count_cmd_inval++;
+            default: count_cmd_other++;
+        endcase
+
+        if (request.opcode == OP_INVALIDATE) begin
+            mirror_invalidate(request.lba, int'(request.count) + 1);
+            return;
+        end
+        if (request.opcode != OP_READ && request.opcode != OP_READ_FUA) return;
+
+        record = new();
+        record.opcode = request.opcode;
+        record.lba = request.lba;
+        record.length = int'(request.count) + 1;
+        record.remaining = record.length;
+        record.whole = request.opcode == OP_READ_FUA || !range_buffered(request.lba, record.length);
+        record.accepted = cycle;
+        record.first_data = -1;
+        record.last_data = -1;
+        record.phase = request.phase;
+        record.expect_of = new[record.length];
+        record.done = new[record.length];
+        record.slot_of = new[record.length];
+        record.exact_runs = 1;
+
+        if (request.opcode == OP_READ && !record.whole) begin
+            void'(model.read(request.lba, record.length));
+        end
+
+        for (int unsigned i = 0; i < record.length; i++) begin
+            kind = request.expect_kind;
+            slot_key = -1;
+            if (record.whole) kind = EXPECT_MISS;
+            else if (kind == EXPECT_PREDICT) kind = predict_sector(request.lba + 48'(i), slot_key);
+            if (kind == EXPECT_ANY) record.exact_runs = 0;
+            record.expect_of[i] = kind;
+            record.slot_of[i] = slot_key;
+            record.done[i] = 0;
+        end
+        commands[int'(request.tag)] = record;
+    endfunction
+
+    function automatic void mark_used(logic [47:0] lba);
+        int s;
+        s = mirror_find(lba);
+        if (s >= 0) slot_used[owner_slice(lba)][s] = 1;
+    endfunction
+
+    function automatic void release_slot(command_record record, int unsigned index);
+        int key;
+        key = record.slot_of[index];
+        if (key >= 0 && slot_reads[key / 64][key % 64] > 0) slot_reads[key / 64][key % 64]--;
+    endfunction
+
+    function automatic void check_runs(int tag, command_record record);
+        bit   missed[$];
+        run_t expected[$];
+        run_t observed[$];
+        bit   found;
+        for (int unsigned i = 0; i < record.length; i++) missed.push_back(record.expect_of[i] == EXPECT_MISS);
+        expected_runs(record.lba, record.length, record.whole, missed, expected);
+        foreach (record.runs[r]) begin
+            if (record.runs[r].count == 1 && record.expect_of[record.runs[r].index] == EXPECT_LATE) continue;
+            observed.push_back(record.runs[r]);
+        end
+        if (observed.size() != expected.size()) begin
+            fail($sformatf("tag %0d (LBA %h, %0d sectors): %0d miss runs on mf_, expected %0d",
+                           tag, record.lba, record.length, observed.size(), expected.size()));
+            return;
+        end
+        foreach (expected[e]) begin
+            found = 0;
+            foreach (observed[o]) begin
+                if (observed[o] == expected[e]) found = 1;
+            end
+            if (!found) begin
+                fail($sformatf("tag %0d (LBA %h): expected miss run at index %0d of %0d sectors not seen",
+                               tag, record.lba, expected[e].index, expected[e].count));
+            end
+        end
+    endfunction
+
+    function automatic void sector_finished(int tag, command_record record, int unsigned index);
+        record.done[index] = 1;
+        release_slot(record, index);
+        record.remaining--;
+        if (record.remaining == 0) begin
+            if (record.exact_runs) check_runs(tag, record);
+            commands.delete(tag);
+        end
+    endfunction
+
+    function automatic int live_commands();
+        return commands.size();
+    endfunction
+
+    // ========================================================================
+    // Host command driver
+    // ========================================================================
+
+    bit host_enable;
+    bit host_junk;
+
+    always @(posedge clk) begin
+        bit offered;
+        offered = hc_valid;
+        if (offered && hc_ready && host_queue.size() > 0) begin
+            if (!rst_n) fail("hc_ accepted a command while rst_n is low");
+            accept_command(host_queue[0]);
+            void'(host_queue.pop_front());
+            offered = 0;
+        end
+        if (!offered) begin
+            if (host_enable && host_queue.size() > 0 && (host_max_live == 0 || live_commands() < host_max_live)) begin
+                hc_valid <= 1'b1;
+                hc_opcode <= host_queue[0].opcode;
+                hc_lba <= host_queue[0].lba;
+                hc_count <= host_queue[0].count;
+                hc_tag <= host_queue[0].tag;
+            end else begin
+                hc_valid <= host_junk ? 1'($urandom) : 1'b0;
+                hc_opcode <= 3'($urandom);
+                hc_lba <= {$urandom, $urandom};
+                hc_count <= 16'($urandom);
+                hc_tag <= 13'($urandom);
+            end
+        end
+        hd_ready <= int'($urandom_range(99)) < hd_ready_percent && hd_budget != 0;
+        mf_ready <= int'($urandom_range(99)) < mf_ready_percent;
+    end
+
+    // ========================================================================
+    // Host data monitor
+    // ========================================================================
+
+    bit          hd_busy;
+    int          hd_current_tag;
+    int unsigned hd_current_index;
+    int          hd_beat;
+    logic        hd_held;
+    logic [127:0] hd_held_data;
+    logic [12:0] hd_held_tag;
+    logic [15:0] hd_held_sector;
+    logic        hd_held_last;
+    longint      hd_beat_count;
+    longint      hd_phase_beats[4];
+    longint      hd_phase_first[4];
+    longint      hd_phase_last[4];
+
+    always @(posedge clk) begin
+        command_record record;
+        logic [47:0]   lba;
+
+        if (checks_on && rst_n) begin
+            if (hd_held) begin
+                if (!hd_valid) fail("hd_valid fell before the transfer");
+                else if (hd_data != hd_held_data || hd_tag != hd_held_tag || hd_sector != hd_held_sector ||
+                         hd_last != hd_held_last) fail("hd_ fields changed before the transfer");
+            end
+
+            if (hd_valid && commands.exists(int'(hd_tag))) begin
+                record = commands[int'(hd_tag)];
+                if (record.first_data < 0) begin
+                    record.first_data = cycle - 1;
+                    latency_of[int'(hd_tag)] = int'(record.first_data - record.accepted);
+                end
+            end
+
+            if (hd_valid && hd_ready) begin
+                hd_beat_count++;
+                core_activity++;
+                if (hd_budget > 0) hd_budget--;
+                if (!hd_busy) begin
+                    if (verbose) $display("[%0d] hd_ tag %0d sector %0d", cycle, hd_tag, hd_sector);
+                    if (!commands.exists(int'(hd_tag))) begin
+                        fail($sformatf("hd_ sector with tag %0d, which no live command has", hd_tag));
+                        hd_current_tag = -1;
+                    end else begin
+                        record = commands[int'(hd_tag)];
+                        hd_current_tag = int'(hd_tag);
+                        hd_current_index = int'(hd_sector);
+                        if (record.opcode != OP_READ || record.whole) begin
+                            fail($sformatf("tag %0d: sector on hd_ for a command that is forwarded whole", hd_tag));
+                        end else if (hd_current_index >= record.length) begin
+                            fail($sformatf("tag %0d: hd_sector %0d beyond the command's %0d sectors",
+                                           hd_tag, hd_sector, record.length));
+                            hd_current_tag = -1;
+                        end else if (record.done[hd_current_index]) begin
+                            fail($sformatf("tag %0d: sector %0d returned a second time", hd_tag, hd_sector));
+                        end else if (record.expect_of[hd_current_index] == EXPECT_MISS) begin
+                            fail($sformatf("tag %0d: sector %0d (LBA %h) returned on hd_, expected a miss",
+                                           hd_tag, hd_sector, record.lba + 48'(hd_current_index)));
+                        end
+                    end
+                    hd_busy = 1;
+                    hd_beat = 0;
+                end else if (int'(hd_tag) != hd_current_tag || int'(hd_sector) != hd_current_index) begin
+                    fail($sformatf("beat %0d of tag %0d sector %0d carries tag %0d sector %0d",
+                                   hd_beat, hd_current_tag, hd_current_index, hd_tag, hd_sector));
+                end
+
+                if (hd_current_tag >= 0 && commands.exists(hd_current_tag)) begin
+                    record = commands[hd_current_tag];
+                    lba = record.lba + 48'(hd_current_index);
+                    if (hd_data != sector_pattern(lba, hd_beat)) begin
+                        fail($sformatf("tag %0d sector %0d (LBA %h) beat %0d: data %h, expected %h", hd_current_tag,
+                                       hd_current_index, lba, hd_beat, hd_data, sector_pattern(lba, hd_beat)));
+                    end
+                    if (hd_phase_first[record.phase] < 0) hd_phase_first[record.phase] = cycle;
+                    hd_phase_last[record.phase] = cycle;
+                    hd_phase_beats[record.phase]++;
+                end
+                if (hd_last != (hd_beat == 31)) begin
+                    fail($sformatf("tag %0d sector %0d: hd_last is %0d on beat %0d",
+                                   hd_current_tag, hd_current_index, hd_last, hd_beat));
+                end
+
+                hd_beat++;
+                if (hd_beat == 32) begin
+                    hd_busy = 0;
+                    if (hd_current_tag >= 0 && commands.exists(hd_current_tag)) begin
+                        record = commands[hd_current_tag];
+                        if (!record.done[hd_current_index]) begin
+                            mark_used(record.lba + 48'(hd_current_index));
+                            count_sectors_hd++;
+                            record.last_data = cycle;
+                            sector_finished(hd_current_tag, record, hd_current_index);
+                        end
+                    end
+                end
+            end
+        end
+        hd_held = hd_valid && !hd_ready && rst_n;
+        hd_held_data = hd_data;
+        hd_held_tag = hd_tag;
+        hd_held_sector = hd_sector;
+        hd_held_last = hd_last;
+    end
+
+    // ========================================================================
+    // Miss forward monitor
+    // ========================================================================
+
+    logic        mf_held;
+    logic [47:0] mf_held_lba;
+    logic [12:0] mf_held_tag;
+    logic [2:0]  mf_held_count;
+    longint      mf_transfers;
+
+    always @(posedge clk) begin
+        command_record record;
+        logic [47:0]   offset;
+        int unsigned   index;
+        int unsigned   size;
+        run_t          run;
+
+        if (checks_on && rst_n) begin
+            if (mf_held) begin
+                if (!mf_valid) fail("mf_valid fell before the transfer");
+                else if (mf_lba != mf_held_lba || mf_tag != mf_held_tag || mf_count != mf_held_count) begin
+                    fail("mf_ fields changed before the transfer");
+                end
+            end
+
+            if (mf_valid && mf_ready) begin
+                mf_transfers++;
+                core_activity++;
+                if (verbose) $display("[%0d] mf_ tag %0d LBA %h count %0d", cycle, mf_tag, mf_lba, mf_count);
+                size = int'(mf_count) + 1;
+                if (!commands.exists(int'(mf_tag))) begin
+                    fail($sformatf("mf_ run with tag %0d, which no live command has (LBA %h)", mf_tag, mf_lba));
+                end else begin
+                    record = commands[int'(mf_tag)];
+                    offset = mf_lba - record.lba;
+                    index = int'(offset[31:0]);
+                    if (offset >= 48'(record.length) || index + size > record.length) begin
+                        fail($sformatf("tag %0d: mf_ run at LBA %h of %0d sectors lies outside the command at %h of %0d",
+                                       mf_tag, mf_lba, size, record.lba, record.length));
+                    end else begin
+                        if (record.whole && (index % 8 != 0 || size != ((record.length - index > 8) ? 8 : record.length - index))) begin
+                            fail($sformatf("tag %0d: forwarded command sent as run at index %0d of %0d sectors",
+                                           mf_tag, index, size));
+                        end
+                        if (!record.whole && issue_group(record.lba, index) != issue_group(record.lba, index + size - 1)) begin
+                            fail($sformatf("tag %0d: run at index %0d of %0d sectors crosses an issue group",
+                                           mf_tag, index, size));
+                        end
+                        run.index = index;
+                        run.count = size;
+                        record.runs.push_back(run);
+                        for (int unsigned i = index; i < index + size; i++) begin
+                            if (record.done[i]) begin
+                                fail($sformatf("tag %0d: sector %0d forwarded after it had left", mf_tag, i));
+                            end else begin
+                                if (record.expect_of[i] == EXPECT_HIT) begin
+                                    fail($sformatf("tag %0d: sector %0d (LBA %h) forwarded, expected a hit",
+                                                   mf_tag, i, record.lba + 48'(i)));
+                                end
+                                if (record.expect_of[i] == EXPECT_LATE && size != 1) begin
+                                    fail($sformatf("tag %0d: parked sector %0d forwarded in a run of %0d",
+                                                   mf_tag, i, size));
+                                end
+                                count_sectors_mf++;
+                                sector_finished(int'(mf_tag), record, i);
+                                if (!commands.exists(int'(mf_tag))) break;
+                            end
+                        end
+                    end
+                end
+            end
+        end
+        mf_held = mf_valid && !mf_ready && rst_n;
+        mf_held_lba = mf_lba;
+        mf_held_tag = mf_tag;
+        mf_held_count = mf_count;
+    end
+
+    // ========================================================================
+    // Outputs while the core is in reset
+    // ========================================================================
+
+    task automatic check_core_outputs_low(string where);
+        if (hc_ready !== 1'b0 || hd_valid !== 1'b0 || mf_valid !== 1'b0 || hc_link_up !== 1'b0 ||
+            ra_valid !== 8'h00 || fl_credit !== 8'h00 || link_up !== 8'h00) begin
+            fail($sformatf("%s: core outputs not low in reset (hc_ready %b hd_valid %b mf_valid %b hc_link_up %b ra_valid %b fl_credit %b link_up %b)",
+                           where, hc_ready, hd_valid, mf_valid, hc_link_up, ra_valid, fl_credit, link_up));
+        end
+    endtask
+
+    always @(posedge clk) begin
+        if (checks_on && !rst_n) check_core_outputs_low("core reset");
+    end
+
+    always @(negedge rst_n) begin
+        if (checks_on) begin
+            #0.001;
+            check_core_outputs_low("edge of rst_n");
+        end
+    end
+
+    // ========================================================================
+    // AHB-Lite master
+    // ========================================================================
+
+    logic master_sync1;
+    logic master_sync2;
+    bit   ahb_checks;
+
+    always @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            master_sync1 <= 1'b0;
+            master_sync2 <= 1'b0;
+        end else begin
+            master_sync1 <= 1'b1;
+            master_sync2 <= master_sync1;
+        end
+    end
+
+    always @(posedge hclk) begin
+        if (ahb_checks && !hresetn && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+            fail($sformatf("fabric reset: hreadyout %b hresp %b, expected 1 and 0", ahb_hreadyout, ahb_hresp));
+        end
+    end
+
+    always @(negedge hresetn) begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+    end
+
+    // One process runs every transfer, and tests hand it requests, so that
+    // the transfer code is not copied into each caller. Responses are sampled
+    // at the edge and the bus is driven 100 ps after it, because the
+    // simulator runs the nonblocking assignments of a task as blocking ones.
+    bit          request_pending;
+    bit          request_write;
+    logic [11:0] request_address;
+    logic [31:0] request_wdata;
+    logic [2:0]  request_size;
+    logic [1:0]  request_trans;
+    logic [31:0] request_rdata;
+    int          request_response;
+
+    initial begin
+        int  waits;
+        bit  error_seen;
+        bit  stop;
+
+        request_pending = 0;
+        forever begin
+            wait (request_pending);
+            request_rdata = 'x;
+            request_response = RESPONSE_ABORTED;
+            stop = 0;
+            @(posedge hclk);
+            while (!(hresetn && master_sync1)) @(posedge hclk);
+            #0.1;
+            ahb_hsel = 1'b1;
+            ahb_haddr = request_address;
+            ahb_htrans = request_trans;
+            ahb_hwrite = request_write;
+            ahb_hsize = request_size;
+
+            // address phase
+            waits = 0;
+            do begin
+                @(posedge hclk);
+                if (!hresetn) stop = 1;
+                waits++;
+                if (waits > 400) begin
+                    fail($sformatf("AHB address phase at %h never accepted", request_address));
+                    stop = 1;
+                end
+            end while (!stop && !ahb_hreadyout);
+
+            // data phase
+            if (!stop) begin
+                #0.1;
+                ahb_hsel = 1'b0;
+                ahb_htrans = 2'b00;
+                ahb_haddr = 12'($urandom);
+                ahb_hwdata = request_wdata;
+                waits = 0;
+                error_seen = 0;
+                forever begin
+                    @(posedge hclk);
+                    if (!hresetn) begin
+                        stop = 1;
+                        break;
+                    end
+                    if (ahb_hreadyout) break;
+                    if (ahb_hresp) error_seen = 1;
+                    else if (error_seen) fail($sformatf("AHB %h: hresp fell during the ERROR response", request_address));
+                    waits++;
+                    if (waits > 400) begin
+                        fail($sformatf("AHB data phase at %h never completed", request_address));
+                        stop = 1;
+                        break;
+                    end
+                end
+            end
+
+            if (!stop) begin
+                if (ahb_hresp && !error_seen) fail($sformatf("AHB %h: one-cycle ERROR response", request_address));
+                if (!ahb_hresp && error_seen) fail($sformatf("AHB %h: ERROR response completed as OKAY", request_address));
+                if (request_trans[1] == 1'b0 && (waits != 0 || ahb_hresp)) begin
+                    fail($sformatf("AHB %h: IDLE or BUSY transfer got %0d wait states, hresp %b",
+                                   request_address, waits, ahb_hresp));
+                end
+                request_rdata = ahb_hrdata;
+                request_response = ahb_hresp ? RESPONSE_ERROR : RESPONSE_OKAY;
+                #0.1;
+                ahb_hwdata = $urandom;
+            end
+            request_pending = 0;
+        end
+    end
+
+    // Sequences run as methods of one object, which the simulator keeps as
+    // single routines instead of copying them into every caller.
+    class run_sequence;
+
+        task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                    input logic [2:0] size, input logic [1:0] trans,
+                                    output logic [31:0] rdata, output int response);
+            request_write = write;
+            request_address = address;
+            request_wdata = wdata;
+            request_size = size;
+            request_trans = trans;
+            request_pending = 1;
+            wait (!request_pending);
+            rdata = request_rdata;
+            response = request_response;
+        endtask
+
+        task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, output int response);
+            ahb_transfer(1'b0, address, 32'd0, 3'b010, 2'b10, data, response);
+        endtask
+
+        task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, output int response);
+            logic [31:0] unused;
+            ahb_transfer(1'b1, address, data, 3'b010, 2'b10, unused, response);
+        endtask
+
+        task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+            int response;
+            ahb_write(address, data, response);
+            if (response != RESPONSE_OKAY) begin
+                fail($sformatf("AHB write of %h to %h: response %0d", data, address, response));
+            end
+            if (address == REG_WINDOW) model.set_window_register(data);
+            if (address == REG_STAT_CLEAR && data[0]) begin
+                host_counts_clear();
+                counts_clear();
+                streams_base = model.streams;
+            end
+        endtask
+
+        task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                                  input string name);
+            logic [31:0] data;
+            int          response;
+            ahb_read(address, data, response);
+            if (response != RESPONSE_OKAY) begin
+                fail($sformatf("AHB read of %s: response %0d", name, response));
+            end else if ((data & mask) !== (expected & mask)) begin
+                fail($sformatf("%s reads %h, expected %h (mask %h)", name, data, expected, mask));
+            end
+        endtask
+
+        // ========================================================================
+        // Waiting
+        // ========================================================================
+
+        task automatic wait_cycles(int count);
+            repeat (count) @(posedge clk);
+        endtask
+
+        function automatic bit backends_quiet();
+            for (int n = 0; n < 8; n++) begin
+                if (backend_busy[n]) return 0;
+            end
+            return 1;
+        endfunction
+
+        // until every command has left and no fill or request moves for quiet cycles
+        task automatic wait_quiet(int quiet = 200, longint limit = 60000, bit allow_live = 0);
+            longint start;
+            int     still;
+            start = cycle;
+            still = 0;
+            while (still < quiet) begin
+                @(posedge clk);
+                if ((allow_live || (commands.size() == 0 && host_queue.size() == 0)) && backends_quiet() &&
+                    !hd_valid && !mf_valid && ra_valid == 8'h00 && fl_valid == 8'h00) still++;
+                else still = 0;
+                if (cycle - start > limit) begin
+                    fail($sformatf("block not quiet after %0d cycles: %0d commands live, %0d queued",
+                                   limit, commands.size(), host_queue.size()));
+                    foreach (commands[t]) begin
+                        note($sformatf("live tag %0d LBA %h length %0d remaining %0d", t, commands[t].lba,
+                                       commands[t].length, commands[t].remaining));
+                    end
+                    return;
+                end
+            end
+        endtask
+
+        task automatic wait_commands(longint limit = 60000);
+            longint start;
+            start = cycle;
+            while (commands.size() != 0 || host_queue.size() != 0) begin
+                @(posedge clk);
+                if (cycle - start > limit) begin
+                    fail($sformatf("%0d commands still live after %0d cycles", commands.size(), limit));
+                    return;
+                end
+            end
+        endtask
+
+        // ========================================================================
+        // Register checks against the scoreboard and the model
+        // ========================================================================
+
+        int expect_late;
+        int expect_timeouts;
+        bit expect_evictions_exact;
+
+        task automatic check_statistics();
+            logic [31:0] value;
+            int          response;
+
+            reg_expect(REG_CMD_READ, count_cmd_read, '1, "CMD_READ");
+            reg_expect(REG_CMD_INVAL, count_cmd_inval, '1, "CMD_INVAL");
+            reg_expect(REG_CMD_OTHER, count_cmd_other, '1, "CMD_OTHER");
+            reg_expect(REG_SECT_HIT, count_sectors_hd, '1, "SECT_HIT");
+            reg_expect(REG_SECT_MISS, count_sectors_mf, '1, "SECT_MISS");
+            reg_expect(REG_FILL_ERROR, count_fill_errors, '1, "FILL_ERROR");
+            reg_expect(REG_STREAMS, model.streams - streams_base, '1, "STREAMS");
+
+            ahb_read(REG_SECT_LATE, value, response);
+            if (expect_late >= 0 && value != expect_late) begin
+                fail($sformatf("SECT_LATE reads %0d, expected %0d", value, expect_late));
+            end
+            if (value > count_sectors_hd + count_sectors_mf) begin
+                fail($sformatf("SECT_LATE reads %0d, more than the %0d sectors that left",
+                               value, count_sectors_hd + count_sectors_mf));
+            end
+
+            ahb_read(REG_INSERTS, value, response);
+            if (value < count_requests) begin
+                fail($sformatf("INSERTS reads %0d, fewer than the %0d requests seen on ra_", value, count_requests));
+            end
+
+            ahb_read(REG_EVICT_UNUSED, value, response);
+            if (expect_evictions_exact && value != count_unused_evictions) begin
+                fail($sformatf("EVICT_UNUSED reads %0d, expected %0d", value, count_unused_evictions));
+            end
+            if (value > count_evictions) begin
+                fail($sformatf("EVICT_UNUSED reads %0d, more than the %0d valid slots reallocated",
+                               value, count_evictions));
+            end
+
+            ahb_read(REG_TIMEOUT, value, response);
+            if (expect_timeouts >= 0 && value != expect_timeouts) begin
+                fail($sformatf("TIMEOUT reads %0d, expected %0d", value, expect_timeouts));
+            end
+            note($sformatf("statistics: %0d reads, %0d hd_ sectors, %0d mf_ sectors, %0d requests, %0d fill errors, %0d streams",
+                           count_cmd_read, count_sectors_hd, count_sectors_mf, count_requests,
+                           count_fill_errors, model.streams));
+        endtask
+
+        task automatic check_stream_table(bit windows_exact);
+            logic [31:0] value;
+            logic [31:0] expected;
+            int          response;
+            int          upper;
+
+            upper = (model.maximum < SLOTS) ? model.maximum : SLOTS;
+            for (int e = 0; e < ENTRIES; e++) begin
+                reg_write(REG_STREAM_SEL, e);
+                ahb_read(REG_STREAM_INFO, value, response);
+                expected = model.info(e);
+                if (response != RESPONSE_OKAY) begin
+                    fail($sformatf("STREAM_INFO %0d: response %0d", e, response));
+                end else if (!model.valid[e]) begin
+                    if (value[0]) fail($sformatf("STREAM_INFO %0d reads %h, the entry should be invalid", e, value));
+                end else begin
+                    if ((value & 32'h0FFF_000F) != (expected & 32'h0FFF_000F)) begin
+                        fail($sformatf("STREAM_INFO %0d reads %h, expected %h (window aside)", e, value, expected));
+                    end
+                    if (windows_exact && model.window_known[e] && value[15:8] != expected[15:8]) begin
+                        fail($sformatf("STREAM_INFO %0d window %0d, expected %0d", e, value[15:8], expected[15:8]));
+                    end
+                    if (!model.limits_changed[e] && (int'(value[15:8]) < model.minimum || int'(value[15:8]) > upper)) begin
+                        fail($sformatf("STREAM_INFO %0d window %0d outside %0d to %0d",
+                                       e, value[15:8], model.minimum, upper));
+                    end
+                end
+            end
+            reg_expect(REG_STREAM_SEL, ENTRIES - 1, 32'h1F, "STREAM_SEL");
+        endtask
+
+        // ========================================================================
+        // Resets
+        // ========================================================================
+
+        // The host drops everything that was accepted, as after hc_link_up falls.
+        function automatic void core_reset_taken();
+            commands.delete();
+            hd_busy = 0;
+            mirror_clear();
+            counts_clear();
+            host_counts_clear();
+            model.reset();
+            streams_base = 0;
+            read_ahead_closed = 0;
+        endfunction
+
+        // rst_n low for length_ns from a random point of a clk cycle
+        task automatic core_reset(real length_ns);
+            @(posedge clk);
+            #($urandom_range(int'(clk_period_ns * 1000.0) - 2, 1) / 1000.0);
+            rst_n_next = 1'b0; -> rst_n_event;
+            core_reset_taken();
+            #(length_ns);
+            rst_n_next = 1'b1; -> rst_n_event;
+        endtask
+
+        task automatic fabric_reset(real length_ns);
+            @(posedge hclk);
+            #($urandom_range(1999, 1) / 1000.0);
+            hresetn_next = 1'b0; -> hresetn_event;
+            #(length_ns);
+            hresetn_next = 1'b1; -> hresetn_event;
+        endtask
+
+        // The command waiting on hc_ must be taken at the third clk edge after rst_n rises.
+        task automatic check_first_command();
+            longint third;
+            wait (!rst_n);
+            if (host_queue.size() == 0) void'(push_read(48'h0000_7000_0000, 0));
+            @(posedge rst_n);
+            repeat (2) @(posedge clk);
+            if (hc_ready !== 1'b0) fail("hc_ready high before the synchronized core reset ended");
+            @(posedge clk);
+            third = cycle;
+            if (hc_ready !== 1'b1) fail("hc_ready low in the first cycle after the core reset");
+            if (hc_link_up !== 1'b1) fail("hc_link_up low in the first cycle after the core reset");
+            @(posedge clk);
+            if (last_accept_cycle != third) begin
+                fail($sformatf("first command after the core reset taken at cycle %0d, expected %0d",
+                               last_accept_cycle, third));
+            end
+        endtask
+
+        task automatic check_reset_values();
+            reg_expect(REG_ID, ID_VALUE, '1, "ID");
+            reg_expect(REG_CTRL, CTRL_RESET, 32'h1, "CTRL");
+            reg_expect(REG_WINDOW, WINDOW_RESET, '1, "WINDOW");
+            reg_expect(REG_TICK, TICK_RESET, 32'hF_FFFF, "TICK");
+            reg_expect(REG_STATUS, 32'd0, 32'h1, "STATUS");
+        endtask
+
+        // ========================================================================
+        // Traffic
+        // ========================================================================
+
+        logic [47:0] stream_next   [4];
+        int          stream_length [4];
+        int          stream_stride [4];
+
+        function automatic void streams_setup(logic [47:0] base);
+            for (int i = 0; i < 4; i++) begin
+                stream_next[i] = base + 48'(i) * 48'h10_0000;
+                stream_length[i] = (i == 3) ? 1 : 8 >> i;
+                stream_stride[i] = (i == 2) ? 24 : stream_length[i];
+            end
+        endfunction
+
+        // mixed commands around four streams, so that hits, late hits and misses meet
+        task automatic random_traffic(int count, int gap_max);
+            int          pick;
+            int          s;
+            logic [47:0] lba;
+            logic [2:0]  opcode;
+            for (int i = 0; i < count; i++) begin
+                pick = int'($urandom_range(99));
+                s = int'($urandom_range(3));
+                if (pick < 45) begin
+                    void'(push_read(stream_next[s], stream_length[s] - 1));
+                    stream_next[s] += 48'(stream_stride[s]);
+                end else if (pick < 65) begin
+                    lba = stream_next[s] - 48'($urandom_range(96)) + 48'($urandom_range(96));
+                    void'(push_read(lba, int'($urandom_range(15))));
+                end else if (pick < 73) begin
+                    lba = stream_next[s] - 48'($urandom_range(64)) + 48'($urandom_range(64));
+                    push_invalidate(lba, int'($urandom_range(24)));
+                end else if (pick < 78) begin
+                    void'(push_command(OP_READ_FUA, stream_next[s] + 48'($urandom_range(64)), int'($urandom_range(20)),
+                                       EXPECT_MISS, 0));
+                end else if (pick < 82) begin
+                    opcode = 3'($urandom_range(7, 3));
+                    void'(push_command(opcode, {$urandom, $urandom}, int'($urandom_range(65535)), EXPECT_ANY, 0));
+                end else if (pick < 85) begin
+                    lba = 48'h2000_0000_0000 - 48'($urandom_range(40));
+                    void'(push_read(lba, int'($urandom_range(60))));
+                end else begin
+                    lba = {3'b000, 13'($urandom), $urandom};
+                    void'(push_read(lba, int'($urandom_range(40))));
+                end
+                while (host_queue.size() > 6) @(posedge clk);
+                if (gap_max > 0) wait_cycles(int'($urandom_range(gap_max)));
+            end
+        endtask
+
+        function automatic void random_backends(int latency_high, int ready_low, int gap_high);
+            for (int n = 0; n < 8; n++) begin
+                latency_min[n] = 1 + int'($urandom_range(8));
+                latency_max[n] = latency_min[n] + int'($urandom_range(latency_high));
+                ready_percent[n] = ready_low + int'($urandom_range(100 - ready_low));
+                gap_percent[n] = int'($urandom_range(gap_high));
+            end
+        endfunction
+
+        // ========================================================================
+        // Run set-up
+        // ========================================================================
+
+        task automatic start_run(bit random_start);
+            checks_on = 0;
+            ahb_checks = 0;
+            host_enable = 0;
+            backends_default();
+            mirror_clear();
+            counts_clear();
+            host_counts_clear();
+            check_duplicates = 0;
+            check_queued = 0;
+            read_ahead_closed = 0;
+            expect_late = -1;
+            expect_timeouts = -1;
+            expect_evictions_exact = 0;
+            hd_ready_percent = 100;
+            mf_ready_percent = 100;
+            hd_budget = -1;
+            host_max_live = 0;
+            for (int p = 0; p < 4; p++) begin
+                hd_phase_first[p] = -1;
+                hd_phase_beats[p] = 0;
+            end
+
+            if (random_start) begin
+                // run from whatever state the design starts in, with junk on its inputs
+                rst_n_next = 1'b1; -> rst_n_event;
+                hresetn_next = 1'b1; -> hresetn_event;
+                hd_ready_percent = 50;
+                mf_ready_percent = 50;
+                for (int n = 0; n < 8; n++) ready_percent[n] = 50;
+                host_junk = 1;
+                repeat (30) @(posedge clk);
+                core_reset_taken();
+                fork
+                    core_reset(8.0);
+                    begin
+                        #0.2;
+                        hresetn_next = 1'b0; -> hresetn_event;
+                        #8.0;
+                        hresetn_next = 1'b1; -> hresetn_event;
+                    end
+                join
+                host_junk = 0;
+                hd_ready_percent = 100;
+                mf_ready_percent = 100;
+                for (int n = 0; n < 8; n++) ready_percent[n] = 100;
+                checks_on = 1;
+                ahb_checks = 1;
+            end else begin
+                rst_n_next = 1'b0; -> rst_n_event;
+                hresetn_next = 1'b0; -> hresetn_event;
+                repeat (4) @(posedge clk);
+                checks_on = 1;
+                ahb_checks = 1;
+                #16.3;
+                hresetn_next = 1'b1; -> hresetn_event;
+                #1.1;
+                rst_n_next = 1'b1; -> rst_n_event;
+            end
+            core_reset_taken();
+            repeat (30) @(posedge clk);
+            if (link_up !== 8'hFF || hc_link_up !== 1'b1) begin
+                fail($sformatf("link_up %b hc_link_up %b 30 cycles after reset", link_up, hc_link_up));
+            end
+            host_enable = 1;
+        endtask
+
+        // every run ends with the same statistics and table checks at a quiet block
+        task automatic finish_run(bit windows_exact);
+            wait_quiet();
+            check_statistics();
+            check_stream_table(windows_exact);
+            for (int n = 0; n < 8; n++) begin
+                if (backend_credits[n] != 8) begin
+                    fail($sformatf("back end %0d holds %0d credits at a quiet block, expected 8", n, backend_credits[n]));
+                end
+            end
+        endtask
+
+        // ========================================================================
+        // Helpers for directed cases
+        // ========================================================================
+
+        // a sector the mirror holds valid in slice n, below limit, or all ones
+        function automatic logic [47:0] valid_sector(int n, logic [47:0] low, logic [47:0] high);
+            for (int s = 0; s < SLOTS; s++) begin
+                if (slot_state[n][s] == SLOT_VALID && !slot_stale[n][s] &&
+                    slot_lba[n][s] >= low && slot_lba[n][s] < high) return slot_lba[n][s];
+            end
+            return '1;
+        endfunction
+
+        function automatic void order_fill(logic [47:0] lba, fill_kind_t kind, int value);
+            order_t order;
+            order.backend = owner_slice(lba);
+            order.lba = lba;
+            order.kind = kind;
+            order.value = value;
+            order.slot = 0;
+            order.stray = 0;
+            orders.push_back(order);
+        endfunction
+
+        function automatic void order_stray(int backend, int slot, logic [47:0] lba);
+            order_t order;
+            order.backend = backend;
+            order.lba = lba;
+            order.kind = FILL_NORMAL;
+            order.value = 0;
+            order.slot = slot;
+            order.stray = 1;
+            orders.push_back(order);
+        endfunction
+
+        task automatic wait_requested(logic [47:0] lba, int limit = 400);
+            repeat (limit) begin
+                if (mirror_find(lba) >= 0) return;
+                @(posedge clk);
+            end
+            fail($sformatf("no read-ahead request for LBA %h within %0d cycles", lba, limit));
+        endtask
+
+        // mark sectors stale in the mirror where the test knows they timed out
+        function automatic void mirror_timed_out(logic [47:0] low, int count);
+            int s;
+            for (int i = 0; i < count; i++) begin
+                s = mirror_find(low + 48'(i));
+                if (s >= 0) slot_stale[owner_slice(low + 48'(i))][s] = 1;
+            end
+        endfunction
+
+        // read-ahead off and drained, so that the mirror predicts every lookup
+        task automatic close_read_ahead();
+            reg_write(REG_CTRL, 32'd0);
+            wait_quiet();
+            read_ahead_closed = 1;
+            check_duplicates = 1;
+            check_queued = 1;
+        endtask
+
+        task automatic open_read_ahead();
+            read_ahead_closed = 0;
+            reg_write(REG_CTRL, 32'd1);
+        endtask
+
+        function automatic real phase_rate(int phase);
+            if (hd_phase_first[phase] < 0) return 0.0;
+            return real'(hd_phase_beats[phase]) / real'(hd_phase_last[phase] - hd_phase_first[phase] + 1);
+        endfunction
+
+        // ========================================================================
+        // Runs
+        // ========================================================================
+
+        task automatic test_workload();
+            logic [47:0] base;
+            logic [47:0] lba;
+            logic [12:0] tag;
+            int          worst;
+            longint      first;
+            longint      last;
+            int          taken;
+            real         rate;
+
+            start_run(0);
+            reg_write(REG_WINDOW, 32'h0830_0430);
+
+            // warm one sequential stream over every slice
+            base = 48'h0000_0100_0000;
+            for (int i = 0; i < 16; i++) void'(push_read(base + 48'(8 * i), 7));
+            wait_quiet();
+
+            // sustained hits, three commands in flight
+            host_max_live = 3;
+            for (int i = 16; i < 56; i++) void'(push_read(base + 48'(8 * i), 7, EXPECT_HIT, 1));
+            wait_commands();
+            host_max_live = 0;
+            rate = phase_rate(1);
+            $display("FIGURE hit_beats_per_cycle %0.4f", rate);
+            if (rate < 0.99) fail($sformatf("hit phase gave %0.4f beats per cycle", rate));
+
+            // hit latency on an idle block, in every slice
+            worst = 0;
+            for (int n = 0; n < 8; n++) begin
+                lba = valid_sector(n, base, base + 48'd440);
+                if (lba == '1) begin
+                    fail($sformatf("no valid sector in slice %0d for the latency check", n));
+                    continue;
+                end
+                wait_quiet(100);
+                tag = push_read(lba, 0, EXPECT_HIT);
+                wait_commands();
+                if (!latency_of.exists(int'(tag))) continue;
+                note($sformatf("hit latency in slice %0d: %0d cycles", n, latency_of[int'(tag)]));
+                if (latency_of[int'(tag)] != 9) begin
+                    fail($sformatf("hit latency in slice %0d is %0d cycles, the specification gives 9",
+                                   n, latency_of[int'(tag)]));
+                end
+                if (latency_of[int'(tag)] > worst) worst = latency_of[int'(tag)];
+            end
+            $display("FIGURE hit_latency_cycles %0d", worst);
+
+            // 4 KiB misses offered every cycle, aligned and unaligned
+            wait_quiet();
+            accept_cycles.delete();
+            accept_phase.delete();
+            // Successive commands start in successive slices. Commands that all start in
+            // one slice are limited by its sixteen read-queue entries instead.
+            for (int i = 0; i < 256; i++) begin
+                void'(push_read(48'h0000_4000_0000 + 48'(i * 8192 + (i % 8) * 8 + ((i % 2) ? 5 : 0)), 7,
+                                EXPECT_MISS, 2));
+            end
+            wait_commands();
+            first = -1;
+            last = 0;
+            taken = 0;
+            foreach (accept_cycles[i]) begin
+                if (accept_phase[i] != 2) continue;
+                if (first < 0) first = accept_cycles[i];
+                last = accept_cycles[i];
+                taken++;
+            end
+            rate = real'(taken) / real'(last - first + 1);
+            $display("FIGURE commands_per_cycle %0.4f", rate);
+            if (rate < 0.99) fail($sformatf("miss burst took %0.4f commands per cycle", rate));
+
+            finish_run(0);
+            $display("FIGURE cycles %0d", cycle);
+        endtask
+
+        task automatic test_random(int seed);
+            start_run(0);
+            random_backends(150, 60, 20);
+            error_percent = 3;
+            hd_ready_percent = 80;
+            mf_ready_percent = 75;
+            expect_timeouts = 0;
+            reg_write(REG_WINDOW, {8'(1 + $urandom_range(7)), 8'(16 + $urandom_range(40)), 8'(1 + $urandom_range(3)),
+                                   8'(4 + $urandom_range(40))});
+            reg_write(REG_TICK, 32'h0000_3FFF);
+            streams_setup(48'h0000_0200_0000 + 48'(seed) * 48'h100_0000);
+
+            random_traffic(250, 3);
+            wait_quiet();
+            check_statistics();
+
+            // counters restart from zero
+            reg_write(REG_STAT_CLEAR, 32'd1);
+            check_statistics();
+
+            // read-ahead off for a while, then on again
+            reg_write(REG_CTRL, 32'd0);
+            random_traffic(80, 3);
+            reg_write(REG_CTRL, 32'd1);
+            random_traffic(200, 2);
+            finish_run(0);
+        endtask
+
+        task automatic test_slow_fill();
+            logic [47:0] stream_b;
+            logic [47:0] stream_a;
+            logic [12:0] tag;
+            real         rate;
+            logic [31:0] late;
+            int          response;
+
+            start_run(0);
+            reg_write(REG_WINDOW, 32'h0830_0430);
+
+            stream_b = 48'h0000_0300_0000;
+            for (int i = 0; i < 16; i++) void'(push_read(stream_b + 48'(8 * i), 7));
+            wait_quiet();
+
+            // stream A's read-ahead waits on a fill that is held back
+            stream_a = 48'h0000_0500_0000 + 48'd16;
+            hold_range(stream_a + 48'd24, stream_a + 48'd32);
+            for (int i = 0; i < 3; i++) void'(push_read(stream_a + 48'(8 * i), 7));
+            wait_quiet();
+            tag = push_read(stream_a + 48'd24, 7, EXPECT_HIT);
+
+            // stream B keeps hitting while A is parked
+            host_max_live = 4;
+            for (int i = 16; i < 46; i++) void'(push_read(stream_b + 48'(8 * i), 7, EXPECT_HIT, 1));
+            while (host_queue.size() != 0 || commands.size() > 1) @(posedge clk);
+            host_max_live = 0;
+            rate = phase_rate(1);
+            note($sformatf("hits beside a parked read: %0.4f beats per cycle", rate));
+            if (rate < 0.99) fail($sformatf("hd_ gave %0.4f beats per cycle beside a parked read", rate));
+            if (!commands.exists(int'(tag))) fail("the parked read left previous its fill was released");
+
+            holds_released = 1;
+            wait_commands();
+            ahb_read(REG_SECT_LATE, late, response);
+            if (late < 8) fail($sformatf("SECT_LATE reads %0d, the parked read had 8 late sectors", late));
+            finish_run(0);
+        endtask
+
+        task automatic test_queued_reads();
+            logic [47:0] start;
+            logic [47:0] target;
+
+            start_run(0);
+            reg_write(REG_WINDOW, 32'h0830_0430);
+
+            // a stride of one stripe row keeps every insert in slice 0 and fills it
+            start = 48'h0000_0600_0000;
+            for (int i = 0; i < 3; i++) void'(push_read(start + 48'(64 * i), 7));
+            wait_quiet();
+            if (valid_sector(0, start, start + 48'h1000) == '1) fail("slice 0 holds no read-ahead sectors");
+
+            check_queued = 1;
+            check_duplicates = 1;
+            expect_evictions_exact = 1;
+            expect_late = 0;
+
+            // three reads queue on one slot; the first completes, then inserts need victims
+            hd_budget = 0;
+            target = start + 48'd192;
+            for (int i = 0; i < 3; i++) void'(push_read(target, 0, EXPECT_PREDICT));
+            void'(push_read(start + 48'd256, 0, EXPECT_PREDICT));
+            wait_cycles(60);
+            hd_budget = 32;
+            wait_cycles(200);
+            void'(push_read(start + 48'd320, 0, EXPECT_PREDICT));
+            void'(push_read(start + 48'd384, 0, EXPECT_PREDICT));
+            wait_cycles(400);
+            hd_budget = -1;
+            wait_commands();
+            finish_run(0);
+        endtask
+
+        task automatic test_fill_timeout();
+            logic [47:0] errored;
+            logic [47:0] never;
+            logic [47:0] late;
+            int          free_slot;
+
+            start_run(0);
+            expect_timeouts = 0;
+            reg_write(REG_WINDOW, 32'h0830_0410);
+
+            // error and short fills under parked reads
+            errored = 48'h0000_0700_0000;
+            hold_range(errored + 48'd24, errored + 48'd40);
+            for (int i = 0; i < 3; i++) void'(push_read(errored + 48'(8 * i), 7));
+            wait_quiet();
+            void'(push_read(errored + 48'd24, 15, EXPECT_LATE));
+            wait_cycles(60);
+            for (int i = 24; i < 40; i++) begin
+                order_fill(errored + 48'(i), (i % 2) ? FILL_SHORT_AT : FILL_ERROR_AT, (i % 2) ? i % 31 : i % 32);
+            end
+            wait_commands();
+            wait_quiet();
+
+            // fills that never come or come after the time-out, with a short tick
+            reg_write(REG_TICK, 32'd63);
+            never = 48'h0000_0800_0000;
+            late = 48'h0000_0900_0000;
+            for (int i = 24; i < 40; i++) begin
+                lba_policy[never + 48'(i)] = '{FILL_NEVER, 0};
+                lba_policy[late + 48'(i)] = '{FILL_DELAY, 1200};
+            end
+            for (int i = 0; i < 3; i++) begin
+                void'(push_read(never + 48'(8 * i), 7));
+                void'(push_read(late + 48'(8 * i), 7));
+            end
+            wait_requested(never + 48'd39);
+            wait_requested(late + 48'd39);
+            reg_write(REG_CTRL, 32'd0);
+            void'(push_read(never + 48'd24, 15, EXPECT_LATE));
+            void'(push_read(late + 48'd24, 15, EXPECT_LATE));
+            wait_commands(3000);
+
+            // the late fills land in their stale slots and are never returned
+            wait_cycles(1400);
+            mirror_timed_out(never + 48'd24, 16);
+            mirror_timed_out(late + 48'd24, 16);
+            expect_timeouts = 32;
+            expect_late = 48;
+            read_ahead_closed = 1;
+            check_duplicates = 1;
+            void'(push_read(never + 48'd20, 23, EXPECT_PREDICT));
+            void'(push_read(late + 48'd22, 20, EXPECT_PREDICT));
+            wait_commands();
+
+            // fill beats for a slot that is not pending are dropped
+            free_slot = -1;
+            for (int s = SLOTS - 1; s >= 0; s--) begin
+                if (slot_state[5][s] == SLOT_FREE && free_slot < 0) free_slot = s;
+            end
+            if (free_slot >= 0) order_stray(5, free_slot, 48'h0000_0900_0028);
+            wait_quiet();
+
+            // the stale slots are reused with the next inserts
+            read_ahead_closed = 0;
+            reg_write(REG_CTRL, 32'd1);
+            for (int i = 5; i < 12; i++) void'(push_read(late + 48'(8 * i), 7));
+            wait_quiet();
+            expect_late = -1;
+            finish_run(0);
+        endtask
+
+        task automatic test_streams33();
+            logic [47:0] base [33];
+            int          entry;
+
+            start_run(0);
+            reg_write(REG_WINDOW, {8'd8, 8'd48, 8'd1, 8'd2});
+            // four streams in each slice, so that no insert evicts
+            for (int i = 0; i < 33; i++) base[i] = 48'h0000_1000_0000 + 48'(i) * 48'h10_0000 + 48'((i % 8) * 8);
+            hold_range(base[0], base[0] + 48'h1000);
+            hold_range(base[5] + 48'd5, base[5] + 48'h1000);
+            expect_evictions_exact = 1;
+
+            // 32 strided streams confirmed in round robin
+            for (int r = 0; r < 3; r++) begin
+                for (int i = 0; i < 32; i++) void'(push_read(base[i] + 48'(r), 0));
+            end
+            wait_quiet();
+            check_stream_table(1);
+
+            // the 33rd stream takes entry 0, whose old stream then has a late hit
+            void'(push_read(base[32], 0));
+            wait_quiet();
+            void'(push_read(base[0] + 48'd3, 0, EXPECT_HIT));
+            wait_cycles(60);
+            check_stream_table(1);
+
+            // a late hit of the current generation raises the window
+            void'(push_read(base[5] + 48'd3, 0));
+            void'(push_read(base[5] + 48'd4, 0));
+            wait_cycles(80);
+            entry = -1;
+            for (int e = 0; e < ENTRIES; e++) begin
+                if (model.valid[e] && model.start[e] == base[5] + 48'd4) entry = e;
+            end
+            void'(push_read(base[5] + 48'd5, 0, EXPECT_HIT));
+            if (entry >= 0) void'(model.late_hit(entry, model.generation[entry]));
+            else fail("stream 5 lost its entry previous its late hit");
+            wait_cycles(80);
+            check_stream_table(1);
+            holds_released = 1;
+            wait_quiet();
+
+            // further round-robin rounds replace entries and wrap the generations
+            for (int r = 0; r < 5; r++) begin
+                for (int i = 0; i < 33; i++) void'(push_read(base[i] + 48'd200 + 48'(r * 8), 0));
+            end
+            wait_quiet();
+            check_stream_table(1);
+
+            // the window never exceeds the slots of one slice
+            reg_write(REG_WINDOW, {8'd8, 8'd255, 8'd1, 8'd96});
+            void'(push_read(48'h0000_1F00_0000, 0));
+            wait_quiet();
+            check_stream_table(1);
+            expect_late = 2;
+            finish_run(1);
+        endtask
+
+        task automatic test_edges();
+            logic [47:0] top;
+            logic [47:0] held;
+            logic [31:0] value;
+            int          response;
+
+            start_run(0);
+            reg_write(REG_WINDOW, 32'h0830_0430);
+            top = 48'h2000_0000_0000;
+
+            // buffered sectors just below 2^45 and near zero
+            for (int i = 0; i < 30; i++) void'(push_read(top - 48'd256 + 48'(8 * i), 7));
+            for (int i = 0; i < 6; i++) void'(push_read(48'(8 * i), 7));
+            wait_quiet();
+            close_read_ahead();
+
+            // a READ that reaches 2^45 is forwarded whole
+            void'(push_read(top - 48'd30, 39, EXPECT_PREDICT));
+
+            // an INVALIDATE that reaches above 2^45 still clears its part below
+            void'(push_read(top - 48'd48, 15, EXPECT_PREDICT));
+            push_invalidate(top - 48'd20, 39);
+            void'(push_read(top - 48'd24, 23, EXPECT_PREDICT));
+
+            // addresses at and above 2^45 alias no buffered sector
+            held = '1;
+            for (int n = 0; n < 8 && held == '1; n++) held = valid_sector(n, 48'd0, top - 48'd24);
+            if (held == '1) fail("no buffered sector below 2^45 for the alias case");
+            push_invalidate(held + top, 0);
+            push_invalidate(held + top + top, 0);
+            void'(push_read(held, 0, EXPECT_PREDICT));
+            void'(push_read(held + top, 0, EXPECT_PREDICT));
+
+            // a range near 2^48 does not wrap to zero
+            push_invalidate(48'hFFFF_FFFF_FFFC, 100);
+            void'(push_read(48'd24, 63, EXPECT_PREDICT));
+            void'(push_read(48'hFFFF_FFFF_FFFC, 20, EXPECT_PREDICT));
+
+            // READ_FUA and reserved codes over buffered sectors
+            void'(push_command(OP_READ_FUA, 48'd24, 15, EXPECT_MISS, 0));
+            for (int op = 3; op < 8; op++) void'(push_command(3'(op), 48'd24, 15, EXPECT_ANY, 0));
+            void'(push_read(48'd24, 15, EXPECT_PREDICT));
+
+            // read and invalidate of one sector in both orders
+            void'(push_read(48'd40, 7, EXPECT_PREDICT));
+            push_invalidate(48'd40, 7);
+            void'(push_read(48'd40, 7, EXPECT_PREDICT));
+
+            // a long cold READ forms runs per issue group
+            void'(push_read(48'h0000_0A00_0003, 4095, EXPECT_PREDICT));
+            wait_commands();
+
+            // transfers that get ERROR
+            for (int size = 0; size < 8; size++) begin
+                if (size == 2) continue;
+                ahb_transfer(1'b0, REG_ID, 32'd0, 3'(size), 2'b10, value, response);
+                if (response != RESPONSE_ERROR) fail($sformatf("AHB read of size %0d: response %0d", size, response));
+            end
+            foreach (unlisted_offsets[i]) begin
+                ahb_read(unlisted_offsets[i], value, response);
+                if (response != RESPONSE_ERROR) fail($sformatf("AHB read of %h: response %0d", unlisted_offsets[i], response));
+                ahb_write(unlisted_offsets[i], 32'hFFFF_FFFF, response);
+                if (response != RESPONSE_ERROR) fail($sformatf("AHB write of %h: response %0d", unlisted_offsets[i], response));
+            end
+
+            // IDLE and BUSY get OKAY with no wait state
+            ahb_transfer(1'b0, REG_CTRL, 32'd0, 3'b010, 2'b00, value, response);
+            ahb_transfer(1'b1, REG_WINDOW, 32'd0, 3'b010, 2'b01, value, response);
+            ahb_transfer(1'b0, 12'hFFC, 32'd0, 3'b000, 2'b00, value, response);
+
+            // writes to read-only registers are ignored
+            ahb_write(REG_ID, 32'd0, response);
+            ahb_write(REG_STATUS, 32'hFFFF_FFFF, response);
+            ahb_write(REG_STREAM_INFO, 32'hFFFF_FFFF, response);
+            ahb_write(REG_CMD_READ, 32'd0, response);
+            reg_expect(REG_ID, ID_VALUE, '1, "ID");
+            reg_expect(REG_STATUS, 32'd0, 32'h1, "STATUS");
+            reg_expect(REG_CMD_READ, count_cmd_read, '1, "CMD_READ");
+
+            // read-write registers hold what was written
+            reg_write(REG_TICK, 32'h000A_5A5A);
+            reg_expect(REG_TICK, 32'h000A_5A5A, 32'hF_FFFF, "TICK");
+            reg_write(REG_TICK, 32'h0005_A5A5);
+            reg_expect(REG_TICK, 32'h0005_A5A5, 32'hF_FFFF, "TICK");
+            reg_write(REG_WINDOW, 32'h10_2A_03_11);
+            reg_expect(REG_WINDOW, 32'h10_2A_03_11, '1, "WINDOW");
+            reg_write(REG_STREAM_SEL, 32'd21);
+            reg_expect(REG_STREAM_SEL, 32'd21, 32'h1F, "STREAM_SEL");
+            reg_expect(REG_CTRL, 32'd0, 32'h1, "CTRL");
+
+            expect_late = 0;
+            expect_evictions_exact = 1;
+            finish_run(0);
+        endtask
+
+        task automatic test_collisions();
+            logic [47:0] base;
+            logic [47:0] lba;
+
+            start_run(0);
+            reg_write(REG_WINDOW, 32'h0830_0408);
+
+            // a fill that completes or fails around the lookup of a read of its slot
+            for (int k = 0; k < 24; k++) begin
+                base = 48'h0000_0B00_0000 + 48'(k) * 48'h1000;
+                hold_range(base + 48'd3, base + 48'h800);
+                for (int r = 0; r < 3; r++) void'(push_read(base + 48'(r), 0));
+                wait_requested(base + 48'd3);
+                order_fill(base + 48'd3, (k % 2) ? FILL_ERROR_AT : FILL_NORMAL, 31);
+                wait_cycles(16 + k);
+                void'(push_read(base + 48'd3, 0, (k % 2) ? EXPECT_MISS : EXPECT_HIT));
+                wait_commands();
+            end
+            holds_released = 1;
+            wait_quiet();
+
+            // two streams predict the same sectors; one slot per LBA
+            check_duplicates = 1;
+            base = 48'h0000_0C00_0000;
+            for (int r = 0; r < 3; r++) void'(push_read(base + 48'(r), 0));
+            for (int r = 3; r > 0; r--) void'(push_read(base + 48'd3 - 48'(1000 * r), 0));
+            wait_quiet();
+            void'(push_read(base + 48'd3, 0, EXPECT_HIT));
+            void'(push_read(base + 48'd3, 0, EXPECT_HIT));
+            wait_quiet();
+
+            // directed cases of the slot protocol
+            run_protocol_cases();
+            finish_run(0);
+        endtask
+
+        // ========================================================================
+        // Reset runs
+        // ========================================================================
+
+        task automatic test_reset_core();
+            logic [31:0] value;
+            int          response;
+
+            start_run(0);
+            random_backends(80, 70, 10);
+            hd_ready_percent = 85;
+            mf_ready_percent = 85;
+            streams_setup(48'h0000_0D00_0000);
+            reg_write(REG_WINDOW, 32'h0830_0420);
+
+            for (int round = 0; round < 4; round++) begin
+                fork
+                    random_traffic(70, 2);
+                    begin
+                        wait_cycles(150 + int'($urandom_range(300)));
+                        fork
+                            check_first_command();
+                            core_reset((round == 1) ? 60.0 : 8.0 + real'($urandom_range(20)));
+                            if (round == 1) begin
+                                #20.0;
+                                reg_expect(REG_ID, ID_VALUE, '1, "ID in core reset");
+                                reg_expect(REG_STATUS, 32'd1, 32'd1, "STATUS in core reset");
+                                ahb_read(REG_CTRL, value, response);
+                                if (response != RESPONSE_ERROR) fail("CTRL read in core reset did not get ERROR");
+                            end
+                        join
+                    end
+                join
+                wait_cycles(30);
+                check_reset_values();
+                reg_write(REG_WINDOW, 32'h0830_0420);
+            end
+            finish_run(0);
+        endtask
+
+        task automatic test_reset_fabric();
+            logic [31:0] previous;
+            logic [31:0] written;
+            logic [31:0] value;
+            int          response;
+            longint      accepted;
+            int          active_rounds;
+
+            start_run(0);
+            active_rounds = 0;
+            random_backends(60, 80, 10);
+            hd_ready_percent = 90;
+            mf_ready_percent = 90;
+            streams_setup(48'h0000_0E00_0000);
+            reg_write(REG_TICK, 32'h0000_7FFF);
+            previous = 32'h0830_0418;
+            reg_write(REG_WINDOW, previous);
+
+            fork
+                random_traffic(300, 3);
+                for (int round = 0; round < 8; round++) begin
+                    wait_cycles(50 + int'($urandom_range(100)));
+                    written = {8'(1 + $urandom_range(7)), 8'(24 + $urandom_range(24)), 8'(1 + $urandom_range(3)),
+                               8'(4 + $urandom_range(20))};
+                    accepted = core_activity;
+                    fork
+                        begin
+                            if (round % 2) ahb_write(REG_WINDOW, written, response);
+                            else ahb_read(REG_WINDOW, value, response);
+                        end
+                        begin
+                            #(real'($urandom_range(30000)) / 1000.0);
+                            fabric_reset(8.0 + real'($urandom_range(8)));
+                        end
+                    join
+
+                    // the first access after the fabric reset, and the core kept its configuration
+                    ahb_read(REG_WINDOW, value, response);
+                    if (response != RESPONSE_OKAY) fail($sformatf("first WINDOW read after the fabric reset: response %0d", response));
+                    if (value != previous && !(round % 2 && value == written)) begin
+                        fail($sformatf("WINDOW reads %h after the fabric reset, written %h, previous %h", value, written, previous));
+                    end
+                    previous = value;
+                    model.set_window_register(value);
+                    reg_expect(REG_TICK, 32'h0000_7FFF, 32'hF_FFFF, "TICK after the fabric reset");
+                    reg_expect(REG_ID, ID_VALUE, '1, "ID after the fabric reset");
+                    if (core_activity != accepted) active_rounds++;
+                end
+            join
+            if (active_rounds == 0) fail("the core moved no command or data in any fabric reset");
+            finish_run(0);
+        endtask
+
+        task automatic test_reset_both();
+            start_run(1);
+            random_backends(60, 70, 10);
+            hd_ready_percent = 85;
+            mf_ready_percent = 85;
+            streams_setup(48'h0000_0F00_0000);
+            check_reset_values();
+
+            fork
+                random_traffic(160, 2);
+                begin
+                    wait_cycles(500);
+                    fork
+                        check_first_command();
+                        begin
+                            @(posedge clk);
+                            #($urandom_range(800, 1) / 1000.0);
+                            rst_n_next = 1'b0; -> rst_n_event;
+                            hresetn_next = 1'b0; -> hresetn_event;
+                            core_reset_taken();
+                            #8.0;
+                            rst_n_next = 1'b1; -> rst_n_event;
+                            hresetn_next = 1'b1; -> hresetn_event;
+                        end
+                    join
+                end
+            join
+            check_reset_values();
+            random_traffic(60, 2);
+            finish_run(0);
+        endtask
+
+        // each reset asserted at each clk cycle of a core-register write
+        task automatic test_reset_sweep();
+            realtime     begun;
+            realtime     length;
+            int          steps;
+            logic [31:0] written;
+            logic [31:0] previous;
+            logic [31:0] value;
+            int          response;
+            int          response_write;
+
+            start_run(0);
+            begun = $realtime;
+            reg_write(REG_WINDOW, 32'h0830_0410);
+            length = $realtime - begun;
+            steps = int'(length / clk_period_ns) + 4;
+            note($sformatf("a core-register write takes %0.3f ns; %0d reset points", length, steps));
+
+            for (int which = 0; which < 2; which++) begin
+                for (int k = 0; k < steps; k++) begin
+                    previous = (which == 0) ? WINDOW_RESET : model.initial_window | (model.minimum << 8) |
+                             (model.maximum << 16) | (model.step << 24);
+                    written = {8'd8, 8'd40, 8'(1 + k % 4), 8'(8 + k)};
+                    fork
+                        ahb_write(REG_WINDOW, written, response_write);
+                        begin
+                            @(posedge hclk);
+                            #(real'(k) * clk_period_ns + 0.013);
+                            if (which == 0) begin
+                                fork
+                                    check_first_command();
+                                    begin
+                                        rst_n_next = 1'b0; -> rst_n_event;
+                                        core_reset_taken();
+                                        #8.0;
+                                        rst_n_next = 1'b1; -> rst_n_event;
+                                    end
+                                join
+                            end else begin
+                                hresetn_next = 1'b0; -> hresetn_event;
+                                #8.0;
+                                hresetn_next = 1'b1; -> hresetn_event;
+                            end
+                        end
+                    join
+
+                    // an access in the first cycle after the reset
+                    ahb_read(REG_WINDOW, value, response);
+                    if (which == 0) begin
+                        if (response == RESPONSE_OKAY && value != WINDOW_RESET) begin
+                            fail($sformatf("WINDOW reads %h right after the core reset", value));
+                        end
+                        wait_cycles(20);
+                        reg_expect(REG_WINDOW, WINDOW_RESET, '1, "WINDOW after the core reset");
+                        model.set_window_register(WINDOW_RESET);
+                    end else begin
+                        if (response != RESPONSE_OKAY) fail($sformatf("WINDOW read after the fabric reset: response %0d", response));
+                        else if (value != previous && value != written) begin
+                            fail($sformatf("WINDOW reads %h after the fabric reset, previous %h, written %h", value, previous, written));
+                        end
+                        model.set_window_register(value);
+                    end
+                    wait_quiet(60);
+                end
+            end
+            finish_run(0);
+        endtask
+
+        // ========================================================================
+        // Directed slot-protocol cases
+        // ========================================================================
+
+        task automatic run_protocol_cases();
+            logic [47:0] base;
+            int          number;
+            step_t       step;
+
+            number = 0;
+            base = 48'h0000_0D80_0000;
+            holds_released = 0;
+            for (int i = 0; i < PROTOCOL_STEPS; i++) begin
+                step = protocol_cases[i];
+                case (step.kind)
+                    STEP_HOLD: hold_range(base + 48'(step.lba), base + 48'(step.lba + step.count));
+                    STEP_TRAIN: for (int r = 0; r < 3; r++) void'(push_read(base + 48'(r), 0));
+                    STEP_REQUESTED: wait_requested(base + 48'(step.lba));
+                    STEP_READ: void'(push_read(base + 48'(step.lba), step.count, byte'(step.value)));
+                    STEP_INVALIDATE: push_invalidate(base + 48'(step.lba), step.count);
+                    STEP_FILL: order_fill(base + 48'(step.lba), step.value ? FILL_ERROR_AT : FILL_NORMAL,
+                                          step.value ? step.count : 31);
+                    STEP_WAIT: wait_cycles(step.value);
+                    STEP_DRAIN: wait_commands();
+                    STEP_END: begin
+                        holds_released = 1;
+                        wait_quiet();
+                        holds_released = 0;
+                        hold_low.delete();
+                        hold_high.delete();
+                        number++;
+                        base += 48'h1_0000;
+                    end
+                endcase
+            end
+            note($sformatf("%0d slot-protocol cases run", number));
+        endtask
+
+    endclass
+
+    run_sequence runs;
+
+    // ========================================================================
+    // Main sequence
+    // ========================================================================
+
+    initial begin
+        string test;
+        int    seed;
+
+        cycle = 0;
+        errors = 0;
+        next_tag = 0;
+        checks_on = 0;
+        ahb_checks = 0;
+        host_enable = 0;
+        host_junk = 0;
+        watchdog_cycles = 300000;
+        rst_n = 1'b0;
+        hresetn = 1'b0;
+        scan_en = 1'b0;
+        scan_in = '0;
+        hc_valid = 1'b0;
+        hc_opcode = '0;
+        hc_lba = '0;
+        hc_count = '0;
+        hc_tag = '0;
+        hd_ready = 1'b0;
+        mf_ready = 1'b0;
+        ahb_hsel = 1'b0;
+        ahb_haddr = '0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+        ahb_hsize = 3'b010;
+        ahb_hwdata = '0;
+        model = new(SLOTS);
+        runs = new();
+
+        if (!$value$plusargs("test=%s", test)) test = "workload";
+        seed = 1;
+        if ($value$plusargs("seed=%d", seed)) begin
+        end
+        void'($urandom(seed));
+        if ($value$plusargs("watchdog=%d", watchdog_cycles)) begin
+        end
+        run_name = test;
+        verbose = $test$plusargs("verbose");
+
+        case (test)
+            "workload":     runs.test_workload();
+            "random":       runs.test_random(seed);
+            "slow_fill":    runs.test_slow_fill();
+            "queued_reads": runs.test_queued_reads();
+            "fill_timeout": runs.test_fill_timeout();
+            "streams33":    runs.test_streams33();
+            "edges":        runs.test_edges();
+            "collisions":   runs.test_collisions();
+            "reset_core":   runs.test_reset_core();
+            "reset_fabric": runs.test_reset_fabric();
+            "reset_both":   runs.test_reset_both();
+            "reset_sweep":  runs.test_reset_sweep();
+            default:        fail($sformatf("unknown test %s", test));
+        endcase
+
+        repeat (10) @(posedge clk);
+        if (errors == 0) $display("BENCH PASS");
+        else $display("BENCH FAIL %s: %0d errors", test, errors);
+        $finish;
+    end
+
+endmodule
