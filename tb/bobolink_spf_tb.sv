@@ -1596,7 +1596,11 @@ module bobolink_spf_tb;
             wait_quiet();
 
             // the stale slots are reused with the next inserts
+            // The default tick is restored first. At a 64-cycle tick the
+            // read-ahead fills queued at one back end time out as well, and
+            // TIMEOUT is to count the 32 slots above and no others.
             read_ahead_closed = 0;
+            reg_write(REG_TICK, TICK_RESET);
             reg_write(REG_CTRL, 32'd1);
             for (int i = 5; i < 12; i++) void'(push_read(late + 48'(8 * i), 7));
             wait_quiet();
