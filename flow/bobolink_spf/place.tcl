@@ -1,0 +1,88 @@
+# ============================================================================
+# place.tcl   Timing-driven placement of the top's own cells
+# ============================================================================
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+open_stage 2_pdn
+set block [ord::get_db_block]
+file mkdir $reports_dir
+
+# ----------------------------------------------------------------------------
+# Netlist clean-up
+# ----------------------------------------------------------------------------
+
+# The be* ports run straight to the slice pins without logic. Their route
+# time is inside the slice budget, so no repeater is wanted on them.
+foreach port [get_ports be*] {
+    set_dont_touch [get_nets -of_objects $port]
+}
+
+insert_tiecells TIELOx1_ASAP7_75t_R/L
+insert_tiecells TIEHIx1_ASAP7_75t_R/H
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Chains never mix the two clocks: twenty-three on clk, one on hclk.
+set clk_lengths  [stitch_domain_chains [domain_flops clk] $clk_chain_in $clk_chain_out \
+                        $scan_lanes $scan_last_avoid]
+set hclk_lengths [stitch_domain_chains [domain_flops hclk] $hclk_chain_in $hclk_chain_out \
+                        $scan_lanes $scan_last_avoid]
+puts "scan: clk chains $clk_lengths, hclk chain $hclk_lengths"
+buffer_scan_enable scan_en $scan_buffer $scan_fanout
+
+# ----------------------------------------------------------------------------
+# Electrical repair and legal placement
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Outputs
+# ----------------------------------------------------------------------------
+
+save_stage $pnr_dir 3_place
+write_def $pnr_dir/3_place.def
+write_verilog $pnr_dir/3_place.v
+
+# ----------------------------------------------------------------------------
+# Congestion and reports
+# ----------------------------------------------------------------------------
+
+# Global routing here only measures the channels and the band, DR-12 among
+# them; the routes are not kept.
+global_route -verbose -congestion_iterations 30 \
+    -congestion_report_file $reports_dir/3_place_congestion.rpt \
+    -allow_congestion
+estimate_parasitics -global_routing
+
+set report $reports_dir/3_place.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
+report_checks -path_delay min -group_path_count 5 >> $report
+report_tns >> $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+
+report_wns
+report_tns
+report_worst_slack -min
+report_design_area
+report_wire_length -summary -global_route

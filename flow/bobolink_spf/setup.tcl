@@ -1,0 +1,144 @@
+# ============================================================================
+# setup.tcl   Top-level paths and settings by flow stage
+# ============================================================================
+
+source [file join [file dirname [file normalize [info script]]] .. lib lib.tcl]
+source [file join [file dirname [file normalize [info script]]] procs.tcl]
+
+# Fixed so that runs repeat exactly.
+set_thread_count 4
+
+# ----------------------------------------------------------------------------
+# Design and files
+# ----------------------------------------------------------------------------
+
+proc env_or {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set design      bobolink_spf
+set netlist     [env_or TOP_NETLIST build/bobolink_spf/synth/bobolink_spf.v]
+set sdc_file    [env_or TOP_SDC     constraints/bobolink_spf_func.sdc]
+set pnr_dir     [env_or TOP_PNR_DIR build/bobolink_spf/pnr]
+set slice_lef   [env_or SLICE_LEF   build/spf_slice/views/spf_slice.lef]
+set slice_lib   [env_or SLICE_LIB   build/spf_slice/views/spf_slice_ss.lib]
+set reports_dir [file join $pnr_dir reports]
+set limits_file signoff/bobolink_spf.limits.toml
+
+# Timing-driven steps run at the slow corner.
+set corner slow
+
+# Repair uses RVT and LVT; SLVT is left to synthesis, which keeps its share.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site_name       asap7sc7p5t
+set channel_max     12.0
+set band_min        12.0
+set bottom_margin   4.32
+set macro_halo      1.0
+set tap_master      TAPCELL_ASAP7_75t_R
+set tap_distance    25
+set pin_length      0.5
+
+# (column, row) of each cell of the grid and the slice orientation
+set slice_cells {
+    u_slice4 0 0 R0
+    u_slice0 0 1 R0
+    u_slice1 0 2 R0
+    u_slice2 0 3 R0
+    u_slice3 0 4 R0
+    u_slice5 1 0 R0
+    u_slice6 2 0 MY
+    u_slice7 2 1 MY
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers and power grid
+# ----------------------------------------------------------------------------
+
+set min_layer        M2
+set min_clock_layer  M4
+set max_layer        M7
+set supply_layers    {M8 M9}
+set slice_power_mw   60.0
+set bump_pitch       50.0
+set bump_size        16.0
+
+# ----------------------------------------------------------------------------
+# Scan and placement
+# ----------------------------------------------------------------------------
+
+# The SDC runs in this global scope, so these names keep clear of its own.
+
+# Chains 56 to 78 of the top are on clk, chain 79 on hclk; chains 0 to 55
+# are the slices' own, seven each.
+set clk_chain_bits {}
+for {set bit 56} {$bit <= 78} {incr bit} {
+    lappend clk_chain_bits $bit
+}
+set clk_chain_in     [lmap bit $clk_chain_bits {format "scan_in\[%d\]" $bit}]
+set clk_chain_out    [lmap bit $clk_chain_bits {format "scan_out\[%d\]" $bit}]
+set hclk_chain_in    {scan_in[79]}
+set hclk_chain_out   {scan_out[79]}
+set scan_lanes       2
+set scan_last_avoid  {*stage1*}
+set scan_buffer      BUFx4_ASAP7_75t_R
+set scan_fanout      24
+
+set place_density    0.55
+set setup_margin     0.0
+set hold_margin      0.0
+
+# ----------------------------------------------------------------------------
+# Session set-up
+# ----------------------------------------------------------------------------
+
+proc read_top_views {} {
+    global corner slice_lef slice_lib
+    read_platform $corner
+    read_lef $slice_lef
+    read_slice_timing
+}
+
+# The slice is a black box for timing until its own views exist.
+proc read_slice_timing {} {
+    global slice_lib
+    if {[file exists $slice_lib]} {
+        read_liberty $slice_lib
+    } else {
+        puts "note: no slice timing view at $slice_lib, paths at the slice pins are not timed"
+    }
+}
+
+proc read_top_constraints {} {
+    global sdc_file dont_use_cells
+    read_sdc $sdc_file
+    set_platform_rc
+
+    # The platform gives M8 and M9 no resistance, which stops the grid
+    # analysis; these are the extraction rules' values.
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+    set_dont_use $dont_use_cells
+}
+
+proc set_top_layers {} {
+    global min_layer min_clock_layer max_layer
+    set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+}
+
+proc open_stage {stage} {
+    global pnr_dir corner
+    load_stage $pnr_dir $stage $corner
+    read_slice_timing
+    read_top_constraints
+    set_top_layers
+}

@@ -1,0 +1,44 @@
+# ============================================================================
+# views.tcl   Slice abstract or one corner's timing view
+# ============================================================================
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+set stage [env_or SLICE_VIEW_STAGE 4_clock]
+set view  [env_or SLICE_VIEW lef]
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+if {$view eq "lef"} {
+    foreach lef [platform_lefs] {
+        read_lef $lef
+    }
+    read_lef [lindex [macro_views $ram_master] 0]
+    read_db [stage_path $pnr_dir $stage]
+    write_block_abstract [file join $views_dir $design.lef]
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Timing view
+# ----------------------------------------------------------------------------
+
+# One corner is loaded in this session, so the view carries that corner's
+# clock-to-output alone.
+load_stage $pnr_dir $stage $view $macros
+set tag [string tolower $::corner_tag($view)]
+
+set tree_built [expr {![string match {[123]_*} $stage]}]
+set ::clock_tree_built $tree_built
+set view_sdc [file join $views_dir ${design}_views.sdc]
+copy_sdc_without_driving_cells $sdc_file $view_sdc
+read_sdc $view_sdc
+set_platform_rc
+if {$tree_built} {
+    set_wire_rc -clock -layer M5
+    set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+write_block_timing [file join $views_dir ${design}_$tag.lib] $view

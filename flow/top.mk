@@ -1,0 +1,89 @@
+# ============================================================================
+# top.mk   Physical flow of the top level, one target a stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Tools and inputs
+# ----------------------------------------------------------------------------
+
+# PNR, the place-and-route command, comes from tools/tools.mk.
+OPENROAD          ?= openroad
+SIGNOFF           ?= signoff
+FLOW_HOME         ?= /opt/orfs/flow
+
+TOP_FLOW_DIR      := flow/bobolink_spf
+TOP_LIB_DIR       := flow/lib
+TOP_PNR_DIR       ?= build/bobolink_spf/pnr
+TOP_NETLIST       ?= build/bobolink_spf/synth/bobolink_spf.v
+TOP_SDC           ?= constraints/bobolink_spf_func.sdc
+SLICE_LEF         ?= build/spf_slice/views/spf_slice.lef
+SLICE_LIB         ?= build/spf_slice/views/spf_slice_ss.lib
+TOP_EARLY_DIR     ?= build/bobolink_spf/signoff_early
+TOP_ECO_STAGE     ?= 4_clock
+TOP_ECO_EDITS     ?=
+
+TOP_SCRIPTS_COMMON = $(TOP_FLOW_DIR)/setup.tcl $(TOP_FLOW_DIR)/procs.tcl $(wildcard $(TOP_LIB_DIR)/*.tcl)
+
+TOP_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_HOME=$(FLOW_HOME) \
+          TOP_PNR_DIR=$(TOP_PNR_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
+          SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) \
+          TOP_ECO_STAGE=$(TOP_ECO_STAGE) TOP_ECO_EDITS=$(TOP_ECO_EDITS)
+
+# Four threads, pinned to four cores of the shared machine.
+TOP_CPUS          ?= 4-7
+
+TOP_RUN = mkdir -p $(TOP_PNR_DIR)/logs && env $(TOP_ENV) taskset -c $(TOP_CPUS)
+
+# Runs one stage script, with its log kept and its tail shown on failure.
+define top_stage
+	rm -f $(TOP_PNR_DIR)/$(1).odb
+	$(TOP_RUN) $(PNR) $(TOP_FLOW_DIR)/$(2) > $(TOP_PNR_DIR)/logs/$(1).log 2>&1 \
+		|| (tail -30 $(TOP_PNR_DIR)/logs/$(1).log; exit 1)
+	test -f $(TOP_PNR_DIR)/$(1).odb
+endef
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: top-floorplan top-pdn top-place top-clock top-eco top-image top-check top-early top-clean
+
+top-floorplan: $(TOP_PNR_DIR)/1_floorplan.odb
+top-pdn:       $(TOP_PNR_DIR)/2_pdn.odb
+top-place:     $(TOP_PNR_DIR)/3_place.odb
+top-clock:     $(TOP_PNR_DIR)/4_clock.odb
+top-eco:       $(TOP_PNR_DIR)/5_eco.odb
+
+$(TOP_PNR_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_LEF) $(TOP_SCRIPTS_COMMON) \
+		$(TOP_FLOW_DIR)/floorplan.tcl
+	$(call top_stage,1_floorplan,floorplan.tcl)
+
+$(TOP_PNR_DIR)/2_pdn.odb: $(TOP_PNR_DIR)/1_floorplan.odb $(TOP_FLOW_DIR)/pdn.tcl
+	$(call top_stage,2_pdn,pdn.tcl)
+
+$(TOP_PNR_DIR)/3_place.odb: $(TOP_PNR_DIR)/2_pdn.odb $(TOP_FLOW_DIR)/place.tcl
+	$(call top_stage,3_place,place.tcl)
+
+$(TOP_PNR_DIR)/4_clock.odb: $(TOP_PNR_DIR)/3_place.odb $(TOP_FLOW_DIR)/clock.tcl
+	$(call top_stage,4_clock,clock.tcl)
+
+# An ECO round on a saved stage; TOP_ECO_EDITS names its edit script.
+$(TOP_PNR_DIR)/5_eco.odb: $(TOP_PNR_DIR)/$(TOP_ECO_STAGE).odb $(TOP_FLOW_DIR)/eco.tcl $(TOP_ECO_EDITS)
+	$(call top_stage,5_eco,eco.tcl)
+
+# ----------------------------------------------------------------------------
+# Picture, floorplan check and early sign-off
+# ----------------------------------------------------------------------------
+
+top-image: $(TOP_PNR_DIR)/3_place.odb
+	$(TOP_RUN) env QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash $(TOP_FLOW_DIR)/image.tcl \
+		> $(TOP_PNR_DIR)/logs/image.log 2>&1 || (tail -30 $(TOP_PNR_DIR)/logs/image.log; exit 1)
+
+top-check: $(TOP_PNR_DIR)/3_place.odb
+	$(TOP_RUN) $(OPENROAD) -exit -no_splash scripts/check_floorplan_top.tcl
+
+top-early: $(TOP_PNR_DIR)/3_place.odb
+	$(SIGNOFF) run signoff/bobolink_spf.toml --early $(TOP_PNR_DIR)/3_place.def --out $(TOP_EARLY_DIR)
+
+top-clean:
+	rm -rf $(TOP_PNR_DIR)
