@@ -71,17 +71,17 @@ set_output_delay {*}$fabric -min 0   $ahb_out
 
 # Scan chains
 # Scan ports carry no functional data, but they stay timed at half a period.
-# Chain 63 is the top's chain on hclk, all others are on clk.
+# Chain 79 is the top's chain on hclk, all others are on clk.
 set core_scan_in  {}
 set core_scan_out {}
-for {set chain 0} {$chain < 63} {incr chain} {
+for {set chain 0} {$chain < 79} {incr chain} {
     lappend core_scan_in  "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
 set core_scan_in    [get_ports $core_scan_in]
 set core_scan_out   [get_ports $core_scan_out]
-set fabric_scan_in  [get_ports {scan_in[63]}]
-set fabric_scan_out [get_ports {scan_out[63]}]
+set fabric_scan_in  [get_ports {scan_in[79]}]
+set fabric_scan_out [get_ports {scan_out[79]}]
 set_input_delay  {*}$core   -max [expr {$clk_period / 2.0}]  $core_scan_in
 set_input_delay  {*}$core   -min 0                           $core_scan_in
 set_output_delay {*}$core   -max [expr {$clk_period / 2.0}]  $core_scan_out

@@ -45,8 +45,8 @@ Port                Dir   Width  Function
 ``hclk``            in    1      fabric clock, 500 MHz, asynchronous to ``clk``
 ``hresetn``         in    1      fabric reset, active low, asynchronous assertion
 ``scan_en``         in    1      scan shift enable, 0 in functional mode
-``scan_in``         in    64     scan chain inputs
-``scan_out``        out   64     scan chain outputs
+``scan_in``         in    80     scan chain inputs
+``scan_out``        out   80     scan chain outputs
 ``hc_valid``        in    1      host command valid
 ``hc_ready``        out   1      host command ready
 ``hc_opcode``       in    3      command code (section 3.1)
@@ -89,10 +89,12 @@ Port                Dir   Width  Function
 ==================  ====  =====  =================================================
 
 The ``beN_`` ports of back end N pass through the top to the pins of
-``u_sliceN`` without logic. ``scan_in[6*N+5:6*N]`` and ``scan_out[6*N+5:6*N]``
-are the six chains of ``u_sliceN``, ``scan_in[62:48]`` and ``scan_out[62:48]``
-are the top's chains on ``clk``, and ``scan_in[63]`` and ``scan_out[63]`` the
-top's chain on ``hclk``.
+``u_sliceN`` without logic. ``scan_in[7*N+6:7*N]`` and ``scan_out[7*N+6:7*N]``
+are the seven chains of ``u_sliceN``, ``scan_in[78:56]`` and ``scan_out[78:56]``
+are the top's 23 chains on ``clk``, and ``scan_in[79]`` and ``scan_out[79]`` the
+top's chain on ``hclk``. The counts keep every chain under 1,200 flops at
+``SLOTS`` = 64: 7,673 slice flops make chains of 1,096, and the top's
+21,730 flops make chains of at most about 940.
 
 3 Host command interface
 ========================
@@ -402,8 +404,8 @@ Port              Dir   Width  Function
 ``clk``           in    1      core clock
 ``rst_n``         in    1      core reset, from the top's synchronizer
 ``scan_en``       in    1      scan shift enable
-``scan_in``       in    6      scan chain inputs
-``scan_out``      out   6      scan chain outputs
+``scan_in``       in    7      scan chain inputs
+``scan_out``      out   7      scan chain outputs
 ``lk_valid``      in    1      an operation for the lookup
 ``lk_op``         in    2      0 read, 1 invalidate, 2 insert
 ``lk_addr``       in    42     slice-local address; the stripe unit is [41:3]

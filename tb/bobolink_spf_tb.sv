@@ -86,8 +86,8 @@ module bobolink_spf_tb;
     // ========================================================================
 
     logic         scan_en;
-    logic [63:0]  scan_in;
-    wire  [63:0]  scan_out;
+    logic [79:0]  scan_in;
+    wire  [79:0]  scan_out;
 
     logic         hc_valid;
     wire          hc_ready;

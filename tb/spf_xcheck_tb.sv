@@ -11,7 +11,7 @@ module spf_xcheck_tb;
     logic        rst_n;
     logic        hresetn;
     real         reset_ns;
-    wire  [63:0] scan_out;
+    wire  [79:0] scan_out;
     wire         hc_ready;
     wire         hc_link_up;
     wire         hd_valid;
@@ -46,7 +46,7 @@ module spf_xcheck_tb;
 
     bobolink_spf dut (
         .clk (clk), .rst_n (rst_n), .hclk (hclk), .hresetn (hresetn),
-        .scan_en (1'b0), .scan_in (64'd0), .scan_out (scan_out),
+        .scan_en (1'b0), .scan_in (80'd0), .scan_out (scan_out),
         .hc_valid (1'b0), .hc_ready (hc_ready), .hc_opcode (3'd0), .hc_lba (48'd0),
         .hc_count (16'd0), .hc_tag (13'd0), .hc_link_up (hc_link_up),
         .hd_valid (hd_valid), .hd_ready (1'b1), .hd_data (hd_data), .hd_tag (hd_tag),

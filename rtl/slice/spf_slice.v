@@ -10,8 +10,8 @@ module spf_slice #(
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
-    input  wire [5:0]   scan_in,
-    output wire [5:0]   scan_out,
+    input  wire [6:0]   scan_in,
+    output wire [6:0]   scan_out,
 
     input  wire         lk_valid,
     input  wire [1:0]   lk_op,
@@ -61,7 +61,7 @@ module spf_slice #(
     localparam BANKS = SLOTS / 8;
 
     // chains are stitched after synthesis
-    assign scan_out = 6'd0;
+    assign scan_out = 7'd0;
 
     // ------------------------------------------------------------------------
     // Input registers
