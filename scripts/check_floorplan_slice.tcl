@@ -127,7 +127,8 @@ verdict memory_count [expr {[llength $rams] == $expected}] "[llength $rams] of $
 
 set master [[ord::get_db] findMaster $ram_master]
 set wanted [orient_pins_left_pin_down $master clk]
-set rows_wanted [expr {$expected <= 6 ? 1 : 2}]
+# one row along the top edge, as the floorplan section of the specification says
+set rows_wanted 1
 set orients {}
 set ys {}
 set off_grid {}
