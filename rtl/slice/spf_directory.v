@@ -3,8 +3,7 @@
 // ============================================================================
 
 module spf_directory #(
-    parameter SLOTS = 48,
-    parameter BANKS = 6
+    parameter SLOTS = 48
 ) (
     input  wire                 clk,
     input  wire                 reset,
@@ -24,37 +23,24 @@ module spf_directory #(
 
     input  wire                 release_valid,
     input  wire [5:0]           release_slot,
-    input  wire                 credit_release,
 
     output wire [SLOTS-1:0]     slot_pending,
     output wire [SLOTS-1:0]     slot_stale,
     output wire [SLOTS-1:0]     slot_busy,
     output wire [42*SLOTS-1:0]  slot_address,
-    output wire [SLOTS-1:0]     slot_allocate,
+    output wire [5*SLOTS-1:0]   slot_stream,
+    output wire [2*SLOTS-1:0]   slot_gen,
+    output wire [SLOTS-1:0]     field_slots,
 
-    output wire                 bypass_hit,
-    output wire [BANKS-1:0]     bypass_bank,
-    output wire [5:0]           bypass_slot,
-    output wire [2:0]           bypass_offset,
-    output wire [7:0]           bypass_sector,
+    output wire [7:0]           sector_hit,
+    output wire [7:0]           sector_pend,
     output wire [47:0]          sector_slot,
-    output wire [BANKS-1:0]     bank_hit,
-
-    output reg                  rs_valid,
-    output reg  [7:0]           rs_hit,
-    output reg  [7:0]           rs_pend,
-    output reg  [7:0]           rs_miss,
-    output reg  [3:0]           rs_credit,
-
-    output reg                  ev_valid,
-    output reg                  ev_kind,
-    output reg  [4:0]           ev_stream,
-    output reg  [1:0]           ev_gen
+    output wire                 unused_evict
 );
 
     integer slot;
     integer sector;
-    integer step;
+    integer span;
 
     // ------------------------------------------------------------------------
     // Slot state
@@ -65,22 +51,19 @@ module spf_directory #(
     reg  [SLOTS-1:0]    stale;
     reg  [SLOTS-1:0]    used;
     reg  [5*SLOTS-1:0]  reads;
+    reg  [SLOTS-1:0]    busy;
     wire [42*SLOTS-1:0] address;
     wire [5*SLOTS-1:0]  stream;
     wire [2*SLOTS-1:0]  generation;
 
-    reg  [SLOTS-1:0]    busy;
+    wire [SLOTS-1:0] pending_now;
 
-    always @(*) begin
-        for (slot = 0; slot < SLOTS; slot = slot + 1) begin
-            busy[slot] = |reads[5*slot +: 5];
-        end
-    end
-
-    assign slot_pending = pending;
+    assign slot_pending = pending_now;
     assign slot_stale   = stale;
     assign slot_busy    = busy;
     assign slot_address = address;
+    assign slot_stream  = stream;
+    assign slot_gen     = generation;
 
     // events of this cycle, registered by the fill receiver and time-out unit
     wire [SLOTS-1:0] complete_now = complete_slots;
@@ -93,6 +76,57 @@ module spf_directory #(
             release_now[slot] = release_valid & (release_slot == slot[5:0]);
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Deferred allocation
+    // ------------------------------------------------------------------------
+
+    // An allocation is decided at the end of the lookup cycle but applied
+    // in the next one, from the victim and the insert's fields held in the
+    // registers below. That keeps the late allocate off several hundred
+    // state bits and puts every slot's clock-gate enable right behind flops.
+    // In that cycle the victim reads as pending, not valid, not stale and
+    // unread, and the compare takes its address from these registers.
+    reg  [SLOTS-1:0] last_victim;
+    reg              field_any;
+    reg  [41:0]      field_addr;
+    reg  [4:0]       field_stream;
+    reg  [1:0]       field_gen;
+    reg  [5:0]       field_index;
+
+    wire [SLOTS-1:0] field_write = last_victim & {SLOTS{field_any}};
+
+    assign field_slots = field_write;
+    assign pending_now = pending | field_write;
+
+    wire field_clk;
+
+    spf_clock_gate u_field_gate (
+        .clk         (clk),
+        .enable      (lookup_insert | reset),
+        .test_enable (scan_en),
+        .gated_clk   (field_clk)
+    );
+
+    always @(posedge field_clk) begin
+        field_addr   <= lookup_addr;
+        field_stream <= lookup_stream;
+        field_gen    <= lookup_gen;
+    end
+
+    always @(*) begin
+        field_index = 6'd0;
+        for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+            field_index = field_index | (slot[5:0] & {6{field_write[slot]}});
+        end
+    end
+
+    wire [7:0] field_onehot = 8'd1 << field_addr[2:0];
+    wire       field_masked = |(field_onehot & lookup_mask);
+    wire       field_stripe = field_any & (field_addr[41:3] == lookup_addr[41:3]);
+    wire       field_exact  = field_stripe & (field_addr[2:0] == lookup_addr[2:0]);
+    wire       field_pend   = lookup_read & field_masked & field_stripe;
+    wire       field_stale  = lookup_invalidate & field_masked & field_stripe;
 
     // ------------------------------------------------------------------------
     // Compare
@@ -120,12 +154,13 @@ module spf_directory #(
             offset_onehot[8*slot +: 8] = 8'd1 << address[42*slot +: 3];
             masked[slot]       = |(offset_onehot[8*slot +: 8] & lookup_mask);
             live[slot]         = (valid[slot] | pending[slot]) & ~stale[slot]
-                               & ~error_now[slot] & ~timeout_now[slot];
+                               & ~error_now[slot] & ~timeout_now[slot] & ~field_write[slot];
             hit_ready[slot]    = lookup_read & masked[slot] & live[slot]
                                & (valid[slot] | complete_now[slot]);
             pend_ready[slot]   = lookup_read & masked[slot] & live[slot]
                                & ~valid[slot] & ~complete_now[slot];
-            stale_ready[slot]  = lookup_invalidate & masked[slot] & (valid[slot] | pending[slot]);
+            stale_ready[slot]  = lookup_invalidate & masked[slot] & (valid[slot] | pending[slot])
+                               & ~field_write[slot];
 
             stripe_equal[slot] = (address[42*slot+3 +: 39] == lookup_addr[41:3]);
             exact_equal[slot]  = stripe_equal[slot] & (address[42*slot +: 3] == lookup_addr[2:0]);
@@ -135,17 +170,20 @@ module spf_directory #(
         end
     end
 
-    reg  [7:0]  sector_hit;
-    reg  [7:0]  sector_pend;
+    reg  [7:0]  hit_sectors;
+    reg  [7:0]  pend_sectors;
     reg  [47:0] slot_of_sector;
 
     always @(*) begin
-        sector_hit     = 8'd0;
-        sector_pend    = 8'd0;
+        hit_sectors    = 8'd0;
+        pend_sectors   = field_onehot & {8{field_pend}};
         slot_of_sector = 48'd0;
+        for (sector = 0; sector < 8; sector = sector + 1) begin
+            slot_of_sector[6*sector +: 6] = field_index & {6{field_pend & field_onehot[sector]}};
+        end
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin
-            sector_hit  = sector_hit  | (offset_onehot[8*slot +: 8] & {8{hit_slot[slot]}});
-            sector_pend = sector_pend | (offset_onehot[8*slot +: 8] & {8{pend_slot[slot]}});
+            hit_sectors  = hit_sectors  | (offset_onehot[8*slot +: 8] & {8{hit_slot[slot]}});
+            pend_sectors = pend_sectors | (offset_onehot[8*slot +: 8] & {8{pend_slot[slot]}});
             for (sector = 0; sector < 8; sector = sector + 1) begin
                 slot_of_sector[6*sector +: 6] = slot_of_sector[6*sector +: 6]
                     | (slot[5:0] & {6{offset_onehot[8*slot+sector] & (hit_slot[slot] | pend_slot[slot])}});
@@ -153,53 +191,9 @@ module spf_directory #(
         end
     end
 
+    assign sector_hit  = hit_sectors;
+    assign sector_pend = pend_sectors;
     assign sector_slot = slot_of_sector;
-
-    // ------------------------------------------------------------------------
-    // Bypass to the read engine
-    // ------------------------------------------------------------------------
-
-    // The lowest hit sector may go straight to the SRAM when the engine idles.
-    wire [7:0] first_hit  = sector_hit & ~(sector_hit << 1) & ~(sector_hit << 2) & ~(sector_hit << 3)
-                          & ~(sector_hit << 4) & ~(sector_hit << 5) & ~(sector_hit << 6) & ~(sector_hit << 7);
-    wire [7:0] first_pend = sector_pend & ~(sector_pend << 1) & ~(sector_pend << 2) & ~(sector_pend << 3)
-                          & ~(sector_pend << 4) & ~(sector_pend << 5) & ~(sector_pend << 6) & ~(sector_pend << 7);
-
-    reg  [5:0] first_hit_slot;
-    reg  [2:0] first_hit_offset;
-
-    always @(*) begin
-        first_hit_slot   = 6'd0;
-        first_hit_offset = 3'd0;
-        for (sector = 0; sector < 8; sector = sector + 1) begin
-            first_hit_slot   = first_hit_slot | (slot_of_sector[6*sector +: 6] & {6{first_hit[sector]}});
-            first_hit_offset = first_hit_offset | (sector[2:0] & {3{first_hit[sector]}});
-        end
-    end
-
-    // Banks come straight from the slots, without the slot number, and
-    // bank_hit lets the fill receiver keep off every bank that the bypass
-    // could take.
-    reg  [BANKS-1:0] first_hit_bank;
-    reg  [BANKS-1:0] any_hit_bank;
-
-    always @(*) begin
-        first_hit_bank = {BANKS{1'b0}};
-        any_hit_bank   = {BANKS{1'b0}};
-        for (slot = 0; slot < SLOTS; slot = slot + 1) begin
-            first_hit_bank[slot/8] = first_hit_bank[slot/8]
-                                   | (hit_slot[slot] & |(offset_onehot[8*slot +: 8] & first_hit));
-            any_hit_bank[slot/8]   = any_hit_bank[slot/8] | hit_slot[slot];
-        end
-    end
-
-    assign bank_hit = any_hit_bank;
-
-    assign bypass_hit    = |sector_hit;
-    assign bypass_bank   = first_hit_bank;
-    assign bypass_slot   = first_hit_slot;
-    assign bypass_offset = first_hit_offset;
-    assign bypass_sector = first_hit;
 
     // ------------------------------------------------------------------------
     // Victim choice
@@ -209,7 +203,7 @@ module spf_directory #(
     // this runs beside the compare. A slot that errors now is already free,
     // and one that completes now is already valid.
     wire [SLOTS-1:0] valid_now    = (valid | complete_now) & ~error_now;
-    wire [SLOTS-1:0] eligible     = ((~pending | complete_now) & ~busy) | error_now;
+    wire [SLOTS-1:0] eligible     = ((~pending_now | complete_now) & ~busy) | error_now;
     wire [SLOTS-1:0] free_class   = eligible & ~valid_now;
     wire [SLOTS-1:0] stale_class  = eligible & valid_now & stale;
     wire [SLOTS-1:0] used_class   = eligible & valid_now & ~stale & used;
@@ -220,139 +214,68 @@ module spf_directory #(
     wire used_any   = |used_class;
     wire unused_any = |unused_class;
 
-    wire             evict_unused = ~free_any & ~stale_any & ~used_any;
-    wire             victim_any   = free_any | stale_any | used_any | unused_any;
-
-    // Rotating start: upper marks the slots at or above the pointer. The
-    // search runs once over a doubled vector, the slots from the pointer
-    // first and then all from slot 0, so no test of the upper half comes
-    // before it.
-    reg  [SLOTS-1:0] upper;
-
-    function [SLOTS-1:0] first_from_pointer;
-        input [SLOTS-1:0] members;
-        input [SLOTS-1:0] start;
-        reg   [2*SLOTS-1:0] ranked;
-        reg   [2*SLOTS-1:0] earlier;
-        integer           span;
-        begin
-            ranked  = {members, members & start};
-            earlier = ranked << 1;
-            for (span = 1; span < 2*SLOTS; span = span * 2) begin
-                earlier = earlier | (earlier << span);
-            end
-            ranked             = ranked & ~earlier;
-            first_from_pointer = ranked[SLOTS-1:0] | ranked[2*SLOTS-1:SLOTS];
-        end
-    endfunction
+    wire evict_unused = ~free_any & ~stale_any & ~used_any;
+    wire victim_any   = free_any | stale_any | used_any | unused_any;
 
     wire [SLOTS-1:0] class_vector = free_any  ? free_class
                                   : stale_any ? stale_class
                                   : used_any  ? used_class
                                   :             unused_class;
-    wire [SLOTS-1:0] victim       = first_from_pointer(class_vector, upper);
-    wire [SLOTS-1:0] first_unused = first_from_pointer(unused_class, upper);
 
-    // slots after the victim, where the next search starts
-    reg  [SLOTS-1:0] preceded;
+    // Rotating start: upper marks the slots at or above the pointer. One
+    // search runs over a doubled vector, the slots from the pointer first
+    // and then all from slot 0. Its prefix also gives the slots after the
+    // victim, where the next search starts, and that is taken up in the next
+    // cycle like the rest of the allocation.
+    reg  [SLOTS-1:0]   pointer_mask;
+    reg  [SLOTS-1:0]   after_victim;
+    reg  [2*SLOTS-1:0] ranked;
+    reg  [2*SLOTS-1:0] earlier;
+    reg  [2*SLOTS-1:0] first;
+
+    wire [SLOTS-1:0]   upper = field_any ? after_victim : pointer_mask;
 
     always @(*) begin
-        preceded = victim << 1;
-        for (step = 1; step < SLOTS; step = step * 2) begin
-            preceded = preceded | (preceded << step);
+        ranked  = {class_vector, class_vector & upper};
+        earlier = ranked << 1;
+        for (span = 1; span < 2*SLOTS; span = span * 2) begin
+            earlier = earlier | (earlier << span);
         end
+        first = ranked & ~earlier;
     end
 
-    wire matched  = |(exact_equal & live);
+    wire [SLOTS-1:0] victim    = first[SLOTS-1:0] | first[2*SLOTS-1:SLOTS];
+    wire [SLOTS-1:0] following = earlier[SLOTS] ? earlier[SLOTS-1:0] : earlier[2*SLOTS-1:SLOTS];
+
+    wire matched  = |(exact_equal & live) | field_exact;
     wire allocate = lookup_insert & ~matched & victim_any;
 
-    assign slot_allocate = victim & {SLOTS{allocate}};
+    assign unused_evict  = allocate & evict_unused;
 
-    // the pointer moves to the slot after the victim; an empty mask is slot 0
+    // an empty mask after the last slot starts the next search at slot 0
     always @(posedge clk) begin
         if (reset) begin
-            upper <= {SLOTS{1'b1}};
-        end else if (allocate) begin
-            upper <= preceded;
+            pointer_mask <= {SLOTS{1'b1}};
+        end else begin
+            pointer_mask <= upper;
         end
     end
-
-    // ------------------------------------------------------------------------
-    // Results and events
-    // ------------------------------------------------------------------------
-
-    // Every credit not held by a queued read comes back at once, masked or not.
-    wire [7:0] unqueued = ~(sector_hit | sector_pend);
-    reg  [3:0] unqueued_count;
-
-    always @(*) begin
-        unqueued_count = {3'd0, credit_release};
-        for (sector = 0; sector < 8; sector = sector + 1) begin
-            unqueued_count = unqueued_count + {3'd0, unqueued[sector] & lookup_read};
-        end
-    end
-
-    // Each sector's owner is muxed beside the compare, and the lowest
-    // pending sector picks among the eight at the end. An unused eviction
-    // always takes the first unused slot, so its owner skips the class pick.
-    reg  [7*8-1:0]   sector_owner;
-    reg  [4:0]       late_stream;
-    reg  [1:0]       late_gen;
-    reg  [4:0]       victim_stream;
-    reg  [1:0]       victim_gen;
-
-    always @(*) begin
-        sector_owner  = {7*8{1'b0}};
-        victim_stream = 5'd0;
-        victim_gen    = 2'd0;
-        for (slot = 0; slot < SLOTS; slot = slot + 1) begin
-            for (sector = 0; sector < 8; sector = sector + 1) begin
-                sector_owner[7*sector +: 7] = sector_owner[7*sector +: 7]
-                    | ({stream[5*slot +: 5], generation[2*slot +: 2]}
-                       & {7{pend_slot[slot] & offset_onehot[8*slot+sector]}});
-            end
-            victim_stream = victim_stream | (stream[5*slot +: 5]     & {5{first_unused[slot]}});
-            victim_gen    = victim_gen    | (generation[2*slot +: 2] & {2{first_unused[slot]}});
-        end
-        late_stream = 5'd0;
-        late_gen    = 2'd0;
-        for (sector = 0; sector < 8; sector = sector + 1) begin
-            late_stream = late_stream | (sector_owner[7*sector+2 +: 5] & {5{first_pend[sector]}});
-            late_gen    = late_gen    | (sector_owner[7*sector +: 2]   & {2{first_pend[sector]}});
-        end
-    end
-
-    wire late_event   = |sector_pend;
-    wire unused_event = allocate & evict_unused;
 
     always @(posedge clk) begin
         if (reset) begin
-            rs_valid  <= 1'b0;
-            rs_credit <= 4'd0;
-            ev_valid  <= 1'b0;
+            field_any <= 1'b0;
         end else begin
-            rs_valid  <= lookup_read;
-            rs_credit <= unqueued_count;
-            ev_valid  <= late_event | unused_event;
+            field_any <= allocate;
         end
     end
 
     always @(posedge clk) begin
-        rs_hit  <= sector_hit;
-        rs_pend <= sector_pend;
-        rs_miss <= lookup_mask & ~sector_hit & ~sector_pend & {8{lookup_read}};
-        ev_kind <= ~late_event;
-        if (late_event) begin
-            ev_stream <= late_stream;
-            ev_gen    <= late_gen;
-        end else begin
-            ev_stream <= victim_stream;
-            ev_gen    <= victim_gen;
-        end
+        last_victim  <= victim;
+        after_victim <= following;
     end
 
     // ------------------------------------------------------------------------
-    // Slot fields written on allocation
+    // Slot fields
     // ------------------------------------------------------------------------
 
     genvar field;
@@ -362,7 +285,7 @@ module spf_directory #(
 
             spf_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (slot_allocate[field] | reset),
+                .enable      (field_write[field] | reset),
                 .test_enable (scan_en),
                 .gated_clk   (slot_clk)
             );
@@ -372,9 +295,9 @@ module spf_directory #(
             reg [1:0]  slot_gen;
 
             always @(posedge slot_clk) begin
-                slot_addr   <= lookup_addr;
-                slot_stream <= lookup_stream;
-                slot_gen    <= lookup_gen;
+                slot_addr   <= field_addr;
+                slot_stream <= field_stream;
+                slot_gen    <= field_gen;
             end
 
             assign address[42*field +: 42]  = slot_addr;
@@ -389,7 +312,8 @@ module spf_directory #(
 
     // A late hit marks the slot used too, because its parked read returns the
     // sector once the fill is in.
-    wire [SLOTS-1:0] queued  = hit_slot | pend_slot;
+    wire [SLOTS-1:0] queued  = hit_slot | pend_slot | (field_write & {SLOTS{field_pend}});
+    wire [SLOTS-1:0] marked  = stale_slot | (field_write & {SLOTS{field_stale}});
     wire [SLOTS-1:0] cleared = error_now | timeout_now;
 
     always @(posedge clk) begin
@@ -399,21 +323,25 @@ module spf_directory #(
             stale   <= {SLOTS{1'b0}};
             used    <= {SLOTS{1'b0}};
         end else begin
-            valid   <= valid_now & ~slot_allocate;
-            pending <= (pending & ~complete_now & ~error_now) | slot_allocate;
-            stale   <= (stale | stale_slot | timeout_now) & ~error_now & ~slot_allocate;
-            used    <= (used | queued) & ~slot_allocate;
+            valid   <= valid_now & ~field_write;
+            pending <= pending_now & ~complete_now & ~error_now;
+            stale   <= ((stale & ~field_write) | marked | timeout_now) & ~error_now;
+            used    <= (used & ~field_write) | queued;
         end
     end
 
+    // busy keeps the victim choice off the read counters' adders
     always @(posedge clk) begin
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin
             if (reset | cleared[slot]) begin
                 reads[5*slot +: 5] <= 5'd0;
+                busy[slot]         <= 1'b0;
             end else if (queued[slot] & ~release_now[slot]) begin
                 reads[5*slot +: 5] <= reads[5*slot +: 5] + 5'd1;
+                busy[slot]         <= 1'b1;
             end else if (release_now[slot] & ~queued[slot]) begin
                 reads[5*slot +: 5] <= reads[5*slot +: 5] - 5'd1;
+                busy[slot]         <= (reads[5*slot +: 5] != 5'd1);
             end
         end
     end

@@ -17,9 +17,7 @@ module spf_fill_receiver #(
     input  wire               fill_error,
 
     input  wire [SLOTS-1:0]   slot_pending,
-    input  wire [BANKS-1:0]   read_early,
-    input  wire               bypass_open,
-    input  wire [BANKS-1:0]   bank_hit,
+    input  wire [BANKS-1:0]   read_hold,
 
     output wire               write_enable,
     output wire [BANKS-1:0]   write_bank,
@@ -137,11 +135,7 @@ module spf_fill_receiver #(
     end
 
     wire         needs_write = head_valid & head_pending & ~head_bad;
-    // A bypass read may take any bank in which the lookup hits. Writes keep
-    // off all of them, so the grant waits only for the per-bank hits and
-    // not for the bypass choice.
-    wire         bank_busy   = |(read_early & bank_onehot)
-                             | (bypass_open & |(bank_hit & bank_onehot));
+    wire         bank_busy   = |(read_hold & bank_onehot);
 
     assign write_enable = needs_write & ~bank_busy;
     assign write_bank   = bank_onehot;

@@ -9,7 +9,7 @@ module spf_ra_requester #(
     input  wire               reset,
 
     input  wire [SLOTS-1:0]   slot_pending,
-    input  wire [SLOTS-1:0]   slot_allocate,
+    input  wire [SLOTS-1:0]   field_slots,
     input  wire [42*SLOTS-1:0] slot_address,
 
     input  wire               ra_ready,
@@ -19,9 +19,10 @@ module spf_ra_requester #(
 );
 
     // A slot counts as requested from the edge that loads it into the output
-    // register, which keeps it out of the next choice.
+    // register, which keeps it out of the next choice. A new allocation
+    // waits one cycle, until its address has reached the slot.
     reg  [SLOTS-1:0] requested;
-    wire [SLOTS-1:0] waiting = slot_pending & ~requested;
+    wire [SLOTS-1:0] waiting = slot_pending & ~requested & ~field_slots;
 
     // ------------------------------------------------------------------------
     // Lowest waiting slot
@@ -65,7 +66,7 @@ module spf_ra_requester #(
             requested <= {SLOTS{1'b0}};
         end else begin
             ra_valid  <= ra_valid ? ~ra_ready : (|waiting);
-            requested <= (requested | (chosen & {SLOTS{load}})) & ~slot_allocate;
+            requested <= (requested | (chosen & {SLOTS{load}})) & ~field_slots;
         end
     end
 

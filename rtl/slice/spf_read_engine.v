@@ -23,14 +23,15 @@ module spf_read_engine #(
     input  wire [BANKS-1:0]   bypass_bank,
     input  wire [5:0]         bypass_slot,
     input  wire [2:0]         bypass_offset,
-    input  wire [12:0]        lookup_tag,
-    input  wire [15:0]        lookup_sector,
+    input  wire [12:0]        result_tag,
+    input  wire [15:0]        result_base,
     output wire               bypass_taken,
 
+    input  wire [BANKS-1:0]   ready_banks,
+    input  wire [BANKS-1:0]   hit_banks,
     output wire [BANKS-1:0]   read_enable,
     output wire [7:0]         read_word,
-    output wire [BANKS-1:0]   read_early,
-    output wire               bypass_open,
+    output wire [BANKS-1:0]   read_hold,
 
     output wire               release_valid,
     output wire [5:0]         release_slot,
@@ -79,7 +80,6 @@ module spf_read_engine #(
 
     assign queue_take   = free & candidate_valid;
     assign bypass_taken = take_bypass;
-    assign bypass_open  = free & ~candidate_valid;
 
     // the bypass decision arrives last, so it is the outer term
     wire [BANKS-1:0] early_enable = (current_onehot & {BANKS{continuing}})
@@ -88,8 +88,12 @@ module spf_read_engine #(
                                                : {current_slot[2:0], beat};
 
     assign read_enable = early_enable | (bypass_bank & {BANKS{take_bypass}});
-    assign read_early  = early_enable;
     assign read_word   = take_bypass ? {bypass_slot[2:0], 5'd0} : early_word;
+
+    // Banks that a read may take in this cycle, a superset of read_enable
+    // formed from registers alone, so that the fill grant waits for no pick
+    assign read_hold   = (current_onehot & {BANKS{continuing}})
+                       | ((ready_banks | hit_banks) & {BANKS{free}});
 
     // An entry is released in the cycle in which the SRAM takes its last
     // beat, one cycle after the read is chosen.
@@ -135,8 +139,8 @@ module spf_read_engine #(
     always @(posedge clk) begin
         if (take_bypass) begin
             current_slot   <= bypass_slot;
-            current_tag    <= lookup_tag;
-            current_base   <= lookup_sector;
+            current_tag    <= result_tag;
+            current_base   <= result_base;
             current_offset <= bypass_offset;
         end else if (take_ready) begin
             current_slot   <= candidate_slot;
@@ -193,8 +197,8 @@ module spf_read_engine #(
         issued_select <= read_enable;
         issued_stripe <= candidate_stripe;
         if (take_bypass) begin
-            issued_tag    <= lookup_tag;
-            issued_base   <= lookup_sector;
+            issued_tag    <= result_tag;
+            issued_base   <= result_base;
             issued_offset <= bypass_offset;
         end else if (continuing) begin
             issued_tag    <= current_tag;

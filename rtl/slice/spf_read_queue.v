@@ -2,36 +2,37 @@
 // spf_read_queue.v   Queued and parked sector reads
 // ============================================================================
 
-module spf_read_queue (
-    input  wire         clk,
-    input  wire         reset,
-    input  wire         scan_en,
+module spf_read_queue #(
+    parameter BANKS = 6
+) (
+    input  wire               clk,
+    input  wire               reset,
+    input  wire               scan_en,
 
-    input  wire         lookup_read,
-    input  wire [12:0]  lookup_tag,
-    input  wire [15:0]  lookup_sector,
-    input  wire [38:0]  lookup_stripe,
-    input  wire [47:0]  sector_slot,
-    input  wire [7:0]   bypass_sector,
-    input  wire         bypass_taken,
+    input  wire [7:0]         result_hit,
+    input  wire [7:0]         result_pend,
+    input  wire [47:0]        result_slot,
+    input  wire [12:0]        result_tag,
+    input  wire [15:0]        result_base,
+    input  wire [38:0]        result_stripe,
+    input  wire [7:0]         bypass_sector,
+    input  wire               bypass_taken,
 
-    input  wire [7:0]   result_hit,
-    input  wire [7:0]   result_pend,
+    input  wire               done_valid,
+    input  wire               done_error,
+    input  wire [5:0]         done_slot,
+    input  wire               timeout_valid,
+    input  wire [5:0]         timeout_slot,
 
-    input  wire         done_valid,
-    input  wire         done_error,
-    input  wire [5:0]   done_slot,
-    input  wire         timeout_valid,
-    input  wire [5:0]   timeout_slot,
-
-    output wire         candidate_valid,
-    output wire         candidate_forward,
-    output wire [5:0]   candidate_slot,
-    output wire [12:0]  candidate_tag,
-    output wire [15:0]  candidate_base,
-    output wire [2:0]   candidate_offset,
-    output wire [38:0]  candidate_stripe,
-    input  wire         queue_take
+    output wire               candidate_valid,
+    output wire               candidate_forward,
+    output wire [5:0]         candidate_slot,
+    output wire [12:0]        candidate_tag,
+    output wire [15:0]        candidate_base,
+    output wire [2:0]         candidate_offset,
+    output wire [38:0]        candidate_stripe,
+    output wire [BANKS-1:0]   ready_banks,
+    input  wire               queue_take
 );
 
     localparam DEPTH = 16;
@@ -39,37 +40,7 @@ module spf_read_queue (
     integer entry;
     integer sector;
     integer step;
-
-    // ------------------------------------------------------------------------
-    // Stage register behind the lookup
-    // ------------------------------------------------------------------------
-
-    reg  [12:0] stage_tag;
-    reg  [15:0] stage_base;
-    reg  [38:0] stage_stripe;
-    reg  [47:0] stage_slot;
-    reg  [7:0]  stage_skip;
-
-    always @(posedge clk) begin
-        if (lookup_read) begin
-            stage_tag    <= lookup_tag;
-            stage_base   <= lookup_sector;
-            stage_stripe <= lookup_stripe;
-            stage_slot   <= sector_slot;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (reset) begin
-            stage_skip <= 8'd0;
-        end else begin
-            stage_skip <= bypass_sector & {8{bypass_taken}};
-        end
-    end
-
-    // sectors of the staged read that need an entry; both masks are zero
-    // after any other operation
-    wire [7:0] request = (result_hit | result_pend) & ~stage_skip;
+    integer bank;
 
     // ------------------------------------------------------------------------
     // Entry state
@@ -91,18 +62,29 @@ module spf_read_queue (
 
     // The n-th requested sector goes to the n-th free entry. The top holds
     // back a read until eight entries are free, so every request finds one.
-    reg  [2:0]       request_rank [0:7];
-    reg  [3:0]       free_rank    [0:DEPTH-1];
-    reg  [7:0]       assign_sector [0:DEPTH-1];
-    reg  [DEPTH-1:0] allocate;
-    reg  [5:0]       new_slot     [0:DEPTH-1];
-    reg  [2:0]       new_offset   [0:DEPTH-1];
-    reg  [DEPTH-1:0] new_pending;
+    // A hit taken by the bypass needs no entry. Ranks are formed both ways
+    // from registers, and the late bypass decision only picks one.
+    wire [7:0] queued_sectors = result_hit | result_pend;
+    wire       queued_any     = |queued_sectors;
+    wire [7:0] skip           = bypass_sector & {8{bypass_taken}};
+    wire [7:0] request        = queued_sectors & ~skip;
+
+    reg  [2:0]       rank_all      [0:7];
+    reg  [2:0]       rank_skipped  [0:7];
+    reg  [2:0]       request_rank  [0:7];
+    reg  [7:0]       after_bypass;
+    reg  [3:0]       free_rank     [0:DEPTH-1];
 
     always @(*) begin
-        request_rank[0] = 3'd0;
+        rank_all[0]     = 3'd0;
+        after_bypass[0] = 1'b0;
         for (sector = 1; sector < 8; sector = sector + 1) begin
-            request_rank[sector] = request_rank[sector-1] + {2'd0, request[sector-1]};
+            rank_all[sector]     = rank_all[sector-1] + {2'd0, queued_sectors[sector-1]};
+            after_bypass[sector] = after_bypass[sector-1] | bypass_sector[sector-1];
+        end
+        for (sector = 0; sector < 8; sector = sector + 1) begin
+            rank_skipped[sector] = rank_all[sector] - {2'd0, after_bypass[sector]};
+            request_rank[sector] = bypass_taken ? rank_skipped[sector] : rank_all[sector];
         end
         free_rank[0] = 4'd0;
         for (entry = 1; entry < DEPTH; entry = entry + 1) begin
@@ -110,22 +92,51 @@ module spf_read_queue (
         end
     end
 
+    // Fill events of this cycle on each sector's slot, for entries made now.
+    // The lookup saw the slot before these events, so the new entry takes
+    // them as a parked entry would.
+    reg  [7:0] sector_complete;
+    reg  [7:0] sector_fail;
+
+    always @(*) begin
+        for (sector = 0; sector < 8; sector = sector + 1) begin
+            sector_complete[sector] = done_valid & ~done_error & (result_slot[6*sector +: 6] == done_slot);
+            sector_fail[sector]     = (done_valid & done_error & (result_slot[6*sector +: 6] == done_slot))
+                                    | (timeout_valid & (result_slot[6*sector +: 6] == timeout_slot));
+        end
+    end
+
+    wire [7:0] sector_ready   = result_hit | (result_pend & sector_complete);
+    wire [7:0] sector_forward = result_pend & sector_fail;
+
+    reg  [7:0]       assign_sector [0:DEPTH-1];
+    reg  [DEPTH-1:0] allocate;
+    reg  [DEPTH-1:0] new_ready;
+    reg  [DEPTH-1:0] new_forward;
+    reg  [5:0]       new_slot      [0:DEPTH-1];
+    reg  [2:0]       new_offset    [0:DEPTH-1];
+
     always @(*) begin
         for (entry = 0; entry < DEPTH; entry = entry + 1) begin
             new_slot[entry]    = 6'd0;
             new_offset[entry]  = 3'd0;
-            new_pending[entry] = 1'b0;
+            new_ready[entry]   = 1'b0;
+            new_forward[entry] = 1'b0;
             for (sector = 0; sector < 8; sector = sector + 1) begin
                 assign_sector[entry][sector] = ~live[entry] & request[sector]
                                              & (free_rank[entry] == {1'b0, request_rank[sector]});
-                new_slot[entry]    = new_slot[entry] | (stage_slot[6*sector +: 6] & {6{assign_sector[entry][sector]}});
+                new_slot[entry]    = new_slot[entry] | (result_slot[6*sector +: 6] & {6{assign_sector[entry][sector]}});
                 new_offset[entry]  = new_offset[entry] | (sector[2:0] & {3{assign_sector[entry][sector]}});
-                new_pending[entry] = new_pending[entry] | (result_pend[sector] & assign_sector[entry][sector]);
+                new_ready[entry]   = new_ready[entry] | (sector_ready[sector] & assign_sector[entry][sector]);
+                new_forward[entry] = new_forward[entry] | (sector_forward[sector] & assign_sector[entry][sector]);
             end
             allocate[entry] = |assign_sector[entry];
         end
     end
 
+    // Every free entry loads while a result needs entries, because a free
+    // entry's fields are never read. The gate enable then comes from
+    // registers alone, and live marks the entries really taken.
     genvar gate;
     generate
         for (gate = 0; gate < DEPTH; gate = gate + 1) begin : g_entry
@@ -133,7 +144,7 @@ module spf_read_queue (
 
             spf_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (allocate[gate] | reset),
+                .enable      ((~live[gate] & queued_any) | reset),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
@@ -146,10 +157,10 @@ module spf_read_queue (
 
             always @(posedge entry_clk) begin
                 slot   <= new_slot[gate];
-                tag    <= stage_tag;
-                base   <= stage_base;
+                tag    <= result_tag;
+                base   <= result_base;
                 offset <= new_offset[gate];
-                stripe <= stage_stripe;
+                stripe <= result_stripe;
             end
 
             assign entry_slot[gate]   = slot;
@@ -159,6 +170,26 @@ module spf_read_queue (
             assign entry_stripe[gate] = stripe;
         end
     endgenerate
+
+    // ------------------------------------------------------------------------
+    // Banks of ready entries
+    // ------------------------------------------------------------------------
+
+    // The fill receiver keeps off every bank that a ready entry could start
+    // on, so it never waits for the engine's pick.
+    reg  [BANKS-1:0] waiting_banks;
+
+    always @(*) begin
+        waiting_banks = {BANKS{1'b0}};
+        for (entry = 0; entry < DEPTH; entry = entry + 1) begin
+            for (bank = 0; bank < BANKS; bank = bank + 1) begin
+                waiting_banks[bank] = waiting_banks[bank]
+                                    | (live[entry] & ready[entry] & (entry_slot[entry][5:3] == bank[2:0]));
+            end
+        end
+    end
+
+    assign ready_banks = waiting_banks;
 
     // ------------------------------------------------------------------------
     // Candidate for the read engine, round robin
@@ -224,21 +255,15 @@ module spf_read_queue (
     // Fill and time-out effects
     // ------------------------------------------------------------------------
 
-    // Parked entries follow the fill events of their slot. A new entry takes
-    // the event of this cycle too, because its lookup saw the slot before it.
+    // Parked entries follow the fill events of their slot.
     reg  [DEPTH-1:0] complete_hit;
     reg  [DEPTH-1:0] fail_hit;
-    reg  [DEPTH-1:0] new_complete;
-    reg  [DEPTH-1:0] new_fail;
 
     always @(*) begin
         for (entry = 0; entry < DEPTH; entry = entry + 1) begin
             complete_hit[entry] = done_valid & ~done_error & (entry_slot[entry] == done_slot);
             fail_hit[entry]     = (done_valid & done_error & (entry_slot[entry] == done_slot))
                                 | (timeout_valid & (entry_slot[entry] == timeout_slot));
-            new_complete[entry] = done_valid & ~done_error & (new_slot[entry] == done_slot);
-            new_fail[entry]     = (done_valid & done_error & (new_slot[entry] == done_slot))
-                                | (timeout_valid & (new_slot[entry] == timeout_slot));
         end
     end
 
@@ -252,12 +277,8 @@ module spf_read_queue (
             forward <= {DEPTH{1'b0}};
         end else begin
             live    <= (live & ~taken) | allocate;
-            ready   <= (ready & ~taken)
-                     | (parked & complete_hit)
-                     | (allocate & (~new_pending | new_complete));
-            forward <= (forward & ~taken)
-                     | (parked & fail_hit)
-                     | (allocate & new_pending & new_fail);
+            ready   <= (ready & ~taken) | (parked & complete_hit) | new_ready;
+            forward <= (forward & ~taken) | (parked & fail_hit) | new_forward;
         end
     end
 

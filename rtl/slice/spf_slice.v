@@ -130,15 +130,14 @@ module spf_slice #(
     wire [SLOTS-1:0]    slot_stale;
     wire [SLOTS-1:0]    slot_busy;
     wire [42*SLOTS-1:0] slot_address;
-    wire [SLOTS-1:0]    slot_allocate;
+    wire [5*SLOTS-1:0]  slot_stream;
+    wire [2*SLOTS-1:0]  slot_gen;
+    wire [SLOTS-1:0]    field_slots;
 
-    wire                bypass_hit;
-    wire [BANKS-1:0]    bypass_bank;
-    wire [5:0]          bypass_slot;
-    wire [2:0]          bypass_offset;
-    wire [7:0]          bypass_sector;
+    wire [7:0]          sector_hit;
+    wire [7:0]          sector_pend;
     wire [47:0]         sector_slot;
-    wire                bypass_taken;
+    wire                unused_evict;
 
     wire                done_valid;
     wire                done_error;
@@ -148,22 +147,13 @@ module spf_slice #(
     wire                timeout_valid;
     wire [5:0]          timeout_slot;
     wire [SLOTS-1:0]    timeout_slots;
-    wire [BANKS-1:0]    bank_hit;
 
     wire                release_valid;
     wire [5:0]          release_slot;
     wire                credit_release;
 
-    wire                result_valid;
-    wire [7:0]          result_hit;
-    wire [7:0]          result_pend;
-    wire [7:0]          result_miss;
-    wire [3:0]          result_credit;
-    wire                event_valid;
-
     spf_directory #(
-        .SLOTS (SLOTS),
-        .BANKS (BANKS)
+        .SLOTS (SLOTS)
     ) u_directory (
         .clk               (clk),
         .reset             (reset),
@@ -180,28 +170,82 @@ module spf_slice #(
         .timeout_slots     (timeout_slots),
         .release_valid     (release_valid),
         .release_slot      (release_slot),
-        .credit_release    (credit_release),
         .slot_pending      (slot_pending),
         .slot_stale        (slot_stale),
         .slot_busy         (slot_busy),
         .slot_address      (slot_address),
-        .slot_allocate     (slot_allocate),
-        .bypass_hit        (bypass_hit),
-        .bypass_bank       (bypass_bank),
-        .bypass_slot       (bypass_slot),
-        .bypass_offset     (bypass_offset),
-        .bypass_sector     (bypass_sector),
+        .slot_stream       (slot_stream),
+        .slot_gen          (slot_gen),
+        .field_slots       (field_slots),
+        .sector_hit        (sector_hit),
+        .sector_pend       (sector_pend),
         .sector_slot       (sector_slot),
-        .bank_hit          (bank_hit),
-        .rs_valid          (result_valid),
-        .rs_hit            (result_hit),
-        .rs_pend           (result_pend),
-        .rs_miss           (result_miss),
-        .rs_credit         (result_credit),
-        .ev_valid          (event_valid),
-        .ev_kind           (ev_kind),
-        .ev_stream         (ev_stream),
-        .ev_gen            (ev_gen)
+        .unused_evict      (unused_evict)
+    );
+
+    // ------------------------------------------------------------------------
+    // Result stage
+    // ------------------------------------------------------------------------
+
+    wire                result_valid;
+    wire [7:0]          result_hit;
+    wire [7:0]          result_pend;
+    wire [7:0]          result_miss;
+    wire [47:0]         result_slot;
+    wire [12:0]         result_tag;
+    wire [15:0]         result_base;
+    wire [38:0]         result_stripe;
+
+    wire                bypass_hit;
+    wire [7:0]          bypass_sector;
+    wire [5:0]          bypass_slot;
+    wire [2:0]          bypass_offset;
+    wire [BANKS-1:0]    bypass_bank;
+    wire [BANKS-1:0]    hit_banks;
+    wire                bypass_taken;
+
+    wire [3:0]          result_credit;
+    wire                event_valid;
+
+    spf_result #(
+        .SLOTS (SLOTS),
+        .BANKS (BANKS)
+    ) u_result (
+        .clk            (clk),
+        .reset          (reset),
+        .scan_en        (scan_en),
+        .lookup_read    (lookup_read),
+        .lookup_mask    (lookup_mask),
+        .lookup_tag     (lookup_tag),
+        .lookup_sector  (lookup_sector),
+        .lookup_stripe  (lookup_addr[41:3]),
+        .sector_hit     (sector_hit),
+        .sector_pend    (sector_pend),
+        .sector_slot    (sector_slot),
+        .unused_evict   (unused_evict),
+        .field_slots    (field_slots),
+        .slot_stream    (slot_stream),
+        .slot_gen       (slot_gen),
+        .credit_release (credit_release),
+        .rs_valid       (result_valid),
+        .rs_hit         (result_hit),
+        .rs_pend        (result_pend),
+        .rs_miss        (result_miss),
+        .result_slot    (result_slot),
+        .result_tag     (result_tag),
+        .result_base    (result_base),
+        .result_stripe  (result_stripe),
+        .bypass_hit     (bypass_hit),
+        .bypass_sector  (bypass_sector),
+        .bypass_slot    (bypass_slot),
+        .bypass_offset  (bypass_offset),
+        .bypass_bank    (bypass_bank),
+        .hit_banks      (hit_banks),
+        .rs_credit      (result_credit),
+        .ev_valid       (event_valid),
+        .ev_kind        (ev_kind),
+        .ev_stream      (ev_stream),
+        .ev_gen         (ev_gen)
     );
 
     // ------------------------------------------------------------------------
@@ -215,21 +259,23 @@ module spf_slice #(
     wire [15:0]         candidate_base;
     wire [2:0]          candidate_offset;
     wire [38:0]         candidate_stripe;
+    wire [BANKS-1:0]    ready_banks;
     wire                queue_take;
 
-    spf_read_queue u_read_queue (
+    spf_read_queue #(
+        .BANKS (BANKS)
+    ) u_read_queue (
         .clk               (clk),
         .reset             (reset),
         .scan_en           (scan_en),
-        .lookup_read       (lookup_read),
-        .lookup_tag        (lookup_tag),
-        .lookup_sector     (lookup_sector),
-        .lookup_stripe     (lookup_addr[41:3]),
-        .sector_slot       (sector_slot),
-        .bypass_sector     (bypass_sector),
-        .bypass_taken      (bypass_taken),
         .result_hit        (result_hit),
         .result_pend       (result_pend),
+        .result_slot       (result_slot),
+        .result_tag        (result_tag),
+        .result_base       (result_base),
+        .result_stripe     (result_stripe),
+        .bypass_sector     (bypass_sector),
+        .bypass_taken      (bypass_taken),
         .done_valid        (done_valid),
         .done_error        (done_error),
         .done_slot         (done_slot),
@@ -242,13 +288,13 @@ module spf_slice #(
         .candidate_base    (candidate_base),
         .candidate_offset  (candidate_offset),
         .candidate_stripe  (candidate_stripe),
+        .ready_banks       (ready_banks),
         .queue_take        (queue_take)
     );
 
     wire [BANKS-1:0]    read_enable;
     wire [7:0]          read_word;
-    wire [BANKS-1:0]    read_early;
-    wire                bypass_open;
+    wire [BANKS-1:0]    read_hold;
     wire                out_valid;
     wire                out_miss;
     wire                out_last;
@@ -275,13 +321,14 @@ module spf_slice #(
         .bypass_bank       (bypass_bank),
         .bypass_slot       (bypass_slot),
         .bypass_offset     (bypass_offset),
-        .lookup_tag        (lookup_tag),
-        .lookup_sector     (lookup_sector),
+        .result_tag        (result_tag),
+        .result_base       (result_base),
         .bypass_taken      (bypass_taken),
+        .ready_banks       (ready_banks),
+        .hit_banks         (hit_banks),
         .read_enable       (read_enable),
         .read_word         (read_word),
-        .read_early        (read_early),
-        .bypass_open       (bypass_open),
+        .read_hold         (read_hold),
         .release_valid     (release_valid),
         .release_slot      (release_slot),
         .credit_release    (credit_release),
@@ -321,9 +368,7 @@ module spf_slice #(
         .fill_last     (fill_last),
         .fill_error    (fill_error),
         .slot_pending  (slot_pending),
-        .read_early    (read_early),
-        .bypass_open   (bypass_open),
-        .bank_hit      (bank_hit),
+        .read_hold     (read_hold),
         .write_enable  (write_enable),
         .write_bank    (write_bank),
         .write_word    (write_word),
@@ -349,7 +394,7 @@ module spf_slice #(
         .slot_pending  (slot_pending),
         .slot_stale    (slot_stale),
         .slot_busy     (slot_busy),
-        .slot_allocate (slot_allocate),
+        .field_slots   (field_slots),
         .complete_slots (complete_slots),
         .error_slots   (error_slots),
         .head_end      (head_end),
@@ -367,7 +412,7 @@ module spf_slice #(
         .clk           (clk),
         .reset         (reset),
         .slot_pending  (slot_pending),
-        .slot_allocate (slot_allocate),
+        .field_slots   (field_slots),
         .slot_address  (slot_address),
         .ra_ready      (ra_ready & rst_n),
         .ra_valid      (request_valid),

@@ -12,7 +12,7 @@ module spf_timeout #(
     input  wire [SLOTS-1:0]   slot_pending,
     input  wire [SLOTS-1:0]   slot_stale,
     input  wire [SLOTS-1:0]   slot_busy,
-    input  wire [SLOTS-1:0]   slot_allocate,
+    input  wire [SLOTS-1:0]   field_slots,
 
     input  wire [SLOTS-1:0]   complete_slots,
     input  wire [SLOTS-1:0]   error_slots,
@@ -45,19 +45,21 @@ module spf_timeout #(
     // ------------------------------------------------------------------------
 
     // The slot being timed out now still reads as not stale, so it is kept
-    // from expiring a second time.
+    // from expiring a second time. A slot allocated at the last edge may
+    // still hold the age and due flag of its previous fill, which are
+    // ignored and cleared in this cycle.
     reg  [SLOTS-1:0] expire;
 
     always @(*) begin
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin
             expire[slot] = tick & slot_pending[slot] & (age[2*slot +: 2] == 2'd3)
-                         & (~slot_stale[slot] | slot_busy[slot]) & ~timing_now[slot];
+                         & (~slot_stale[slot] | slot_busy[slot]) & ~timing_now[slot] & ~field_slots[slot];
         end
     end
 
     always @(posedge clk) begin
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin
-            if (reset | ~slot_pending[slot] | slot_allocate[slot]) begin
+            if (reset | ~slot_pending[slot] | field_slots[slot]) begin
                 age[2*slot +: 2] <= 2'd0;
             end else if (tick & (age[2*slot +: 2] != 2'd3)) begin
                 age[2*slot +: 2] <= age[2*slot +: 2] + 2'd1;
@@ -70,7 +72,7 @@ module spf_timeout #(
     // ------------------------------------------------------------------------
 
     // A slot whose fill ends now or at the next edge is left to its fill.
-    wire [SLOTS-1:0] waiting = expired & slot_pending & ~done_now & ~head_now;
+    wire [SLOTS-1:0] waiting = expired & slot_pending & ~done_now & ~head_now & ~field_slots;
     reg  [SLOTS-1:0] below;
     wire [SLOTS-1:0] chosen = waiting & ~below;
     reg  [5:0]       chosen_slot;
@@ -92,7 +94,7 @@ module spf_timeout #(
             timeout_valid <= 1'b0;
             timeout_slots <= {SLOTS{1'b0}};
         end else begin
-            expired       <= slot_pending & ~chosen & ~slot_allocate & (expired | expire);
+            expired       <= slot_pending & ~chosen & ~field_slots & (expired | expire);
             timeout_valid <= |waiting;
             timeout_slots <= chosen;
         end
