@@ -44,9 +44,9 @@ module spf_fill_receiver #(
     // Fill buffer
     // ------------------------------------------------------------------------
 
-    reg  [2:0]   write_pointer;
-    reg  [2:0]   read_pointer;
-    reg  [3:0]   count;
+    reg  [2:0]       write_pointer;
+    reg  [DEPTH-1:0] head;
+    reg  [3:0]       count;
 
     wire [127:0] entry_data  [0:DEPTH-1];
     wire [5:0]   entry_slot  [0:DEPTH-1];
@@ -86,19 +86,28 @@ module spf_fill_receiver #(
         end
     endgenerate
 
+    // The head is one-hot, because its mux sits before the pop decision.
+    // Both counts are formed from registers, and the late pop picks one.
+    wire [3:0] count_kept  = count + {3'd0, fill_valid};
+    wire [3:0] count_taken = count_kept - 4'd1;
+
     always @(posedge clk) begin
         if (reset) begin
             write_pointer <= 3'd0;
-            read_pointer  <= 3'd0;
+            head          <= {{(DEPTH-1){1'b0}}, 1'b1};
             count         <= 4'd0;
         end else begin
             if (fill_valid) begin
                 write_pointer <= write_pointer + 3'd1;
             end
             if (pop) begin
-                read_pointer <= read_pointer + 3'd1;
+                head <= {head[DEPTH-2:0], head[DEPTH-1]};
             end
-            count <= count + {3'd0, fill_valid} - {3'd0, pop};
+            if (pop) begin
+                count <= count_taken;
+            end else begin
+                count <= count_kept;
+            end
         end
     end
 
@@ -108,12 +117,28 @@ module spf_fill_receiver #(
 
     reg  [4:0]   beat;
 
-    wire         head_valid = (count != 4'd0);
-    wire [127:0] head_data  = entry_data[read_pointer];
-    wire         head_last  = entry_last[read_pointer];
-    wire         head_error = entry_error[read_pointer];
+    reg  [127:0] head_data;
+    reg  [5:0]   head_entry_slot;
+    reg          head_last;
+    reg          head_error;
+    integer      index;
 
-    assign head_slot = entry_slot[read_pointer];
+    always @(*) begin
+        head_data       = 128'd0;
+        head_entry_slot = 6'd0;
+        head_last       = 1'b0;
+        head_error      = 1'b0;
+        for (index = 0; index < DEPTH; index = index + 1) begin
+            head_data       = head_data | (entry_data[index] & {128{head[index]}});
+            head_entry_slot = head_entry_slot | (entry_slot[index] & {6{head[index]}});
+            head_last       = head_last | (entry_last[index] & head[index]);
+            head_error      = head_error | (entry_error[index] & head[index]);
+        end
+    end
+
+    wire         head_valid = (count != 4'd0);
+
+    assign head_slot = head_entry_slot;
     assign head_end  = head_valid & (head_last | head_error);
 
     // A slot whose fill ended at the last edge still reads as pending in
@@ -206,7 +231,9 @@ module spf_fill_receiver #(
     // All eight credits are owed from reset and leave one per cycle once the
     // link is up, the same path that returns each popped beat.
     reg  [3:0] owed;
-    wire       credit_next = link_up & (owed != 4'd0);
+    wire       credit_next   = link_up & (owed != 4'd0);
+    wire [3:0] owed_kept     = owed - {3'd0, credit_next};
+    wire [3:0] owed_returned = owed_kept + 4'd1;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -215,7 +242,7 @@ module spf_fill_receiver #(
             fl_credit <= 1'b0;
         end else begin
             link_up   <= 1'b1;
-            owed      <= owed + {3'd0, pop} - {3'd0, credit_next};
+            owed      <= pop ? owed_returned : owed_kept;
             fl_credit <= credit_next;
         end
     end

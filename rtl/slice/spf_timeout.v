@@ -71,10 +71,15 @@ module spf_timeout #(
     // One time-out a cycle
     // ------------------------------------------------------------------------
 
-    // A slot whose fill ends now or at the next edge is left to its fill.
-    wire [SLOTS-1:0] waiting = expired & slot_pending & ~done_now & ~head_now & ~field_slots;
+    // A slot whose fill ends now is left to its fill. The lowest due slot
+    // also waits while its last beat is at the fill buffer head, which may
+    // end the fill at the next edge. That test follows the search, so the
+    // head's slot decode stays off the search, and no other slot goes first.
+    wire [SLOTS-1:0] waiting = expired & slot_pending & ~done_now & ~field_slots;
     reg  [SLOTS-1:0] below;
     wire [SLOTS-1:0] chosen = waiting & ~below;
+    wire             held   = |(chosen & head_now);
+    wire             fire   = (|waiting) & ~held;
     reg  [5:0]       chosen_slot;
 
     always @(*) begin
@@ -94,9 +99,9 @@ module spf_timeout #(
             timeout_valid <= 1'b0;
             timeout_slots <= {SLOTS{1'b0}};
         end else begin
-            expired       <= slot_pending & ~chosen & ~field_slots & (expired | expire);
-            timeout_valid <= |waiting;
-            timeout_slots <= chosen;
+            expired       <= slot_pending & ~(chosen & {SLOTS{fire}}) & ~field_slots & (expired | expire);
+            timeout_valid <= fire;
+            timeout_slots <= chosen & {SLOTS{fire}};
         end
     end
 
