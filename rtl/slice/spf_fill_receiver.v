@@ -86,7 +86,6 @@ module spf_fill_receiver #(
         end
     endgenerate
 
-    // The head is one-hot, because its mux sits before the pop decision.
     // Both counts are formed from registers, and the late pop picks one.
     wire [3:0] count_kept  = count + {3'd0, fill_valid};
     wire [3:0] count_taken = count_kept - 4'd1;
@@ -118,27 +117,67 @@ module spf_fill_receiver #(
     reg  [4:0]   beat;
 
     reg  [127:0] head_data;
-    reg  [5:0]   head_entry_slot;
-    reg          head_last;
-    reg          head_error;
     integer      index;
 
     always @(*) begin
-        head_data       = 128'd0;
-        head_entry_slot = 6'd0;
-        head_last       = 1'b0;
-        head_error      = 1'b0;
+        head_data = 128'd0;
         for (index = 0; index < DEPTH; index = index + 1) begin
-            head_data       = head_data | (entry_data[index] & {128{head[index]}});
-            head_entry_slot = head_entry_slot | (entry_slot[index] & {6{head[index]}});
-            head_last       = head_last | (entry_last[index] & head[index]);
-            head_error      = head_error | (entry_error[index] & head[index]);
+            head_data = head_data | (entry_data[index] & {128{head[index]}});
         end
     end
 
+    // The head beat's slot and flags are held in a register of their own,
+    // because the pending lookup and the pop follow them in the same cycle.
+    // It loads from the entry that becomes the head, or from the fill input
+    // when that entry is written at the same edge. Both choices are formed
+    // from registers, and the late pop picks one.
+    reg  [5:0]       front_slot;
+    reg              front_last;
+    reg              front_error;
+
+    wire [DEPTH-1:0] head_after = {head[DEPTH-2:0], head[DEPTH-1]};
+    reg  [5:0]       after_slot;
+    reg              after_last;
+    reg              after_error;
+
+    always @(*) begin
+        after_slot  = 6'd0;
+        after_last  = 1'b0;
+        after_error = 1'b0;
+        for (index = 0; index < DEPTH; index = index + 1) begin
+            after_slot  = after_slot | (entry_slot[index] & {6{head_after[index]}});
+            after_last  = after_last | (entry_last[index] & head_after[index]);
+            after_error = after_error | (entry_error[index] & head_after[index]);
+        end
+    end
+
+    wire       kept_input  = (count == 4'd0);
+    wire       taken_input = (count == 4'd1);
+    wire [5:0] kept_slot   = kept_input ? fill_slot : front_slot;
+    wire       kept_last   = kept_input ? fill_last : front_last;
+    wire       kept_error  = kept_input ? fill_error : front_error;
+    wire [5:0] taken_slot  = taken_input ? fill_slot : after_slot;
+    wire       taken_last  = taken_input ? fill_last : after_last;
+    wire       taken_error = taken_input ? fill_error : after_error;
+
+    always @(posedge clk) begin
+        if (pop) begin
+            front_slot  <= taken_slot;
+            front_last  <= taken_last;
+            front_error <= taken_error;
+        end else begin
+            front_slot  <= kept_slot;
+            front_last  <= kept_last;
+            front_error <= kept_error;
+        end
+    end
+
+    wire         head_last  = front_last;
+    wire         head_error = front_error;
+
     wire         head_valid = (count != 4'd0);
 
-    assign head_slot = head_entry_slot;
+    assign head_slot = front_slot;
     assign head_end  = head_valid & (head_last | head_error);
 
     // A slot whose fill ended at the last edge still reads as pending in
