@@ -13,6 +13,7 @@ module spf_directory #(
     input  wire                 lookup_invalidate,
     input  wire                 lookup_insert,
     input  wire [41:0]          lookup_addr,
+    input  wire [167:0]         compare_addr,
     input  wire [7:0]           lookup_mask,
     input  wire [4:0]           lookup_stream,
     input  wire [1:0]           lookup_gen,
@@ -162,8 +163,8 @@ module spf_directory #(
             stale_ready[slot]  = lookup_invalidate & masked[slot] & (valid[slot] | pending[slot])
                                & ~field_write[slot];
 
-            stripe_equal[slot] = (address[42*slot+3 +: 39] == lookup_addr[41:3]);
-            exact_equal[slot]  = stripe_equal[slot] & (address[42*slot +: 3] == lookup_addr[2:0]);
+            stripe_equal[slot] = (address[42*slot+3 +: 39] == compare_addr[42*(4*slot/SLOTS)+3 +: 39]);
+            exact_equal[slot]  = stripe_equal[slot] & (address[42*slot +: 3] == compare_addr[42*(4*slot/SLOTS) +: 3]);
             hit_slot[slot]     = stripe_equal[slot] & hit_ready[slot];
             pend_slot[slot]    = stripe_equal[slot] & pend_ready[slot];
             stale_slot[slot]   = stripe_equal[slot] & stale_ready[slot];

@@ -72,6 +72,7 @@ module spf_slice #(
     wire         lookup_invalidate;
     wire         lookup_insert;
     wire [41:0]  lookup_addr;
+    wire [167:0] compare_addr;
     wire [7:0]   lookup_mask;
     wire [12:0]  lookup_tag;
     wire [15:0]  lookup_sector;
@@ -108,6 +109,7 @@ module spf_slice #(
         .lookup_invalidate (lookup_invalidate),
         .lookup_insert     (lookup_insert),
         .lookup_addr       (lookup_addr),
+        .compare_addr      (compare_addr),
         .lookup_mask       (lookup_mask),
         .lookup_tag        (lookup_tag),
         .lookup_sector     (lookup_sector),
@@ -162,6 +164,7 @@ module spf_slice #(
         .lookup_invalidate (lookup_invalidate),
         .lookup_insert     (lookup_insert),
         .lookup_addr       (lookup_addr),
+        .compare_addr      (compare_addr),
         .lookup_mask       (lookup_mask),
         .lookup_stream     (lookup_stream),
         .lookup_gen        (lookup_gen),

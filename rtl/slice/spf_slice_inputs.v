@@ -30,6 +30,7 @@ module spf_slice_inputs (
     output reg          lookup_invalidate,
     output reg          lookup_insert,
     output reg  [41:0]  lookup_addr,
+    output reg  [167:0] compare_addr,
     output reg  [7:0]   lookup_mask,
     output reg  [12:0]  lookup_tag,
     output reg  [15:0]  lookup_sector,
@@ -67,6 +68,12 @@ module spf_slice_inputs (
             lookup_insert     <= lk_valid & (lk_op == 2'd2);
             tick              <= lk_tick;
         end
+    end
+
+    // Each address bit feeds every slot's compare, so the compare takes four
+    // copies, one for each quarter of the slots, to keep the fan-out short.
+    always @(posedge clk) begin
+        compare_addr <= {4{lk_addr}};
     end
 
     always @(posedge clk) begin
