@@ -50,6 +50,16 @@ type
 
   OpKind : enum { NO_OP, READ, INVALIDATE, INSERT };
 
+  -- outcome of a read, held for one cycle behind the lookup
+  ResultKind : enum { NO_RESULT, RESULT_MISS, RESULT_HIT, RESULT_PEND };
+
+  Result : record
+    kind        : ResultKind;
+    slot        : SlotId;
+    addr        : Addr;
+    incarnation : boolean;
+  end;
+
   Operation : record
     kind   : OpKind;
     addr   : Addr;
@@ -84,6 +94,7 @@ var
   pointer        : SlotId;
   queue          : array[EntryId] of Entry;
   input          : Operation;
+  result         : Result;
 
   serving        : EntryId;   -- undefined while the read engine is idle
   serving_beat   : Beat;
@@ -133,6 +144,14 @@ begin
     if i < buffer_count & buffer[i].slot = s then return true; end;
   end;
   return port.op = SRAM_WRITE & port.slot = s;
+end;
+
+function result_on(s: SlotId): 0..1;
+begin
+  if (result.kind = RESULT_HIT | result.kind = RESULT_PEND) & result.slot = s then
+    return 1;
+  end;
+  return 0;
 end;
 
 function busy_entries(): 0..QUEUE_DEPTH;
@@ -216,6 +235,8 @@ startstate "after core reset"
   end;
   undefine input;
   input.kind := NO_OP;
+  undefine result;
+  result.kind := NO_RESULT;
 
   undefine serving;
   undefine serving_beat;
@@ -284,6 +305,28 @@ begin
   released := 0;
   pulse_in := credit_pulse;
 
+  -- Result stage: the read looked up last cycle enters the queue before
+  -- this cycle's fill events, so a completion, error or time-out now acts on
+  -- it as on any parked entry. A hit may be chosen by the engine below,
+  -- which is the bypass to the SRAM.
+  if result.kind = RESULT_HIT | result.kind = RESULT_PEND then
+    for e: EntryId do
+      if !new_entry_on & queue[e].state = FREE then
+        new_entry := e;
+        new_entry_on := true;
+      end;
+    end;
+    assert new_entry_on "read queue overflow";
+    queue[new_entry].state := (result.kind = RESULT_HIT) ? READY : PARKED;
+    queue[new_entry].slot := result.slot;
+    queue[new_entry].addr := result.addr;
+    queue[new_entry].incarnation := result.incarnation;
+  elsif result.kind = RESULT_MISS then
+    released := released + 1;
+  end;
+  undefine result;
+  result.kind := NO_RESULT;
+
   -- SRAM access registered last cycle
   if port.op = SRAM_WRITE then
     assert slots[port.slot].pending "fill beat for a slot that is not pending";
@@ -341,30 +384,21 @@ begin
     end;
   end;
 
-  -- Lookup
+  -- Lookup; a read's outcome goes to the result register
   switch input.kind
   case READ:
+    result.kind := RESULT_MISS;
     for s: SlotId do
       if matches(s, input.addr) then
-        for e: EntryId do
-          if !new_entry_on & queue[e].state = FREE then
-            new_entry := e;
-            new_entry_on := true;
-          end;
-        end;
-        assert new_entry_on "read queue overflow";
-        queue[new_entry].state := slots[s].valid ? READY : PARKED;
-        queue[new_entry].slot := s;
-        queue[new_entry].addr := input.addr;
-        queue[new_entry].incarnation := slots[s].incarnation;
+        result.kind := slots[s].valid ? RESULT_HIT : RESULT_PEND;
+        result.slot := s;
+        result.addr := input.addr;
+        result.incarnation := slots[s].incarnation;
         slots[s].reads := slots[s].reads + 1;
         if slots[s].valid then
           slots[s].used := true;
         end;
       end;
-    end;
-    if !new_entry_on then
-      released := released + 1;
     end;
 
   case INVALIDATE:
@@ -551,7 +585,7 @@ endruleset;
 -- ----------------------------------------------------------------------------
 
 invariant "read count equals queued reads"
-  forall s: SlotId do slots[s].reads = entries_on(s) endforall;
+  forall s: SlotId do slots[s].reads = entries_on(s) + result_on(s) endforall;
 
 invariant "parked reads only on pending slots, ready reads only on valid slots"
   forall e: EntryId do
@@ -572,7 +606,8 @@ invariant "valid and pending are exclusive"
   forall s: SlotId do !(slots[s].valid & slots[s].pending) endforall;
 
 invariant "read credits balance"
-  read_credits + read_released + busy_entries() + (input.kind = READ ? 1 : 0) = QUEUE_DEPTH;
+  read_credits + read_released + busy_entries() + (input.kind = READ ? 1 : 0)
+    + (result.kind = NO_RESULT ? 0 : 1) = QUEUE_DEPTH;
 
 invariant "fill credits balance"
   backend_credits + (fill_input_on ? 1 : 0) + buffer_count + (credit_pulse ? 1 : 0)
@@ -608,3 +643,14 @@ cover "time-out forwards a parked read"
 
 cover "fill completes on a stale slot"
   exists s: SlotId do slots[s].valid & slots[s].stale endexists;
+
+cover "a late hit enters the queue as its fill completes"
+  result.kind = RESULT_PEND & port.op = SRAM_WRITE & port.slot = result.slot
+    & port.beat = BEATS - 1;
+
+cover "a late hit enters the queue as its fill fails"
+  result.kind = RESULT_PEND & buffer_count > 0 & buffer[0].failed
+    & buffer[0].slot = result.slot;
+
+cover "a late hit enters the queue as its slot times out"
+  result.kind = RESULT_PEND & slots[result.slot].timeout_due;
