@@ -218,35 +218,45 @@ module spf_directory #(
     wire evict_unused = ~free_any & ~stale_any & ~used_any;
     wire victim_any   = free_any | stale_any | used_any | unused_any;
 
-    wire [SLOTS-1:0] class_vector = free_any  ? free_class
-                                  : stale_any ? stale_class
-                                  : used_any  ? used_class
-                                  :             unused_class;
-
-    // Rotating start: upper marks the slots at or above the pointer. One
-    // search runs over a doubled vector, the slots from the pointer first
-    // and then all from slot 0. Its prefix also gives the slots after the
-    // victim, where the next search starts, and that is taken up in the next
-    // cycle like the rest of the allocation.
+    // Rotating start: upper marks the slots at or above the pointer. Each
+    // class is searched over a doubled vector, the slots from the pointer
+    // first and then all from slot 0, while the class choice is formed
+    // beside the searches, so it only picks among their results. A search's
+    // prefix also gives the slots after its first member, where the next
+    // search starts, and that is taken up in the next cycle like the rest of
+    // the allocation.
     reg  [SLOTS-1:0]   pointer_mask;
     reg  [SLOTS-1:0]   after_victim;
+    reg  [4*SLOTS-1:0] members;
     reg  [2*SLOTS-1:0] ranked;
     reg  [2*SLOTS-1:0] earlier;
-    reg  [2*SLOTS-1:0] first;
+    reg  [4*SLOTS-1:0] class_first;
+    reg  [4*SLOTS-1:0] class_following;
+    integer            kind;
 
     wire [SLOTS-1:0]   upper = field_any ? after_victim : pointer_mask;
 
     always @(*) begin
-        ranked  = {class_vector, class_vector & upper};
-        earlier = ranked << 1;
-        for (span = 1; span < 2*SLOTS; span = span * 2) begin
-            earlier = earlier | (earlier << span);
+        members = {unused_class, used_class, stale_class, free_class};
+        for (kind = 0; kind < 4; kind = kind + 1) begin
+            ranked  = {members[SLOTS*kind +: SLOTS], members[SLOTS*kind +: SLOTS] & upper};
+            earlier = ranked << 1;
+            for (span = 1; span < 2*SLOTS; span = span * 2) begin
+                earlier = earlier | (earlier << span);
+            end
+            class_first[SLOTS*kind +: SLOTS]     = (ranked[SLOTS-1:0] & ~earlier[SLOTS-1:0])
+                                                 | (ranked[2*SLOTS-1:SLOTS] & ~earlier[2*SLOTS-1:SLOTS]);
+            class_following[SLOTS*kind +: SLOTS] = earlier[SLOTS] ? earlier[SLOTS-1:0] : earlier[2*SLOTS-1:SLOTS];
         end
-        first = ranked & ~earlier;
     end
 
-    wire [SLOTS-1:0] victim    = first[SLOTS-1:0] | first[2*SLOTS-1:SLOTS];
-    wire [SLOTS-1:0] following = earlier[SLOTS] ? earlier[SLOTS-1:0] : earlier[2*SLOTS-1:SLOTS];
+    wire [1:0] class_pick = free_any  ? 2'd0
+                          : stale_any ? 2'd1
+                          : used_any  ? 2'd2
+                          :             2'd3;
+
+    wire [SLOTS-1:0] victim    = class_first[SLOTS*class_pick +: SLOTS];
+    wire [SLOTS-1:0] following = class_following[SLOTS*class_pick +: SLOTS];
 
     wire matched  = |(exact_equal & live) | field_exact;
     wire allocate = lookup_insert & ~matched & victim_any;
