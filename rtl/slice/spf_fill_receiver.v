@@ -17,9 +17,7 @@ module spf_fill_receiver #(
     input  wire               fill_error,
 
     input  wire [SLOTS-1:0]   slot_pending,
-    input  wire [BANKS-1:0]   read_early,
-    input  wire               bypass_open,
-    input  wire [BANKS-1:0]   bank_hit,
+    input  wire [BANKS-1:0]   read_hold,
 
     output wire               write_enable,
     output wire [BANKS-1:0]   write_bank,
@@ -46,9 +44,9 @@ module spf_fill_receiver #(
     // Fill buffer
     // ------------------------------------------------------------------------
 
-    reg  [2:0]   write_pointer;
-    reg  [2:0]   read_pointer;
-    reg  [3:0]   count;
+    reg  [2:0]       write_pointer;
+    reg  [DEPTH-1:0] head;
+    reg  [3:0]       count;
 
     wire [127:0] entry_data  [0:DEPTH-1];
     wire [5:0]   entry_slot  [0:DEPTH-1];
@@ -88,19 +86,27 @@ module spf_fill_receiver #(
         end
     endgenerate
 
+    // Both counts are formed from registers, and the late pop picks one.
+    wire [3:0] count_kept  = count + {3'd0, fill_valid};
+    wire [3:0] count_taken = count_kept - 4'd1;
+
     always @(posedge clk) begin
         if (reset) begin
             write_pointer <= 3'd0;
-            read_pointer  <= 3'd0;
+            head          <= {{(DEPTH-1){1'b0}}, 1'b1};
             count         <= 4'd0;
         end else begin
             if (fill_valid) begin
                 write_pointer <= write_pointer + 3'd1;
             end
             if (pop) begin
-                read_pointer <= read_pointer + 3'd1;
+                head <= {head[DEPTH-2:0], head[DEPTH-1]};
             end
-            count <= count + {3'd0, fill_valid} - {3'd0, pop};
+            if (pop) begin
+                count <= count_taken;
+            end else begin
+                count <= count_kept;
+            end
         end
     end
 
@@ -110,12 +116,68 @@ module spf_fill_receiver #(
 
     reg  [4:0]   beat;
 
-    wire         head_valid = (count != 4'd0);
-    wire [127:0] head_data  = entry_data[read_pointer];
-    wire         head_last  = entry_last[read_pointer];
-    wire         head_error = entry_error[read_pointer];
+    reg  [127:0] head_data;
+    integer      index;
 
-    assign head_slot = entry_slot[read_pointer];
+    always @(*) begin
+        head_data = 128'd0;
+        for (index = 0; index < DEPTH; index = index + 1) begin
+            head_data = head_data | (entry_data[index] & {128{head[index]}});
+        end
+    end
+
+    // The head beat's slot and flags are held in a register of their own,
+    // because the pending lookup and the pop follow them in the same cycle.
+    // It loads from the entry that becomes the head, or from the fill input
+    // when that entry is written at the same edge. Both choices are formed
+    // from registers, and the late pop picks one.
+    reg  [5:0]       front_slot;
+    reg              front_last;
+    reg              front_error;
+
+    wire [DEPTH-1:0] head_after = {head[DEPTH-2:0], head[DEPTH-1]};
+    reg  [5:0]       after_slot;
+    reg              after_last;
+    reg              after_error;
+
+    always @(*) begin
+        after_slot  = 6'd0;
+        after_last  = 1'b0;
+        after_error = 1'b0;
+        for (index = 0; index < DEPTH; index = index + 1) begin
+            after_slot  = after_slot | (entry_slot[index] & {6{head_after[index]}});
+            after_last  = after_last | (entry_last[index] & head_after[index]);
+            after_error = after_error | (entry_error[index] & head_after[index]);
+        end
+    end
+
+    wire       kept_input  = (count == 4'd0);
+    wire       taken_input = (count == 4'd1);
+    wire [5:0] kept_slot   = kept_input ? fill_slot : front_slot;
+    wire       kept_last   = kept_input ? fill_last : front_last;
+    wire       kept_error  = kept_input ? fill_error : front_error;
+    wire [5:0] taken_slot  = taken_input ? fill_slot : after_slot;
+    wire       taken_last  = taken_input ? fill_last : after_last;
+    wire       taken_error = taken_input ? fill_error : after_error;
+
+    always @(posedge clk) begin
+        if (pop) begin
+            front_slot  <= taken_slot;
+            front_last  <= taken_last;
+            front_error <= taken_error;
+        end else begin
+            front_slot  <= kept_slot;
+            front_last  <= kept_last;
+            front_error <= kept_error;
+        end
+    end
+
+    wire         head_last  = front_last;
+    wire         head_error = front_error;
+
+    wire         head_valid = (count != 4'd0);
+
+    assign head_slot = front_slot;
     assign head_end  = head_valid & (head_last | head_error);
 
     // A slot whose fill ended at the last edge still reads as pending in
@@ -137,11 +199,7 @@ module spf_fill_receiver #(
     end
 
     wire         needs_write = head_valid & head_pending & ~head_bad;
-    // A bypass read may take any bank in which the lookup hits. Writes keep
-    // off all of them, so the grant waits only for the per-bank hits and
-    // not for the bypass choice.
-    wire         bank_busy   = |(read_early & bank_onehot)
-                             | (bypass_open & |(bank_hit & bank_onehot));
+    wire         bank_busy   = |(read_hold & bank_onehot);
 
     assign write_enable = needs_write & ~bank_busy;
     assign write_bank   = bank_onehot;
@@ -212,7 +270,9 @@ module spf_fill_receiver #(
     // All eight credits are owed from reset and leave one per cycle once the
     // link is up, the same path that returns each popped beat.
     reg  [3:0] owed;
-    wire       credit_next = link_up & (owed != 4'd0);
+    wire       credit_next   = link_up & (owed != 4'd0);
+    wire [3:0] owed_kept     = owed - {3'd0, credit_next};
+    wire [3:0] owed_returned = owed_kept + 4'd1;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -221,7 +281,7 @@ module spf_fill_receiver #(
             fl_credit <= 1'b0;
         end else begin
             link_up   <= 1'b1;
-            owed      <= owed + {3'd0, pop} - {3'd0, credit_next};
+            owed      <= pop ? owed_returned : owed_kept;
             fl_credit <= credit_next;
         end
     end
