@@ -34,14 +34,16 @@ module bobolink_spf_tb;
     // Reset pins driven through events
     // The simulator does not re-evaluate the design's logic on a module
     // variable written from a class task, so the sequences raise an event
-    // and a module process drives the pin.
+    // and a module process drives the pin. The pin is stored nonblocking,
+    // so that a reset edge that meets a clock edge reaches the design and
+    // every monitor after that clock edge, in any simulator.
     logic rst_n_next;
     logic hresetn_next;
     event rst_n_event;
     event hresetn_event;
 
-    always @(rst_n_event) rst_n = rst_n_next;
-    always @(hresetn_event) hresetn = hresetn_next;
+    always @(rst_n_event) rst_n <= rst_n_next;
+    always @(hresetn_event) hresetn <= hresetn_next;
     longint watchdog_cycles;
 
     initial begin
@@ -535,18 +537,29 @@ module bobolink_spf_tb;
 
     bit host_enable;
     bit host_junk;
+    bit host_offer_queued;
 
+    // A junk offer is withdrawn once junk is turned off, which the random
+    // start does while the core is still in reset. Held over the release,
+    // it would be taken as a command that the scoreboard never saw.
     always @(posedge clk) begin
         bit offered;
         offered = hc_valid;
-        if (offered && hc_ready && host_queue.size() > 0) begin
+        if (offered && hc_ready) begin
             if (!rst_n) fail("hc_ accepted a command while rst_n is low");
-            accept_command(host_queue[0]);
-            void'(host_queue.pop_front());
+            if (host_offer_queued) begin
+                accept_command(host_queue[0]);
+                void'(host_queue.pop_front());
+            end else if (checks_on) begin
+                fail($sformatf("hc_ accepted tag %0d, which the bench offered as junk", hc_tag));
+            end
             offered = 0;
         end
+        if (offered && !host_offer_queued && !host_junk) offered = 0;
         if (!offered) begin
+            host_offer_queued = 0;
             if (host_enable && host_queue.size() > 0 && (host_max_live == 0 || live_commands() < host_max_live)) begin
+                host_offer_queued = 1;
                 hc_valid <= 1'b1;
                 hc_opcode <= host_queue[0].opcode;
                 hc_lba <= host_queue[0].lba;
@@ -798,8 +811,8 @@ module bobolink_spf_tb;
     end
 
     always @(negedge hresetn) begin
-        ahb_hsel = 1'b0;
-        ahb_htrans = 2'b00;
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= 2'b00;
     end
 
     // One process runs every transfer, and tests hand it requests, so that
@@ -885,6 +898,13 @@ module bobolink_spf_tb;
                 request_response = ahb_hresp ? RESPONSE_ERROR : RESPONSE_OKAY;
                 #0.1;
                 ahb_hwdata = $urandom;
+            end else begin
+                // A fabric reset that falls between an edge and the address
+                // drive leaves the select up, and the slave would take the
+                // stale transfer when its reset ends.
+                #0.1;
+                ahb_hsel = 1'b0;
+                ahb_htrans = 2'b00;
             end
             request_pending = 0;
         end
@@ -1243,8 +1263,11 @@ module bobolink_spf_tb;
                         #8.0;
                         hresetn_next = 1'b1; -> hresetn_event;
                     end
+                    begin
+                        wait (!rst_n);
+                        host_junk = 0;
+                    end
                 join
-                host_junk = 0;
                 hd_ready_percent = 100;
                 mf_ready_percent = 100;
                 for (int n = 0; n < 8; n++) ready_percent[n] = 100;
@@ -2047,6 +2070,7 @@ module bobolink_spf_tb;
         ahb_checks = 0;
         host_enable = 0;
         host_junk = 0;
+        host_offer_queued = 0;
         watchdog_cycles = 300000;
         rst_n = 1'b0;
         hresetn = 1'b0;
