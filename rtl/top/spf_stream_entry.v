@@ -236,11 +236,16 @@ module spf_stream_entry #(
                         : too_low ? lower
                         : moved[7:0];
 
+    // A WINDOW write can leave a stored window outside the new limits, so
+    // the gate also opens then. With no event pending, moved equals the
+    // window, and it is pulled inside two cycles after the write.
+    wire outside = valid & ((window > upper) | ((window < lower) & (window != upper)));
+
     wire window_clk;
 
     spf_clock_gate u_window_gate (
         .clk         (clk),
-        .enable      (allocated | adjust | reset),
+        .enable      (allocated | adjust | outside | reset),
         .test_enable (scan_en),
         .gated_clk   (window_clk)
     );
