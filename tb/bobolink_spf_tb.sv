@@ -1069,9 +1069,11 @@ module bobolink_spf_tb;
             logic [31:0] value;
             logic [31:0] expected;
             int          response;
+            int          lower;
             int          upper;
 
-            upper = (model.maximum < SLOTS) ? model.maximum : SLOTS;
+            upper = model.upper();
+            lower = (model.minimum < upper) ? model.minimum : upper;
             for (int e = 0; e < ENTRIES; e++) begin
                 reg_write(REG_STREAM_SEL, e);
                 ahb_read(REG_STREAM_INFO, value, response);
@@ -1084,12 +1086,11 @@ module bobolink_spf_tb;
                     if ((value & 32'h0FFF_000F) != (expected & 32'h0FFF_000F)) begin
                         fail($sformatf("STREAM_INFO %0d reads %h, expected %h (window aside)", e, value, expected));
                     end
-                    if (windows_exact && model.window_known[e] && value[15:8] != expected[15:8]) begin
+                    if (windows_exact && value[15:8] != expected[15:8]) begin
                         fail($sformatf("STREAM_INFO %0d window %0d, expected %0d", e, value[15:8], expected[15:8]));
                     end
-                    if (!model.limits_changed[e] && (int'(value[15:8]) < model.minimum || int'(value[15:8]) > upper)) begin
-                        fail($sformatf("STREAM_INFO %0d window %0d outside %0d to %0d",
-                                       e, value[15:8], model.minimum, upper));
+                    if (int'(value[15:8]) < lower || int'(value[15:8]) > upper) begin
+                        fail($sformatf("STREAM_INFO %0d window %0d outside %0d to %0d", e, value[15:8], lower, upper));
                     end
                 end
             end
@@ -1684,6 +1685,14 @@ module bobolink_spf_tb;
             reg_write(REG_WINDOW, {8'd8, 8'd255, 8'd1, 8'd96});
             void'(push_read(48'h0000_1F00_0000, 0));
             wait_quiet();
+            check_stream_table(1);
+
+            // stored windows follow new limits with no event of their own
+            // Read-ahead stops first, so that no insert moves a raised window.
+            reg_write(REG_CTRL, 32'd0);
+            reg_write(REG_WINDOW, {8'd8, 8'd16, 8'd6, 8'd8});
+            check_stream_table(1);
+            reg_write(REG_WINDOW, {8'd8, 8'd10, 8'd20, 8'd8});
             check_stream_table(1);
             expect_late = 2;
             finish_run(1);

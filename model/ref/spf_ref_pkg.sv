@@ -168,8 +168,6 @@ package spf_ref_pkg;
         int unsigned length     [ENTRIES];
         int unsigned stride     [ENTRIES];
         int          window     [ENTRIES];
-        bit          window_known [ENTRIES];
-        bit          limits_changed [ENTRIES];
         longint      last_use   [ENTRIES];
         longint      use_clock;
         int unsigned streams;
@@ -196,8 +194,6 @@ package spf_ref_pkg;
                 length[e] = 0;
                 stride[e] = 0;
                 window[e] = 0;
-                window_known[e] = 1;
-                limits_changed[e] = 0;
                 last_use[e] = 0;
             end
             use_clock = 0;
@@ -206,27 +202,24 @@ package spf_ref_pkg;
             set_window_register(WINDOW_RESET);
         endfunction
 
+        function int upper();
+            return (maximum < slots) ? maximum : slots;
+        endfunction
+
+        // the maximum wins where the limits cross
         function int clamp(int value);
-            int upper;
-            upper = (maximum < slots) ? maximum : slots;
-            if (value > upper) value = upper;
             if (value < minimum) value = minimum;
+            if (value > upper()) value = upper();
             return value;
         endfunction
 
-        // Whether a stored window is pulled inside new limits before its next
-        // event is left open, so such an entry's window is not judged.
+        // Stored windows are pulled inside new limits with no event of their own.
         function void set_window_register(logic [31:0] value);
             initial_window = int'(value[7:0]);
             minimum = int'(value[15:8]);
             maximum = int'(value[23:16]);
             step = int'(value[31:24]);
-            for (int e = 0; e < ENTRIES; e++) begin
-                if (valid[e] && clamp(window[e]) != window[e]) begin
-                    window_known[e] = 0;
-                    limits_changed[e] = 1;
-                end
-            end
+            for (int e = 0; e < ENTRIES; e++) window[e] = clamp(window[e]);
         endfunction
 
         // A READ of length sectors at first, whose range lies below 2^45.
@@ -283,8 +276,6 @@ package spf_ref_pkg;
                 start[chosen] = first;
                 length[chosen] = sectors;
                 window[chosen] = clamp(initial_window);
-                window_known[chosen] = 1;
-                limits_changed[chosen] = 0;
             end
 
             use_clock++;
