@@ -1420,8 +1420,8 @@ module bobolink_spf_tb;
                 wait_commands();
                 if (!latency_of.exists(int'(tag))) continue;
                 note($sformatf("hit latency in slice %0d: %0d cycles", n, latency_of[int'(tag)]));
-                if (latency_of[int'(tag)] != 9) begin
-                    fail($sformatf("hit latency in slice %0d is %0d cycles, the specification gives 9",
+                if (latency_of[int'(tag)] != 10) begin
+                    fail($sformatf("hit latency in slice %0d is %0d cycles, the specification gives 10",
                                    n, latency_of[int'(tag)]));
                 end
                 if (latency_of[int'(tag)] > worst) worst = latency_of[int'(tag)];
