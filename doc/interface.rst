@@ -93,7 +93,7 @@ The ``beN_`` ports of back end N pass through the top to the pins of
 are the seven chains of ``u_sliceN``, ``scan_in[78:56]`` and ``scan_out[78:56]``
 are the top's 23 chains on ``clk``, and ``scan_in[79]`` and ``scan_out[79]`` the
 top's chain on ``hclk``. The counts keep every chain under 1,200 flops at
-``SLOTS`` = 64: 7,673 slice flops make chains of 1,096, and the top's
+``SLOTS`` = 64: 8,089 slice flops make chains of 1,155 and 1,156, and the top's
 21,730 flops make chains of at most about 940.
 
 3 Host command interface
@@ -275,7 +275,7 @@ A slot whose fill never comes stays out of use until the next core reset.
 The hit latency is counted from the rising edge at which ``hc_`` accepts the
 command (edge 0) to the rising edge that first drives ``hd_valid`` high for
 that command. The register stages are fixed in the following table, and the
-figure is 9 cycles for a READ that hits on an idle block, in every slice.
+figure is 10 cycles for a READ that hits on an idle block, in every slice.
 
 =====  =========================================================
 Edge   Register stage
@@ -284,12 +284,13 @@ Edge   Register stage
 1      issue register, after the split into stripe units
 2      top link stage beside the slice
 3      slice input register
-4      lookup done; SRAM address and enable registered
-5      SRAM captures the address; read data 218 ps later
-6      slice output register, fed from the selected SRAM
-7      top link stage beside the slice
-8      return buffer
-9      ``hd_`` output register; the first beat is valid
+4      lookup done; sector masks and slots registered
+5      SRAM address and enable registered
+6      SRAM captures the address; read data 218 ps later
+7      slice output register, fed from the selected SRAM
+8      top link stage beside the slice
+9      return buffer
+10     ``hd_`` output register; the first beat is valid
 =====  =========================================================
 
 The block accepts one command per cycle while the intake queue has room.
@@ -398,58 +399,59 @@ slice's edge, and every output comes from a register, apart from the gating
 by ``rst_n``. The one exception is ``ra_ready``, which clears ``ra_valid`` in
 its own cycle as valid/ready requires.
 
-================  ====  =====  =====================================================
-Port              Dir   Width  Function
-================  ====  =====  =====================================================
-``clk``           in    1      core clock
-``rst_n``         in    1      core reset, from the top's synchronizer
-``scan_en``       in    1      scan shift enable
-``scan_in``       in    7      scan chain inputs
-``scan_out``      out   7      scan chain outputs
-``lk_valid``      in    1      an operation for the lookup
-``lk_op``         in    2      0 read, 1 invalidate, 2 insert
-``lk_addr``       in    42     slice-local address; the stripe unit is [41:3]
-``lk_mask``       in    8      sectors of the stripe unit (read, invalidate)
-``lk_tag``        in    13     command tag (read)
-``lk_sector``     in    16     command index of stripe offset 0 (read)
-``lk_stream``     in    5      stream-table entry (insert)
-``lk_gen``        in    2      entry generation (insert)
-``lk_tick``       in    1      time-out tick
-``rs_valid``      out   1      result of a read operation
-``rs_hit``        out   8      sectors found valid
-``rs_pend``       out   8      sectors found pending (late hits)
-``rs_miss``       out   8      sectors not held
-``rs_credit``     out   4      read-queue entries released this cycle
-``dt_valid``      out   1      a beat or a miss record
-``dt_miss``       out   1      a forwarded parked read; ``dt_data[41:0]`` is its address
-``dt_data``       out   128    beat data
-``dt_tag``        out   13     command tag
-``dt_sector``     out   16     index of the sector within its command
-``dt_last``       out   1      last beat of the sector (set on a miss record)
-``dt_credit``     in    1      one return-buffer entry freed at the top
-``ev_valid``      out   1      a window event
-``ev_kind``       out   1      0 late hit, 1 unused eviction
-``ev_stream``     out   5      stream-table entry stored in the slot
-``ev_gen``        out   2      generation stored in the slot
-``ev_fill_error`` out   1      a fill ended with an error
-``ev_timeout``    out   1      a slot timed out
-``ra_*``          out   49     read-ahead request, as ``beN_ra_*``
-``fl_*``          in    137    fill beats, as ``beN_fl_*``
-``fl_credit``     out   1      fill credit, as ``beN_fl_credit``
-``link_up``       out   1      as ``beN_link_up``
-================  ====  =====  =====================================================
+==================  ====  =====  =====================================================
+Port                Dir   Width  Function
+==================  ====  =====  =====================================================
+``clk``             in    1      core clock
+``rst_n``           in    1      core reset, from the top's synchronizer
+``scan_en``         in    1      scan shift enable
+``scan_in``         in    7      scan chain inputs
+``scan_out``        out   7      scan chain outputs
+``lk_valid``        in    1      an operation for the lookup
+``lk_op``           in    2      0 read, 1 invalidate, 2 insert
+``lk_addr``         in    42     slice-local address; the stripe unit is [41:3]
+``lk_mask``         in    8      sectors of the stripe unit (read, invalidate)
+``lk_tag``          in    13     command tag (read)
+``lk_sector``       in    16     command index of stripe offset 0 (read)
+``lk_stream``       in    5      stream-table entry (insert)
+``lk_gen``          in    2      entry generation (insert)
+``lk_tick``         in    1      time-out tick
+``rs_valid``        out   1      result of a read operation
+``rs_hit``          out   8      sectors found valid
+``rs_pend``         out   8      sectors found pending (late hits)
+``rs_miss``         out   8      sectors not held
+``rs_credit``       out   4      read-queue entries released this cycle
+``dt_valid``        out   1      a beat or a miss record
+``dt_miss``         out   1      a forwarded parked read; ``dt_data[41:0]`` is its address
+``dt_data``         out   128    beat data
+``dt_tag``          out   13     command tag
+``dt_sector``       out   16     index of the sector within its command
+``dt_last``         out   1      last beat of the sector (set on a miss record)
+``dt_credit``       in    1      one return-buffer entry freed at the top
+``ev_valid``        out   1      a window event
+``ev_kind``         out   1      0 late hit, 1 unused eviction
+``ev_stream``       out   5      stream-table entry stored in the slot
+``ev_gen``          out   2      generation stored in the slot
+``ev_fill_error``   out   1      a fill ended with an error
+``ev_timeout``      out   1      a slot timed out
+``ra_*``            out   49     read-ahead request, as ``beN_ra_*``
+``fl_*``            in    137    fill beats, as ``beN_fl_*``
+``fl_credit``       out   1      fill credit, as ``beN_fl_credit``
+``link_up``         out   1      as ``beN_link_up``
+==================  ====  =====  =====================================================
 
 8.1 Lookup link
 ---------------
 
 The top sends at most one operation per cycle to a slice, and the slice takes
 every one; ``lk_`` has no ready. An operation sampled at edge t gives its
-``rs_`` result and its ``ev_`` event from the register loaded at edge t+1.
+``rs_valid``, ``rs_hit``, ``rs_pend`` and ``rs_miss`` from the registers loaded
+at edge t+1, and its ``ev_`` event from the register loaded at edge t+2.
 A read with ``lk_mask`` bit j set asks for the sector at offset j of the
 stripe unit, whose command index is ``lk_sector + j`` modulo 2^16. The top
 sends a read only while it holds at least eight read-queue credits for the
 slice, and spends eight. The slice holds sixteen read-queue entries. It
-returns through ``rs_credit``, in the cycle after the lookup, every one of
+returns through ``rs_credit``, from the register loaded at edge t+2, every one of
 the eight credits that no queued read holds, whether its mask bit is set or
 not, and one credit for each queued read when it leaves.
 

@@ -12,27 +12,61 @@ buffers. Hits are returned from SRAM at one 128-bit beat per cycle, and misses
 are forwarded to the normal read path. A 32-entry stream table recognizes
 sequential and strided streams and keeps each one's read-ahead window filled
 from the eight back-end flash controllers. The block is built in ASAP7 for
-1.175 GHz at the SS corner (0.63 V, 100 C), as one top level and eight
-placements of one hardened slice. Ports, transfers and registers are defined
-in the Bobolink-SPF interface definition.
+1.175 GHz at the SS corner (0.63 V, 100 C), as one top level ``bobolink_spf``
+and eight placements ``u_slice0`` to ``u_slice7`` of one hardened slice
+``spf_slice``. Ports, transfers and registers are defined in the Bobolink-SPF
+interface definition. Figures marked with a run name are taken from that run
+in the project's table of runs.
 
 1 Parameters
 ============
 
 The fixed sizes of the design are listed in the following table.
 
-===================================  ======  ==========================================
+===================================  ======  ===========================================
 Parameter                            Value   Note
-===================================  ======  ==========================================
-``SLOTS``, directory slots a slice   48      accepted 8 to 64 in steps of 8
-SRAMs a slice                        6       ``SLOTS/8`` of ``fakeram_256x128``
+===================================  ======  ===========================================
+``SLOTS``, directory slots a slice   64      accepted 8 to 64 in steps of 8
+SRAMs a slice                        8       ``SLOTS/8`` of ``fakeram_256x128``
 stream-table entries                 32      5-bit stream number, 2-bit generation
 read-queue entries a slice           16      one per queued or parked sector read
 fill buffer a slice                  8       beats, credit based
 return buffer a slice, at the top    8       beats, credit based
 intake queue                         4       commands
+miss descriptors                     8       issue groups waiting for their miss runs
 near-match distance                  4095    sectors, the largest stride
-===================================  ======  ==========================================
+scan chains a slice                  7       ``scan_in[6:0]``, ``scan_out[6:0]``
+scan chains of the top               24      23 on ``clk``, 1 on ``hclk``
+scan ports of the top                80      ``scan_in[79:0]`` and ``scan_out[79:0]``
+===================================  ======  ===========================================
+
+1.1 Choice of SLOTS
+-------------------
+
+``SLOTS`` was set after the first synthesis of the slice, to the accepted
+value that comes nearest 35,000 cells a slice. The counts of the two trials
+are listed in the following table (runs ``synth_slice_slots48`` and
+``synth_slice_slots64``).
+
+=====  ======  =========  ====  =====  ===========
+SLOTS  Cells   Registers  SRAM  SLVT   Area (um2)
+=====  ======  =========  ====  =====  ===========
+48     27,056  6,593      6     19.3%  12,375
+64     33,471  7,673      8     24.6%  16,048
+=====  ======  =========  ====  =====  ===========
+
+Each eight slots add one SRAM and about 3,200 cells. The value nearest
+35,000 cells would lie near 68 slots, above the accepted range, so the
+largest accepted value, 64, is used. It is set in ``rtl/spf_defs.vh``.
+
+1.2 Scan chains
+---------------
+
+No chain may hold more than 1,200 flops. A slice has 7,673 registers at
+``SLOTS`` = 64, so seven chains of about 1,096 flops are used. The top's
+21,730 registers, of which about 85 are on ``hclk``, form 23 chains on
+``clk`` of about 940 flops and one chain on ``hclk``. The 56 slice chains
+pass through the top to its ports, which gives 80 chains in all.
 
 2 Slice
 =======
@@ -40,16 +74,15 @@ near-match distance                  4095    sectors, the largest stride
 2.1 Slot state
 --------------
 
-Each slot of the sector directory holds the fields below. A slot's data is
-the eight-slot region ``slot % 8`` of SRAM ``slot / 8``, beat ``b`` at word
-``{slot % 8, b}``.
+Each slot of the sector directory holds the fields below. Slot ``s`` keeps
+its sector in SRAM ``s / 8``, beat ``b`` at word ``{s % 8, b}``.
 
 ==============  =====  ====================================================
 Field           Bits   Meaning
 ==============  =====  ====================================================
 valid           1      the slot holds its sector
 pending         1      a fill is outstanding
-stale           1      invalidated or timed out; never matches a lookup
+stale           1      invalidated or timed out, never matches a lookup
 requested       1      the read-ahead request has left on ``ra_``
 used            1      read at least once since it became valid
 addr            42     slice-local sector address
@@ -68,17 +101,27 @@ matches any address.
 
 The lookup takes one operation a cycle and never stalls. It compares the
 operation against all slots, decides hit, pending or miss for each sector,
-chooses a victim for an insert, and writes slot state at the end of that same
-cycle. A fill that completes in the same cycle is seen by the compare: the
-slot counts as valid. The compare and the victim choice cannot be split over
-two cycles, because the next operation depends on the slot state they write.
-A fill error and a time-out processed in the lookup cycle are seen by the
-compare too, so the slot counts as free or stale, and a slot freed by an
-error can be the victim of an insert in that cycle.
+chooses a victim for an insert, and decides the new slot state in that same
+cycle, so that the next operation is compared against it. The compare and
+the victim choice cannot be split over two cycles, because the next
+operation depends on the slot state they decide. A fill that completes in
+the lookup cycle is seen by the compare, and the slot counts as valid. A fill
+error and a time-out processed in the lookup cycle are seen by the compare
+too, so the slot counts as free or stale, and a slot freed by an error can be
+the victim of an insert in that cycle.
+
+What uses the outcome runs in the next cycle, the result cycle, from the
+registered hit and pending masks and the slot of each sector. In the result
+cycle a hit may start its SRAM read, read-queue entries are made, unused
+credits are counted and the window event is formed. An insert's victim takes
+its address, stream and generation from held registers in the result cycle.
+In that cycle the victim counts as pending for every other lookup, and the
+compare uses the held address.
 
 * Read: for each sector in the mask, a matching valid slot is a hit and a
-  matching pending slot is a late hit. Either adds a read-queue entry and
-  raises the slot's reads. Any other sector is a miss.
+  matching pending slot is a late hit. Either raises the slot's reads in the
+  lookup cycle and adds a read-queue entry in the result cycle. Any other
+  sector is a miss.
 * Invalidate: every matching slot for a sector in the mask is marked stale.
 * Insert: if a slot matches the address, nothing happens. Otherwise a victim
   is chosen. If there is none, the insert is dropped. The victim gets the
@@ -99,35 +142,46 @@ allocated.
 2.4 Read engine
 ---------------
 
-A read-queue entry holds the slot, the tag and the sector index. It is
-parked while its slot is pending, ready once the slot is valid, and forwarded
-once its slot's fill fails. The engine serves one entry at a time: 32 beats
-for a ready entry, at one beat a cycle while data credits last, or one miss
-record for a forwarded entry. Entries are taken in any order. The last beat
-or the miss record releases the entry and lowers the slot's reads. Reads take
-priority over fill writes at each SRAM. On an idle slice a hit found in the
-lookup cycle starts its SRAM read at the end of that cycle.
+A read-queue entry holds the slot, the tag and the sector index. It is parked
+while its slot is pending, ready once the slot is valid, and forwarded once
+its slot's fill fails. The engine serves one entry at a time. A ready entry
+gives 32 beats, at one beat a cycle while data credits last, and a forwarded
+entry gives one miss record. Entries are taken in any order. The last beat or
+the miss record releases the entry and lowers the slot's reads. Reads take
+priority over fill writes at each SRAM.
+
+When the engine is idle, holds a data credit and has no entry waiting, the
+lowest hit sector of a read bypasses the read queue and takes no entry. It
+starts its SRAM read at the end of its result cycle, one cycle after the
+lookup, so its first beat follows the stages of section 5. A read-queue entry
+made in the result cycle takes the fill completion, fill error and time-out
+of that cycle as a parked entry would, so it is made ready or forwarded.
 
 2.5 Fill receiver and time-out
 ------------------------------
 
 Fill beats enter an eight-beat buffer and are written to the SRAM of their
-slot when no read uses it or may use it in that cycle. A lookup that hits on
-an idle engine holds back fill writes to every SRAM in which it hits, so the
-write never waits for the bypass choice. A fill completes in the cycle in which the SRAM
-takes the write of its last beat, which was granted in the cycle before, so
-the compare never depends on the port grant of its own cycle. The slot then
-turns valid and its parked reads turn ready. A completed fill on a stale
-slot leaves it valid and stale. A fill error frees the slot, clears its
-reads and forwards its parked reads. A time-out forwards the parked reads,
-clears reads and sets stale, and the slot stays pending until its fill ends.
+slot when no read uses it or may use it in that cycle. While the read engine
+is free, fill writes are held back from every SRAM that holds the slot of a
+ready read-queue entry or of a hit in the result cycle, so the write grant
+never waits for the engine's choice. A fill
+completes in the cycle in which the SRAM takes the write of its last beat,
+which was granted in the cycle before, so the compare never depends on the
+port grant of its own cycle. The slot then turns valid and its parked reads
+turn ready. A completed fill on a stale slot leaves it valid and stale. A
+fill error frees the slot, clears its reads and forwards its parked reads. A
+time-out forwards the parked reads, clears reads and sets stale, and the slot
+stays pending until its fill ends.
 
 A tick that finds a slot's age at 3 marks its time-out as due. Due time-outs
 are processed one a cycle, lowest slot first, and a due time-out is dropped
 when the fill ends first. A stale pending slot with no reads is not timed
 out, because it has nothing to forward, so each slot gives at most one
-``ev_timeout`` pulse. A read-queue entry is released, and its slot's reads
-lowered, in the cycle in which the SRAM takes the read of its last beat.
+``ev_timeout`` pulse. The lowest due slot also waits while the last beat of
+its fill is at the head of the fill buffer, and no other slot is processed
+before it. A slot starts to age in the cycle after its allocation. A
+read-queue entry is released, and its slot's reads lowered, in the cycle in
+which the SRAM takes the read of its last beat.
 
 3 Stream table
 ==============
@@ -163,7 +217,7 @@ predicted match is taken, else the lowest-numbered near match.
   with stride 0, start S, length L, the initial window and the most recent
   rank.
 
-Back-to-back commands of one stream are forwarded: each command sees the
+Back-to-back commands of one stream are forwarded, so each command sees the
 table as updated by the one before.
 
 3.3 Depth controller
@@ -175,31 +229,529 @@ whose generation does not match are dropped. With at least one late hit the
 window rises by the step, otherwise it falls by the number of unused
 evictions, and it is then held within ``minimum`` and
 ``min(maximum, SLOTS)``. The window never exceeds ``SLOTS`` because a
-stream's sectors may all fall in one slice. The window changes two cycles
-after the events that move it. An allocated entry takes the initial window
-one cycle after its allocation, and events counted in the allocation cycle
-are dropped.
+stream's sectors may all fall in one slice. The window is written at the
+third edge after the event leaves the link stage beside its slice. An
+allocated entry takes the initial window one cycle after its allocation, and
+events counted in the allocation cycle are dropped.
 
 3.4 Read-ahead issuer
 ---------------------
 
 While read-ahead is enabled, the issuer picks a confirmed entry with fewer
 sectors issued ahead than its window, round robin over the entries, and sends
-the sector at its read-ahead position to the owning slice as an insert, in a
-cycle in which no host operation goes to that slice. It then moves the
-position to the next sector of the predicted command, or to offset 0 of the
-command one stride further after its last sector, and counts one sector
-issued ahead and one ``INSERTS``. A position at or above 2^45 is not issued.
-The issuer sends at most one insert every four cycles, and waits while a
-command update reads the position fields. That is eight times the sector
-rate at which hits leave ``hd_``, so the window of a stream that hits stays
-full.
+the sector at its read-ahead position to the owning slice as an insert. The
+insert goes in a cycle in which the issue group at the head of the intake
+queue does not cover that slice, whether or not that group issues. The issuer
+then moves the position to the next sector of the predicted command, or to
+offset 0 of the command one stride further after its last sector, and counts
+one sector issued ahead and one ``INSERTS``. A position at or above 2^45 is
+not issued. The issuer sends at most one insert every four cycles, and waits
+while a command update reads the position fields. That is eight times the
+sector rate at which hits leave ``hd_``, so the window of a stream that hits
+stays full.
 
 4 Return unit
 =============
 
-Each slice has an eight-beat return buffer at the top. The return unit
-streams one sector at a time onto ``hd_``, taking the next sector from any
-slice whose buffer holds its first beat, round robin. Miss records from the
-slices and the runs of each issue group are merged onto ``mf_``, round robin
-among the sources.
+Each slice has an eight-beat return buffer at the top, which holds both
+sector beats and miss records. The return unit streams one sector at a time
+onto ``hd_``, taking the next sector from any slice whose buffer holds its
+first beat, round robin. The ``mf_`` output merges ten sources round robin:
+the miss runs of the issue groups, the whole-command forwarder (READ_FUA and
+READs that reach 2^45), and the miss records of the eight slices, each
+rebuilt as a run of one sector. The miss runs of an issue group are formed
+from the ``rs_miss`` masks of all its slices, which return a fixed number of
+edges after the issue register (section 5), and up to eight issue groups may
+wait for their runs.
+
+5 Pipeline and hit latency
+==========================
+
+A command accepted on ``hc_`` enters the intake queue, whose entry 0 is the
+intake register. The head command is split into issue groups of up to eight
+stripe units, at most one stripe unit a slice, and one group a cycle is
+loaded into the issue register. A READ issues only while every slice that it
+covers holds eight read-queue credits and fewer than eight issue groups wait
+for their miss runs. An operation then passes one link stage beside its
+slice and the slice's input register before its lookup.
+
+The hit latency is counted from the edge that accepts the command (edge 0)
+to the edge that first drives ``hd_valid`` high for it. The register stages
+of a READ that hits on an idle block are listed in the following table. The
+figure is the same in every slice, because every slice has one link stage
+each way and the same pins.
+
+=====  ==================================  =====================================================
+Edge   Register                            Content
+=====  ==================================  =====================================================
+0      intake register                     command accepted
+1      issue register                      one lane a slice, after the split into stripe units
+2      top link stage                      operation beside the slice
+3      slice input register                operation at the slice's edge
+4      result register                     end of the lookup cycle: sector masks and slots
+5      SRAM port register                  address and enable of the read
+6      SRAM                                address captured, read data 218 ps later
+7      slice output register               beat from the selected SRAM
+8      top link stage                      beat beside the slice
+9      return buffer                       beat in the slice's buffer at the top
+10     ``hd_`` output register             first beat valid
+=====  ==================================  =====================================================
+
+The first beat is therefore valid 10 cycles after the command is accepted,
+which is the limit of the Bobolink-SPF architecture plan and leaves no
+margin. The plan's table had nine stages and one cycle of margin, and the
+result register takes that cycle. In the placement of run
+``slice_place_64_onerow`` the paths from the slice input register through the
+compare into the SRAM port registers, the fill receiver, the read engine and
+the event registers missed 851 ps by up to 203 ps, and by 238 ps after the
+clock tree. With the result register they met at both stages in run
+``slice_place_64_result``.
+
+A slice's ``rs_valid``, ``rs_hit``, ``rs_pend`` and ``rs_miss`` still leave
+from registers loaded at the end of the lookup cycle, so the miss runs of
+section 4 see them at the same edge as before. ``rs_credit`` and the ``ev_``
+event leave one edge later, from registers loaded at the end of the result
+cycle.
+
+6 Floorplan
+===========
+
+6.1 Slice
+---------
+
+The slice is a rectangle with its eight SRAMs in one row along the top edge
+and its logic below them. The outline follows from the memory row and the
+cell area at 62% utilization, as derived in the following table. Figures
+that rest on the cell count come from run ``slice_place_64``.
+
+==================  ==================================================  ======================
+Figure              Derivation                                          Value
+==================  ==================================================  ======================
+memories            ``SLOTS/8`` of 16.72 um x 84.0 um                   8, 11,235.8 um2
+cell area           synthesized cells, each flop at its scan twin's     run ``slice_place_64``
+                    size
+growth              taps, repair buffers and the scan enable tree       6%
+core area           (memories + cells x 1.06) / 0.62                    run ``slice_place_64``
+memory pitch        16.72 um + 8.0 um pin channel, up to 0.432 um       25.056 um
+core width          8 pitches + 1.08 um gap + 16.2 um strip             217.728 um
+core height         core area / core width, up to 2.16 um               run ``slice_place_64``
+die                 core + 2.16 um on each side                         222.048 um x run
+                                                                        ``slice_place_64``
+==================  ==================================================  ======================
+
+The memories hang from the top edge of the core, MX, each with its 8 um pin
+channel on its left. MX turns the clock, address and enable pins to the lower
+end of that channel, next to the cell rows. Each memory has a keep-out of the
+channel on its left, 2.16 um below and 1.08 um on its right, and row pieces
+shorter than 14 um are removed. The strip of 16.2 um right of the row holds
+the input and output registers and keeps the clock pin clear of the row. The
+directory, lookup and fill buffer lie below the row, between the back-end
+pins and the top-facing pins, so fill data flows in from the lower left and
+hit data leaves at the right. Tap cells stand every 25 um.
+
+The pins are placed once, to suit all eight placements, as listed in the
+following table. Pins stand four tracks apart.
+
+=====================================  =================================  =====
+Pins                                   Edge                               Layer
+=====================================  =================================  =====
+``fl_*``, ``ra_*``, ``link_up``        bottom, from the left corner       M5
+``dt_*``, ``rs_*``, ``ev_*``           right, below the middle            M4
+``lk_*``, ``scan_*``, ``rst_n``        right, above the middle            M4
+``clk``                                right, at the middle               M4
+``VDD``, ``VSS``                       straps across the whole slice      M6
+=====================================  =================================  =====
+
+The slice uses M1 to M6. Signals route on M2 to M6 and clock nets on M4 to
+M6. The power grid uses M1, M2, M5 and M6 (section 9).
+
+6.2 Top
+-------
+
+The outline is an L. The NVMe host-interface block sits in the notch at the
+upper right. The layout is a grid of slice-sized cells, three columns by five
+rows, with channels of at most 12 um between them. Positions are given as
+(column, row) from the lower left. The placements are listed in the
+following table. The slices are never rotated by 90 degrees, because the
+cell rows of a 7 nm block must match the top, and the right column is
+mirrored so that its top-facing pins face the top logic.
+
+=============  ==========  ===========  ===========================================
+Instance       Cell        Orientation  Back-end pins of the top
+=============  ==========  ===========  ===========================================
+``u_slice4``   (0,0)       R0           ``be4_`` on the bottom edge
+``u_slice0``   (0,1)       R0           ``be0_`` on the left edge
+``u_slice1``   (0,2)       R0           ``be1_`` on the left edge
+``u_slice2``   (0,3)       R0           ``be2_`` on the left edge
+``u_slice3``   (0,4)       R0           ``be3_`` on the left edge
+``u_slice5``   (1,0)       R0           ``be5_`` on the bottom edge
+``u_slice6``   (2,0)       MY           ``be6_`` on the bottom edge
+``u_slice7``   (2,1)       MY           ``be7_`` on the bottom edge, over ``u_slice6``
+=============  ==========  ===========  ===========================================
+
+The top logic (intake, stream table, return unit, register block and clock
+entry) fills cell (1,1), the channels and the band beside the notch. The
+notch covers the upper three cells of the right two columns. A band of the
+top at least 12 um wide runs between the left column and the notch and
+holds the link stages of ``u_slice1`` to ``u_slice3`` and the turn-ins to
+their pins. The links of ``u_slice2`` and ``u_slice3`` may run over the left
+column on M7 and enter through the row channels. The outline is derived from
+the slice abstract as listed in the following table, with the values from run
+``top_place_64``.
+
+====================  ==============================================================
+Figure                Derivation
+====================  ==============================================================
+slice outline         from the slice abstract
+column pitch          slice width + 12 um, down to the 0.054 um site
+row pitch             slice height + 12 um, down to the 0.27 um row
+bottom margin         4.32 um below the bottom row of slices
+die width             two column pitches + slice width + 0.2 um, up to the site
+die height            4.32 um + four row pitches + slice height + 0.3 um, up to the row
+band                  12 um from the right edge of ``u_slice1``, up to the site
+notch                 from the band's right edge and the bottom of ``u_slice1`` to
+                      the upper right corner
+notch share           notch area over the bounding box, about 39%
+====================  ==============================================================
+
+The core keeps one row from the bottom and top edges. The notch carries a
+placement blockage and an obstruction on every routing layer, and the rows
+stop 1 um short of it. A notch of exactly a third has no rectangular fit on
+this grid, and this one keeps every slice at its back-end edge or one slice
+from it.
+
+The top-level pins are placed as listed in the following table.
+
+==============================================  ===============================================  ======
+Pins                                            Edge                                             Layer
+==============================================  ===============================================  ======
+``be0_`` to ``be3_``                            left, in the row channel below each slice        M4, M6
+``be4_``, ``be5_``, ``be6_``                    bottom, straight below the slice's own pins      M5
+``be7_``                                        bottom, just left of the ``be6_`` pins           M7
+``mf_``                                         bottom, from 10 um right of the ``be5_`` pins    M7
+``clk``, ``rst_n``, ``hclk``, ``hresetn``       notch's horizontal inner edge, at the corner     M5
+``scan_en``                                     notch's horizontal inner edge, at the corner     M5
+``ahb_``, ``scan_in``, ``scan_out``, ``hd_``    notch's horizontal inner edge, right of the      M5, M7
+                                                corner
+``hc_``                                         notch's vertical inner edge, above the corner    M4, M6
+==============================================  ===============================================  ======
+
+The top routes signals on M2 to M7 and clock nets on M4 to M7. Over a slice
+it can route only on M7, which is vertical, so horizontal buses use the
+channels and the band. M8 and M9 carry only power.
+
+7 Clocking and test
+===================
+
+7.1 Clocks
+----------
+
+The clocks are listed in the following table. Both have 25 ps setup and
+8 ps hold uncertainty, cell and wire delays are derated by 5% either way,
+and the SRAM, whose view is typical only, by 10%.
+
+=========  ===================  ==============================================================
+Clock      Period               Registers
+=========  ===================  ==============================================================
+``clk``    851 ps (1.175 GHz)   top logic, the eight slices and their SRAMs
+``hclk``   2.0 ns (500 MHz)     AHB-Lite slave and the fabric half of the register crossing
+shift      10 ns on both        every scan flop, with ``scan_en`` high
+=========  ===================  ==============================================================
+
+``clk`` and ``hclk`` are asynchronous. Only the register crossing and the
+reset copies pass between them.
+
+7.2 Clock tree
+--------------
+
+``clk`` enters at the inner corner and is carried by a balanced tree to the
+clock pin of each slice and to the top's own flops. The slice views carry
+each slice's own insertion delay, and the top tree balances the slice clock
+pins against the top flops, built with a skew bound of 60 ps. Inside a slice
+the tree runs from the clock pin at the middle of the right edge. The SRAM
+clock pins are taken off before the slice tree is built and then joined,
+each through a buffer of its own, to the net that feeds the leaf buffer of
+the nearest register. Each SRAM clock pin then sits at the depth of the flops
+beside it, and its remaining offset from the mean register arrival is
+reported per SRAM. Trees are sized for M5 wires and routed on M4 and above.
+
+The clock targets are listed in the following table. They are measured flat,
+across both levels, from the ``clk`` pin of the top.
+
+==============================================================  ==========
+Figure                                                          Target
+==============================================================  ==========
+insertion delay to every flop and SRAM clock pin                650 ps
+skew across the core domain                                     120 ps
+trunk from the inner corner to a slice clock pin (planned)      300 ps
+clock pin to a slice's registers and SRAMs (planned)            200 ps
+==============================================================  ==========
+
+``hclk`` has a small tree of its own for the register block at the inner
+corner, and its skew is not part of the core domain.
+
+7.3 Clock gates
+---------------
+
+Every clock gate is an ``ICGx1_ASAP7_75t_R`` behind the wrapper
+``spf_clock_gate``. Gates are placed on the slot fields of the directory, the
+read-queue entries, the fill-buffer entries, the link stages, the
+return-buffer entries, the miss descriptors, the search, position and window
+fields of each stream-table entry, and the ``WINDOW`` and ``TICK``
+registers. Each enable is ORed with its domain's reset, so gated registers are
+cleared by a synchronous reset, and the gate's test enable is ``scan_en``,
+so every gate is open while shifting.
+
+7.4 Scan
+--------
+
+Scan is full. The flops are swapped for their scan twins after the
+floorplan, and the chains are stitched by location after a first global
+placement. ``scan_en`` reaches the scan flops through a buffer tree with a
+fanout of at most 24. The modes are listed in the following table.
+
+=========  ================  ==================================================
+Mode       ``scan_en``       Constraints
+=========  ================  ==================================================
+func       0 by case         functional clocks, port budgets and exceptions
+           analysis
+shift      1 by case         10 ns on both clocks, 3 ns port budgets
+           analysis
+=========  ================  ==================================================
+
+The chains are listed in the following table. No chain mixes ``clk`` and
+``hclk``, and no chain ends on the first stage of a synchronizer. The four
+flops of the two reset synchronizers have an asynchronous clear, have no scan
+twin and are left out of the chains.
+
+===================================  =========  ===================================
+Ports                                Clock      Flops
+===================================  =========  ===================================
+``scan_in[7*N+6:7*N]``, same out     ``clk``    seven chains of ``u_sliceN``
+``scan_in[78:56]``, same out         ``clk``    23 chains of the top
+``scan_in[79]``, ``scan_out[79]``    ``hclk``   one chain of the register block
+===================================  =========  ===================================
+
+During the slice's hold repair after the clock tree the case analysis on
+``scan_en`` is lifted, so hold is repaired on the shift paths too.
+
+8 Resets
+========
+
+8.1 Structure
+-------------
+
+``rst_n`` and ``hresetn`` are active low. Each is asserted asynchronously
+and released through a two-stage synchronizer in its own domain
+(``u_resets.u_core_sync`` on ``clk``, ``u_resets.u_fabric_sync`` on
+``hclk``). Every other register is reset synchronously from the
+synchronizer's output, because no ASAP7 scan flop has an asynchronous reset,
+and every clock-gate enable is forced open during reset. Each synchronized
+reset is copied into the other domain through two more stages
+(``u_resets.u_core_to_fabric`` and ``u_resets.u_fabric_to_core``). The
+slices take the synchronized core reset at their ``rst_n`` pins and register
+it once more before use.
+
+The outputs that offer or accept a transfer are gated by the asynchronous
+side of the reset, so they drop in the partial cycle in which the reset
+begins. ``hc_ready``, ``hc_link_up``, ``hd_valid`` and ``mf_valid`` are
+gated by ``rst_n`` at the top. Each slice gates ``ra_valid``, ``fl_credit``,
+``link_up``, ``rs_valid``, ``rs_credit``, ``dt_valid`` and the ``ev_``
+strobes by its ``rst_n`` pin, which falls with ``rst_n`` because the
+synchronizer clears asynchronously. ``hresetn`` forces ``ahb_hreadyout`` high
+and ``ahb_hresp`` low.
+
+8.2 Release
+-----------
+
+The events after a reset pin rises are listed in the following table. Edges
+are counted from the first edge of the domain's clock after the pin rises,
+when the rise meets the synchronizer's setup time, and one edge later
+otherwise.
+
+==================================================  ==========================
+Event                                               Edge
+==================================================  ==========================
+core synchronizer output rises, top leaves reset    2nd ``clk`` edge
+``hc_ready`` and ``hc_link_up`` high                after the 2nd
+first command accepted on ``hc_``                   3rd ``clk`` edge
+slice registers leave reset                         3rd ``clk`` edge
+``beN_link_up`` high                                after the 4th
+eight ``beN_fl_credit`` pulses                      after the 5th to the 12th
+fabric synchronizer output rises                    2nd ``hclk`` edge
+first AHB-Lite address phase taken                  3rd ``hclk`` edge
+core half of the crossing leaves reset              2nd ``clk`` edge after the
+                                                    fabric synchronizer rises
+==================================================  ==========================
+
+While the fabric synchronizer is still low after ``hresetn`` rises, the
+slave shows ``ahb_hreadyout`` high with OKAY and takes no transfer.
+
+8.3 Minimum length
+------------------
+
+Each reset must clear the registers of its own domain, and it must reach the
+other domain through the two-stage copy, which needs the reset to stand
+across two edges of the other clock. The needs are listed in the following
+table.
+
+===============================  =============================================  ====================
+Need                             Condition                                      Length of the pin
+===============================  =============================================  ====================
+own-domain registers             one edge of reset at each register, given by   any pulse that
+                                 the synchronizer, which holds its output low   clears the
+                                 to the 2nd edge after release                  synchronizer
+slice registers                  one edge more, through the slice's register    as above
+                                 of ``rst_n``
+fabric copy of the core reset    core synchronizer output low across two        ``rst_n`` at least
+                                 ``hclk`` edges, 4.0 ns, and it stays low at    3.15 ns
+                                 least 0.851 ns after ``rst_n`` rises
+core copy of the fabric reset    fabric synchronizer output low across two      any, because it
+                                 ``clk`` edges, 1.70 ns, and it stays low at    stays low 2.0 ns
+                                 least 2.0 ns after ``hresetn`` rises           after the rise
+back-end link                    ``beN_link_up`` low while the back end drops   ``rst_n`` plus at
+                                 its requests, fill and credits                 least 3 ``clk``
+                                                                                periods
+===============================  =============================================  ====================
+
+Each reset must therefore be held low for at least 8 ns, with both clocks
+running. That is twice the 4.0 ns that the fabric copy of the core reset
+needs, and the same figure is given for ``hresetn`` so that one reset
+source serves both. A clock that is stopped during a reset leaves its
+domain's copy of the other reset unchanged. The testbench applies resets of
+exactly 8 ns and longer.
+
+8.4 Core reset alone
+--------------------
+
+A core reset clears the intake queue and its read-queue credits, the issue
+register, the stream table and its issuer, the link stages, the return
+buffers, the miss runs and descriptors, the whole-command forwarder and the
+``hd_`` and ``mf_`` registers. In each slice it clears the directory state,
+the allocation pointer, the read queue, the read engine with its eight data
+credits, the fill buffer, the ages and time-outs and the requested flags, and
+owes the back end eight fill credits. The SRAM contents are kept, which is
+safe because every slot is then free. The configuration registers return to
+their reset values, the counters to zero, and the tick counter restarts. The
+core half of the register crossing (request synchronizer and acknowledge) is
+cleared.
+
+The fabric domain sees the core reset through its two-stage copy. While the
+copy shows it, the fabric half of the crossing (request and acknowledge
+synchronizer) is held in reset, a transfer that waits for the core ends with
+a two-cycle ERROR response, a new access to a core register gets ERROR, and
+``ID`` and ``STATUS`` are served, with ``STATUS[0]`` taken from the copy.
+ERROR responses therefore continue until the second ``hclk`` edge after the
+core synchronizer output rises.
+
+8.5 Fabric reset alone
+----------------------
+
+A fabric reset clears the slave's transfer state, its response registers and
+the fabric half of the crossing. The core sees it through its two-stage copy
+and holds the core half of the crossing in reset meanwhile. Everything else
+in the core keeps working with its configuration, counters and traffic. A
+request that was in flight across the crossing when ``hresetn`` fell either
+completes in the core with its own index and data, or does not start there.
+The bus transfer itself is abandoned by the reset.
+
+8.6 Registers without reset
+---------------------------
+
+Data registers whose valid bit is reset carry no reset of their own. The
+registers of the register crossing that carry no reset are listed in the
+following table, with the reason for each.
+
+=================================================  ======  ==============================================
+Register                                           Clock   Reason
+=================================================  ======  ==============================================
+``u_ahb.req_index``, ``req_write``, ``req_wdata``  hclk    loaded only when a request starts, so a fabric
+                                                           reset cannot change fields that the core may be
+                                                           taking
+``u_regs.rdata``                                   clk     loaded only when the core takes an access and
+                                                           held while the acknowledge crosses
+``u_ahb.pending_index``, ``pending_write``,        hclk    loaded in the address phase or with the
+``ahb_hrdata``                                             response, and qualified by the transfer state
+``u_resets.u_core_to_fabric``,                     both    each copy follows the other domain's reset and
+``u_resets.u_fabric_to_core``                              nothing else
+=================================================  ======  ==============================================
+
+A reset of the request fields would let a fabric reset in the middle of a
+register write hand zeros to a core write that has already seen the request,
+and a core configuration register would be corrupted (Bobolink-SPF design
+review, case SR-5). A reset of the copies would make a domain see the other
+one in reset for two cycles after its own reset, so the first access after a
+fabric reset would get ERROR.
+
+9 Power and threshold voltages
+==============================
+
+9.1 Supply and IR drop
+----------------------
+
+The block has one supply, ``VDD`` and ``VSS``, in one voltage domain. The
+static IR-drop limit of 3% per rail is split between the levels, because
+their drops add, as listed in the following table. Each active SRAM is taken
+as drawing 4 mW.
+
+========  ========  ========================================================
+Level     Share     Fed from
+========  ========  ========================================================
+slice     0.75%     the top, at every M6 strap of the slice
+top       2.25%     a bump pattern on M9
+========  ========  ========================================================
+
+The top's share is the larger because its bump feed is the larger part of
+the drop. Until the slice's own power is measured, the top's analysis takes
+60 mW a slice.
+
+9.2 Slice grid
+--------------
+
+The slice grid is listed in the following table. The M5 straps stand three
+times as dense as in the kit's example grid and nearly twice as wide,
+because the slice keeps only 0.75%.
+
+=====================  ==========  ========  ===========================================
+Layer                  Width (um)  Pitch     Role
+=====================  ==========  ========  ===========================================
+M1, M2                 0.018       row       rails along the cell rows
+M5                     0.216       1.8 um    straps over the logic
+M6                     0.288       5.4 um    straps to the slice edge, the supply pins
+M5 over each memory    0.12        2.7 um    pick up the memory's M4 supply bars
+=====================  ==========  ========  ===========================================
+
+9.3 Top grid and bumps
+----------------------
+
+The top grid is listed in the following table. The rails and the M5 and M6
+straps stop at the slices, whose own grid owns those layers. M7 crosses the
+slices and lands on their M6 straps through V6.
+
+=====================  ==========  ========  ===========================================
+Layer                  Width (um)  Pitch     Role
+=====================  ==========  ========  ===========================================
+M1, M2                 0.018       row       rails along the cell rows
+M5                     0.12        5.4 um    straps outside the slices
+M6                     0.288       5.4 um    straps outside the slices
+M7                     0.544       5.408 um  straps across the whole top and the slices
+M8                     2.0         8.0 um    mesh
+M9                     2.0         8.0 um    mesh and supply pins
+=====================  ==========  ========  ===========================================
+
+The bumps are 16 um pads, 50 um apart on each rail. ``VDD`` bumps stand at
+(25 + 50i, 25 + 50j) um and ``VSS`` bumps half a pitch away, at
+(50 + 50i, 50 + 50j) um, with none within 8 um of the notch or past the die.
+Each bump feeds the M9 straps of its net under its pad, and these points are
+the sources of the IR check.
+
+9.4 Threshold voltages
+----------------------
+
+Synthesis at the slow corner chooses among RVT, LVT and SLVT cells. Repair in
+placement and after the clock tree adds only RVT and LVT cells, so the SLVT
+share is set by synthesis and falls as repair adds cells. The limit is 28%
+of cells. At ``SLOTS`` = 64 synthesis gives 24.6% in the slice and 5.8% at
+the top (runs ``synth_slice_slots64`` and ``synth_top_slots64``), and the
+placed share comes from run ``slice_place_64``. Hold buffers must stay under
+7% of cell area.

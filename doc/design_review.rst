@@ -1,0 +1,237 @@
+.. ===========================================================================
+.. design_review.rst   Review findings against the Bobolink-SPF plan
+.. ===========================================================================
+
+==========================
+Bobolink-SPF design review
+==========================
+
+Findings DR-1 to DR-17 come from the review of the Bobolink-SPF architecture
+plan (Bobolink-SPF design review), which worked concrete cases through the
+plan before design work, and the plan was changed as each finding states.
+Cases SR-1 to SR-5 come from a second review of the plan and the Bobolink-SPF
+statement of work, made by reading them. This record gives, for each, the fix
+and the test or run of this project that covers it, and says where that test
+or run does not exist yet.
+
+1 Findings of the plan review
+=============================
+
+The findings are listed in the following table. Severity is S for serious
+and M for minor. Bench runs are those of ``make sim``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 4 30 34
+
+   * - Id
+     - Failing case
+     - Sev
+     - Fix
+     - Covered by
+   * - DR-1
+     - With two link stages each way, a read of ``u_slice3`` gave its first
+       beat at edge 11 or 12, above the limit of 10.
+     - S
+     - One link stage each way beside every slice, and SRAM data straight
+       into the slice output register. With the result register after the
+       lookup, the first beat is valid at edge 10 (specification,
+       section 5).
+     - Bench run ``workload``, which times one hit on an idle block in each
+       of the eight slices and prints ``FIGURE hit_latency_cycles``, the
+       worst of them.
+   * - DR-2
+     - A late hit in one slice stalled every hit behind an in-order read
+       engine and an in-order return.
+     - S
+     - Reads on pending slots are parked and woken by the fill, and sectors
+       leave ``hd_`` in any order.
+     - Bench run ``slow_fill``, in which one stream's read is parked on a
+       held fill while another stream's hits must keep ``hd_`` at 0.99
+       beats a cycle or more.
+   * - DR-3
+     - A just-hit flag let an insert reuse a slot that a queued read still
+       needed.
+     - S
+     - A read count per slot, and no victim while it is nonzero.
+     - Bench run ``queued_reads`` (three reads queued on one slot with
+       ``hd_`` held, then inserts that need victims). Murphi slot-protocol
+       model, whose assertion at the victim fails when the count is left
+       out.
+   * - DR-4
+     - One sector a lookup allowed one 4 KiB command that misses every 8
+       cycles.
+     - S
+     - Stripe-unit lookups with 8-bit masks, one a slice a cycle, and
+       coalesced miss runs.
+     - Bench run ``workload``, ``FIGURE commands_per_cycle`` over 256 reads
+       of 4 KiB that miss, aligned and unaligned in turn.
+   * - DR-5
+     - The top's 425 ps and a half-period slice budget left no time for
+       ``be7`` across ``u_slice6``.
+     - S
+     - Slice back-end ports budgeted at 525 ps, the top's 425 ps and 100 ps
+       of route.
+     - Slice constraints and sign-off configuration. Flat timing of the
+       ``be7`` paths across both levels at both corners is not built yet.
+   * - DR-6
+     - A core reset alone lost the fill credits and let an old fill land in
+       a reused slot.
+     - S
+     - ``beN_link_up`` low in reset, every credit granted again after it,
+       and a 2-bit pending age that times out a fill that never comes.
+     - Bench run ``reset_core`` (four core resets in mid-traffic, back-end
+       models that obey ``beN_link_up``, every later beat checked). Bench
+       run ``fill_timeout`` (fills that never come).
+   * - DR-7
+     - Independent resets desynchronized the register crossing.
+     - S
+     - Each reset synchronized into the other domain, both halves of every
+       crossing held in reset while either domain is, and ERROR for core
+       registers while the core is in reset.
+     - Bench runs ``reset_fabric`` and ``reset_sweep`` (each reset in the
+       middle of a register access, then an access in the first cycle
+       after). Bench run ``reset_core`` (ERROR, ``ID`` and ``STATUS`` during
+       a core reset).
+   * - DR-8
+     - A ready output stayed high through the partial cycle in which a
+       reset began.
+     - S
+     - Every ready, valid and credit output gated by the asynchronously
+       asserted reset.
+     - Bench run ``reset_core``, which asserts ``rst_n`` at a random point
+       of a cycle and checks the outputs 1 ps later. Bench run
+       ``reset_fabric`` for ``hresetn``.
+   * - DR-9
+     - A register behind a closed clock gate kept its value through reset.
+     - S
+     - Every clock-gate enable forced open during reset.
+     - ``make xcheck``, the four-state check of ``tb/spf_xcheck_tb.sv``, in
+       which no control output is unknown after reset, and
+       ``make xcheck-noreset``, which must fail. Bench run ``reset_both``
+       resets from a state reached with random inputs. A run that resets
+       with all 32 stream-table entries valid is not built yet.
+   * - DR-10
+     - Events of a replaced stream-table entry resized the new stream.
+     - S
+     - A 2-bit generation per entry, stored in each slot and carried by
+       every event. Events of another generation are dropped.
+     - Bench run ``streams33`` (33 streams in round robin, windows read
+       back and compared with the reference model).
+   * - DR-11
+     - At ``SLOTS`` = 64 the row of eight SRAMs did not fit a 150 um slice
+       cell.
+     - S
+     - The slice outline, the grid and the notch are derived from the
+       chosen ``SLOTS``. The slice keeps one row of eight SRAMs and takes
+       its width from the row (specification, section 6.1).
+     - ``make slice-check`` in CI (memory count, one row, orientation,
+       62% utilization). It has run on a 48-slot slice only.
+   * - DR-12
+     - The 12 um band could not carry three links.
+     - S
+     - The links of ``u_slice2`` and ``u_slice3`` may run over the left
+       column on M7, and the band holds the link stages and turn-ins.
+     - Global-route overflow of the top, measured in its placement stage.
+       It has run only on stand-in links (run ``top_place_standin``), with
+       no overflow and the tightest gcell at 144% at the foot of the band.
+       A run on the real links is missing.
+   * - DR-13
+     - An invalidate reaching above 2^45 skipped its buffered part, and a
+       range end near 2^48 wrapped.
+     - M
+     - The part below 2^45 is invalidated, and the range end is computed
+       in 49 bits.
+     - Bench run ``edges``.
+   * - DR-14
+     - At ``SLOTS`` = 8 a large window evicted the stream's own unread
+       sectors.
+     - M
+     - The window never exceeds ``SLOTS``.
+     - Bench run ``streams33`` sets a maximum of 255 and checks every window
+       against ``SLOTS``, at ``SLOTS`` = 64. A run at ``SLOTS`` = 8 is not
+       built yet.
+   * - DR-15
+     - A fill completed or failed in the cycle of a lookup that found its
+       slot pending.
+     - M
+     - The compare sees the completion, the error and the time-out of its
+       own cycle.
+     - Murphi lookup-pipeline model. Bench run ``collisions``, with a fill
+       that completes or fails at 24 offsets around the lookup of a read of
+       its slot.
+   * - DR-16
+     - The IR-drop limit had to be split between the levels.
+     - M
+     - 0.75% in the slice and 2.25% at the top.
+     - Sign-off IR check at both levels, which has not been run. The
+       router's estimates (runs ``slice_place`` and ``top_place_standin``)
+       stay within the shares.
+   * - DR-17
+     - The notch is 39% of the bounding box, not a third.
+     - M
+     - The reason was corrected in the plan.
+     - Specification, section 6.2. ``make top-check`` prints the notch
+       share (38.9% in run ``top_place_standin``).
+
+2 Second review
+===============
+
+The cases of the second review are listed in the following table, each with
+its outcome and the test that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - Id
+     - Case
+     - Outcome
+     - Shown by
+   * - SR-1
+     - A fill arrives after its slot timed out. If the slot had been freed
+       and given to another sector, the late fill, which names only the
+       slot, would be written into that sector, because the 48-bit request
+       has no room for a longer tag.
+     - Fixed. A timed-out slot stays pending and stale, and cannot be a
+       victim, until its last or error beat or a core reset. The rule was
+       set in the interface definition, section 4.4, before the slice RTL.
+     - Bench run ``fill_timeout``, whose late fills land in their stale
+       slots and are never returned. Murphi slot-protocol model, finding
+       4.4.
+   * - SR-2
+     - A read-ahead that reads the back end before a host write is visible
+       buffers the old data, and an invalidate sent too early leaves that
+       data to hit later.
+     - Fixed. The host-interface block sends the invalidate after the write
+       is visible to back-end reads and before it reports completion
+       (interface definition, section 3.4), and the invalidate marks a
+       pending slot stale, so its fill is never returned.
+     - Bench runs ``collisions`` (a pending slot invalidated before its fill
+       arrives) and ``edges`` (read and invalidate of one sector in both
+       orders). The host's ordering itself lies outside the block.
+   * - SR-3
+     - A 64-bit miss forward cannot hold a 48-bit LBA, a run length and a
+       tag wide enough for the host's commands.
+     - Fixed. ``mf_`` carries a 48-bit LBA, a 13-bit tag and a 3-bit count
+       minus one, runs longer than eight sectors are split, and ``hc_tag``
+       is 13 bits.
+     - Every bench run checks each ``mf_`` transfer against its command.
+       Bench run ``edges`` forwards a read of 4,096 sectors.
+   * - SR-4
+     - A core reset discards the host reads that were accepted, and the
+       host is not told.
+     - Fixed. ``hc_link_up`` is low while the core is in reset, and the
+       host reissues every read that had not completed (interface
+       definition, section 3.7).
+     - Bench run ``reset_core``, which checks ``hc_link_up`` in and after
+       each reset.
+   * - SR-5
+     - A reset of the fabric domain alone, in the middle of a register
+       write, could hand cleared data to the core and corrupt a
+       configuration register.
+     - Fixed. The crossing's data registers are not reset and change only
+       when a request starts, and both edges of each domain's reset are
+       synchronized into the other.
+     - Bench runs ``reset_sweep`` (each reset at each ``clk`` cycle of a
+       core-register write) and ``reset_fabric``.
