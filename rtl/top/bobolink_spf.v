@@ -233,6 +233,7 @@ module bobolink_spf (
     wire [15:0]   slice_ev_gen;
     wire [7:0]    slice_ev_fill_error;
     wire [7:0]    slice_ev_timeout;
+    wire [7:0]    slice_rst_n;
 
     // ------------------------------------------------------------------------
     // Intake and issue
@@ -471,6 +472,9 @@ module bobolink_spf (
                 .clk                 (clk),
                 .reset               (core_reset),
                 .scan_en             (scan_en),
+                .rst_n               (rst_n),
+                .core_rst_n          (core_rst_n),
+                .slice_rst_n         (slice_rst_n[s]),
                 .core_lk_valid       (issue_valid[s]),
                 .core_lk_op          (issue_op[s*2 +: 2]),
                 .core_lk_addr        (issue_addr[s*42 +: 42]),
@@ -533,7 +537,7 @@ module bobolink_spf (
 
     spf_slice u_slice0 (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (slice_rst_n[0]),
         .scan_en       (scan_en),
         .scan_in       (scan_in[6:0]),
         .scan_out      (scan_out[6:0]),
@@ -579,7 +583,7 @@ module bobolink_spf (
 
     spf_slice u_slice1 (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (slice_rst_n[1]),
         .scan_en       (scan_en),
         .scan_in       (scan_in[13:7]),
         .scan_out      (scan_out[13:7]),
@@ -625,7 +629,7 @@ module bobolink_spf (
 
     spf_slice u_slice2 (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (slice_rst_n[2]),
         .scan_en       (scan_en),
         .scan_in       (scan_in[20:14]),
         .scan_out      (scan_out[20:14]),
@@ -671,7 +675,7 @@ module bobolink_spf (
 
     spf_slice u_slice3 (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (slice_rst_n[3]),
         .scan_en       (scan_en),
         .scan_in       (scan_in[27:21]),
         .scan_out      (scan_out[27:21]),
@@ -717,7 +721,7 @@ module bobolink_spf (
 
     spf_slice u_slice4 (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (slice_rst_n[4]),
         .scan_en       (scan_en),
         .scan_in       (scan_in[34:28]),
         .scan_out      (scan_out[34:28]),
@@ -763,7 +767,7 @@ module bobolink_spf (
 
     spf_slice u_slice5 (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (slice_rst_n[5]),
         .scan_en       (scan_en),
         .scan_in       (scan_in[41:35]),
         .scan_out      (scan_out[41:35]),
@@ -809,7 +813,7 @@ module bobolink_spf (
 
     spf_slice u_slice6 (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (slice_rst_n[6]),
         .scan_en       (scan_en),
         .scan_in       (scan_in[48:42]),
         .scan_out      (scan_out[48:42]),
@@ -855,7 +859,7 @@ module bobolink_spf (
 
     spf_slice u_slice7 (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (slice_rst_n[7]),
         .scan_en       (scan_en),
         .scan_in       (scan_in[55:49]),
         .scan_out      (scan_out[55:49]),

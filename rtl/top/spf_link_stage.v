@@ -7,6 +7,11 @@ module spf_link_stage (
     input  wire         reset,
     input  wire         scan_en,
 
+    // slice reset
+    input  wire         rst_n,
+    input  wire         core_rst_n,
+    output reg          slice_rst_n,
+
     // toward the slice
     input  wire         core_lk_valid,
     input  wire [1:0]   core_lk_op,
@@ -65,6 +70,23 @@ module spf_link_stage (
     output reg          core_ev_fill_error,
     output reg          core_ev_timeout
 );
+
+    // ------------------------------------------------------------------------
+    // Slice reset
+    // ------------------------------------------------------------------------
+
+    // One more stage of the core synchronizer, beside the slice. Assertion
+    // still follows rst_n at once, and release reaches the slice one cycle
+    // after the top, three cycles before its first operation can. The slice
+    // gates its back-end handshakes with this pin, so the long route from
+    // the corner stays off those output paths.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slice_rst_n <= 1'b0;
+        end else begin
+            slice_rst_n <= core_rst_n;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Controls
@@ -135,16 +157,15 @@ module spf_link_stage (
         core_dt_last   <= slice_dt_last;
     end
 
+    // Result and event fields are taken every cycle, because their valids
+    // come through the slice's reset gate, whose delay leaves no time for
+    // an enable. Every user qualifies them with the valid.
     always @(posedge clk) begin
-        if (slice_rs_valid) begin
-            core_rs_pend <= slice_rs_pend;
-            core_rs_miss <= slice_rs_miss;
-        end
-        if (slice_ev_valid) begin
-            core_ev_kind   <= slice_ev_kind;
-            core_ev_stream <= slice_ev_stream;
-            core_ev_gen    <= slice_ev_gen;
-        end
+        core_rs_pend   <= slice_rs_pend;
+        core_rs_miss   <= slice_rs_miss;
+        core_ev_kind   <= slice_ev_kind;
+        core_ev_stream <= slice_ev_stream;
+        core_ev_gen    <= slice_ev_gen;
     end
 
 endmodule
