@@ -148,12 +148,24 @@ module spf_core_regs (
     // Event counts
     // ------------------------------------------------------------------------
 
+    // Every event is registered here before it is counted, because its
+    // source may lie across the die, and the late-hit sum takes two cycles
+    // of its own. The counts trail their events by a few cycles, less than
+    // a register access takes to cross.
     reg [3:0] late_slice [0:7];
+    reg [4:0] late_pair  [0:3];
     reg [6:0] late_total;
     reg [3:0] unused_total;
     reg [3:0] error_total;
     reg [3:0] timeout_total;
     reg       insert_q;
+    reg       cmd_read_q;
+    reg       cmd_inval_q;
+    reg       cmd_other_q;
+    reg       hit_sector_q;
+    reg       miss_valid_q;
+    reg [3:0] miss_sectors_q;
+    reg       stream_confirm_q;
 
     wire [7:0] unused_event = ev_valid & ev_kind;
 
@@ -174,23 +186,41 @@ module spf_core_regs (
             for (n = 0; n < 8; n = n + 1) begin
                 late_slice[n] <= 4'd0;
             end
-            late_total    <= 7'd0;
-            unused_total  <= 4'd0;
-            error_total   <= 4'd0;
-            timeout_total <= 4'd0;
-            insert_q      <= 1'b0;
+            for (n = 0; n < 4; n = n + 1) begin
+                late_pair[n] <= 5'd0;
+            end
+            late_total       <= 7'd0;
+            unused_total     <= 4'd0;
+            error_total      <= 4'd0;
+            timeout_total    <= 4'd0;
+            insert_q         <= 1'b0;
+            cmd_read_q       <= 1'b0;
+            cmd_inval_q      <= 1'b0;
+            cmd_other_q      <= 1'b0;
+            hit_sector_q     <= 1'b0;
+            miss_valid_q     <= 1'b0;
+            miss_sectors_q   <= 4'd0;
+            stream_confirm_q <= 1'b0;
         end else begin
             for (n = 0; n < 8; n = n + 1) begin
                 late_slice[n] <= ones8(rs_pend[n*8 +: 8] & {8{rs_valid[n]}});
             end
-            late_total <= {3'd0, late_slice[0]} + {3'd0, late_slice[1]}
-                            + {3'd0, late_slice[2]} + {3'd0, late_slice[3]}
-                            + {3'd0, late_slice[4]} + {3'd0, late_slice[5]}
-                            + {3'd0, late_slice[6]} + {3'd0, late_slice[7]};
-            unused_total  <= ones8(unused_event);
-            error_total   <= ones8(ev_fill_error);
-            timeout_total <= ones8(ev_timeout);
-            insert_q      <= insert;
+            for (n = 0; n < 4; n = n + 1) begin
+                late_pair[n] <= {1'b0, late_slice[2*n]} + {1'b0, late_slice[2*n+1]};
+            end
+            late_total <= ({2'd0, late_pair[0]} + {2'd0, late_pair[1]})
+                        + ({2'd0, late_pair[2]} + {2'd0, late_pair[3]});
+            unused_total     <= ones8(unused_event);
+            error_total      <= ones8(ev_fill_error);
+            timeout_total    <= ones8(ev_timeout);
+            insert_q         <= insert;
+            cmd_read_q       <= cmd_read;
+            cmd_inval_q      <= cmd_inval;
+            cmd_other_q      <= cmd_other;
+            hit_sector_q     <= hit_sector;
+            miss_valid_q     <= miss_valid;
+            miss_sectors_q   <= miss_sectors;
+            stream_confirm_q <= stream_confirm;
         end
     end
 
@@ -220,7 +250,7 @@ module spf_core_regs (
         .WIDTH (32)
     ) u_next_read (
         .a         (count_read),
-        .b         ({31'd0, cmd_read}),
+        .b         ({31'd0, cmd_read_q}),
         .carry_in  (1'b0),
         .sum       (next_read),
         .carry_out (carry_read)
@@ -233,7 +263,7 @@ module spf_core_regs (
         .WIDTH (32)
     ) u_next_inval (
         .a         (count_inval),
-        .b         ({31'd0, cmd_inval}),
+        .b         ({31'd0, cmd_inval_q}),
         .carry_in  (1'b0),
         .sum       (next_inval),
         .carry_out (carry_inval)
@@ -246,7 +276,7 @@ module spf_core_regs (
         .WIDTH (32)
     ) u_next_other (
         .a         (count_other),
-        .b         ({31'd0, cmd_other}),
+        .b         ({31'd0, cmd_other_q}),
         .carry_in  (1'b0),
         .sum       (next_other),
         .carry_out (carry_other)
@@ -259,7 +289,7 @@ module spf_core_regs (
         .WIDTH (32)
     ) u_next_hit (
         .a         (count_hit),
-        .b         ({31'd0, hit_sector}),
+        .b         ({31'd0, hit_sector_q}),
         .carry_in  (1'b0),
         .sum       (next_hit),
         .carry_out (carry_hit)
@@ -285,7 +315,7 @@ module spf_core_regs (
         .WIDTH (32)
     ) u_next_miss (
         .a         (count_miss),
-        .b         ((miss_valid ? {28'd0, miss_sectors} : 32'd0)),
+        .b         ((miss_valid_q ? {28'd0, miss_sectors_q} : 32'd0)),
         .carry_in  (1'b0),
         .sum       (next_miss),
         .carry_out (carry_miss)
@@ -350,7 +380,7 @@ module spf_core_regs (
         .WIDTH (32)
     ) u_next_streams (
         .a         (count_streams),
-        .b         ({31'd0, stream_confirm}),
+        .b         ({31'd0, stream_confirm_q}),
         .carry_in  (1'b0),
         .sum       (next_streams),
         .carry_out (carry_streams)

@@ -102,8 +102,9 @@ module spf_miss_runs (
     wire current_done;
     wire queue_empty  = (used == 4'd0);
     wire current_free = ~current_valid | current_done;
+    wire take_new     = queue_empty & current_free;
     wire arrive       = result_valid & group_has_miss;
-    wire bypass       = arrive & queue_empty & current_free;
+    wire bypass       = arrive & take_new;
     wire enqueue      = arrive & ~bypass;
     wire dequeue      = ~queue_empty & current_free;
 
@@ -136,24 +137,47 @@ module spf_miss_runs (
         end
     endgenerate
 
-    wire [63:0] load_mask = bypass ? group_miss : descriptor_mask[read_ptr*64 +: 64];
-    wire [41:0] load_base = bypass ? result_base : descriptor_base[read_ptr*42 +: 42];
-    wire [12:0] load_tag  = bypass ? result_tag : descriptor_tag[read_ptr*13 +: 13];
-    wire        load      = bypass | dequeue;
+    // With the queue empty and the current descriptor done, the results of
+    // this cycle are loaded whether or not they hold a miss, and
+    // current_valid then follows arrive alone. The lookup results, which
+    // arrive late from the far slices, so reach the valid bit and not the
+    // selects of some two hundred field registers.
+    wire [41:0] queued_base = descriptor_base[read_ptr*42 +: 42];
+    wire [63:0] load_mask   = take_new ? group_miss : descriptor_mask[read_ptr*64 +: 64];
+    wire [41:0] load_base   = take_new ? result_base : queued_base;
+    wire [12:0] load_tag    = take_new ? result_tag : descriptor_tag[read_ptr*13 +: 13];
+    wire        load        = take_new | dequeue;
 
-    // upper stripe-unit bits plus one, for a run that starts in a later unit
-    wire [38:0] load_base_next;
-    wire        base_carry;
+    // Upper stripe-unit bits plus one, for a run that starts in a later
+    // unit. Both candidates are summed from registers, so that the choice
+    // between them, which waits for the end of the current descriptor, is
+    // the last step.
+    wire [38:0] result_base_next;
+    wire [38:0] queued_base_next;
+    wire        result_carry;
+    wire        queued_carry;
 
     spf_adder #(
         .WIDTH (39)
-    ) u_base_next (
-        .a         (load_base[41:3]),
+    ) u_result_next (
+        .a         (result_base[41:3]),
         .b         (39'd0),
         .carry_in  (1'b1),
-        .sum       (load_base_next),
-        .carry_out (base_carry)
+        .sum       (result_base_next),
+        .carry_out (result_carry)
     );
+
+    spf_adder #(
+        .WIDTH (39)
+    ) u_queued_next (
+        .a         (queued_base[41:3]),
+        .b         (39'd0),
+        .carry_in  (1'b1),
+        .sum       (queued_base_next),
+        .carry_out (queued_carry)
+    );
+
+    wire [38:0] load_base_next = take_new ? result_base_next : queued_base_next;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -233,13 +257,22 @@ module spf_miss_runs (
     wire [41:0] run_unit  = {unit_low[3] ? current_base_next : current_base[41:3], unit_low[2:0]};
     wire [63:0] mask_left = mask & ~piece;
 
+    // The mask is empty after this run when it holds one run of at most
+    // eight sectors. That follows from the mask alone, without waiting for
+    // the run itself, and the next descriptor's load depends on it.
+    wire [63:0] starts     = mask & ~{mask[62:0], 1'b0};
+    wire [63:0] run_nine   = run[7*64 +: 64] & {8'd0, mask[63:8]};
+    wire        last_run   = ~(|(starts & spread_6)) & ~(|run_nine);
+
     assign advance      = current_valid & (~run_valid | run_taken);
-    assign current_done = advance & (mask_left == 64'd0);
+    assign current_done = advance & last_run;
 
     always @(posedge clk) begin
         if (reset) begin
             current_valid <= 1'b0;
-        end else if (load) begin
+        end else if (take_new) begin
+            current_valid <= arrive;
+        end else if (dequeue) begin
             current_valid <= 1'b1;
         end else if (current_done) begin
             current_valid <= 1'b0;

@@ -268,6 +268,9 @@ module spf_return (
         end
     end
 
+    // The spare takes every granted word whether it is needed or not, so
+    // that mf_ready, which arrives late from the bottom edge, loads only
+    // the output register.
     always @(posedge clk) begin
         if (mf_load) begin
             if (spare_valid) begin
@@ -275,7 +278,8 @@ module spf_return (
             end else if (mf_take) begin
                 {mf_count, mf_tag, mf_lba} <= mf_word;
             end
-        end else if (mf_take) begin
+        end
+        if (mf_take) begin
             spare <= mf_word;
         end
     end

@@ -68,20 +68,34 @@ module spf_return_buffer (
         end
     endgenerate
 
+    // The head's valid and miss flags are kept in registers of their own,
+    // loaded with the state that the pointers and the incoming beat give for
+    // the next cycle, because both merges pick their source from them.
+    wire [2:0] read_next = read_ptr + {2'd0, pop};
+    wire [3:0] used_next = used + {3'd0, in_valid} - {3'd0, pop};
+    wire       miss_next = (in_valid && write_ptr == read_next) ? in_miss : entry_miss[read_next];
+
+    reg head_valid_q;
+    reg head_miss_q;
+
     always @(posedge clk) begin
         if (reset) begin
-            write_ptr <= 3'd0;
-            read_ptr  <= 3'd0;
-            used      <= 4'd0;
+            write_ptr    <= 3'd0;
+            read_ptr     <= 3'd0;
+            used         <= 4'd0;
+            head_valid_q <= 1'b0;
+            head_miss_q  <= 1'b0;
         end else begin
-            write_ptr <= write_ptr + {2'd0, in_valid};
-            read_ptr  <= read_ptr + {2'd0, pop};
-            used      <= used + {3'd0, in_valid} - {3'd0, pop};
+            write_ptr    <= write_ptr + {2'd0, in_valid};
+            read_ptr     <= read_next;
+            used         <= used_next;
+            head_valid_q <= (used_next != 4'd0);
+            head_miss_q  <= miss_next;
         end
     end
 
-    assign head_valid = (used != 4'd0);
-    assign head_miss  = entry_miss[read_ptr];
+    assign head_valid = head_valid_q;
+    assign head_miss  = head_miss_q;
     assign head_last  = entry_last[read_ptr];
     assign head_data  = entry_data[read_ptr*128 +: 128];
 
