@@ -65,17 +65,39 @@ module spf_stream_entry #(
 );
 
     reg [44:0] start;
+    reg [11:0] next_low;
 
     // ------------------------------------------------------------------------
     // Search compare
     // ------------------------------------------------------------------------
 
+    // a < b over 12 bits, as a tree of four levels
+    function lower12;
+        input [11:0] a;
+        input [11:0] b;
+        reg   [15:0] below;
+        reg   [15:0] equal;
+        integer      level;
+        integer      j;
+        begin
+            below = {4'd0, ~a & b};
+            equal = {4'hf, ~(a ^ b)};
+            for (level = 1; level < 16; level = level * 2) begin
+                for (j = 0; j + level < 16; j = j + 2 * level) begin
+                    below[j] = below[j + level] | (equal[j + level] & below[j]);
+                    equal[j] = equal[j + level] & equal[j];
+                end
+            end
+            lower12 = below[0];
+        end
+    endfunction
+
     // d = S - start can only lie in 1..4095 when the 4096-sector blocks of
     // S and start are equal or adjacent, so no full-width subtract is needed.
     wire        high_equal = (start[44:12] == find_high);
     wire        high_next  = find_high_nonzero & (start[44:12] == find_high_less);
-    wire        low_above  = (find_low > start[11:0]);
-    wire        low_below  = (find_low < start[11:0]);
+    wire        low_above  = lower12(start[11:0], find_low);
+    wire        low_below  = lower12(find_low, start[11:0]);
     wire        near       = valid & ((high_equal & low_above) | (high_next & low_below));
     wire [11:0] low_diff;
     wire        low_carry;
@@ -96,7 +118,7 @@ module spf_stream_entry #(
             equal_q <= 1'b0;
         end else begin
             near_q  <= near;
-            equal_q <= near & (low_diff == stride);
+            equal_q <= near & (find_low == next_low);
         end
     end
 
@@ -130,10 +152,16 @@ module spf_stream_entry #(
         end
     end
 
+    // The low bits that a command one stride on will start at are kept
+    // beside the stride, so that the search compares them with S directly
+    // instead of comparing the stride with the difference.
+    wire [11:0] new_stride = alloc ? 12'd0 : distance_now;
+
     always @(posedge search_clk) begin
-        start  <= new_start;
-        count  <= new_count;
-        stride <= alloc ? 12'd0 : distance_now;
+        start    <= new_start;
+        count    <= new_count;
+        stride   <= new_stride;
+        next_low <= new_start[11:0] + new_stride;
     end
 
     // ------------------------------------------------------------------------

@@ -68,6 +68,29 @@ module spf_stream_table (
         end
     endfunction
 
+    // a <= b over 46 bits, written as a tree of six levels, because
+    // synthesis built the plain operator as a chain of some twenty gates,
+    // which missed the period once placed.
+    function at_or_below;
+        input [45:0] a;
+        input [45:0] b;
+        reg   [63:0] below;
+        reg   [63:0] equal;
+        integer      level;
+        integer      j;
+        begin
+            below = {18'd0, ~a & b};
+            equal = {18'h3ffff, ~(a ^ b)};
+            for (level = 1; level < 64; level = level * 2) begin
+                for (j = 0; j + level < 64; j = j + 2 * level) begin
+                    below[j] = below[j + level] | (equal[j + level] & below[j]);
+                    equal[j] = equal[j + level] & equal[j];
+                end
+            end
+            at_or_below = below[0] | equal[0];
+        end
+    endfunction
+
     integer i;
 
     // ------------------------------------------------------------------------
@@ -329,8 +352,13 @@ module spf_stream_table (
 
     assign write_next = s2_valid & (newly | has_predicted);
 
+    // The position field takes a select of its own, because the compare
+    // that follows its read shares the cycle with the fanout of the select.
+    reg [31:0] port_pos_hot;
+
     always @(posedge clk) begin
-        port_hot <= write_next ? update : pick_hot_next;
+        port_hot     <= write_next ? update : pick_hot_next;
+        port_pos_hot <= write_next ? update : pick_hot_next;
     end
 
     always @(posedge clk) begin
@@ -368,7 +396,7 @@ module spf_stream_table (
         port_offset = 16'd0;
         port_ahead  = 8'd0;
         for (i = 0; i < 32; i = i + 1) begin
-            port_pos    = port_pos    | (entry_pos[i*46 +: 46]    & {46{port_hot[i]}});
+            port_pos    = port_pos    | (entry_pos[i*46 +: 46]    & {46{port_pos_hot[i]}});
             port_offset = port_offset | (entry_offset[i*16 +: 16] & {16{port_hot[i]}});
             port_ahead  = port_ahead  | (entry_ahead[i*8 +: 8]    & {8{port_hot[i]}});
         end
@@ -428,9 +456,9 @@ module spf_stream_table (
     // The position is caught up when it lies at or below S. The compare
     // runs on every position the command can see, so that stage 4 only
     // selects.
-    wire read_caught   = (port_pos <= {1'b0, s3_start});
-    wire target_caught = (c4_target <= {1'b0, s3_start});
-    wire pos_caught    = (c4_pos <= {1'b0, s3_start});
+    wire read_caught   = at_or_below(port_pos, {1'b0, s3_start});
+    wire target_caught = at_or_below(c4_target, {1'b0, s3_start});
+    wire pos_caught    = at_or_below(c4_pos, {1'b0, s3_start});
 
     // issued-ahead count less min(ahead, L), also precomputed
     wire [7:0] read_cut    = (s3_length >= {9'd0, port_ahead}) ? 8'd0 : port_ahead - s3_length[7:0];
@@ -526,20 +554,55 @@ module spf_stream_table (
         .carry_out (delta_carry)
     );
 
-    wire [45:0] pick_after;
-    wire [45:0] pick_step;
-    wire        after_carry;
-    wire        step_carry;
+    // The step to the next command is a signed 17-bit delta, so the upper
+    // 29 bits of the new position are the old ones, one more or one less.
+    // All three are formed from registers beside the low sum, whose carry
+    // and the delta's sign then pick one.
+    wire [16:0] after_low;
+    wire        low_carry_out;
+    wire [28:0] upper_more;
+    wire [28:0] upper_less;
+    wire        more_carry;
+    wire        less_carry;
 
     spf_adder #(
-        .WIDTH (46)
-    ) u_after (
-        .a         (pick_pos),
-        .b         ({{29{pick_delta[16]}}, pick_delta}),
+        .WIDTH (17)
+    ) u_after_low (
+        .a         (pick_pos[16:0]),
+        .b         (pick_delta),
         .carry_in  (1'b0),
-        .sum       (pick_after),
-        .carry_out (after_carry)
+        .sum       (after_low),
+        .carry_out (low_carry_out)
     );
+
+    spf_adder #(
+        .WIDTH (29)
+    ) u_upper_more (
+        .a         (pick_pos[45:17]),
+        .b         (29'd0),
+        .carry_in  (1'b1),
+        .sum       (upper_more),
+        .carry_out (more_carry)
+    );
+
+    spf_adder #(
+        .WIDTH (29)
+    ) u_upper_less (
+        .a         (pick_pos[45:17]),
+        .b         ({29{1'b1}}),
+        .carry_in  (1'b0),
+        .sum       (upper_less),
+        .carry_out (less_carry)
+    );
+
+    wire        delta_negative = pick_delta[16];
+    wire [28:0] after_upper    = (low_carry_out & ~delta_negative) ? upper_more
+                               : (~low_carry_out & delta_negative) ? upper_less
+                               : pick_pos[45:17];
+    wire [45:0] pick_after     = {after_upper, after_low};
+
+    wire [45:0] pick_step;
+    wire        step_carry;
 
     spf_adder #(
         .WIDTH (46)
