@@ -8,9 +8,10 @@ set def_file [env_or TOP_CHECK_DEF [stage_path $pnr_dir 3_place def]]
 
 # Limits of this check. The top's own cells must leave room in its rows for
 # the clock tree, hold buffers and repair that follow placement.
-set row_fill_max    0.60
-set corner_reach    40.0
-set scan_length_max 1200
+set row_fill_max      0.60
+set corner_reach      40.0
+set scan_reach        12.0
+set scan_length_max   1200
 
 set passed 0
 set failed 0
@@ -225,10 +226,12 @@ verdict utilization [expr {$row_fill <= $row_fill_max}] \
 # Pin sides
 # ----------------------------------------------------------------------------
 
+# The pattern is a list of glob patterns, of which a port must match one.
 proc pin_boxes {pattern} {
     set result {}
     foreach bterm [[ord::get_db_block] getBTerms] {
-        if {![string match $pattern [$bterm getName]]} {
+        set name [$bterm getName]
+        if {![llength [lmap glob $pattern {if {[string match $glob $name]} {set glob} else continue}]]} {
             continue
         }
         foreach bpin [$bterm getBPins] {
@@ -285,10 +288,70 @@ check_side pins_mf mf_* horizontal $die_y1 above \
 check_side pins_hc hc_* vertical $notch_x1 left $notch_y1 [expr {$notch_y1 + $corner_reach}]
 check_side pins_hd hd_* horizontal $notch_y1 below \
     [lindex $slice_box(u_slice5) 0] [lindex $slice_box(u_slice5) 2]
-foreach group {clk rst_n hclk hresetn scan_* ahb_*} {
+foreach group {clk rst_n hclk hresetn ahb_*} {
     check_side pins_[string trim $group *_] $group horizontal $notch_y1 below \
         $notch_x1 [expr {$notch_x1 + $corner_reach}]
 }
+
+# Scan ports: the top's chains and scan_en at the corner, each slice's
+# chains on the edge named for it, beside its scan pins. Port names are
+# turned into patterns that match only themselves.
+proc exact {names} {
+    return [lmap name $names {string map {[ \\[ ] \\]} $name}]
+}
+
+# Slice N owns chains 7N to 7N+6. Its ports are named from that, and its
+# scan pins are found on the instance, because buffers may stand between.
+proc slice_scan_ports {slice} {
+    set first [expr {7 * [string index $slice end]}]
+    set ports {}
+    for {set chain $first} {$chain < $first + 7} {incr chain} {
+        lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    return $ports
+}
+
+proc slice_scan_centre {slice} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[ord::get_db_block] findInst $slice] getITerms] {
+        if {[regexp {^scan_(in|out)} [[$iterm getMTerm] getName]]} {
+            lassign [box_um [$iterm getBBox]] x1 y1 x2 y2
+            set sum_x [expr {$sum_x + ($x1 + $x2) / 2.0}]
+            set sum_y [expr {$sum_y + ($y1 + $y2) / 2.0}]
+            incr count
+        }
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set corner_scan [exact [concat scan_en $clk_chain_in $hclk_chain_in $clk_chain_out $hclk_chain_out]]
+foreach {slice edge} $scan_port_edges {
+    set ports [exact [slice_scan_ports $slice]]
+    if {$edge eq "corner"} {
+        lappend corner_scan {*}$ports
+        continue
+    }
+    lassign [slice_scan_centre $slice] pin_x pin_y
+    set name  pins_scan_[string index $slice end]
+    switch $edge {
+        band {
+            check_side $name $ports vertical $notch_x1 left \
+                [expr {$pin_y - $scan_reach}] [expr {$pin_y + $scan_reach}]
+        }
+        notch {
+            check_side $name $ports horizontal $notch_y1 below \
+                [expr {$pin_x - $scan_reach}] [expr {$pin_x + $scan_reach}]
+        }
+        bottom {
+            check_side $name $ports horizontal $die_y1 above \
+                [expr {$pin_x - $scan_reach}] [expr {$pin_x + $scan_reach}]
+        }
+    }
+}
+check_side pins_scan_corner $corner_scan horizontal $notch_y1 below \
+    $notch_x1 [expr {$notch_x1 + $corner_reach}]
 
 # ----------------------------------------------------------------------------
 # Routing layers

@@ -72,7 +72,7 @@ foreach {name column row orient} $slice_cells {
 # ----------------------------------------------------------------------------
 
 set band_left    [instance_box u_slice1 xmax]
-set notch_left   [snap_up [expr {max([instance_box u_slice5 xmin], $band_left + $band_min)}] $site_width]
+set notch_left   [snap_up [expr {max([instance_box u_slice5 xmin], $band_left + $band_width)}] $site_width]
 set notch_bottom [snap_down [instance_box u_slice1 ymin] $row_height]
 
 puts [format "outline: die %.3f x %.3f um, notch from (%.3f, %.3f), band %.3f um" \
@@ -104,6 +104,45 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
     if {[$layer getType] eq "ROUTING"} {
         odb::dbObstruction_create $block $layer {*}[lmap value $notch {dbu $value}]
     }
+}
+
+# ----------------------------------------------------------------------------
+# Turn-ins in front of the pin fields
+# ----------------------------------------------------------------------------
+
+# Some 600 wires of each slice's links leave its pin field on M4 and turn
+# along the band or channel in front of it. Cells placed there took the
+# tracks of those turns, and global routing overflowed on some 3,000 edges,
+# so a soft blockage keeps global placement out of a strip in front of
+# every pin field; repair may still put buffers there. The strip reaches
+# out by turn_in_width, and stops at the notch, at a slice across the
+# channel, or halfway across a channel that two pin fields share.
+foreach {name column row orient} $slice_cells {
+    lassign [link_pin_field $name] edge low high side
+    set low   [expr {$low - $turn_in_margin}]
+    set high  [expr {$high + $turn_in_margin}]
+    set reach [expr {$edge + $side * $turn_in_width}]
+    foreach {other other_column other_row other_orient} $slice_cells {
+        if {$other eq $name || [instance_box $other ymax] <= $low || [instance_box $other ymin] >= $high} {
+            continue
+        }
+        set facing [instance_box $other [expr {$side > 0 ? "xmin" : "xmax"}]]
+        if {($facing - $edge) * $side <= 0} {
+            continue
+        }
+        if {[lindex [link_pin_field $other] 0] == $facing} {
+            set facing [expr {($edge + $facing) / 2.0}]
+        }
+        if {($facing - $reach) * $side < 0} {
+            set reach $facing
+        }
+    }
+    if {$side > 0 && $high > $notch_bottom && $notch_left > $edge && $notch_left < $reach} {
+        set reach $notch_left
+    }
+    set box [list [expr {min($edge, $reach)}] $low [expr {max($edge, $reach)}] $high]
+    create_blockage -region $box -soft
+    puts [format "turn-ins of %s: (%.1f %.1f) (%.1f %.1f)" $name {*}$box]
 }
 
 # ----------------------------------------------------------------------------
@@ -159,7 +198,13 @@ place_pin_span {clk rst_n hclk hresetn scan_en} horizontal $corner_y -1 \
     [expr {$corner_x + 0.5}] [expr {$corner_x + 3.0}] {M5}
 place_pin_span [port_names ahb_*] horizontal $corner_y -1 \
     [expr {$corner_x + 4.0}] [expr {$corner_x + 16.0}] {M5 M7}
-place_pin_span [concat [port_names scan_in*] [port_names scan_out*]] horizontal $corner_y -1 \
+set corner_scan [concat $clk_chain_in $hclk_chain_in $clk_chain_out $hclk_chain_out]
+foreach {slice edge} $scan_port_edges {
+    if {$edge eq "corner"} {
+        lappend corner_scan {*}[lmap {port layer x y} [slice_port_pins $slice {scan_[io]*}] {set port}]
+    }
+}
+place_pin_span [lsort -dictionary $corner_scan] horizontal $corner_y -1 \
     [expr {$corner_x + 17.0}] [expr {$corner_x + 33.0}] {M5 M7}
 place_pin_span [port_names hd_*] horizontal $corner_y -1 \
     [expr {$corner_x + 36.0}] [expr {$corner_x + 66.0}] {M5 M7}
@@ -167,6 +212,38 @@ place_pin_span [port_names hd_*] horizontal $corner_y -1 \
 # Host commands on the vertical inner edge, just above the corner.
 place_pin_span [port_names hc_*] vertical $corner_x -1 \
     [expr {$corner_y + 1.0}] [expr {$corner_y + 13.0}] {M4 M6}
+
+# ----------------------------------------------------------------------------
+# Scan ports of the slice chains
+# ----------------------------------------------------------------------------
+
+# Each slice's chains leave the die right beside its scan pins, which face
+# the top logic. A port at the far corner would cost more than the half
+# period that the port budget leaves. A column channel shared by two slices
+# is split between them, half beside each.
+foreach {slice edge} $scan_port_edges {
+    set pins  [slice_port_pins $slice {scan_[io]*}]
+    set ports [lsort -dictionary [lmap {port layer x y} $pins {set port}]]
+    set pin_x [expr {[tcl::mathop::+ {*}[lmap {port layer x y} $pins {set x}]] / [llength $ports]}]
+    set pin_y [expr {[tcl::mathop::+ {*}[lmap {port layer x y} $pins {set y}]] / [llength $ports]}]
+    if {abs($pin_x - [instance_box $slice xmax]) < abs($pin_x - [instance_box $slice xmin])} {
+        set beside [list [expr {$pin_x + 0.5}] [expr {$pin_x + $channel_max / 2.0 - 0.5}]]
+    } else {
+        set beside [list [expr {$pin_x - $channel_max / 2.0 + 0.5}] [expr {$pin_x - 0.5}]]
+    }
+    switch $edge {
+        band {
+            place_pin_span $ports vertical $notch_left -1 \
+                [expr {$pin_y - 5.0}] [expr {$pin_y + 5.0}] {M4 M6}
+        }
+        notch {
+            place_pin_span $ports horizontal $notch_bottom -1 {*}$beside {M5 M7}
+        }
+        bottom {
+            place_pin_span $ports horizontal 0.0 1 {*}$beside {M5 M7}
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Taps

@@ -104,9 +104,9 @@ proc place_pin_span {ports edge at inward from to layers} {
     }
 }
 
-# Back-end pins of one slice: port, layer and centre of each slice pin that
-# a top-level be* port drives or reads.
-proc slice_port_pins {instance_name} {
+# Port, layer and centre of each pin of one slice that a top-level port
+# matching the pattern drives or reads.
+proc slice_port_pins {instance_name {pattern be*}} {
     set result {}
     set instance [[ord::get_db_block] findInst $instance_name]
     foreach iterm [$instance getITerms] {
@@ -116,7 +116,7 @@ proc slice_port_pins {instance_name} {
         }
         foreach bterm [$net getBTerms] {
             set port [$bterm getName]
-            if {![string match be* $port]} {
+            if {![string match $pattern $port]} {
                 continue
             }
             set box [$iterm getBBox]
@@ -128,6 +128,33 @@ proc slice_port_pins {instance_name} {
         }
     }
     return $result
+}
+
+# Edge and span of the pins of a slice that face the top logic: x of the
+# edge, lowest and highest y, and +1 or -1 for the side that they face.
+proc link_pin_field {instance_name} {
+    set instance [[ord::get_db_block] findInst $instance_name]
+    set low  ""
+    set high ""
+    set edge_x ""
+    foreach iterm [$instance getITerms] {
+        if {![regexp {^(lk|rs|dt|ev)_} [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set edge_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        if {$low eq "" || $y < $low} {
+            set low $y
+        }
+        if {$high eq "" || $y > $high} {
+            set high $y
+        }
+    }
+    set left  [instance_box $instance_name xmin]
+    set right [instance_box $instance_name xmax]
+    set side  [expr {abs($edge_x - $right) < abs($edge_x - $left) ? 1 : -1}]
+    return [list [expr {$side > 0 ? $right : $left}] $low $high $side]
 }
 
 # ----------------------------------------------------------------------------
@@ -175,27 +202,54 @@ proc domain_flops {clock_port} {
     return $flops
 }
 
-# Stitches the given flops into one chain a port pair, in horizontal bands
-# of equal count, each band a serpentine. A chain never ends on a name that
+# Stitches the given flops into one chain a port pair. The chains are wedges
+# of equal count around the point where the scan ports lie, and each runs
+# out along one half of its wedge and back along the other, so that both of
+# its ends are the flops nearest the ports. Angles start in the notch, where
+# no flop lies, so no wedge is cut in two. A chain never ends on a name that
 # matches avoid_last, so no capture into scan_out is a crossing.
-proc stitch_domain_chains {flops in_ports out_ports lanes avoid_last} {
+proc stitch_domain_chains {flops in_ports out_ports avoid_last} {
     set block  [ord::get_db_block]
     set chains [llength $in_ports]
-    set sorted {}
-    foreach inst $flops {
-        lappend sorted [list $inst [lindex [inst_center $inst] 1]]
+    set pi     [expr {acos(-1.0)}]
+
+    set sum_x 0.0
+    set sum_y 0.0
+    set ports [concat $in_ports $out_ports]
+    foreach port $ports {
+        set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
     }
-    set sorted [lsort -integer -decreasing -index 1 $sorted]
-    set total  [llength $sorted]
+    set centre_x [expr {$sum_x / [llength $ports]}]
+    set centre_y [expr {$sum_y / [llength $ports]}]
+
+    set placed {}
+    foreach inst $flops {
+        lassign [inst_center $inst] x y
+        set angle [expr {atan2($y - $centre_y, $x - $centre_x)}]
+        if {$angle < $pi / 4.0} {
+            set angle [expr {$angle + 2.0 * $pi}]
+        }
+        lappend placed [list $inst $angle [expr {hypot($x - $centre_x, $y - $centre_y)}]]
+    }
+    set placed [lsort -real -index 1 $placed]
+    set total  [llength $placed]
+
     set lengths {}
     for {set chain 0} {$chain < $chains} {incr chain} {
-        set first [expr {$chain * $total / $chains}]
-        set last  [expr {($chain + 1) * $total / $chains - 1}]
-        set order [serpentine [lmap entry [lrange $sorted $first $last] {lindex $entry 0}] $lanes]
+        set first  [expr {$chain * $total / $chains}]
+        set last   [expr {($chain + 1) * $total / $chains - 1}]
+        set middle [expr {($first + $last + 1) / 2}]
+        set out    [lsort -real -increasing -index 2 [lrange $placed $first [expr {$middle - 1}]]]
+        set back   [lsort -real -decreasing -index 2 [lrange $placed $middle $last]]
+        set order  [lmap entry [concat $out $back] {lindex $entry 0}]
+
         set end [expr {[llength $order] - 1}]
         while {$end > 0 && [string match $avoid_last [[lindex $order $end] getName]]} {
             set order [linsert [lreplace $order $end $end] 0 [lindex $order $end]]
         }
+
         set previous [[$block findBTerm [lindex $in_ports $chain]] getNet]
         foreach flop $order {
             set scan_input [$flop findITerm SI]

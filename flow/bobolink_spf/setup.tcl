@@ -40,7 +40,12 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
 
 set site_name       asap7sc7p5t
 set channel_max     12.0
+# The band is twice its minimum, because the links of u_slice1 to u_slice3
+# need some 870 vertical tracks at its foot, where 12 um holds about 700.
 set band_min        12.0
+set band_width      24.0
+set turn_in_width   24.0
+set turn_in_margin  5.0
 set bottom_margin   4.32
 set macro_halo      1.0
 set tap_master      TAPCELL_ASAP7_75t_R
@@ -57,6 +62,20 @@ set slice_cells {
     u_slice5 1 0 R0
     u_slice6 2 0 MY
     u_slice7 2 1 MY
+}
+
+# Edge that takes each slice's scan ports, the one nearest its scan pins:
+# the notch's vertical edge across the band, its horizontal edge, the die's
+# bottom edge in a column channel, or the inner corner with the top's chains
+set scan_port_edges {
+    u_slice0 corner
+    u_slice1 band
+    u_slice2 band
+    u_slice3 band
+    u_slice4 bottom
+    u_slice5 bottom
+    u_slice6 bottom
+    u_slice7 notch
 }
 
 # ----------------------------------------------------------------------------
@@ -87,12 +106,13 @@ set clk_chain_in     [lmap bit $clk_chain_bits {format "scan_in\[%d\]" $bit}]
 set clk_chain_out    [lmap bit $clk_chain_bits {format "scan_out\[%d\]" $bit}]
 set hclk_chain_in    {scan_in[79]}
 set hclk_chain_out   {scan_out[79]}
-set scan_lanes       2
 set scan_last_avoid  {*stage1*}
 set scan_buffer      BUFx4_ASAP7_75t_R
 set scan_fanout      24
 
 set place_density    0.55
+set be_buffer        BUFx12f_ASAP7_75t_L
+set be_buffer_reach  20.0
 set setup_margin     0.0
 set hold_margin      0.0
 
