@@ -9,17 +9,37 @@ set block [ord::get_db_block]
 file mkdir $reports_dir
 
 # ----------------------------------------------------------------------------
-# Netlist clean-up
+# Tie cells
 # ----------------------------------------------------------------------------
-
-# The be* ports run straight to the slice pins without logic. Their route
-# time is inside the slice budget, so no repeater is wanted on them.
-foreach port [get_ports be*] {
-    set_dont_touch [get_nets -of_objects $port]
-}
 
 insert_tiecells TIELOx1_ASAP7_75t_R/L
 insert_tiecells TIEHIx1_ASAP7_75t_R/H
+
+# ----------------------------------------------------------------------------
+# Back-end outputs
+# ----------------------------------------------------------------------------
+
+# The slice drives its back-end outputs through its reset gate with a weak
+# cell, whose delay doubles on the wire to a far port (be0 to be3 along the
+# row channel, be7 across u_slice6). Such an output gets one strong buffer
+# right below its slice pin once the cells are placed, and repair leaves
+# these nets alone from the start.
+set be_outputs {}
+foreach slice [get_cells u_slice*] {
+    foreach {port layer pin_x pin_y} [slice_port_pins [get_full_name $slice] be*] {
+        set bterm [$block findBTerm $port]
+        if {[$bterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set_dont_touch [get_nets -of_objects [get_ports $port]]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set port_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set port_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {abs($port_x - $pin_x) + abs($port_y - $pin_y) >= $be_buffer_reach} {
+            lappend be_outputs $port $pin_x $pin_y
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -27,15 +47,25 @@ insert_tiecells TIEHIx1_ASAP7_75t_R/H
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+foreach {port pin_x pin_y} $be_outputs {
+    set net  [get_nets -of_objects [get_ports $port]]
+    set name [regsub -all {[][]} $port _]drive
+    unset_dont_touch $net
+    set buffer [insert_buffer -buffer_cell $be_buffer -net [get_full_name $net] \
+                    -location [list $pin_x [expr {$pin_y - 2.0}]] \
+                    -buffer_name $name -net_name $name]
+    set_dont_touch $buffer
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer]]
+}
+puts "back end: [expr {[llength $be_outputs] / 3}] outputs buffered at their slice pins"
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
 # Chains never mix the two clocks: twenty-three on clk, one on hclk.
-set clk_lengths  [stitch_domain_chains [domain_flops clk] $clk_chain_in $clk_chain_out \
-                        $scan_lanes $scan_last_avoid]
-set hclk_lengths [stitch_domain_chains [domain_flops hclk] $hclk_chain_in $hclk_chain_out \
-                        $scan_lanes $scan_last_avoid]
+set clk_lengths  [stitch_domain_chains [domain_flops clk] $clk_chain_in $clk_chain_out $scan_last_avoid]
+set hclk_lengths [stitch_domain_chains [domain_flops hclk] $hclk_chain_in $hclk_chain_out $scan_last_avoid]
 puts "scan: clk chains $clk_lengths, hclk chain $hclk_lengths"
 buffer_scan_enable scan_en $scan_buffer $scan_fanout
 
