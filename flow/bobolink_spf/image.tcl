@@ -24,6 +24,11 @@ foreach net_name {VDD VSS} {
     }
 }
 
+# At this scale a cell is smaller than a pixel, so the cells are shown as
+# their placement density.
+gui::set_heatmap Placement GridX 4
+gui::set_heatmap Placement GridY 4
+
 set picture [stage_path $pnr_dir bobolink_spf_place png]
-save_image -resolution 0.5 $picture
+save_image -resolution 0.5 -display_option {{Heat Maps/Placement Density} true} $picture
 puts "wrote $picture"
