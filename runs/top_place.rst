@@ -1,130 +1,170 @@
 .. ===========================================================================
-.. top_place.rst   First placement of the top level
+.. top_place.rst   Placement of the top level on the slice views
 .. ===========================================================================
 
-=====================================
-Top level placement, first run record
-=====================================
+===========================================
+Top level placement, run record
+===========================================
 
 1 Run
 =====
 
-The top level ``bobolink_spf`` was taken through floorplan, power grid,
-placement, clock tree and one empty ECO round with ``make top-clock`` and
-``make top-eco``. The synthesized top netlist and the slice abstract did not
-exist yet, so the run used stand-ins that were not kept: a ``spf_slice``
-abstract of 150.12 um by 149.85 um with its pins where the floorplan section
-of the specification puts them, a slice timing view with half-period port
-budgets, and a top netlist with the ports of the interface definition,
-section 2, the eight slice instances and about 4,500 cells of link registers
-and merge logic. The constraints were the project's own functional SDC.
-Every figure below that depends on cells or slice timing is therefore an
-estimate of the flow, not of the design.
+The top level ``bobolink_spf`` was taken through floorplan, power grid and
+placement with ``make top-floorplan top-pdn top-place top-image top-check
+top-early``, on its synthesized netlist and the slice views of the slice's
+own run (``make synth-slice slice-groute slice-views``). The slice abstract
+is 222.048 um by 131.760 um, with its eight SRAMs in one row along the top
+edge. The top was synthesized against the slice's slow view. Setup and hold
+are at the slow corner with scan flops, clock gates, 5% OCV and the
+constraints' uncertainty, on ideal clocks, where the slice view gives each
+slice pin its own insertion delay. Every figure that passes through a slice
+rests on its abstract and on the SRAM's typical view, so it is an estimate.
+
+The flow's own figure is taken on wires of a global route that is run for
+the estimate and not kept. The same design timed on placement wires alone is
+given beside it.
 
 2 Outline
 =========
 
-The outline follows from the slice abstract by query. Its figures for the
-150.12 um slice are listed in the following table.
+The outline follows from the slice abstract by query. Its figures are
+listed in the following table.
 
-========================  ==============================================
-Figure                    Value
-========================  ==============================================
-Die (bounding box)        474.552 um x 801.630 um, 380,415 um²
-Notch                     312.390 um x 473.850 um, 148,026 um² (38.9%)
-L (die less notch)        232,389 um²
-Column and row channels   11.976 um and 11.862 um (limit 12 um)
-Band beside the notch     12.026 um (at least 12 um)
-Bottom margin             4.365 um below the bottom row of slices
-Inner corner              (162.162 um, 327.780 um)
-========================  ==============================================
+==========================  ==============================================
+Figure                      Value
+==========================  ==============================================
+Die (bounding box)          690.336 um x 711.180 um, 490,950 um²
+Notch                       444.258 um x 419.580 um, 186,400 um² (38.0%)
+L (die less notch)          304,551 um²
+Column channels             12.000 um and 11.976 um (limit 12 um)
+Row channels                11.856 um to 11.904 um (limit 12 um)
+Band beside the notch       24.030 um (at least 12 um)
+Bottom margin               4.320 um below the bottom row of slices
+Inner corner                (246.078 um, 291.600 um)
+==========================  ==============================================
 
 3 Results
 =========
 
-The figures of each stage are listed in the following table. Setup and hold
-are at the slow corner on estimated wires, with ideal clocks up to
-placement.
+The placed design is summarized in the following table.
 
-=============  =========  ==========  =========  ========  ==================
-Stage          WNS (ps)   TNS (ps)    Hold (ps)  Overflow  Other
-=============  =========  ==========  =========  ========  ==================
-1_floorplan    n/a        n/a         n/a        n/a       2,762 taps
-2_pdn          n/a        n/a         n/a        n/a       IR 1.45% / 1.93%
-3_place        -455.8     -1,971.0    -15.4      0         144% at band foot
-4_clock        -536.5     -24,719.5   -72.6      n/a       skew 87.7 ps
-5_eco          -533.2     -24,772.8   -72.6      n/a       no edits
-=============  =========  ==========  =========  ========  ==================
+==========================  ==============================================
+Figure                      Value
+==========================  ==============================================
+Synthesized cells           61,515, of which 22,200 registers
+Placed cells                83,406, with 10,031 taps and end caps
+Top cell area               13,644 um², 21.2% of the top's rows
+L used                      81.3%, slices included
+Global route overflow       0 gcell edges
+Setup, clk                  -41.8 ps WNS, -1,175 ps TNS (91 ends)
+Setup, hclk                 +620.0 ps WNS
+Hold, clk and hclk          -10.0 ps and -8.2 ps (ideal clocks)
+Setup on placement wires    -81.4 ps WNS, -650 ps TNS
+==========================  ==============================================
 
-The failing setup paths are the stand-in merge logic, which joins link
-registers of all eight slices in one cycle across the die. The hold misses
-after the tree run from ``scan_in[63]`` on ``hclk`` into ``clk`` logic of the
-stand-in. Neither exists in the design, and neither was repaired further.
+The figures of the runs that decided the floorplan and the RTL changes are
+listed in the following table, on global-route wires.
 
-The floorplan check passed on the placed design, and failed as it should on
-a copy with ``u_slice6`` placed in R0 and one buffer moved into the notch:
+=======================================================  ========  ===========  ==========
+Run                                                      WNS (ps)  TNS (ps)     Overflow
+=======================================================  ========  ===========  ==========
+First run on the real netlist and views                  -379.1    -47,112.9    25,976
+Reset stage, slice scan ports, first RTL changes         -267.6    -13,253.6    8,845
+Band of 24 um                                            -351.4    -9,285.4     189
+Regions in front of the pin fields, emptied (see 4)      -125.3    -9,200.9     1
+Link fields, miss-runs select, back-end buffers          -72.7     -1,659.5     0
+Stream-table search and entry compares                   -55.1     -1,641.2     0
+Link stages held in those regions                        -425.0    -41,645.3    1,147
+No region and no keep-out                                -418.5    -77,679.3    3,212
+Soft keep-outs in front of the pin fields, final         -41.8     -1,223.4     0
+=======================================================  ========  ===========  ==========
+
+The floorplan check passed on the placed design with 34 items, and failed
+as it should on a copy of the placed DEF with ``u_slice6`` in R0:
 
 .. code-block:: text
 
    FAIL  slice_orientation      u_slice6 R0 FIRM
-   FAIL  notch_empty            1 objects, first g10003
-   check_floorplan_top: 25 passed, 2 failed
+   FAIL  pins_scan_6            14 off side, first scan_in[42] M5 (462.960 0.000)
+   check_floorplan_top: 32 passed, 2 failed
+
+The early sign-off on the placed DEF gave SIGNOFF PARTIAL with lock,
+placement (taps), constrained, exceptions and sdc passed, and no item failed.
+It noted that ``rst_n`` and ``hresetn`` are timed by their set_max_delay
+alone, with no port budget.
 
 4 Causes and fixes
 ==================
 
-The first grid left 530 M9 straps 9 nm below the die (GRT-0041), because the
-core equalled the die and the bottom rail sat on its edge. The core now keeps
-one row from the bottom and top edges.
-
-The row just below the notch kept its VSS rail on the notch edge, where the
-routing blockage cut it, and check_power_grid stopped the run:
+The worst paths of the first run ran from the core reset synchronizer at the
+corner to the back-end handshakes (``be7_fl_credit`` at -366 ps on placement
+wires). The slice gates ``ra_valid``, ``fl_credit`` and ``link_up`` with its
+``rst_n`` pin, so the whole route from the corner to the far slices lay in
+front of the 425 ps output budget:
 
 .. code-block:: text
 
-   [WARNING PSM-9098] Cut off from the main part of net VSS: 13 part(s) with 13 cell and 0 block pins.
-   [ERROR PSM-0069] Check connectivity failed on VSS.
+   u_resets.u_core_sync.stage2$_DFF_PN0_/QN   48.8
+   u_slice7/rst_n                             230.4
+   u_slice7/fl_credit                         655.9   (slice arc 425.5 ps at 49 fF)
+   be7_fl_credit                              766.9   required 401.0, slack -365.9
 
-Rows now end one slice halo (1 um) short of the notch on both of its inner
-edges. The rails beside each slice also had no via up (PDN-0257), because the
-slice grid halo equalled the row halo and stopped the M5 straps before the
-first rail. The slice grid halo is now half the row halo.
+Each link stage now holds one more stage of the synchronizer beside its
+slice, asserted by ``rst_n`` and released a cycle after the top, and the
+fields of the ``rs_`` and ``ev_`` links are loaded every cycle instead of with
+their valid, which comes through the same gate. The back-end outputs whose
+port is 20 um or more from the slice pin get a BUFx12f right below the pin,
+which keeps the row channel and the M7 route across ``u_slice6`` off the
+slice's weak gate (155 outputs).
 
-The VSS drop was over the top's share of 2.25% with M7 straps every 10.8 um
-and 1.6 um straps on M8 and M9. The M7 pitch was halved, which gives each
-slice twice the V6 landings on its M6 straps, and the M8 and M9 straps were
-widened to 2.0 um. The drops before and after are listed in the following
-table, at 60 mW a slice and bumps of 16 um, 50 um apart on each rail.
+The scan paths of up to -192 ps ran from the slices' scan pins to ports at
+the corner. Each slice's ports now leave the die beside its scan pins, on
+the notch edges or the bottom edge, and the top's chains are stitched as
+wedges around their ports, running out and back, so both ends lie at the
+corner.
 
-=========================================  ========  ========
-Grid                                       VDD       VSS
-=========================================  ========  ========
-M7 every 10.8 um, M8 and M9 1.6 um wide    1.81%     2.51%
-M7 every 5.4 um, M8 and M9 2.0 um wide     1.36%     1.82%
-The same, slice M6 obstructed as intended  1.45%     1.93%
-=========================================  ========  ========
+Global routing overflowed in front of the slices' pin fields, 588% at the
+foot of the band beside ``u_slice1``, where some 600 wires a slice turn from
+M4 into the band. The band was widened to 24 um, which left 189 edges. The
+link stages were then given regions 24 um deep in front of their pin
+fields. The scan swap had replaced their flops, so each region held three
+cells, and since the placer closes a region to all other cells, the regions
+kept the turn-ins free and the overflow fell to one edge. With the regions
+filled, the link stages sat beside their slices and the top side of every
+link missed by up to 924 ps (1,147 edges), and with no region at all the
+overflow came back on 3,212 edges. The link stages are therefore placed
+freely, and a soft blockage keeps placement out of a 24 um strip in front of
+each pin field, halfway across a channel that two pin fields share. Regions
+reaching 140 um, which would have held each link stage within the 150 um of
+its slice that the link budgets assume, left the top logic no room.
 
-The functional SDC is read in the session's global scope, and its
-``core_scan_in`` list replaced the flow's own chain list of the same name, so
-stitching stopped with a NULL port. The flow's chain lists are now named
-``clk_chain_in`` and ``hclk_chain_in``.
+The remaining logic paths were shortened in the RTL: the return buffers keep
+their head flags in registers, the miss runs load the next descriptor on a
+select that no lookup result reaches, the register block registers every
+counted event, the stream table's position compares are trees, and each
+entry keeps the low start bits one stride on. None of these adds a cycle to
+the hit path, and the bench figures stayed at 1.0000, 9 and 1.0000.
 
 5 Not run or not met
 ====================
 
+* The remaining misses on global-route wires are the slice reset gate to
+  ``be3_fl_credit`` (-41.8 ps), the last-run test of the miss runs (-39.0 ps,
+  23 ends), and the search compare of the stream table (-31.9 ps). On
+  placement wires the worst is ``be7_ra_valid`` at -81.4 ps. The slice's
+  ``rst_n`` to back-end output arcs take 250 ps to 275 ps at some 20 fF, of
+  which the output pins carry about 15 fF of the slice's own wire.
+* The clock tree stage was run once: its tree reaches the top's registers
+  at 299 ps to 746 ps against 276 ps at the slice pins, because each slice
+  holds 380 ps to 476 ps of its own, and setup after the tree is -159.4 ps.
+  Flat insertion, skew and hold are not judged here.
+* The link stages of the far slices are not within 150 um of them: the
+  registers of ``u_slice3``'s stage lie between about 20 um and 440 um from its
+  pin field, and those of ``u_slice2`` up to 300 um. The slice side of these
+  links meets its budget on placement wires.
 * Detailed routing was not run, and no DRC count exists.
-* Timing, hold, the clock latency of up to 397 ps to the top's registers and the
-  IR drop rest on stand-ins and on an assumed 60 mW a slice. They must be
-  run again on the synthesized netlist and the slice's own views.
-* The early sign-off on the stand-in placement gave SIGNOFF FAIL: lock, sdc
-  and the tap rule passed, while ``constrained`` (32 stand-in registers) and
-  ``exceptions`` (the clock-crossing exceptions match no path in the
-  stand-in) failed. It was not run on the design.
-* Global routing ended without overflow (6 edges in an earlier run of the
-  same flow), but its tightest gcell, at 144% of what detailed routing can
-  fill, lies at the foot of the band, where the ``hc_`` pins, the band and
-  the channel above the top logic meet.
-  The capacity of the band (DR-12) and of the channel between ``u_slice5``
-  and ``u_slice6`` must be judged again on the real links.
-* The power grid also writes supply pins on M1, M2, M6, M7 and M8 where its
-  straps reach the die edge, although only M9 is asked for.
+* The IR drop of the power stage (VDD 1.28%, VSS 0.60%) counts 60 mW a slice
+  and no top cell, because the cells are not placed then.
+* The power stage writes its bumps as ``power.sources`` entries in
+  ``build/bobolink_spf/pnr/power_sources.toml``, which the sign-off
+  configuration does not read yet.
