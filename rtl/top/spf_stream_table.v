@@ -540,7 +540,9 @@ module spf_stream_table (
         end
     end
 
-    // stride less count, the step from the last sector to the next command
+    // Stride less offset, the step from the position to the next command.
+    // A command can shorten the count below the offset already reached, so
+    // the step counts back from the position, not from the count.
     wire [16:0] read_delta;
     wire        delta_carry;
 
@@ -548,7 +550,7 @@ module spf_stream_table (
         .WIDTH (17)
     ) u_delta (
         .a         ({5'd0, read_stride}),
-        .b         (~{1'b0, read_count}),
+        .b         (~{1'b0, port_offset}),
         .carry_in  (1'b1),
         .sum       (read_delta),
         .carry_out (delta_carry)
