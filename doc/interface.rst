@@ -362,8 +362,8 @@ Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain, and is also synchronized, on both edges, into
 the other domain. Each reset must be held low for at least 8 ns with both
 clocks running. That is four ``hclk`` periods, enough for the other domain's
-two-stage copy to capture it, and more than nine ``clk`` periods, which clear
-every core pipeline and crossing half.
+two-stage copy to capture it, and more than nine ``clk`` periods, well above
+the three ``clk`` edges in which every core register is cleared.
 
 7.2 Core reset alone
 --------------------
@@ -373,7 +373,9 @@ While the core is in reset, ``hc_ready``, ``hd_valid``, ``mf_valid``,
 low, from the moment ``rst_n`` falls. The stream table, the slices and every
 queue are cleared, and configuration registers return to their reset values.
 The fabric domain keeps working: ``ID`` and ``STATUS`` are served, and every
-other access gets ERROR until the core is out of reset. The core is ready
+other access gets ERROR until the second ``hclk`` edge after the core's
+synchronized reset ends, when the fabric's copy of it has risen. The core is
+ready
 for a command in the first cycle after its synchronized reset ends, with
 ``hc_ready`` high.
 
@@ -403,7 +405,7 @@ its own cycle as valid/ready requires.
 Port                Dir   Width  Function
 ==================  ====  =====  =====================================================
 ``clk``             in    1      core clock
-``rst_n``           in    1      core reset, from the top's synchronizer
+``rst_n``           in    1      core reset, from the stage beside the slice
 ``scan_en``         in    1      scan shift enable
 ``scan_in``         in    7      scan chain inputs
 ``scan_out``        out   7      scan chain outputs

@@ -548,9 +548,12 @@ and released through a two-stage synchronizer in its own domain
 synchronizer's output, because no ASAP7 scan flop has an asynchronous reset,
 and every clock-gate enable is forced open during reset. Each synchronized
 reset is copied into the other domain through two more stages
-(``u_resets.u_core_to_fabric`` and ``u_resets.u_fabric_to_core``). The
-slices take the synchronized core reset at their ``rst_n`` pins and register
-it once more before use.
+(``u_resets.u_core_to_fabric`` and ``u_resets.u_fabric_to_core``). A
+register beside each slice (``slice_rst_n`` of its link stage), cleared
+asynchronously by ``rst_n``, copies the synchronized core reset to the
+slice's ``rst_n`` pin, so that the long route from the inner corner stays off
+the slices' back-end output paths. Each slice registers its pin once more
+before use.
 
 The outputs that offer or accept a transfer are gated by the asynchronous
 side of the reset, so they drop in the partial cycle in which the reset
@@ -575,9 +578,10 @@ Event                                               Edge
 core synchronizer output rises, top leaves reset    2nd ``clk`` edge
 ``hc_ready`` and ``hc_link_up`` high                after the 2nd
 first command accepted on ``hc_``                   3rd ``clk`` edge
-slice registers leave reset                         3rd ``clk`` edge
-``beN_link_up`` high                                after the 4th
-eight ``beN_fl_credit`` pulses                      after the 5th to the 12th
+slice ``rst_n`` pins rise                           3rd ``clk`` edge
+slice registers leave reset                         4th ``clk`` edge
+``beN_link_up`` high                                after the 5th
+eight ``beN_fl_credit`` pulses                      after the 6th to the 13th
 fabric synchronizer output rises                    2nd ``hclk`` edge
 first AHB-Lite address phase taken                  3rd ``hclk`` edge
 core half of the crossing leaves reset              2nd ``clk`` edge after the
