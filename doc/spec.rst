@@ -305,7 +305,7 @@ result register takes that cycle. In the placement of run
 compare into the SRAM port registers, the fill receiver, the read engine and
 the event registers missed 851 ps by up to 203 ps, and by 238 ps after the
 clock tree. With the result register they met at both stages in run
-``slice_place_64_result``.
+``slice_place_64``.
 
 A slice's ``rs_valid``, ``rs_hit``, ``rs_pend`` and ``rs_miss`` still leave
 from registers loaded at the end of the lookup cycle, so the miss runs of
@@ -328,15 +328,14 @@ that rest on the cell count come from run ``slice_place_64``.
 Figure              Derivation                                          Value
 ==================  ==================================================  ======================
 memories            ``SLOTS/8`` of 16.72 um x 84.0 um                   8, 11,235.8 um2
-cell area           synthesized cells, each flop at its scan twin's     run ``slice_place_64``
+cell area           synthesized cells, each flop at its scan twin's     5,553.2 um2
                     size
 growth              taps, repair buffers and the scan enable tree       6%
-core area           (memories + cells x 1.06) / 0.62                    run ``slice_place_64``
+core area           (memories + cells x 1.06) / 0.62                    27,616 um2
 memory pitch        16.72 um + 8.0 um pin channel, up to 0.432 um       25.056 um
 core width          8 pitches + 1.08 um gap + 16.2 um strip             217.728 um
-core height         core area / core width, up to 2.16 um               run ``slice_place_64``
-die                 core + 2.16 um on each side                         222.048 um x run
-                                                                        ``slice_place_64``
+core height         core area / core width, up to 2.16 um               127.440 um
+die                 core + 2.16 um on each side                         222.048 um x 131.760 um
 ==================  ==================================================  ======================
 
 The memories hang from the top edge of the core, MX, each with its 8 um pin
@@ -755,7 +754,7 @@ the sources of the IR check.
 Synthesis at the slow corner chooses among RVT, LVT and SLVT cells. Repair in
 placement and after the clock tree adds only RVT and LVT cells, so the SLVT
 share is set by synthesis and falls as repair adds cells. The limit is 28%
-of cells. At ``SLOTS`` = 64 synthesis gives 24.6% in the slice and 5.8% at
-the top (runs ``synth_slice_slots64`` and ``synth_top_slots64``), and the
-placed share comes from run ``slice_place_64``. Hold buffers must stay under
+of cells. At ``SLOTS`` = 64 synthesis gives 9.8% in the slice and 6.6% at
+the top, and placement leaves 1.4% in the slice (run ``slice_place_64``) and
+0.4% at the top, because repair resizes SLVT cells to the other two. Hold buffers must stay under
 7% of cell area.

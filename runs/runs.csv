@@ -4,3 +4,10 @@ synth_slice_slots48,spf_slice,synthesis,-0.002,n/a,n/a,n/a,not routed,12375,runs
 synth_slice_slots64,spf_slice,synthesis,0.000,n/a,n/a,n/a,not routed,16048,runs/synthesis.rst
 synth_top_slots48,bobolink_spf,synthesis,-0.018,n/a,n/a,n/a,not routed,10234,runs/synthesis.rst
 synth_top_slots64,bobolink_spf,synthesis,-0.014,n/a,n/a,n/a,not routed,10230,runs/synthesis.rst
+slice_place_64_tworows,spf_slice,3_place,-0.154,-31.130,-0.010,n/a,not routed,29192,runs/slice_place.rst
+slice_place_64_tworows,spf_slice,4_clock,-0.246,-80.801,0.003,n/a,not routed,29192,runs/slice_place.rst
+slice_place_64_onerow,spf_slice,3_place,-0.203,-38.067,-0.008,n/a,not routed,29257,runs/slice_place.rst
+slice_place_64_onerow,spf_slice,5_groute,-0.275,-94.566,-0.012,1699,not routed,29257,runs/slice_place.rst
+slice_place_64,spf_slice,3_place,0.000,0.000,-0.008,n/a,not routed,29257,runs/slice_place.rst
+slice_place_64,spf_slice,4_clock,0.000,0.000,0.012,n/a,not routed,29257,runs/slice_place.rst
+slice_place_64,spf_slice,5_groute,-0.091,-7.081,-0.018,1035,not routed,29257,runs/slice_place.rst

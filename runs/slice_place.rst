@@ -1,125 +1,160 @@
 .. ===========================================================================
-.. slice_place.rst   Slice floorplan, scan and placement run
+.. slice_place.rst   Slice floorplan, scan and placement runs
 .. ===========================================================================
 
-==================================
-Slice placement, first run record
-==================================
+===================================
+Slice placement at SLOTS = 64, runs
+===================================
 
-1 Run
-=====
+1 Runs
+======
 
-The slice ``spf_slice`` was taken through floorplan, power grid, scan swap,
-placement, scan stitching, clock tree and global route with
-``make slice-groute slice-views slice-image slice-ir slice-check
-slice-early``. Detailed routing was not run. The synthesis target's netlist
-did not exist yet, so the run read a netlist synthesized from the present
-slice RTL by the project's synthesis script at ``SLOTS`` = 48 (14,663 cells,
-4,547 registers, six SRAMs) into a scratch folder. The constraints were the
-project's functional SDC. The figures below are for that netlist, and the
-run is to be repeated on the synthesis target's netlist. Every figure that
-rests on the SRAM's typical-only view is an estimate.
+Three runs of ``make synth-slice slice-groute`` at ``SLOTS`` = 64 decided the
+slice's floorplan and its last RTL changes. Each was read at the slow corner
+with the SDC's derates and uncertainty, ideal clocks up to placement and the
+built tree after it. The runs are listed in the following table.
 
-2 Outline
-=========
+========================  =======================================================
+Run                       Netlist and floorplan
+========================  =======================================================
+slice_place_64_tworows    first RTL, memories in two rows of four, six chains
+slice_place_64_onerow     first RTL, memories in one row of eight, seven chains
+slice_place_64            result stage and the changes of section 4, one row
+========================  =======================================================
 
-The outline follows from the number of memories, found by master name, and
-from the cell area after the scan swap. The derivation is listed in the
-following table.
+Every figure that rests on the SRAM's view is an estimate, because
+``fakeram_256x128`` has a typical view only.
 
-==============================  ===========================================
-Figure                          Value
-==============================  ===========================================
-Memories                        6 x 16.72 um x 84.0 um = 8,426.9 um²
-Cells after the scan swap       2,797.5 um² (4,547 DFFHQN become SDFH)
-Growth for taps, repair, tree   6%, so 2,965.4 um²
-Core area at 62%                (8,426.9 + 2,965.4) / 0.62 = 18,374.7 um²
-Memory pitch                    16.72 + 8.0 um channel, up to 0.432 um: 25.056 um
-Core width                      6 x 25.056 + 1.08 + 16.2 um strip = 167.616 um
-Core height                     18,374.7 / 167.616 = 109.62, up to 2.16 um: 110.16 um
-Die                             core + 2.16 um each side: 171.936 um x 114.48 um
-==============================  ===========================================
+2 Memory row
+============
 
-The memories stand in one row along the top edge, MX, each with its 8 um
-pin channel on the left. The strip right of the row holds the output and
-input registers and keeps the clock pin at the middle of the right edge clear
-of the row. Channels and the 2.16 um gap below each memory carry no rows, so
-no row piece under 14 um remains.
+The first floorplan stood the eight memories in two rows of four, with the
+logic in a strip right of them and bands between and below the rows. The
+strips were 30 um wide, the router's overflow was 7,326 tracks with 4.8% of
+the die above capacity, and the tightest area sat in the right strip at
+131%. One row of eight along the top edge, as the floorplan section of the
+specification places them, leaves the logic one rectangle of 218 um by 41 um.
+The figures of the two floorplans on the same RTL are listed in the following
+table.
 
-3 Results
-=========
+===============================  ==============================  ==============================
+Figure                           slice_place_64_tworows          slice_place_64_onerow
+===============================  ==============================  ==============================
+Die                              136.512 x 213.840 um            222.048 x 131.760 um
+WNS / TNS at placement           -153.8 / -31,130 ps             -202.7 / -38,067 ps
+WNS / TNS after the tree         -245.9 / -80,801 ps             -237.6 / -65,659 ps
+Overflow at global route         7,326 tracks (4.8% over)        1,699 tracks (2.5% over)
+Longest scan chain               1,279 flops (check failed)      1,096 flops
+===============================  ==============================  ==============================
 
-The figures of each stage at the slow corner, with the SDC's derates and
-uncertainty, are listed in the following table. Hold before the tree is with
-ideal clocks. Utilization counts cells, taps and memories over the core.
+The row of eight cut the overflow by three quarters and kept every memory's
+pin channel open to the logic below, so it stays. Its setup misses are no
+worse, and their cause lies in the RTL.
 
-=============  ========  ==========  ========  ===========  ======  ========
-Stage          WNS ps    TNS ps      Hold ps   Utilization  Cells   Overflow
-=============  ========  ==========  ========  ===========  ======  ========
-placement      -187.9    -10,256.6   -9.9      62.0%        17,012
-clock tree     -196.4    -12,482.2   +5.6      63%          18,421
-global route   -216.4    -14,941.7   -0.1      63%          18,421  106
-=============  ========  ==========  ========  ===========  ======  ========
+3 Paths of the first RTL
+========================
 
-Cells exclude the 1,086 taps and the memories. At placement they are 4,547
-scan flops, 72 clock gates, 1,443 buffers (272 of them the scan enable
-tree), 2,918 inverters and 8,032 other gates. SLVT is 2.8% of cells after
-repair, because repair takes RVT and LVT only. The tree added 810 hold
-buffers with the scan enable left free. The clock tree reached its registers
-at 284 to 315 ps.
+In run ``slice_place_64_onerow`` the worst groups at placement all started
+at the lookup input register, for example:
 
-The worst paths all run from the lookup input registers through the slot
-compare and victim choice into the directory's event registers, for example
-``u_inputs.lookup_addr[17]`` to ``u_directory.ev_gen[0]`` at -187.9 ps at
-placement. The path holds about 35 gates of logic, so placement and repair
-cannot close it, and it is left to the RTL and synthesis.
+.. code-block:: text
 
-The picture of the placed slice is written by ``make slice-image`` to
-``build/spf_slice/pnr/spf_slice_placed.png``. It shows the memory row with
-its empty channels, the logic band below it and the strip on its right.
+   -202.7  u_inputs.lookup_addr[*] -> u_sram_array.bank_word[*]
+   -196.9  u_inputs.lookup_addr[*] -> u_sram_array.bank_enable[*]
+   -189.3  u_inputs.lookup_addr[*] -> u_fill_receiver.owed[*]
+   -173.5  u_inputs.lookup_addr[*] -> u_directory.rs_credit[*]
 
-The scan chains hold 757 and 758 flops, the scan enable port drives three
-pins of a two-level tree, and the IR drop estimate at typical with default
-activity reads 0.52% on VDD and 0.47% on VSS, against the slice's 0.75%.
+The compare across 64 slots fed, in the same cycle, the SRAM port registers
+through the bypass, the fill receiver's bank hold-off, the read engine, the
+read-queue insertion, ``rs_credit`` and the event encoding. After the tree
+two clock-gate enables joined them, because a gate's clock pin is clocked
+earlier than its flops:
 
-4 Memory orientation
-====================
+.. code-block:: text
 
-The first floorplan placed the memories R0, which keeps the read data pins
-low but puts the clock, address and enable pins at the top of the row, 84 um
-from the nearest row. The tree then reached the memory clock pins late,
-because no buffer could stand near them. Turning the memories MX puts those
-pins next to the rows, and each memory clock pin now gets its own buffer at
-the depth of the nearest register leaf. The figures after the clock tree are
-listed in the following table.
+   -237.0  u_read_queue.live[*] -> u_read_queue.g_entry[*].u_gate.u_icg/ENA
+   -202.8  u_directory.reads[*] -> u_directory.g_slot[*].u_gate.u_icg/ENA
 
-=====================================  ============  ============
-Figure                                 R0            MX
-=====================================  ============  ============
-Memory clock, later than register mean  35 to 84 ps   19 to 28 ps
-WNS                                    -270.9 ps     -196.4 ps
-TNS                                    -24,386 ps    -12,482 ps
-=====================================  ============  ============
+4 Fixes
+=======
 
-5 Checks
-========
+The architecture plan's hit-latency table left one cycle of margin, and a
+result register after the lookup takes it. The lookup cycle still compares,
+decides hit, pending or miss, picks the victim and decides the slot state.
+The SRAM read start, the fill hold-off, the read-queue insertion,
+``rs_credit`` and the ``ev_`` event run in the next cycle from registered
+sector masks and slots. The victim's fields are written in that cycle from
+held registers, so every slot-field gate enable comes straight from flops.
+Read-queue entry gates open on free entries alone, the fill head became
+one-hot with its slot and flags in a register, the time-out unit tests its
+head after the search, the compare reads four registered copies of the
+address, and the victim search runs once a class beside the class choice.
+The hit latency became 10 cycles, the limit. The effect of each step is
+listed in the following table (placement and after the tree, WNS with TNS).
 
-The floorplan check passed 20 of 20 items on the placed design. On a copy of
-the placed DEF with one memory turned R0 and the clock pin moved to the top
-edge it failed three items (``memory_orientation``, ``pin_sides``,
-``clock_pin``) and exited 1. The early sign-off run on the placed DEF gave
-SIGNOFF PARTIAL with lock, placement (taps), constrained, exceptions and sdc
-passed.
+==========================================  ==================  ==================  ===============
+Step                                        Placement (ps)      After tree (ps)     Cells / flops
+==========================================  ==================  ==================  ===============
+first RTL (slice_place_64_onerow)           -202.7 (-38,067)    -237.6 (-65,659)    33,699 / 7,673
+result stage, allocations from flops        -100.2 (-5,217)     -131.3 (-10,814)    30,952 / 7,908
+fill head one-hot, time-out order           -0.3                -25.8 (-675)        30,323 / 7,913
+fill head's slot in its own register        -1.3                -31.1 (-1,358)      30,544 / 7,921
+four copies of the lookup address           -2.3                -7.2 (-27)          30,926 / 8,089
+one search a victim class (slice_place_64)  0                   0                   33,011 / 8,089
+==========================================  ==================  ==================  ===============
+
+5 Results of run slice_place_64
+===============================
+
+The figures of each stage are listed in the following table. Hold before
+the tree is with ideal clocks, and global route is read with its own wires
+and no repair.
+
+=============  =========  ==========  =========  ===========  ========
+Stage          WNS ps     TNS ps      Hold ps    Utilization  Overflow
+=============  =========  ==========  =========  ===========  ========
+placement      0          0           -7.5       62%
+clock tree     0          0           +12.0      62%
+global route   -90.5      -7,080.5    -18.1      62%          1,035
+=============  =========  ==========  =========  ===========  ========
+
+The outline is 222.048 um by 131.760 um, from 5,553.2 um2 of cells after the
+scan swap and 11,235.8 um2 of memories. The worst paths after the tree keep
+2.6 to 3.0 ps, for example ``u_read_queue.live[1]`` to
+``u_read_engine.issued_base[14]``. Near-identical netlists moved the figure
+after the tree between -7 and -44 ps, so routed timing must be read again.
+The memory clock pins arrive 11.4 to 32.7 ps after the mean of the 8,089
+register clock pins (371.9 ps). The seven scan chains hold 1,155 and 1,156
+flops, and the router's IR estimate at default activity reads 1.15% on VDD
+against the slice's limit of 0.75%.
+
+The floorplan check passed 20 of 20 items. On a copy of the placed DEF with
+one memory turned from MX to R0 it failed as it must:
+
+.. code-block:: text
+
+   FAIL  memory_orientation     MX R0, pins to the channel and clock down need MX
+   check_floorplan_slice: 19 passed, 1 failed
+
+Early sign-off on the placed DEF gave SIGNOFF PARTIAL with no failed item:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 9 s
+   PASS  exceptions   3 of 3 items passed, 134 s
+   PASS  constrained  19 of 19 items passed, 134 s
+           note: timed by set_max_delay alone, with no port budget: rst_n
+   PASS  sdc          20 of 20 items passed, 135 s
+   figures: timed_endpoints=35258 exceptions=6 excepted_endpoints=56 max_delays_ns=0.851
 
 6 Not run or not met
 ====================
 
-* Setup is not met at any stage, by 188 to 216 ps, on the lookup paths above.
-* Hold after global route is -0.07 ps, because hold was repaired at the
-  clock tree stage only.
-* Detailed routing, extraction, DRC and sign-off timing were not run. The
-  timing views and the abstract come from the clock tree stage.
-* The IR drop is the router's own estimate with default activity, not the
-  sign-off check with the workload's activity.
-* The scan chains were checked by tracing the netlist, not by a shift
-  simulation.
+* Global route still overflows by 1,035 tracks, and setup with its wires is
+  -90.5 ps, because that stage repairs nothing. Detailed routing was not run.
+* Extraction, the fast corner and sign-off timing were not run. The timing
+  views for the top come from the clock-tree stage.
+* The IR figure is the router's estimate, above the slice's 0.75%, and the
+  sign-off check with the workload's activity was not run.
+* The scan chains were traced in the netlist, not shifted in simulation.

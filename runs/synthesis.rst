@@ -55,16 +55,14 @@ Each eight slots add one SRAM and about 3,200 cells, which is 401 cells and
 registers, read queue, fill buffer, read engine). The rule of the nearest
 35,000 cells a slice would need about 68 slots, above the accepted 64, so
 the largest accepted value is the nearest. SLOTS = 64 is proposed, which
-gives 33,471 cells, 4% below 35,000. ``rtl/spf_defs.vh`` still holds 48, so
-the netlists in ``build/LEVEL/synth`` are of 48 slots.
+gives 33,471 cells, 4% below 35,000, and ``rtl/spf_defs.vh`` now holds 64.
 
-At 64 slots the SRAMs no longer fit one row of the slice, so the outline and
-the grid of the floorplan follow from two rows. The SLVT share of the slice
-is 24.6% against the specification's 28%. An earlier version of the slice
-RTL reached 27.9% at 64 slots, so the share should be watched.
+The SRAMs at 64 slots stand in one row of eight along the top edge of the
+slice (runs/slice_place.rst). The SLVT share of the slice was 24.6% here,
+against the specification's limit of 28%.
 
-4 Open points
-=============
+4 Open points of these runs
+===========================
 
 * The top has 58,293 cells, 67% over the 35,000 of the plan. Of its 21,730
   registers, 10,700 are in the return unit (eight return buffers of eight
@@ -82,3 +80,23 @@ RTL reached 27.9% at 64 slots, so the share should be watched.
   ``make equiv``. No timing of the netlists by the sign-off command was run,
   the trials at 64 slots were not proved, and the bench was not run on any
   netlist.
+
+5 Counts after the timing changes
+=================================
+
+The placement runs changed the RTL of both levels (the slice's result stage,
+the top's reset stage beside each slice and shallower stream-table
+compares). The counts of the synthesis that the latest placements read are
+listed in the following table. The top was synthesized against the slice's
+slow view.
+
+============  =====  ======  ===========  =========  ====  =====  =========
+Level         SLOTS  Cells   Logic cells  Registers  SRAM  SLVT   Slack (ps)
+============  =====  ======  ===========  =========  ====  =====  =========
+spf_slice     64     33,011  33,003       8,089      8     9.8%   +3
+bobolink_spf  64     62,363  62,151       22,200     0     6.6%   -18
+============  =====  ======  ===========  =========  ====  =====  =========
+
+The slice stays 6% below 35,000 cells. The top is 78% above the plan's
+35,000, for the reasons of section 4: the return buffers and the stream
+table are register arrays that the plan's estimate did not count in full.
