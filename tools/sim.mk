@@ -25,6 +25,9 @@ BENCH_RUNS := test=workload \
               test=reset_both \
               test=reset_sweep
 
+# Poppy's Verilator-compatible build; the sign-off command builds the same
+# bench with Verilator itself
+VERILATE        ?= poppy verilate
 VERILATOR_FLAGS := --binary --timing -j $(SIM_JOBS) -Wno-fatal -Wno-lint -Wno-style \
                    -Wno-TIMESCALEMOD -Wno-ZERODLY -Irtl
 
@@ -37,7 +40,7 @@ VERILATOR_FLAGS := --binary --timing -j $(SIM_JOBS) -Wno-fatal -Wno-lint -Wno-st
 sim-build: $(SIM_BUILD)/verilator/Vbobolink_spf_tb
 
 $(SIM_BUILD)/verilator/Vbobolink_spf_tb: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
-	verilator $(VERILATOR_FLAGS) --top-module bobolink_spf_tb -Mdir $(SIM_BUILD)/verilator \
+	$(VERILATE) $(VERILATOR_FLAGS) --top-module bobolink_spf_tb -Mdir $(SIM_BUILD)/verilator \
 	    $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
 
 sim: sim-build
