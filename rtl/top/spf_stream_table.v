@@ -336,6 +336,20 @@ module spf_stream_table (
         end
     end
 
+    // entry's count before a predicted command
+    reg [15:0] prior_count;
+    always @(*) begin
+        prior_count = 16'd0;
+        for (i = 0; i < 32; i = i + 1) begin
+            prior_count = prior_count | (entry_count[i*16 +: 16] & {16{pick_predicted[i]}});
+        end
+    end
+
+    reg [15:0] s3_prior_count;
+    always @(posedge clk) begin
+        s3_prior_count <= prior_count;
+    end
+
     always @(posedge clk) begin
         if (reset) begin
             s3_valid     <= 1'b0;
@@ -460,6 +474,11 @@ module spf_stream_table (
     wire target_caught = at_or_below(c4_target, {1'b0, s3_start});
     wire pos_caught    = at_or_below(c4_pos, {1'b0, s3_start});
 
+    // A predicted command of another length restarts the position. The
+    // position and the issued-ahead count were built on the old length,
+    // and the issuer would carry them over to commands of the new one.
+    wire length_changed = (s3_count != s3_prior_count);
+
     // issued-ahead count less min(ahead, L), also precomputed
     wire [7:0] read_cut    = (s3_length >= {9'd0, port_ahead}) ? 8'd0 : port_ahead - s3_length[7:0];
     wire [7:0] forward_cut = (s3_length >= {9'd0, c4_ahead_cut}) ? 8'd0 : c4_ahead_cut - s3_length[7:0];
@@ -481,7 +500,7 @@ module spf_stream_table (
         c4_pos    <= same_as_c4 ? cmd_pos : port_pos;
         c4_offset <= same_as_c4 ? cmd_offset : port_offset;
         c4_ahead_cut <= same_as_c4 ? (restart ? 8'd0 : forward_cut) : read_cut;
-        c4_restart <= s3_newly | (s3_predicted & (same_as_c4 ? (restart ? target_caught : pos_caught) : read_caught));
+        c4_restart <= s3_newly | (s3_predicted & (length_changed | (same_as_c4 ? (restart ? target_caught : pos_caught) : read_caught)));
         c4_target <= s3_target;
         c4_length <= s3_length;
     end
