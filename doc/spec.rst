@@ -206,8 +206,14 @@ predicted match is taken, else the lowest-numbered near match.
 * Matched entry, ``d`` equal to its nonzero stride: if not yet confirmed it
   becomes confirmed, ``STREAMS`` counts it, and the read-ahead position is
   set to the command at ``S + d``, offset 0, with nothing issued ahead. If
-  already confirmed, the issued-ahead count falls by ``min(ahead, L)``, and
-  the position is reset as above when it lies at or below S.
+  already confirmed and L equals the entry's length, the issued-ahead count
+  falls by ``min(ahead, L)``, and the position is reset as above when it lies
+  at or below S. If L differs from the entry's length, the position is reset
+  as above, because the position and the issued-ahead count were built on
+  commands of the old length. The position is compared with S, so with a
+  window shorter than the command and an unchanged length the issuer may
+  still send the rest of the command just received, which the command before
+  had predicted.
 * Matched entry, another ``d``: the stride becomes ``d`` and the entry is
   unconfirmed.
 * In both cases start and length become S and L, and the entry becomes the
