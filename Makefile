@@ -127,7 +127,7 @@ equiv: $(SLICE_EQUIV_NETLIST) $(TOP_EQUIV_NETLIST)
 # Checks and sign-off
 # ============================================================================
 
-.PHONY: test early check signoff
+.PHONY: test mutants early check signoff
 
 SIGNOFF_DIR := build/signoff
 
@@ -136,6 +136,14 @@ test:
 	status=0; \
 	for level in $(SLICE) $(TOP); do \
 		$(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_DIR)/$$level.test || status=1; \
+	done; \
+	exit $$status
+
+# Mutants of each level against the bench
+mutants:
+	status=0; \
+	for level in $(SLICE) $(TOP); do \
+		$(SIGNOFF) run signoff/$$level.toml --only mutants --out $(SIGNOFF_DIR)/$$level.mutants || status=1; \
 	done; \
 	exit $$status
 
