@@ -293,6 +293,10 @@ module bobolink_spf_tb;
         );
     end
 
+    // Read from the sequences' class through one module net, which the
+    // simulator then scopes in every build of the design.
+    wire links_idle = (ra_valid == 8'h00) && (fl_valid == 8'h00);
+
     // read-ahead requests against the stream model
     spf_stream_table model;
 
@@ -987,7 +991,7 @@ module bobolink_spf_tb;
             while (still < quiet) begin
                 @(posedge clk);
                 if ((allow_live || (commands.size() == 0 && host_queue.size() == 0)) && backends_quiet() &&
-                    !hd_valid && !mf_valid && ra_valid == 8'h00 && fl_valid == 8'h00) still++;
+                    !hd_valid && !mf_valid && links_idle) still++;
                 else still = 0;
                 if (cycle - start > limit) begin
                     fail($sformatf("block not quiet after %0d cycles: %0d commands live, %0d queued",
