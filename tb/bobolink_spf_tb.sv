@@ -1233,6 +1233,7 @@ module bobolink_spf_tb;
             host_counts_clear();
             check_duplicates = 0;
             check_queued = 0;
+            check_victim_order = 0;
             read_ahead_closed = 0;
             expect_late = -1;
             expect_timeouts = -1;
@@ -1318,6 +1319,23 @@ module bobolink_spf_tb;
             return '1;
         endfunction
 
+        // a stripe unit whose eight sectors the mirror holds valid in slice n, or all ones
+        function automatic logic [47:0] valid_unit(int n, logic [47:0] low, logic [47:0] high);
+            logic [47:0] lba;
+            int          s;
+            bit          whole;
+            for (lba = low & ~48'd7; lba < high; lba += 48'd8) begin
+                if (owner_slice(lba) != n) continue;
+                whole = 1;
+                for (int i = 0; i < 8; i++) begin
+                    s = mirror_find(lba + 48'(i));
+                    if (s < 0 || slot_state[n][s] != SLOT_VALID) whole = 0;
+                end
+                if (whole) return lba;
+            end
+            return '1;
+        endfunction
+
         function automatic void order_fill(logic [47:0] lba, fill_kind_t kind, int value);
             order_t order;
             order.backend = owner_slice(lba);
@@ -1392,6 +1410,8 @@ module bobolink_spf_tb;
 
             start_run(0);
             reg_write(REG_WINDOW, 32'h0830_0430);
+            check_victim_order = 1;
+            expect_evictions_exact = 1;
 
             // warm one sequential stream over every slice
             base = 48'h0000_0100_0000;
@@ -1399,18 +1419,23 @@ module bobolink_spf_tb;
             wait_quiet();
 
             // sustained hits, three commands in flight
+            // The stream runs on until every slice has reused each of its slots.
             host_max_live = 3;
-            for (int i = 16; i < 56; i++) void'(push_read(base + 48'(8 * i), 7, EXPECT_HIT, 1));
+            for (int i = 16; i < 136; i++) void'(push_read(base + 48'(8 * i), 7, EXPECT_HIT, 1));
             wait_commands();
             host_max_live = 0;
             rate = phase_rate(1);
             $display("FIGURE hit_beats_per_cycle %0.4f", rate);
             if (rate < 0.99) fail($sformatf("hit phase gave %0.4f beats per cycle", rate));
 
+            // read-ahead stops, so that no read below trains a stream
+            reg_write(REG_CTRL, 32'd0);
+            wait_quiet();
+
             // hit latency on an idle block, in every slice
             worst = 0;
             for (int n = 0; n < 8; n++) begin
-                lba = valid_sector(n, base, base + 48'd440);
+                lba = valid_sector(n, base, base + 48'h1000);
                 if (lba == '1) begin
                     fail($sformatf("no valid sector in slice %0d for the latency check", n));
                     continue;
@@ -1427,6 +1452,23 @@ module bobolink_spf_tb;
                 if (latency_of[int'(tag)] > worst) worst = latency_of[int'(tag)];
             end
             $display("FIGURE hit_latency_cycles %0d", worst);
+
+            // reads queued behind a stalled hd_ wait for read-queue credits
+            // Two reads of a stripe unit fill fifteen of the sixteen entries
+            // of its slice, so the third must be held at the top until the
+            // first has left.
+            hd_budget = 0;
+            for (int n = 0; n < 8; n++) begin
+                lba = valid_unit(n, base, base + 48'h1000);
+                if (lba == '1) begin
+                    fail($sformatf("no valid stripe unit in slice %0d for the credit check", n));
+                    continue;
+                end
+                for (int r = 0; r < 3; r++) void'(push_read(lba, 7, EXPECT_HIT));
+            end
+            wait_cycles(200);
+            hd_budget = -1;
+            wait_commands();
 
             // 4 KiB misses offered every cycle, aligned and unaligned
             wait_quiet();

@@ -145,6 +145,12 @@ package spf_tb_pkg;
     bit check_queued;
     bit read_ahead_closed;
 
+    // With one stream inserting into freshly reset slices, every slot is
+    // free or used and idle when the allocation pointer reaches it, so each
+    // slice allocates its slots in turn and requests leave in that order.
+    bit check_victim_order;
+    int next_victim [BACKENDS];
+
     // counts since the last core reset or STAT_CLEAR
     int unsigned count_requests;
     int unsigned count_fill_errors;
@@ -162,6 +168,7 @@ package spf_tb_pkg;
                 slot_lba[n][s] = '0;
                 slot_since[n][s] = 0;
             end
+            next_victim[n] = 0;
         end
     endfunction
 
@@ -214,6 +221,11 @@ package spf_tb_pkg;
         if (read_ahead_closed) begin
             fail($sformatf("back end %0d: read-ahead of LBA %h while read-ahead is disabled", n, lba));
         end
+        if (check_victim_order && s != next_victim[n]) begin
+            fail($sformatf("back end %0d: LBA %h requested into slot %0d, the allocation pointer is at slot %0d",
+                           n, lba, s, next_victim[n]));
+        end
+        next_victim[n] = (s + 1) % SLOTS;
         other = mirror_find(lba);
         if (check_duplicates && other >= 0 && other != s) begin
             fail($sformatf("back end %0d: LBA %h requested into slot %0d while slot %0d holds it",
