@@ -695,12 +695,17 @@ module bobolink_spf_tb;
     logic [2:0]  mf_held_count;
     longint      mf_transfers;
 
+    // cycles from the request of a parked read's slot to its forward after a time-out
+    longint      timeout_low;
+    longint      timeout_high;
+
     always @(posedge clk) begin
         command_record record;
         logic [47:0]   offset;
         int unsigned   index;
         int unsigned   size;
         run_t          run;
+        longint        waited;
 
         if (checks_on && rst_n) begin
             if (mf_held) begin
@@ -747,6 +752,13 @@ module bobolink_spf_tb;
                                 if (record.expect_of[i] == EXPECT_LATE && size != 1) begin
                                     fail($sformatf("tag %0d: parked sector %0d forwarded in a run of %0d",
                                                    mf_tag, i, size));
+                                end
+                                if (record.expect_of[i] == EXPECT_LATE && timeout_high > 0 && record.slot_of[i] >= 0) begin
+                                    waited = cycle - slot_since[record.slot_of[i] / 64][record.slot_of[i] % 64];
+                                    if (waited < timeout_low || waited > timeout_high) begin
+                                        fail($sformatf("tag %0d: parked sector %0d timed out %0d cycles after its request, expected %0d to %0d",
+                                                       mf_tag, i, waited, timeout_low, timeout_high));
+                                    end
                                 end
                                 count_sectors_mf++;
                                 sector_finished(int'(mf_tag), record, i);
@@ -1235,6 +1247,8 @@ module bobolink_spf_tb;
             check_queued = 0;
             check_victim_order = 0;
             read_ahead_closed = 0;
+            timeout_low = 0;
+            timeout_high = 0;
             expect_late = -1;
             expect_timeouts = -1;
             expect_evictions_exact = 0;
@@ -1603,55 +1617,70 @@ module bobolink_spf_tb;
             logic [47:0] errored;
             logic [47:0] never;
             logic [47:0] late;
+            int          span;
             int          free_slot;
 
             start_run(0);
             expect_timeouts = 0;
-            reg_write(REG_WINDOW, 32'h0830_0410);
+
+            // each stream reads ahead one stripe unit in every slice
+            span = (SLOTS < 64) ? SLOTS : 64;
+            reg_write(REG_WINDOW, {8'd8, 8'(span), 8'd4, 8'(span)});
 
             // error and short fills under parked reads
             errored = 48'h0000_0700_0000;
-            hold_range(errored + 48'd24, errored + 48'd40);
+            hold_range(errored + 48'd24, errored + 48'(24 + span));
             for (int i = 0; i < 3; i++) void'(push_read(errored + 48'(8 * i), 7));
             wait_quiet();
-            void'(push_read(errored + 48'd24, 15, EXPECT_LATE));
+            void'(push_read(errored + 48'd24, span - 1, EXPECT_LATE));
             wait_cycles(60);
-            for (int i = 24; i < 40; i++) begin
+            for (int i = 24; i < 24 + span; i++) begin
                 order_fill(errored + 48'(i), (i % 2) ? FILL_SHORT_AT : FILL_ERROR_AT, (i % 2) ? i % 31 : i % 32);
             end
             wait_commands();
             wait_quiet();
 
             // fills that never come or come after the time-out, with a short tick
-            reg_write(REG_TICK, 32'd63);
+            // A slot times out at the fourth tick after its allocation, so its
+            // parked reads leave between three and four tick periods after the
+            // request. The period of 256 cycles outlasts the 128 inserts, and
+            // the upper bound leaves room for 128 forwards on mf_.
+            reg_write(REG_TICK, 32'd255);
             never = 48'h0000_0800_0000;
             late = 48'h0000_0900_0000;
-            for (int i = 24; i < 40; i++) begin
+            for (int i = 24; i < 24 + span; i++) begin
                 lba_policy[never + 48'(i)] = '{FILL_NEVER, 0};
-                lba_policy[late + 48'(i)] = '{FILL_DELAY, 1200};
+                lba_policy[late + 48'(i)] = '{FILL_DELAY, 1300};
             end
             for (int i = 0; i < 3; i++) begin
                 void'(push_read(never + 48'(8 * i), 7));
                 void'(push_read(late + 48'(8 * i), 7));
             end
-            wait_requested(never + 48'd39);
-            wait_requested(late + 48'd39);
+            for (int i = 24; i < 24 + span; i++) begin
+                wait_requested(never + 48'(i), 1000);
+                wait_requested(late + 48'(i), 1000);
+            end
             reg_write(REG_CTRL, 32'd0);
-            void'(push_read(never + 48'd24, 15, EXPECT_LATE));
-            void'(push_read(late + 48'd24, 15, EXPECT_LATE));
+            read_ahead_closed = 1;
+            timeout_low = 3 * 256 - 8;
+            timeout_high = 4 * 256 + 300;
+            void'(push_read(never + 48'd24, span - 1, EXPECT_PREDICT));
+            void'(push_read(late + 48'd24, span - 1, EXPECT_PREDICT));
             wait_commands(3000);
+            timeout_high = 0;
 
             // the late fills land in their stale slots and are never returned
             wait_cycles(1400);
-            mirror_timed_out(never + 48'd24, 16);
-            mirror_timed_out(late + 48'd24, 16);
-            expect_timeouts = 32;
-            expect_late = 48;
-            read_ahead_closed = 1;
+            mirror_timed_out(never + 48'd24, span);
+            mirror_timed_out(late + 48'd24, span);
+            expect_timeouts = 2 * span;
+            expect_late = 3 * span;
             check_duplicates = 1;
-            void'(push_read(never + 48'd20, 23, EXPECT_PREDICT));
-            void'(push_read(late + 48'd22, 20, EXPECT_PREDICT));
+            void'(push_read(never + 48'd20, span + 7, EXPECT_PREDICT));
+            void'(push_read(late + 48'd22, span + 3, EXPECT_PREDICT));
             wait_commands();
+            wait_quiet();
+            check_statistics();
 
             // fill beats for a slot that is not pending are dropped
             free_slot = -1;
@@ -1662,13 +1691,13 @@ module bobolink_spf_tb;
             wait_quiet();
 
             // the stale slots are reused with the next inserts
-            // The default tick is restored first. At a 64-cycle tick the
+            // The default tick is restored first. At a 256-cycle tick the
             // read-ahead fills queued at one back end time out as well, and
-            // TIMEOUT is to count the 32 slots above and no others.
+            // TIMEOUT is to count the slots above and no others.
             read_ahead_closed = 0;
             reg_write(REG_TICK, TICK_RESET);
             reg_write(REG_CTRL, 32'd1);
-            for (int i = 5; i < 12; i++) void'(push_read(late + 48'(8 * i), 7));
+            for (int i = 5; i < 16; i++) void'(push_read(late + 48'(8 * i), 7));
             wait_quiet();
             expect_late = -1;
             finish_run(0);
