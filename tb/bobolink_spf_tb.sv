@@ -1783,6 +1783,14 @@ module bobolink_spf_tb;
             for (int i = 0; i < 30; i++) void'(push_read(top - 48'd256 + 48'(8 * i), 7));
             for (int i = 0; i < 6; i++) void'(push_read(48'(8 * i), 7));
             wait_quiet();
+
+            // streams whose predicted commands carry into bits 24, 32 and 40
+            for (int b = 0; b < 3; b++) begin
+                for (int i = 0; i < 3; i++) void'(push_read((48'd1 << (24 + 8 * b)) - 48'd24 + 48'(8 * i), 7));
+            end
+            wait_quiet();
+            for (int b = 0; b < 3; b++) void'(push_read(48'd1 << (24 + 8 * b), 7, EXPECT_HIT));
+            wait_quiet();
             close_read_ahead();
 
             // a READ that reaches 2^45 is forwarded whole
@@ -1819,6 +1827,14 @@ module bobolink_spf_tb;
 
             // a long cold READ forms runs per issue group
             void'(push_read(48'h0000_0A00_0003, 4095, EXPECT_PREDICT));
+            wait_commands();
+
+            // Commands at random addresses back up in the intake queue behind
+            // whole forwards, and every address bit moves through each entry.
+            for (int i = 0; i < 24; i++) begin
+                void'(push_read({3'(i % 2 ? $urandom_range(7, 1) : 0), 45'({$urandom, $urandom})},
+                                int'($urandom_range(63)), EXPECT_PREDICT));
+            end
             wait_commands();
 
             // transfers that get ERROR
