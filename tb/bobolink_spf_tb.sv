@@ -1722,6 +1722,16 @@ module bobolink_spf_tb;
             wait_quiet();
             check_stream_table(1);
 
+            // each stream has read ahead exactly its window of two sectors
+            for (int i = 0; i < 32; i++) begin
+                if (mirror_find(base[i] + 48'd3) < 0 || mirror_find(base[i] + 48'd4) < 0 ||
+                    mirror_find(base[i] + 48'd5) >= 0) begin
+                    fail($sformatf("stream %0d: read-ahead of sectors 3 to 5 is %0d%0d%0d, expected 110", i,
+                                   mirror_find(base[i] + 48'd3) >= 0, mirror_find(base[i] + 48'd4) >= 0,
+                                   mirror_find(base[i] + 48'd5) >= 0));
+                end
+            end
+
             // the 33rd stream takes entry 0, whose old stream then has a late hit
             void'(push_read(base[32], 0));
             wait_quiet();
