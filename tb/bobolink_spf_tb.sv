@@ -1582,9 +1582,14 @@ module bobolink_spf_tb;
         task automatic test_queued_reads();
             logic [47:0] start;
             logic [47:0] target;
+            logic [47:0] other;
+            int          entry;
 
             start_run(0);
             reg_write(REG_WINDOW, 32'h0830_0430);
+
+            // cold reads take entries 0 to 3, so that the streams below have bit 2 set
+            for (int i = 0; i < 4; i++) void'(push_read(48'h0000_3000_0000 + 48'(i) * 48'h100_0000, 0));
 
             // a stride of one stripe row keeps every insert in slice 0 and fills it
             start = 48'h0000_0600_0000;
@@ -1610,7 +1615,30 @@ module bobolink_spf_tb;
             wait_cycles(400);
             hd_budget = -1;
             wait_commands();
-            finish_run(0);
+            wait_quiet();
+
+            // A second stream in slice 0 takes every slot. Its inserts evict
+            // unread sectors, and each unused eviction lowers the window of the
+            // entry that inserted the slot, down to a minimum of 0.
+            reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd0, 8'd64});
+            other = 48'h0000_0680_0000;
+            for (int i = 0; i < 3; i++) void'(push_read(other + 48'(64 * i), 7));
+            wait_quiet();
+            if (unused_evicted.size() == 0) fail("the second stream evicted no unused slot");
+            foreach (unused_evicted[i]) begin
+                entry = -1;
+                for (int e = 0; e < ENTRIES; e++) begin
+                    if (model.valid[e] && model.confirmed[e] && model.stride[e] == 64 &&
+                        (unused_evicted[i] < other) == (model.start[e] < other)) entry = e;
+                end
+                if (entry < 0 || unused_evicted[i] < start) begin
+                    fail($sformatf("unused eviction of LBA %h, which neither stream inserted", unused_evicted[i]));
+                end else begin
+                    void'(model.unused_eviction(entry, model.generation[entry]));
+                end
+            end
+            check_stream_table(1);
+            finish_run(1);
         endtask
 
         task automatic test_fill_timeout();

@@ -157,6 +157,7 @@ package spf_tb_pkg;
     int unsigned count_unused_evictions;
     int unsigned count_evictions;
     int unsigned count_fills;
+    logic [47:0] unused_evicted[$];
 
     function automatic void mirror_clear();
         for (int n = 0; n < BACKENDS; n++) begin
@@ -178,6 +179,7 @@ package spf_tb_pkg;
         count_unused_evictions = 0;
         count_evictions = 0;
         count_fills = 0;
+        unused_evicted.delete();
     endfunction
 
     // slot that holds lba and is not stale, or -1
@@ -233,7 +235,10 @@ package spf_tb_pkg;
         end
         if (slot_state[n][s] == SLOT_VALID) begin
             count_evictions++;
-            if (!slot_stale[n][s] && !slot_used[n][s]) count_unused_evictions++;
+            if (!slot_stale[n][s] && !slot_used[n][s]) begin
+                count_unused_evictions++;
+                unused_evicted.push_back(slot_lba[n][s]);
+            end
         end
         slot_lba[n][s] = lba;
         slot_state[n][s] = SLOT_PENDING;
