@@ -699,12 +699,17 @@ module bobolink_spf_tb;
     logic [2:0]  mf_held_count;
     longint      mf_transfers;
 
+    // cycles from the request of a parked read's slot to its forward after a time-out
+    longint      timeout_low;
+    longint      timeout_high;
+
     always @(posedge clk) begin
         command_record record;
         logic [47:0]   offset;
         int unsigned   index;
         int unsigned   size;
         run_t          run;
+        longint        waited;
 
         if (checks_on && rst_n) begin
             if (mf_held) begin
@@ -751,6 +756,13 @@ module bobolink_spf_tb;
                                 if (record.expect_of[i] == EXPECT_LATE && size != 1) begin
                                     fail($sformatf("tag %0d: parked sector %0d forwarded in a run of %0d",
                                                    mf_tag, i, size));
+                                end
+                                if (record.expect_of[i] == EXPECT_LATE && timeout_high > 0 && record.slot_of[i] >= 0) begin
+                                    waited = cycle - slot_since[record.slot_of[i] / 64][record.slot_of[i] % 64];
+                                    if (waited < timeout_low || waited > timeout_high) begin
+                                        fail($sformatf("tag %0d: parked sector %0d timed out %0d cycles after its request, expected %0d to %0d",
+                                                       mf_tag, i, waited, timeout_low, timeout_high));
+                                    end
                                 end
                                 count_sectors_mf++;
                                 sector_finished(int'(mf_tag), record, i);
@@ -1237,7 +1249,10 @@ module bobolink_spf_tb;
             host_counts_clear();
             check_duplicates = 0;
             check_queued = 0;
+            check_victim_order = 0;
             read_ahead_closed = 0;
+            timeout_low = 0;
+            timeout_high = 0;
             expect_late = -1;
             expect_timeouts = -1;
             expect_evictions_exact = 0;
@@ -1322,6 +1337,23 @@ module bobolink_spf_tb;
             return '1;
         endfunction
 
+        // a stripe unit whose eight sectors the mirror holds valid in slice n, or all ones
+        function automatic logic [47:0] valid_unit(int n, logic [47:0] low, logic [47:0] high);
+            logic [47:0] lba;
+            int          s;
+            bit          whole;
+            for (lba = low & ~48'd7; lba < high; lba += 48'd8) begin
+                if (owner_slice(lba) != n) continue;
+                whole = 1;
+                for (int i = 0; i < 8; i++) begin
+                    s = mirror_find(lba + 48'(i));
+                    if (s < 0 || slot_state[n][s] != SLOT_VALID) whole = 0;
+                end
+                if (whole) return lba;
+            end
+            return '1;
+        endfunction
+
         function automatic void order_fill(logic [47:0] lba, fill_kind_t kind, int value);
             order_t order;
             order.backend = owner_slice(lba);
@@ -1396,6 +1428,8 @@ module bobolink_spf_tb;
 
             start_run(0);
             reg_write(REG_WINDOW, 32'h0830_0430);
+            check_victim_order = 1;
+            expect_evictions_exact = 1;
 
             // warm one sequential stream over every slice
             base = 48'h0000_0100_0000;
@@ -1403,18 +1437,23 @@ module bobolink_spf_tb;
             wait_quiet();
 
             // sustained hits, three commands in flight
+            // The stream runs on until every slice has reused each of its slots.
             host_max_live = 3;
-            for (int i = 16; i < 56; i++) void'(push_read(base + 48'(8 * i), 7, EXPECT_HIT, 1));
+            for (int i = 16; i < 136; i++) void'(push_read(base + 48'(8 * i), 7, EXPECT_HIT, 1));
             wait_commands();
             host_max_live = 0;
             rate = phase_rate(1);
             $display("FIGURE hit_beats_per_cycle %0.4f", rate);
             if (rate < 0.99) fail($sformatf("hit phase gave %0.4f beats per cycle", rate));
 
+            // read-ahead stops, so that no read below trains a stream
+            reg_write(REG_CTRL, 32'd0);
+            wait_quiet();
+
             // hit latency on an idle block, in every slice
             worst = 0;
             for (int n = 0; n < 8; n++) begin
-                lba = valid_sector(n, base, base + 48'd440);
+                lba = valid_sector(n, base, base + 48'h1000);
                 if (lba == '1) begin
                     fail($sformatf("no valid sector in slice %0d for the latency check", n));
                     continue;
@@ -1431,6 +1470,23 @@ module bobolink_spf_tb;
                 if (latency_of[int'(tag)] > worst) worst = latency_of[int'(tag)];
             end
             $display("FIGURE hit_latency_cycles %0d", worst);
+
+            // reads queued behind a stalled hd_ wait for read-queue credits
+            // Two reads of a stripe unit fill fifteen of the sixteen entries
+            // of its slice, so the third must be held at the top until the
+            // first has left.
+            hd_budget = 0;
+            for (int n = 0; n < 8; n++) begin
+                lba = valid_unit(n, base, base + 48'h1000);
+                if (lba == '1) begin
+                    fail($sformatf("no valid stripe unit in slice %0d for the credit check", n));
+                    continue;
+                end
+                for (int r = 0; r < 3; r++) void'(push_read(lba, 7, EXPECT_HIT));
+            end
+            wait_cycles(200);
+            hd_budget = -1;
+            wait_commands();
 
             // 4 KiB misses offered every cycle, aligned and unaligned
             wait_quiet();
@@ -1530,9 +1586,14 @@ module bobolink_spf_tb;
         task automatic test_queued_reads();
             logic [47:0] start;
             logic [47:0] target;
+            logic [47:0] other;
+            int          entry;
 
             start_run(0);
             reg_write(REG_WINDOW, 32'h0830_0430);
+
+            // cold reads take entries 0 to 3, so that the streams below have bit 2 set
+            for (int i = 0; i < 4; i++) void'(push_read(48'h0000_3000_0000 + 48'(i) * 48'h100_0000, 0));
 
             // a stride of one stripe row keeps every insert in slice 0 and fills it
             start = 48'h0000_0600_0000;
@@ -1558,62 +1619,100 @@ module bobolink_spf_tb;
             wait_cycles(400);
             hd_budget = -1;
             wait_commands();
-            finish_run(0);
+            wait_quiet();
+
+            // A second stream in slice 0 takes every slot. Its inserts evict
+            // unread sectors, and each unused eviction lowers the window of the
+            // entry that inserted the slot, down to a minimum of 0.
+            reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd0, 8'd64});
+            other = 48'h0000_0680_0000;
+            for (int i = 0; i < 3; i++) void'(push_read(other + 48'(64 * i), 7));
+            wait_quiet();
+            if (unused_evicted.size() == 0) fail("the second stream evicted no unused slot");
+            foreach (unused_evicted[i]) begin
+                entry = -1;
+                for (int e = 0; e < ENTRIES; e++) begin
+                    if (model.valid[e] && model.confirmed[e] && model.stride[e] == 64 &&
+                        (unused_evicted[i] < other) == (model.start[e] < other)) entry = e;
+                end
+                if (entry < 0 || unused_evicted[i] < start) begin
+                    fail($sformatf("unused eviction of LBA %h, which neither stream inserted", unused_evicted[i]));
+                end else begin
+                    void'(model.unused_eviction(entry, model.generation[entry]));
+                end
+            end
+            check_stream_table(1);
+            finish_run(1);
         endtask
 
         task automatic test_fill_timeout();
             logic [47:0] errored;
             logic [47:0] never;
             logic [47:0] late;
+            int          span;
             int          free_slot;
 
             start_run(0);
             expect_timeouts = 0;
-            reg_write(REG_WINDOW, 32'h0830_0410);
+
+            // each stream reads ahead one stripe unit in every slice
+            span = (SLOTS < 64) ? SLOTS : 64;
+            reg_write(REG_WINDOW, {8'd8, 8'(span), 8'd4, 8'(span)});
 
             // error and short fills under parked reads
             errored = 48'h0000_0700_0000;
-            hold_range(errored + 48'd24, errored + 48'd40);
+            hold_range(errored + 48'd24, errored + 48'(24 + span));
             for (int i = 0; i < 3; i++) void'(push_read(errored + 48'(8 * i), 7));
             wait_quiet();
-            void'(push_read(errored + 48'd24, 15, EXPECT_LATE));
+            void'(push_read(errored + 48'd24, span - 1, EXPECT_LATE));
             wait_cycles(60);
-            for (int i = 24; i < 40; i++) begin
+            for (int i = 24; i < 24 + span; i++) begin
                 order_fill(errored + 48'(i), (i % 2) ? FILL_SHORT_AT : FILL_ERROR_AT, (i % 2) ? i % 31 : i % 32);
             end
             wait_commands();
             wait_quiet();
 
             // fills that never come or come after the time-out, with a short tick
-            reg_write(REG_TICK, 32'd63);
+            // A slot times out at the fourth tick after its allocation, so its
+            // parked reads leave between three and four tick periods after the
+            // request. The period of 256 cycles outlasts the 128 inserts, and
+            // the upper bound leaves room for 128 forwards on mf_.
+            reg_write(REG_TICK, 32'd255);
             never = 48'h0000_0800_0000;
             late = 48'h0000_0900_0000;
-            for (int i = 24; i < 40; i++) begin
+            for (int i = 24; i < 24 + span; i++) begin
                 lba_policy[never + 48'(i)] = '{FILL_NEVER, 0};
-                lba_policy[late + 48'(i)] = '{FILL_DELAY, 1200};
+                lba_policy[late + 48'(i)] = '{FILL_DELAY, 1300};
             end
             for (int i = 0; i < 3; i++) begin
                 void'(push_read(never + 48'(8 * i), 7));
                 void'(push_read(late + 48'(8 * i), 7));
             end
-            wait_requested(never + 48'd39);
-            wait_requested(late + 48'd39);
+            for (int i = 24; i < 24 + span; i++) begin
+                wait_requested(never + 48'(i), 1000);
+                wait_requested(late + 48'(i), 1000);
+            end
             reg_write(REG_CTRL, 32'd0);
-            void'(push_read(never + 48'd24, 15, EXPECT_LATE));
-            void'(push_read(late + 48'd24, 15, EXPECT_LATE));
+            read_ahead_closed = 1;
+            timeout_low = 3 * 256 - 8;
+            timeout_high = 4 * 256 + 300;
+            void'(push_read(never + 48'd24, span - 1, EXPECT_PREDICT));
+            void'(push_read(late + 48'd24, span - 1, EXPECT_PREDICT));
             wait_commands(3000);
+            timeout_high = 0;
 
             // the late fills land in their stale slots and are never returned
             wait_cycles(1400);
-            mirror_timed_out(never + 48'd24, 16);
-            mirror_timed_out(late + 48'd24, 16);
-            expect_timeouts = 32;
-            expect_late = 48;
-            read_ahead_closed = 1;
+            mirror_timed_out(never + 48'd24, span);
+            mirror_timed_out(late + 48'd24, span);
+            expect_timeouts = 2 * span;
+            expect_late = 3 * span;
             check_duplicates = 1;
-            void'(push_read(never + 48'd20, 23, EXPECT_PREDICT));
-            void'(push_read(late + 48'd22, 20, EXPECT_PREDICT));
+            void'(push_read(never + 48'd20, span + 7, EXPECT_PREDICT));
+            void'(push_read(late + 48'd22, span + 3, EXPECT_PREDICT));
             wait_commands();
+            wait_quiet();
+            check_statistics();
 
             // fill beats for a slot that is not pending are dropped
             free_slot = -1;
@@ -1624,13 +1723,13 @@ module bobolink_spf_tb;
             wait_quiet();
 
             // the stale slots are reused with the next inserts
-            // The default tick is restored first. At a 64-cycle tick the
+            // The default tick is restored first. At a 256-cycle tick the
             // read-ahead fills queued at one back end time out as well, and
-            // TIMEOUT is to count the 32 slots above and no others.
+            // TIMEOUT is to count the slots above and no others.
             read_ahead_closed = 0;
             reg_write(REG_TICK, TICK_RESET);
             reg_write(REG_CTRL, 32'd1);
-            for (int i = 5; i < 12; i++) void'(push_read(late + 48'(8 * i), 7));
+            for (int i = 5; i < 16; i++) void'(push_read(late + 48'(8 * i), 7));
             wait_quiet();
             expect_late = -1;
             finish_run(0);
@@ -1654,6 +1753,16 @@ module bobolink_spf_tb;
             end
             wait_quiet();
             check_stream_table(1);
+
+            // each stream has read ahead exactly its window of two sectors
+            for (int i = 0; i < 32; i++) begin
+                if (mirror_find(base[i] + 48'd3) < 0 || mirror_find(base[i] + 48'd4) < 0 ||
+                    mirror_find(base[i] + 48'd5) >= 0) begin
+                    fail($sformatf("stream %0d: read-ahead of sectors 3 to 5 is %0d%0d%0d, expected 110", i,
+                                   mirror_find(base[i] + 48'd3) >= 0, mirror_find(base[i] + 48'd4) >= 0,
+                                   mirror_find(base[i] + 48'd5) >= 0));
+                end
+            end
 
             // the 33rd stream takes entry 0, whose old stream then has a late hit
             void'(push_read(base[32], 0));
@@ -1716,6 +1825,14 @@ module bobolink_spf_tb;
             for (int i = 0; i < 30; i++) void'(push_read(top - 48'd256 + 48'(8 * i), 7));
             for (int i = 0; i < 6; i++) void'(push_read(48'(8 * i), 7));
             wait_quiet();
+
+            // streams whose predicted commands carry into bits 24, 32 and 40
+            for (int b = 0; b < 3; b++) begin
+                for (int i = 0; i < 3; i++) void'(push_read((48'd1 << (24 + 8 * b)) - 48'd24 + 48'(8 * i), 7));
+            end
+            wait_quiet();
+            for (int b = 0; b < 3; b++) void'(push_read(48'd1 << (24 + 8 * b), 7, EXPECT_HIT));
+            wait_quiet();
             close_read_ahead();
 
             // a READ that reaches 2^45 is forwarded whole
@@ -1752,6 +1869,14 @@ module bobolink_spf_tb;
 
             // a long cold READ forms runs per issue group
             void'(push_read(48'h0000_0A00_0003, 4095, EXPECT_PREDICT));
+            wait_commands();
+
+            // Commands at random addresses back up in the intake queue behind
+            // whole forwards, and every address bit moves through each entry.
+            for (int i = 0; i < 24; i++) begin
+                void'(push_read({3'(i % 2 ? $urandom_range(7, 1) : 0), 45'({$urandom, $urandom})},
+                                int'($urandom_range(63)), EXPECT_PREDICT));
+            end
             wait_commands();
 
             // transfers that get ERROR

@@ -145,12 +145,19 @@ package spf_tb_pkg;
     bit check_queued;
     bit read_ahead_closed;
 
+    // With one stream inserting into freshly reset slices, every slot is
+    // free or used and idle when the allocation pointer reaches it, so each
+    // slice allocates its slots in turn and requests leave in that order.
+    bit check_victim_order;
+    int next_victim [BACKENDS];
+
     // counts since the last core reset or STAT_CLEAR
     int unsigned count_requests;
     int unsigned count_fill_errors;
     int unsigned count_unused_evictions;
     int unsigned count_evictions;
     int unsigned count_fills;
+    logic [47:0] unused_evicted[$];
 
     function automatic void mirror_clear();
         for (int n = 0; n < BACKENDS; n++) begin
@@ -162,6 +169,7 @@ package spf_tb_pkg;
                 slot_lba[n][s] = '0;
                 slot_since[n][s] = 0;
             end
+            next_victim[n] = 0;
         end
     endfunction
 
@@ -171,6 +179,7 @@ package spf_tb_pkg;
         count_unused_evictions = 0;
         count_evictions = 0;
         count_fills = 0;
+        unused_evicted.delete();
     endfunction
 
     // slot that holds lba and is not stale, or -1
@@ -214,6 +223,11 @@ package spf_tb_pkg;
         if (read_ahead_closed) begin
             fail($sformatf("back end %0d: read-ahead of LBA %h while read-ahead is disabled", n, lba));
         end
+        if (check_victim_order && s != next_victim[n]) begin
+            fail($sformatf("back end %0d: LBA %h requested into slot %0d, the allocation pointer is at slot %0d",
+                           n, lba, s, next_victim[n]));
+        end
+        next_victim[n] = (s + 1) % SLOTS;
         other = mirror_find(lba);
         if (check_duplicates && other >= 0 && other != s) begin
             fail($sformatf("back end %0d: LBA %h requested into slot %0d while slot %0d holds it",
@@ -221,7 +235,10 @@ package spf_tb_pkg;
         end
         if (slot_state[n][s] == SLOT_VALID) begin
             count_evictions++;
-            if (!slot_stale[n][s] && !slot_used[n][s]) count_unused_evictions++;
+            if (!slot_stale[n][s] && !slot_used[n][s]) begin
+                count_unused_evictions++;
+                unused_evicted.push_back(slot_lba[n][s]);
+            end
         end
         slot_lba[n][s] = lba;
         slot_state[n][s] = SLOT_PENDING;
