@@ -216,6 +216,11 @@ were only partly sent. The host-interface block must discard partial
 sectors and reissue every read that had not completed, after ``hc_link_up``
 is high again.
 
+A command that ``hc_valid`` offers while the core is in reset is taken when
+``hc_ready`` rises. The host-interface block therefore lowers ``hc_valid``
+while ``hc_link_up`` is low, and offers only reissued commands after it
+rises.
+
 4 Back-end interface
 ====================
 
@@ -268,6 +273,8 @@ the slot is marked stale. It stays pending, and so is never reallocated,
 until its last or error beat arrives or the core is reset, because a late
 fill names only the slot and would otherwise land in the slot's next sector.
 A slot whose fill never comes stays out of use until the next core reset.
+A slot therefore times out between three and four tick periods (``TICK`` + 1
+cycles each) after its allocation.
 
 5 Latency and throughput
 ========================
@@ -347,7 +354,9 @@ Offset  Name           Type  Reset        Content
 0x068   STREAMS        RO    0            stream-table entries confirmed
 ======  =============  ====  ===========  ===============================================
 
-The window limits take effect as ``minimum <= window <= min(maximum, SLOTS)``.
+The window limits take effect as ``minimum <= window <= min(maximum, SLOTS)``,
+for stored windows as well as new ones, and the maximum wins where the
+limits cross.
 A register write that is acknowledged takes effect before the next command is
 looked up. A write that ends in ERROR because the core entered reset may or
 may not have been written, and the core reset restores the default anyway.

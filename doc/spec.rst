@@ -240,6 +240,12 @@ third edge after the event leaves the link stage beside its slice. An
 allocated entry takes the initial window one cycle after its allocation, and
 events counted in the allocation cycle are dropped.
 
+A write to ``WINDOW`` applies to the stored windows as well. Within two
+cycles after the write reaches the core, every valid entry whose window lies
+outside the new limits takes the nearer limit, with no event of its own.
+Where the minimum exceeds ``min(maximum, SLOTS)``, the window and the initial
+window are ``min(maximum, SLOTS)``.
+
 3.4 Read-ahead issuer
 ---------------------
 
