@@ -1665,7 +1665,13 @@ module bobolink_spf_tb;
             for (int i = 0; i < 3; i++) void'(push_read(errored + 48'(8 * i), 7));
             wait_quiet();
             void'(push_read(errored + 48'd24, span - 1, EXPECT_LATE));
-            wait_cycles(60);
+
+            // The read changes the stream's length, so the issuer restarts one
+            // stride on and inserts the whole window again, ending with the
+            // stripe unit above the held range. An insert that follows its
+            // sector's error fill takes a new slot, whose held request no order
+            // releases, so the orders wait for the last of these inserts.
+            wait_requested(errored + 48'(24 + span + 7), 1000);
             for (int i = 24; i < 24 + span; i++) begin
                 order_fill(errored + 48'(i), (i % 2) ? FILL_SHORT_AT : FILL_ERROR_AT, (i % 2) ? i % 31 : i % 32);
             end
