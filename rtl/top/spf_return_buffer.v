@@ -70,10 +70,19 @@ module spf_return_buffer (
 
     // The head's valid and miss flags are kept in registers of their own,
     // loaded with the state that the pointers and the incoming beat give for
-    // the next cycle, because both merges pick their source from them.
+    // the next cycle, because both merges pick their source from them. Pop
+    // comes last from the merges, so both outcomes are formed first and pop
+    // only selects.
     wire [2:0] read_next = read_ptr + {2'd0, pop};
     wire [3:0] used_next = used + {3'd0, in_valid} - {3'd0, pop};
-    wire       miss_next = (in_valid && write_ptr == read_next) ? in_miss : entry_miss[read_next];
+
+    wire [2:0] read_after = read_ptr + 3'd1;
+    wire [3:0] used_kept  = used + {3'd0, in_valid};
+    wire [3:0] used_after = used_kept - 4'd1;
+    wire       miss_kept  = (in_valid && write_ptr == read_ptr) ? in_miss : entry_miss[read_ptr];
+    wire       miss_after = (in_valid && write_ptr == read_after) ? in_miss : entry_miss[read_after];
+    wire       valid_next = pop ? (used_after != 4'd0) : (used_kept != 4'd0);
+    wire       miss_next  = pop ? miss_after : miss_kept;
 
     reg head_valid_q;
     reg head_miss_q;
@@ -89,7 +98,7 @@ module spf_return_buffer (
             write_ptr    <= write_ptr + {2'd0, in_valid};
             read_ptr     <= read_next;
             used         <= used_next;
-            head_valid_q <= (used_next != 4'd0);
+            head_valid_q <= valid_next;
             head_miss_q  <= miss_next;
         end
     end
