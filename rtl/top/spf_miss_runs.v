@@ -91,7 +91,6 @@ module spf_miss_runs (
     reg        current_valid;
     reg [63:0] current_mask;
     reg [41:0] current_base;
-    reg [38:0] current_base_next;
     reg [12:0] current_tag;
 
     wire [511:0] descriptor_mask;
@@ -148,37 +147,6 @@ module spf_miss_runs (
     wire [12:0] load_tag    = take_new ? result_tag : descriptor_tag[read_ptr*13 +: 13];
     wire        load        = take_new | dequeue;
 
-    // Upper stripe-unit bits plus one, for a run that starts in a later
-    // unit. Both candidates are summed from registers, so that the choice
-    // between them, which waits for the end of the current descriptor, is
-    // the last step.
-    wire [38:0] result_base_next;
-    wire [38:0] queued_base_next;
-    wire        result_carry;
-    wire        queued_carry;
-
-    spf_adder #(
-        .WIDTH (39)
-    ) u_result_next (
-        .a         (result_base[41:3]),
-        .b         (39'd0),
-        .carry_in  (1'b1),
-        .sum       (result_base_next),
-        .carry_out (result_carry)
-    );
-
-    spf_adder #(
-        .WIDTH (39)
-    ) u_queued_next (
-        .a         (queued_base[41:3]),
-        .b         (39'd0),
-        .carry_in  (1'b1),
-        .sum       (queued_base_next),
-        .carry_out (queued_carry)
-    );
-
-    wire [38:0] load_base_next = take_new ? result_base_next : queued_base_next;
-
     always @(posedge clk) begin
         if (reset) begin
             write_ptr <= 3'd0;
@@ -197,31 +165,75 @@ module spf_miss_runs (
 
     wire [63:0] mask = current_mask;
 
-    // lowest missed sector, one-hot
-    wire [63:0] spread_0 = {mask[62:0], 1'b0};
-    wire [63:0] spread_1 = spread_0 | {spread_0[62:0], 1'b0};
-    wire [63:0] spread_2 = spread_1 | {spread_1[61:0], 2'b0};
-    wire [63:0] spread_3 = spread_2 | {spread_2[59:0], 4'b0};
-    wire [63:0] spread_4 = spread_3 | {spread_3[55:0], 8'b0};
-    wire [63:0] spread_5 = spread_4 | {spread_4[47:0], 16'b0};
-    wire [63:0] spread_6 = spread_5 | {spread_5[31:0], 32'b0};
-    wire [63:0] first    = mask & ~spread_6;
-
-    // run[k] marks sectors that start k + 1 consecutive misses
+    // run[k] marks sectors that start k + 1 consecutive misses, each row
+    // formed from two shorter ones in at most three levels
     wire [511:0] run;
     wire [7:0]   reach_length;
     wire [63:0]  piece;
 
+    assign run[0*64 +: 64] = mask;
+    assign run[1*64 +: 64] = run[0*64 +: 64] & {1'b0, mask[63:1]};
+    assign run[2*64 +: 64] = run[1*64 +: 64] & {2'd0, mask[63:2]};
+    assign run[3*64 +: 64] = run[1*64 +: 64] & {2'd0, run[1*64+2 +: 62]};
+    assign run[4*64 +: 64] = run[3*64 +: 64] & {4'd0, mask[63:4]};
+    assign run[5*64 +: 64] = run[3*64 +: 64] & {4'd0, run[1*64+4 +: 60]};
+    assign run[6*64 +: 64] = run[3*64 +: 64] & {4'd0, run[2*64+4 +: 60]};
+    assign run[7*64 +: 64] = run[3*64 +: 64] & {4'd0, run[3*64+4 +: 60]};
+
+    // The first missed sector and the length of its run are found in two
+    // steps, first in each stripe unit of eight sectors and then in the
+    // lowest unit with a miss, which halves the depth of a search over all
+    // 64 sectors.
+    wire [7:0]  unit_miss;
+    wire [7:0]  unit_spread;
+    wire [63:0] unit_first_sector;
+    wire [63:0] first;
+    wire [63:0] unit_reach;
+
     genvar b;
     genvar k;
+    genvar u;
     generate
-        for (k = 0; k < 8; k = k + 1) begin : g_run
-            if (k == 0) begin : g_one
-                assign run[63:0] = mask;
-            end else begin : g_more
-                assign run[k*64 +: 64] = run[(k-1)*64 +: 64] & {{k{1'b0}}, mask[63:k]};
+        for (u = 0; u < 8; u = u + 1) begin : g_stripe
+            wire [7:0] spread;
+
+            spf_prefix_or #(
+                .WIDTH (8)
+            ) u_spread (
+                .bits            (mask[u*8 +: 8]),
+                .any_at_or_below (spread)
+            );
+
+            assign unit_miss[u]                = spread[7];
+            assign unit_first_sector[u*8 +: 8] = mask[u*8 +: 8] & ~{spread[6:0], 1'b0};
+
+            for (k = 0; k < 8; k = k + 1) begin : g_reach
+                assign unit_reach[u*8 + k] = |(unit_first_sector[u*8 +: 8] & run[k*64 + u*8 +: 8]);
             end
-            assign reach_length[k] = |(first & run[k*64 +: 64]);
+        end
+    endgenerate
+
+    spf_prefix_or #(
+        .WIDTH (8)
+    ) u_unit_spread (
+        .bits            (unit_miss),
+        .any_at_or_below (unit_spread)
+    );
+
+    wire [7:0] unit_first = unit_miss & ~{unit_spread[6:0], 1'b0};
+
+    generate
+        for (u = 0; u < 8; u = u + 1) begin : g_first
+            assign first[u*8 +: 8] = unit_first_sector[u*8 +: 8] & {8{unit_first[u]}};
+        end
+        for (k = 0; k < 8; k = k + 1) begin : g_run
+            wire [7:0] reach_here;
+
+            for (u = 0; u < 8; u = u + 1) begin : g_unit_reach
+                assign reach_here[u] = unit_reach[u*8 + k];
+            end
+
+            assign reach_length[k] = |(unit_first & reach_here);
         end
         for (b = 0; b < 64; b = b + 1) begin : g_piece
             wire [7:0] reach;
@@ -253,16 +265,60 @@ module spf_miss_runs (
                            reach_length[1] & ~reach_length[2] | reach_length[3] & ~reach_length[4]
                            | reach_length[5] & ~reach_length[6] | reach_length[7]};
 
-    wire [3:0]  unit_low  = {1'b0, current_base[2:0]} + {1'b0, first_index[5:3]};
-    wire [41:0] run_unit  = {unit_low[3] ? current_base_next : current_base[41:3], unit_low[2:0]};
-    wire [63:0] mask_left = mask & ~piece;
+    // Upper stripe-unit bits plus one, for a run that starts in a later
+    // unit. The sum is formed from the register while the run is found.
+    wire [38:0] base_next;
+    wire        base_carry;
+
+    spf_prefix_adder #(
+        .WIDTH (39)
+    ) u_base_next (
+        .a         (current_base[41:3]),
+        .b         (39'd0),
+        .carry_in  (1'b1),
+        .sum       (base_next),
+        .carry_out (base_carry)
+    );
+
+    // The run moves to the upper unit when its stripe unit plus the base
+    // unit reaches eight. Each unit's crossing follows from the base alone.
+    wire [7:0] unit_cross;
+
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : g_unit_cross
+            assign unit_cross[k] = ({1'b0, current_base[2:0]} + k) >= 4'd8;
+        end
+    endgenerate
+
+    wire        unit_carry = |(unit_first & unit_cross);
+    wire [2:0]  unit_low   = current_base[2:0] + first_index[5:3];
+    wire [41:0] run_unit   = {unit_carry ? base_next : current_base[41:3], unit_low};
+    wire [63:0] mask_left  = mask & ~piece;
 
     // The mask is empty after this run when it holds one run of at most
     // eight sectors. That follows from the mask alone, without waiting for
-    // the run itself, and the next descriptor's load depends on it.
-    wire [63:0] starts     = mask & ~{mask[62:0], 1'b0};
-    wire [63:0] run_nine   = run[7*64 +: 64] & {8'd0, mask[63:8]};
-    wire        last_run   = ~(|(starts & spread_6)) & ~(|run_nine);
+    // the run itself, and the next descriptor's load depends on it. A second
+    // run start is found by a tree of six levels, and nine sectors in a row
+    // from the run rows.
+    wire [63:0] starts = mask & ~{mask[62:0], 1'b0};
+
+    reg [63:0] start_any;
+    reg [63:0] start_many;
+    integer level;
+    integer j;
+    always @(*) begin
+        start_any  = starts;
+        start_many = 64'd0;
+        for (level = 1; level < 64; level = level * 2) begin
+            for (j = 0; j + level < 64; j = j + 2 * level) begin
+                start_many[j] = start_many[j] | start_many[j + level] | (start_any[j] & start_any[j + level]);
+                start_any[j]  = start_any[j] | start_any[j + level];
+            end
+        end
+    end
+
+    wire [63:0] run_nine = run[7*64 +: 64] & {8'd0, mask[63:8]};
+    wire        last_run = ~start_many[0] & ~(|run_nine);
 
     assign advance      = current_valid & (~run_valid | run_taken);
     assign current_done = advance & last_run;
@@ -279,14 +335,15 @@ module spf_miss_runs (
         end
     end
 
+    // The load, which waits for the end of the current descriptor, is the
+    // last select of the mask.
+    wire [63:0] kept_mask = advance ? mask_left : current_mask;
+
     always @(posedge clk) begin
+        current_mask <= load ? load_mask : kept_mask;
         if (load) begin
-            current_mask      <= load_mask;
-            current_base      <= load_base;
-            current_base_next <= load_base_next;
-            current_tag       <= load_tag;
-        end else if (advance) begin
-            current_mask <= mask_left;
+            current_base <= load_base;
+            current_tag  <= load_tag;
         end
     end
 
