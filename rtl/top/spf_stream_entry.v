@@ -9,10 +9,12 @@ module spf_stream_entry #(
     input  wire         reset,
     input  wire         scan_en,
 
+    // block compare, a stage ahead of the search compare
+    input  wire [32:0]  block,
+    input  wire         block_equal_new,
+    input  wire         block_next_new,
+
     // search compare
-    input  wire [32:0]  find_high,
-    input  wire [32:0]  find_high_less,
-    input  wire         find_high_nonzero,
     input  wire [11:0]  find_low,
     output reg          near_q,
     output reg          equal_q,
@@ -24,6 +26,8 @@ module spf_stream_entry #(
     input  wire         equal_now,
     input  wire [11:0]  distance_now,
     input  wire [44:0]  new_start,
+    input  wire [32:0]  new_start_more,
+    input  wire         new_start_last,
     input  wire [15:0]  new_count,
     input  wire [7:0]   window_init,
 
@@ -65,6 +69,8 @@ module spf_stream_entry #(
 );
 
     reg [44:0] start;
+    reg [32:0] start_more;
+    reg        start_last;
     reg [11:0] next_low;
 
     // ------------------------------------------------------------------------
@@ -94,8 +100,19 @@ module spf_stream_entry #(
 
     // d = S - start can only lie in 1..4095 when the 4096-sector blocks of
     // S and start are equal or adjacent, so no full-width subtract is needed.
-    wire        high_equal = (start[44:12] == find_high);
-    wire        high_next  = find_high_nonzero & (start[44:12] == find_high_less);
+    // The blocks are compared a cycle ahead, against start as it will stand
+    // in the search cycle. An update in that cycle writes start, so the
+    // table's compare against the written start is taken instead. The next
+    // block after start is stored beside it, so that both compares read
+    // registers alone, with a flag for the last block, which has none.
+    reg high_equal;
+    reg high_next;
+
+    always @(posedge clk) begin
+        high_equal <= update ? block_equal_new : (start[44:12] == block);
+        high_next  <= update ? block_next_new : ~start_last & (start_more == block);
+    end
+
     wire        low_above  = lower12(start[11:0], find_low);
     wire        low_below  = lower12(find_low, start[11:0]);
     wire        near       = valid & ((high_equal & low_above) | (high_next & low_below));
@@ -158,10 +175,12 @@ module spf_stream_entry #(
     wire [11:0] new_stride = alloc ? 12'd0 : distance_now;
 
     always @(posedge search_clk) begin
-        start    <= new_start;
-        count    <= new_count;
-        stride   <= new_stride;
-        next_low <= new_start[11:0] + new_stride;
+        start      <= new_start;
+        start_more <= new_start_more;
+        start_last <= new_start_last;
+        count      <= new_count;
+        stride     <= new_stride;
+        next_low   <= new_start[11:0] + new_stride;
     end
 
     // ------------------------------------------------------------------------

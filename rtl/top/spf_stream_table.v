@@ -145,25 +145,22 @@ module spf_stream_table (
     reg [47:0] s0_lba;
     reg [15:0] s0_count;
 
+    // The entries compare the block number from copies of their own, one
+    // for each eight entries, because the compare of stage 0 follows the
+    // fanout of the register.
+    reg [32:0] s0_block [0:3];
+
     always @(posedge clk) begin
-        s0_lba   <= find_lba;
-        s0_count <= find_count;
+        s0_lba      <= find_lba;
+        s0_count    <= find_count;
+        s0_block[0] <= find_lba[44:12];
+        s0_block[1] <= find_lba[44:12];
+        s0_block[2] <= find_lba[44:12];
+        s0_block[3] <= find_lba[44:12];
     end
 
     wire        low_carry = (s0_count > ~s0_lba[15:0]);
     wire        over      = (s0_lba[47:45] != 3'd0) | (low_carry & (&s0_lba[44:16]));
-    wire [32:0] s0_high_less;
-    wire        s0_high_borrow;
-
-    spf_adder #(
-        .WIDTH (33)
-    ) u_high_less (
-        .a         (s0_lba[44:12]),
-        .b         ({33{1'b1}}),
-        .carry_in  (1'b0),
-        .sum       (s0_high_less),
-        .carry_out (s0_high_borrow)
-    );
 
     // ------------------------------------------------------------------------
     // Search stage 1: compare in every entry
@@ -172,7 +169,6 @@ module spf_stream_table (
     reg        s1_valid;
     reg [44:0] s1_start;
     reg [15:0] s1_count;
-    reg [32:0] s1_high_less;
     reg [32:0] s1_high_more;
     reg        s1_high_below_top;
     reg        s1_near_forward;
@@ -220,27 +216,21 @@ module spf_stream_table (
         end
     end
 
-    // The decrement has no carry out only when the block number is zero.
     always @(posedge clk) begin
-        s1_start     <= s0_lba[44:0];
-        s1_count     <= s0_count;
-        s1_high_less        <= s0_high_less;
+        s1_start            <= s0_lba[44:0];
+        s1_count            <= s0_count;
         s1_high_more        <= s0_high_more;
         s1_high_below_top   <= ~s0_high_carry;
         s1_near_forward     <= near_forward;
         s1_distance_forward <= forward_diff;
     end
 
-    wire [32:0] find_high         = s1_start[44:12];
-    wire [11:0] find_low          = s1_start[11:0];
-    reg         s1_high_nonzero;
-
-    always @(posedge clk) begin
-        s1_high_nonzero <= s0_high_borrow;
-    end
+    wire [11:0] find_low = s1_start[11:0];
 
     reg        s2_valid;
     reg [44:0] s2_start;
+    reg [32:0] s2_high_more;
+    reg        s2_high_below_top;
     reg [15:0] s2_count;
     reg        s2_near_forward;
     reg [11:0] s2_distance_forward;
@@ -255,10 +245,17 @@ module spf_stream_table (
 
     always @(posedge clk) begin
         s2_start            <= s1_start;
+        s2_high_more        <= s1_high_more;
+        s2_high_below_top   <= s1_high_below_top;
         s2_count            <= s1_count;
         s2_near_forward     <= s1_near_forward;
         s2_distance_forward <= s1_distance_forward;
     end
+
+    // block compare of the command in stage 0 against the start that
+    // stage 2 writes into its entry at the end of this cycle
+    wire block_equal_new = (s2_start[44:12] == s0_lba[44:12]);
+    wire block_next_new  = s2_high_below_top & (s2_high_more == s0_lba[44:12]);
 
     // ------------------------------------------------------------------------
     // Search stage 2: choose and update the entry
@@ -269,14 +266,16 @@ module spf_stream_table (
     reg        s3_newly;
     reg        s3_predicted;
     reg [44:0] s3_start;
-    reg [11:0] s3_distance;
+    reg        s3_from_predicted;
+    reg [11:0] s3_distance_predicted;
+    reg [11:0] s3_distance_near;
     reg [15:0] s3_count;
     reg        previous_alloc;
+    reg        equal_forward;
 
     // The command now in stage 3 is the one just before. Its entry's
     // search fields are written already, its compare is forwarded.
-    wire [31:0] previous_hot  = s3_hot;
-    wire        equal_forward = s2_near_forward & ~previous_alloc & (s2_distance_forward == s3_distance);
+    wire [31:0] previous_hot = s3_hot;
 
     wire [31:0]  near_all;
     wire [31:0]  equal_all;
@@ -361,12 +360,34 @@ module spf_stream_table (
         port_pos_hot <= write_next ? update : pick_hot_next;
     end
 
+    // The next command's equal test against the entry this one takes is
+    // made against every entry's distance before the choice, and the
+    // choice then selects one result. The stride it would compare with
+    // is that distance.
+    wire [31:0] stride_match;
+    wire        stride_match_forward = (s1_distance_forward == s2_distance_forward);
+
+    generate
+        for (e = 0; e < 32; e = e + 1) begin : g_stride_match
+            assign stride_match[e] = previous_hot[e] ? stride_match_forward
+                                   : (s1_distance_forward == entry_distance[e*12 +: 12]);
+        end
+    endgenerate
+
+    wire match_predicted = |(stride_match & pick_predicted);
+    wire match_near      = |(stride_match & pick_near);
+
     always @(posedge clk) begin
-        previous_alloc <= ~has_near;
-        s3_start       <= s2_start;
-        s3_distance    <= has_predicted ? distance_predicted : distance_near;
-        s3_count       <= s2_count;
+        previous_alloc        <= ~has_near;
+        equal_forward         <= s1_near_forward & has_near & (has_predicted ? match_predicted : match_near);
+        s3_start              <= s2_start;
+        s3_from_predicted     <= has_predicted;
+        s3_distance_predicted <= distance_predicted;
+        s3_distance_near      <= distance_near;
+        s3_count              <= s2_count;
     end
+
+    wire [11:0] s3_distance = s3_from_predicted ? s3_distance_predicted : s3_distance_near;
 
     assign confirm_pulse = s3_newly;
 
@@ -742,9 +763,9 @@ module spf_stream_table (
                 .clk               (clk),
                 .reset             (reset),
                 .scan_en           (scan_en),
-                .find_high         (find_high),
-                .find_high_less    (s1_high_less),
-                .find_high_nonzero (s1_high_nonzero),
+                .block             (s0_block[e/8]),
+                .block_equal_new   (block_equal_new),
+                .block_next_new    (block_next_new),
                 .find_low          (find_low),
                 .near_q            (entry_near[e]),
                 .equal_q           (entry_equal[e]),
@@ -754,6 +775,8 @@ module spf_stream_table (
                 .equal_now         (equal_all[e]),
                 .distance_now      (distance_all[e*12 +: 12]),
                 .new_start         (s2_start),
+                .new_start_more    (s2_high_more),
+                .new_start_last    (~s2_high_below_top),
                 .new_count         (s2_count),
                 .window_init       (init_w),
                 .allocated         (s3_hot[e] & previous_alloc),
