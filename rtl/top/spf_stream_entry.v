@@ -62,13 +62,14 @@ module spf_stream_entry #(
     output reg  [45:0]  pos,
     output reg  [15:0]  offset,
     output reg  [7:0]   ahead,
-    output reg  [7:0]   window,
+    output reg  [7:0]   window_read,
     output reg  [4:0]   rank,
     input  wire         enable,
     output reg          eligible
 );
 
     reg [44:0] start;
+    reg [7:0]  window;
     reg [32:0] start_more;
     reg        start_last;
     reg [11:0] next_low;
@@ -275,10 +276,22 @@ module spf_stream_entry #(
     // taken in the allocation cycle belong to the previous stream, so they
     // are dropped then. Both limits are compared at once, and
     // the maximum wins when the limits cross.
-    wire       adjust   = adjust_q & ~allocated;
-    wire [9:0] moved    = {2'd0, window} + {addend_q[8], addend_q} + {9'd0, carry_q};
-    wire       too_low  = moved[9] | (moved[8:0] < {1'b0, lower});
-    wire       too_high = ~moved[9] & (moved[8:0] > {1'b0, upper});
+    wire       adjust = adjust_q & ~allocated;
+    wire [9:0] moved;
+    wire       moved_carry;
+
+    spf_prefix_adder #(
+        .WIDTH (10)
+    ) u_moved (
+        .a         ({2'd0, window}),
+        .b         ({addend_q[8], addend_q}),
+        .carry_in  (carry_q),
+        .sum       (moved),
+        .carry_out (moved_carry)
+    );
+
+    wire       too_low  = moved[9] | lower12({3'd0, moved[8:0]}, {4'd0, lower});
+    wire       too_high = ~moved[9] & lower12({4'd0, upper}, {3'd0, moved[8:0]});
     wire [7:0] limited  = (too_high | (too_low & lower_above)) ? upper
                         : too_low ? lower
                         : moved[7:0];
@@ -297,8 +310,11 @@ module spf_stream_entry #(
         .gated_clk   (window_clk)
     );
 
+    // The register and issuer reads take a copy, so that their long wires
+    // stay off the window's own update.
     always @(posedge window_clk) begin
-        window <= allocated ? window_init : limited;
+        window      <= allocated ? window_init : limited;
+        window_read <= allocated ? window_init : limited;
     end
 
 endmodule

@@ -97,26 +97,31 @@ module spf_stream_table (
     // Window limits
     // ------------------------------------------------------------------------
 
-    // The limits are registered once for all entries, a cycle after a
-    // register write, which is long before the write is acknowledged.
+    // The limits are registered a cycle after a register write, which is
+    // long before the write is acknowledged. Each eight entries read copies
+    // of their own, as they do the events below, because the depth
+    // controller's sums follow the fanout of these registers.
     wire [7:0] maximum        = config_window[23:16];
     wire [7:0] minimum        = config_window[15:8];
     wire [7:0] initial_window = config_window[7:0];
     wire [7:0] upper_now      = (maximum < SLOTS) ? maximum : SLOTS;
     wire [7:0] init_low       = (initial_window < minimum) ? minimum : initial_window;
 
-    reg [7:0] step;
-    reg [7:0] lower;
-    reg [7:0] upper;
-    reg [7:0] init_w;
-    reg       lower_above;
+    reg [7:0] step        [0:3];
+    reg [7:0] lower       [0:3];
+    reg [7:0] upper       [0:3];
+    reg [7:0] init_w      [0:3];
+    reg [3:0] lower_above;
 
+    integer group;
     always @(posedge clk) begin
-        step        <= config_window[31:24];
-        lower       <= minimum;
-        upper       <= upper_now;
-        init_w      <= (init_low > upper_now) ? upper_now : init_low;
-        lower_above <= (minimum > upper_now);
+        for (group = 0; group < 4; group = group + 1) begin
+            step[group]        <= config_window[31:24];
+            lower[group]       <= minimum;
+            upper[group]       <= upper_now;
+            init_w[group]      <= (init_low > upper_now) ? upper_now : init_low;
+            lower_above[group] <= (minimum > upper_now);
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -730,8 +735,8 @@ module spf_stream_table (
     // The events are registered once more here, decoded, so that the
     // depth controller acts a cycle after the link stage.
     reg [255:0] event_hot;
-    reg [7:0]   event_kind;
-    reg [15:0]  event_gen;
+    reg [7:0]   event_kind [0:3];
+    reg [15:0]  event_gen  [0:3];
 
     genvar k;
     generate
@@ -747,8 +752,10 @@ module spf_stream_table (
     endgenerate
 
     always @(posedge clk) begin
-        event_kind <= ev_kind;
-        event_gen  <= ev_gen;
+        for (group = 0; group < 4; group = group + 1) begin
+            event_kind[group] <= ev_kind;
+            event_gen[group]  <= ev_gen;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -778,7 +785,7 @@ module spf_stream_table (
                 .new_start_more    (s2_high_more),
                 .new_start_last    (~s2_high_below_top),
                 .new_count         (s2_count),
-                .window_init       (init_w),
+                .window_init       (init_w[e/8]),
                 .allocated         (s3_hot[e] & previous_alloc),
                 .touch_valid       (s3_valid),
                 .touched           (s3_hot[e]),
@@ -791,12 +798,12 @@ module spf_stream_table (
                                       event_hot[5*32+e], event_hot[4*32+e],
                                       event_hot[3*32+e], event_hot[2*32+e],
                                       event_hot[1*32+e], event_hot[0*32+e]}),
-                .ev_kind           (event_kind),
-                .ev_gen            (event_gen),
-                .step              (step),
-                .lower             (lower),
-                .upper             (upper),
-                .lower_above       (lower_above),
+                .ev_kind           (event_kind[e/8]),
+                .ev_gen            (event_gen[e/8]),
+                .step              (step[e/8]),
+                .lower             (lower[e/8]),
+                .upper             (upper[e/8]),
+                .lower_above       (lower_above[e/8]),
                 .valid             (entry_valid[e]),
                 .confirmed         (entry_confirmed[e]),
                 .gen               (entry_gen[e*2 +: 2]),
@@ -805,7 +812,7 @@ module spf_stream_table (
                 .pos               (entry_pos[e*46 +: 46]),
                 .offset            (entry_offset[e*16 +: 16]),
                 .ahead             (entry_ahead[e*8 +: 8]),
-                .window            (entry_window[e*8 +: 8]),
+                .window_read       (entry_window[e*8 +: 8]),
                 .rank              (entry_rank[e*5 +: 5]),
                 .enable            (config_enable),
                 .eligible          (entry_eligible[e])
