@@ -320,7 +320,7 @@ module spf_stream_table (
 
     wire [31:0] update = {32{s2_valid}} & chosen;
     reg  [31:0] pick_hot;
-    reg  [31:0] port_hot;
+    reg  [31:0] port_hot [0:1];
     wire        write_next;
     wire [31:0] pick_hot_next;
 
@@ -356,13 +356,17 @@ module spf_stream_table (
 
     assign write_next = s2_valid & (newly | has_predicted);
 
-    // The position field takes a select of its own, because the compare
-    // that follows its read shares the cycle with the fanout of the select.
-    reg [31:0] port_pos_hot;
+    // The position field takes selects of its own, one for each quarter of
+    // its bits, because the compare that follows its read shares the cycle
+    // with the fanout of the select.
+    reg [31:0] port_pos_hot [0:3];
 
     always @(posedge clk) begin
-        port_hot     <= write_next ? update : pick_hot_next;
-        port_pos_hot <= write_next ? update : pick_hot_next;
+        port_hot[0] <= write_next ? update : pick_hot_next;
+        port_hot[1] <= write_next ? update : pick_hot_next;
+        for (group = 0; group < 4; group = group + 1) begin
+            port_pos_hot[group] <= write_next ? update : pick_hot_next;
+        end
     end
 
     // The next command's equal test against the entry this one takes is
@@ -422,9 +426,10 @@ module spf_stream_table (
         port_offset = 16'd0;
         port_ahead  = 8'd0;
         for (i = 0; i < 32; i = i + 1) begin
-            port_pos    = port_pos    | (entry_pos[i*46 +: 46]    & {46{port_pos_hot[i]}});
-            port_offset = port_offset | (entry_offset[i*16 +: 16] & {16{port_hot[i]}});
-            port_ahead  = port_ahead  | (entry_ahead[i*8 +: 8]    & {8{port_hot[i]}});
+            port_pos    = port_pos    | (entry_pos[i*46 +: 46]    & {{10{port_pos_hot[3][i]}}, {12{port_pos_hot[2][i]}},
+                                                                     {12{port_pos_hot[1][i]}}, {12{port_pos_hot[0][i]}}});
+            port_offset = port_offset | (entry_offset[i*16 +: 16] & {16{port_hot[0][i]}});
+            port_ahead  = port_ahead  | (entry_ahead[i*8 +: 8]    & {8{port_hot[1][i]}});
         end
     end
 
@@ -486,8 +491,24 @@ module spf_stream_table (
     wire target_caught = at_or_below(c4_target, {1'b0, s3_start});
     wire pos_caught    = at_or_below(c4_pos, {1'b0, s3_start});
 
-    // issued-ahead count less min(ahead, L), also precomputed
-    wire [7:0] read_cut    = (s3_length >= {9'd0, port_ahead}) ? 8'd0 : port_ahead - s3_length[7:0];
+    // Issued-ahead count less min(ahead, L), also precomputed. The read
+    // arrives late, so its difference is formed by a prefix adder and kept
+    // where it did not borrow.
+    wire [8:0] read_less;
+    wire       read_less_carry;
+
+    spf_prefix_adder #(
+        .WIDTH (9)
+    ) u_read_less (
+        .a         ({1'b0, port_ahead}),
+        .b         (~{1'b0, s3_length[7:0]}),
+        .carry_in  (1'b1),
+        .sum       (read_less),
+        .carry_out (read_less_carry)
+    );
+
+    wire       short_length = (s3_length[16:8] == 9'd0);
+    wire [7:0] read_cut     = {8{short_length & ~read_less[8]}} & read_less[7:0];
     wire [7:0] forward_cut = (s3_length >= {9'd0, c4_ahead_cut}) ? 8'd0 : c4_ahead_cut - s3_length[7:0];
 
     always @(posedge clk) begin
@@ -529,7 +550,7 @@ module spf_stream_table (
     reg [7:0]  pick_ahead;
     reg [7:0]  pick_window;
     reg [15:0] pick_count;
-    reg [16:0] pick_delta;
+    reg [11:0] pick_stride;
     reg [1:0]  pick_gen;
     reg [4:0]  pick_index;
     reg [45:0] candidate_pos_next;
@@ -566,42 +587,36 @@ module spf_stream_table (
         end
     end
 
-    // Stride less offset, the step from the position to the next command.
+    // Stride less offset is the step from the position to the next command.
     // A command can shorten the count below the offset already reached, so
-    // the step counts back from the position, not from the count.
-    wire [16:0] read_delta;
-    wire        delta_carry;
+    // the step counts back from the position, not from the count. The read
+    // cycle only registers stride and offset, and the step is added here as
+    // a third row of the low sum: pos + stride + ~offset + 1 over 19 bits.
+    // Its two top bits then tell whether the upper 29 bits of the position
+    // stay, rise by one or fall by one, all three formed from registers.
+    wire [18:0] low_row_pos    = {2'b00, pick_pos[16:0]};
+    wire [18:0] low_row_stride = {7'd0, pick_stride};
+    wire [18:0] low_row_offset = {3'b111, ~pick_offset};
+    wire [18:0] low_save_sum   = low_row_pos ^ low_row_stride ^ low_row_offset;
+    wire [18:0] low_save_carry = (low_row_pos & low_row_stride) | (low_row_pos & low_row_offset)
+                               | (low_row_stride & low_row_offset);
+    wire [18:0] after_low;
+    wire        low_carry_out;
 
-    spf_adder #(
-        .WIDTH (17)
-    ) u_delta (
-        .a         ({5'd0, read_stride}),
-        .b         (~{1'b0, port_offset}),
+    spf_prefix_adder #(
+        .WIDTH (19)
+    ) u_after_low (
+        .a         (low_save_sum),
+        .b         ({low_save_carry[17:0], 1'b0}),
         .carry_in  (1'b1),
-        .sum       (read_delta),
-        .carry_out (delta_carry)
+        .sum       (after_low),
+        .carry_out (low_carry_out)
     );
 
-    // The step to the next command is a signed 17-bit delta, so the upper
-    // 29 bits of the new position are the old ones, one more or one less.
-    // All three are formed from registers beside the low sum, whose carry
-    // and the delta's sign then pick one.
-    wire [16:0] after_low;
-    wire        low_carry_out;
     wire [28:0] upper_more;
     wire [28:0] upper_less;
     wire        more_carry;
     wire        less_carry;
-
-    spf_adder #(
-        .WIDTH (17)
-    ) u_after_low (
-        .a         (pick_pos[16:0]),
-        .b         (pick_delta),
-        .carry_in  (1'b0),
-        .sum       (after_low),
-        .carry_out (low_carry_out)
-    );
 
     spf_adder #(
         .WIDTH (29)
@@ -623,11 +638,10 @@ module spf_stream_table (
         .carry_out (less_carry)
     );
 
-    wire        delta_negative = pick_delta[16];
-    wire [28:0] after_upper    = (low_carry_out & ~delta_negative) ? upper_more
-                               : (~low_carry_out & delta_negative) ? upper_less
-                               : pick_pos[45:17];
-    wire [45:0] pick_after     = {after_upper, after_low};
+    wire [28:0] after_upper = after_low[18] ? upper_less
+                            : after_low[17] ? upper_more
+                            : pick_pos[45:17];
+    wire [45:0] pick_after  = {after_upper, after_low[16:0]};
 
     wire [45:0] pick_step;
     wire        step_carry;
@@ -710,7 +724,7 @@ module spf_stream_table (
             pick_ahead  <= port_ahead;
             pick_window <= read_window;
             pick_count  <= read_count;
-            pick_delta  <= read_delta;
+            pick_stride <= read_stride;
             pick_gen    <= read_gen;
             pick_index  <= read_index;
         end
