@@ -97,26 +97,31 @@ module spf_stream_table (
     // Window limits
     // ------------------------------------------------------------------------
 
-    // The limits are registered once for all entries, a cycle after a
-    // register write, which is long before the write is acknowledged.
+    // The limits are registered a cycle after a register write, which is
+    // long before the write is acknowledged. Each eight entries read copies
+    // of their own, as they do the events below, because the depth
+    // controller's sums follow the fanout of these registers.
     wire [7:0] maximum        = config_window[23:16];
     wire [7:0] minimum        = config_window[15:8];
     wire [7:0] initial_window = config_window[7:0];
     wire [7:0] upper_now      = (maximum < SLOTS) ? maximum : SLOTS;
     wire [7:0] init_low       = (initial_window < minimum) ? minimum : initial_window;
 
-    reg [7:0] step;
-    reg [7:0] lower;
-    reg [7:0] upper;
-    reg [7:0] init_w;
-    reg       lower_above;
+    reg [7:0] step        [0:3];
+    reg [7:0] lower       [0:3];
+    reg [7:0] upper       [0:3];
+    reg [7:0] init_w      [0:3];
+    reg [3:0] lower_above;
 
+    integer group;
     always @(posedge clk) begin
-        step        <= config_window[31:24];
-        lower       <= minimum;
-        upper       <= upper_now;
-        init_w      <= (init_low > upper_now) ? upper_now : init_low;
-        lower_above <= (minimum > upper_now);
+        for (group = 0; group < 4; group = group + 1) begin
+            step[group]        <= config_window[31:24];
+            lower[group]       <= minimum;
+            upper[group]       <= upper_now;
+            init_w[group]      <= (init_low > upper_now) ? upper_now : init_low;
+            lower_above[group] <= (minimum > upper_now);
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -145,25 +150,22 @@ module spf_stream_table (
     reg [47:0] s0_lba;
     reg [15:0] s0_count;
 
+    // The entries compare the block number from copies of their own, one
+    // for each eight entries, because the compare of stage 0 follows the
+    // fanout of the register.
+    reg [32:0] s0_block [0:3];
+
     always @(posedge clk) begin
-        s0_lba   <= find_lba;
-        s0_count <= find_count;
+        s0_lba      <= find_lba;
+        s0_count    <= find_count;
+        s0_block[0] <= find_lba[44:12];
+        s0_block[1] <= find_lba[44:12];
+        s0_block[2] <= find_lba[44:12];
+        s0_block[3] <= find_lba[44:12];
     end
 
     wire        low_carry = (s0_count > ~s0_lba[15:0]);
     wire        over      = (s0_lba[47:45] != 3'd0) | (low_carry & (&s0_lba[44:16]));
-    wire [32:0] s0_high_less;
-    wire        s0_high_borrow;
-
-    spf_adder #(
-        .WIDTH (33)
-    ) u_high_less (
-        .a         (s0_lba[44:12]),
-        .b         ({33{1'b1}}),
-        .carry_in  (1'b0),
-        .sum       (s0_high_less),
-        .carry_out (s0_high_borrow)
-    );
 
     // ------------------------------------------------------------------------
     // Search stage 1: compare in every entry
@@ -172,7 +174,6 @@ module spf_stream_table (
     reg        s1_valid;
     reg [44:0] s1_start;
     reg [15:0] s1_count;
-    reg [32:0] s1_high_less;
     reg [32:0] s1_high_more;
     reg        s1_high_below_top;
     reg        s1_near_forward;
@@ -220,27 +221,21 @@ module spf_stream_table (
         end
     end
 
-    // The decrement has no carry out only when the block number is zero.
     always @(posedge clk) begin
-        s1_start     <= s0_lba[44:0];
-        s1_count     <= s0_count;
-        s1_high_less        <= s0_high_less;
+        s1_start            <= s0_lba[44:0];
+        s1_count            <= s0_count;
         s1_high_more        <= s0_high_more;
         s1_high_below_top   <= ~s0_high_carry;
         s1_near_forward     <= near_forward;
         s1_distance_forward <= forward_diff;
     end
 
-    wire [32:0] find_high         = s1_start[44:12];
-    wire [11:0] find_low          = s1_start[11:0];
-    reg         s1_high_nonzero;
-
-    always @(posedge clk) begin
-        s1_high_nonzero <= s0_high_borrow;
-    end
+    wire [11:0] find_low = s1_start[11:0];
 
     reg        s2_valid;
     reg [44:0] s2_start;
+    reg [32:0] s2_high_more;
+    reg        s2_high_below_top;
     reg [15:0] s2_count;
     reg        s2_near_forward;
     reg [11:0] s2_distance_forward;
@@ -255,10 +250,17 @@ module spf_stream_table (
 
     always @(posedge clk) begin
         s2_start            <= s1_start;
+        s2_high_more        <= s1_high_more;
+        s2_high_below_top   <= s1_high_below_top;
         s2_count            <= s1_count;
         s2_near_forward     <= s1_near_forward;
         s2_distance_forward <= s1_distance_forward;
     end
+
+    // block compare of the command in stage 0 against the start that
+    // stage 2 writes into its entry at the end of this cycle
+    wire block_equal_new = (s2_start[44:12] == s0_lba[44:12]);
+    wire block_next_new  = s2_high_below_top & (s2_high_more == s0_lba[44:12]);
 
     // ------------------------------------------------------------------------
     // Search stage 2: choose and update the entry
@@ -269,14 +271,16 @@ module spf_stream_table (
     reg        s3_newly;
     reg        s3_predicted;
     reg [44:0] s3_start;
-    reg [11:0] s3_distance;
+    reg        s3_from_predicted;
+    reg [11:0] s3_distance_predicted;
+    reg [11:0] s3_distance_near;
     reg [15:0] s3_count;
     reg        previous_alloc;
+    reg        equal_forward;
 
     // The command now in stage 3 is the one just before. Its entry's
     // search fields are written already, its compare is forwarded.
-    wire [31:0] previous_hot  = s3_hot;
-    wire        equal_forward = s2_near_forward & ~previous_alloc & (s2_distance_forward == s3_distance);
+    wire [31:0] previous_hot = s3_hot;
 
     wire [31:0]  near_all;
     wire [31:0]  equal_all;
@@ -316,7 +320,7 @@ module spf_stream_table (
 
     wire [31:0] update = {32{s2_valid}} & chosen;
     reg  [31:0] pick_hot;
-    reg  [31:0] port_hot;
+    reg  [31:0] port_hot [0:1];
     wire        write_next;
     wire [31:0] pick_hot_next;
 
@@ -366,21 +370,47 @@ module spf_stream_table (
 
     assign write_next = s2_valid & (newly | has_predicted);
 
-    // The position field takes a select of its own, because the compare
-    // that follows its read shares the cycle with the fanout of the select.
-    reg [31:0] port_pos_hot;
+    // The position field takes selects of its own, one for each quarter of
+    // its bits, because the compare that follows its read shares the cycle
+    // with the fanout of the select.
+    reg [31:0] port_pos_hot [0:3];
 
     always @(posedge clk) begin
-        port_hot     <= write_next ? update : pick_hot_next;
-        port_pos_hot <= write_next ? update : pick_hot_next;
+        port_hot[0] <= write_next ? update : pick_hot_next;
+        port_hot[1] <= write_next ? update : pick_hot_next;
+        for (group = 0; group < 4; group = group + 1) begin
+            port_pos_hot[group] <= write_next ? update : pick_hot_next;
+        end
     end
 
+    // The next command's equal test against the entry this one takes is
+    // made against every entry's distance before the choice, and the
+    // choice then selects one result. The stride it would compare with
+    // is that distance.
+    wire [31:0] stride_match;
+    wire        stride_match_forward = (s1_distance_forward == s2_distance_forward);
+
+    generate
+        for (e = 0; e < 32; e = e + 1) begin : g_stride_match
+            assign stride_match[e] = previous_hot[e] ? stride_match_forward
+                                   : (s1_distance_forward == entry_distance[e*12 +: 12]);
+        end
+    endgenerate
+
+    wire match_predicted = |(stride_match & pick_predicted);
+    wire match_near      = |(stride_match & pick_near);
+
     always @(posedge clk) begin
-        previous_alloc <= ~has_near;
-        s3_start       <= s2_start;
-        s3_distance    <= has_predicted ? distance_predicted : distance_near;
-        s3_count       <= s2_count;
+        previous_alloc        <= ~has_near;
+        equal_forward         <= s1_near_forward & has_near & (has_predicted ? match_predicted : match_near);
+        s3_start              <= s2_start;
+        s3_from_predicted     <= has_predicted;
+        s3_distance_predicted <= distance_predicted;
+        s3_distance_near      <= distance_near;
+        s3_count              <= s2_count;
     end
+
+    wire [11:0] s3_distance = s3_from_predicted ? s3_distance_predicted : s3_distance_near;
 
     assign confirm_pulse = s3_newly;
 
@@ -410,9 +440,10 @@ module spf_stream_table (
         port_offset = 16'd0;
         port_ahead  = 8'd0;
         for (i = 0; i < 32; i = i + 1) begin
-            port_pos    = port_pos    | (entry_pos[i*46 +: 46]    & {46{port_pos_hot[i]}});
-            port_offset = port_offset | (entry_offset[i*16 +: 16] & {16{port_hot[i]}});
-            port_ahead  = port_ahead  | (entry_ahead[i*8 +: 8]    & {8{port_hot[i]}});
+            port_pos    = port_pos    | (entry_pos[i*46 +: 46]    & {{10{port_pos_hot[3][i]}}, {12{port_pos_hot[2][i]}},
+                                                                     {12{port_pos_hot[1][i]}}, {12{port_pos_hot[0][i]}}});
+            port_offset = port_offset | (entry_offset[i*16 +: 16] & {16{port_hot[0][i]}});
+            port_ahead  = port_ahead  | (entry_ahead[i*8 +: 8]    & {8{port_hot[1][i]}});
         end
     end
 
@@ -479,8 +510,24 @@ module spf_stream_table (
     // and the issuer would carry them over to commands of the new one.
     wire length_changed = (s3_count != s3_prior_count);
 
-    // issued-ahead count less min(ahead, L), also precomputed
-    wire [7:0] read_cut    = (s3_length >= {9'd0, port_ahead}) ? 8'd0 : port_ahead - s3_length[7:0];
+    // Issued-ahead count less min(ahead, L), also precomputed. The read
+    // arrives late, so its difference is formed by a prefix adder and kept
+    // where it did not borrow.
+    wire [8:0] read_less;
+    wire       read_less_carry;
+
+    spf_prefix_adder #(
+        .WIDTH (9)
+    ) u_read_less (
+        .a         ({1'b0, port_ahead}),
+        .b         (~{1'b0, s3_length[7:0]}),
+        .carry_in  (1'b1),
+        .sum       (read_less),
+        .carry_out (read_less_carry)
+    );
+
+    wire       short_length = (s3_length[16:8] == 9'd0);
+    wire [7:0] read_cut     = {8{short_length & ~read_less[8]}} & read_less[7:0];
     wire [7:0] forward_cut = (s3_length >= {9'd0, c4_ahead_cut}) ? 8'd0 : c4_ahead_cut - s3_length[7:0];
 
     always @(posedge clk) begin
@@ -522,7 +569,7 @@ module spf_stream_table (
     reg [7:0]  pick_ahead;
     reg [7:0]  pick_window;
     reg [15:0] pick_count;
-    reg [16:0] pick_delta;
+    reg [11:0] pick_stride;
     reg [1:0]  pick_gen;
     reg [4:0]  pick_index;
     reg [45:0] candidate_pos_next;
@@ -559,42 +606,36 @@ module spf_stream_table (
         end
     end
 
-    // Stride less offset, the step from the position to the next command.
+    // Stride less offset is the step from the position to the next command.
     // A command can shorten the count below the offset already reached, so
-    // the step counts back from the position, not from the count.
-    wire [16:0] read_delta;
-    wire        delta_carry;
+    // the step counts back from the position, not from the count. The read
+    // cycle only registers stride and offset, and the step is added here as
+    // a third row of the low sum: pos + stride + ~offset + 1 over 19 bits.
+    // Its two top bits then tell whether the upper 29 bits of the position
+    // stay, rise by one or fall by one, all three formed from registers.
+    wire [18:0] low_row_pos    = {2'b00, pick_pos[16:0]};
+    wire [18:0] low_row_stride = {7'd0, pick_stride};
+    wire [18:0] low_row_offset = {3'b111, ~pick_offset};
+    wire [18:0] low_save_sum   = low_row_pos ^ low_row_stride ^ low_row_offset;
+    wire [18:0] low_save_carry = (low_row_pos & low_row_stride) | (low_row_pos & low_row_offset)
+                               | (low_row_stride & low_row_offset);
+    wire [18:0] after_low;
+    wire        low_carry_out;
 
-    spf_adder #(
-        .WIDTH (17)
-    ) u_delta (
-        .a         ({5'd0, read_stride}),
-        .b         (~{1'b0, port_offset}),
+    spf_prefix_adder #(
+        .WIDTH (19)
+    ) u_after_low (
+        .a         (low_save_sum),
+        .b         ({low_save_carry[17:0], 1'b0}),
         .carry_in  (1'b1),
-        .sum       (read_delta),
-        .carry_out (delta_carry)
+        .sum       (after_low),
+        .carry_out (low_carry_out)
     );
 
-    // The step to the next command is a signed 17-bit delta, so the upper
-    // 29 bits of the new position are the old ones, one more or one less.
-    // All three are formed from registers beside the low sum, whose carry
-    // and the delta's sign then pick one.
-    wire [16:0] after_low;
-    wire        low_carry_out;
     wire [28:0] upper_more;
     wire [28:0] upper_less;
     wire        more_carry;
     wire        less_carry;
-
-    spf_adder #(
-        .WIDTH (17)
-    ) u_after_low (
-        .a         (pick_pos[16:0]),
-        .b         (pick_delta),
-        .carry_in  (1'b0),
-        .sum       (after_low),
-        .carry_out (low_carry_out)
-    );
 
     spf_adder #(
         .WIDTH (29)
@@ -616,11 +657,10 @@ module spf_stream_table (
         .carry_out (less_carry)
     );
 
-    wire        delta_negative = pick_delta[16];
-    wire [28:0] after_upper    = (low_carry_out & ~delta_negative) ? upper_more
-                               : (~low_carry_out & delta_negative) ? upper_less
-                               : pick_pos[45:17];
-    wire [45:0] pick_after     = {after_upper, after_low};
+    wire [28:0] after_upper = after_low[18] ? upper_less
+                            : after_low[17] ? upper_more
+                            : pick_pos[45:17];
+    wire [45:0] pick_after  = {after_upper, after_low[16:0]};
 
     wire [45:0] pick_step;
     wire        step_carry;
@@ -703,7 +743,7 @@ module spf_stream_table (
             pick_ahead  <= port_ahead;
             pick_window <= read_window;
             pick_count  <= read_count;
-            pick_delta  <= read_delta;
+            pick_stride <= read_stride;
             pick_gen    <= read_gen;
             pick_index  <= read_index;
         end
@@ -728,8 +768,8 @@ module spf_stream_table (
     // The events are registered once more here, decoded, so that the
     // depth controller acts a cycle after the link stage.
     reg [255:0] event_hot;
-    reg [7:0]   event_kind;
-    reg [15:0]  event_gen;
+    reg [7:0]   event_kind [0:3];
+    reg [15:0]  event_gen  [0:3];
 
     genvar k;
     generate
@@ -745,8 +785,10 @@ module spf_stream_table (
     endgenerate
 
     always @(posedge clk) begin
-        event_kind <= ev_kind;
-        event_gen  <= ev_gen;
+        for (group = 0; group < 4; group = group + 1) begin
+            event_kind[group] <= ev_kind;
+            event_gen[group]  <= ev_gen;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -761,9 +803,9 @@ module spf_stream_table (
                 .clk               (clk),
                 .reset             (reset),
                 .scan_en           (scan_en),
-                .find_high         (find_high),
-                .find_high_less    (s1_high_less),
-                .find_high_nonzero (s1_high_nonzero),
+                .block             (s0_block[e/8]),
+                .block_equal_new   (block_equal_new),
+                .block_next_new    (block_next_new),
                 .find_low          (find_low),
                 .near_q            (entry_near[e]),
                 .equal_q           (entry_equal[e]),
@@ -773,8 +815,10 @@ module spf_stream_table (
                 .equal_now         (equal_all[e]),
                 .distance_now      (distance_all[e*12 +: 12]),
                 .new_start         (s2_start),
+                .new_start_more    (s2_high_more),
+                .new_start_last    (~s2_high_below_top),
                 .new_count         (s2_count),
-                .window_init       (init_w),
+                .window_init       (init_w[e/8]),
                 .allocated         (s3_hot[e] & previous_alloc),
                 .touch_valid       (s3_valid),
                 .touched           (s3_hot[e]),
@@ -787,12 +831,12 @@ module spf_stream_table (
                                       event_hot[5*32+e], event_hot[4*32+e],
                                       event_hot[3*32+e], event_hot[2*32+e],
                                       event_hot[1*32+e], event_hot[0*32+e]}),
-                .ev_kind           (event_kind),
-                .ev_gen            (event_gen),
-                .step              (step),
-                .lower             (lower),
-                .upper             (upper),
-                .lower_above       (lower_above),
+                .ev_kind           (event_kind[e/8]),
+                .ev_gen            (event_gen[e/8]),
+                .step              (step[e/8]),
+                .lower             (lower[e/8]),
+                .upper             (upper[e/8]),
+                .lower_above       (lower_above[e/8]),
                 .valid             (entry_valid[e]),
                 .confirmed         (entry_confirmed[e]),
                 .gen               (entry_gen[e*2 +: 2]),
@@ -801,7 +845,7 @@ module spf_stream_table (
                 .pos               (entry_pos[e*46 +: 46]),
                 .offset            (entry_offset[e*16 +: 16]),
                 .ahead             (entry_ahead[e*8 +: 8]),
-                .window            (entry_window[e*8 +: 8]),
+                .window_read       (entry_window[e*8 +: 8]),
                 .rank              (entry_rank[e*5 +: 5]),
                 .enable            (config_enable),
                 .eligible          (entry_eligible[e])
