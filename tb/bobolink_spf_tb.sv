@@ -1555,8 +1555,14 @@ module bobolink_spf_tb;
             start_run(0);
             reg_write(REG_WINDOW, 32'h0830_0430);
 
+            // Every back end refuses requests while stream B's first read-ahead
+            // is inserted, so that each slice holds a request on ra_ with more
+            // slots waiting behind it, and the request must not change.
             stream_b = 48'h0000_0300_0000;
+            for (int n = 0; n < 8; n++) ready_percent[n] = 0;
             for (int i = 0; i < 16; i++) void'(push_read(stream_b + 48'(8 * i), 7));
+            wait_cycles(300);
+            for (int n = 0; n < 8; n++) ready_percent[n] = 100;
             wait_quiet();
 
             // stream A's read-ahead waits on a fill that is held back
