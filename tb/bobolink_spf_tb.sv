@@ -1589,7 +1589,7 @@ module bobolink_spf_tb;
             finish_run(0);
         endtask
 
-        task automatic test_queued_reads();
+        task automatic test_queued_reads(int slice);
             logic [47:0] start;
             logic [47:0] target;
             logic [47:0] other;
@@ -1601,11 +1601,13 @@ module bobolink_spf_tb;
             // cold reads take entries 0 to 3, so that the streams below have bit 2 set
             for (int i = 0; i < 4; i++) void'(push_read(48'h0000_3000_0000 + 48'(i) * 48'h100_0000, 0));
 
-            // a stride of one stripe row keeps every insert in slice 0 and fills it
-            start = 48'h0000_0600_0000;
+            // a stride of one stripe row keeps every insert in one slice and fills it
+            start = 48'h0000_0600_0000 + 48'(8 * slice);
             for (int i = 0; i < 3; i++) void'(push_read(start + 48'(64 * i), 7));
             wait_quiet();
-            if (valid_sector(0, start, start + 48'h1000) == '1) fail("slice 0 holds no read-ahead sectors");
+            if (valid_sector(slice, start, start + 48'h1000) == '1) begin
+                fail($sformatf("slice %0d holds no read-ahead sectors", slice));
+            end
 
             check_queued = 1;
             check_duplicates = 1;
@@ -1627,11 +1629,11 @@ module bobolink_spf_tb;
             wait_commands();
             wait_quiet();
 
-            // A second stream in slice 0 takes every slot. Its inserts evict
-            // unread sectors, and each unused eviction lowers the window of the
-            // entry that inserted the slot, down to a minimum of 0.
+            // A second stream in the same slice takes every slot. Its inserts
+            // evict unread sectors, and each unused eviction lowers the window
+            // of the entry that inserted the slot, down to a minimum of 0.
             reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd0, 8'd64});
-            other = 48'h0000_0680_0000;
+            other = 48'h0000_0680_0000 + 48'(8 * slice);
             for (int i = 0; i < 3; i++) void'(push_read(other + 48'(64 * i), 7));
             wait_quiet();
             if (unused_evicted.size() == 0) fail("the second stream evicted no unused slot");
@@ -2256,7 +2258,11 @@ module bobolink_spf_tb;
             "workload":     runs.test_workload();
             "random":       runs.test_random(seed);
             "slow_fill":    runs.test_slow_fill();
-            "queued_reads": runs.test_queued_reads();
+            "queued_reads": begin
+                runs.test_queued_reads(0);
+                runs.test_queued_reads(1);
+                runs.test_queued_reads(2);
+            end
             "fill_timeout": runs.test_fill_timeout();
             "streams33":    runs.test_streams33();
             "edges":        runs.test_edges();
