@@ -266,31 +266,49 @@ definition, section 4.
 9 Open points
 =============
 
-The points below are open in the runs so far and in the list of pending
-sign-off items.
+The points below are open after the runs recorded in ``runs/``. The list of
+pending sign-off items is empty, because no whole sign-off run has been made
+yet.
 
-* The list of pending sign-off items holds no entry yet.
-* The slice has been placed only at ``SLOTS`` = 48, on a netlist synthesized
-  into a scratch folder (run ``slice_place``). Setup was missed by 188 to
-  216 ps on the lookup paths, hold by 0.07 ps after global route, and global
-  route left an overflow of 106. The slice clock reached its registers at 284
-  to 315 ps, against the 200 ps planned inside a slice.
-* The top has been placed only on stand-ins of the slice and of its own
-  netlist (run ``top_place_standin``). Its figures (WNS of -536.5 ps after
-  the clock tree, hold of -72.6 ps, clock latency of up to 397 ps and an IR drop
-  of 1.45% on ``VDD`` and 1.93% on ``VSS`` at an assumed 60 mW a slice) do
-  not describe the design. Its early sign-off failed on the stand-in.
-* Global routing of the stand-in top left its tightest gcell at 144% of what
-  detailed routing can fill, at the foot of the band beside the notch. The
-  band and the channel between ``u_slice5`` and ``u_slice6`` must be judged
-  again on the real links.
-* The top's power grid also writes supply pins on M1, M2, M6, M7 and M8 where
-  its straps reach the die edge, although only M9 is asked for.
-* The top has 58,247 cells at ``SLOTS`` = 64, 67% above the 35,000 planned,
-  with 10,700 registers in the return unit and 7,093 in the stream table
-  (run ``synth_top_slots64``). The synthesis estimate of the top misses
-  851 ps by 14 ps.
-* Equivalence of the netlists to the RTL was proved at ``SLOTS`` = 48 only,
-  and the testbench has not been run on any netlist.
-* Detailed routing, extraction, DRC, LVS, the IR-drop check and sign-off
-  timing have not been run at either level.
+* Top placed timing: TOPTIMING
+* The slice's global route overflows by 1,035 tracks (1.5% of the die over
+  capacity, at the upper right corner beside the last memory), and setup on
+  its wires reads -90.5 ps, because that stage repairs nothing (run
+  ``slice_place_64``). Detailed routing has not run at either level, so
+  there is no GDS, SPEF, routed netlist or whole sign-off run yet.
+* Clock trees: the slice's tree reaches its registers at a mean of 371.9 ps,
+  against the 200 ps planned inside a slice, and a trial tree at the top
+  reached top registers at up to 746 ps against the flat limit of 650 ps.
+  Flat insertion and skew have not been measured.
+* The hit latency is 10 cycles, the limit, with no margin, because the
+  slice's result stage took the plan's spare cycle.
+* The top has 62,363 cells, 78% above the plan's 35,000: the return buffers
+  and the stream table are register arrays that the plan did not count in
+  full (runs/synthesis.rst).
+* The link stages of the far slices stand up to about 440 um from them, not
+  within the plan's 150 um: placing them in regions beside their slices made
+  the top side of the links fail by up to 924 ps.
+* The slice's back-end outputs are budgeted at a 4 fF load, while the route of
+  ``be7`` over ``u_slice6`` is about 36 fF. The slice constraints give
+  ``rst_n`` 326 ps inside the slice after 425.5 ps to reach the pin, while
+  the top times the same path against a 401 ps output budget, so the two
+  budgets do not add up yet.
+* IR drop: the router's estimate at default activity reads 1.15% for the
+  slice against its limit of 0.75%, and the top grid's own estimate reads
+  1.28% with 60 mW a slice and no top cells. The bump sources that the top's
+  grid stage writes are not yet read by the sign-off configuration, and the
+  sign-off IR check has not run.
+* The top grid also writes supply pins on M1, M2, M6, M7 and M8 where its
+  straps reach the die edge, although only M9 is asked for.
+* Equivalence is proved for the synthesized netlists only. The scan chains
+  are traced in the placed netlists but not shifted in simulation.
+* Survivors of the mutant check that the top-level bench cannot see: a slice's
+  ``dt_sector`` on beats 1 to 31 and ``dt_last`` on miss records, which the
+  top does not read, and slot-specific time-out ages outside the slots that
+  the time-out cases use.
+* The Murphi lookup model leaves out the held allocation of the result
+  stage, and the bench has no directed case for a late hit that meets its
+  slot's time-out in the result cycle.
+* Review findings DR-5 (flat timing of the ``be7`` paths), DR-9 (a reset
+  with all 32 stream-table entries valid) and DR-14 (a run at ``SLOTS`` = 8)
+  have no test or run yet.

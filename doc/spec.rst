@@ -403,9 +403,10 @@ Instance       Cell        Orientation  Back-end pins of the top
 The top logic (intake, stream table, return unit, register block and clock
 entry) fills cell (1,1), the channels and the band beside the notch. The
 notch covers the upper three cells of the right two columns. A band of the
-top at least 12 um wide runs between the left column and the notch and
-holds the link stages of ``u_slice1`` to ``u_slice3`` and the turn-ins to
-their pins. The links of ``u_slice2`` and ``u_slice3`` may run over the left
+top runs between the left column and the notch and holds the turn-ins to the
+pins of ``u_slice1`` to ``u_slice3``. It is 24 um wide, twice the minimum of
+12 um, because some 600 wires a slice turn from M4 into it and a band of
+12 um overflowed at its foot (runs/top_place.rst). The links of ``u_slice2`` and ``u_slice3`` may run over the left
 column on M7 and enter through the row channels. The outline is derived from
 the slice abstract as listed in the following table, with the values from run
 ``top_place_64``.
@@ -419,7 +420,7 @@ row pitch             slice height + 12 um, down to the 0.27 um row
 bottom margin         4.32 um below the bottom row of slices
 die width             two column pitches + slice width + 0.2 um, up to the site
 die height            4.32 um + four row pitches + slice height + 0.3 um, up to the row
-band                  12 um from the right edge of ``u_slice1``, up to the site
+band                  24 um from the right edge of ``u_slice1``, up to the site
 notch                 from the band's right edge and the bottom of ``u_slice1`` to
                       the upper right corner
 notch share           notch area over the bounding box, about 39%
@@ -442,8 +443,10 @@ Pins                                            Edge                            
 ``mf_``                                         bottom, from 10 um right of the ``be5_`` pins    M7
 ``clk``, ``rst_n``, ``hclk``, ``hresetn``       notch's horizontal inner edge, at the corner     M5
 ``scan_en``                                     notch's horizontal inner edge, at the corner     M5
-``ahb_``, ``scan_in``, ``scan_out``, ``hd_``    notch's horizontal inner edge, right of the      M5, M7
+``ahb_``, ``hd_``, top scan chains              notch's horizontal inner edge, right of the      M5, M7
                                                 corner
+slice scan chains                               beside each slice's scan pins: the band, the     M4, M5
+                                                notch, the bottom edge or the inner corner
 ``hc_``                                         notch's vertical inner edge, above the corner    M4, M6
 ==============================================  ===============================================  ======
 
