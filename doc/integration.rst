@@ -174,18 +174,18 @@ following table. The origin of each placement comes from run
 ``top_place_64``, which places the top on the slice abstract at ``SLOTS`` =
 64.
 
-=============  ==========  ===========  ======================================
-Instance       Cell        Orientation  Back-end pins of the top
-=============  ==========  ===========  ======================================
-``u_slice0``   (0,1)       R0           ``be0_``, left edge
-``u_slice1``   (0,2)       R0           ``be1_``, left edge
-``u_slice2``   (0,3)       R0           ``be2_``, left edge
-``u_slice3``   (0,4)       R0           ``be3_``, left edge
-``u_slice4``   (0,0)       R0           ``be4_``, bottom edge
-``u_slice5``   (1,0)       R0           ``be5_``, bottom edge
-``u_slice6``   (2,0)       MY           ``be6_``, bottom edge
-``u_slice7``   (2,1)       MY           ``be7_``, bottom edge, over ``u_slice6``
-=============  ==========  ===========  ======================================
+=============  ==========  ===========  ===================  ======================================
+Instance       Cell        Orientation  Origin (um)          Back-end pins of the top
+=============  ==========  ===========  ===================  ======================================
+``u_slice0``   (0,1)       R0           (0.000, 147.984)     ``be0_``, left edge
+``u_slice1``   (0,2)       R0           (0.000, 291.600)     ``be1_``, left edge
+``u_slice2``   (0,3)       R0           (0.000, 435.264)     ``be2_``, left edge
+``u_slice3``   (0,4)       R0           (0.000, 578.880)     ``be3_``, left edge
+``u_slice4``   (0,0)       R0           (0.000, 4.320)       ``be4_``, bottom edge
+``u_slice5``   (1,0)       R0           (234.048, 4.320)     ``be5_``, bottom edge
+``u_slice6``   (2,0)       MY           (468.072, 4.320)     ``be6_``, bottom edge
+``u_slice7``   (2,1)       MY           (468.072, 147.984)   ``be7_``, bottom edge, over ``u_slice6``
+=============  ==========  ===========  ===================  ======================================
 
 The ``beN_`` ports pass through the top to the pins of ``u_sliceN`` without
 logic. The clock latency that each instance sees at its clock pin and at its
@@ -270,7 +270,12 @@ The points below are open after the runs recorded in ``runs/``. The list of
 pending sign-off items is empty, because no whole sign-off run has been made
 yet.
 
-* Top placed timing: TOPTIMING
+* Top placed setup is -69.9 ps against about -43 ps (run ``top_place_64``),
+  on the stream table's length-change restart, the slices' reset gate to
+  ``be*_ra_valid`` and the core register read mux (runs/top_place.rst).
+* The top's mutant items are below their bars after the last top RTL
+  changes: 83.3% of 30 and 65% of 20 control mutants, against 85% and 70%
+  (signoff/pending).
 * The slice's global route overflows by 1,035 tracks (1.5% of the die over
   capacity, at the upper right corner beside the last memory), and setup on
   its wires reads -90.5 ps, because that stage repairs nothing (run
@@ -282,7 +287,7 @@ yet.
   Flat insertion and skew have not been measured.
 * The hit latency is 10 cycles, the limit, with no margin, because the
   slice's result stage took the plan's spare cycle.
-* The top has 62,363 cells, 78% above the plan's 35,000: the return buffers
+* The top has 66,347 cells, 90% above the plan's 35,000: the return buffers
   and the stream table are register arrays that the plan did not count in
   full (runs/synthesis.rst).
 * The link stages of the far slices stand up to about 440 um from them, not
@@ -302,10 +307,6 @@ yet.
   straps reach the die edge, although only M9 is asked for.
 * Equivalence is proved for the synthesized netlists only. The scan chains
   are traced in the placed netlists but not shifted in simulation.
-* Survivors of the mutant check that the top-level bench cannot see: a slice's
-  ``dt_sector`` on beats 1 to 31 and ``dt_last`` on miss records, which the
-  top does not read, and slot-specific time-out ages outside the slots that
-  the time-out cases use.
 * The Murphi lookup model leaves out the held allocation of the result
   stage, and the bench has no directed case for a late hit that meets its
   slot's time-out in the result cycle.

@@ -771,5 +771,6 @@ placement and after the clock tree adds only RVT and LVT cells, so the SLVT
 share is set by synthesis and falls as repair adds cells. The limit is 28%
 of cells. At ``SLOTS`` = 64 synthesis gives 9.8% in the slice and 6.6% at
 the top, and placement leaves 1.4% in the slice (run ``slice_place_64``) and
-0.4% at the top, because repair resizes SLVT cells to the other two. Hold buffers must stay under
+0.4% at the top (run ``top_place_64``), because repair resizes SLVT cells to
+the other two. Hold buffers must stay under
 7% of cell area.

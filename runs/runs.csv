@@ -11,3 +11,7 @@ slice_place_64_onerow,spf_slice,5_groute,-0.275,-94.566,-0.012,1699,not routed,2
 slice_place_64,spf_slice,3_place,0.000,0.000,-0.008,n/a,not routed,29257,runs/slice_place.rst
 slice_place_64,spf_slice,4_clock,0.000,0.000,0.012,n/a,not routed,29257,runs/slice_place.rst
 slice_place_64,spf_slice,5_groute,-0.091,-7.081,-0.018,1035,not routed,29257,runs/slice_place.rst
+top_place_first,bobolink_spf,3_place,-0.379,-47.113,-0.006,25976,not routed,490950,runs/top_place.rst
+top_place_round1,bobolink_spf,3_place,-0.042,-1.223,-0.010,0,not routed,490950,runs/top_place.rst
+top_place_result_slice,bobolink_spf,3_place,-0.093,-2.140,-0.009,n/a,not routed,490950,runs/top_place.rst
+top_place_64,bobolink_spf,3_place,-0.070,-1.245,-0.009,40,not routed,490950,runs/top_place.rst

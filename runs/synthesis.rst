@@ -94,9 +94,10 @@ slow view.
 Level         SLOTS  Cells   Logic cells  Registers  SRAM  SLVT   Slack (ps)
 ============  =====  ======  ===========  =========  ====  =====  =========
 spf_slice     64     33,011  33,003       8,089      8     9.8%   +3
-bobolink_spf  64     62,363  62,151       22,200     0     6.6%   -18
+bobolink_spf  64     66,347  66,215       24,025     0     n/a    -17
 ============  =====  ======  ===========  =========  ====  =====  =========
 
-The slice stays 6% below 35,000 cells. The top is 78% above the plan's
+The top's counts are of commit d6f3b27 (run ``top_place_64``), whose SLVT share of
+synthesis was not read. The slice stays 6% below 35,000 cells. The top is 90% above the plan's
 35,000, for the reasons of section 4: the return buffers and the stream
 table are register arrays that the plan's estimate did not count in full.

@@ -145,15 +145,70 @@ counted event, the stream table's position compares are trees, and each
 entry keeps the low start bits one stride on. None of these adds a cycle to
 the hit path, and the bench figures stayed at 1.0000, 9 and 1.0000.
 
-5 Not run or not met
+5 Slice result stage
 ====================
 
-* The remaining misses on global-route wires are the slice reset gate to
-  ``be3_fl_credit`` (-41.8 ps), the last-run test of the miss runs (-39.0 ps,
-  23 ends), and the search compare of the stream table (-31.9 ps). On
-  placement wires the worst is ``be7_ra_valid`` at -81.4 ps. The slice's
-  ``rst_n`` to back-end output arcs take 250 ps to 275 ps at some 20 fF, of
-  which the output pins carry about 15 fF of the slice's own wire.
+The figures above are of the slice before its result stage (section 3 of
+runs/slice_place.rst), whose abstract is the same size. On the slice with
+the result stage, the same top RTL placed at -93.2 ps (worst group the
+stream table's block compare ``s1_high_less`` to ``equal_q`` at -96.8 ps,
+then the window adder at -73.6 ps and the miss runs' mask at -55.7 ps), which
+started a second round of top RTL changes.
+
+6 Second round and run top_place_64
+===================================
+
+The second round formed the return buffer's head flags for both pop
+outcomes, found the first miss of each stripe unit before the miss runs'
+mask load, moved the stream table's block compare a stage ahead with the
+equal forward chosen per entry, summed each window in a prefix adder with
+the limits and events in copies, and added the issuer's step in its
+calculation cycle. None of them adds a cycle to the hit path, and the bench,
+random seeds 1 to 40 and the four-state reset check pass.
+
+Run ``top_place_64`` is the flow of CI on a clean checkout of commit
+d6f3b27, which holds these changes. Its figures are listed in the following
+table.
+
+==========================  ==============================================
+Figure                      Value
+==========================  ==============================================
+Synthesized cells           66,347, of which 24,025 registers
+Synthesis estimate          misses 851 ps by 17 ps
+Placed cells                79,041 without taps and slices, 0.4% SLVT
+Top cell area               14,845 um², 23.1% of the top's rows
+Global route overflow       40 tracks
+Setup, clk                  -69.9 ps WNS, -1,245 ps TNS
+Hold, ideal clocks          -8.8 ps
+Longest scan chain          1,041 flops (23 on clk), hclk chain 85
+Floorplan check             34 of 34 passed
+Early sign-off              SIGNOFF PARTIAL, no failed item
+==========================  ==============================================
+
+The worst groups on the wires of a second global route of the placed
+design are listed below (worst slack in ps, endpoints, start and end). The
+flow's own global route reads -69.9 ps on the first of them.
+
+.. code-block:: text
+
+   -52.1   1  u_streams.port_pos_hot[*][*] -> u_streams.c4_restart
+   -50.8   3  g_link[*].u_link.slice_rst_n -> be*_ra_valid
+   -48.1  12  u_ahb.req_index[*] -> u_regs.rdata[*]
+   -45.8   4  u_streams.g_entry[*].u_entry.gen[*] -> u_streams.g_entry[*].u_entry.addend_q[*]
+   -33.7   2  u_regs.stream_select[*] -> u_regs.rdata[*]
+
+The first is the length-change restart that a functional fix added to the
+stream table's stage 4 after the first round, the second the slice's reset
+gate, and the third and fifth the core register read mux behind the
+register crossing. They are left for the next round.
+
+7 Not run or not met
+====================
+
+* Placed setup is -69.9 ps in run ``top_place_64``, against about -43 ps.
+  The paths of section 6 remain. The slice's ``rst_n`` to back-end output
+  arcs take 250 ps to 275 ps at some 20 fF, of which the output pins carry
+  about 15 fF of the slice's own wire.
 * The clock tree stage was run once: its tree reaches the top's registers
   at 299 ps to 746 ps against 276 ps at the slice pins, because each slice
   holds 380 ps to 476 ps of its own, and setup after the tree is -159.4 ps.
