@@ -94,7 +94,7 @@ are the seven chains of ``u_sliceN``, ``scan_in[78:56]`` and ``scan_out[78:56]``
 are the top's 23 chains on ``clk``, and ``scan_in[79]`` and ``scan_out[79]`` the
 top's chain on ``hclk``. The counts keep every chain under 1,200 flops at
 ``SLOTS`` = 64: 8,089 slice flops make chains of 1,155 and 1,156, and the top's
-21,730 flops make chains of at most about 940.
+24,025 flops make chains of at most 1,041 (run ``top_place_64``).
 
 3 Host command interface
 ========================

@@ -62,10 +62,10 @@ largest accepted value, 64, is used. It is set in ``rtl/spf_defs.vh``.
 1.2 Scan chains
 ---------------
 
-No chain may hold more than 1,200 flops. A slice has 7,673 registers at
-``SLOTS`` = 64, so seven chains of about 1,096 flops are used. The top's
-21,730 registers, of which about 85 are on ``hclk``, form 23 chains on
-``clk`` of about 940 flops and one chain on ``hclk``. The 56 slice chains
+No chain may hold more than 1,200 flops. A slice has 8,089 registers at
+``SLOTS`` = 64, so seven chains of 1,155 and 1,156 flops are used. The top's
+24,025 registers, of which 85 are on ``hclk``, form 23 chains on ``clk`` of
+1,040 and 1,041 flops and one chain on ``hclk`` (run ``top_place_64``). The 56 slice chains
 pass through the top to its ports, which gives 80 chains in all.
 
 2 Slice
