@@ -127,7 +127,7 @@ equiv: $(SLICE_EQUIV_NETLIST) $(TOP_EQUIV_NETLIST)
 # Checks and sign-off
 # ============================================================================
 
-.PHONY: test mutants early check signoff
+.PHONY: test coverage mutants early check signoff
 
 SIGNOFF_DIR := build/signoff
 
@@ -136,6 +136,14 @@ test:
 	status=0; \
 	for level in $(SLICE) $(TOP); do \
 		$(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_DIR)/$$level.test || status=1; \
+	done; \
+	exit $$status
+
+# Line and branch coverage of each level's RTL by the bench
+coverage:
+	status=0; \
+	for level in $(SLICE) $(TOP); do \
+		$(SIGNOFF) run signoff/$$level.toml --only coverage --out $(SIGNOFF_DIR)/$$level.coverage || status=1; \
 	done; \
 	exit $$status
 

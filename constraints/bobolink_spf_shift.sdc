@@ -95,6 +95,12 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n]   851
 set_max_delay -ignore_clock_latency -from [get_ports hresetn] 2000
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
+# The outputs that the resets gate take the shift budget of 3 ns, which the
+# functional bound would leave negative, so their paths get the shift
+# period less that budget.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n hresetn}] -to [all_outputs] \
+    [expr {$shift_period - $port_delay}]
+
 # Each slice takes the synchronized core reset as an asynchronous input. The
 # functional bound of half a core period to the slice pins is kept.
 set_max_delay -ignore_clock_latency -to [get_pins u_slice*/rst_n] 425.5

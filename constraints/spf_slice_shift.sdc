@@ -62,3 +62,9 @@ set_output_delay {*}$core -min 0           $timed_out
 # and hold is not checked on it.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 851
 set_false_path -hold -from [get_ports rst_n]
+
+# The outputs that rst_n gates take the shift budget of 3 ns, which the
+# functional bound would leave negative, so their paths get the shift
+# period less that budget.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [all_outputs] \
+    [expr {$shift_period - $port_delay}]
