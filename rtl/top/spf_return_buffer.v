@@ -105,8 +105,35 @@ module spf_return_buffer (
 
     assign head_valid = head_valid_q;
     assign head_miss  = head_miss_q;
-    assign head_last  = entry_last[read_ptr];
-    assign head_data  = entry_data[read_ptr*128 +: 128];
+    // The head entry is read through one-hot copies of the read pointer,
+    // one for the miss record's address and tag and one for the rest of the
+    // word, because both merges follow the fanout of this select.
+    reg [7:0] read_hot [0:1];
+
+    always @(posedge clk) begin
+        if (reset) begin
+            read_hot[0] <= 8'd1;
+            read_hot[1] <= 8'd1;
+        end else if (pop) begin
+            read_hot[0] <= {read_hot[0][6:0], read_hot[0][7]};
+            read_hot[1] <= {read_hot[1][6:0], read_hot[1][7]};
+        end
+    end
+
+    reg [127:0] head_word;
+    reg         head_end;
+    integer     i;
+    always @(*) begin
+        head_word = 128'd0;
+        head_end  = 1'b0;
+        for (i = 0; i < 8; i = i + 1) begin
+            head_word = head_word | (entry_data[i*128 +: 128] & {{73{read_hot[1][i]}}, {55{read_hot[0][i]}}});
+            head_end  = head_end  | (entry_last[i] & read_hot[1][i]);
+        end
+    end
+
+    assign head_last = head_end;
+    assign head_data = head_word;
 
     // ------------------------------------------------------------------------
     // Sector headers
