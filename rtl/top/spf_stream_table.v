@@ -91,6 +91,27 @@ module spf_stream_table (
         end
     endfunction
 
+    // {a < b, a == b} over 23 bits, as a tree of five levels
+    function [1:0] order23;
+        input [22:0] a;
+        input [22:0] b;
+        reg   [31:0] below;
+        reg   [31:0] equal;
+        integer      level;
+        integer      j;
+        begin
+            below = {9'd0, ~a & b};
+            equal = {9'h1ff, ~(a ^ b)};
+            for (level = 1; level < 32; level = level * 2) begin
+                for (j = 0; j + level < 32; j = j + 2 * level) begin
+                    below[j] = below[j + level] | (equal[j + level] & below[j]);
+                    equal[j] = equal[j + level] & equal[j];
+                end
+            end
+            order23 = {below[0], equal[0]};
+        end
+    endfunction
+
     integer i;
 
     // ------------------------------------------------------------------------
@@ -486,9 +507,17 @@ module spf_stream_table (
     reg [45:0] c4_target;
     reg [16:0] c4_length;
 
-    reg        c4_restart;
+    // The restart decision is finished in stage 4, where it has time to
+    // spare. Stage 3 registers the outcome apart from the compare with the
+    // position just read, and that compare as its upper and lower halves.
+    reg        c4_restart_early;
+    reg        c4_restart_by_read;
+    reg        c4_read_below_high;
+    reg        c4_read_equal_high;
+    reg        c4_read_caught_low;
 
-    wire       restart   = c4_restart;
+    wire read_caught_q = c4_read_below_high | (c4_read_equal_high & c4_read_caught_low);
+    wire restart       = c4_restart_early | (c4_restart_by_read & read_caught_q);
 
     wire [45:0] cmd_pos    = restart ? c4_target : c4_pos;
     wire [15:0] cmd_offset = restart ? 16'd0 : c4_offset;
@@ -500,10 +529,16 @@ module spf_stream_table (
 
     // The position is caught up when it lies at or below S. The compare
     // runs on every position the command can see, so that stage 4 only
-    // selects.
-    wire read_caught   = at_or_below(port_pos, {1'b0, s3_start});
+    // selects, apart from joining the two halves of the read compare.
     wire target_caught = at_or_below(c4_target, {1'b0, s3_start});
     wire pos_caught    = at_or_below(c4_pos, {1'b0, s3_start});
+
+    // position read against S, in halves of 23 bits
+    wire [1:0] read_order_high = order23(port_pos[45:23], {1'b0, s3_start[44:23]});
+    wire [1:0] read_order_low  = order23(port_pos[22:0], s3_start[22:0]);
+    wire       read_below_high = read_order_high[1];
+    wire       read_equal_high = read_order_high[0];
+    wire       read_caught_low = read_order_low[1] | read_order_low[0];
 
     // A predicted command of another length restarts the position. The
     // position and the issued-ahead count were built on the old length,
@@ -547,7 +582,11 @@ module spf_stream_table (
         c4_pos    <= same_as_c4 ? cmd_pos : port_pos;
         c4_offset <= same_as_c4 ? cmd_offset : port_offset;
         c4_ahead_cut <= same_as_c4 ? (restart ? 8'd0 : forward_cut) : read_cut;
-        c4_restart <= s3_newly | (s3_predicted & (length_changed | (same_as_c4 ? (restart ? target_caught : pos_caught) : read_caught)));
+        c4_restart_early   <= s3_newly | (s3_predicted & (length_changed | (same_as_c4 & (restart ? target_caught : pos_caught))));
+        c4_restart_by_read <= s3_predicted & ~same_as_c4;
+        c4_read_below_high <= read_below_high;
+        c4_read_equal_high <= read_equal_high;
+        c4_read_caught_low <= read_caught_low;
         c4_target <= s3_target;
         c4_length <= s3_length;
     end
