@@ -158,15 +158,21 @@ module spf_stream_entry #(
         .gated_clk   (search_clk)
     );
 
+    // The event compares read a copy of the generation, because the
+    // table's read ports put a long wire on the register itself.
+    reg [1:0] event_gen_ref;
+
     always @(posedge search_clk) begin
         if (reset) begin
-            valid     <= 1'b0;
-            confirmed <= 1'b0;
-            gen       <= 2'd0;
+            valid         <= 1'b0;
+            confirmed     <= 1'b0;
+            gen           <= 2'd0;
+            event_gen_ref <= 2'd0;
         end else begin
-            valid     <= 1'b1;
-            confirmed <= equal_now;
-            gen       <= alloc ? gen + 2'd1 : gen;
+            valid         <= 1'b1;
+            confirmed     <= equal_now;
+            gen           <= alloc ? gen + 2'd1 : gen;
+            event_gen_ref <= alloc ? gen + 2'd1 : gen;
         end
     end
 
@@ -241,7 +247,7 @@ module spf_stream_entry #(
     genvar k;
     generate
         for (k = 0; k < 8; k = k + 1) begin : g_event
-            assign match[k] = ev_hit[k] & (ev_gen[k*2 +: 2] == gen);
+            assign match[k] = ev_hit[k] & (ev_gen[k*2 +: 2] == event_gen_ref);
         end
     endgenerate
 
