@@ -303,6 +303,7 @@ module bobolink_spf (
     wire          config_enable;
     wire [31:0]   config_window;
     wire [4:0]    stream_select;
+    wire [31:0]   stream_select_hot;
     wire [31:0]   stream_info;
     wire          stream_confirm;
 
@@ -325,7 +326,7 @@ module bobolink_spf (
         .insert_stream (insert_stream),
         .insert_gen    (insert_gen),
         .insert_taken  (insert_taken),
-        .info_select   (stream_select),
+        .info_select   (stream_select_hot),
         .info          (stream_info),
         .confirm_pulse (stream_confirm)
     );
@@ -384,6 +385,7 @@ module bobolink_spf (
 
     wire          req;
     wire [4:0]    req_index;
+    wire [15:0]   req_index_hot;
     wire          req_write;
     wire [31:0]   req_wdata;
     wire          ack;
@@ -407,6 +409,7 @@ module bobolink_spf (
         .ahb_hresp     (hresp_q),
         .req           (req),
         .req_index     (req_index),
+        .req_index_hot (req_index_hot),
         .req_write     (req_write),
         .req_wdata     (req_wdata),
         .ack           (ack),
@@ -414,35 +417,37 @@ module bobolink_spf (
     );
 
     spf_core_regs u_regs (
-        .clk             (clk),
-        .reset           (core_reset),
-        .fabric_in_reset (fabric_in_reset_core),
-        .scan_en         (scan_en),
-        .req             (req),
-        .req_index       (req_index),
-        .req_write       (req_write),
-        .req_wdata       (req_wdata),
-        .ack             (ack),
-        .rdata           (core_rdata),
-        .config_enable   (config_enable),
-        .config_window   (config_window),
-        .stream_select   (stream_select),
-        .stream_info     (stream_info),
-        .tick            (tick),
-        .cmd_read        (cmd_read),
-        .cmd_inval       (cmd_inval),
-        .cmd_other       (cmd_other),
-        .hit_sector      (hit_sector),
-        .rs_valid        (rs_valid),
-        .rs_pend         (rs_pend),
-        .miss_valid      (miss_valid),
-        .miss_sectors    (miss_sectors),
-        .insert          (insert_taken),
-        .ev_valid        (ev_valid),
-        .ev_kind         (ev_kind),
-        .ev_fill_error   (ev_fill_error),
-        .ev_timeout      (ev_timeout),
-        .stream_confirm  (stream_confirm)
+        .clk               (clk),
+        .reset             (core_reset),
+        .fabric_in_reset   (fabric_in_reset_core),
+        .scan_en           (scan_en),
+        .req               (req),
+        .req_index         (req_index),
+        .req_index_hot     (req_index_hot),
+        .req_write         (req_write),
+        .req_wdata         (req_wdata),
+        .ack               (ack),
+        .rdata             (core_rdata),
+        .config_enable     (config_enable),
+        .config_window     (config_window),
+        .stream_select     (stream_select),
+        .stream_select_hot (stream_select_hot),
+        .stream_info       (stream_info),
+        .tick              (tick),
+        .cmd_read          (cmd_read),
+        .cmd_inval         (cmd_inval),
+        .cmd_other         (cmd_other),
+        .hit_sector        (hit_sector),
+        .rs_valid          (rs_valid),
+        .rs_pend           (rs_pend),
+        .miss_valid        (miss_valid),
+        .miss_sectors      (miss_sectors),
+        .insert            (insert_taken),
+        .ev_valid          (ev_valid),
+        .ev_kind           (ev_kind),
+        .ev_fill_error     (ev_fill_error),
+        .ev_timeout        (ev_timeout),
+        .stream_confirm    (stream_confirm)
     );
 
     // ------------------------------------------------------------------------

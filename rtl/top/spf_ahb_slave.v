@@ -22,6 +22,7 @@ module spf_ahb_slave (
     // request and acknowledge crossing
     output reg          req,
     output reg  [4:0]   req_index,
+    output reg  [15:0]  req_index_hot,
     output reg          req_write,
     output reg  [31:0]  req_wdata,
     input  wire         ack,
@@ -143,11 +144,28 @@ module spf_ahb_slave (
         end
     end
 
+    // Each core register that can be read gets a bit of its own beside the
+    // index, so that the core's read mux needs no decode after the crossing.
+    // Bits 0 to 4 are CTRL, WINDOW, TICK, STREAM_SEL and STREAM_INFO, and
+    // bits 5 to 15 the counters at indices 16 to 26.
+    reg [15:0] pending_hot;
+
+    always @(*) begin
+        pending_hot       = 16'd0;
+        pending_hot[0]    = (pending_index == 5'd1);
+        pending_hot[1]    = (pending_index == 5'd2);
+        pending_hot[2]    = (pending_index == 5'd3);
+        pending_hot[3]    = (pending_index == 5'd6);
+        pending_hot[4]    = (pending_index == 5'd7);
+        pending_hot[15:5] = {11{pending_index[4]}} & (11'd1 << pending_index[3:0]);
+    end
+
     always @(posedge hclk) begin
         if (request_start) begin
-            req_index <= pending_index;
-            req_write <= pending_write;
-            req_wdata <= ahb_hwdata;
+            req_index     <= pending_index;
+            req_index_hot <= pending_hot;
+            req_write     <= pending_write;
+            req_wdata     <= ahb_hwdata;
         end
     end
 

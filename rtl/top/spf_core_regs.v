@@ -11,6 +11,7 @@ module spf_core_regs (
     // request and acknowledge crossing
     input  wire         req,
     input  wire [4:0]   req_index,
+    input  wire [15:0]  req_index_hot,
     input  wire         req_write,
     input  wire [31:0]  req_wdata,
     output reg          ack,
@@ -20,6 +21,7 @@ module spf_core_regs (
     output reg          config_enable,
     output reg  [31:0]  config_window,
     output reg  [4:0]   stream_select,
+    output reg  [31:0]  stream_select_hot,
     input  wire [31:0]  stream_info,
     output reg          tick,
 
@@ -45,7 +47,6 @@ module spf_core_regs (
     localparam [4:0] REG_TICK        = 5'd3;
     localparam [4:0] REG_STAT_CLEAR  = 5'd5;
     localparam [4:0] REG_STREAM_SEL  = 5'd6;
-    localparam [4:0] REG_STREAM_INFO = 5'd7;
 
     // ------------------------------------------------------------------------
     // Core half of the crossing
@@ -108,16 +109,19 @@ module spf_core_regs (
         tick_period <= reset ? 20'h0_ffff : req_wdata[19:0];
     end
 
+    // The stream table's view is selected by a one-hot copy of the select.
     always @(posedge clk) begin
         if (reset) begin
-            config_enable <= 1'b1;
-            stream_select <= 5'd0;
+            config_enable     <= 1'b1;
+            stream_select     <= 5'd0;
+            stream_select_hot <= 32'd1;
         end else begin
             if (write && req_index == REG_CTRL) begin
                 config_enable <= req_wdata[0];
             end
             if (write && req_index == REG_STREAM_SEL) begin
-                stream_select <= req_wdata[4:0];
+                stream_select     <= req_wdata[4:0];
+                stream_select_hot <= 32'd1 << req_wdata[4:0];
             end
         end
     end
@@ -418,27 +422,30 @@ module spf_core_regs (
     // Read data
     // ------------------------------------------------------------------------
 
+    // One-hot read mux, selected by the index bits of the request
+    wire [511:0] read_sources = {count_streams,
+                                 count_timeout,
+                                 count_error,
+                                 count_unused,
+                                 count_insert,
+                                 count_miss,
+                                 count_late,
+                                 count_hit,
+                                 count_other,
+                                 count_inval,
+                                 count_read,
+                                 stream_info,
+                                 {27'd0, stream_select},
+                                 {12'd0, tick_period},
+                                 config_window,
+                                 {31'd0, config_enable}};
+
     reg [31:0] read_value;
     always @(*) begin
-        case (req_index)
-            REG_CTRL:        read_value = {31'd0, config_enable};
-            REG_WINDOW:      read_value = config_window;
-            REG_TICK:        read_value = {12'd0, tick_period};
-            REG_STREAM_SEL:  read_value = {27'd0, stream_select};
-            REG_STREAM_INFO: read_value = stream_info;
-            5'd16:           read_value = count_read;
-            5'd17:           read_value = count_inval;
-            5'd18:           read_value = count_other;
-            5'd19:           read_value = count_hit;
-            5'd20:           read_value = count_late;
-            5'd21:           read_value = count_miss;
-            5'd22:           read_value = count_insert;
-            5'd23:           read_value = count_unused;
-            5'd24:           read_value = count_error;
-            5'd25:           read_value = count_timeout;
-            5'd26:           read_value = count_streams;
-            default:         read_value = 32'd0;
-        endcase
+        read_value = 32'd0;
+        for (n = 0; n < 16; n = n + 1) begin
+            read_value = read_value | (read_sources[n*32 +: 32] & {32{req_index_hot[n]}});
+        end
     end
 
     always @(posedge clk) begin

@@ -33,7 +33,7 @@ module spf_stream_table (
     input  wire          insert_taken,
 
     // register access
-    input  wire [4:0]    info_select,
+    input  wire [31:0]   info_select,
     output wire [31:0]   info,
     output wire          confirm_pulse
 );
@@ -896,14 +896,32 @@ module spf_stream_table (
     // Register view of one entry
     // ------------------------------------------------------------------------
 
-    wire [4:0] sel = info_select;
+    reg [11:0] info_stride;
+    reg [7:0]  info_window;
+    reg [1:0]  info_gen;
+    reg        info_confirmed;
+    reg        info_valid;
+    always @(*) begin
+        info_stride    = 12'd0;
+        info_window    = 8'd0;
+        info_gen       = 2'd0;
+        info_confirmed = 1'b0;
+        info_valid     = 1'b0;
+        for (i = 0; i < 32; i = i + 1) begin
+            info_stride    = info_stride    | (entry_stride[i*12 +: 12] & {12{info_select[i]}});
+            info_window    = info_window    | (entry_window[i*8 +: 8]   & {8{info_select[i]}});
+            info_gen       = info_gen       | (entry_gen[i*2 +: 2]      & {2{info_select[i]}});
+            info_confirmed = info_confirmed | (entry_confirmed[i]       & info_select[i]);
+            info_valid     = info_valid     | (entry_valid[i]           & info_select[i]);
+        end
+    end
 
     assign info = {4'd0,
-                   entry_stride[sel*12 +: 12],
-                   entry_window[sel*8 +: 8],
+                   info_stride,
+                   info_window,
                    4'd0,
-                   entry_gen[sel*2 +: 2],
-                   entry_confirmed[sel],
-                   entry_valid[sel]};
+                   info_gen,
+                   info_confirmed,
+                   info_valid};
 
 endmodule
