@@ -110,6 +110,20 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 # the next, before the top sends its first operation.
 set_max_delay -ignore_clock_latency -to [get_pins u_slice*/rst_n] [expr {$clk_period / 2.0}]
 
+# Each slice gates beN_ra_valid, beN_fl_credit and beN_link_up with its rst_n,
+# which comes from the reset stage in its link. The stage falls only
+# through its asynchronous clear, so its clocked edge is the release alone.
+# The slice registers rst_n before its own reset, so the registers behind
+# the gate still load their reset value of 0 at the two edges after the
+# release, and the release cannot change those outputs before the second
+# edge. Its setup is taken at that edge and hold stays at the launch edge.
+# Assertion a_release_quiet in bobolink_spf checks the two quiet cycles at
+# every release in the testbench.
+set slice_reset_stages [get_pins {g_link*u_link.slice_rst_n*/CLK}]
+set slice_gated_ports  [get_ports {be*_ra_valid be*_fl_credit be*_link_up}]
+set_multicycle_path -setup 2 -from $slice_reset_stages -to $slice_gated_ports
+set_multicycle_path -hold  1 -from $slice_reset_stages -to $slice_gated_ports
+
 # ============================================================================
 # Register crossing between hclk and clk
 # ============================================================================

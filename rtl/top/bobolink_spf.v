@@ -908,4 +908,28 @@ module bobolink_spf (
         .link_up       (be7_link_up)
     );
 
+    // ------------------------------------------------------------------------
+    // Slice reset release
+    // ------------------------------------------------------------------------
+
+    // The constraints give the release of each slice's rst_n two cycles to
+    // reach beN_ra_valid, beN_fl_credit and beN_link_up. That holds only
+    // while the slice keeps those outputs low for the two cycles after the
+    // release, which is checked here in every bench run.
+    wire [7:0] be_ra_valid  = {be7_ra_valid, be6_ra_valid, be5_ra_valid, be4_ra_valid,
+                               be3_ra_valid, be2_ra_valid, be1_ra_valid, be0_ra_valid};
+    wire [7:0] be_fl_credit = {be7_fl_credit, be6_fl_credit, be5_fl_credit, be4_fl_credit,
+                               be3_fl_credit, be2_fl_credit, be1_fl_credit, be0_fl_credit};
+    wire [7:0] be_link_up   = {be7_link_up, be6_link_up, be5_link_up, be4_link_up,
+                               be3_link_up, be2_link_up, be1_link_up, be0_link_up};
+    wire [7:0] be_gated     = be_ra_valid | be_fl_credit | be_link_up;
+
+    generate
+        for (s = 0; s < 8; s = s + 1) begin : g_release
+            a_release_quiet: assert property (
+                @(posedge clk) (slice_rst_n[s] && !$past(slice_rst_n[s], 2)) |-> (be_gated[s] == 1'b0)
+            ) else $error("slice %0d drives a back-end handshake within two cycles of its reset release", s);
+        end
+    endgenerate
+
 endmodule
