@@ -303,6 +303,7 @@ module bobolink_spf (
     wire          config_enable;
     wire [31:0]   config_window;
     wire [4:0]    stream_select;
+    wire [31:0]   stream_select_hot;
     wire [31:0]   stream_info;
     wire          stream_confirm;
 
@@ -325,7 +326,7 @@ module bobolink_spf (
         .insert_stream (insert_stream),
         .insert_gen    (insert_gen),
         .insert_taken  (insert_taken),
-        .info_select   (stream_select),
+        .info_select   (stream_select_hot),
         .info          (stream_info),
         .confirm_pulse (stream_confirm)
     );
@@ -384,6 +385,7 @@ module bobolink_spf (
 
     wire          req;
     wire [4:0]    req_index;
+    wire [15:0]   req_index_hot;
     wire          req_write;
     wire [31:0]   req_wdata;
     wire          ack;
@@ -407,6 +409,7 @@ module bobolink_spf (
         .ahb_hresp     (hresp_q),
         .req           (req),
         .req_index     (req_index),
+        .req_index_hot (req_index_hot),
         .req_write     (req_write),
         .req_wdata     (req_wdata),
         .ack           (ack),
@@ -414,35 +417,37 @@ module bobolink_spf (
     );
 
     spf_core_regs u_regs (
-        .clk             (clk),
-        .reset           (core_reset),
-        .fabric_in_reset (fabric_in_reset_core),
-        .scan_en         (scan_en),
-        .req             (req),
-        .req_index       (req_index),
-        .req_write       (req_write),
-        .req_wdata       (req_wdata),
-        .ack             (ack),
-        .rdata           (core_rdata),
-        .config_enable   (config_enable),
-        .config_window   (config_window),
-        .stream_select   (stream_select),
-        .stream_info     (stream_info),
-        .tick            (tick),
-        .cmd_read        (cmd_read),
-        .cmd_inval       (cmd_inval),
-        .cmd_other       (cmd_other),
-        .hit_sector      (hit_sector),
-        .rs_valid        (rs_valid),
-        .rs_pend         (rs_pend),
-        .miss_valid      (miss_valid),
-        .miss_sectors    (miss_sectors),
-        .insert          (insert_taken),
-        .ev_valid        (ev_valid),
-        .ev_kind         (ev_kind),
-        .ev_fill_error   (ev_fill_error),
-        .ev_timeout      (ev_timeout),
-        .stream_confirm  (stream_confirm)
+        .clk               (clk),
+        .reset             (core_reset),
+        .fabric_in_reset   (fabric_in_reset_core),
+        .scan_en           (scan_en),
+        .req               (req),
+        .req_index         (req_index),
+        .req_index_hot     (req_index_hot),
+        .req_write         (req_write),
+        .req_wdata         (req_wdata),
+        .ack               (ack),
+        .rdata             (core_rdata),
+        .config_enable     (config_enable),
+        .config_window     (config_window),
+        .stream_select     (stream_select),
+        .stream_select_hot (stream_select_hot),
+        .stream_info       (stream_info),
+        .tick              (tick),
+        .cmd_read          (cmd_read),
+        .cmd_inval         (cmd_inval),
+        .cmd_other         (cmd_other),
+        .hit_sector        (hit_sector),
+        .rs_valid          (rs_valid),
+        .rs_pend           (rs_pend),
+        .miss_valid        (miss_valid),
+        .miss_sectors      (miss_sectors),
+        .insert            (insert_taken),
+        .ev_valid          (ev_valid),
+        .ev_kind           (ev_kind),
+        .ev_fill_error     (ev_fill_error),
+        .ev_timeout        (ev_timeout),
+        .stream_confirm    (stream_confirm)
     );
 
     // ------------------------------------------------------------------------
@@ -902,5 +907,29 @@ module bobolink_spf (
         .fl_credit     (be7_fl_credit),
         .link_up       (be7_link_up)
     );
+
+    // ------------------------------------------------------------------------
+    // Slice reset release
+    // ------------------------------------------------------------------------
+
+    // The constraints give the release of each slice's rst_n two cycles to
+    // reach beN_ra_valid, beN_fl_credit and beN_link_up. That holds only
+    // while the slice keeps those outputs low for the two cycles after the
+    // release, which is checked here in every bench run.
+    wire [7:0] be_ra_valid  = {be7_ra_valid, be6_ra_valid, be5_ra_valid, be4_ra_valid,
+                               be3_ra_valid, be2_ra_valid, be1_ra_valid, be0_ra_valid};
+    wire [7:0] be_fl_credit = {be7_fl_credit, be6_fl_credit, be5_fl_credit, be4_fl_credit,
+                               be3_fl_credit, be2_fl_credit, be1_fl_credit, be0_fl_credit};
+    wire [7:0] be_link_up   = {be7_link_up, be6_link_up, be5_link_up, be4_link_up,
+                               be3_link_up, be2_link_up, be1_link_up, be0_link_up};
+    wire [7:0] be_gated     = be_ra_valid | be_fl_credit | be_link_up;
+
+    generate
+        for (s = 0; s < 8; s = s + 1) begin : g_release
+            a_release_quiet: assert property (
+                @(posedge clk) (slice_rst_n[s] && !$past(slice_rst_n[s], 2)) |-> (be_gated[s] == 1'b0)
+            ) else $error("slice %0d drives a back-end handshake within two cycles of its reset release", s);
+        end
+    endgenerate
 
 endmodule
