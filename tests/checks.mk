@@ -1,0 +1,78 @@
+# ============================================================================
+# checks.mk   Planted faults that each physical check must catch
+# ============================================================================
+
+CHECK_TEST_DIR ?= build/checks/tests
+
+CHECK_PLANT = $(PYTHON) tests/plant_fault.py --top $(CHECK_TOP_DIR) --slice $(CHECK_SLICE_DIR) \
+              --platform $(CHECK_PLATFORM) --slice-lef $(CHECK_SLICE_LEF)
+CHECK_EXPECT = $(PYTHON) tests/expect_failure.py
+
+# $(call planted_args,NAME) points the cell checks at the doctored copies
+planted_args = --platform $(CHECK_PLATFORM) --slice-lef $(CHECK_SLICE_LEF) \
+               --top $(CHECK_TEST_DIR)/$(1)/bobolink_spf/layout/final.def \
+               --slice $(CHECK_TEST_DIR)/$(1)/spf_slice/layout/final.def
+
+# $(call planted_env,NAME) does the same for the flat sessions, at SS alone
+planted_env = env FLOW_HOME=$(FLOW_HOME) CHECK_CORNER=SS CHECK_MODE=func \
+              CHECK_TOP_DIR=$(CHECK_TEST_DIR)/$(1)/bobolink_spf \
+              CHECK_SLICE_DIR=$(CHECK_TEST_DIR)/$(1)/spf_slice \
+              CHECK_REPORTS=$(CHECK_TEST_DIR)/$(1)/reports \
+              CHECK_INSERTION_MAX=$(CHECK_INSERTION_MAX) CHECK_SKEW_MAX=$(CHECK_SKEW_MAX)
+
+.PHONY: test-checks test-check-flat-timing test-check-flat-clock test-check-utilization \
+        test-check-slvt test-check-hold-buffers
+
+test-checks: test-check-flat-timing test-check-flat-clock test-check-utilization \
+             test-check-slvt test-check-hold-buffers
+
+# ----------------------------------------------------------------------------
+# Flat timing and clock
+# ----------------------------------------------------------------------------
+
+# One slice net, a register output, gets 2000 times its capacitance in
+# every placement, so the worst setup path must start at that register.
+# A slice folder without files must fail too.
+test-check-flat-timing:
+	$(CHECK_PLANT) data-net --out $(CHECK_TEST_DIR)/flat_timing
+	$(CHECK_EXPECT) --log $(CHECK_TEST_DIR)/flat_timing/check.log \
+		--fail-line '^FAIL  flat SS +func +setup' --mentions $(CHECK_TEST_DIR)/flat_timing/mentions.txt -- \
+		$(call planted_env,flat_timing) $(CHECK_PIN) $(PNR) scripts/flat_timing.tcl
+	mkdir -p $(CHECK_TEST_DIR)/empty
+	$(CHECK_EXPECT) --log $(CHECK_TEST_DIR)/flat_timing/missing.log --fail-line '^FAIL  missing input' -- \
+		$(call planted_env,flat_timing) CHECK_SLICE_DIR=$(CHECK_TEST_DIR)/empty $(CHECK_PIN) $(PNR) scripts/flat_timing.tcl
+
+# A leaf clock net inside the slice gets 2000 times its capacitance, so the
+# latest sink must be one of its flops.
+test-check-flat-clock:
+	$(CHECK_PLANT) clock-net --out $(CHECK_TEST_DIR)/flat_clock
+	$(CHECK_EXPECT) --log $(CHECK_TEST_DIR)/flat_clock/check.log \
+		--fail-line '^FAIL  flat SS +insertion' --mentions $(CHECK_TEST_DIR)/flat_clock/mentions.txt -- \
+		$(call planted_env,flat_clock) $(CHECK_PIN) $(PNR) scripts/flat_clock.tcl
+
+# ----------------------------------------------------------------------------
+# Cells of the layouts
+# ----------------------------------------------------------------------------
+
+# Buffers as large as the whole slice core are added to the slice.
+test-check-utilization:
+	$(CHECK_PLANT) utilization --out $(CHECK_TEST_DIR)/utilization
+	$(CHECK_EXPECT) --log $(CHECK_TEST_DIR)/utilization/check.log \
+		--fail-line '^FAIL  utilization spf_slice' -- \
+		$(PYTHON) scripts/check_utilization.py $(call planted_args,utilization) \
+		--top-setup $(CHECK_TOP_SETUP) --limit $(CHECK_SLICE_UTIL)
+
+# Every slice cell that has an SLVT twin is given it.
+test-check-slvt:
+	$(CHECK_PLANT) slvt --out $(CHECK_TEST_DIR)/slvt
+	$(CHECK_EXPECT) --log $(CHECK_TEST_DIR)/slvt/check.log \
+		--fail-line '^FAIL  SLVT spf_slice' -- \
+		$(PYTHON) scripts/check_slvt.py $(call planted_args,slvt) --limit $(CHECK_SLVT_MAX)
+
+# Buffers named as the hold repair names them, 10% of the top's cell area,
+# are added to the top.
+test-check-hold-buffers:
+	$(CHECK_PLANT) hold --out $(CHECK_TEST_DIR)/hold_buffers
+	$(CHECK_EXPECT) --log $(CHECK_TEST_DIR)/hold_buffers/check.log \
+		--fail-line '^FAIL  hold bobolink_spf' -- \
+		$(PYTHON) scripts/check_hold_buffers.py $(call planted_args,hold_buffers) --limit $(CHECK_HOLD_MAX)

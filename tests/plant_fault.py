@@ -1,0 +1,235 @@
+#!/usr/bin/env python3
+# ============================================================================
+# plant_fault.py   Doctored copies of sign-off outputs for the checks
+# ============================================================================
+
+import argparse
+import math
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+import layout_cells as cells  # noqa: E402
+
+# ----------------------------------------------------------------------------
+# Sign-off folder with links to the untouched files
+# ----------------------------------------------------------------------------
+
+def link_folder(source, target):
+    """Mirrors layout/ and parasitics/ of a sign-off folder as links."""
+    for part in ("layout", "parasitics"):
+        os.makedirs(os.path.join(target, part), exist_ok=True)
+        source_part = os.path.join(source, part)
+        if not os.path.isdir(source_part):
+            raise cells.CheckError(f"missing {source_part}")
+        for name in os.listdir(source_part):
+            link = os.path.join(target, part, name)
+            if os.path.lexists(link):
+                os.remove(link)
+            os.symlink(os.path.abspath(os.path.join(source_part, name)), link)
+    marker = os.path.join(source, "ESTIMATED")
+    if os.path.exists(marker):
+        with open(marker) as text, open(os.path.join(target, "ESTIMATED"), "w") as copy:
+            copy.write(text.read())
+
+
+def replace_link(path):
+    if os.path.islink(path):
+        os.remove(path)
+
+
+# ----------------------------------------------------------------------------
+# SPEF: one net made heavy
+# ----------------------------------------------------------------------------
+
+def read_nets(spef_path):
+    """Name map and, per net, its text span, driver and loads."""
+    with open(spef_path) as spef:
+        lines = spef.readlines()
+    name_map = {}
+    nets = []
+    index = 0
+    section = None
+    while index < len(lines):
+        words = lines[index].split()
+        if words and words[0] == "*NAME_MAP":
+            section = "map"
+        elif words and words[0] in ("*PORTS", "*D_NET"):
+            section = None
+        if section == "map" and len(words) == 2 and words[0].startswith("*"):
+            name_map[words[0]] = words[1]
+        if words and words[0] == "*D_NET":
+            start = index
+            driver = None
+            loads = []
+            while not lines[index].startswith("*END"):
+                connection = lines[index].split()
+                if connection and connection[0] in ("*I", "*P") and len(connection) > 2:
+                    if connection[2] == "O":
+                        driver = connection[1]
+                    elif connection[2] == "I":
+                        loads.append(connection[1])
+                index += 1
+            nets.append((start, index, driver, loads))
+        index += 1
+    return lines, name_map, nets
+
+
+def unmap(pin, name_map):
+    """Instance and pin of a SPEF pin, with the SPEF escapes taken off."""
+    instance, _, port = pin.rpartition(":")
+    return re.sub(r"\\(.)", r"\1", name_map.get(instance, instance)), port
+
+
+def plant_heavy_net(spef_path, out_path, kind, factor):
+    lines, name_map, nets = read_nets(spef_path)
+    chosen = None
+    for start, end, driver, loads in nets:
+        if driver is None or ":" not in driver:
+            continue
+        instance, port = unmap(driver, name_map)
+        load_pins = [unmap(load, name_map) for load in loads if ":" in load]
+        if kind == "data" and port == "QN" and len(load_pins) >= 2:
+            mentions = [f"{instance}/QN"]
+        elif kind == "clock" and port == "Y" and sum(1 for _, pin in load_pins if pin == "CLK") >= 4:
+            mentions = [f"{name}/CLK" for name, pin in load_pins if pin == "CLK"]
+        else:
+            continue
+        if chosen is None or len(load_pins) > chosen[3]:
+            chosen = (start, end, mentions, len(load_pins))
+    if chosen is None:
+        raise cells.CheckError(f"no {kind} net to plant in {spef_path}")
+    start, end, mentions, _ = chosen
+
+    # Every ground capacitance of the net is scaled, and its total with it.
+    section = None
+    for index in range(start, end):
+        words = lines[index].split()
+        if words[0] == "*D_NET":
+            lines[index] = f"{words[0]} {words[1]} {float(words[2]) * factor:g}\n"
+        elif words[0].startswith("*"):
+            section = words[0]
+        elif section == "*CAP" and len(words) == 3:
+            lines[index] = f"{words[0]} {words[1]} {float(words[2]) * factor:g}\n"
+    replace_link(out_path)
+    with open(out_path, "w") as spef:
+        spef.writelines(lines)
+    return mentions
+
+
+# ----------------------------------------------------------------------------
+# DEF: components added or changed
+# ----------------------------------------------------------------------------
+
+def rewrite_components(def_path, out_path, change):
+    """Passes every component statement through change(), which returns the
+    statements to write in its place, and fixes the count."""
+    with open(def_path) as text:
+        lines = text.readlines()
+    begin = next(index for index, line in enumerate(lines) if line.startswith("COMPONENTS"))
+    end = next(index for index, line in enumerate(lines) if line.startswith("END COMPONENTS"))
+    statements = []
+    current = []
+    for line in lines[begin + 1:end]:
+        current.append(line)
+        if line.rstrip().endswith(";"):
+            statements.append("".join(current))
+            current = []
+    written = []
+    for statement in statements:
+        written.extend(change(statement))
+    written.extend(change(None))
+    replace_link(out_path)
+    with open(out_path, "w") as out:
+        out.writelines(lines[:begin])
+        out.write(f"COMPONENTS {len(written)} ;\n")
+        out.writelines(written)
+        out.writelines(lines[end:])
+
+
+def plant_slvt(def_path, out_path, masters):
+    """Every cell that has an SLVT twin takes it."""
+    def change(statement):
+        if statement is None:
+            return []
+        words = statement.split()
+        master = words[2]
+        twin = re.sub(r"_ASAP7_75t_[RL]$", cells.SLVT_SUFFIX, master)
+        if twin != master and twin in masters:
+            return [statement.replace(f" {master} ", f" {twin} ", 1)]
+        return [statement]
+    rewrite_components(def_path, out_path, change)
+
+
+def plant_cells(def_path, out_path, masters, prefix, master, share):
+    """Adds cells named prefix<N> whose area is the given share of the
+    level's standard-cell area, or of its core where share is 'core'."""
+    layout = cells.Layout(def_path)
+    if share == "core":
+        x1, y1, x2, y2 = layout.core()
+        target = (x2 - x1) * (y2 - y1)
+    else:
+        logic = sum(cells.area_of(component[1], masters) for component in layout.components
+                    if cells.kind_of(component[1], masters) == "logic")
+        target = logic * float(share)
+    count = math.ceil(target / cells.area_of(master, masters))
+    x, y = (int(value * layout.units) for value in layout.core()[:2])
+
+    def change(statement):
+        if statement is not None:
+            return [statement]
+        return [f"    - {prefix}{900000 + index} {master} + PLACED ( {x} {y} ) N ;\n" for index in range(count)]
+    rewrite_components(def_path, out_path, change)
+    return count
+
+
+# ----------------------------------------------------------------------------
+# Command line
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("fault", choices=["data-net", "clock-net", "slvt", "utilization", "hold"])
+    parser.add_argument("--top", required=True, help="sign-off folder of the top")
+    parser.add_argument("--slice", required=True, help="sign-off folder of the slice")
+    parser.add_argument("--out", required=True, help="folder for the doctored copies")
+    parser.add_argument("--corner", default="SS")
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--slice-lef", required=True)
+    options = parser.parse_args()
+
+    top_out = os.path.join(options.out, "bobolink_spf")
+    slice_out = os.path.join(options.out, "spf_slice")
+    link_folder(options.top, top_out)
+    link_folder(options.slice, slice_out)
+    masters = cells.read_lef_masters(cells.platform_lefs(options.platform) + [options.slice_lef])
+    slice_def = os.path.join(options.slice, "layout", "final.def")
+    top_def = os.path.join(options.top, "layout", "final.def")
+
+    mentions = []
+    if options.fault in ("data-net", "clock-net"):
+        name = f"{options.corner}.spef"
+        mentions = plant_heavy_net(os.path.join(options.slice, "parasitics", name),
+                                   os.path.join(slice_out, "parasitics", name),
+                                   options.fault.split("-")[0], 2000.0)
+    elif options.fault == "slvt":
+        plant_slvt(slice_def, os.path.join(slice_out, "layout", "final.def"), masters)
+        mentions = ["FAIL  SLVT spf_slice"]
+    elif options.fault == "utilization":
+        plant_cells(slice_def, os.path.join(slice_out, "layout", "final.def"), masters,
+                    "planted", "BUFx24_ASAP7_75t_R", "core")
+        mentions = ["FAIL  utilization spf_slice"]
+    else:
+        plant_cells(top_def, os.path.join(top_out, "layout", "final.def"), masters,
+                    "hold", "BUFx2_ASAP7_75t_R", "0.10")
+        mentions = ["FAIL  hold bobolink_spf"]
+
+    with open(os.path.join(options.out, "mentions.txt"), "w") as text:
+        text.write("\n".join(mentions) + "\n")
+    print(f"planted {options.fault} in {options.out}, {len(mentions)} names to look for")
+    return 0
+
+
+if __name__ == "__main__":
+    cells.run(main)
