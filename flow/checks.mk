@@ -48,7 +48,9 @@ check-physical: check-flat-timing check-flat-clock check-utilization check-slvt 
 # ----------------------------------------------------------------------------
 
 # Every corner and mode runs in a session of its own, and all of them run
-# before the verdict, so that one failure does not hide the others.
+# before the verdict, so that one failure does not hide the others. The
+# SDC's warnings are shown, because a constraint on a slice pin can match
+# nothing once the design is flat.
 check-flat-timing:
 	@status=0; \
 	for corner in $(CHECK_CORNERS); do \
@@ -57,6 +59,7 @@ check-flat-timing:
 			$(CHECK_RUN) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
 				$(CHECK_PIN) $(PNR) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 			grep -E '^(FAIL|ok|note|  |parasitics)' $$log || { echo "FAIL  flat timing $$corner $$mode: no figures, see $$log"; status=1; }; \
+			grep -E '^\[WARNING [A-Z]+-[0-9]+\] .*\.sdc line' $$log | sed 's/^\[WARNING [A-Z0-9-]*\] /note: constraint warning, /' || true; \
 		done; \
 	done; \
 	exit $$status
