@@ -76,3 +76,15 @@ test-check-hold-buffers:
 	$(CHECK_EXPECT) --log $(CHECK_TEST_DIR)/hold_buffers/check.log \
 		--fail-line '^FAIL  hold bobolink_spf' -- \
 		$(PYTHON) scripts/check_hold_buffers.py $(call planted_args,hold_buffers) --limit $(CHECK_HOLD_MAX)
+
+# ----------------------------------------------------------------------------
+# Before sign-off
+# ----------------------------------------------------------------------------
+
+# The same tests on the placement estimates, for a tree that has not been
+# signed off yet.
+.PHONY: test-checks-estimate
+
+test-checks-estimate: check-estimate
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k test-checks CHECK_SLICE_DIR=$(CHECK_ESTIMATE_DIR)/spf_slice \
+		CHECK_TOP_DIR=$(CHECK_ESTIMATE_DIR)/bobolink_spf
