@@ -28,7 +28,8 @@ CHECK_HOLD_MAX      ?= 7
 
 CHECK_PLATFORM  := $(FLOW_HOME)/platforms/asap7
 CHECK_SLICE_LEF ?= build/spf_slice/views/spf_slice.lef
-CHECK_TOP_SETUP := flow/bobolink_spf/setup.tcl
+CHECK_TOP_SETUP   := flow/bobolink_spf/setup.tcl
+CHECK_SLICE_SETUP := flow/spf_slice/setup.tcl
 
 CHECK_RUN = mkdir -p $(CHECK_OUT) && env FLOW_HOME=$(FLOW_HOME) \
             CHECK_TOP_DIR=$(CHECK_TOP_DIR) CHECK_SLICE_DIR=$(CHECK_SLICE_DIR) \
@@ -80,7 +81,8 @@ check-flat-clock:
 # ----------------------------------------------------------------------------
 
 check-utilization:
-	$(PYTHON) scripts/check_utilization.py $(CHECK_CELL_ARGS) --top-setup $(CHECK_TOP_SETUP) --limit $(CHECK_SLICE_UTIL)
+	$(PYTHON) scripts/check_utilization.py $(CHECK_CELL_ARGS) --top-setup $(CHECK_TOP_SETUP) \
+		--slice-setup $(CHECK_SLICE_SETUP) --limit $(CHECK_SLICE_UTIL)
 
 check-slvt:
 	$(PYTHON) scripts/check_slvt.py $(CHECK_CELL_ARGS) --limit $(CHECK_SLVT_MAX)

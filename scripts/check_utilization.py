@@ -28,12 +28,17 @@ def box_area(box):
     return (box[2] - box[0]) * (box[3] - box[1])
 
 
-def floorplan_halo(setup_path):
+def flow_setting(setup_path, name):
     with open(setup_path) as setup:
-        found = re.search(r"^set\s+macro_halo\s+([0-9.]+)", setup.read(), re.MULTILINE)
+        found = re.search(rf"^set\s+{name}\s+([0-9.]+)", setup.read(), re.MULTILINE)
     if not found:
-        raise cells.CheckError(f"no macro_halo in {setup_path}")
+        raise cells.CheckError(f"no {name} in {setup_path}")
     return float(found.group(1))
+
+
+def row_pitch(layout):
+    box = layout.row_boxes()[0]
+    return box[3] - box[1]
 
 
 def main():
@@ -43,6 +48,7 @@ def main():
     parser.add_argument("--slice", required=True, help="slice DEF")
     parser.add_argument("--slice-lef", required=True)
     parser.add_argument("--top-setup", required=True, help="top-level flow settings, for the macro halo")
+    parser.add_argument("--slice-setup", required=True, help="slice flow settings, for the core margin")
     parser.add_argument("--limit", type=float, required=True, help="slice utilization, percent")
     options = parser.parse_args()
 
@@ -54,8 +60,11 @@ def main():
         if note:
             print(note)
 
-    # Slice: standard cells over the core less the SRAMs
-    core = slice_layout.core()
+    # Slice: standard cells over the core less the SRAMs. The core is the die
+    # less the floorplan's margin, because the rows stop short of the SRAMs.
+    margin = flow_setting(options.slice_setup, "core_margin")
+    x1, y1, x2, y2 = slice_layout.die
+    core = (x1 + margin, y1 + margin, x2 - margin, y2 - margin)
     rams = macro_boxes(slice_layout, masters, cells.RAM_MASTER)
     if not rams:
         raise cells.CheckError(f"no {cells.RAM_MASTER} in {slice_layout.path}")
@@ -71,13 +80,16 @@ def main():
     print(f"      core {box_area(core):.1f} um2 less {len(rams)} SRAMs of {ram_area:.1f} um2;"
           f" cells and SRAMs together fill {with_rams:.2f}% of the core")
 
-    # Top: standard cells over the L less the slices and their halos
-    core = top.core()
+    # Top: standard cells over the L less the slices and their halos. The
+    # core keeps one row from the bottom and top edges of the die.
+    pitch = row_pitch(top)
+    x1, y1, x2, y2 = top.die
+    core = (x1, y1 + pitch, x2, y2 - pitch)
     notch = [cells.clip(box, core) for box in top.placement_blockages]
     notch = [box for box in notch if box is not None]
     if not notch:
         raise cells.CheckError(f"no hard placement blockage, so no notch, in {top.path}")
-    halo = floorplan_halo(options.top_setup)
+    halo = flow_setting(options.top_setup, "macro_halo")
     slices = macro_boxes(top, masters, cells.SLICE_MASTER)
     if not slices:
         raise cells.CheckError(f"no {cells.SLICE_MASTER} in {top.path}")

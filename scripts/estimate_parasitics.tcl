@@ -44,7 +44,7 @@ write_def $out_dir/layout/final.def
 estimate_parasitics -placement -spef_file $out_dir/parasitics/SS.spef
 file copy -force $out_dir/parasitics/SS.spef $out_dir/parasitics/FF.spef
 
-set note [open $out_dir/ESTIMATED w]
-puts $note "parasitics estimated from the placement of $database, not extracted"
+set note [open $out_dir/SOURCE w]
+puts $note "$database with parasitics estimated from the placement, not extracted"
 close $note
 puts "estimate: wrote $out_dir"

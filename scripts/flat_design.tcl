@@ -64,9 +64,12 @@ if {!$present} {
 
 file mkdir $reports_dir
 
+# A folder that is no sign-off output says what it holds in a file SOURCE.
 foreach dir [list $top_dir $slice_dir] {
-    if {[file exists $dir/ESTIMATED]} {
-        puts "note: parasitics of $dir are estimated from the placement, not extracted"
+    if {[file exists $dir/SOURCE]} {
+        set channel [open $dir/SOURCE r]
+        puts "note: $dir holds [string trim [read $channel]]"
+        close $channel
     }
 }
 puts "corner: $check_corner ($corner_of_tag($check_corner))"

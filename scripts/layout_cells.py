@@ -233,7 +233,10 @@ def run(main):
 
 
 def estimated_note(def_path):
+    """The note of a folder that is no sign-off output, from its file SOURCE."""
     folder = os.path.dirname(os.path.dirname(os.path.abspath(def_path)))
-    if os.path.exists(os.path.join(folder, "ESTIMATED")):
-        return f"note: {def_path} is a placed layout taken before routing"
+    marker = os.path.join(folder, "SOURCE")
+    if os.path.exists(marker):
+        with open(marker) as text:
+            return f"note: {def_path} is from {text.read().strip()}"
     return None

@@ -60,7 +60,7 @@ test-check-utilization:
 	$(CHECK_EXPECT) --log $(CHECK_TEST_DIR)/utilization/check.log \
 		--fail-line '^FAIL  utilization spf_slice' -- \
 		$(PYTHON) scripts/check_utilization.py $(call planted_args,utilization) \
-		--top-setup $(CHECK_TOP_SETUP) --limit $(CHECK_SLICE_UTIL)
+		--top-setup $(CHECK_TOP_SETUP) --slice-setup $(CHECK_SLICE_SETUP) --limit $(CHECK_SLICE_UTIL)
 
 # Every slice cell that has an SLVT twin is given it.
 test-check-slvt:

@@ -28,9 +28,9 @@ def link_folder(source, target):
             if os.path.lexists(link):
                 os.remove(link)
             os.symlink(os.path.abspath(os.path.join(source_part, name)), link)
-    marker = os.path.join(source, "ESTIMATED")
+    marker = os.path.join(source, "SOURCE")
     if os.path.exists(marker):
-        with open(marker) as text, open(os.path.join(target, "ESTIMATED"), "w") as copy:
+        with open(marker) as text, open(os.path.join(target, "SOURCE"), "w") as copy:
             copy.write(text.read())
 
 
