@@ -67,81 +67,108 @@ The input folders are make variables, ``CHECK_SLICE_DIR`` and
 ``CHECK_TOP_DIR``, which default to ``build/signoff/spf_slice`` and
 ``build/signoff/bobolink_spf``. ``make check-physical-estimate`` first
 writes the same files from each level's placed database, with placement
-parasitics in place of extracted ones, and marks the folders. Every check
-then notes that its parasitics or layout were taken before routing.
+parasitics in place of extracted ones. A folder that is no output of a
+whole sign-off run holds a file ``SOURCE``, and every check prints it.
 
-3 Results on the routed flow outputs
-====================================
+3 Results
+=========
 
-The checks were run on 2026-12-24 on the routed databases of the two levels
-in the following table, copied before use, with the router's own extraction
-for both corners in place of the sign-off extraction.
+3.1 Inputs of the run
+---------------------
 
-=============  =========================================================  ==================
-Level          Files                                                      Date
-=============  =========================================================  ==================
-spf_slice      ``6_final.v``, ``6_final.def``, ``6_final.spef`` of        2026-12-24 21:53
-               ``build/spf_slice/pnr`` in build ``wt-sroute``
-bobolink_spf   ``6_final.v``, ``6_final.def``, ``6_final.spef`` of        2026-12-24 21:53
-               ``build/bobolink_spf/pnr`` in build ``wt-troute``
-=============  =========================================================  ==================
+The checks were last run on 2026-12-24 on the sign-off extraction of the
+two routed levels, written by sign-off runs limited to the slack checks and
+copied before use. They are listed in the following table. The whole
+sign-off runs into ``build/signoff`` had not been made at that time.
 
-Every driver with loads was annotated (80 drivers without parasitics, all on
-constant nets or nets without loads). The timing figures are listed in the
-following table.
+=============  ===========================================================  ==================
+Level          Sign-off folder and layout                                   Written
+=============  ===========================================================  ==================
+spf_slice      ``build/signoff/spf_slice.slack1`` of build ``wt-sroute``,   2026-12-24 21:55
+               on ``pnr/6_final.def`` of 21:53
+bobolink_spf   ``build/signoff/bobolink_spf.slack1`` of build               2026-12-24 22:04
+               ``wt-troute``, on ``pnr/6_final.def`` of 22:01
+=============  ===========================================================  ==================
+
+The extraction has one set of wire values, and its SS and FF files are the
+same, so the two corners differ by the cells alone. Every driver with loads
+was annotated (59 drivers without parasitics, all on constant nets or nets
+without loads). The whole run took 4 minutes on two cores.
+
+3.2 Flat timing
+---------------
+
+The timing figures are listed in the following table. Per level, the
+sign-off runs gave setup -47.8 ps and hold -46.1 ps at the top (SS, func)
+and setup 26.3 ps and hold -13.8 ps (FF) in the slice.
 
 ======  =====  ==============  =============  =============  =============
 Corner  Mode   Setup WNS (ps)  Setup TNS      Hold WNS (ps)  Hold TNS
 ======  =====  ==============  =============  =============  =============
-SS      func   -68.31          -3,677.11      -29.72         -1,185.50
-SS      shift  -2,500.33       -11,530.39     -29.72         -1,185.50
-FF      func   150.35          0.00           -30.55         -7,305.78
-FF      shift  -2,349.79       -11,081.33     -30.55         -7,305.78
+SS      func   -74.15          -6,422.93      -27.83         -930.13
+SS      shift  -2,572.01       -11,519.42     -27.83         -930.13
+FF      func   130.46          0.00           -41.59         -12,735.54
+FF      shift  -2,389.75       -11,079.23     -41.59         -12,735.54
 ======  =====  ==============  =============  =============  =============
 
-The worst paths of the functional mode cross a slice boundary at a
-top-level port. At SS the worst setup paths leave slice registers for the
-scan outputs, which the functional mode times at half a period, and enter
-the slices from the back-end fill inputs::
+The worst setup paths at SS in func leave the reset register of the link
+stage of ``u_slice3`` and pass the slice's reset gating to the back-end
+outputs, or enter ``u_slice7`` from its fill inputs::
 
-    -68.31  u_slice0/u_directory.g_slot[60].slot_stream[3]$_DFF_P_/QN -> scan_out[6]
-    -52.12  u_slice0/u_result.evict$_SDFF_PP0_/QN -> scan_out[5]
-    -47.73  be7_fl_data[70] -> u_slice7/u_inputs.fill_data[70]$_DFF_P_/D
+    -74.15  g_link[3].u_link.slice_rst_n$_DFF_PN0_/QN -> be3_fl_credit
+    -67.24  g_link[3].u_link.slice_rst_n$_DFF_PN0_/QN -> be3_link_up
+    -66.99  u_return.mf_lba[46]$_DFFE_PP_/QN -> mf_lba[46]
+    -66.64  be7_fl_data[34] -> u_slice7/u_inputs.fill_data[34]$_DFF_P_/D
+    -61.21  u_slice0/u_directory.g_slot[60].slot_stream[3]$_DFF_P_/QN -> scan_out[6]
 
-Hold fails between slice registers and the back-end ports, because the port
-budgets count from the mean arrival of all core registers and the slices far
-from the corner are clocked earlier than that mean::
+Hold fails from the back-end fill inputs into the slices and from slice
+registers to the back-end outputs. The port budgets count from the mean
+arrival of all core registers, and the slices at the ends of the two legs
+are clocked later or earlier than that mean::
 
-    -29.72  u_slice6/u_ra_requester.ra_addr[10]$_DFFE_PP_/QN -> be6_ra_addr[10]   (SS)
-    -30.55  be5_fl_data[17] -> u_slice5/u_inputs.fill_data[17]$_DFF_P_/D          (FF)
+    -41.59  be3_fl_data[78] -> u_slice3/u_inputs.fill_data[78]$_DFF_P_/D       (FF)
+    -27.83  be4_fl_data[17] -> u_slice4/u_inputs.fill_data[17]$_DFF_P_/D       (SS)
+    -22.12  u_slice6/u_ra_requester.ra_addr[25]$_DFFE_PP_/QN -> be6_ra_addr[25] (SS)
 
 The shift mode fails setup from ``rst_n`` and ``hresetn`` to the outputs
 that they gate (``mf_valid``, ``hd_valid``, ``hc_ready``, ``hc_link_up``,
-``ahb_hreadyout``), where the bound of one functional period meets the 3 ns
-output budget of that mode. These paths do not pass a slice.
+``ahb_hresp``), where the bound of one functional period meets the 3 ns
+output budget of that mode. These paths pass no slice, and the sign-off run
+of the top gives the same -2.572 ns.
+
+Once flat, the top's bound of half a period to the slice reset pins
+matches no path end, as the timer reports in both modes::
+
+    set_max_delay: no path can end at 'u_slice0/rst_n' or at 7 more of the list.
+
+The paths through those pins are then timed as register paths of one
+period.
+
+3.3 Clock, utilization and cells
+--------------------------------
 
 The clock and cell figures are listed in the following table. 88,714 sinks
 of ``clk`` were timed, 64 of them SRAM clock pins.
 
-=========================  ==========  ==========  =======  ======
-Figure                     SS          FF          Limit    Result
-=========================  ==========  ==========  =======  ======
-insertion delay            726.0 ps    414.1 ps    650 ps   fails
-skew                       106.5 ps    66.6 ps     120 ps   passes
-slice utilization          37.56%                  62%      passes
-top utilization in the L   26.53%                  none     report
-SLVT, slice                1.48%                   28%      passes
-SLVT, top                  0.29%                   28%      passes
-SLVT, flat                 1.18%                   28%      passes
-hold buffers, slice        2.72%                   7%       passes
-hold buffers, top          3.23%                   7%       passes
-hold buffers, flat         2.85%                   7%       passes
-=========================  ==========  ==========  =======  ======
+=========================  ==========  ==========  =========  ======
+Figure                     SS          FF          Limit      Result
+=========================  ==========  ==========  =========  ======
+insertion delay            745.9 ps    441.5 ps    650 ps     fails
+skew                       119.5 ps    88.4 ps     120 ps     passes
+slice utilization          37.56%                  62%        passes
+top utilization in the L   26.54%                  none       report
+SLVT, slice                1.48%                   28%        passes
+SLVT, top                  0.30%                   28%        passes
+SLVT, flat                 1.18%                   28%        passes
+hold buffers, slice        2.72%                   under 7%   passes
+hold buffers, top          3.34%                   under 7%   passes
+hold buffers, flat         2.88%                   under 7%   passes
+=========================  ==========  ==========  =========  ======
 
-The latest sink at SS is a directory flop of ``u_slice2`` at 726.0 ps, and
-the earliest a flop of ``u_slice7`` at 619.5 ps. The slice's cells and SRAMs
-together fill 62.63% of its core. Hold buffers number 2,175 in the slice and
-9,229 at the top.
+The latest sink at SS is a directory flop of ``u_slice3`` at 745.9 ps, and
+the earliest a flop of ``u_slice7`` at 626.4 ps, so the skew keeps 0.5 ps
+of its limit. The slice's cells and SRAMs together fill 62.63% of its core.
+Hold buffers number 2,175 in the slice and 9,526 at the top.
 
 The clock arrivals per slice instance are listed in the following two tables
 (late rising edge, ps). The pin column is the arrival at the first cells of
@@ -150,15 +177,15 @@ the slice's own tree. The first table is at SS.
 =========  =====  =====  =====  =====  =====  =================================================
 Instance   Pin    Flops  Mean   Min    Max    SRAM banks 0 to 7
 =========  =====  =====  =====  =====  =====  =================================================
-top               23938  682.1  664.2  703.8
-u_slice0   320.6  8089   690.3  661.8  724.3  694.9 695.5 688.8 702.8 704.2 702.1 689.1 697.6
-u_slice1   321.7  8089   691.6  663.0  725.5  696.2 696.7 690.0 704.1 705.4 703.4 690.3 698.9
-u_slice2   322.0  8089   692.0  663.5  726.0  696.7 697.2 690.5 704.6 705.9 703.9 690.8 699.4
-u_slice3   319.1  8089   689.2  660.7  723.1  693.8 694.4 687.6 701.7 703.1 701.0 688.0 696.5
-u_slice4   321.5  8089   691.7  663.1  725.6  696.3 696.8 690.1 704.2 705.6 703.5 690.4 699.0
-u_slice5   296.9  8089   668.1  639.6  702.0  672.7 673.3 666.5 680.6 682.0 679.9 666.9 675.4
-u_slice6   288.9  8089   659.7  631.1  693.6  664.3 664.8 658.1 672.2 673.6 671.5 658.4 667.0
-u_slice7   278.1  8089   648.1  619.5  682.0  652.7 653.2 646.5 660.6 662.0 659.9 646.8 655.4
+top               23938  682.4  666.1  717.1
+u_slice0   321.7  8089   695.7  668.1  731.1  700.3 700.8 694.1 706.7 709.4 707.3 693.9 702.2
+u_slice1   321.7  8089   695.7  668.2  731.1  700.4 700.9 694.2 706.7 709.5 707.4 694.0 702.3
+u_slice2   329.2  8089   703.6  676.1  739.0  708.3 708.8 702.1 714.6 717.4 715.3 701.9 710.2
+u_slice3   336.2  8089   710.5  682.9  745.9  715.2 715.7 709.0 721.5 724.3 722.2 708.7 717.1
+u_slice4   329.8  8089   704.2  676.7  739.6  708.9 709.4 702.7 715.2 718.0 715.9 702.5 710.8
+u_slice5   309.0  8089   684.4  656.8  719.8  689.0 689.6 682.9 695.4 698.1 696.0 682.6 691.0
+u_slice6   295.7  8089   670.6  643.0  706.0  675.2 675.8 669.1 681.6 684.4 682.2 668.8 677.2
+u_slice7   279.9  8089   654.0  626.4  689.4  658.6 659.1 652.4 665.0 667.7 665.6 652.2 660.5
 =========  =====  =====  =====  =====  =====  =================================================
 
 The second table is at FF.
@@ -166,113 +193,50 @@ The second table is at FF.
 =========  =====  =====  =====  =====  =====  =================================================
 Instance   Pin    Flops  Mean   Min    Max    SRAM banks 0 to 7
 =========  =====  =====  =====  =====  =====  =================================================
-top               23938  365.7  353.7  386.8
-u_slice0   170.4  8089   370.5  356.1  394.9  373.9 374.6 370.4 372.3 371.6 369.7 365.5 373.0
-u_slice1   170.9  8089   371.1  356.7  395.5  374.5 375.2 371.0 372.9 372.2 370.3 366.1 373.5
-u_slice2   181.6  8089   381.8  367.4  406.3  385.2 385.9 381.7 383.6 382.9 381.0 376.9 384.3
-u_slice3   189.4  8089   389.7  375.3  414.1  393.1 393.8 389.5 391.4 390.8 388.8 384.7 392.1
-u_slice4   181.3  8089   381.6  367.2  406.0  385.0 385.7 381.4 383.4 382.7 380.7 376.6 384.0
-u_slice5   187.2  8089   387.9  373.5  412.3  391.3 392.0 387.8 389.7 389.0 387.1 382.9 390.4
-u_slice6   181.2  8089   381.7  367.3  406.2  385.1 385.8 381.6 383.5 382.8 380.9 376.7 384.2
-u_slice7   161.7  8089   361.9  347.5  386.3  365.2 366.0 361.7 363.6 363.0 361.0 356.9 364.3
+top               23938  367.2  354.0  398.3
+u_slice0   173.1  8089   377.8  362.1  410.2  381.2 381.9 377.7 378.5 378.3 376.3 372.3 379.6
+u_slice1   172.4  8089   377.1  361.4  409.5  380.6 381.3 377.0 377.8 377.7 375.7 371.6 379.0
+u_slice2   189.1  8089   394.1  378.4  426.5  397.5 398.2 393.9 394.7 394.6 392.6 388.5 395.9
+u_slice3   204.2  8089   409.1  393.4  441.5  412.5 413.2 409.0 409.8 409.6 407.6 403.6 410.9
+u_slice4   188.9  8089   393.8  378.1  426.2  397.3 398.0 393.7 394.5 394.4 392.4 388.3 395.6
+u_slice5   197.1  8089   402.5  386.7  434.9  405.9 406.6 402.3 403.1 403.0 401.0 396.9 404.3
+u_slice6   186.4  8089   391.5  375.8  423.9  394.9 395.7 391.4 392.2 392.0 390.1 386.0 393.3
+u_slice7   164.0  8089   368.7  353.0  401.1  372.2 372.9 368.6 369.4 369.3 367.3 363.2 370.6
 =========  =====  =====  =====  =====  =====  =================================================
 
-The slice tree from the clock pin to its registers takes some 370 ps at SS,
-against 200 ps planned, and the trunk some 280 to 320 ps against 300 ps
-planned, so the insertion delay misses 650 ps inside the slices.
+The trunk from the inner corner to a slice clock pin takes 280 to 336 ps at
+SS against 300 ps planned, and the slice tree from its clock pin to its
+registers some 375 ps on average against 200 ps planned. The insertion delay
+therefore misses 650 ps in every slice at SS, by up to 96 ps.
 
-4 Results on placement estimates
-================================
+3.4 Earlier inputs
+------------------
 
-The checks were run on 2026-12-24 on the estimates of the databases in the
-following table, with 2 threads on two cores. ASAP7 has one set of wire
-values, so the SS and FF parasitics of an estimate are the same.
+The same checks ran first on placement estimates of the clocked databases
+of both levels (slice ``4_clock.odb`` of 16:00 in this build, top
+``4_clock.odb`` of 21:12 in build ``wt-troute``) and then on the routed
+flow outputs with the router's own extraction (``6_final`` of 21:53 in
+builds ``wt-sroute`` and ``wt-troute``). Their main figures are compared in
+the following table.
 
-=============  ======================================================  ==================
-Level          Database                                                Date
-=============  ======================================================  ==================
-spf_slice      ``build/spf_slice/pnr/4_clock.odb`` of this build       2026-12-24 16:00
-bobolink_spf   ``build/bobolink_spf/pnr/4_clock.odb`` of build         2026-12-24 21:12
-               ``wt-troute``, copied before use
-=============  ======================================================  ==================
+===============================  ==========  ==========  ==========
+Figure                           Estimate    Router      Sign-off
+                                             extraction  extraction
+===============================  ==========  ==========  ==========
+setup WNS, SS func (ps)          -189.40     -68.31      -74.15
+hold WNS, SS (ps)                -6.88       -29.72      -27.83
+hold WNS, FF (ps)                -19.69      -30.55      -41.59
+insertion delay, SS (ps)         730.1       726.0       745.9
+skew, SS (ps)                    70.0        106.5       119.5
+hold buffers, flat               1.77%       2.85%       2.88%
+===============================  ==========  ==========  ==========
 
-The timing figures are listed in the following table.
+The estimate had the slice's reset gating into ``be7_ra_valid`` as its worst
+setup path. Its skew of 70.0 ps grew to 119.5 ps on the routed layouts,
+where the extremes lie in the slices at the ends of the two legs
+(``u_slice3`` latest, ``u_slice7`` earliest).
 
-======  =====  ==============  =============  =============  =============
-Corner  Mode   Setup WNS (ps)  Setup TNS      Hold WNS (ps)  Hold TNS
-======  =====  ==============  =============  =============  =============
-SS      func   -189.40         -16,458.78     -6.88          -52.34
-SS      shift  -2,559.15       -11,490.18     -6.88          -52.34
-FF      func   32.92           0.00           -19.69         -17,655.81
-FF      shift  -2,389.58       -11,068.65     -19.69         -17,655.81
-======  =====  ==============  =============  =============  =============
-
-The worst setup paths in func run from the reset register of a link stage
-through the slice's reset gating to the back-end outputs, and all of them
-cross a slice boundary::
-
-    -189.40  g_link[7].u_link.slice_rst_n$_DFF_PN0_/QN -> be7_ra_valid
-    -144.59  g_link[7].u_link.slice_rst_n$_DFF_PN0_/QN -> be7_fl_credit
-    -112.32  g_link[0].u_link.slice_rst_n$_DFF_PN0_/QN -> be0_fl_credit
-
-In shift they run from ``rst_n`` and ``hresetn`` to the outputs that the
-resets gate, where the bound of one functional period meets the 3 ns output
-budget of the shift mode. The worst hold paths at SS leave ``u_slice4`` for
-the ``be4_ra_addr`` outputs, and at FF they end at the SRAM write-data pins
-inside every slice::
-
-    -6.88   u_slice4/u_ra_requester.ra_addr[16]$_DFFE_PP_/QN -> be4_ra_addr[16]
-    -19.69  u_slice4/u_sram_array.shared_data[127]$_DFF_P_/QN
-              -> u_slice4/u_sram_array.g_bank[0].u_sram.u_ram/wd_in[127]
-
-Once flat, the top's bound of half a period to the slice reset pins
-matches no path end, as the timer reports::
-
-    set_max_delay: no path can end at 'u_slice0/rst_n' or at 7 more of the list.
-
-The paths through those pins are then timed as ordinary register paths of
-one period.
-
-The clock and cell figures are listed in the following table. 88,714 sinks
-of ``clk`` were timed, 64 of them SRAM clock pins.
-
-=========================  ==========  ==========  =======  ======
-Figure                     SS          FF          Limit    Result
-=========================  ==========  ==========  =======  ======
-insertion delay            730.1 ps    408.2 ps    650 ps   fails
-skew                       70.0 ps     66.3 ps     120 ps   passes
-slice utilization          36.85%                  62%      passes
-top utilization in the L   24.09%                  none     report
-SLVT, slice                1.22%                   28%      passes
-SLVT, top                  0.32%                   28%      passes
-SLVT, flat                 1.02%                   28%      passes
-hold buffers, slice        0.99%                   7%       passes
-hold buffers, top          4.18%                   7%       passes
-hold buffers, flat         1.77%                   7%       passes
-=========================  ==========  ==========  =======  ======
-
-The latest sink at SS is the clock pin of SRAM bank 0 in ``u_slice6``. The
-slice's cells and SRAMs together fill 62.42% of its core.
-
-The clock arrivals per slice instance at SS are listed in the following
-table (late rising edge, ps). The pin column is the arrival at the first
-cells of the slice's own tree.
-
-=========  =====  =====  =====  =====  =====  =================================================
-Instance   Pin    Flops  Mean   Min    Max    SRAM banks 0 to 7
-=========  =====  =====  =====  =====  =====  =================================================
-top               23938  700.6  691.2  719.3
-u_slice0   310.3  8089   678.0  660.0  700.6  710.7 698.6 699.4 700.7 690.7 692.4 692.6 689.4
-u_slice1   319.3  8089   687.0  669.0  709.6  719.7 707.6 708.4 709.7 699.7 701.4 701.6 698.4
-u_slice2   329.4  8089   695.9  678.0  718.5  728.6 716.6 717.3 718.6 708.7 710.3 710.5 707.3
-u_slice3   329.3  8089   695.8  677.8  718.4  728.5 716.4 717.2 718.5 708.5 710.2 710.4 707.2
-u_slice4   310.3  8089   678.1  660.1  700.7  710.7 698.7 699.5 700.8 690.8 692.4 692.7 689.4
-u_slice5   326.9  8089   696.5  678.6  719.1  729.2 717.2 717.9 719.2 709.3 710.9 711.2 707.9
-u_slice6   327.7  8089   697.4  679.4  720.0  730.1 718.0 718.8 720.1 710.1 711.7 712.0 708.8
-u_slice7   323.7  8089   691.1  673.1  713.7  723.8 711.7 712.5 713.8 703.8 705.4 705.7 702.5
-=========  =====  =====  =====  =====  =====  =================================================
-
-5 Planted faults
+4 Planted faults
 ================
 
 Each check was seen to fail on a doctored copy of its input with
@@ -294,12 +258,13 @@ test-check-slvt            every slice cell given its SLVT twin                 
 test-check-hold-buffers    buffers named ``hold<N>`` of 10% of the top's cell area    hold share fails
 =========================  =========================================================  ==========================
 
-6 Not run
+5 Not run
 =========
 
-The sign-off outputs of the two levels did not exist when these figures
-were taken, so no figure above rests on the sign-off extraction, and none is
-a sign-off result. The router's extraction has one set of wire values, so
-its SS and FF figures differ by the cells alone. The SRAM has a typical view
-only, so every path and arrival at an SRAM pin is an estimate at either
-corner.
+The whole sign-off runs of the two levels into ``build/signoff`` did not
+exist when these figures were taken, so the figures rest on the extraction
+of runs limited to the slack checks, on layouts that the routing may still
+change. The top layout of 22:01 and the slice layout of 21:53 were taken as
+a pair; the top was routed against the slice abstract, whose pins the flat
+netlist joins by name. The SRAM has a typical view only, so every path and
+arrival at an SRAM pin is an estimate at either corner.
