@@ -13,7 +13,7 @@ SCAN_CELLS    := $(sort $(wildcard $(SCAN_CELL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)) $
 SCAN_MODELS   := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v
 SCAN_BENCH    := tb/scan/scan_shift.sv
 SCAN_TRACE    := tclsh tb/scan/trace_chains.tcl -max-length $(SCAN_MAX_LENGTH)
-SCAN_BREAK    := tclsh tests/scan/break_chain.tcl
+SCAN_BREAK    := tclsh tests/scan/break_netlist.tcl
 
 # The kit's cell models are RVT only. The copy for the simulator takes every
 # LVT and SLVT cell to its RVT twin, which has the same function.

@@ -53,21 +53,44 @@ PNR := laypnr -exit
 # Equivalence
 # ============================================================================
 
-EQUIV        := eqcheck
-EQUIV_BUDGET ?= 3600
+EQUIV              := eqcheck
+EQUIV_BUDGET       ?= 600
+EQUIV_THREADS      ?= 2
 EQUIV_RESET_CYCLES ?= 4
+
+# RTL of each level for the reference. The top takes the slice as a box:
+# its slow view where synthesis had one, else its RTL declared a black box.
+EQUIV_RTL_spf_slice    = $(COMMON_RTL) $(SLICE_RTL)
+EQUIV_RTL_bobolink_spf = $(COMMON_RTL) $(TOP_RTL)
+equiv_box = $(if $(wildcard build/$(1)/synth/slice_view.lib),--lib build/$(1)/synth/slice_view.lib,$(if $(filter $(1),$(TOP)),--blackbox $(SLICE) $(SLICE_RTL)))
+
+# The netlist may have stitched chains, whose outputs carry flop state even
+# with scan_en at 0. The scan outputs are taken off the reference, which is
+# written here from the RTL, and off a copy of the netlist, where they
+# become a wire.
+equiv_strip_scan = perl -0pe 's{^(module\s+\S+\s*\()([^;]*?)(\);)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); \
+	$$ports = join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$ports)); "$$head$$ports$$tail"}se; \
+	s/^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;/$$1wire$$2 scan_out;/m'
 
 # The checker runs in the level's real build folder, with every input one
 # folder below it, because it refuses paths through links and inputs in its
-# own folder. The reference and hints come from the synthesis run.
+# own folder. The hints come from the synthesis run.
 # An x of the RTL, such as a read past the end of a vector, may take any
 # value, and both designs start from their resets.
 # $(call equivalence,LEVEL,NETLIST,CLOCKS,RESETS)
 define equivalence
+mkdir -p build/$(1)/equiv
+$(SYNTH) ref --top $(1) -I rtl $(if $(SLOTS),-D SPF_SLOTS=$(SLOTS)) \
+	$(foreach lib,$(SLOW_LIBS) $(SRAM_LIB),--lib $(lib)) $(call equiv_box,$(1)) \
+	--remove-port scan_out --findings build/$(1)/equiv/reference.found -o build/$(1)/equiv/reference.v \
+	$(EQUIV_RTL_$(1)) > build/$(1)/equiv/reference.log 2>&1 || { tail -20 build/$(1)/equiv/reference.log; exit 1; }
+grep -q 'scan_out is left out' build/$(1)/equiv/reference.found
+$(equiv_strip_scan) $(2) > build/$(1)/equiv/netlist.v
+! grep -q '^ *output.* scan_out;' build/$(1)/equiv/netlist.v
 cd $(realpath build/$(1)) && { \
 	echo "input_paths:"; \
-	echo "  - ['synth/reference.v', 'synth/reference.v.boxes']"; \
-	echo "  - ['$(patsubst build/$(1)/%,%,$(2))', 'synth/reference.v.boxes']"; \
+	echo "  - ['equiv/reference.v', 'equiv/reference.v.boxes']"; \
+	echo "  - ['equiv/netlist.v', 'equiv/reference.v.boxes']"; \
 	echo "verilog_design1_top: '$(1)'"; \
 	echo "verilog_design2_top: '$(1)'"; \
 	echo "liberty_files: [$(subst $(space),$(comma),$(foreach lib,$(SLOW_LIBS) $(SRAM_LIB) $(patsubst build/$(1)/%,%,$(wildcard build/$(1)/synth/slice_view.lib)),'$(lib)'))]"; \
@@ -80,8 +103,9 @@ cd $(realpath build/$(1)) && { \
 	$(if $(word 2,$(3)),echo "control_rule: off";) \
 	echo "constants: {scan_en: 0}"; \
 	echo "hints: ['synth/hints']"; \
+	echo "threads: $(EQUIV_THREADS)"; \
 	echo "budget_wall_s: $(EQUIV_BUDGET)"; \
-	} > equiv.yaml && $(EQUIV) --config equiv.yaml > equiv.log 2>&1 \
-	|| { tail -20 equiv.log; exit 1; }
-tail -1 $(realpath build/$(1))/equiv.log
+	} > equiv.yaml && start=$$(date +%s) && $(EQUIV) --config equiv.yaml > equiv.log 2>&1; \
+	status=$$?; echo "equivalence of $(1): $(2), exit $$status after $$(( $$(date +%s) - start )) s"; \
+	tail -1 equiv.log | cut -c1-400; exit $$status
 endef
