@@ -68,9 +68,9 @@ equiv_box = $(if $(wildcard build/$(1)/synth/slice_view.lib),--lib build/$(1)/sy
 # with scan_en at 0. The scan outputs are taken off the reference, which is
 # written here from the RTL, and off a copy of the netlist, where they
 # become a wire.
-equiv_strip_scan = perl -0pe 's{^(module\s+\S+\s*\()([^;]*?)(\);)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); \
-	$$ports = join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$ports)); "$$head$$ports$$tail"}se; \
-	s/^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;/$$1wire$$2 scan_out;/m'
+equiv_strip_scan = perl -0pe 's{^(module\s+[^\s(]+\s*\()([^;]*?)(\);)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); \
+	$$ports = join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$ports)); "$$head$$ports$$tail"}sme \
+	or die "no module header\n"; s/^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;/$$1wire$$2 scan_out;/m or die "no scan_out output\n"'
 
 # The checker runs in the level's real build folder, with every input one
 # folder below it, because it refuses paths through links and inputs in its
@@ -86,7 +86,6 @@ $(SYNTH) ref --top $(1) -I rtl $(if $(SLOTS),-D SPF_SLOTS=$(SLOTS)) \
 	$(EQUIV_RTL_$(1)) > build/$(1)/equiv/reference.log 2>&1 || { tail -20 build/$(1)/equiv/reference.log; exit 1; }
 grep -q 'scan_out is left out' build/$(1)/equiv/reference.found
 $(equiv_strip_scan) $(2) > build/$(1)/equiv/netlist.v
-! grep -q '^ *output.* scan_out;' build/$(1)/equiv/netlist.v
 cd $(realpath build/$(1)) && { \
 	echo "input_paths:"; \
 	echo "  - ['equiv/reference.v', 'equiv/reference.v.boxes']"; \
