@@ -157,17 +157,20 @@ from the RTL of ``c22f359``, the commit that its netlist was built from.
 ------------
 
 The verdicts are listed in the following table, with the checker's own
-wall time on two cores.
+wall time on two cores over two runs where two are given. The synthesized
+netlists are those of the routing builds.
 
-============================  =================  ==============  ====  ======
+============================  =================  ==============  ====  ========
 Netlist                       Reference          Verdict         Exit  Time
-============================  =================  ==============  ====  ======
-slice 6_final                 RTL ``f41762d``    equivalent      0     15 s
-top 6_final, slice as box     RTL ``f41762d``    equivalent      0     41 s
+============================  =================  ==============  ====  ========
+slice 6_final                 RTL ``f41762d``    equivalent      0     14-15 s
+top 6_final, slice as box     RTL ``f41762d``    equivalent      0     31-41 s
 slice 3_place                 RTL ``f41762d``    equivalent      0     11 s
+slice synthesized             RTL ``f41762d``    equivalent      0     15 s
+top synthesized               RTL ``f41762d``    equivalent      0     34 s
 top 3_place, slice as box     RTL ``c22f359``    equivalent      0     31 s
 top 3_place, slice as box     RTL ``f41762d``    inconclusive    2     1,678 s
-============================  =================  ==============  ====  ======
+============================  =================  ==============  ====  ========
 
 The inconclusive run compared the placed top with RTL that had changed since
 that netlist was built, and with a budget of 1,800 s. Its log ends:
