@@ -1174,6 +1174,31 @@ module bobolink_spf_tb;
             reg_expect(REG_STATUS, 32'd0, 32'h1, "STATUS");
         endtask
 
+        // a core reset between the cases of one run, with the bench's own state cleared
+        task automatic restart_core(bit quiet = 1);
+            if (quiet) wait_quiet(50);
+            backends_default();
+            check_duplicates = 0;
+            check_queued = 0;
+            check_victim_order = 0;
+            expect_late = -1;
+            expect_timeouts = -1;
+            core_reset(8.0);
+            repeat (30) @(posedge clk);
+            if (link_up !== 8'hFF || hc_link_up !== 1'b1) begin
+                fail($sformatf("link_up %b hc_link_up %b 30 cycles after a core reset", link_up, hc_link_up));
+            end
+        endtask
+
+        // until count read-ahead requests have been seen since the last core reset
+        task automatic wait_request_count(int unsigned count, int limit);
+            repeat (limit) begin
+                if (count_requests >= count) return;
+                @(posedge clk);
+            end
+            fail($sformatf("%0d read-ahead requests seen within %0d cycles, expected %0d", count_requests, limit, count));
+        endtask
+
         // ========================================================================
         // Traffic
         // ========================================================================
@@ -1747,6 +1772,85 @@ module bobolink_spf_tb;
             wait_quiet();
             expect_late = -1;
             finish_run(0);
+
+            restart_core();
+            every_slot_evicted_and_timed_out(48'h0000_1400_0000);
+            finish_run(1);
+        endtask
+
+        // Three streams fill the slots of each slice with sectors that are
+        // never read, one more stream in each slice then takes every slot
+        // from them, and its fills never come. Each eviction lowers the
+        // window of the stream that inserted the slot by one, to exactly 0,
+        // so an event that carries another slot's stream or generation, or a
+        // wrong window sum in any of the 24 entries, shows in the table.
+        task automatic every_slot_evicted_and_timed_out(logic [47:0] base);
+            logic [47:0] filled [24];
+            logic [47:0] taking [8];
+            int          entry_of [24];
+            int          entry;
+            int          share;
+            int          period;
+            longint      written;
+            logic [31:0] value;
+            int          response;
+
+            share = SLOTS / 3;
+            reg_write(REG_WINDOW, {8'd8, 8'(SLOTS), 8'd0, 8'(share)});
+            for (int i = 0; i < 24; i++) filled[i] = base + 48'(i) * 48'h1_0000 + 48'(8 * (i / 3));
+            for (int n = 0; n < 8; n++) begin
+                taking[n] = base + 48'h80_0000 + 48'(n) * 48'h1_0000 + 48'(8 * n);
+                for (int r = 3; r < 4 + SLOTS / 8; r++) begin
+                    for (int j = 0; j < 8; j++) lba_policy[taking[n] + 48'(64 * r + j)] = '{FILL_NEVER, 0};
+                end
+            end
+            expect_evictions_exact = 1;
+            check_victim_order = 1;
+
+            for (int r = 0; r < 3; r++) begin
+                for (int i = 0; i < 24; i++) void'(push_read(filled[i] + 48'(64 * r), 7));
+            end
+            wait_request_count(24 * share, 24 * share * 8);
+            wait_quiet(20);
+            for (int i = 0; i < 24; i++) begin
+                entry_of[i] = -1;
+                for (int e = 0; e < ENTRIES; e++) begin
+                    if (model.valid[e] && model.start[e] == filled[i] + 48'd128) entry_of[i] = e;
+                end
+            end
+
+            reg_write(REG_WINDOW, {8'd8, 8'(SLOTS), 8'd0, 8'(SLOTS)});
+            for (int r = 0; r < 3; r++) begin
+                for (int n = 0; n < 8; n++) void'(push_read(taking[n] + 48'(64 * r), 7));
+            end
+            wait_request_count(24 * share + 8 * SLOTS, 8 * SLOTS * 8);
+            if (unused_evicted.size() != 24 * share) begin
+                fail($sformatf("%0d unused evictions, expected one for each of the %0d filled slots",
+                               unused_evicted.size(), 24 * share));
+            end
+            foreach (unused_evicted[i]) begin
+                entry = (unused_evicted[i] >= base && unused_evicted[i] < filled[23] + 48'h1_0000) ?
+                        entry_of[int'((unused_evicted[i] - base) >> 16)] : -1;
+                if (entry < 0) begin
+                    fail($sformatf("unused eviction of LBA %h, which no filling stream inserted", unused_evicted[i]));
+                end else begin
+                    void'(model.unused_eviction(entry, model.generation[entry]));
+                end
+            end
+            check_victim_order = 0;
+
+            // No tick has come since the core reset, so every age is 0. A write
+            // of TICK restarts the tick count, and each slot must then time out
+            // at the fourth tick. With a period of 4k + 1 cycles, an age that
+            // counted on every cycle would expire at the first tick or never.
+            period = 129;
+            reg_write(REG_TICK, period - 1);
+            written = cycle;
+            while (cycle < written + 5 * period / 2) @(posedge clk);
+            ahb_read(REG_TIMEOUT, value, response);
+            if (value != 0) fail($sformatf("TIMEOUT reads %0d before the third tick", value));
+            while (cycle < written + 4 * period + 150) @(posedge clk);
+            expect_timeouts = 8 * SLOTS;
         endtask
 
         task automatic test_streams33();
