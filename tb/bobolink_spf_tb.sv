@@ -1925,6 +1925,15 @@ module bobolink_spf_tb;
             check_stream_table(1);
             reg_write(REG_WINDOW, {8'd8, 8'd10, 8'd20, 8'd8});
             check_stream_table(1);
+
+            // strides of 4095 from odd starts cross a 4096-sector block, and
+            // only bit 0 of the low parts differs, so every level of the compare
+            // tree decides the match
+            for (int r = 0; r < 3; r++) begin
+                for (int i = 0; i < 32; i++) begin
+                    void'(push_read(48'h0000_1800_0000 + 48'(i) * 48'h10_0000 + 48'(122 * i + 1) + 48'(4095 * r), 0));
+                end
+            end
             expect_late = 2;
             finish_run(1);
         endtask
