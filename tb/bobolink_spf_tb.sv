@@ -1936,6 +1936,15 @@ module bobolink_spf_tb;
             end
             expect_late = 2;
             finish_run(1);
+
+            // A core reset while all 32 entries are confirmed and the issuer is
+            // busy. Each cold read after it takes a new entry at generation 1.
+            reg_write(REG_CTRL, 32'd1);
+            wait_cycles(40);
+            restart_core(0);
+            for (int i = 0; i < 32; i++) void'(push_read(48'h0000_1A00_0000 + 48'(i) * 48'h10_0000, 0));
+            wait_quiet(20);
+            finish_run(1);
         endtask
 
         task automatic test_edges();
