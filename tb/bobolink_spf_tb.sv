@@ -1944,7 +1944,30 @@ module bobolink_spf_tb;
             restart_core(0);
             for (int i = 0; i < 32; i++) void'(push_read(48'h0000_1A00_0000 + 48'(i) * 48'h10_0000, 0));
             wait_quiet(20);
+            window_within_one_slice(48'h0000_1C00_0018);
             finish_run(1);
+        endtask
+
+        // A stream whose sectors all fall in one slice, with a maximum above
+        // SLOTS, reads ahead exactly the slots of that slice. A larger window
+        // would evict its first unread sectors before any read.
+        task automatic window_within_one_slice(logic [47:0] start);
+            reg_write(REG_WINDOW, {8'd255, 8'd255, 8'd1, 8'd255});
+            expect_evictions_exact = 1;
+            check_duplicates = 1;
+            for (int r = 0; r < 3; r++) void'(push_read(start + 48'(64 * r), 7));
+            wait_request_count(SLOTS, 8 * SLOTS);
+            wait_quiet();
+            if (count_requests != SLOTS) fail($sformatf("%0d read-ahead requests into one slice of %0d slots",
+                                                        count_requests, SLOTS));
+
+            // the first and the last unit of the window still hit
+            close_read_ahead();
+            void'(push_read(start + 48'd192, 7, EXPECT_HIT));
+            void'(push_read(start + 48'(128 + 8 * SLOTS), 7, EXPECT_HIT));
+            wait_commands();
+            if (count_unused_evictions != 0) fail($sformatf("the stream evicted %0d of its own unread sectors",
+                                                            count_unused_evictions));
         endtask
 
         task automatic test_edges();
