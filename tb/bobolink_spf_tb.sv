@@ -1379,7 +1379,7 @@ module bobolink_spf_tb;
             return '1;
         endfunction
 
-        function automatic void order_fill(logic [47:0] lba, fill_kind_t kind, int value);
+        function automatic void order_fill(logic [47:0] lba, fill_kind_t kind, int value, bit requeue = 0);
             order_t order;
             order.backend = owner_slice(lba);
             order.lba = lba;
@@ -1387,17 +1387,21 @@ module bobolink_spf_tb;
             order.value = value;
             order.slot = 0;
             order.stray = 0;
+            order.requeue = requeue;
             orders.push_back(order);
         endfunction
 
-        function automatic void order_stray(int backend, int slot, logic [47:0] lba);
+        // a fill for a slot that is not pending, normal unless a shorter kind is given
+        function automatic void order_stray(int backend, int slot, logic [47:0] lba,
+                                            fill_kind_t kind = FILL_NORMAL, int value = 0);
             order_t order;
             order.backend = backend;
             order.lba = lba;
-            order.kind = FILL_NORMAL;
-            order.value = 0;
+            order.kind = kind;
+            order.value = value;
             order.slot = slot;
             order.stray = 1;
+            order.requeue = 0;
             orders.push_back(order);
         endfunction
 
@@ -2115,6 +2119,65 @@ module bobolink_spf_tb;
             // directed cases of the slot protocol
             run_protocol_cases();
             finish_run(0);
+
+            restart_core();
+            error_on_last_beat_at_every_entry(48'h0000_1E00_0000);
+            finish_run(0);
+        endtask
+
+        // In each slice, eight fills end with an error on beat 31, each
+        // placed by a stray fill so that its last beat lands in another entry
+        // of the fill buffer. Reads of the same SRAM hold the first fill back,
+        // so the buffer runs full and every head is taken from a stored entry.
+        task automatic error_on_last_beat_at_every_entry(logic [47:0] base);
+            logic [47:0] first;
+            logic [47:0] second;
+            logic [47:0] failed [8];
+            logic [47:0] missed [$];
+            logic [12:0] tag;
+            longint      pointer;
+            int          pad;
+
+            reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd4, 8'd64});
+            first = base;
+            second = base + 48'h10_0000;
+            for (int u = 3; u < 11; u++) hold_range(first + 48'(8 * u + 4), first + 48'(8 * u + 8));
+            hold_range(second + 48'd24, second + 48'd88);
+            for (int r = 0; r < 3; r++) void'(push_read(first + 48'(8 * r), 7));
+            wait_request_count(64, 1000);
+            for (int r = 0; r < 3; r++) void'(push_read(second + 48'(8 * r), 7));
+            wait_request_count(128, 1000);
+            close_read_ahead();
+
+            for (int u = 3; u < 11; u++) begin
+                for (int i = 0; i < 4; i++) begin
+                    failed[i] = first + 48'(8 * u + 4 + i);
+                    failed[4 + i] = second + 48'(8 * u + i);
+                end
+                if (mirror_find(failed[0]) / 8 != mirror_find(failed[0] - 48'd4) / 8) begin
+                    fail($sformatf("slice %0d: LBA %h not beside its valid sectors in one SRAM", owner_slice(failed[0]), failed[0]));
+                end
+                tag = push_read(failed[0] - 48'd4, 3, EXPECT_HIT);
+                while (host_queue.size() != 0 || (commands.exists(int'(tag)) && commands[int'(tag)].first_data < 0)) begin
+                    @(posedge clk);
+                end
+
+                // fill i ends on entry i
+                pointer = fill_beats[owner_slice(failed[0])];
+                for (int i = 0; i < 8; i++) begin
+                    pad = int'((longint'(i + 1) - pointer) % 8 + 8) % 8;
+                    if (pad > 0) order_stray(owner_slice(failed[0]), SLOTS - 1, 48'd0, FILL_SHORT_AT, pad - 1);
+                    order_fill(failed[i], FILL_ERROR_AT, 31, 1);
+                    pointer += pad + 32;
+                end
+                missed.push_back(failed[0]);
+                missed.push_back(failed[4]);
+            end
+            wait_commands();
+            wait_quiet(20);
+            foreach (missed[i]) void'(push_read(missed[i], 3, EXPECT_PREDICT));
+            wait_commands();
+            holds_released = 1;
         endtask
 
         // ========================================================================

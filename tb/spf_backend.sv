@@ -87,26 +87,34 @@ module spf_backend #(
     endfunction
 
     // a fill for a slot that was never requested, to be dropped by the slice
-    function automatic void send_stray(int slot, logic [47:0] lba);
+    function automatic void send_stray(int slot, logic [47:0] lba, fill_kind_t kind, int value);
         request_t stray;
         stray.slot = slot;
         stray.lba = lba;
         stray.due = cycle;
-        stray.kind = FILL_NORMAL;
-        stray.value = 0;
+        stray.kind = kind;
+        stray.value = value;
         stray.stray = 1;
         requests.push_back(stray);
     endfunction
 
-    // re-time held requests of one LBA as a normal, error or short fill
-    function automatic void release_lba(logic [47:0] lba, fill_kind_t kind, int value);
-        foreach (requests[i]) begin
+    // Re-time held requests of one LBA as a normal, error or short fill. A
+    // requeued one goes behind every request and stray ordered before it.
+    function automatic void release_lba(logic [47:0] lba, fill_kind_t kind, int value, bit requeue);
+        request_t moved[$];
+        for (int i = 0; i < requests.size(); i++) begin
             if (requests[i].lba == lba && requests[i].kind == FILL_HOLD) begin
                 requests[i].kind = kind;
                 requests[i].value = value;
                 requests[i].due = cycle;
+                if (requeue) begin
+                    moved.push_back(requests[i]);
+                    requests.delete(i);
+                    i--;
+                end
             end
         end
+        foreach (moved[i]) requests.push_back(moved[i]);
     endfunction
 
     function automatic void take_orders();
@@ -117,8 +125,9 @@ module spf_backend #(
                 index++;
                 continue;
             end
-            if (orders[index].stray) send_stray(orders[index].slot, orders[index].lba);
-            else release_lba(orders[index].lba, orders[index].kind, orders[index].value);
+            if (orders[index].stray) send_stray(orders[index].slot, orders[index].lba, orders[index].kind,
+                                                orders[index].value);
+            else release_lba(orders[index].lba, orders[index].kind, orders[index].value, orders[index].requeue);
             orders.delete(index);
         end
     endfunction
@@ -158,6 +167,7 @@ module spf_backend #(
                 fail($sformatf("back end %0d: credit or request while link_up is low", INDEX));
             end
             requests.delete();
+            fill_beats[INDEX] = 0;
             filling = 0;
             credits = 0;
             credit_pulses = 0;
@@ -240,6 +250,7 @@ module spf_backend #(
                 fl_last <= (beat == last_beat);
                 fl_error <= (beat == last_beat) && current.kind == FILL_ERROR_AT;
                 credits--;
+                fill_beats[INDEX]++;
                 last_fill_cycle = cycle;
                 if (beat == last_beat) begin
                     filling = 0;

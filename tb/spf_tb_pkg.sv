@@ -82,11 +82,15 @@ package spf_tb_pkg;
         int          value;
         int          slot;
         bit          stray;
+        bit          requeue;
     } order_t;
 
     order_t orders[$];
     bit     backend_busy    [BACKENDS];
     int     backend_credits [BACKENDS];
+
+    // fill beats sent since the link came up, which sets each fill buffer's write pointer
+    longint fill_beats      [BACKENDS];
 
     // sectors in [hold_low, hold_high) are held until released
     logic [47:0] hold_low[$];
