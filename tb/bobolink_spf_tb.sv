@@ -1778,8 +1778,78 @@ module bobolink_spf_tb;
             finish_run(0);
 
             restart_core();
+            late_hit_meets_time_out(48'h0000_1300_0000);
+            restart_core();
             every_slot_evicted_and_timed_out(48'h0000_1400_0000);
             finish_run(1);
+        endtask
+
+        // A read whose lookup finds a slot pending and whose result cycle
+        // meets that slot's time-out must still be forwarded. A probe read on
+        // a slot that times out at the fourth tick gives the phase of the
+        // ticks, and at the fifth tick four slots in each slice time out in
+        // turn. Their reads are spaced so that the lookup lies from 16 cycles
+        // before to 15 cycles after each time-out, one offset a read.
+        task automatic late_hit_meets_time_out(logic [47:0] base);
+            logic [47:0] probe;
+            logic [47:0] stream [8];
+            logic [12:0] tag;
+            int          period;
+            longint      written;
+            longint      forward;
+            longint      start;
+            int unsigned requested;
+            logic [31:0] value;
+            int          response;
+
+            reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd1, 8'd4});
+            probe = base + 48'h80_0000;
+            for (int j = 0; j < 8; j++) lba_policy[probe + 48'(192 + j)] = '{FILL_NEVER, 0};
+            for (int n = 0; n < 8; n++) begin
+                stream[n] = base + 48'(n) * 48'h1_0000 + 48'(8 * n);
+                for (int j = 0; j < 8; j++) lba_policy[stream[n] + 48'(192 + j)] = '{FILL_NEVER, 0};
+            end
+
+            for (int r = 0; r < 3; r++) void'(push_read(probe + 48'(64 * r), 7));
+            wait_request_count(4, 400);
+            tag = push_read(probe + 48'd192, 0, EXPECT_LATE);
+            wait_request_count(16, 400);
+            wait_cycles(20);
+
+            period = 321;
+            reg_write(REG_TICK, period - 1);
+            written = cycle;
+            while (cycle < written + period + 20) @(posedge clk);
+            requested = count_requests;
+            for (int r = 0; r < 3; r++) begin
+                for (int n = 0; n < 8; n++) void'(push_read(stream[n] + 48'(64 * r), 7));
+            end
+            wait_request_count(requested + 32, 400);
+            if (cycle > written + 2 * period - 60) fail("the inserts of the swept slots crossed a tick");
+            reg_write(REG_CTRL, 32'd0);
+            read_ahead_closed = 1;
+
+            while (commands.exists(int'(tag))) begin
+                @(posedge clk);
+                if (cycle > written + 5 * period) begin
+                    fail("the probe read was not forwarded after its time-out");
+                    return;
+                end
+            end
+            forward = cycle;
+
+            // Slot j of a slice times out j cycles after the first, and the
+            // forward leaves about twelve cycles after a time-out.
+            start = forward + period - 12 - 16;
+            for (int j = 0; j < 4; j++) begin
+                for (int n = 0; n < 8; n++) begin
+                    while (cycle < start + 8 * j + n) @(posedge clk);
+                    void'(push_read(stream[n] + 48'(192 + j), 0, EXPECT_LATE));
+                end
+            end
+            wait_commands(2000);
+            ahb_read(REG_TIMEOUT, value, response);
+            if (value != 36) fail($sformatf("TIMEOUT reads %0d, expected 36", value));
         endtask
 
         // Three streams fill the slots of each slice with sectors that are
