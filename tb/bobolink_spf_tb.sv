@@ -2192,7 +2192,25 @@ module bobolink_spf_tb;
 
             restart_core();
             error_on_last_beat_at_every_entry(48'h0000_1E00_0000);
+            runs_behind_hits_in_every_unit(48'h0000_1F00_0000);
             finish_run(0);
+        endtask
+
+        // Sectors 1 and 7 of each stripe unit of an issue group miss and the
+        // others hit, so that each unit in turn holds the lowest misses left
+        // in the group, with a hit between its two misses and one before.
+        task automatic runs_behind_hits_in_every_unit(logic [47:0] base);
+            wait_quiet(20);
+            open_read_ahead();
+            for (int r = 0; r < 3; r++) void'(push_read(base + 48'(8 * r), 7));
+            for (int i = 24; i < 88; i++) wait_requested(base + 48'(i), 2000);
+            close_read_ahead();
+            for (int u = 3; u < 11; u++) begin
+                push_invalidate(base + 48'(8 * u + 1), 0);
+                push_invalidate(base + 48'(8 * u + 7), 0);
+            end
+            void'(push_read(base + 48'd24, 63, EXPECT_PREDICT));
+            wait_commands(4000);
         endtask
 
         // In each slice, eight fills end with an error on beat 31, each
