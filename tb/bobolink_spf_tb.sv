@@ -1174,6 +1174,31 @@ module bobolink_spf_tb;
             reg_expect(REG_STATUS, 32'd0, 32'h1, "STATUS");
         endtask
 
+        // a core reset between the cases of one run, with the bench's own state cleared
+        task automatic restart_core(bit quiet = 1);
+            if (quiet) wait_quiet(50);
+            backends_default();
+            check_duplicates = 0;
+            check_queued = 0;
+            check_victim_order = 0;
+            expect_late = -1;
+            expect_timeouts = -1;
+            core_reset(8.0);
+            repeat (30) @(posedge clk);
+            if (link_up !== 8'hFF || hc_link_up !== 1'b1) begin
+                fail($sformatf("link_up %b hc_link_up %b 30 cycles after a core reset", link_up, hc_link_up));
+            end
+        endtask
+
+        // until count read-ahead requests have been seen since the last core reset
+        task automatic wait_request_count(int unsigned count, int limit);
+            repeat (limit) begin
+                if (count_requests >= count) return;
+                @(posedge clk);
+            end
+            fail($sformatf("%0d read-ahead requests seen within %0d cycles, expected %0d", count_requests, limit, count));
+        endtask
+
         // ========================================================================
         // Traffic
         // ========================================================================
@@ -1354,7 +1379,7 @@ module bobolink_spf_tb;
             return '1;
         endfunction
 
-        function automatic void order_fill(logic [47:0] lba, fill_kind_t kind, int value);
+        function automatic void order_fill(logic [47:0] lba, fill_kind_t kind, int value, bit requeue = 0);
             order_t order;
             order.backend = owner_slice(lba);
             order.lba = lba;
@@ -1362,17 +1387,21 @@ module bobolink_spf_tb;
             order.value = value;
             order.slot = 0;
             order.stray = 0;
+            order.requeue = requeue;
             orders.push_back(order);
         endfunction
 
-        function automatic void order_stray(int backend, int slot, logic [47:0] lba);
+        // a fill for a slot that is not pending, normal unless a shorter kind is given
+        function automatic void order_stray(int backend, int slot, logic [47:0] lba,
+                                            fill_kind_t kind = FILL_NORMAL, int value = 0);
             order_t order;
             order.backend = backend;
             order.lba = lba;
-            order.kind = FILL_NORMAL;
-            order.value = 0;
+            order.kind = kind;
+            order.value = value;
             order.slot = slot;
             order.stray = 1;
+            order.requeue = 0;
             orders.push_back(order);
         endfunction
 
@@ -1747,6 +1776,155 @@ module bobolink_spf_tb;
             wait_quiet();
             expect_late = -1;
             finish_run(0);
+
+            restart_core();
+            late_hit_meets_time_out(48'h0000_1300_0000);
+            restart_core();
+            every_slot_evicted_and_timed_out(48'h0000_1400_0000);
+            finish_run(1);
+        endtask
+
+        // A read whose lookup finds a slot pending and whose result cycle
+        // meets that slot's time-out must still be forwarded. A probe read on
+        // a slot that times out at the fourth tick gives the phase of the
+        // ticks, and at the fifth tick four slots in each slice time out in
+        // turn. Their reads are spaced so that the lookup lies from 16 cycles
+        // before to 15 cycles after each time-out, one offset a read.
+        task automatic late_hit_meets_time_out(logic [47:0] base);
+            logic [47:0] probe;
+            logic [47:0] stream [8];
+            logic [12:0] tag;
+            int          period;
+            longint      written;
+            longint      forward;
+            longint      start;
+            int unsigned requested;
+            logic [31:0] value;
+            int          response;
+
+            reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd1, 8'd4});
+            probe = base + 48'h80_0000;
+            for (int j = 0; j < 8; j++) lba_policy[probe + 48'(192 + j)] = '{FILL_NEVER, 0};
+            for (int n = 0; n < 8; n++) begin
+                stream[n] = base + 48'(n) * 48'h1_0000 + 48'(8 * n);
+                for (int j = 0; j < 8; j++) lba_policy[stream[n] + 48'(192 + j)] = '{FILL_NEVER, 0};
+            end
+
+            for (int r = 0; r < 3; r++) void'(push_read(probe + 48'(64 * r), 7));
+            wait_request_count(4, 400);
+            tag = push_read(probe + 48'd192, 0, EXPECT_LATE);
+            wait_request_count(16, 400);
+            wait_cycles(20);
+
+            period = 321;
+            reg_write(REG_TICK, period - 1);
+            written = cycle;
+            while (cycle < written + period + 20) @(posedge clk);
+            requested = count_requests;
+            for (int r = 0; r < 3; r++) begin
+                for (int n = 0; n < 8; n++) void'(push_read(stream[n] + 48'(64 * r), 7));
+            end
+            wait_request_count(requested + 32, 400);
+            if (cycle > written + 2 * period - 60) fail("the inserts of the swept slots crossed a tick");
+            reg_write(REG_CTRL, 32'd0);
+            read_ahead_closed = 1;
+
+            while (commands.exists(int'(tag))) begin
+                @(posedge clk);
+                if (cycle > written + 5 * period) begin
+                    fail("the probe read was not forwarded after its time-out");
+                    return;
+                end
+            end
+            forward = cycle;
+
+            // Slot j of a slice times out j cycles after the first, and the
+            // forward leaves about twelve cycles after a time-out.
+            start = forward + period - 12 - 16;
+            for (int j = 0; j < 4; j++) begin
+                for (int n = 0; n < 8; n++) begin
+                    while (cycle < start + 8 * j + n) @(posedge clk);
+                    void'(push_read(stream[n] + 48'(192 + j), 0, EXPECT_LATE));
+                end
+            end
+            wait_commands(2000);
+            ahb_read(REG_TIMEOUT, value, response);
+            if (value != 36) fail($sformatf("TIMEOUT reads %0d, expected 36", value));
+        endtask
+
+        // Three streams fill the slots of each slice with sectors that are
+        // never read, one more stream in each slice then takes every slot
+        // from them, and its fills never come. Each eviction lowers the
+        // window of the stream that inserted the slot by one, to exactly 0,
+        // so an event that carries another slot's stream or generation, or a
+        // wrong window sum in any of the 24 entries, shows in the table.
+        task automatic every_slot_evicted_and_timed_out(logic [47:0] base);
+            logic [47:0] filled [24];
+            logic [47:0] taking [8];
+            int          entry_of [24];
+            int          entry;
+            int          share;
+            int          period;
+            longint      written;
+            logic [31:0] value;
+            int          response;
+
+            share = SLOTS / 3;
+            reg_write(REG_WINDOW, {8'd8, 8'(SLOTS), 8'd0, 8'(share)});
+            for (int i = 0; i < 24; i++) filled[i] = base + 48'(i) * 48'h1_0000 + 48'(8 * (i / 3));
+            for (int n = 0; n < 8; n++) begin
+                taking[n] = base + 48'h80_0000 + 48'(n) * 48'h1_0000 + 48'(8 * n);
+                for (int r = 3; r < 4 + SLOTS / 8; r++) begin
+                    for (int j = 0; j < 8; j++) lba_policy[taking[n] + 48'(64 * r + j)] = '{FILL_NEVER, 0};
+                end
+            end
+            expect_evictions_exact = 1;
+            check_victim_order = 1;
+
+            for (int r = 0; r < 3; r++) begin
+                for (int i = 0; i < 24; i++) void'(push_read(filled[i] + 48'(64 * r), 7));
+            end
+            wait_request_count(24 * share, 24 * share * 8);
+            wait_quiet(20);
+            for (int i = 0; i < 24; i++) begin
+                entry_of[i] = -1;
+                for (int e = 0; e < ENTRIES; e++) begin
+                    if (model.valid[e] && model.start[e] == filled[i] + 48'd128) entry_of[i] = e;
+                end
+            end
+
+            reg_write(REG_WINDOW, {8'd8, 8'(SLOTS), 8'd0, 8'(SLOTS)});
+            for (int r = 0; r < 3; r++) begin
+                for (int n = 0; n < 8; n++) void'(push_read(taking[n] + 48'(64 * r), 7));
+            end
+            wait_request_count(24 * share + 8 * SLOTS, 8 * SLOTS * 8);
+            if (unused_evicted.size() != 24 * share) begin
+                fail($sformatf("%0d unused evictions, expected one for each of the %0d filled slots",
+                               unused_evicted.size(), 24 * share));
+            end
+            foreach (unused_evicted[i]) begin
+                entry = (unused_evicted[i] >= base && unused_evicted[i] < filled[23] + 48'h1_0000) ?
+                        entry_of[int'((unused_evicted[i] - base) >> 16)] : -1;
+                if (entry < 0) begin
+                    fail($sformatf("unused eviction of LBA %h, which no filling stream inserted", unused_evicted[i]));
+                end else begin
+                    void'(model.unused_eviction(entry, model.generation[entry]));
+                end
+            end
+            check_victim_order = 0;
+
+            // No tick has come since the core reset, so every age is 0. A write
+            // of TICK restarts the tick count, and each slot must then time out
+            // at the fourth tick. With a period of 4k + 1 cycles, an age that
+            // counted on every cycle would expire at the first tick or never.
+            period = 129;
+            reg_write(REG_TICK, period - 1);
+            written = cycle;
+            while (cycle < written + 5 * period / 2) @(posedge clk);
+            ahb_read(REG_TIMEOUT, value, response);
+            if (value != 0) fail($sformatf("TIMEOUT reads %0d before the third tick", value));
+            while (cycle < written + 4 * period + 150) @(posedge clk);
+            expect_timeouts = 8 * SLOTS;
         endtask
 
         task automatic test_streams33();
@@ -1821,8 +1999,49 @@ module bobolink_spf_tb;
             check_stream_table(1);
             reg_write(REG_WINDOW, {8'd8, 8'd10, 8'd20, 8'd8});
             check_stream_table(1);
+
+            // strides of 4095 from odd starts cross a 4096-sector block, and
+            // only bit 0 of the low parts differs, so every level of the compare
+            // tree decides the match
+            for (int r = 0; r < 3; r++) begin
+                for (int i = 0; i < 32; i++) begin
+                    void'(push_read(48'h0000_1800_0000 + 48'(i) * 48'h10_0000 + 48'(122 * i + 1) + 48'(4095 * r), 0));
+                end
+            end
             expect_late = 2;
             finish_run(1);
+
+            // A core reset while all 32 entries are confirmed and the issuer is
+            // busy. Each cold read after it takes a new entry at generation 1.
+            reg_write(REG_CTRL, 32'd1);
+            wait_cycles(40);
+            restart_core(0);
+            for (int i = 0; i < 32; i++) void'(push_read(48'h0000_1A00_0000 + 48'(i) * 48'h10_0000, 0));
+            wait_quiet(20);
+            window_within_one_slice(48'h0000_1C00_0018);
+            finish_run(1);
+        endtask
+
+        // A stream whose sectors all fall in one slice, with a maximum above
+        // SLOTS, reads ahead exactly the slots of that slice. A larger window
+        // would evict its first unread sectors before any read.
+        task automatic window_within_one_slice(logic [47:0] start);
+            reg_write(REG_WINDOW, {8'd255, 8'd255, 8'd1, 8'd255});
+            expect_evictions_exact = 1;
+            check_duplicates = 1;
+            for (int r = 0; r < 3; r++) void'(push_read(start + 48'(64 * r), 7));
+            wait_request_count(SLOTS, 8 * SLOTS);
+            wait_quiet();
+            if (count_requests != SLOTS) fail($sformatf("%0d read-ahead requests into one slice of %0d slots",
+                                                        count_requests, SLOTS));
+
+            // the first and the last unit of the window still hit
+            close_read_ahead();
+            void'(push_read(start + 48'd192, 7, EXPECT_HIT));
+            void'(push_read(start + 48'(128 + 8 * SLOTS), 7, EXPECT_HIT));
+            wait_commands();
+            if (count_unused_evictions != 0) fail($sformatf("the stream evicted %0d of its own unread sectors",
+                                                            count_unused_evictions));
         endtask
 
         task automatic test_edges();
@@ -1970,6 +2189,83 @@ module bobolink_spf_tb;
             // directed cases of the slot protocol
             run_protocol_cases();
             finish_run(0);
+
+            restart_core();
+            error_on_last_beat_at_every_entry(48'h0000_1E00_0000);
+            runs_behind_hits_in_every_unit(48'h0000_1F00_0000);
+            finish_run(0);
+        endtask
+
+        // Sectors 1 and 7 of each stripe unit of an issue group miss and the
+        // others hit, so that each unit in turn holds the lowest misses left
+        // in the group, with a hit between its two misses and one before.
+        task automatic runs_behind_hits_in_every_unit(logic [47:0] base);
+            wait_quiet(20);
+            open_read_ahead();
+            for (int r = 0; r < 3; r++) void'(push_read(base + 48'(8 * r), 7));
+            for (int i = 24; i < 88; i++) wait_requested(base + 48'(i), 2000);
+            close_read_ahead();
+            for (int u = 3; u < 11; u++) begin
+                push_invalidate(base + 48'(8 * u + 1), 0);
+                push_invalidate(base + 48'(8 * u + 7), 0);
+            end
+            void'(push_read(base + 48'd24, 63, EXPECT_PREDICT));
+            wait_commands(4000);
+        endtask
+
+        // In each slice, eight fills end with an error on beat 31, each
+        // placed by a stray fill so that its last beat lands in another entry
+        // of the fill buffer. Reads of the same SRAM hold the first fill back,
+        // so the buffer runs full and every head is taken from a stored entry.
+        task automatic error_on_last_beat_at_every_entry(logic [47:0] base);
+            logic [47:0] first;
+            logic [47:0] second;
+            logic [47:0] failed [8];
+            logic [47:0] missed [$];
+            logic [12:0] tag;
+            longint      pointer;
+            int          pad;
+
+            reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd4, 8'd64});
+            first = base;
+            second = base + 48'h10_0000;
+            for (int u = 3; u < 11; u++) hold_range(first + 48'(8 * u + 4), first + 48'(8 * u + 8));
+            hold_range(second + 48'd24, second + 48'd88);
+            for (int r = 0; r < 3; r++) void'(push_read(first + 48'(8 * r), 7));
+            wait_request_count(64, 1000);
+            for (int r = 0; r < 3; r++) void'(push_read(second + 48'(8 * r), 7));
+            wait_request_count(128, 1000);
+            close_read_ahead();
+
+            for (int u = 3; u < 11; u++) begin
+                for (int i = 0; i < 4; i++) begin
+                    failed[i] = first + 48'(8 * u + 4 + i);
+                    failed[4 + i] = second + 48'(8 * u + i);
+                end
+                if (mirror_find(failed[0]) / 8 != mirror_find(failed[0] - 48'd4) / 8) begin
+                    fail($sformatf("slice %0d: LBA %h not beside its valid sectors in one SRAM", owner_slice(failed[0]), failed[0]));
+                end
+                tag = push_read(failed[0] - 48'd4, 3, EXPECT_HIT);
+                while (host_queue.size() != 0 || (commands.exists(int'(tag)) && commands[int'(tag)].first_data < 0)) begin
+                    @(posedge clk);
+                end
+
+                // fill i ends on entry i
+                pointer = fill_beats[owner_slice(failed[0])];
+                for (int i = 0; i < 8; i++) begin
+                    pad = int'((longint'(i + 1) - pointer) % 8 + 8) % 8;
+                    if (pad > 0) order_stray(owner_slice(failed[0]), SLOTS - 1, 48'd0, FILL_SHORT_AT, pad - 1);
+                    order_fill(failed[i], FILL_ERROR_AT, 31, 1);
+                    pointer += pad + 32;
+                end
+                missed.push_back(failed[0]);
+                missed.push_back(failed[4]);
+            end
+            wait_commands();
+            wait_quiet(20);
+            foreach (missed[i]) void'(push_read(missed[i], 3, EXPECT_PREDICT));
+            wait_commands();
+            holds_released = 1;
         endtask
 
         // ========================================================================
