@@ -54,6 +54,17 @@ proc orient_pins_left_pin_down {master pin_name} {
     return [lindex {R0 MX MY R180} [expr {$pins_right * 2 + $pin_high}]]
 }
 
+# Height of a pin's centre, in microns, for an instance of the master at
+# height y in the given orientation.
+proc pin_center_y {master pin_name orient y} {
+    set box [[$master findMTerm $pin_name] getBBox]
+    set center [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$orient in {MX R180}} {
+        set center [expr {[microns [$master getHeight]] - $center}]
+    }
+    return [expr {$y + $center}]
+}
+
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------

@@ -69,6 +69,25 @@ if {$ram_rows == 1} {
 if {$core_height < $ram_band + $logic_band} {
     set core_height [snap_up [expr {$ram_band + $logic_band}] $grid_y]
 }
+
+# The memory row hangs from the top edge, and MX turns the pins upside
+# down, so a row on the grid can leave every memory pin half an M4 track
+# off its tracks, where the router finds no access to it.  The core then
+# grows by one grid step, which moves the row by the odd half track.
+set orient [orient_pins_left_pin_down $ram_master_obj clk]
+lassign $pin_tracks track_offset track_pitch
+for {set step 0} {$step < 4} {incr step} {
+    set ram_y [snap_down [expr {$core_margin + $core_height - $ram_height}] $grid_y]
+    set pin_y [pin_center_y $ram_master_obj clk $orient $ram_y]
+    set off_track [expr {fmod(abs($pin_y - $track_offset), $track_pitch)}]
+    if {min($off_track, $track_pitch - $off_track) < 1e-4} {
+        break
+    }
+    set core_height [expr {$core_height + $grid_y}]
+}
+if {$step == 4} {
+    error "floorplan: no row position puts the memory pins on the M4 tracks"
+}
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
@@ -83,49 +102,7 @@ initialize_floorplan \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # ----------------------------------------------------------------------------
-# Memory row
-# ----------------------------------------------------------------------------
-
-# Each memory has its pin channel on its left, with the clock, address and
-# enable pins at the lower end, next to the rows.  The row hangs from the top
-# edge.  A second row hangs below the first, with a band of cell rows
-# between them for the first row's clock buffers and address registers.
-set orient [orient_pins_left_pin_down $ram_master_obj clk]
-set core_top [expr {$core_margin + $core_height}]
-set keepouts {}
-set index 0
-foreach inst $rams {
-    set row    [expr {$index / $ram_per_row}]
-    set column [expr {$index % $ram_per_row}]
-    set x [expr {$core_margin + $ram_channel + $column * $ram_pitch}]
-    set x [snap_up $x $grid_x]
-    set y [expr {$core_top - ($row + 1) * $ram_height - $row * $ram_row_gap}]
-    set y [snap_down $y $grid_y]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-    $inst setPlacementStatus FIRM
-    set gap_above [expr {$row == 0 ? $core_top - $y - $ram_height : $ram_gap_right}]
-    lappend keepouts [keepout_box $inst [list $ram_channel $ram_gap_below $ram_gap_right $gap_above]]
-    puts [format "floorplan: %s at %.3f %.3f %s" [$inst getName] $x $y $orient]
-    incr index
-}
-
-add_placement_blockages $keepouts
-cut_rows_by_boxes $keepouts $min_row_width
-
-# ----------------------------------------------------------------------------
-# Taps
-# ----------------------------------------------------------------------------
-
-tapcell \
-    -distance $tap_distance \
-    -tapcell_master $tap_master \
-    -endcap_master $tap_master \
-    -halo_width_x 0 \
-    -halo_width_y 0 \
-    -row_min_width $min_row_width
-
-# ----------------------------------------------------------------------------
-# Pins
+# Pin regions
 # ----------------------------------------------------------------------------
 
 # Back-end pins run along the bottom edge from the left corner, top-facing
@@ -156,6 +133,60 @@ set upper_end     [expr {$middle + 1.0 + [llength $upper_right] * $track_side}]
 if {$lower_start < $core_margin || $upper_end > $die_height - $core_margin} {
     error "floorplan: the right edge is too short for its pins"
 }
+
+# ----------------------------------------------------------------------------
+# Memory row
+# ----------------------------------------------------------------------------
+
+# Each memory has its pin channel on its left, with the clock, address and
+# enable pins at the lower end, next to the rows.  The row hangs from the top
+# edge.  A second row hangs below the first, with a band of cell rows
+# between them for the first row's clock buffers and address registers.
+set core_top [expr {$core_margin + $core_height}]
+set keepouts {}
+set index 0
+foreach inst $rams {
+    set row    [expr {$index / $ram_per_row}]
+    set column [expr {$index % $ram_per_row}]
+    set x [expr {$core_margin + $ram_channel + $column * $ram_pitch}]
+    set x [snap_up $x $grid_x]
+    set y [expr {$core_top - ($row + 1) * $ram_height - $row * $ram_row_gap}]
+    set y [snap_down $y $grid_y]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    set gap_above [expr {$row == 0 ? $core_top - $y - $ram_height : $ram_gap_right}]
+    lappend keepouts [keepout_box $inst [list $ram_channel $ram_gap_below $ram_gap_right $gap_above]]
+    puts [format "floorplan: %s at %.3f %.3f %s" [$inst getName] $x $y $orient]
+    incr index
+}
+
+# The strip holds no cells above the top-facing pins. Left open, it took
+# the read data select of all eight banks into the corner beside the last
+# memory, which drew the far banks' buffered read data up the strip and the
+# select's outputs back down to the dt_ pins, and overflowed there.
+set core_box     [$block getCoreArea]
+set strip_bottom [snap_up [expr {$upper_end + $strip_clearance}] $grid_y]
+lappend keepouts [list [lindex $keepouts end 2] [dbu $strip_bottom] [$core_box xMax] [$core_box yMax]]
+puts [format "floorplan: strip closed above %.3f um" $strip_bottom]
+
+add_placement_blockages $keepouts
+cut_rows_by_boxes $keepouts $min_row_width
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+tapcell \
+    -distance $tap_distance \
+    -tapcell_master $tap_master \
+    -endcap_master $tap_master \
+    -halo_width_x 0 \
+    -halo_width_y 0 \
+    -row_min_width $min_row_width
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
 
 set_io_pin_constraint -pin_names $backend_pins -region bottom:$core_margin-$bottom_end
 set_io_pin_constraint -pin_names $lower_right  -region right:$lower_start-[expr {$middle - 1.0}]

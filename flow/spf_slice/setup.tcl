@@ -56,16 +56,20 @@ set ram_gap_below   2.16
 set ram_gap_right   1.08
 set ram_row_gap     17.28
 set right_strip     16.2
+set strip_clearance 4.32
 set logic_band      20.0
 set core_margin     2.16
 set min_row_width   14.0
 set tap_master      TAPCELL_ASAP7_75t_R
 set tap_distance    25
 
-# x steps keep macros on the site and M5 grids, y steps on the rows and the
-# M4 tracks that the memory pins sit on
+# x steps keep macros on the site and M5 grids, y steps on the rows.  A
+# y step is an odd number of half M4 tracks, so that one of two adjacent
+# steps puts the memory pins on the tracks (offset and pitch of the kit's
+# track script).
 set grid_x          0.432
-set grid_y          2.16
+set grid_y          1.08
+set pin_tracks      {0.012 0.048}
 
 set pin_layer_side   M4
 set pin_layer_bottom M5
