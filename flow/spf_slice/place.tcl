@@ -26,7 +26,13 @@ buffer_scan_enable scan_en $scan_buffer $scan_fanout
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 
-global_placement -density $place_density -timing_driven -routability_driven -skip_io
+# The placer judges routes with the router's own capacity, so that it
+# spreads the cells where the global route would overflow.
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_placement -density $place_density -timing_driven -routability_driven \
+    -routability_target_rc_metric $routability_target
 estimate_parasitics -placement
 
 repair_design

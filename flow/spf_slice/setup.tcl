@@ -82,6 +82,9 @@ set pin_step_tracks  4
 set min_layer       M2
 set max_layer       M6
 set supply_layer    M6
+# Global-route capacity kept back for the detailed router: a quarter on
+# M2 and M3, where the cell pins are reached, a tenth above them.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.10 M5 0.10 M6 0.10}
 
 # ----------------------------------------------------------------------------
 # Scan and placement
@@ -96,5 +99,6 @@ set scan_buffer     BUFx4_ASAP7_75t_R
 set scan_fanout     24
 
 set place_density   0.66
+set routability_target 0.9
 set hold_margin     0.0
 set setup_margin    0.0
