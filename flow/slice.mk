@@ -13,7 +13,9 @@ include tools/tools.mk
 endif
 OPENROAD          ?= openroad
 SIGNOFF           ?= signoff
+PYTHON_EXE        ?= python3
 FLOW_HOME         ?= /opt/orfs/flow
+ASAP7_DIR         := $(FLOW_HOME)/platforms/asap7
 
 SLICE_FLOW_DIR    := flow/spf_slice
 SLICE_LIB_DIR     := flow/lib
@@ -24,12 +26,12 @@ SLICE_SDC         ?= constraints/spf_slice_func.sdc
 SLICE_EARLY_DIR   ?= build/spf_slice/signoff_early
 
 # stage whose abstract and timing views are written
-SLICE_VIEW_STAGE  ?= 4_clock
+SLICE_VIEW_STAGE  ?= 6_final
 
 # design that the floorplan check reads; empty takes the placed DEF
 SLICE_CHECK_DEF   ?=
 
-SLICE_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_HOME=$(FLOW_HOME) \
+SLICE_ENV = PLATFORM_DIR=$(ASAP7_DIR) FLOW_HOME=$(FLOW_HOME) \
             SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SDC=$(SLICE_SDC) \
             SLICE_PNR_DIR=$(SLICE_PNR_DIR) SLICE_VIEWS_DIR=$(SLICE_VIEWS_DIR) \
             SLICE_VIEW_STAGE=$(SLICE_VIEW_STAGE) SLICE_CHECK_DEF=$(SLICE_CHECK_DEF) SLOTS=$(SLOTS)
@@ -50,14 +52,16 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: slice-floorplan slice-pdn slice-place slice-clock slice-groute slice-abstract slice-views \
-        slice-image slice-ir slice-check slice-early slice-eco slice-clean
+.PHONY: slice-floorplan slice-pdn slice-place slice-clock slice-groute slice-route slice-final \
+        slice-abstract slice-views slice-image slice-ir slice-check slice-early slice-eco slice-clean
 
 slice-floorplan: $(SLICE_PNR_DIR)/1_floorplan.odb
 slice-pdn:       $(SLICE_PNR_DIR)/2_pdn.odb
 slice-place:     $(SLICE_PNR_DIR)/3_place.odb
 slice-clock:     $(SLICE_PNR_DIR)/4_clock.odb
 slice-groute:    $(SLICE_PNR_DIR)/5_groute.odb
+slice-route:     $(SLICE_PNR_DIR)/6_route.odb
+slice-final:     $(SLICE_PNR_DIR)/6_final.gds
 
 $(SLICE_PNR_DIR)/1_floorplan.odb: $(SLICE_NETLIST) $(SLICE_SCRIPTS_COMMON) $(SLICE_FLOW_DIR)/floorplan.tcl
 	$(call slice_stage,1_floorplan,floorplan.tcl)
@@ -73,8 +77,36 @@ $(SLICE_PNR_DIR)/placed.def: $(SLICE_PNR_DIR)/3_place.odb
 $(SLICE_PNR_DIR)/4_clock.odb: $(SLICE_PNR_DIR)/3_place.odb $(SLICE_FLOW_DIR)/clock.tcl
 	$(call slice_stage,4_clock,clock.tcl)
 
-$(SLICE_PNR_DIR)/5_groute.odb: $(SLICE_PNR_DIR)/4_clock.odb $(SLICE_FLOW_DIR)/groute.tcl
+$(SLICE_PNR_DIR)/5_groute.odb: $(SLICE_PNR_DIR)/4_clock.odb $(SLICE_FLOW_DIR)/groute.tcl $(wildcard tools/pnr_slice_groute.tcl)
 	$(call slice_stage,5_groute,groute.tcl)
+
+$(SLICE_PNR_DIR)/6_route.odb: $(SLICE_PNR_DIR)/5_groute.odb $(SLICE_FLOW_DIR)/route.tcl $(wildcard tools/pnr_slice_route.tcl)
+	$(call slice_stage,6_route,route.tcl)
+
+$(SLICE_PNR_DIR)/6_final.odb: $(SLICE_PNR_DIR)/6_route.odb $(SLICE_FLOW_DIR)/final.tcl $(wildcard tools/pnr_slice_final.tcl)
+	$(call slice_stage,6_final,final.tcl)
+
+$(SLICE_PNR_DIR)/6_final.def $(SLICE_PNR_DIR)/6_final.v: $(SLICE_PNR_DIR)/6_final.odb
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The memory ships no layout, so its cell stays empty, a black box for the
+# layout checks.
+SLICE_STREAM_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+                    $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    $(ASAP7_DIR)/lef/fakeram_256x128.lef
+SLICE_STREAM_GDS  = $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE_PNR_DIR)/6_final.gds: $(SLICE_PNR_DIR)/6_final.def $(SLICE_LIB_DIR)/stream_gds.py
+	rm -f $@
+	$(PYTHON_EXE) $(SLICE_LIB_DIR)/stream_gds.py --top spf_slice --def $< \
+		--tech $(ASAP7_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(SLICE_STREAM_LEFS)) $(addprefix --gds ,$(SLICE_STREAM_GDS)) \
+		--allow-empty 'fakeram_.*' --out $@ > $(SLICE_PNR_DIR)/logs/6_final_gds.log 2>&1 \
+		|| (grep -v '^Warning' $(SLICE_PNR_DIR)/logs/6_final_gds.log | tail -20; exit 1)
+	grep '^stream_gds' $(SLICE_PNR_DIR)/logs/6_final_gds.log
 
 # ----------------------------------------------------------------------------
 # Views for the top

@@ -106,3 +106,23 @@ proc attach_macro_clocks {records buffer_master} {
             $inst_name $pin_name $root_name [$feed getName] [microns $best_distance]]
     }
 }
+
+# Clock arrival at each memory clock pin against the mean of the register
+# clock pins, one line a memory.
+proc report_memory_clocks {file_name master_name} {
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == CLK"] {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    set register_mean [expr {$sum / $count}]
+    set report [open $file_name w]
+    puts $report [format "%-48s %10s %10s" pin arrival_ps offset_ps]
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master_name" *] -filter "name == clk"] {
+        set arrival [get_property $pin arrival_max_rise]
+        puts $report [format "%-48s %10.1f %10.1f" [get_full_name $pin] $arrival [expr {$arrival - $register_mean}]]
+    }
+    puts $report [format "%-48s %10.1f" "register mean ($count pins)" $register_mean]
+    close $report
+}

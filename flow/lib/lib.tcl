@@ -4,6 +4,6 @@
 
 set ::flow_lib_dir [file dirname [file normalize [info script]]]
 
-foreach part {platform floorplan scan clock views} {
+foreach part {platform floorplan scan clock ports views} {
     source [file join $::flow_lib_dir $part.tcl]
 }

@@ -39,8 +39,10 @@ proc platform_libs {corner} {
     set tag $::corner_tag($corner)
     set libs {}
     foreach vt $::vt_list {
+        # The kit has a second, later SIMPLE_RVT_FF file; sign-off reads
+        # the first of each group, and so do the flows.
         foreach group {AO INVBUF OA SEQ SIMPLE} {
-            lappend libs {*}[lsort [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib*]]
+            lappend libs [lindex [lsort [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib*]] 0]
         }
     }
     return $libs
@@ -75,6 +77,20 @@ proc read_platform_libs {corner {macros {}}} {
     }
 }
 
+# Each corner's libraries under the corner's own name, for repair and
+# reports at several corners in one session.
+proc read_platform_corners {corners {macros {}}} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [platform_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+        foreach name $macros {
+            read_liberty -corner $corner [lindex [macro_views $name] 1]
+        }
+    }
+}
+
 proc set_platform_rc {} {
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
@@ -96,6 +112,11 @@ proc save_stage {dir stage} {
 # Liberty is not kept in the database, so it is read again first.
 proc load_stage {dir stage corner {macros {}}} {
     read_platform_libs $corner $macros
+    read_db [stage_path $dir $stage]
+}
+
+proc load_stage_corners {dir stage corners {macros {}}} {
+    read_platform_corners $corners $macros
     read_db [stage_path $dir $stage]
 }
 

@@ -61,22 +61,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >>
 report_checks -path_delay min -group_path_count 5 >> $report
 report_clock_skew
 
-# Memory clock arrival against the mean of the register clock pins
-set sum 0.0
-set count 0
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == CLK"] {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-}
-set register_mean [expr {$sum / $count}]
-set latency_report [open [file join $reports_dir 4_clock_memories.rpt] w]
-puts $latency_report [format "%-48s %10s %10s" pin arrival_ps offset_ps]
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $ram_master" *] -filter "name == clk"] {
-    set arrival [get_property $pin arrival_max_rise]
-    puts $latency_report [format "%-48s %10.1f %10.1f" [get_full_name $pin] $arrival [expr {$arrival - $register_mean}]]
-}
-puts $latency_report [format "%-48s %10.1f" "register mean ($count pins)" $register_mean]
-close $latency_report
+report_memory_clocks [file join $reports_dir 4_clock_memories.rpt] $ram_master
 
 report_wns
 report_tns

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
-load_stage $pnr_dir 4_clock $corner $macros
+load_stage_corners $pnr_dir 4_clock $corners $macros
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_platform_rc

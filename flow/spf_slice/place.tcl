@@ -21,6 +21,7 @@ global_placement -density $place_density -skip_io
 
 stitch_scan_chains $scan_in_ports $scan_out_ports $scan_lanes $scan_last_avoid
 buffer_scan_enable scan_en $scan_buffer $scan_fanout
+buffer_logic_ports $port_buffer
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement

@@ -38,8 +38,10 @@ set reports_dir [file join $pnr_dir reports]
 set ram_master  fakeram_256x128
 set macros      [list $ram_master]
 
-# Timing-driven steps run at the slow corner.
-set corner slow
+# Timing-driven steps run at the slow corner.  From global route on,
+# repair also holds the fast corner, where hold into the memories binds.
+set corner  slow
+set corners {slow fast}
 
 # Repair uses RVT and LVT; SLVT is left to synthesis, which keeps its share.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
@@ -83,8 +85,10 @@ set min_layer       M2
 set max_layer       M6
 set supply_layer    M6
 # Global-route capacity kept back for the detailed router: a quarter on
-# M2 and M3, where the cell pins are reached, a tenth above them.
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.10 M5 0.10 M6 0.10}
+# M2, where the cell pins are reached, less above it.  M3 and M4 already
+# lose the tracks under the grid's via stacks from the rails to M5.
+set layer_adjustments {M2 0.25 M3 0.15 M4 0.10 M5 0.10 M6 0.10}
+set rc_rules        $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Scan and placement
@@ -97,8 +101,20 @@ set scan_lanes      2
 set scan_last_avoid {*stage1*}
 set scan_buffer     BUFx4_ASAP7_75t_R
 set scan_fanout     24
+set port_buffer     BUFx2_ASAP7_75t_R
 
 set place_density   0.66
 set routability_target 0.9
-set hold_margin     0.0
+set hold_margin     5.0
 set setup_margin    0.0
+
+# ----------------------------------------------------------------------------
+# Route and final
+# ----------------------------------------------------------------------------
+
+# A gap takes fillers of its neighbours' threshold voltage.
+set fill_cells      {}
+foreach vt {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set physical_cells  [concat $fill_cells $tap_master]

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
-set stage [env_or SLICE_VIEW_STAGE 4_clock]
+set stage [env_or SLICE_VIEW_STAGE 6_final]
 set view  [env_or SLICE_VIEW lef]
 
 # ----------------------------------------------------------------------------
@@ -32,13 +32,22 @@ set tag [string tolower $::corner_tag($view)]
 
 set tree_built [expr {![string match {[123]_*} $stage]}]
 set ::clock_tree_built $tree_built
+set_platform_rc
+if {[string match 6_* $stage]} {
+    extract_parasitics -ext_model_file $rc_rules -for_timing
+} else {
+    if {$tree_built} {
+        set_wire_rc -clock -layer M5
+    }
+    estimate_parasitics -placement
+}
+
+# Read after the parasitics, because the port budgets take their reference
+# register from the clock arrivals of that moment.
 set view_sdc [file join $views_dir ${design}_views.sdc]
 copy_sdc_without_driving_cells $sdc_file $view_sdc
 read_sdc $view_sdc
-set_platform_rc
 if {$tree_built} {
-    set_wire_rc -clock -layer M5
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
 write_block_timing [file join $views_dir ${design}_$tag.lib] $view
