@@ -2,24 +2,26 @@
 # ports.tcl   Buffers between ports and logic gates
 # ============================================================================
 
-# Buffers, inverters, registers and macros may meet a port; any other gate
-# gets a buffer between it and the port, so that the port's load and drive
-# stay those of one known cell.
+# An input may feed buffers, inverters, registers and macros.  An output
+# may be driven by any of these, but by a register only if the net has no
+# other load.  Any other port gets a buffer next to it, so that its load
+# and drive stay those of one known cell.
 proc port_meets_logic {bterm} {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         return 0
     }
     set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]
     foreach iterm [$net getITerms] {
         if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
             continue
         }
         set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || [$master isSequential]} {
+        if {[$master isBlock] || [regexp {^(BUF|INV|HB)} [$master getName]]} {
             continue
         }
-        if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+        if {![$master isSequential] || (!$input && $loads > 0)} {
             return 1
         }
     }

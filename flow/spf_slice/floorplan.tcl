@@ -164,10 +164,13 @@ foreach inst $rams {
 # the read data select of all eight banks into the corner beside the last
 # memory, which drew the far banks' buffered read data up the strip and the
 # select's outputs back down to the dt_ pins, and overflowed there.
+# The top row stays, so that the rows still span the core, which a reader
+# of the DEF takes from them.
 set core_box     [$block getCoreArea]
+set row_height   [[[lindex [$block getRows] 0] getSite] getHeight]
 set strip_bottom [snap_up [expr {$upper_end + $strip_clearance}] $grid_y]
-lappend keepouts [list [lindex $keepouts end 2] [dbu $strip_bottom] [$core_box xMax] [$core_box yMax]]
-puts [format "floorplan: strip closed above %.3f um" $strip_bottom]
+lappend keepouts [list [lindex $keepouts end 2] [dbu $strip_bottom] [$core_box xMax] [expr {[$core_box yMax] - $row_height}]]
+puts [format "floorplan: strip closed from %.3f um to the top row" $strip_bottom]
 
 add_placement_blockages $keepouts
 cut_rows_by_boxes $keepouts $min_row_width

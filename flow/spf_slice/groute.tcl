@@ -47,6 +47,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair can hang a gate on a port's net again.
+buffer_logic_ports $port_buffer
 detailed_placement
 check_placement -verbose
 global_route -end_incremental \
