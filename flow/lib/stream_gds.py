@@ -145,7 +145,11 @@ def main():
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
-    layout.write(arguments.out)
+    # No time stamps, so that the same DEF streams to the same bytes.
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    layout.write(arguments.out, options)
     print(f"stream_gds: wrote {arguments.out}, {len(library_cells)} library cells")
 
 
