@@ -86,7 +86,7 @@ $(SLICE_PNR_DIR)/6_route.odb: $(SLICE_PNR_DIR)/5_groute.odb $(SLICE_FLOW_DIR)/ro
 $(SLICE_PNR_DIR)/6_final.odb: $(SLICE_PNR_DIR)/6_route.odb $(SLICE_FLOW_DIR)/final.tcl $(wildcard tools/pnr_slice_final.tcl)
 	$(call slice_stage,6_final,final.tcl)
 
-$(SLICE_PNR_DIR)/6_final.def $(SLICE_PNR_DIR)/6_final.v: $(SLICE_PNR_DIR)/6_final.odb
+$(SLICE_PNR_DIR)/6_final.def $(SLICE_PNR_DIR)/6_final.v $(SLICE_PNR_DIR)/6_final.spef: $(SLICE_PNR_DIR)/6_final.odb
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -24,10 +24,13 @@ detailed_route \
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 
-# The constraints are read again on the extracted wires, which set the
-# port budgets' reference register.  Hold is repaired on the shift paths
+# The extracted wires reach the timer through a SPEF file.  The constraints
+# are read again on them, which sets the port budgets' reference register.  Hold is repaired on the shift paths
 # as well, as after the tree.
-extract_parasitics -ext_model_file $rc_rules -for_timing
+set spef_file [stage_path $pnr_dir 6_route spef]
+extract_parasitics -ext_model_file $rc_rules
+write_spef $spef_file
+read_spef $spef_file
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
@@ -41,7 +44,9 @@ save_stage $pnr_dir 6_route
 # Reports
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rc_rules -for_timing
+extract_parasitics -ext_model_file $rc_rules
+write_spef $spef_file
+read_spef $spef_file
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set report [file join $reports_dir 6_route.rpt]

@@ -33,8 +33,8 @@ set tag [string tolower $::corner_tag($view)]
 set tree_built [expr {![string match {[123]_*} $stage]}]
 set ::clock_tree_built $tree_built
 set_platform_rc
-if {[string match 6_* $stage]} {
-    extract_parasitics -ext_model_file $rc_rules -for_timing
+if {[string match 6_final $stage]} {
+    read_spef [stage_path $pnr_dir $stage spef]
 } else {
     if {$tree_built} {
         set_wire_rc -clock -layer M5
