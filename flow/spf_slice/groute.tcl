@@ -13,7 +13,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_propagated_clock [all_clocks]
 tool_settings groute
 
-foreach {layer adjustment} $layer_adjustments {
+foreach {layer adjustment} $route_reserve {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 

@@ -29,11 +29,11 @@ buffer_logic_ports $port_buffer
 
 # The placer judges routes with the router's own capacity, so that it
 # spreads the cells where the global route would overflow.
-foreach {layer adjustment} $layer_adjustments {
+foreach {layer adjustment} $route_reserve {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_placement -density $place_density -timing_driven -routability_driven \
-    -routability_target_rc_metric $routability_target
+    -routability_target_rc_metric $routability
 estimate_parasitics -placement
 
 repair_design

@@ -24,9 +24,10 @@ detailed_route \
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 
-# The extracted wires reach the timer through a SPEF file.  The constraints
-# are read again on them, which sets the port budgets' reference register.  Hold is repaired on the shift paths
-# as well, as after the tree.
+# The extracted wires reach the timer through a SPEF file, and the
+# constraints are read again on them, which sets the port budgets'
+# reference register.  Hold is repaired on the shift paths as well, as
+# after the tree.
 set spef_file [stage_path $pnr_dir 6_route spef]
 extract_parasitics -ext_model_file $rc_rules
 write_spef $spef_file

@@ -87,7 +87,7 @@ set supply_layer    M6
 # Global-route capacity kept back for the detailed router: a quarter on
 # M2, where the cell pins are reached, less above it.  M3 and M4 already
 # lose the tracks under the grid's via stacks from the rails to M5.
-set layer_adjustments {M2 0.25 M3 0.15 M4 0.10 M5 0.10 M6 0.10}
+set route_reserve   {M2 0.25 M3 0.15 M4 0.10 M5 0.10 M6 0.10}
 set rc_rules        $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
@@ -103,8 +103,13 @@ set scan_buffer     BUFx4_ASAP7_75t_R
 set scan_fanout     24
 set port_buffer     BUFx2_ASAP7_75t_R
 
+# The placer spreads cells until the route demand of its worst gcells
+# falls to this share of their capacity.
 set place_density   0.66
-set routability_target 0.9
+set routability     0.9
+
+# Hold inside a block reads a few ps worse in flat timing at the top than
+# alone, so repair keeps 5 ps in hand.
 set hold_margin     5.0
 set setup_margin    0.0
 
