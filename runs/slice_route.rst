@@ -55,7 +55,7 @@ Step                                           Overflow      WNS (ps)
 =============================================  ============  ==============
 run ``slice_place_64``                         1,035         -90.5
 strip closed above the pins                    295           -56.9
-placement timing- and routability-driven      92            -10.3
+placement timing- and routability-driven       92            -10.3
 routability target 0.9                         24            -3.0
 memory row on the M4 tracks (section 3)        55            -1.7
 reserve 0.10 on M4 to M6                       4             -1.6
