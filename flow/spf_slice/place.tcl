@@ -21,12 +21,19 @@ global_placement -density $place_density -skip_io
 
 stitch_scan_chains $scan_in_ports $scan_out_ports $scan_lanes $scan_last_avoid
 buffer_scan_enable scan_en $scan_buffer $scan_fanout
+buffer_logic_ports $port_buffer
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 
-global_placement -density $place_density -timing_driven -routability_driven -skip_io
+# The placer judges routes with the router's own capacity, so that it
+# spreads the cells where the global route would overflow.
+foreach {layer adjustment} $route_reserve {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_placement -density $place_density -timing_driven -routability_driven \
+    -routability_target_rc_metric $routability
 estimate_parasitics -placement
 
 repair_design
