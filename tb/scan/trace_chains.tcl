@@ -129,32 +129,50 @@ proc join_nets {module first second} {
     }
 }
 
+# The netlist is read a line at a time, because a routed top with its fill
+# cells is too large to split at once. Cells without pins are passed over.
 proc read_netlist {file} {
     set channel [open $file]
-    set text [read $channel]
-    close $channel
     set module ""
-    foreach statement [split $text ";"] {
-        set statement [string trim $statement]
-        if {[regexp {^endmodule\M\s*(.*)$} $statement -> statement]} {
-            finish_module $module
-            set module ""
-        }
-        if {$statement eq ""} {
+    set buffer ""
+    while {[gets $channel line] >= 0} {
+        if {[string is space $buffer] && [string match {*();} $line]} {
             continue
         }
-        if {[regexp {^module\s+(\S+?)\s*\(} $statement -> module]} {
-            lappend ::modules $module
-            set ::instances($module) {}
-            set ::assigns($module) {}
-            set ::ports($module) {}
+        append buffer $line "\n"
+        if {[string first ";" $line] < 0} {
             continue
         }
-        if {$module eq ""} {
-            continue
+        set pieces [split $buffer ";"]
+        set buffer [lindex $pieces end]
+        foreach statement [lrange $pieces 0 end-1] {
+            set module [read_piece $module $statement]
         }
+    }
+    close $channel
+    read_piece $module $buffer
+}
+
+proc read_piece {module statement} {
+    set statement [string trim $statement]
+    if {[regexp {^endmodule\M\s*(.*)$} $statement -> statement]} {
+        finish_module $module
+        set module ""
+    }
+    if {$statement eq ""} {
+        return $module
+    }
+    if {[regexp {^module\s+([^\s(]+)\s*\(} $statement -> module]} {
+        lappend ::modules $module
+        set ::instances($module) {}
+        set ::assigns($module) {}
+        set ::ports($module) {}
+        return $module
+    }
+    if {$module ne ""} {
         read_statement $module $statement
     }
+    return $module
 }
 
 proc read_statement {module statement} {
