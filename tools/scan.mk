@@ -2,6 +2,7 @@
 # scan.mk   Simulator command lines for the scan shift runs
 # ============================================================================
 
+SCAN_SIM            ?= poppy sim
 SCAN_BUILD          ?= build/scan
 SCAN_SLICE_NETLIST  ?= build/spf_slice/pnr/6_final.v
 SCAN_TOP_NETLIST    ?= build/bobolink_spf/pnr/6_final.v
@@ -23,7 +24,7 @@ SCAN_RVT := sed -E 's/\b([A-Za-z0-9]+_ASAP7_75t)_(L|SL)\b/\1_R/g'
 # library here, and -nospecify leaves every cell without delay.
 # $(call scan_sim,BENCH_TOP,DIR,TABLE,NETLISTS)
 define scan_sim
-poppy sim --timescale 1ns/1ps -nospecify --top $(1) \
+$(SCAN_SIM) --timescale 1ns/1ps -nospecify --top $(1) \
 	$(SCAN_BENCH) tb/scan/$(1).sv $(SCAN_MODELS) $(4) \
 	$(foreach cell,$(SCAN_CELLS),-v $(cell)) +chains=$(3) > $(2)/shift.log 2>&1; \
 	sim_status=$$?; grep -E '^scan: .*(FAIL|due|unknown output)' $(2)/shift.log | head -12; \
