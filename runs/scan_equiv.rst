@@ -12,17 +12,25 @@ Scan shift and equivalence of the flow netlists
 The scan shift and the equivalence check were run on the routed netlists of
 both levels, and on the placed netlists while they were written. The
 netlists are listed in the following table with the first 16 hex digits of
-their SHA-256. Both routed netlists were built from commit ``f41762d``. The
-placed netlists were built from commit ``c22f359``, whose top RTL is older.
+their SHA-256. The routed netlists were built from commit ``f41762d`` on the
+branches ``sroute`` (slice) and ``troute`` (top), whose flows were still
+changing. The netlists of 22:01 and 22:14 were replaced by those of 22:20
+and 22:36 within the hour, and both pairs were checked. The placed netlists were built from commit
+``c22f359``, whose top RTL is older.
 
-=============  ========  ==================================  ================  ==========
-Level          Stage     Build                               SHA-256           Scan flops
-=============  ========  ==================================  ================  ==========
-``spf_slice``  6_final   branch ``sroute``, 22:14 UTC        4e056c7496113ba2  8,089
-bobolink_spf   6_final   branch ``troute``, 22:01 UTC        774b0e91fb06ded5  24,013
-``spf_slice``  3_place   branch ``scan``, 16:00 UTC          78980c9ecc11b0e7  8,089
-bobolink_spf   3_place   branch ``scan``, 16:06 UTC          31d63cae6aa78572  22,188
-=============  ========  ==================================  ================  ==========
+================  =======  ================================  ================  ==========
+Level             Stage    Build                             SHA-256           Scan flops
+================  =======  ================================  ================  ==========
+``spf_slice``     6_final  ``sroute``, 22:20 UTC             316532cb4565ba0f  8,089
+``bobolink_spf``  6_final  ``troute``, 22:36 UTC, with fill  f927ec4aa341eb16  24,013
+``spf_slice``     6_final  ``sroute``, 22:14 UTC             4e056c7496113ba2  8,089
+``bobolink_spf``  6_final  ``troute``, 22:01 UTC             774b0e91fb06ded5  24,013
+``spf_slice``     3_place  ``scan``, 16:00 UTC               78980c9ecc11b0e7  8,089
+``bobolink_spf``  3_place  ``scan``, 16:06 UTC               31d63cae6aa78572  22,188
+================  =======  ================================  ================  ==========
+
+Unless a section says otherwise, the figures below are those of the last
+routed pair, at the head of the table.
 
 2 Scan shift
 ============
@@ -56,13 +64,13 @@ chain passed.
 =====  ======  ==========  ========  =====  ======
 Chain  Length  Inversions  Polarity  Clock  Result
 =====  ======  ==========  ========  =====  ======
-0      1,155   1,217       inverted  clk    pass
-1      1,156   1,304       true      clk    pass
-2      1,155   1,285       inverted  clk    pass
-3      1,156   1,278       true      clk    pass
-4      1,155   1,257       inverted  clk    pass
-5      1,156   1,228       true      clk    pass
-6      1,156   1,170       true      clk    pass
+0      1,155   1,235       inverted  clk    pass
+1      1,156   1,296       true      clk    pass
+2      1,155   1,277       inverted  clk    pass
+3      1,156   1,280       true      clk    pass
+4      1,155   1,247       inverted  clk    pass
+5      1,156   1,222       true      clk    pass
+6      1,156   1,190       true      clk    pass
 =====  ======  ==========  ========  =====  ======
 
 The inversions beyond the flop count are inverters that the placement's
@@ -94,37 +102,42 @@ Chains                                            Length  Polarity  Clock  Resul
 
 The 12 flops without a scan twin are the four reset synchronizer stages and
 the eight ``slice_rst_n`` stages of the link stages, which have an
-asynchronous clear. On the placed top, built from the older RTL, the 23
-``clk`` chains held 961 flops each and all 80 chains passed too.
+asynchronous clear. The earlier routed pair gave the same lengths and
+polarities and passed as well. On the placed top, built from the older RTL,
+the 23 ``clk`` chains held 961 flops each and all 80 chains passed too.
 
 2.4 Run times
 -------------
 
-The run times on two cores are listed in the following table.
+The run times on two cores are listed in the following table. The last
+routed top holds 1.65 million fill cells, which the tracer first read as
+statements, so that ``scan-top`` took 108 s. It now passes over cells
+without pins.
 
-===================  ============  ============
-Target               Placed        Routed
-===================  ============  ============
-``scan-slice``       6 s           8 s
-``scan-top``         23 s          46 s
-``scan-broken``      14 s          19 s
-===================  ============  ============
+===================  ============  =====================  ===================
+Target               Placed        Routed, earlier pair   Routed, last pair
+===================  ============  =====================  ===================
+``scan-slice``       6 s           8 s                    9 s
+``scan-top``         23 s          46 s                   41 s
+``scan-broken``      14 s          19 s                   about 20 s
+===================  ============  =====================  ===================
 
 3 Bad inputs
 ============
 
 ``make scan-broken`` breaks copies of the slice netlist at the tenth flop of
 chains 0 and 1 and runs the bench on them with the intact netlist's table.
-It passes only if every copy fails. A third copy with two data pins swapped
-was given to the equivalence check once, outside CI, because that run takes
-minutes. The results are listed in the following table.
+It passes only if every copy fails. A third copy, with the data pins of the
+same two flops swapped, was given to the equivalence check outside CI,
+because that run takes minutes. The results are listed in the following table.
 
 =============================  ======================  =========================================
 Copy                           Check                   Result
 =============================  ======================  =========================================
 SI of two chains swapped       shift                   chains 0 and 1 fail, 616 mismatches each
 SI of chain 0 left open        shift                   chain 0 fails, 1,174 unknown outputs
-SI of chain 0 left open        trace                   fails: chain 0 ends after 9 flops
+SI of chain 0 left open        trace                   fails, chain 0 ends after 9 flops
+D of two flops swapped         equivalence, routed     not equivalent at ``dt_sector[4]``, 460 s
 D of two flops swapped         equivalence, placed     not equivalent at ``dt_sector[4]``, 467 s
 =============================  ======================  =========================================
 
@@ -132,7 +145,7 @@ The trace of the open copy reported:
 
 .. code-block:: text
 
-   FAIL  spf_slice chain 0: net _06981_ after 9 flops reaches no scan input
+   FAIL  spf_slice chain 0: net _06979_ after 9 flops reaches no scan input
    FAIL  spf_slice: 1146 scan flops on no chain, such as ...
 
 4 Equivalence
@@ -157,19 +170,22 @@ from the RTL of ``c22f359``, the commit that its netlist was built from.
 ------------
 
 The verdicts are listed in the following table, with the checker's own
-wall time on two cores over two runs where two are given. The synthesized
-netlists are those of the routing builds.
+wall time on two cores over two runs where two are given. Every top run
+took the slice as a box. The synthesized netlists are those of the routing
+builds.
 
 ============================  =================  ==============  ====  ========
 Netlist                       Reference          Verdict         Exit  Time
 ============================  =================  ==============  ====  ========
-slice 6_final                 RTL ``f41762d``    equivalent      0     14-15 s
-top 6_final, slice as box     RTL ``f41762d``    equivalent      0     31-41 s
-slice 3_place                 RTL ``f41762d``    equivalent      0     11 s
+slice 6_final, 22:20          RTL ``f41762d``    equivalent      0     12 s
+top 6_final, 22:36            RTL ``f41762d``    equivalent      0     30 s
+slice 6_final, 22:14          RTL ``f41762d``    equivalent      0     14-15 s
+top 6_final, 22:01            RTL ``f41762d``    equivalent      0     31-41 s
 slice synthesized             RTL ``f41762d``    equivalent      0     15 s
 top synthesized               RTL ``f41762d``    equivalent      0     34 s
-top 3_place, slice as box     RTL ``c22f359``    equivalent      0     31 s
-top 3_place, slice as box     RTL ``f41762d``    inconclusive    2     1,678 s
+slice 3_place                 RTL ``f41762d``    equivalent      0     11 s
+top 3_place                   RTL ``c22f359``    equivalent      0     31 s
+top 3_place                   RTL ``f41762d``    inconclusive    2     1,678 s
 ============================  =================  ==============  ====  ========
 
 The inconclusive run compared the placed top with RTL that had changed since
@@ -181,13 +197,14 @@ that netlist was built, and with a budget of 1,800 s. Its log ends:
    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
    used up its share at 1677 s
 
-The routed top's log names the boxes and the fill cells that were dropped:
+The last routed top's log names the boxes and the fill cells that were
+dropped:
 
 .. code-block:: text
 
    Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants:
    scan_en=0; ... boxes, compared at their pins alone: 8; instances dropped:
-   0 in the golden, 245000 in the candidate
+   0 in the golden, 1650746 in the candidate
 
 5 Not covered
 =============
