@@ -48,10 +48,10 @@ reads that table. It holds ``scan_en`` high, which also opens every clock
 gate, releases both resets, holds the functional inputs at 0 and shifts a
 pseudo-random sequence of its own into each chain at 10 ns on ``clk`` and
 ``hclk``. The sequence runs for twice the longest chain of its clock plus
-16 edges, so that more than a chain's length of it comes back out. After edge n each
-output must show the bit driven before edge n - length + 1, inverted where
-the chain's inversion count is odd, and no output may be unknown once its
-chain is flushed. The simulator runs the netlist from X with the PDK's RVT
+16 edges, so that more than a chain's length of it comes back out. After
+edge n each output must show the bit driven before edge n - length + 1,
+inverted where the chain's inversion count is odd, and no output may be
+unknown once its chain is flushed. The simulator runs the netlist from X with the PDK's RVT
 cell models without delays, on a copy in which every LVT and SLVT cell
 becomes its RVT twin.
 
@@ -217,5 +217,7 @@ The following were not run or are not covered by these checks.
 * The scan bench was run in the four-state simulator only, not in Verilator.
 * The equivalence check does not see ``scan_out``. At the top the wires from
   the slices' scan outputs to the top ports are covered by the shift alone.
+* The equivalence check's bad input is no make target, because it takes
+  about 8 minutes.
 * The scan targets are not in the root makefile or in CI yet, and ``make
   equiv`` still names the synthesized netlists.
