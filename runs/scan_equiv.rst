@@ -30,7 +30,10 @@ Level             Stage    Build                             SHA-256           S
 ================  =======  ================================  ================  ==========
 
 Unless a section says otherwise, the figures below are those of the last
-routed pair, at the head of the table.
+routed pair, at the head of the table. A later routed top of 22:53 UTC
+(SHA-256 3816d44502e0e6ee), run with the same slice netlist, which its build
+remade byte for byte at 23:05, gave the same chain table, passed the shift
+in 38 s and was equivalent to the RTL in 29 s.
 
 2 Scan shift
 ============
