@@ -72,6 +72,13 @@ lint:
 		tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v \
 		$(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL)
 
+ifneq ($(wildcard tools/scan.mk),)
+include tools/scan.mk
+else
+scan scan-slice scan-top scan-broken:
+	@echo "$@: tools/scan.mk, which holds the simulator's command lines for the scan runs, is missing"; exit 1
+endif
+
 ifneq ($(wildcard tools/sim.mk),)
 include tools/sim.mk
 else
@@ -99,11 +106,12 @@ endif
 
 # Each fragment defines its stages; the last one of each level is named
 # here, and a fragment may name a later one.
-SLICE_FLOW_LAST ?= slice-groute slice-views
-TOP_FLOW_LAST   ?= top-eco
+SLICE_FLOW_LAST ?= slice-final slice-views
+TOP_FLOW_LAST   ?= top-gds
 
 -include flow/slice.mk
 -include flow/top.mk
+-include flow/checks.mk
 
 .PHONY: flow flow-slice flow-top equiv
 
@@ -116,8 +124,8 @@ flow-top:
 	$(if $(wildcard flow/top.mk),$(MAKE) $(TOP_FLOW_LAST),@echo "flow-top: flow/top.mk is missing"; exit 1)
 
 # Last netlist of each level against its RTL
-SLICE_EQUIV_NETLIST ?= $(SLICE_SYNTH)
-TOP_EQUIV_NETLIST   ?= $(TOP_SYNTH)
+SLICE_EQUIV_NETLIST ?= build/$(SLICE)/pnr/6_final.v
+TOP_EQUIV_NETLIST   ?= build/$(TOP)/pnr/6_final.v
 
 equiv: $(SLICE_EQUIV_NETLIST) $(TOP_EQUIV_NETLIST)
 	$(call equivalence,$(SLICE),$(SLICE_EQUIV_NETLIST),clk,rst_n)
@@ -127,7 +135,7 @@ equiv: $(SLICE_EQUIV_NETLIST) $(TOP_EQUIV_NETLIST)
 # Checks and sign-off
 # ============================================================================
 
-.PHONY: test coverage mutants early check signoff
+.PHONY: test coverage mutants early routed slice-ports check signoff
 
 SIGNOFF_DIR := build/signoff
 
@@ -167,12 +175,46 @@ early: $(SLICE_SYNTH) $(TOP_SYNTH)
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_EARLY_INPUT) --out $(SIGNOFF_DIR)/$(TOP).early || status=1; \
 	exit $$status
 
+# Sign-off's placement and timing items on each level's routed layout, as
+# CI runs them; the final stages fail on their own on router DRC markers,
+# antennas and wiring faults. What fails here must stand in signoff/pending.
+ROUTED_CHECKS ?= placement,constrained,sdc,slack,electrical
+
+routed:
+	status=0; \
+	for level in $(SLICE) $(TOP); do \
+		$(SIGNOFF) run signoff/$$level.toml --only $(ROUTED_CHECKS) --out $(SIGNOFF_DIR)/$$level.routed || status=1; \
+	done; \
+	exit $$status
+
+# Top-side slack at every slice placement's pins against the one slice budget
+PORTS_REPORT_DIR ?= build/handoff/reports
+
+slice-ports:
+	mkdir -p $(PORTS_REPORT_DIR)
+	status=0; \
+	for corner in slow fast; do \
+		tag=$$(echo $$corner | sed 's/slow/ss/; s/fast/ff/'); \
+		env FLOW_HOME=$(FLOW_HOME) PORTS_ODB=build/$(TOP)/pnr/6_final.odb PORTS_SPEF=build/$(TOP)/pnr/6_final.spef \
+			PORTS_SDC=constraints/$(TOP)_func.sdc PORTS_SLICE_LIB=build/$(SLICE)/views/$(SLICE)_$$tag.lib \
+			PORTS_CORNER=$$corner PORTS_REPORT=$(PORTS_REPORT_DIR)/slice_ports_$$tag.rpt \
+			$(PNR) scripts/report_slice_ports.tcl > $(PORTS_REPORT_DIR)/slice_ports_$$tag.log 2>&1 || status=1; \
+		tail -1 $(PORTS_REPORT_DIR)/slice_ports_$$tag.log; \
+	done; \
+	exit $$status
+
 # What CI runs, in its order
 check:
 	bash .ci/run
 
-# Whole sign-off, slice first, outside CI
+# Whole sign-off from the sources, slice first, then the project's own
+# scripts on the sign-off outputs; every step runs, and any failure fails
 signoff: synth
 	$(MAKE) flow
-	$(SIGNOFF) run signoff/$(SLICE).toml --out $(SIGNOFF_DIR)/$(SLICE)
-	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_DIR)/$(TOP)
+	status=0; \
+	$(SIGNOFF) run signoff/$(SLICE).toml --out $(SIGNOFF_DIR)/$(SLICE) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
+	for target in check-physical scan xcheck slice-ports; do \
+		$(MAKE) $$target || status=1; \
+	done; \
+	exit $$status

@@ -19,14 +19,16 @@ set_wire_rc -clock -layer M5
 
 set memory_clocks [detach_macro_clocks $ram_master clk]
 
+# LVT buffers take some 100 ps off the insertion delay of an RVT tree, which
+# the flat limit of 650 ps at SS needs.
 clock_tree_synthesis \
-    -root_buf BUFx12_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
+    -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable \
     -sink_clustering_size 20 \
     -sink_clustering_max_diameter 40
 
-attach_macro_clocks $memory_clocks BUFx6f_ASAP7_75t_R
+attach_macro_clocks $memory_clocks BUFx6f_ASAP7_75t_L
 detailed_placement
 
 # ----------------------------------------------------------------------------
