@@ -247,23 +247,25 @@ worst hold path, and the top's hold buffers rose from 9,526 to 25,786.
 ================
 
 Each check was seen to fail on a doctored copy of its input with
-``make test-checks``, on the placement estimates and again on the routed
-flow outputs, as listed in the following table. The figures are those of
-the estimates. A test passes only
-where the check exits non-zero and its report names the planted fault.
+``make test-checks``, on the placement estimates, on the routed flow outputs
+and on the sign-off outputs of section 3, as listed in the following table.
+A test passes only where the check exits non-zero and its failing line names
+the planted fault, so a check that fails already on the real input cannot
+pass its test by that alone. The figures are those of the sign-off outputs.
 
-=========================  =========================================================  ==========================
+=========================  =========================================================  ==============================
 Test                       Planted fault                                              Seen
-=========================  =========================================================  ==========================
-test-check-flat-timing     a slice register net at 2000 times its capacitance;        worst setup path starts at
-                           a slice folder without files                               that register, -32.4 ns;
-                                                                                      missing inputs named
+=========================  =========================================================  ==============================
+test-check-flat-timing     a slice register net at 2000 times its capacitance;        worst setup path starts at that
+                           a slice folder without files                               register, -29.4 ns; missing
+                                                                                      inputs named
 test-check-flat-clock      a slice leaf clock net at 2000 times its capacitance       latest sink on that net,
-                                                                                      5,673.7 ps
-test-check-utilization     buffers as large as the slice core added to the slice      utilization fails
-test-check-slvt            every slice cell given its SLVT twin                       SLVT fails
-test-check-hold-buffers    buffers named ``hold<N>`` of 10% of the top's cell area    hold share fails
-=========================  =========================================================  ==========================
+                                                                                      4,448.0 ps
+test-check-utilization     buffers as large as the slice core added to the slice      206.57%
+test-check-slvt            every slice cell given its SLVT twin                       43,698 of 43,698 cells
+test-check-hold-buffers    buffers named ``hold<N>``, 10% of the slice's cell area,   13,826 buffers, 14.31%
+                           added to the slice
+=========================  =========================================================  ==============================
 
 5 Not run
 =========

@@ -58,7 +58,7 @@ test-check-flat-clock:
 test-check-utilization:
 	$(CHECK_PLANT) utilization --out $(CHECK_TEST_DIR)/utilization
 	$(CHECK_EXPECT) --log $(CHECK_TEST_DIR)/utilization/check.log \
-		--fail-line '^FAIL  utilization spf_slice' -- \
+		--fail-line '^FAIL  utilization spf_slice' --mentions $(CHECK_TEST_DIR)/utilization/mentions.txt -- \
 		$(PYTHON) scripts/check_utilization.py $(call planted_args,utilization) \
 		--top-setup $(CHECK_TOP_SETUP) --slice-setup $(CHECK_SLICE_SETUP) --limit $(CHECK_SLICE_UTIL)
 
@@ -66,15 +66,15 @@ test-check-utilization:
 test-check-slvt:
 	$(CHECK_PLANT) slvt --out $(CHECK_TEST_DIR)/slvt
 	$(CHECK_EXPECT) --log $(CHECK_TEST_DIR)/slvt/check.log \
-		--fail-line '^FAIL  SLVT spf_slice' -- \
+		--fail-line '^FAIL  SLVT spf_slice' --mentions $(CHECK_TEST_DIR)/slvt/mentions.txt -- \
 		$(PYTHON) scripts/check_slvt.py $(call planted_args,slvt) --limit $(CHECK_SLVT_MAX)
 
-# Buffers named as the hold repair names them, 10% of the top's cell area,
-# are added to the top.
+# Buffers named as the hold repair names them, 10% of the slice's cell area,
+# are added to the slice.
 test-check-hold-buffers:
 	$(CHECK_PLANT) hold --out $(CHECK_TEST_DIR)/hold_buffers
 	$(CHECK_EXPECT) --log $(CHECK_TEST_DIR)/hold_buffers/check.log \
-		--fail-line '^FAIL  hold bobolink_spf' -- \
+		--fail-line '^FAIL  hold spf_slice' --mentions $(CHECK_TEST_DIR)/hold_buffers/mentions.txt -- \
 		$(PYTHON) scripts/check_hold_buffers.py $(call planted_args,hold_buffers) --limit $(CHECK_HOLD_MAX)
 
 # ----------------------------------------------------------------------------

@@ -11,6 +11,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
 import layout_cells as cells  # noqa: E402
+from check_hold_buffers import HOLD_NAME  # noqa: E402
 
 # ----------------------------------------------------------------------------
 # Sign-off folder with links to the untouched files
@@ -214,16 +215,25 @@ def main():
                                    os.path.join(slice_out, "parasitics", name),
                                    options.fault.split("-")[0], 2000.0)
     elif options.fault == "slvt":
-        plant_slvt(slice_def, os.path.join(slice_out, "layout", "final.def"), masters)
-        mentions = ["FAIL  SLVT spf_slice"]
+        out_def = os.path.join(slice_out, "layout", "final.def")
+        plant_slvt(slice_def, out_def, masters)
+        planted = cells.Layout(out_def)
+        logic = [component[1] for component in planted.components
+                 if cells.kind_of(component[1], masters) == "logic"]
+        slvt = sum(1 for master in logic if master.endswith(cells.SLVT_SUFFIX))
+        mentions = [f"FAIL  SLVT {'spf_slice':<16} {slvt:>8} of {len(logic):>8} cells"]
     elif options.fault == "utilization":
         plant_cells(slice_def, os.path.join(slice_out, "layout", "final.def"), masters,
                     "planted", "BUFx24_ASAP7_75t_R", "core")
         mentions = ["FAIL  utilization spf_slice"]
     else:
-        plant_cells(top_def, os.path.join(top_out, "layout", "final.def"), masters,
-                    "hold", "BUFx2_ASAP7_75t_R", "0.10")
-        mentions = ["FAIL  hold bobolink_spf"]
+        # The slice is doctored, and the failing line must carry the planted
+        # count, so that a level that fails already cannot pass the test.
+        existing = sum(1 for component in cells.Layout(slice_def).components if HOLD_NAME.search(component[0])
+                       and cells.kind_of(component[1], masters) == "logic")
+        added = plant_cells(slice_def, os.path.join(slice_out, "layout", "final.def"), masters,
+                            "hold", "BUFx2_ASAP7_75t_R", "0.10")
+        mentions = [f"FAIL  hold {'spf_slice':<16} {existing + added:>7} buffers"]
 
     with open(os.path.join(options.out, "mentions.txt"), "w") as text:
         text.write("\n".join(mentions) + "\n")
