@@ -8,6 +8,7 @@
 
 # PNR, the place-and-route command, comes from tools/tools.mk.
 OPENROAD          ?= openroad
+KLAYOUT           ?= klayout
 SIGNOFF           ?= signoff
 FLOW_HOME         ?= /opt/orfs/flow
 
@@ -18,6 +19,7 @@ TOP_NETLIST       ?= build/bobolink_spf/synth/bobolink_spf.v
 TOP_SDC           ?= constraints/bobolink_spf_func.sdc
 SLICE_LEF         ?= build/spf_slice/views/spf_slice.lef
 SLICE_LIB         ?= build/spf_slice/views/spf_slice_ss.lib
+SLICE_GDS         ?= build/spf_slice/pnr/6_final.gds
 TOP_EARLY_DIR     ?= build/bobolink_spf/signoff_early
 TOP_ECO_STAGE     ?= 4_clock
 TOP_ECO_EDITS     ?=
@@ -46,12 +48,17 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: top-floorplan top-pdn top-place top-clock top-eco top-image top-check top-early top-clean
+.PHONY: top-floorplan top-pdn top-place top-clock top-groute top-route top-final top-gds top-eco \
+        top-image top-check top-early top-clean
 
 top-floorplan: $(TOP_PNR_DIR)/1_floorplan.odb
 top-pdn:       $(TOP_PNR_DIR)/2_pdn.odb
 top-place:     $(TOP_PNR_DIR)/3_place.odb
 top-clock:     $(TOP_PNR_DIR)/4_clock.odb
+top-groute:    $(TOP_PNR_DIR)/5_groute.odb
+top-route:     $(TOP_PNR_DIR)/5_route.odb
+top-final:     $(TOP_PNR_DIR)/6_final.odb
+top-gds:       $(TOP_PNR_DIR)/6_final.gds
 top-eco:       $(TOP_PNR_DIR)/5_eco.odb
 
 $(TOP_PNR_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_LEF) $(TOP_SCRIPTS_COMMON) \
@@ -66,6 +73,35 @@ $(TOP_PNR_DIR)/3_place.odb: $(TOP_PNR_DIR)/2_pdn.odb $(TOP_FLOW_DIR)/place.tcl
 
 $(TOP_PNR_DIR)/4_clock.odb: $(TOP_PNR_DIR)/3_place.odb $(TOP_FLOW_DIR)/clock.tcl
 	$(call top_stage,4_clock,clock.tcl)
+
+$(TOP_PNR_DIR)/5_groute.odb: $(TOP_PNR_DIR)/4_clock.odb $(TOP_FLOW_DIR)/groute.tcl
+	$(call top_stage,5_groute,groute.tcl)
+
+$(TOP_PNR_DIR)/5_route.odb: $(TOP_PNR_DIR)/5_groute.odb $(TOP_FLOW_DIR)/route.tcl
+	$(call top_stage,5_route,route.tcl)
+
+$(TOP_PNR_DIR)/6_final.odb: $(TOP_PNR_DIR)/5_route.odb $(TOP_FLOW_DIR)/final.tcl
+	$(call top_stage,6_final,final.tcl)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+ASAP7_DIR     := $(FLOW_HOME)/platforms/asap7
+TOP_GDS_TECH  := $(ASAP7_DIR)/KLayout/asap7.lyt
+TOP_GDS_LEFS  := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_LEF)
+TOP_GDS_CELLS := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_GDS)
+
+# The kit's SRAM has no layout, so the slice's GDS holds it as an empty cell.
+$(TOP_PNR_DIR)/6_final.gds: $(TOP_PNR_DIR)/6_final.odb $(TOP_FLOW_DIR)/gds.py $(SLICE_GDS)
+	rm -f $@
+	$(TOP_RUN) $(KLAYOUT) -zz -r $(TOP_FLOW_DIR)/gds.py \
+		-rd def=$(TOP_PNR_DIR)/6_final.def -rd out=$@ -rd top=bobolink_spf \
+		-rd tech=$(TOP_GDS_TECH) -rd lefs="$(TOP_GDS_LEFS)" -rd gds="$(TOP_GDS_CELLS)" \
+		-rd allow_empty='fakeram.*' > $(TOP_PNR_DIR)/logs/6_gds.log 2>&1 \
+		|| (tail -30 $(TOP_PNR_DIR)/logs/6_gds.log; exit 1)
+	test -f $@
 
 # An ECO round on a saved stage; TOP_ECO_EDITS names its edit script.
 $(TOP_PNR_DIR)/5_eco.odb: $(TOP_PNR_DIR)/$(TOP_ECO_STAGE).odb $(TOP_FLOW_DIR)/eco.tcl $(TOP_ECO_EDITS)

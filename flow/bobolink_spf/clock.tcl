@@ -1,26 +1,126 @@
 # ============================================================================
-# clock.tcl   Clock trees from the inner corner, hold repair
+# clock.tcl   Clock trunk, register trees and repair behind them
 # ============================================================================
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 open_stage 3_place
+set block [ord::get_db_block]
 file mkdir $reports_dir
-
-# ----------------------------------------------------------------------------
-# Clock trees
-# ----------------------------------------------------------------------------
 
 # The platform prices clock wires at 51 ohm/um, the routed trunk on M5 and
 # above has about 19, so the tree is sized for the layer it will use.
 set_wire_rc -clock -layer M5
 
-# clk reaches the eight slice pins and the top logic from the corner; the
-# slice views carry each slice's own insertion delay, which the tree
-# balances against the top's flops.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
-    -buf_list {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    -max_skew 60
+# ----------------------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------------------
+
+# The slice pins are taken off clk first, so that the tree builder sees the
+# top's registers and clock gates alone.
+set slice_clocks [detach_macro_clocks spf_slice clk]
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $clock_max_skew
+
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x   [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set root_y   [expr {[microns [$port_box yMin]] - 2.0}]
+set port_net [$block findNet clk]
+
+# The register tree is fed through one buffer at the port, in front of
+# which its delay against the slices is added.
+set top_root [lindex [$port_net getITerms] 0]
+set top_feed [place_buffer clk_top_feed $trunk_pad_buffer $port_net $root_x [expr {$root_y - 3.0}]]
+$top_root disconnect
+$top_root connect [[$top_feed findITerm Y] getNet]
+
+# ----------------------------------------------------------------------------
+# Trunk to the slice clock pins
+# ----------------------------------------------------------------------------
+
+set trunk_root [place_buffer clk_trunk_root $trunk_root_buffer $port_net $root_x $root_y]
+set trunk_net  [[$trunk_root findITerm Y] getNet]
+
+# Each chain runs from the root along the channel in front of its slice's
+# clock pin, at half a channel from the slice edge, and ends in a buffer
+# beside the pin.
+set trunk_heads [dict create]
+foreach record $slice_clocks {
+    lassign $record name pin_name old_net
+    set inst [$block findInst $name]
+    set pin  [$inst findITerm $pin_name]
+    lassign [iterm_location $pin] pin_x pin_y
+    set pin_x [microns $pin_x]
+    set pin_y [microns $pin_y]
+    set middle_x [expr {([instance_box $name xmin] + [instance_box $name xmax]) / 2.0}]
+    set lane_x   [expr {$pin_x + ($pin_x > $middle_x ? 1 : -1) * $channel_max / 2.0}]
+
+    set points [list [list $root_x $root_y] [list $lane_x $root_y] [list $lane_x $pin_y]]
+    set last [buffer_path clk_trunk_$name $trunk_buffer $trunk_net $points $trunk_step]
+    $pin connect $last
+    dict set trunk_heads $name [[$block findInst clk_trunk_${name}_0] findITerm A]
+}
+tool_settings clock_trunk
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc slice_pin_arrivals {} {
+    set arrivals [dict create]
+    foreach pin [get_pins u_slice*/clk] {
+        dict set arrivals [get_property [get_property $pin instance] full_name] \
+            [get_property $pin arrival_max_rise]
+    }
+    return $arrivals
+}
+
+# Short chains get pad buffers in front of their head until every pin is
+# within the tolerance of the latest one.
+set pads 0
+set arrivals [slice_pin_arrivals]
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+dict for {name head} $trunk_heads {
+    while {[dict get $arrivals $name] < $latest - $trunk_tolerance && $pads < 200} {
+        pad_input clk_trunk_${name}_pad_$pads $trunk_pad_buffer $head
+        incr pads
+        estimate_parasitics -placement
+        set arrivals [slice_pin_arrivals]
+    }
+}
+puts "clock: $pads pad buffers on the slice chains"
+
+# The register tree is then delayed until its mean arrival lies the slice's
+# own insertion delay behind the mean slice pin.
+set top_pins [top_register_clock_pins clk]
+set slice_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set top_target [expr {$slice_mean + $slice_clock_mean}]
+set top_pads 0
+while {[lindex [arrival_spread $top_pins] 1] < $top_target - $trunk_tolerance && $top_pads < 60} {
+    pad_input clk_top_pad_$top_pads $trunk_pad_buffer [$top_feed findITerm A]
+    incr top_pads
+    estimate_parasitics -placement
+}
+puts [format "clock: %d pad buffers in front of the register tree, target %.1f ps" $top_pads $top_target]
+
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_(trunk|top)_} [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+        set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+    }
+}
+
+detailed_placement
+estimate_parasitics -placement
+write_clock_report $reports_dir/4_clock_tree.rpt
+
+# ----------------------------------------------------------------------------
+# Timing repair behind the tree
+# ----------------------------------------------------------------------------
 
 # Port budgets count from the mean clock arrival at the port registers,
 # which exists only once the tree is built, so the constraints are read
@@ -30,12 +130,8 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# ----------------------------------------------------------------------------
-# Timing repair behind the tree
-# ----------------------------------------------------------------------------
-
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 global_connect
@@ -47,14 +143,13 @@ global_connect
 save_stage $pnr_dir 4_clock
 write_def [stage_path $pnr_dir 4_clock def]
 
+estimate_parasitics -placement
 set report $reports_dir/4_clock.rpt
 report_clock_skew > $report
-report_clock_latency >> $report
 report_checks -path_delay max -group_path_count 5 >> $report
 report_checks -path_delay min -group_path_count 5 >> $report
 report_design_area >> $report
 
-report_clock_skew
 report_wns
 report_tns
 report_worst_slack -min

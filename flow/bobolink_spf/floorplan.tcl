@@ -100,10 +100,18 @@ foreach row [$block getRows] {
 set notch [list $notch_left $notch_bottom $die_width $die_height]
 create_blockage -region $notch
 
+# On the signal layers the obstruction stands back from the inner edges,
+# because the host and corner pins end on them and the router counts a pin
+# end that touches an obstruction as an end-of-line spacing fault. On the
+# supply layers it meets the edge, where the straps end.
+set notch_keepout [list [expr {$notch_left + $notch_clearance}] [expr {$notch_bottom + $notch_clearance}] \
+                       $die_width $die_height]
 foreach layer [[[ord::get_db] getTech] getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
-        odb::dbObstruction_create $block $layer {*}[lmap value $notch {dbu $value}]
+    if {[$layer getType] ne "ROUTING"} {
+        continue
     }
+    set box [expr {[$layer getName] in $supply_layers ? $notch : $notch_keepout}]
+    odb::dbObstruction_create $block $layer {*}[lmap value $box {dbu $value}]
 }
 
 # ----------------------------------------------------------------------------
@@ -143,6 +151,20 @@ foreach {name column row orient} $slice_cells {
     set box [list [expr {min($edge, $reach)}] $low [expr {max($edge, $reach)}] $high]
     create_blockage -region $box -soft
     puts [format "turn-ins of %s: (%.1f %.1f) (%.1f %.1f)" $name {*}$box]
+}
+
+# ----------------------------------------------------------------------------
+# Row channels of the left column
+# ----------------------------------------------------------------------------
+
+# These channels carry the back-end wires from the left edge to the slices'
+# bottom pins. Top logic that global placement spread into them took the
+# horizontal tracks where they open into the band and the column channel,
+# and global routing overflowed there, so a soft blockage keeps it out.
+foreach {lower upper} {u_slice4 u_slice0 u_slice0 u_slice1 u_slice1 u_slice2 u_slice2 u_slice3} {
+    set box [list 0.0 [instance_box $lower ymax] [instance_box $upper xmax] [instance_box $upper ymin]]
+    create_blockage -region $box -soft
+    puts [format "row channel above %s: (%.1f %.1f) (%.1f %.1f)" $lower {*}$box]
 }
 
 # ----------------------------------------------------------------------------

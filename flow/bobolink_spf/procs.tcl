@@ -269,3 +269,133 @@ proc stitch_domain_chains {flops in_ports out_ports avoid_last} {
     }
     return $lengths
 }
+
+# ----------------------------------------------------------------------------
+# Clock trunk to the slices
+# ----------------------------------------------------------------------------
+
+proc place_buffer {name master_name input_net x y} {
+    set block  [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# A head buffer at the first point of a path and repeaters spread evenly
+# along it, at most `step` um apart, the last at its end; returns the output
+# net of the last one.
+proc buffer_path {prefix master_name input_net points step} {
+    set length 0.0
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    set count [expr {max(1, int(ceil($length / $step)))}]
+
+    lassign [lindex $points 0] x y
+    set head [place_buffer ${prefix}_0 $master_name $input_net $x $y]
+    set net  [[$head findITerm Y] getNet]
+    set walked 0.0
+    set next   [expr {$length / $count}]
+    set index  1
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set part [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        while {$index <= $count && $next <= $walked + $part + 1e-6} {
+            set share [expr {$part > 0 ? ($next - $walked) / $part : 0.0}]
+            set at_x  [expr {$x0 + ($x1 - $x0) * $share}]
+            set at_y  [expr {$y0 + ($y1 - $y0) * $share}]
+            set buffer [place_buffer ${prefix}_$index $master_name $net $at_x $at_y]
+            set net [[$buffer findITerm Y] getNet]
+            incr index
+            set next [expr {$length * $index / $count}]
+        }
+        set walked [expr {$walked + $part}]
+    }
+    return $net
+}
+
+# Puts a buffer in front of one input pin, beside it; returns the buffer.
+proc pad_input {name master_name iterm} {
+    lassign [iterm_location $iterm] x y
+    set buffer [place_buffer $name $master_name [$iterm getNet] [microns $x] [microns [expr {$y - [dbu 1.0]}]]]
+    $iterm disconnect
+    $iterm connect [[$buffer findITerm Y] getNet]
+    return $buffer
+}
+
+# Late arrival of clk at the register clock pins of the top, slices aside
+proc top_register_clock_pins {clock} {
+    set pins {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_register_clock"] {
+        if {[get_property [get_property $pin instance] ref_name] ne "spf_slice"} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc arrival_spread {pins} {
+    set count 0
+    set sum   0.0
+    set low   ""
+    set high  ""
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} {
+            continue
+        }
+        incr count
+        set sum [expr {$sum + $arrival}]
+        if {$low eq "" || $arrival < $low} {
+            set low $arrival
+        }
+        if {$high eq "" || $arrival > $high} {
+            set high $arrival
+        }
+    }
+    return [list $count [expr {$count ? $sum / $count : 0.0}] $low $high]
+}
+
+# Slice pin arrivals, the top registers' spread and the flat estimate at
+# each slice, which adds the slice's own mean insertion delay.
+proc write_clock_report {file} {
+    global slice_clock_mean
+    set out [open $file w]
+    puts $out [format "%-12s %10s %8s %12s" pin arrival_ps slew_ps flat_mean_ps]
+    foreach pin [lsort -dictionary [lmap item [get_pins u_slice*/clk] {get_full_name $item}]] {
+        set arrival [get_property [get_pins $pin] arrival_max_rise]
+        puts $out [format "%-12s %10.1f %8.1f %12.1f" $pin $arrival \
+            [get_property [get_pins $pin] slew_max_rise] [expr {$arrival + $slice_clock_mean}]]
+    }
+    foreach clock {clk hclk} {
+        lassign [arrival_spread [top_register_clock_pins $clock]] count mean low high
+        puts $out [format "%-12s %10s %8s %12s" "$clock regs" count mean spread]
+        puts $out [format "%-12s %10d %8.1f %12s" "" $count $mean [format "%.1f-%.1f" $low $high]]
+    }
+    close $out
+    puts [read [set in [open $file]]]
+    close $in
+}
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# Hold on the back-end outputs is mended on the short net between the slice
+# pin and the drive buffer below it, which setup repair leaves alone. The
+# kit's delay cells are offered for this repair only.
+proc repair_hold {} {
+    global hold_cells hold_margin
+    set drive_inputs [get_nets -quiet -of_objects [get_pins -quiet *drive*/A]]
+    unset_dont_touch $drive_inputs
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_cells
+    set_dont_touch $drive_inputs
+}

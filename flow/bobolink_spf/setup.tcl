@@ -5,8 +5,20 @@
 source [file join [file dirname [file normalize [info script]]] .. lib lib.tcl]
 source [file join [file dirname [file normalize [info script]]] procs.tcl]
 
+set project_root [file normalize [file join [file dirname [info script]] .. ..]]
+
 # Fixed so that runs repeat exactly.
 set_thread_count 4
+
+# The router's own settings for a stage are kept with the tools, apart from
+# these scripts, and are optional.
+proc tool_settings {stage} {
+    set file [file join $::project_root tools pnr_top_$stage.tcl]
+    if {[file exists $file]} {
+        puts "settings: $file"
+        source $file
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Design and files
@@ -48,6 +60,7 @@ set turn_in_width   24.0
 set turn_in_margin  5.0
 set bottom_margin   4.32
 set macro_halo      1.0
+set notch_clearance 0.2
 set tap_master      TAPCELL_ASAP7_75t_R
 set tap_distance    25
 set pin_length      0.5
@@ -115,6 +128,46 @@ set be_buffer        BUFx12f_ASAP7_75t_L
 set be_buffer_reach  20.0
 set setup_margin     0.0
 set hold_margin      0.0
+
+# Hold repair may also use the kit's delay cells, which the general bar on
+# the weakest cells excludes. The port paths need some 60 ps each behind a
+# clock of about 680 ps with 5% derates, and one delay cell does what takes
+# four or more buffers.
+set hold_cells       {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------------
+# Fillers and layout
+# ----------------------------------------------------------------------------
+
+# Rows take fillers of the threshold voltage of their neighbours, so every
+# flavour is offered.
+set filler_cells {}
+foreach vt {R L SL} {
+    foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${filler}_ASAP7_75t_$vt
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+set clock_buffers     {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_max_skew    40
+
+# The trunk to the slice clock pins is built by hand, one repeater chain a
+# slice, because the tree builder spent some 350 ps on it.
+set trunk_root_buffer BUFx24_ASAP7_75t_R
+set trunk_buffer      BUFx12f_ASAP7_75t_R
+set trunk_pad_buffer  BUFx4f_ASAP7_75t_R
+set trunk_step        150.0
+set trunk_tolerance   8.0
+
+# Mean late arrival at the slice's registers behind its clock pin, from the
+# slice's own clock stage (ps, slow corner). The top registers are delayed
+# by this much against the slice pins.
+set slice_clock_mean  [env_or SLICE_CLOCK_MEAN 371.9]
 
 # ----------------------------------------------------------------------------
 # Session set-up

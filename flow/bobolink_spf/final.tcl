@@ -1,0 +1,69 @@
+# ============================================================================
+# final.tcl   Repair on routed wires, fillers, checks and outputs
+# ============================================================================
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+open_stage 5_route
+file mkdir $reports_dir
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+set rc_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+# The repair and the incremental route behind it are the router's own step,
+# kept with its settings.
+unset_dont_use $hold_cells
+tool_settings final_repair
+set_dont_use $hold_cells
+
+# ----------------------------------------------------------------------------
+# Fillers
+# ----------------------------------------------------------------------------
+
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check_antennas -report_file $reports_dir/6_final_antennas.rpt
+tool_settings final_checks
+
+# ----------------------------------------------------------------------------
+# Outputs
+# ----------------------------------------------------------------------------
+
+save_stage $pnr_dir 6_final
+write_def     $pnr_dir/6_final.def
+write_verilog $pnr_dir/6_final.v
+write_sdc     $pnr_dir/6_final.sdc
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rc_rules
+write_spef $pnr_dir/6_final.spef
+
+write_clock_report $reports_dir/6_final_clock_tree.rpt
+
+set report $reports_dir/6_final.rpt
+report_checks -path_delay max -group_path_count 5 > $report
+report_checks -path_delay min -group_path_count 5 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+
+report_wns
+report_tns
+report_worst_slack -min
+report_design_area

@@ -1,0 +1,59 @@
+# ============================================================================
+# groute.tcl   Top global route and repair on its wires
+# ============================================================================
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+open_stage 4_clock
+file mkdir $reports_dir
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+tool_settings groute
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+global_route -verbose -congestion_iterations 50 \
+    -congestion_report_file $reports_dir/5_groute_congestion.rpt
+
+estimate_parasitics -global_routing
+report_wns
+report_tns
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Repair on global-route wires
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_hold
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Routes of moved and new cells are made again.
+global_route -verbose -congestion_iterations 50 \
+    -congestion_report_file $reports_dir/5_groute_congestion.rpt
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Outputs and reports
+# ----------------------------------------------------------------------------
+
+save_stage $pnr_dir 5_groute
+
+set report $reports_dir/5_groute.rpt
+report_checks -path_delay max -group_path_count 5 > $report
+report_checks -path_delay min -group_path_count 5 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+
+report_wns
+report_tns
+report_worst_slack -min
+report_design_area
+report_wire_length -summary -global_route
