@@ -8,7 +8,6 @@
 
 # PNR, the place-and-route command, comes from tools/tools.mk.
 OPENROAD          ?= openroad
-KLAYOUT           ?= klayout
 SIGNOFF           ?= signoff
 FLOW_HOME         ?= /opt/orfs/flow
 
@@ -48,7 +47,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: top-floorplan top-pdn top-place top-clock top-groute top-route top-final top-gds top-eco \
+.PHONY: top-floorplan top-pdn top-place top-clock top-groute top-route top-final top-gds top-report top-eco \
         top-image top-check top-early top-clean
 
 top-floorplan: $(TOP_PNR_DIR)/1_floorplan.odb
@@ -84,24 +83,31 @@ $(TOP_PNR_DIR)/6_final.odb: $(TOP_PNR_DIR)/5_route.odb $(TOP_FLOW_DIR)/final.tcl
 	$(call top_stage,6_final,final.tcl)
 
 # ----------------------------------------------------------------------------
-# GDS
+# Report and GDS
 # ----------------------------------------------------------------------------
 
+top-report: $(TOP_PNR_DIR)/6_final.odb
+	$(TOP_RUN) $(PNR) $(TOP_FLOW_DIR)/report.tcl > $(TOP_PNR_DIR)/logs/6_report.log 2>&1 \
+		|| (tail -30 $(TOP_PNR_DIR)/logs/6_report.log; exit 1)
+	cat $(TOP_PNR_DIR)/reports/6_final_clock_tree.rpt
+
+PYTHON_EXE    ?= python3
 ASAP7_DIR     := $(FLOW_HOME)/platforms/asap7
-TOP_GDS_TECH  := $(ASAP7_DIR)/KLayout/asap7.lyt
 TOP_GDS_LEFS  := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_LEF)
 TOP_GDS_CELLS := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_GDS)
 
 # The kit's SRAM has no layout, so the slice's GDS holds it as an empty cell.
-$(TOP_PNR_DIR)/6_final.gds: $(TOP_PNR_DIR)/6_final.odb $(TOP_FLOW_DIR)/gds.py $(SLICE_GDS)
+# The slice's GDS comes from its own flow, which this rule does not start.
+$(TOP_PNR_DIR)/6_final.gds: $(TOP_PNR_DIR)/6_final.odb $(TOP_LIB_DIR)/stream_gds.py
+	test -f $(SLICE_GDS)
 	rm -f $@
-	$(TOP_RUN) $(KLAYOUT) -zz -r $(TOP_FLOW_DIR)/gds.py \
-		-rd def=$(TOP_PNR_DIR)/6_final.def -rd out=$@ -rd top=bobolink_spf \
-		-rd tech=$(TOP_GDS_TECH) -rd lefs="$(TOP_GDS_LEFS)" -rd gds="$(TOP_GDS_CELLS)" \
-		-rd allow_empty='fakeram.*' > $(TOP_PNR_DIR)/logs/6_gds.log 2>&1 \
-		|| (tail -30 $(TOP_PNR_DIR)/logs/6_gds.log; exit 1)
-	test -f $@
+	$(TOP_RUN) $(PYTHON_EXE) $(TOP_LIB_DIR)/stream_gds.py --top bobolink_spf \
+		--def $(TOP_PNR_DIR)/6_final.def --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(TOP_GDS_LEFS)) $(addprefix --gds ,$(TOP_GDS_CELLS)) \
+		--allow-empty 'fakeram_.*' --out $@ > $(TOP_PNR_DIR)/logs/6_final_gds.log 2>&1 \
+		|| (grep -v '^Warning' $(TOP_PNR_DIR)/logs/6_final_gds.log | tail -20; exit 1)
+	grep '^stream_gds' $(TOP_PNR_DIR)/logs/6_final_gds.log
 
 # An ECO round on a saved stage; TOP_ECO_EDITS names its edit script.
 $(TOP_PNR_DIR)/5_eco.odb: $(TOP_PNR_DIR)/$(TOP_ECO_STAGE).odb $(TOP_FLOW_DIR)/eco.tcl $(TOP_ECO_EDITS)

@@ -45,7 +45,6 @@ set trunk_net  [[$trunk_root findITerm Y] getNet]
 # Each chain runs from the root along the channel in front of its slice's
 # clock pin, at half a channel from the slice edge, and ends in a buffer
 # beside the pin.
-set trunk_heads [dict create]
 foreach record $slice_clocks {
     lassign $record name pin_name old_net
     set inst [$block findInst $name]
@@ -59,7 +58,6 @@ foreach record $slice_clocks {
     set points [list [list $root_x $root_y] [list $lane_x $root_y] [list $lane_x $pin_y]]
     set last [buffer_path clk_trunk_$name $trunk_buffer $trunk_net $points $trunk_step]
     $pin connect $last
-    dict set trunk_heads $name [[$block findInst clk_trunk_${name}_0] findITerm A]
 }
 tool_settings clock_trunk
 
@@ -68,50 +66,20 @@ tool_settings clock_trunk
 # ----------------------------------------------------------------------------
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+balance_clock_trunk place
 
-proc slice_pin_arrivals {} {
-    set arrivals [dict create]
-    foreach pin [get_pins u_slice*/clk] {
-        dict set arrivals [get_property [get_property $pin instance] full_name] \
-            [get_property $pin arrival_max_rise]
-    }
-    return $arrivals
-}
+# ----------------------------------------------------------------------------
+# Useful skew
+# ----------------------------------------------------------------------------
 
-# Short chains get pad buffers in front of their head until every pin is
-# within the tolerance of the latest one.
-set pads 0
-set arrivals [slice_pin_arrivals]
-set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-dict for {name head} $trunk_heads {
-    while {[dict get $arrivals $name] < $latest - $trunk_tolerance && $pads < 200} {
-        pad_input clk_trunk_${name}_pad_$pads $trunk_pad_buffer $head
-        incr pads
-        estimate_parasitics -placement
-        set arrivals [slice_pin_arrivals]
-    }
-}
-puts "clock: $pads pad buffers on the slice chains"
-
-# The register tree is then delayed until its mean arrival lies the slice's
-# own insertion delay behind the mean slice pin.
-set top_pins [top_register_clock_pins clk]
-set slice_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-set top_target [expr {$slice_mean + $slice_clock_mean}]
-set top_pads 0
-while {[lindex [arrival_spread $top_pins] 1] < $top_target - $trunk_tolerance && $top_pads < 60} {
-    pad_input clk_top_pad_$top_pads $trunk_pad_buffer [$top_feed findITerm A]
-    incr top_pads
-    estimate_parasitics -placement
-}
-puts [format "clock: %d pad buffers in front of the register tree, target %.1f ps" $top_pads $top_target]
-
-foreach inst [$block getInsts] {
-    if {[regexp {^clk_(trunk|top)_} [$inst getName]]} {
-        set_dont_touch [get_cells [$inst getName]]
-        set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
-    }
+# Each slice's reset gate sits on its back-end handshakes (ra_valid,
+# fl_credit, link_up), which miss their output budget by up to 100 ps,
+# while the link register that drives the slice's rst_n pin has some 300 ps
+# of setup slack at its input and 145 ps of hold slack at the pin. These
+# registers are therefore clocked from higher up the tree.
+foreach inst [get_cells -filter "ref_name =~ DFF*" $early_clock_registers] {
+    set name [get_full_name $inst]
+    puts [format "clock: %s %.1f ps earlier" $name [clock_earlier $name $early_clock_skew]]
 }
 
 detailed_placement

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
-open_stage 5_route
+open_stage_corners 5_route
 file mkdir $reports_dir
 
 set ::clock_tree_built 1
@@ -51,11 +51,8 @@ write_sdc     $pnr_dir/6_final.sdc
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rc_rules
 write_spef $pnr_dir/6_final.spef
-
-write_clock_report $reports_dir/6_final_clock_tree.rpt
 
 set report $reports_dir/6_final.rpt
 report_checks -path_delay max -group_path_count 5 > $report

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
-open_stage 4_clock
+open_stage_corners 4_clock
 file mkdir $reports_dir
 
 set ::clock_tree_built 1
@@ -19,6 +19,11 @@ tool_settings groute
 global_route -verbose -congestion_iterations 50 \
     -congestion_report_file $reports_dir/5_groute_congestion.rpt
 
+# The trunk was balanced on placement estimates, which price its chains on
+# lower layers than they take, so the chains are balanced again on the
+# wires of the route.
+balance_clock_trunk groute
+
 estimate_parasitics -global_routing
 report_wns
 report_tns
@@ -28,7 +33,11 @@ report_worst_slack -min
 # Repair on global-route wires
 # ----------------------------------------------------------------------------
 
+# The scan enable is constant under the functional constraints, which would
+# leave the slew of its tree unrepaired, so the case is lifted meanwhile.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 detailed_placement

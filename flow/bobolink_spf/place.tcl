@@ -42,6 +42,15 @@ foreach slice [get_cells u_slice*] {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every port that meets a logic gate of the top gets a buffer of its own,
+# so that the port's load and drive do not depend on where that logic is
+# placed.
+buffer_logic_ports $port_buffer
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 

@@ -399,3 +399,115 @@ proc repair_hold {} {
     set_dont_use $hold_cells
     set_dont_touch $drive_inputs
 }
+
+# ----------------------------------------------------------------------------
+# Useful skew
+# ----------------------------------------------------------------------------
+
+# Nets above a register's clock pin, nearest first, through the buffers of
+# the tree.
+proc clock_ancestors {iterm} {
+    set nets {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        lappend nets $net
+    }
+    return $nets
+}
+
+# Moves a register's clock pin up the tree, one net at a time, until it is
+# clocked at least `early` ps before it was; returns the gain.
+proc clock_earlier {inst_name early} {
+    set iterm  [[[ord::get_db_block] findInst $inst_name] findITerm CLK]
+    set pin    [get_pins [get_full_name [get_cells $inst_name]]/CLK]
+    set before [get_property $pin arrival_max_rise]
+    set now    $before
+    foreach net [clock_ancestors $iterm] {
+        $iterm disconnect
+        $iterm connect $net
+        estimate_parasitics -placement
+        set now [get_property $pin arrival_max_rise]
+        if {$now <= $before - $early} {
+            break
+        }
+    }
+    return [expr {$before - $now}]
+}
+
+proc slice_pin_arrivals {} {
+    set arrivals [dict create]
+    foreach pin [get_pins u_slice*/clk] {
+        dict set arrivals [get_property [get_property $pin instance] full_name] \
+            [get_property $pin arrival_max_rise]
+    }
+    return $arrivals
+}
+
+# Short chains of the trunk get pad buffers in front of their head until
+# every slice pin is within the tolerance of the latest one. The register
+# tree is then delayed until its mean arrival lies the slice's own insertion
+# delay behind the mean slice pin. Pads are only added, so the stage that
+# calls this again on better wires can only raise the others to the latest.
+proc balance_clock_trunk {stage} {
+    global trunk_pad_buffer trunk_tolerance slice_clock_mean
+    set block [ord::get_db_block]
+    protect_clock_trunk 0
+    set estimate [expr {$stage eq "place" ? "-placement" : "-global_routing"}]
+    estimate_parasitics $estimate
+
+    set pads 0
+    set arrivals [slice_pin_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    foreach name [dict keys $arrivals] {
+        set head [[$block findInst clk_trunk_${name}_0] findITerm A]
+        while {[dict get $arrivals $name] < $latest - $trunk_tolerance && $pads < 200} {
+            pad_input clk_trunk_${name}_pad_${stage}_$pads $trunk_pad_buffer $head
+            incr pads
+            estimate_parasitics $estimate
+            set arrivals [slice_pin_arrivals]
+        }
+    }
+
+    set feed [[$block findInst clk_top_feed] findITerm A]
+    set top_pins [top_register_clock_pins clk]
+    set slice_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set target [expr {$slice_mean + $slice_clock_mean}]
+    set top_pads 0
+    while {[lindex [arrival_spread $top_pins] 1] < $target - $trunk_tolerance && $top_pads < 60} {
+        pad_input clk_top_pad_${stage}_$top_pads $trunk_pad_buffer $feed
+        incr top_pads
+        estimate_parasitics $estimate
+    }
+    puts [format "clock: %d pads on the slice chains, %d in front of the register tree, target %.1f ps" \
+        $pads $top_pads $target]
+    protect_clock_trunk 1
+}
+
+# The trunk, its pads and the register tree's feed are kept from repair.
+proc protect_clock_trunk {on} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^clk_(trunk|top)_} [$inst getName]]} {
+            continue
+        }
+        set cell [get_cells [$inst getName]]
+        set net  [get_nets [[[$inst findITerm Y] getNet] getName]]
+        if {$on} {
+            set_dont_touch $cell
+            set_dont_touch $net
+        } else {
+            unset_dont_touch $cell
+            unset_dont_touch $net
+        }
+    }
+}
+

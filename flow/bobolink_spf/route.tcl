@@ -4,7 +4,7 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
-open_stage 5_groute
+open_stage_corners 5_groute
 file mkdir $reports_dir
 
 set ::clock_tree_built 1

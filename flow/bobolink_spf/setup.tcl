@@ -40,8 +40,10 @@ set slice_lib   [env_or SLICE_LIB   build/spf_slice/views/spf_slice_ss.lib]
 set reports_dir [file join $pnr_dir reports]
 set limits_file signoff/bobolink_spf.limits.toml
 
-# Timing-driven steps run at the slow corner.
-set corner slow
+# Timing-driven steps run at the slow corner; from global route on, repair
+# sees the fast corner too.
+set corner  slow
+set corners {slow fast}
 
 # Repair uses RVT and LVT; SLVT is left to synthesis, which keeps its share.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
@@ -125,9 +127,14 @@ set scan_fanout      24
 
 set place_density    0.55
 set be_buffer        BUFx12f_ASAP7_75t_L
+set port_buffer      BUFx4f_ASAP7_75t_R
 set be_buffer_reach  20.0
 set setup_margin     0.0
-set hold_margin      0.0
+
+# A little hold margin covers the difference between the router's
+# extraction and sign-off's; from global route on the fast corner is
+# repaired directly, where the scan paths alone miss on some 10,000 ends.
+set hold_margin      2.0
 
 # Hold repair may also use the kit's delay cells, which the general bar on
 # the weakest cells excludes. The port paths need some 60 ps each behind a
@@ -140,10 +147,11 @@ set hold_cells       {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 # ----------------------------------------------------------------------------
 
 # Rows take fillers of the threshold voltage of their neighbours, so every
-# flavour is offered.
+# flavour is offered. Decap cells are left out, because placed after
+# routing they can break the spacing to the wires above them.
 set filler_cells {}
 foreach vt {R L SL} {
-    foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    foreach filler {FILLER FILLERxp5} {
         lappend filler_cells ${filler}_ASAP7_75t_$vt
     }
 }
@@ -167,7 +175,11 @@ set trunk_tolerance   8.0
 # Mean late arrival at the slice's registers behind its clock pin, from the
 # slice's own clock stage (ps, slow corner). The top registers are delayed
 # by this much against the slice pins.
-set slice_clock_mean  [env_or SLICE_CLOCK_MEAN 371.9]
+set slice_clock_mean  [env_or SLICE_CLOCK_MEAN 350.9]
+
+# Registers clocked early on purpose, and by how much (ps)
+set early_clock_registers {g_link*.u_link.slice_rst_n*}
+set early_clock_skew      100.0
 
 # ----------------------------------------------------------------------------
 # Session set-up
@@ -212,6 +224,18 @@ proc open_stage {stage} {
     global pnr_dir corner
     load_stage $pnr_dir $stage $corner
     read_slice_timing
+    read_top_constraints
+    set_top_layers
+}
+
+# Both corners in one session, each with the slice's own view of it
+proc open_stage_corners {stage} {
+    global pnr_dir corners slice_lib
+    load_stage_corners $pnr_dir $stage $corners
+    foreach view $corners {
+        set tag [string tolower $::corner_tag($view)]
+        read_liberty -corner $view [file join [file dirname $slice_lib] spf_slice_$tag.lib]
+    }
     read_top_constraints
     set_top_layers
 }
