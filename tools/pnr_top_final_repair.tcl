@@ -3,6 +3,11 @@
 # ============================================================================
 
 # Setup, hold and limits on extracted wires, each round routed and
-# extracted again; rounds that lose are taken back.
+# extracted again; rounds that lose are taken back. Ends within reach are
+# closed where the worst one is not.
+set_opt_config -close_reachable 1
 repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+
+# markers the rounds left
+finish_route
