@@ -14,6 +14,32 @@ set_propagated_clock [all_clocks]
 set rc_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
+# Trunk balance on extracted wires
+# ----------------------------------------------------------------------------
+
+# Extraction finds the register tree some 40 ps earlier against the slice
+# pins than the placement estimates did, so the trunk is balanced once more
+# on the routed design. Only the new pads move in legalization, and their
+# nets are routed incrementally.
+set placed {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend placed $inst
+    }
+}
+global_route -start_incremental
+balance_clock_trunk_routed $reports_dir/6_balance.spef
+foreach inst $placed {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $placed {
+    $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+detailed_route -output_drc $reports_dir/6_final_eco_drc.rpt -verbose 0
+
+# ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 

@@ -19,11 +19,6 @@ tool_settings groute
 global_route -verbose -congestion_iterations 50 \
     -congestion_report_file $reports_dir/5_groute_congestion.rpt
 
-# The trunk was balanced on placement estimates, which price its chains on
-# lower layers than they take, so the chains are balanced again on the
-# wires of the route.
-balance_clock_trunk groute
-
 estimate_parasitics -global_routing
 report_wns
 report_tns

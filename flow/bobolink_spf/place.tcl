@@ -22,11 +22,14 @@ insert_tiecells TIEHIx1_ASAP7_75t_R/H
 # The slice drives its back-end outputs through its reset gate with a weak
 # cell, whose delay doubles on the wire to a far port (be0 to be3 along the
 # row channel, be7 across u_slice6). Such an output gets one strong buffer
-# right below its slice pin once the cells are placed, and repair leaves
-# these nets alone from the start.
+# just outside its slice pin once the cells are placed, and repair leaves
+# these nets alone from the start. The slices' scan outputs are driven as
+# weakly, and u_slice0's run some 100 um to the inner corner, so they are
+# treated alike.
 set be_outputs {}
 foreach slice [get_cells u_slice*] {
-    foreach {port layer pin_x pin_y} [slice_port_pins [get_full_name $slice] be*] {
+    foreach {port layer pin_x pin_y} [concat [slice_port_pins [get_full_name $slice] be*] \
+                                             [slice_port_pins [get_full_name $slice] scan_out*]] {
         set bterm [$block findBTerm $port]
         if {[$bterm getIoType] ne "OUTPUT"} {
             continue
@@ -36,7 +39,7 @@ foreach slice [get_cells u_slice*] {
         set port_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
         set port_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
         if {abs($port_x - $pin_x) + abs($port_y - $pin_y) >= $be_buffer_reach} {
-            lappend be_outputs $port $pin_x $pin_y
+            lappend be_outputs $port {*}[outside_pin [get_full_name $slice] $pin_x $pin_y 2.0]
         }
     }
 }
@@ -61,12 +64,12 @@ foreach {port pin_x pin_y} $be_outputs {
     set name [regsub -all {[][]} $port _]drive
     unset_dont_touch $net
     set buffer [insert_buffer -buffer_cell $be_buffer -net [get_full_name $net] \
-                    -location [list $pin_x [expr {$pin_y - 2.0}]] \
+                    -location [list $pin_x $pin_y] \
                     -buffer_name $name -net_name $name]
     set_dont_touch $buffer
     set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer]]
 }
-puts "back end: [expr {[llength $be_outputs] / 3}] outputs buffered at their slice pins"
+puts "slice outputs: [expr {[llength $be_outputs] / 3}] buffered at their pins"
 
 # ----------------------------------------------------------------------------
 # Scan chains

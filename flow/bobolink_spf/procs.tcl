@@ -130,6 +130,21 @@ proc slice_port_pins {instance_name {pattern be*}} {
     return $result
 }
 
+# A point `distance` um outside a slice, across the edge nearest a pin
+proc outside_pin {instance_name x y distance} {
+    set left   [instance_box $instance_name xmin]
+    set right  [instance_box $instance_name xmax]
+    set bottom [instance_box $instance_name ymin]
+    set top    [instance_box $instance_name ymax]
+    set gaps [list [expr {$x - $left}] [expr {$right - $x}] [expr {$y - $bottom}] [expr {$top - $y}]]
+    switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+        0 { return [list [expr {$left - $distance}] $y] }
+        1 { return [list [expr {$right + $distance}] $y] }
+        2 { return [list $x [expr {$bottom - $distance}]] }
+        3 { return [list $x [expr {$top + $distance}]] }
+    }
+}
+
 # Edge and span of the pins of a slice that face the top logic: x of the
 # edge, lowest and highest y, and +1 or -1 for the side that they face.
 proc link_pin_field {instance_name} {
@@ -462,8 +477,7 @@ proc balance_clock_trunk {stage} {
     global trunk_pad_buffer trunk_tolerance slice_clock_mean
     set block [ord::get_db_block]
     protect_clock_trunk 0
-    set estimate [expr {$stage eq "place" ? "-placement" : "-global_routing"}]
-    estimate_parasitics $estimate
+    estimate_parasitics -placement
 
     set pads 0
     set arrivals [slice_pin_arrivals]
@@ -473,7 +487,7 @@ proc balance_clock_trunk {stage} {
         while {[dict get $arrivals $name] < $latest - $trunk_tolerance && $pads < 200} {
             pad_input clk_trunk_${name}_pad_${stage}_$pads $trunk_pad_buffer $head
             incr pads
-            estimate_parasitics $estimate
+            estimate_parasitics -placement
             set arrivals [slice_pin_arrivals]
         }
     }
@@ -486,10 +500,47 @@ proc balance_clock_trunk {stage} {
     while {[lindex [arrival_spread $top_pins] 1] < $target - $trunk_tolerance && $top_pads < 60} {
         pad_input clk_top_pad_${stage}_$top_pads $trunk_pad_buffer $feed
         incr top_pads
-        estimate_parasitics $estimate
+        estimate_parasitics -placement
     }
     puts [format "clock: %d pads on the slice chains, %d in front of the register tree, target %.1f ps" \
         $pads $top_pads $target]
+    protect_clock_trunk 1
+}
+
+# On a routed design the arrivals are read once from its extraction, and
+# the pads follow from the delay of one pad, because pads without wires
+# would leave the extraction open.
+proc balance_clock_trunk_routed {spef} {
+    global trunk_pad_buffer trunk_pad_delay trunk_tolerance slice_clock_mean
+    set block [ord::get_db_block]
+    protect_clock_trunk 0
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+
+    set arrivals [slice_pin_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set pads 0
+    set sum 0.0
+    dict for {name arrival} $arrivals {
+        set count [expr {$latest - $arrival > $trunk_tolerance ? int(round(($latest - $arrival) / $trunk_pad_delay)) : 0}]
+        set head [[$block findInst clk_trunk_${name}_0] findITerm A]
+        for {set index 0} {$index < $count} {incr index} {
+            pad_input clk_trunk_${name}_pad_route_$index $trunk_pad_buffer $head
+        }
+        incr pads $count
+        set sum [expr {$sum + $arrival + $count * $trunk_pad_delay}]
+    }
+
+    set target [expr {$sum / [dict size $arrivals] + $slice_clock_mean}]
+    set top_mean [lindex [arrival_spread [top_register_clock_pins clk]] 1]
+    set top_pads [expr {$target - $top_mean > $trunk_tolerance ? int(round(($target - $top_mean) / $trunk_pad_delay)) : 0}]
+    set feed [[$block findInst clk_top_feed] findITerm A]
+    for {set index 0} {$index < $top_pads} {incr index} {
+        pad_input clk_top_pad_route_$index $trunk_pad_buffer $feed
+    }
+    puts [format "clock: %d pads on the slice chains, %d in front of the register tree (mean %.1f ps), target %.1f ps" \
+        $pads $top_pads $top_mean $target]
     protect_clock_trunk 1
 }
 

@@ -171,6 +171,7 @@ set trunk_buffer      BUFx12f_ASAP7_75t_R
 set trunk_pad_buffer  BUFx4f_ASAP7_75t_R
 set trunk_step        150.0
 set trunk_tolerance   8.0
+set trunk_pad_delay   21.0
 
 # Mean late arrival at the slice's registers behind its clock pin, from the
 # slice's own clock stage (ps, slow corner). The top registers are delayed
