@@ -130,6 +130,21 @@ proc slice_port_pins {instance_name {pattern be*}} {
     return $result
 }
 
+# A point `distance` um outside a slice, across the edge nearest a pin
+proc outside_pin {instance_name x y distance} {
+    set left   [instance_box $instance_name xmin]
+    set right  [instance_box $instance_name xmax]
+    set bottom [instance_box $instance_name ymin]
+    set top    [instance_box $instance_name ymax]
+    set gaps [list [expr {$x - $left}] [expr {$right - $x}] [expr {$y - $bottom}] [expr {$top - $y}]]
+    switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+        0 { return [list [expr {$left - $distance}] $y] }
+        1 { return [list [expr {$right + $distance}] $y] }
+        2 { return [list $x [expr {$bottom - $distance}]] }
+        3 { return [list $x [expr {$top + $distance}]] }
+    }
+}
+
 # Edge and span of the pins of a slice that face the top logic: x of the
 # edge, lowest and highest y, and +1 or -1 for the side that they face.
 proc link_pin_field {instance_name} {
@@ -269,3 +284,281 @@ proc stitch_domain_chains {flops in_ports out_ports avoid_last} {
     }
     return $lengths
 }
+
+# ----------------------------------------------------------------------------
+# Clock trunk to the slices
+# ----------------------------------------------------------------------------
+
+proc place_buffer {name master_name input_net x y} {
+    set block  [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# A head buffer at the first point of a path and repeaters spread evenly
+# along it, at most `step` um apart, the last at its end; returns the output
+# net of the last one.
+proc buffer_path {prefix master_name input_net points step} {
+    set length 0.0
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    set count [expr {max(1, int(ceil($length / $step)))}]
+
+    lassign [lindex $points 0] x y
+    set head [place_buffer ${prefix}_0 $master_name $input_net $x $y]
+    set net  [[$head findITerm Y] getNet]
+    set walked 0.0
+    set next   [expr {$length / $count}]
+    set index  1
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set part [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        while {$index <= $count && $next <= $walked + $part + 1e-6} {
+            set share [expr {$part > 0 ? ($next - $walked) / $part : 0.0}]
+            set at_x  [expr {$x0 + ($x1 - $x0) * $share}]
+            set at_y  [expr {$y0 + ($y1 - $y0) * $share}]
+            set buffer [place_buffer ${prefix}_$index $master_name $net $at_x $at_y]
+            set net [[$buffer findITerm Y] getNet]
+            incr index
+            set next [expr {$length * $index / $count}]
+        }
+        set walked [expr {$walked + $part}]
+    }
+    return $net
+}
+
+# Puts a buffer in front of one input pin, beside it; returns the buffer.
+proc pad_input {name master_name iterm} {
+    lassign [iterm_location $iterm] x y
+    set buffer [place_buffer $name $master_name [$iterm getNet] [microns $x] [microns [expr {$y - [dbu 1.0]}]]]
+    $iterm disconnect
+    $iterm connect [[$buffer findITerm Y] getNet]
+    return $buffer
+}
+
+# Late arrival of clk at the register clock pins of the top, slices aside
+proc top_register_clock_pins {clock} {
+    set pins {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_register_clock"] {
+        if {[get_property [get_property $pin instance] ref_name] ne "spf_slice"} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc arrival_spread {pins} {
+    set count 0
+    set sum   0.0
+    set low   ""
+    set high  ""
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} {
+            continue
+        }
+        incr count
+        set sum [expr {$sum + $arrival}]
+        if {$low eq "" || $arrival < $low} {
+            set low $arrival
+        }
+        if {$high eq "" || $arrival > $high} {
+            set high $arrival
+        }
+    }
+    return [list $count [expr {$count ? $sum / $count : 0.0}] $low $high]
+}
+
+# Slice pin arrivals, the top registers' spread and the flat estimate at
+# each slice, which adds the slice's own mean insertion delay.
+proc write_clock_report {file} {
+    global slice_clock_mean
+    set out [open $file w]
+    puts $out [format "%-12s %10s %8s %12s" pin arrival_ps slew_ps flat_mean_ps]
+    foreach pin [lsort -dictionary [lmap item [get_pins u_slice*/clk] {get_full_name $item}]] {
+        set arrival [get_property [get_pins $pin] arrival_max_rise]
+        puts $out [format "%-12s %10.1f %8.1f %12.1f" $pin $arrival \
+            [get_property [get_pins $pin] slew_max_rise] [expr {$arrival + $slice_clock_mean}]]
+    }
+    foreach clock {clk hclk} {
+        lassign [arrival_spread [top_register_clock_pins $clock]] count mean low high
+        puts $out [format "%-12s %10s %8s %12s" "$clock regs" count mean spread]
+        puts $out [format "%-12s %10d %8.1f %12s" "" $count $mean [format "%.1f-%.1f" $low $high]]
+    }
+    close $out
+    puts [read [set in [open $file]]]
+    close $in
+}
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# Hold on the back-end outputs is mended on the short net between the slice
+# pin and the drive buffer below it, which setup repair leaves alone. The
+# kit's delay cells are offered for this repair only.
+proc repair_hold {} {
+    global hold_cells hold_margin
+    set drive_inputs [get_nets -quiet -of_objects [get_pins -quiet *drive*/A]]
+    unset_dont_touch $drive_inputs
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_cells
+    set_dont_touch $drive_inputs
+}
+
+# ----------------------------------------------------------------------------
+# Useful skew
+# ----------------------------------------------------------------------------
+
+# Nets above a register's clock pin, nearest first, through the buffers of
+# the tree.
+proc clock_ancestors {iterm} {
+    set nets {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        lappend nets $net
+    }
+    return $nets
+}
+
+# Moves a register's clock pin up the tree, one net at a time, until it is
+# clocked at least `early` ps before it was; returns the gain.
+proc clock_earlier {inst_name early} {
+    set iterm  [[[ord::get_db_block] findInst $inst_name] findITerm CLK]
+    set pin    [get_pins [get_full_name [get_cells $inst_name]]/CLK]
+    set before [get_property $pin arrival_max_rise]
+    set now    $before
+    foreach net [clock_ancestors $iterm] {
+        $iterm disconnect
+        $iterm connect $net
+        estimate_parasitics -placement
+        set now [get_property $pin arrival_max_rise]
+        if {$now <= $before - $early} {
+            break
+        }
+    }
+    return [expr {$before - $now}]
+}
+
+proc slice_pin_arrivals {} {
+    set arrivals [dict create]
+    foreach pin [get_pins u_slice*/clk] {
+        dict set arrivals [get_property [get_property $pin instance] full_name] \
+            [get_property $pin arrival_max_rise]
+    }
+    return $arrivals
+}
+
+# Short chains of the trunk get pad buffers in front of their head until
+# every slice pin is within the tolerance of the latest one. The register
+# tree is then delayed until its mean arrival lies the slice's own insertion
+# delay behind the mean slice pin. Pads are only added, so the stage that
+# calls this again on better wires can only raise the others to the latest.
+proc balance_clock_trunk {stage} {
+    global trunk_pad_buffer trunk_tolerance slice_clock_mean
+    set block [ord::get_db_block]
+    protect_clock_trunk 0
+    estimate_parasitics -placement
+
+    set pads 0
+    set arrivals [slice_pin_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    foreach name [dict keys $arrivals] {
+        set head [[$block findInst clk_trunk_${name}_0] findITerm A]
+        while {[dict get $arrivals $name] < $latest - $trunk_tolerance && $pads < 200} {
+            pad_input clk_trunk_${name}_pad_${stage}_$pads $trunk_pad_buffer $head
+            incr pads
+            estimate_parasitics -placement
+            set arrivals [slice_pin_arrivals]
+        }
+    }
+
+    set feed [[$block findInst clk_top_feed] findITerm A]
+    set top_pins [top_register_clock_pins clk]
+    set slice_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set target [expr {$slice_mean + $slice_clock_mean}]
+    set top_pads 0
+    while {[lindex [arrival_spread $top_pins] 1] < $target - $trunk_tolerance && $top_pads < 60} {
+        pad_input clk_top_pad_${stage}_$top_pads $trunk_pad_buffer $feed
+        incr top_pads
+        estimate_parasitics -placement
+    }
+    puts [format "clock: %d pads on the slice chains, %d in front of the register tree, target %.1f ps" \
+        $pads $top_pads $target]
+    protect_clock_trunk 1
+}
+
+# On a routed design the arrivals are read once from its extraction, and
+# the pads follow from the delay of one pad, because pads without wires
+# would leave the extraction open.
+proc balance_clock_trunk_routed {spef} {
+    global trunk_pad_buffer trunk_pad_delay trunk_tolerance slice_clock_mean
+    set block [ord::get_db_block]
+    protect_clock_trunk 0
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+
+    set arrivals [slice_pin_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set pads 0
+    set sum 0.0
+    dict for {name arrival} $arrivals {
+        set count [expr {$latest - $arrival > $trunk_tolerance ? int(round(($latest - $arrival) / $trunk_pad_delay)) : 0}]
+        set head [[$block findInst clk_trunk_${name}_0] findITerm A]
+        for {set index 0} {$index < $count} {incr index} {
+            pad_input clk_trunk_${name}_pad_route_$index $trunk_pad_buffer $head
+        }
+        incr pads $count
+        set sum [expr {$sum + $arrival + $count * $trunk_pad_delay}]
+    }
+
+    set target [expr {$sum / [dict size $arrivals] + $slice_clock_mean}]
+    set top_mean [lindex [arrival_spread [top_register_clock_pins clk]] 1]
+    set top_pads [expr {$target - $top_mean > $trunk_tolerance ? int(round(($target - $top_mean) / $trunk_pad_delay)) : 0}]
+    set feed [[$block findInst clk_top_feed] findITerm A]
+    for {set index 0} {$index < $top_pads} {incr index} {
+        pad_input clk_top_pad_route_$index $trunk_pad_buffer $feed
+    }
+    puts [format "clock: %d pads on the slice chains, %d in front of the register tree (mean %.1f ps), target %.1f ps" \
+        $pads $top_pads $top_mean $target]
+    protect_clock_trunk 1
+}
+
+# The trunk, its pads and the register tree's feed are kept from repair.
+proc protect_clock_trunk {on} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^clk_(trunk|top)_} [$inst getName]]} {
+            continue
+        }
+        set cell [get_cells [$inst getName]]
+        set net  [get_nets [[[$inst findITerm Y] getNet] getName]]
+        if {$on} {
+            set_dont_touch $cell
+            set_dont_touch $net
+        } else {
+            unset_dont_touch $cell
+            unset_dont_touch $net
+        }
+    }
+}
+
