@@ -25,9 +25,14 @@ TOP_ECO_EDITS     ?=
 
 TOP_SCRIPTS_COMMON = $(TOP_FLOW_DIR)/setup.tcl $(TOP_FLOW_DIR)/procs.tcl $(wildcard $(TOP_LIB_DIR)/*.tcl)
 
+# Mean clock arrival at the slice's registers behind its clock pin, from
+# the slice's final stage; the top's registers are balanced against it.
+SLICE_CLOCK_REPORT ?= build/spf_slice/pnr/reports/6_final_memories.rpt
+SLICE_CLOCK_MEAN   ?= $(shell awk '/^register mean/ {print $$NF}' $(SLICE_CLOCK_REPORT) 2>/dev/null)
+
 TOP_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_HOME=$(FLOW_HOME) \
           TOP_PNR_DIR=$(TOP_PNR_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
-          SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) \
+          SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_CLOCK_MEAN=$(SLICE_CLOCK_MEAN) \
           TOP_ECO_STAGE=$(TOP_ECO_STAGE) TOP_ECO_EDITS=$(TOP_ECO_EDITS)
 
 # Four threads, pinned to four cores of the shared machine.
@@ -70,7 +75,7 @@ $(TOP_PNR_DIR)/2_pdn.odb: $(TOP_PNR_DIR)/1_floorplan.odb $(TOP_FLOW_DIR)/pdn.tcl
 $(TOP_PNR_DIR)/3_place.odb: $(TOP_PNR_DIR)/2_pdn.odb $(TOP_FLOW_DIR)/place.tcl
 	$(call top_stage,3_place,place.tcl)
 
-$(TOP_PNR_DIR)/4_clock.odb: $(TOP_PNR_DIR)/3_place.odb $(TOP_FLOW_DIR)/clock.tcl
+$(TOP_PNR_DIR)/4_clock.odb: $(TOP_PNR_DIR)/3_place.odb $(TOP_FLOW_DIR)/clock.tcl $(wildcard $(SLICE_CLOCK_REPORT))
 	$(call top_stage,4_clock,clock.tcl)
 
 $(TOP_PNR_DIR)/5_groute.odb: $(TOP_PNR_DIR)/4_clock.odb $(TOP_FLOW_DIR)/groute.tcl

@@ -68,20 +68,6 @@ tool_settings clock_trunk
 set_propagated_clock [all_clocks]
 balance_clock_trunk place
 
-# ----------------------------------------------------------------------------
-# Useful skew
-# ----------------------------------------------------------------------------
-
-# Each slice's reset gate sits on its back-end handshakes (ra_valid,
-# fl_credit, link_up), which miss their output budget by up to 100 ps,
-# while the link register that drives the slice's rst_n pin has some 300 ps
-# of setup slack at its input and 145 ps of hold slack at the pin. These
-# registers are therefore clocked from higher up the tree.
-foreach inst [get_cells -filter "ref_name =~ DFF*" $early_clock_registers] {
-    set name [get_full_name $inst]
-    puts [format "clock: %s %.1f ps earlier" $name [clock_earlier $name $early_clock_skew]]
-}
-
 detailed_placement
 estimate_parasitics -placement
 write_clock_report $reports_dir/4_clock_tree.rpt

@@ -419,46 +419,6 @@ proc repair_hold {} {
 # Useful skew
 # ----------------------------------------------------------------------------
 
-# Nets above a register's clock pin, nearest first, through the buffers of
-# the tree.
-proc clock_ancestors {iterm} {
-    set nets {}
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            break
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-        lappend nets $net
-    }
-    return $nets
-}
-
-# Moves a register's clock pin up the tree, one net at a time, until it is
-# clocked at least `early` ps before it was; returns the gain.
-proc clock_earlier {inst_name early} {
-    set iterm  [[[ord::get_db_block] findInst $inst_name] findITerm CLK]
-    set pin    [get_pins [get_full_name [get_cells $inst_name]]/CLK]
-    set before [get_property $pin arrival_max_rise]
-    set now    $before
-    foreach net [clock_ancestors $iterm] {
-        $iterm disconnect
-        $iterm connect $net
-        estimate_parasitics -placement
-        set now [get_property $pin arrival_max_rise]
-        if {$now <= $before - $early} {
-            break
-        }
-    }
-    return [expr {$before - $now}]
-}
-
 proc slice_pin_arrivals {} {
     set arrivals [dict create]
     foreach pin [get_pins u_slice*/clk] {

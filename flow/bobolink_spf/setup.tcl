@@ -160,27 +160,25 @@ foreach vt {R L SL} {
 # Clock trees
 # ----------------------------------------------------------------------------
 
-set clock_buffers     {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer BUFx12f_ASAP7_75t_R
+# LVT buffers, as in the slice, so that the flat insertion delay stays
+# within 650 ps at SS
+set clock_buffers     {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew    40
 
 # The trunk to the slice clock pins is built by hand, one repeater chain a
 # slice, because the tree builder spent some 350 ps on it.
-set trunk_root_buffer BUFx24_ASAP7_75t_R
-set trunk_buffer      BUFx12f_ASAP7_75t_R
+set trunk_root_buffer BUFx24_ASAP7_75t_L
+set trunk_buffer      BUFx12f_ASAP7_75t_L
 set trunk_pad_buffer  BUFx4f_ASAP7_75t_R
 set trunk_step        150.0
 set trunk_tolerance   8.0
 set trunk_pad_delay   21.0
 
 # Mean late arrival at the slice's registers behind its clock pin, from the
-# slice's own clock stage (ps, slow corner). The top registers are delayed
+# slice's final stage (ps, slow corner). The top registers are delayed
 # by this much against the slice pins.
-set slice_clock_mean  [env_or SLICE_CLOCK_MEAN 350.9]
-
-# Registers clocked early on purpose, and by how much (ps)
-set early_clock_registers {g_link*.u_link.slice_rst_n*}
-set early_clock_skew      100.0
+set slice_clock_mean  [env_or SLICE_CLOCK_MEAN 266.0]
 
 # ----------------------------------------------------------------------------
 # Session set-up
