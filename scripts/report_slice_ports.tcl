@@ -33,10 +33,13 @@ set out_file $::env(PORTS_REPORT)
 read_platform_libs $corner fakeram_256x128
 read_liberty $lib
 read_db $odb
+read_spef $spef
+
+# The port budgets take their reference from the clock arrivals at the time
+# the constraints are read, so the wires come first.
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $spef
 
 # ----------------------------------------------------------------------------
 # Worst slack by placement and pin group
