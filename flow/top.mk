@@ -122,8 +122,12 @@ $(TOP_PNR_DIR)/5_eco.odb: $(TOP_PNR_DIR)/$(TOP_ECO_STAGE).odb $(TOP_FLOW_DIR)/ec
 # Picture, floorplan check and early sign-off
 # ----------------------------------------------------------------------------
 
-top-image: $(TOP_PNR_DIR)/3_place.odb
-	$(TOP_RUN) env QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash $(TOP_FLOW_DIR)/image.tcl \
+# Picture of a stage whose DEF exists, the placement by default
+TOP_IMAGE_STAGE      ?= 3_place
+TOP_IMAGE_RESOLUTION ?= 0.5
+
+top-image: $(TOP_PNR_DIR)/$(TOP_IMAGE_STAGE).odb
+	$(TOP_RUN) env QT_QPA_PLATFORM=offscreen TOP_IMAGE_STAGE=$(TOP_IMAGE_STAGE) TOP_IMAGE_RESOLUTION=$(TOP_IMAGE_RESOLUTION) $(OPENROAD) -exit -no_splash $(TOP_FLOW_DIR)/image.tcl \
 		> $(TOP_PNR_DIR)/logs/image.log 2>&1 || (tail -30 $(TOP_PNR_DIR)/logs/image.log; exit 1)
 
 top-check: $(TOP_PNR_DIR)/3_place.odb

@@ -1,5 +1,5 @@
 # ============================================================================
-# image.tcl   Layout picture of the placed top
+# image.tcl   Layout picture of the placed or routed top
 # ============================================================================
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
@@ -8,7 +8,8 @@ foreach lef [platform_lefs] {
     read_lef $lef
 }
 read_lef $slice_lef
-read_def [stage_path $pnr_dir 3_place def]
+set stage [env_or TOP_IMAGE_STAGE 3_place]
+read_def [stage_path $pnr_dir $stage def]
 
 # The supply mesh covers half of the die, so it is removed from this copy
 # of the design to keep the cells, channels and band readable.
@@ -29,6 +30,6 @@ foreach net_name {VDD VSS} {
 gui::set_heatmap Placement GridX 4
 gui::set_heatmap Placement GridY 4
 
-set picture [stage_path $pnr_dir bobolink_spf_place png]
-save_image -resolution 0.5 -display_option {{Heat Maps/Placement Density} true} $picture
+set picture [stage_path $pnr_dir bobolink_spf_$stage png]
+save_image -resolution [env_or TOP_IMAGE_RESOLUTION 0.5] -display_option {{Heat Maps/Placement Density} true} $picture
 puts "wrote $picture"
