@@ -135,7 +135,7 @@ equiv: $(SLICE_EQUIV_NETLIST) $(TOP_EQUIV_NETLIST)
 # Checks and sign-off
 # ============================================================================
 
-.PHONY: test coverage mutants early routed slice-ports check signoff
+.PHONY: test coverage mutants early routed slice-ports handoff check signoff
 
 SIGNOFF_DIR := build/signoff
 
@@ -202,6 +202,18 @@ slice-ports:
 		tail -1 $(PORTS_REPORT_DIR)/slice_ports_$$tag.log; \
 	done; \
 	exit $$status
+
+# Hand-off views of both levels, collected from the flows' final stages
+HANDOFF_DIR ?= build/handoff
+
+handoff: flow
+	mkdir -p $(HANDOFF_DIR)/$(SLICE) $(HANDOFF_DIR)/$(TOP)
+	cp build/$(SLICE)/pnr/6_final.gds build/$(SLICE)/pnr/6_final.v build/$(SLICE)/pnr/6_final.spef \
+		build/$(SLICE)/views/$(SLICE).lef build/$(SLICE)/views/$(SLICE)_*.lib \
+		constraints/$(SLICE)_*.sdc $(HANDOFF_DIR)/$(SLICE)/
+	cp build/$(TOP)/pnr/6_final.gds build/$(TOP)/pnr/6_final.v build/$(TOP)/pnr/6_final.spef \
+		constraints/$(TOP)_*.sdc $(HANDOFF_DIR)/$(TOP)/
+	ls -l $(HANDOFF_DIR)/$(SLICE) $(HANDOFF_DIR)/$(TOP)
 
 # What CI runs, in its order
 check:
