@@ -72,8 +72,9 @@ and M for minor. Bench runs are those of ``make sim``.
      - S
      - Slice back-end ports budgeted at 525 ps, the top's 425 ps and 100 ps
        of route.
-     - Slice constraints and sign-off configuration. Flat timing of the
-       ``be7`` paths across both levels at both corners is not built yet.
+     - Slice constraints and sign-off configuration. ``make
+       check-flat-timing`` times the ``be7`` paths flat across both levels
+       at SS and FF, on the sign-off extraction (runs/checks.rst).
    * - DR-6
      - A core reset alone lost the fill credits and let an old fill land in
        a reused slot.
@@ -109,8 +110,9 @@ and M for minor. Bench runs are those of ``make sim``.
      - ``make xcheck``, the four-state check of ``tb/spf_xcheck_tb.sv``, in
        which no control output is unknown after reset, and
        ``make xcheck-noreset``, which must fail. Bench run ``reset_both``
-       resets from a state reached with random inputs. A run that resets
-       with all 32 stream-table entries valid is not built yet.
+       resets from a state reached with random inputs. Bench run
+       ``streams33`` applies a core reset with all 32 entries confirmed and
+       the issuer busy, and checks that cold reads then take new entries.
    * - DR-10
      - Events of a replaced stream-table entry resized the new stream.
      - S
@@ -126,7 +128,7 @@ and M for minor. Bench runs are those of ``make sim``.
        chosen ``SLOTS``. The slice keeps one row of eight SRAMs and takes
        its width from the row (specification, section 6.1).
      - ``make slice-check`` in CI (memory count, one row, orientation,
-       62% utilization). It has run on a 48-slot slice only.
+       62% utilization), on the 64-slot slice.
    * - DR-12
      - The 12 um band could not carry three links.
      - S
@@ -149,8 +151,10 @@ and M for minor. Bench runs are those of ``make sim``.
      - M
      - The window never exceeds ``SLOTS``.
      - Bench run ``streams33`` sets a maximum of 255 and checks every window
-       against ``SLOTS``, at ``SLOTS`` = 64. A run at ``SLOTS`` = 8 is not
-       built yet.
+       against ``SLOTS``, and reads one stream whose sectors all fall in
+       one slice, which must issue exactly ``SLOTS`` requests without
+       evicting its own unread sectors, at ``SLOTS`` = 64. The bench cannot
+       override parameters, so no committed run covers ``SLOTS`` = 8.
    * - DR-15
      - A fill completed or failed in the cycle of a lookup that found its
        slot pending.

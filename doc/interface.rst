@@ -410,6 +410,12 @@ slice's edge, and every output comes from a register, apart from the gating
 by ``rst_n``. The one exception is ``ra_ready``, which clears ``ra_valid`` in
 its own cycle as valid/ready requires.
 
+After ``rst_n`` rises, the slice keeps ``ra_valid``, ``fl_credit`` and
+``link_up`` low for at least the two following cycles, because it registers
+``rst_n`` before its own reset. The top's constraints give the release two
+cycles to reach these outputs and rely on this rule, which the assertion
+``a_release_quiet`` in ``bobolink_spf`` checks at every release.
+
 ==================  ====  =====  =====================================================
 Port                Dir   Width  Function
 ==================  ====  =====  =====================================================

@@ -478,11 +478,17 @@ reset copies pass between them.
 7.2 Clock tree
 --------------
 
-``clk`` enters at the inner corner and is carried by a balanced tree to the
-clock pin of each slice and to the top's own flops. The slice views carry
-each slice's own insertion delay, and the top tree balances the slice clock
-pins against the top flops, built with a skew bound of 60 ps. Inside a slice
-the tree runs from the clock pin at the middle of the right edge. The SRAM
+``clk`` enters at the inner corner. A trunk of its own, one repeater chain
+a slice along the channel in front of the slice's clock pin, carries it to
+the eight slice clock pins, and a tree built with a skew bound of 40 ps
+carries it to the top's own flops. The slice chains are padded to the latest
+of them, and the top's tree is padded so that its flops arrive at the mean
+slice pin plus the slice's own register mean, which the slice's final stage
+reports. Both are balanced again on the extracted route before the final
+repair. Inside a slice the tree runs from the clock pin at the middle of the
+right edge. Every clock buffer at both levels is LVT, because an RVT tree
+gave the slice some 370 ps of insertion and the flat insertion some 740 ps
+at SS. The SRAM
 clock pins are taken off before the slice tree is built and then joined,
 each through a buffer of its own, to the net that feeds the leaf buffer of
 the nearest register. Each SRAM clock pin then sits at the depth of the flops
@@ -536,7 +542,8 @@ shift      1 by case         10 ns on both clocks, 3 ns port budgets
 The chains are listed in the following table. No chain mixes ``clk`` and
 ``hclk``, and no chain ends on the first stage of a synchronizer. The four
 flops of the two reset synchronizers have an asynchronous clear, have no scan
-twin and are left out of the chains.
+twin and are left out of the chains, as are the eight ``slice_rst_n``
+stages of the link stages, which also have an asynchronous clear.
 
 ===================================  =========  ===================================
 Ports                                Clock      Flops
