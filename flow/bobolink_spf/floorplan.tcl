@@ -203,9 +203,15 @@ place_pin_span $be7_ports horizontal 0.0 1 \
 # Miss forward
 # ----------------------------------------------------------------------------
 
-set be5_right [lindex [lsort -real -decreasing [lmap {port layer x y} [slice_port_pins u_slice5] {set x}]] 0]
-set mf_start  [expr {$be5_right + 10.0}]
-place_pin_span [port_names mf_*] horizontal 0.0 1 $mf_start [expr {$mf_start + 40.0}] {M7}
+# The pins stand at the mouth of the column channel between u_slice5 and
+# u_slice6, so that their wires are buffered up the channel to the return
+# unit. Beneath u_slice5 they crossed the slice unbuffered, and mf_ready
+# to the miss registers and the miss registers to mf_ missed by up to 72 ps.
+# The scan pins of u_slice5 and u_slice6 take M5 and M7 there, so these
+# take M3.
+set mf_left  [expr {[instance_box u_slice5 xmax] + $macro_halo}]
+set mf_right [expr {[instance_box u_slice6 xmin] - $macro_halo}]
+place_pin_span [port_names mf_*] horizontal 0.0 1 $mf_left $mf_right {M3}
 
 # ----------------------------------------------------------------------------
 # Inner corner: clocks, resets, scan, AHB-Lite and host data

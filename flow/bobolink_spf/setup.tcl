@@ -160,8 +160,11 @@ foreach vt {R L SL} {
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# LVT buffers, as in the slice, so that the flat insertion delay stays
-# within 650 ps at SS
+# Every clock cell is LVT, as in the slice, so that the flat insertion delay
+# stays within 650 ps at SS and all branches scale alike between corners.
+# Pads in another flavour than the tree put the slices and the top's
+# registers apart at FF, and hold repair then filled the back-end outputs
+# with delay cells.
 set clock_buffers     {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew    40
@@ -170,10 +173,10 @@ set clock_max_skew    40
 # slice, because the tree builder spent some 350 ps on it.
 set trunk_root_buffer BUFx24_ASAP7_75t_L
 set trunk_buffer      BUFx12f_ASAP7_75t_L
-set trunk_pad_buffer  BUFx4f_ASAP7_75t_R
+set trunk_pad_buffer  BUFx4f_ASAP7_75t_L
 set trunk_step        150.0
 set trunk_tolerance   8.0
-set trunk_pad_delay   21.0
+set trunk_pad_delay   17.0
 
 # Mean late arrival at the slice's registers behind its clock pin, from the
 # slice's final stage (ps, slow corner). The top registers are delayed

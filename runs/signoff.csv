@@ -1,0 +1,18 @@
+name,figure,value
+spf_slice,bench_commands_per_cycle,1
+spf_slice,bench_cycles,41214
+spf_slice,bench_hit_beats_per_cycle,1
+spf_slice,bench_hit_latency_cycles,10
+spf_slice,cell_area_um2,6447.23
+spf_slice,core_area_um2,27982.4
+spf_slice,die_area_um2,29496.9
+spf_slice,excepted_endpoints,68
+spf_slice,exceptions,7
+spf_slice,hold_slack_ns,0.009056
+spf_slice,max_delays_ns,7.851
+spf_slice,period_ns,0.851
+spf_slice,power_mw,64.812
+spf_slice,setup_slack_ns,0.017585
+spf_slice,synth_cells,33011
+spf_slice,timed_endpoints,35258
+spf_slice,wire_length_um,459658
