@@ -7,7 +7,6 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 open_stage 2_pdn
 set block [ord::get_db_block]
 file mkdir $reports_dir
-tool_settings place
 
 # ----------------------------------------------------------------------------
 # Tie cells
@@ -46,6 +45,15 @@ foreach slice [get_cells u_slice*] {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every port that meets a logic gate of the top gets a buffer of its own,
+# so that the port's load and drive do not depend on where that logic is
+# placed.
+buffer_logic_ports $port_buffer
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
@@ -72,16 +80,6 @@ set clk_lengths  [stitch_domain_chains [domain_flops clk] $clk_chain_in $clk_cha
 set hclk_lengths [stitch_domain_chains [domain_flops hclk] $hclk_chain_in $hclk_chain_out $scan_last_avoid]
 puts "scan: clk chains $clk_lengths, hclk chain $hclk_lengths"
 buffer_scan_enable scan_en $scan_buffer $scan_fanout
-
-# ----------------------------------------------------------------------------
-# Port buffers
-# ----------------------------------------------------------------------------
-
-# Every port that meets a logic gate of the top gets a buffer of its own,
-# so that the port's load and drive do not depend on where that logic is
-# placed. This comes after the chains, whose output ports are tied until
-# they are stitched.
-buffer_logic_ports $port_buffer
 
 # ----------------------------------------------------------------------------
 # Electrical repair and legal placement
