@@ -22,29 +22,29 @@ figures below come from a session with the slow corner alone, on the SPEF of
 the final stage. Every figure through a slice rests on its timing view and
 on the SRAM's typical view, so it is an estimate.
 
-Two runs on these views are recorded. Run ``top_route_signoff`` put the port
-buffers in before global placement and went through the whole sign-off.
-Run ``top_route_final`` puts them in after the scan chains and is the layout
-that is handed on. The stages of the final run and their wall times on four
-threads are listed in the following table. The run shared its cores with a
-sign-off run, and the same flow alone took 8 min 26 s.
+Two runs on these views are recorded. Run ``top_route_signoff`` puts the
+port buffers in before global placement, went through the sign-off of
+section 5 and is the layout that is handed on. Run ``top_route_port_late``
+put them in after the scan chains (section 3). The stages of run
+``top_route_signoff`` and their wall times on four threads are listed in the
+following table.
 
-==============  ==========  =========================================================
-Stage           Time        Work
-==============  ==========  =========================================================
-synthesis       16 s        netlist against the slice's slow view
-floorplan       3 s         outline from the abstract, pins, keep-outs
-power grid      8 s         M1 to M9 grid, bumps
-placement       70 s        ties, drive buffers, scan chains, port buffers, repair
-clock           60 s        register trees, trunk to the slices, balance, repair
-global route    89 s        route and repair at both corners
-detailed route  88 s        route
-final           3 min 57 s  trunk balance on extraction, routed repair, fillers,
-                            checks, outputs
-GDS             3 min 58 s  stream of the DEF with cell and slice layouts
-report          13 s        clock figures and slack, slow corner
-total           13 min 42 s
-==============  ==========  =========================================================
+==============  ===========  ========================================================
+Stage           Time         Work
+==============  ===========  ========================================================
+synthesis       16 s         netlist against the slice's slow view
+floorplan       3 s          outline from the abstract, pins, keep-outs
+power grid      7 s          M1 to M9 grid, bumps
+placement       39 s         ties, drive and port buffers, scan chains, repair
+clock           33 s         register trees, trunk to the slices, balance, repair
+global route    48 s         route and repair at both corners
+detailed route  58 s         route
+final           1 min 50 s   trunk balance on extraction, routed repair, fillers,
+                             checks, outputs
+GDS             3 min 7 s    stream of the DEF with cell and slice layouts
+report          5 s          clock figures and slack, slow corner
+total           8 min 26 s
+==============  ===========  ========================================================
 
 2 Clock tree
 ============
@@ -73,27 +73,30 @@ slice adds its own mean insertion delay to its pin.
 ==================================  ==============  ====================
 Point                               Arrival (ps)    Flat mean (ps)
 ==================================  ==============  ====================
-``u_slice0/clk``                    345.2           696.1
-``u_slice1/clk``                    344.3           695.2
-``u_slice2/clk``                    340.8           691.7
-``u_slice3/clk``                    354.7           705.6
-``u_slice4/clk``                    340.5           691.4
-``u_slice5/clk``                    345.9           696.8
-``u_slice6/clk``                    359.4           710.3
-``u_slice7/clk``                    345.4           696.3
-top registers on ``clk`` (23,938)   mean 686.4      539.9 to 766.4
-top registers on ``hclk`` (87)      mean 159.4      156.5 to 164.2
+``u_slice0/clk``                    323.4           674.3
+``u_slice1/clk``                    342.7           693.6
+``u_slice2/clk``                    326.5           677.4
+``u_slice3/clk``                    330.4           681.3
+``u_slice4/clk``                    341.9           692.8
+``u_slice5/clk``                    353.0           703.9
+``u_slice6/clk``                    342.4           693.3
+``u_slice7/clk``                    327.7           678.6
+top registers on ``clk`` (23,938)   mean 680.4      538.4 to 715.7
+top registers on ``hclk`` (87)      mean 85.9       85.0 to 86.4
 ==================================  ==============  ====================
 
-The slice pins lie within 18.9 ps of each other, and the mean slice pin
-(347.0 ps) lies 339.4 ps ahead of the top registers' mean, against the
+The slice pins lie within 29.6 ps of each other, and the mean slice pin
+(336.0 ps) lies 344.4 ps ahead of the top registers' mean, against the
 slice's 350.9 ps. The eight earliest top registers are the link registers
-that drive the slices' ``rst_n`` pins, clocked 107 ps to 123 ps early on
+that drive the slices' ``rst_n`` pins, clocked 101 ps to 133 ps early on
 purpose (section 3). The trunk is slow at about 0.5 ps/um with its BUFx12f
-stages, so the flat insertion delay to the last top register (766 ps) and
-to the slices' latest registers and SRAMs (about 730 ps) exceeds the 650 ps
-of the specification, and so does the flat skew (about 225 ps, or some
-135 ps without the eight reset registers) against 120 ps.
+stages, so the flat insertion delay to the last top register (716 ps) and
+to the slices' latest registers and SRAMs (about 725 ps) exceeds the 650 ps
+of the specification. Without those eight, the top registers spread from
+666.1 ps to 715.7 ps. Taking each slice's registers from its pin plus the
+shortest and longest tree of its timing view, the flat skew is about 185 ps
+with the eight reset registers and about 110 ps without them, against
+120 ps.
 
 3 Causes and fixes
 ==================
@@ -134,37 +137,37 @@ and the kit's delay cells are offered to hold repair alone. Sign-off on the
 first layout had found 1,389 hold misses at the fast corner against 163 at
 the slow one, most of them on scan paths.
 
-Every port that meets a logic gate gets a kept buffer. Put in before global
-placement, the buffers of the 24 top scan outputs were left dangling behind
-their tie cells when the chains were stitched, and the others were placed
-before the logic behind them. Put in after the chains (119 ports), they
-took placed setup from -64.2 ps to -30.6 ps and final TNS from -11.3 ns to
--1.9 ns. The fillers leave out decap cells, which placed after routing can
-break the spacing to the wires above them.
+Every port that meets a logic gate gets a kept buffer (139 ports), put in
+before global placement. Put in after the scan chains instead (run
+``top_route_port_late``, 119 ports), they took placed setup from -64.2 ps to
+-30.6 ps and the router's final TNS from -11.3 ns to -1.9 ns, but sign-off
+then read -83.1 ps of setup (``u_slice3`` to ``g_link[3].u_link.core_rs_miss``)
+and -40.2 ps of hold at the fast corner, against -41.6 ps and -21.0 ps, so
+the earlier order stands. The fillers leave out decap cells, which placed
+after routing can break the spacing to the wires above them.
 
 4 Results
 =========
 
-The stages of run ``top_route_final`` are listed in the following table, at
-the slow corner on each stage's own wires (worst setup and hold over both
-clocks). ``hclk`` keeps over 500 ps of setup slack and 43 ps of hold slack
+The stages of run ``top_route_signoff`` are listed in the following table,
+at the slow corner on each stage's own wires (worst setup and hold over both
+clocks). ``hclk`` keeps over 575 ps of setup slack and 24 ps of hold slack
 at the end. Cell counts leave out the slices, 10,097 taps and the fillers.
 
 ==============  ========  ===========  =========  ===========  ==========  =========
 Stage           WNS (ps)  TNS (ps)     Hold (ps)  Overflow     DRC         Cells
 ==============  ========  ===========  =========  ===========  ==========  =========
-placement       -30.6     -199         -7.5       0            n/a         79,245
-clock           -87.8     -11,074      -31.5      n/a          n/a         n/a
-global route    -76.5     -12,833      -41.2      0            n/a         n/a
+placement       -64.2     -376         -7.4       0            n/a         78,091
+clock           -86.8     -11,028      -37.4      n/a          n/a         n/a
+global route    -97.5     -14,824      -64.0      0            n/a         n/a
 detailed route  n/a       n/a          n/a        n/a          0           n/a
-final           -63.5     -1,934       -16.0      n/a          0           121,194
+final           -61.2     -11,275      -32.8      n/a          0           117,147
 ==============  ========  ===========  =========  ===========  ==========  =========
 
-The final top holds 28,615 hold cells, 9.9% of the top's cell area of
-17,681 um², against the 7% of the specification, most of them put in at the
+The final top holds 25,786 hold cells, 9.0% of the top's cell area of
+17,395 um², against the 7% of the specification, most of them put in at the
 fast corner on scan paths and input ports. SLVT cells are 0.2% of the top's
-cells. The worst ends are ``scan_out[48]`` from ``u_slice6`` (-63.5 ps) in
-setup and ``be4_fl_credit`` (-16.0 ps) in hold.
+cells.
 
 The worst groups of run ``top_route_signoff`` are listed below (worst slack
 in ps, endpoints, end and start).
@@ -188,18 +191,20 @@ much at the slow one.
 
 The figures before and after are listed in the following table.
 
-==============================  ==================  ==================  ==================
-Figure                          ``top_place_64``    top_route_signoff   top_route_final
-==============================  ==================  ==================  ==================
+==============================  ==================  ==================  ====================
+Figure                          ``top_place_64``    top_route_signoff   top_route_port_late
+==============================  ==================  ==================  ====================
 Stage reached                   placement           GDS                 GDS
-Setup WNS                       -69.9 ps            -61.2 ps            -63.5 ps
-Setup TNS                       -1,245 ps           -11,275 ps          -1,934 ps
-Hold                            -8.8 ps (ideal)     -32.8 ps            -16.0 ps
+Setup WNS, router               -69.9 ps            -61.2 ps            -63.5 ps
+Setup TNS, router               -1,245 ps           -11,275 ps          -1,934 ps
+Setup WNS, sign-off at SS       n/a                 -41.6 ps            -83.1 ps
+Hold, router at SS              -8.8 ps (ideal)     -32.8 ps            -16.0 ps
+Hold, sign-off at FF            n/a                 -21.0 ps            -40.2 ps
 Overflow at global route        40 tracks           0                   0
 Router markers                  not routed          0                   0
 Hold cells (share of area)      n/a                 9.0%                9.9%
 Slice views                     placed slice        routed slice        routed slice
-==============================  ==================  ==================  ==================
+==============================  ==================  ==================  ====================
 
 5 Sign-off
 ==========
@@ -261,12 +266,12 @@ pins over. The static drop on ``VDD`` was 0.55%, and ``VSS`` was not reached.
   inputs of ``u_slice7`` cross ``u_slice6`` on M7, where no repeater can
   stand, and ``mf_ready`` and ``hc_valid`` reach their registers through the
   delay cells that hold repair at the fast corner put in.
-* Hold misses by 40 ps at the fast corner on slice scan and fill inputs
+* Hold misses by 21 ps at the fast corner on slice scan and fill inputs
   that run from their ports straight to the slice pins, and hold cells are
-  9.9% of the cell area against 7%.
-* Flat insertion delay is about 730 ps to the slices and 766 ps to the last
-  top register against 650 ps, and flat skew about 135 ps against 120 ps
-  (section 2). Both add the slice's mean to its pin, and flat timing across
+  9.0% of the cell area against 7%.
+* Flat insertion delay is about 725 ps to the slices and 716 ps to the last
+  top register against 650 ps, and flat skew about 185 ps with the early
+  reset registers against 120 ps (section 2). Both add the slice's mean to its pin, and flat timing across
   both levels was not run.
 * ``equiv`` and ``rtl`` fail on ``u_regs.count_error[21]``, which lies in
   the synthesized netlist, and eqcheck was not run on the routed netlist.
