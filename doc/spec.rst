@@ -440,7 +440,8 @@ Pins                                            Edge                            
 ``be0_`` to ``be3_``                            left, in the row channel below each slice        M4, M6
 ``be4_``, ``be5_``, ``be6_``                    bottom, straight below the slice's own pins      M5
 ``be7_``                                        bottom, just left of the ``be6_`` pins           M7
-``mf_``                                         bottom, from 10 um right of the ``be5_`` pins    M7
+``mf_``                                         bottom, in the channel between ``u_slice5`` and  M3
+                                                ``u_slice6``
 ``clk``, ``rst_n``, ``hclk``, ``hresetn``       notch's horizontal inner edge, at the corner     M5
 ``scan_en``                                     notch's horizontal inner edge, at the corner     M5
 ``ahb_``, ``hd_``, top scan chains              notch's horizontal inner edge, right of the      M5, M7

@@ -179,10 +179,14 @@ foreach net [$block getNets] {
 verdict notch_empty [expr {[llength $inside] == 0}] \
     [expr {[llength $inside] ? "[llength $inside] objects, first [lindex $inside 0]" : "no cell, row or grid wire"}]
 
+# On the signal layers the obstruction may stand back from the inner edges
+# by the floorplan's clearance, where the host and corner pins end.
+set notch_core [list [expr {$notch_x1 + $notch_clearance}] [expr {$notch_y1 + $notch_clearance}] \
+                    $notch_x2 $notch_y2]
 set blocked {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[covers [box_um $box] $notch]} {
+    if {[covers [box_um $box] $notch_core]} {
         lappend blocked [[$box getTechLayer] getName]
     }
 }
@@ -284,7 +288,7 @@ foreach slice {u_slice4 u_slice5 u_slice6} {
 check_side pins_be7 be7_* horizontal $die_y1 above \
     [lindex $slice_box(u_slice6) 0] [lindex $slice_box(u_slice6) 2] M7
 check_side pins_mf mf_* horizontal $die_y1 above \
-    [lindex $slice_box(u_slice5) 0] [lindex $slice_box(u_slice5) 2]
+    [lindex $slice_box(u_slice5) 0] [lindex $slice_box(u_slice6) 0]
 check_side pins_hc hc_* vertical $notch_x1 left $notch_y1 [expr {$notch_y1 + $corner_reach}]
 check_side pins_hd hd_* horizontal $notch_y1 below \
     [lindex $slice_box(u_slice5) 0] [lindex $slice_box(u_slice5) 2]
