@@ -55,6 +55,11 @@ lef  = "$slice_views/spf_slice.lef"
 gds  = "build/spf_slice/pnr/6_final.gds"
 lib  = { slow = "$slice_views/spf_slice_ss.lib", typical = "$slice_views/spf_slice_tt.lib", fast = "$slice_views/spf_slice_ff.lib" }
 
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "registers are 32-bit words at word addresses, so the byte offset is not read, and a sequential transfer is taken as a non-sequential one, so only htrans[1] tells a transfer from IDLE or BUSY"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -279,10 +279,59 @@ proc stitch_domain_chains {flops in_ports out_ports avoid_last} {
                 $output connect $previous
             }
         }
-        connect_output_port [lindex $out_ports $chain] $previous
+        set port [lindex $out_ports $chain]
+        set old  [[[ord::get_db_block] findBTerm $port] getNet]
+        set old_name [expr {$old eq "NULL" ? "" : [$old getName]}]
+        connect_output_port $port $previous
+        remove_dead_drivers $old_name
         lappend lengths [llength $order]
     }
     return $lengths
+}
+
+# Removes a net that has lost its last load, with its driver where that is
+# a buffer or a tie, and so on up the buffers. Synthesis drove the top's
+# tied scan outputs through buffers of a shared tie, and the net that the
+# port left kept the port's name, so a netlist written from the layout
+# joined it to the port as a second driver.
+proc remove_dead_drivers {net_name} {
+    set block [ord::get_db_block]
+    set net [expr {$net_name eq "" ? "NULL" : [$block findNet $net_name]}]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} {
+            return
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                return
+            }
+        }
+        if {$driver eq ""} {
+            odb::dbNet_destroy $net
+            return
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set next   "NULL"
+        if {[string match BUF* $master]} {
+            set next [[$inst findITerm A] getNet]
+        } elseif {![string match TIE* $master]} {
+            return
+        }
+        foreach other [$inst getITerms] {
+            if {$other ne $driver && [$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                $driver disconnect
+                odb::dbNet_destroy $net
+                return
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
+    }
 }
 
 # ----------------------------------------------------------------------------
