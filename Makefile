@@ -135,7 +135,7 @@ equiv: $(SLICE_EQUIV_NETLIST) $(TOP_EQUIV_NETLIST)
 # Checks and sign-off
 # ============================================================================
 
-.PHONY: test coverage mutants early routed slice-ports handoff check signoff
+.PHONY: test coverage mutants early routed routed-slice routed-top slice-ports handoff check signoff
 
 SIGNOFF_DIR := build/signoff
 
@@ -180,12 +180,13 @@ early: $(SLICE_SYNTH) $(TOP_SYNTH)
 # antennas and wiring faults. What fails here must stand in signoff/pending.
 ROUTED_CHECKS ?= placement,constrained,sdc,slack,electrical
 
-routed:
-	status=0; \
-	for level in $(SLICE) $(TOP); do \
-		$(SIGNOFF) run signoff/$$level.toml --only $(ROUTED_CHECKS) --out $(SIGNOFF_DIR)/$$level.routed || status=1; \
-	done; \
-	exit $$status
+routed: routed-slice routed-top
+
+routed-slice:
+	$(SIGNOFF) run signoff/$(SLICE).toml --only $(ROUTED_CHECKS) --out $(SIGNOFF_DIR)/$(SLICE).routed
+
+routed-top:
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(ROUTED_CHECKS) --out $(SIGNOFF_DIR)/$(TOP).routed
 
 # Top-side slack at every slice placement's pins against the one slice budget
 PORTS_REPORT_DIR ?= build/handoff/reports

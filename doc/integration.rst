@@ -21,8 +21,9 @@ interface definition. The block is not signed off yet (section 9).
 1.1 Views built by make
 -----------------------
 
-The views that the Makefile builds today are listed in the following table.
-Files are written under ``build/``.
+The views that the Makefile builds are listed in the following table. Files
+are written under ``build/``, and ``make handoff`` collects the hand-off set
+under ``build/handoff``.
 
 =============================  ===========================  ===================================================
 View                           Target                       File
@@ -31,41 +32,31 @@ RTL                            (source)                     ``rtl/``, sizes in `
 constraints, both modes        (source)                     ``constraints/LEVEL_func.sdc``,
                                                             ``constraints/LEVEL_shift.sdc``
 synthesized netlists           ``make synth``               ``build/LEVEL/synth/LEVEL.v``
-slice placed netlist, scan     ``make slice-place``         ``build/spf_slice/pnr/3_place.v``, ``placed.def``
-slice after the clock tree     ``make slice-clock``         ``build/spf_slice/pnr/clocked.def``
-slice global route             ``make slice-groute``        ``build/spf_slice/pnr/5_groute.odb``
-slice abstract                 ``make slice-abstract``      ``build/spf_slice/views/spf_slice.lef``
+routed netlists, with scan     ``make flow``                ``build/LEVEL/pnr/6_final.v``
+routed layouts                 ``make flow``                ``build/LEVEL/pnr/6_final.def``, ``.odb``
+parasitics                     ``make flow``                ``build/LEVEL/pnr/6_final.spef``
+GDS                            ``make flow``                ``build/LEVEL/pnr/6_final.gds``, the top's
+                                                            holding the slice's
+slice abstract                 ``make slice-views``         ``build/spf_slice/views/spf_slice.lef``
 slice timing views             ``make slice-views``         ``build/spf_slice/views/spf_slice_ss.lib``,
                                                             ``_tt.lib``, ``_ff.lib``
-top placed netlist             ``make top-place``           ``build/bobolink_spf/pnr/3_place.v``, ``3_place.def``
-top after the clock tree       ``make top-clock``           ``build/bobolink_spf/pnr/4_clock.def``
-top after an ECO round         ``make top-eco``             ``build/bobolink_spf/pnr/5_eco.def``
-pictures of the placed levels  ``make slice-image``,        ``build/LEVEL/pnr/*.png``
+top-side slack at the slices   ``make slice-ports``         ``build/handoff/reports/slice_ports_*.rpt``
+pictures                       ``make slice-image``,        ``build/LEVEL/pnr/*.png``
                                ``make top-image``
 =============================  ===========================  ===================================================
 
-The other targets are ``make flow`` (both levels as far as their flows go),
-``make lint``, ``make sim`` (the testbench runs), ``make xcheck`` (the
-four-state reset check), ``make model`` (the protocol models), ``make equiv``
-(the last netlist of each level against its RTL), ``make slice-check`` and
-``make top-check`` (floorplan and scan targets), ``make slice-ir``,
-``make early`` and ``make test`` (sign-off checks that need no layout),
-``make check`` (what CI runs) and ``make signoff``.
+The other targets are listed in the Bobolink-SPF README, section 4. The
+slice's port budgets, the top-side slack at each placement and the clock
+that each placement sees are given in the Bobolink-SPF hand-off tables.
 
-The slice's abstract and timing views are written from the clock-tree stage
-with parasitics estimated from placement, and the SRAM inside has a typical
-view only. Every timing figure that rests on them is an estimate.
-
-1.2 Views not built yet
+1.2 Limits of the views
 -----------------------
 
-Neither level is routed in detail, so there is no GDS, no SPEF and no routed
-netlist, and ``make signoff``, which reads the final layout of each level,
-cannot pass yet. The top flow ends with an ECO round after the clock tree,
-and its global route is run in the placement stage only to measure
-congestion, without keeping the routes. The per-instance clock and hold
-summary, the flat timing across both levels and the flat clock insertion and
-skew are not built yet either.
+The SRAM inside the slice has a typical view only, and ships no layout, so
+its cell in the GDS is empty and every timing or power figure that passes
+through it is an estimate. The parasitics are the router's own extraction,
+with one set of wire values for every corner. The top is not signed off
+(Bobolink-SPF README, section 1).
 
 2 Clocks and resets at the pins
 ===============================
@@ -159,6 +150,8 @@ Path                                                   Setup bound          Hold
 from ``rst_n``, at the top and at each slice           851 ps               not checked
 from ``hresetn``                                       2.0 ns               not checked
 to ``u_slice*/rst_n``, at the top                      425.5 ps             checked
+from the ``slice_rst_n`` stages to ``be*_ra_valid``,    two cycles           one cycle
+``be*_fl_credit`` and ``be*_link_up``
 between ``hclk`` and ``clk``, both ways                851 ps               not checked
 =====================================================  ===================  ==========
 
@@ -189,8 +182,10 @@ Instance       Cell        Orientation  Origin (um)          Back-end pins of th
 
 The ``beN_`` ports pass through the top to the pins of ``u_sliceN`` without
 logic. The clock latency that each instance sees at its clock pin and at its
-SRAM clock pins will be reported per instance from the routed top, and is not
-available yet.
+SRAM clock pins is given per instance in the Bobolink-SPF hand-off tables.
+The routed slice is 1.08 um taller than the one of run ``top_place_64``, so
+the die is now 690.336 x 716.580 um and the origins of the upper rows move
+up accordingly.
 
 5 Supply and bumps
 ==================
@@ -266,50 +261,5 @@ definition, section 4.
 9 Open points
 =============
 
-The points below are open after the runs recorded in ``runs/``. The list of
-pending sign-off items is empty, because no whole sign-off run has been made
-yet.
-
-* Top placed setup is -69.9 ps against about -43 ps (run ``top_place_64``),
-  on the stream table's length-change restart, the slices' reset gate to
-  ``be*_ra_valid`` and the core register read mux (runs/top_place.rst).
-* The top's mutant items are below their bars after the last top RTL
-  changes: 83.3% of 30 and 65% of 20 control mutants, against 85% and 70%
-  (signoff/pending).
-* The slice's global route overflows by 1,035 tracks (1.5% of the die over
-  capacity, at the upper right corner beside the last memory), and setup on
-  its wires reads -90.5 ps, because that stage repairs nothing (run
-  ``slice_place_64``). Detailed routing has not run at either level, so
-  there is no GDS, SPEF, routed netlist or whole sign-off run yet.
-* Clock trees: the slice's tree reaches its registers at a mean of 371.9 ps,
-  against the 200 ps planned inside a slice, and a trial tree at the top
-  reached top registers at up to 746 ps against the flat limit of 650 ps.
-  Flat insertion and skew have not been measured.
-* The hit latency is 10 cycles, the limit, with no margin, because the
-  slice's result stage took the plan's spare cycle.
-* The top has 66,347 cells, 90% above the plan's 35,000: the return buffers
-  and the stream table are register arrays that the plan did not count in
-  full (runs/synthesis.rst).
-* The link stages of the far slices stand up to about 440 um from them, not
-  within the plan's 150 um: placing them in regions beside their slices made
-  the top side of the links fail by up to 924 ps.
-* The slice's back-end outputs are budgeted at a 4 fF load, while the route of
-  ``be7`` over ``u_slice6`` is about 36 fF. The slice constraints give
-  ``rst_n`` 326 ps inside the slice after 425.5 ps to reach the pin, while
-  the top times the same path against a 401 ps output budget, so the two
-  budgets do not add up yet.
-* IR drop: the router's estimate at default activity reads 1.15% for the
-  slice against its limit of 0.75%, and the top grid's own estimate reads
-  1.28% with 60 mW a slice and no top cells. The bump sources that the top's
-  grid stage writes are not yet read by the sign-off configuration, and the
-  sign-off IR check has not run.
-* The top grid also writes supply pins on M1, M2, M6, M7 and M8 where its
-  straps reach the die edge, although only M9 is asked for.
-* Equivalence is proved for the synthesized netlists only. The scan chains
-  are traced in the placed netlists but not shifted in simulation.
-* The Murphi lookup model leaves out the held allocation of the result
-  stage, and the bench has no directed case for a late hit that meets its
-  slot's time-out in the result cycle.
-* Review findings DR-5 (flat timing of the ``be7`` paths), DR-9 (a reset
-  with all 32 stream-table entries valid) and DR-14 (a run at ``SLOTS`` = 8)
-  have no test or run yet.
+The open points are listed in the Bobolink-SPF README, section 3, and the
+open sign-off items with their figures in signoff/pending.
