@@ -346,8 +346,9 @@ growth              taps, repair buffers and the scan enable tree       6%
 core area           (memories + cells x 1.06) / 0.62                    27,616 um2
 memory pitch        16.72 um + 8.0 um pin channel, up to 0.432 um       25.056 um
 core width          8 pitches + 1.08 um gap + 16.2 um strip             217.728 um
-core height         core area / core width, up to 2.16 um               127.440 um
-die                 core + 2.16 um on each side                         222.048 um x 131.760 um
+core height         core area / core width, up by 1.08 um until the     128.520 um
+                    memory pins lie on the M4 tracks
+die                 core + 2.16 um on each side                         222.048 um x 132.840 um
 ==================  ==================================================  ======================
 
 The memories hang from the top edge of the core, MX, each with its 8 um pin
@@ -355,7 +356,11 @@ channel on its left. MX turns the clock, address and enable pins to the lower
 end of that channel, next to the cell rows. Each memory has a keep-out of the
 channel on its left, 2.16 um below and 1.08 um on its right, and row pieces
 shorter than 14 um are removed. The strip of 16.2 um right of the row holds
-the input and output registers and keeps the clock pin clear of the row. The
+the input and output registers and keeps the clock pin clear of the row.
+Above the top-facing pins the strip is closed to cells, except for its top
+row, because the read-data select of all eight banks settled there and
+overflowed global routing with some 770 wires up and down the strip
+(runs/slice_route.rst). The
 directory, lookup and fill buffer lie below the row, between the back-end
 pins and the top-facing pins, so fill data flows in from the lower left and
 hit data leaves at the right. Tap cells stand every 25 um.

@@ -15,3 +15,12 @@ top_place_first,bobolink_spf,3_place,-0.379,-47.113,-0.006,25976,not routed,4909
 top_place_round1,bobolink_spf,3_place,-0.042,-1.223,-0.010,0,not routed,490950,runs/top_place.rst
 top_place_result_slice,bobolink_spf,3_place,-0.093,-2.140,-0.009,n/a,not routed,490950,runs/top_place.rst
 top_place_64,bobolink_spf,3_place,-0.070,-1.245,-0.009,40,not routed,490950,runs/top_place.rst
+slice_route_64,spf_slice,5_groute,0.000,0.000,0.008,2,not routed,29497,runs/slice_route.rst
+slice_route_64,spf_slice,6_final,0.024,0.000,0.009,n/a,0,29497,runs/slice_route.rst
+top_route_signoff,bobolink_spf,5_groute,-0.098,-14.824,-0.064,0,not routed,494681,runs/top_route.rst
+top_route_signoff,bobolink_spf,6_final,-0.061,-11.275,-0.033,0,0,494681,runs/top_route.rst
+slice_lvt,spf_slice,5_groute,0.000,0.000,0.009,3,not routed,29497,runs/first_pass.rst
+slice_lvt,spf_slice,6_final,0.018,0.000,0.009,n/a,0,29497,runs/first_pass.rst
+top_lvt,bobolink_spf,3_place,-0.019,-0.056,-0.007,n/a,not routed,494681,runs/first_pass.rst
+top_lvt,bobolink_spf,4_clock,-0.080,-7.269,-0.005,n/a,not routed,494681,runs/first_pass.rst
+top_lvt,bobolink_spf,6_final,-0.018,-0.354,-0.027,n/a,0,494681,runs/first_pass.rst
