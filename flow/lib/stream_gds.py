@@ -87,13 +87,15 @@ def def_via_counts(def_file):
 
 
 # Via cells that the reader placed in the top cell, by via name.
-def layout_via_counts(top, library_cells):
+def layout_via_counts(top, library_cells, suffix):
     counts = {}
     for instance in top.each_inst():
         name = instance.cell.name
         if name in library_cells or not name.startswith("VIA_"):
             continue
         name = name[len("VIA_"):]
+        if name.endswith(suffix):
+            name = name[:-len(suffix)]
         size = instance.na * instance.nb if instance.is_regular_array() else 1
         counts[name] = counts.get(name, 0) + size
     return counts
@@ -102,6 +104,24 @@ def layout_via_counts(top, library_cells):
 # ----------------------------------------------------------------------------
 # Merge
 # ----------------------------------------------------------------------------
+
+# A block's GDS holds via cells of its own DEF, which can share a name with
+# a via of this DEF and differ in size (VIA45_1_2_58_58 of the slice's SRAM
+# grid is 96 nm tall on M4, the top's 24 nm).  A GDS read adds to the cell
+# of the same name, so this DEF's cells of those names are renamed first.
+def rename_clashes(layout, gds_files, library_cells, suffix):
+    names = set()
+    for path in gds_files:
+        other = db.Layout()
+        other.read(path)
+        names.update(cell.name for cell in other.each_cell())
+    renamed = []
+    for cell in layout.each_cell():
+        if cell.name in names and cell.name not in library_cells:
+            renamed.append(cell.name)
+            cell.name = cell.name + suffix
+    print(f"stream_gds: {len(renamed)} cells of the DEF renamed, as the GDS files hold cells of those names")
+    return renamed
 
 def main():
     arguments = parse_arguments()
@@ -113,6 +133,8 @@ def main():
         sys.exit(f"stream_gds: no cell {arguments.top} in {arguments.def_file}")
 
     # Cells of the LEF files take their layout from the GDS files alone.
+    # A cell of the kit inside a block's GDS is taken from the first file
+    # that holds it: read again, its shapes would be doubled.
     macros = lef_macros(arguments.lef)
     library_cells = set()
     for instance in top.each_inst():
@@ -120,8 +142,13 @@ def main():
         if cell.name in macros and cell.name not in library_cells:
             library_cells.add(cell.name)
             cell.clear()
+            cell.ghost_cell = True
+    suffix = "_" + arguments.top
+    rename_clashes(layout, arguments.gds, library_cells, suffix)
+    options = db.LoadLayoutOptions()
+    options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
     for gds_file in arguments.gds:
-        layout.read(gds_file)
+        layout.read(gds_file, options)
 
     allowed = re.compile(arguments.allow_empty) if arguments.allow_empty else None
     empty = sorted(name for name in library_cells if layout.cell(name).is_empty())
@@ -133,7 +160,7 @@ def main():
 
     # A via that the reader does not know is dropped with a warning alone.
     wanted = def_via_counts(arguments.def_file)
-    placed = layout_via_counts(top, library_cells)
+    placed = layout_via_counts(top, library_cells, suffix)
     lost = {name: count - placed.get(name, 0) for name, count in wanted.items() if placed.get(name, 0) < count}
     print(f"stream_gds: {sum(placed.values())} of {sum(wanted.values())} vias of the DEF placed")
     if lost:
