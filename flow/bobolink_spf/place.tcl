@@ -27,20 +27,34 @@ insert_tiecells TIEHIx1_ASAP7_75t_R/H
 # these nets alone from the start. The slices' scan outputs are driven as
 # weakly, and u_slice0's run some 100 um to the inner corner, so they are
 # treated alike.
+#
+# Each back-end input gets the same strong buffer at its port, so that the
+# port's driver sees one cell. Global placement otherwise strings weak
+# buffers onto these nets, and on be7 across u_slice6, where no repeater
+# can stand, they cost some 60 ps. The port's net is kept as it is, which
+# keeps the buffer in place. The buffer itself and the wire behind it stay
+# open to hold repair, which skips the outputs of cells that are kept,
+# except where the wire crosses a slice.
 set be_outputs {}
+set be_near    {}
+set be_inputs  {}
 foreach slice [get_cells u_slice*] {
     foreach {port layer pin_x pin_y} [concat [slice_port_pins [get_full_name $slice] be*] \
                                              [slice_port_pins [get_full_name $slice] scan_out*]] {
         set bterm [$block findBTerm $port]
-        if {[$bterm getIoType] ne "OUTPUT"} {
-            continue
-        }
         set_dont_touch [get_nets -of_objects [get_ports $port]]
         set box [[lindex [$bterm getBPins] 0] getBBox]
         set port_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
         set port_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-        if {abs($port_x - $pin_x) + abs($port_y - $pin_y) >= $be_buffer_reach} {
+        set reach [expr {abs($port_x - $pin_x) + abs($port_y - $pin_y)}]
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend be_inputs $port {*}[inside_die $port_x $port_y $be_input_inset] $reach
+            continue
+        }
+        if {$reach >= $be_buffer_reach} {
             lappend be_outputs $port {*}[outside_pin [get_full_name $slice] $pin_x $pin_y 2.0]
+        } else {
+            lappend be_near $port
         }
     }
 }
@@ -63,6 +77,26 @@ foreach {port pin_x pin_y} $be_outputs {
 }
 puts "slice outputs: [expr {[llength $be_outputs] / 3}] buffered at their pins"
 
+# An output beside its port needs no strong buffer, but its short wire may
+# need hold delay, so repair gets it back.
+foreach port $be_near {
+    unset_dont_touch [get_nets -of_objects [get_ports $port]]
+}
+
+foreach {port buffer_x buffer_y reach} $be_inputs {
+    set net  [get_nets -of_objects [get_ports $port]]
+    set name [regsub -all {[][]} $port _]in
+    unset_dont_touch $net
+    set buffer [insert_buffer -buffer_cell $be_buffer -net [get_full_name $net] \
+                    -location [list $buffer_x $buffer_y] \
+                    -buffer_name $name -net_name $name]
+    set_dont_touch [get_nets -of_objects [get_ports $port]]
+    if {$reach >= $be_crossing} {
+        set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+    }
+}
+puts "back-end inputs: [expr {[llength $be_inputs] / 4}] buffered at their ports"
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
@@ -79,9 +113,11 @@ buffer_scan_enable scan_en $scan_buffer $scan_fanout
 
 # Every port that meets a logic gate of the top gets a buffer of its own,
 # so that the port's load and drive do not depend on where that logic is
-# placed. This comes after the chains, whose output ports are tied until
-# they are stitched.
-buffer_logic_ports $port_buffer
+# placed. An input into a slice gets the strong buffer at its port, which
+# then drives the wire to the slice pin (across u_slice6 for be7). This
+# comes after the chains, whose output ports are tied until they are
+# stitched.
+buffer_logic_ports $port_buffer $be_buffer
 
 # ----------------------------------------------------------------------------
 # Electrical repair and legal placement

@@ -129,6 +129,8 @@ set place_density    0.55
 set be_buffer        BUFx12f_ASAP7_75t_L
 set port_buffer      BUFx4f_ASAP7_75t_R
 set be_buffer_reach  20.0
+set be_input_inset   3.0
+set be_crossing      100.0
 set setup_margin     0.0
 
 # A little hold margin covers the difference between the router's
