@@ -180,13 +180,18 @@ early: $(SLICE_SYNTH) $(TOP_SYNTH)
 # antennas and wiring faults. What fails here must stand in signoff/pending.
 ROUTED_CHECKS ?= placement,constrained,sdc,slack,electrical
 
+# The top's constrained and sdc items took over 40 minutes on the routed
+# top, so CI leaves them to early sign-off of the placed top and to the
+# whole sign-off run.
+ROUTED_CHECKS_TOP ?= placement,slack,electrical
+
 routed: routed-slice routed-top
 
 routed-slice:
 	$(SIGNOFF) run signoff/$(SLICE).toml --only $(ROUTED_CHECKS) --out $(SIGNOFF_DIR)/$(SLICE).routed
 
 routed-top:
-	$(SIGNOFF) run signoff/$(TOP).toml --only $(ROUTED_CHECKS) --out $(SIGNOFF_DIR)/$(TOP).routed
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(ROUTED_CHECKS_TOP) --out $(SIGNOFF_DIR)/$(TOP).routed
 
 # Top-side slack at every slice placement's pins against the one slice budget
 PORTS_REPORT_DIR ?= build/handoff/reports
