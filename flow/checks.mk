@@ -40,7 +40,7 @@ CHECK_CELL_ARGS = --platform $(CHECK_PLATFORM) --slice-lef $(CHECK_SLICE_LEF) \
                   --top $(CHECK_TOP_DIR)/layout/final.def --slice $(CHECK_SLICE_DIR)/layout/final.def
 
 .PHONY: check-physical check-flat-timing check-flat-clock check-utilization check-slvt \
-        check-hold-buffers check-estimate check-physical-estimate
+        check-hold-buffers check-estimate check-physical-estimate check-drc-markers
 
 check-physical: check-flat-timing check-flat-clock check-utilization check-slvt check-hold-buffers
 
@@ -118,3 +118,25 @@ check-physical-estimate: check-estimate
 		CHECK_TOP_DIR=$(CHECK_ESTIMATE_DIR)/bobolink_spf CHECK_OUT=$(CHECK_ESTIMATE_DIR)/reports
 
 -include tests/checks.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off's DRC markers on the full GDS
+# ----------------------------------------------------------------------------
+
+# The kit's deck runs again on clips of the full top GDS round a sample of
+# the markers of each rule that sign-off's drc fails, and a marker found
+# again fails. Markers on the slice's SRAM-pin vias are set aside: the
+# SRAM has no layout, and the slice's own run, which passes drc on the same
+# GDS, draws it with its LEF pins, where the top's run has nothing.
+CHECK_DRC_SIGNOFF ?= build/signoff/bobolink_spf
+CHECK_DRC_GDS     ?= build/bobolink_spf/pnr/6_final.gds
+CHECK_DRC_DECK    := $(CHECK_PLATFORM)/drc/asap7.lydrc
+CHECK_DRC_OUT     ?= build/checks/drc_markers
+CHECK_DRC_CPUS    ?= 8-11
+CHECK_DRC_JOBS    ?= 4
+CHECK_DRC_ASIDE   ?= M4.W.3:spf_slice/VIA_VIA45_1_2_58_58:40/0
+
+check-drc-markers:
+	taskset -c $(CHECK_DRC_CPUS) $(PYTHON) scripts/check_drc_markers.py --signoff-dir $(CHECK_DRC_SIGNOFF) \
+		--gds $(CHECK_DRC_GDS) --deck $(CHECK_DRC_DECK) --top bobolink_spf --out $(CHECK_DRC_OUT) \
+		--jobs $(CHECK_DRC_JOBS) $(addprefix --set-aside ,$(CHECK_DRC_ASIDE))

@@ -21,10 +21,10 @@ planted_env = env FLOW_HOME=$(FLOW_HOME) CHECK_CORNER=SS CHECK_MODE=func \
               CHECK_INSERTION_MAX=$(CHECK_INSERTION_MAX) CHECK_SKEW_MAX=$(CHECK_SKEW_MAX)
 
 .PHONY: test-checks test-check-flat-timing test-check-flat-clock test-check-utilization \
-        test-check-slvt test-check-hold-buffers
+        test-check-slvt test-check-hold-buffers test-check-drc-markers
 
 test-checks: test-check-flat-timing test-check-flat-clock test-check-utilization \
-             test-check-slvt test-check-hold-buffers
+             test-check-slvt test-check-hold-buffers test-check-drc-markers
 
 # ----------------------------------------------------------------------------
 # Flat timing and clock
@@ -76,6 +76,20 @@ test-check-hold-buffers:
 	$(CHECK_EXPECT) --log $(CHECK_TEST_DIR)/hold_buffers/check.log \
 		--fail-line '^FAIL  hold spf_slice' --mentions $(CHECK_TEST_DIR)/hold_buffers/mentions.txt -- \
 		$(PYTHON) scripts/check_hold_buffers.py $(call planted_args,hold_buffers) --limit $(CHECK_HOLD_MAX)
+
+# ----------------------------------------------------------------------------
+# DRC markers
+# ----------------------------------------------------------------------------
+
+# A small layout holds one M2 square under the minimum area, listed as a
+# marker beside one on empty ground; the first must be found again.
+test-check-drc-markers:
+	$(PYTHON) tests/plant_drc_marker.py --out $(CHECK_TEST_DIR)/drc_markers
+	$(CHECK_EXPECT) --log $(CHECK_TEST_DIR)/drc_markers/check.log \
+		--fail-line '^FAIL  drc marker M2.A.1: 1 of 2' -- \
+		$(CHECK_PIN) $(PYTHON) scripts/check_drc_markers.py --signoff-dir $(CHECK_TEST_DIR)/drc_markers \
+		--gds $(CHECK_TEST_DIR)/drc_markers/planted.gds --deck $(CHECK_DRC_DECK) --top planted \
+		--out $(CHECK_TEST_DIR)/drc_markers/clips --jobs 2
 
 # ----------------------------------------------------------------------------
 # Before sign-off
