@@ -50,6 +50,35 @@ tool_settings final_repair
 set_dont_use $hold_cells
 
 # ----------------------------------------------------------------------------
+# Hold pads at the slice pins
+# ----------------------------------------------------------------------------
+
+# Hold into a slice pin is judged against the slice view's hold time of
+# some 100 ps at FF. On the short back-end fill nets sign-off read up to
+# 27 ps less slack than the router's two-corner session, from its
+# extraction and from the register that sets the port budgets' reference,
+# so the pads keep that much more in hand at the slice clock pins.
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $slice_hold_margin}] [get_pins u_slice*/clk]
+set placed {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend placed $inst
+    }
+}
+global_route -start_incremental
+set padded [pad_slice_hold $hold_pad_cell $hold_pad_room]
+foreach inst $placed {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $placed {
+    $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+detailed_route -output_drc $reports_dir/6_final_pad_drc.rpt -verbose 0
+unset_clock_uncertainty -hold [get_pins u_slice*/clk]
+
+# ----------------------------------------------------------------------------
 # Fillers
 # ----------------------------------------------------------------------------
 

@@ -48,7 +48,7 @@ foreach slice [get_cells u_slice*] {
         set port_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
         set reach [expr {abs($port_x - $pin_x) + abs($port_y - $pin_y)}]
         if {[$bterm getIoType] eq "INPUT"} {
-            lappend be_inputs $port {*}[inside_die $port_x $port_y $be_input_inset] $reach
+            lappend be_inputs $port {*}[inside_die $port_x $port_y $port_buffer_inset] $reach
             continue
         }
         if {$reach >= $be_buffer_reach} {
@@ -77,11 +77,20 @@ foreach {port pin_x pin_y} $be_outputs {
 }
 puts "slice outputs: [expr {[llength $be_outputs] / 3}] buffered at their pins"
 
-# An output beside its port needs no strong buffer, but its short wire may
-# need hold delay, so repair gets it back.
+# An output beside its port gets the plain port buffer at the port, and
+# its short wires stay open to hold repair.
 foreach port $be_near {
-    unset_dont_touch [get_nets -of_objects [get_ports $port]]
+    set net [get_nets -of_objects [get_ports $port]]
+    set name [regsub -all {[][]} $port _]out
+    set bterm [$block findBTerm $port]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [inside_die [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                      [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $port_buffer_inset]
+    unset_dont_touch $net
+    insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $port] -location $location \
+        -buffer_name $name -net_name $name
 }
+puts "slice outputs beside their ports: [llength $be_near] buffered at the ports"
 
 foreach {port buffer_x buffer_y reach} $be_inputs {
     set net  [get_nets -of_objects [get_ports $port]]

@@ -464,6 +464,38 @@ proc repair_hold {} {
     set_dont_touch $drive_inputs
 }
 
+# Slice input pins that still miss hold get one more buffer in front of
+# them, just outside the slice, where setup has room for it. Repair leaves
+# these pins short: it did not pad a slice pin of some 15 fF behind a port
+# buffer even with 116 ps of setup slack, and a delay cell there took
+# 172 ps at SS. Returns the pins padded.
+proc pad_slice_hold {cell setup_room} {
+    set padded {}
+    foreach pin [get_pins -filter "direction == input" u_slice*/*] {
+        set hold  [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold eq "INF" || $hold >= 0 || $setup eq "INF" || $setup < $setup_room} {
+            continue
+        }
+        lappend padded [get_full_name $pin]
+    }
+    set block [ord::get_db_block]
+    foreach name $padded {
+        lassign [split $name /] instance_name pin_name
+        set iterm [[$block findInst $instance_name] findITerm $pin_name]
+        lassign [iterm_location $iterm] pin_x pin_y
+        set location [outside_pin $instance_name [microns $pin_x] [microns $pin_y] 1.5]
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL" && $wire ne ""} {
+            odb::dbWire_destroy $wire
+        }
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location $location \
+            -buffer_name hold_pad -net_name hold_pad
+    }
+    puts "hold pads: [llength $padded] slice pins, [join [lrange $padded 0 9] { }]"
+    return $padded
+}
+
 # ----------------------------------------------------------------------------
 # Useful skew
 # ----------------------------------------------------------------------------

@@ -125,18 +125,22 @@ set scan_last_avoid  {*stage1*}
 set scan_buffer      BUFx4_ASAP7_75t_R
 set scan_fanout      24
 
-set place_density    0.55
-set be_buffer        BUFx12f_ASAP7_75t_L
-set port_buffer      BUFx4f_ASAP7_75t_R
-set be_buffer_reach  20.0
-set be_input_inset   3.0
-set be_crossing      100.0
-set setup_margin     0.0
+set place_density     0.55
+set be_buffer         BUFx12f_ASAP7_75t_L
+set port_buffer       BUFx4f_ASAP7_75t_R
+set be_buffer_reach   20.0
+set port_buffer_inset 3.0
+set be_crossing       100.0
+set setup_margin      0.0
 
 # A little hold margin covers the difference between the router's
 # extraction and sign-off's; from global route on the fast corner is
 # repaired directly, where the scan paths alone miss on some 10,000 ends.
-set hold_margin      2.0
+set hold_margin       2.0
+set hold_uncertainty  8.0
+set slice_hold_margin 27.0
+set hold_pad_cell     BUFx2_ASAP7_75t_R
+set hold_pad_room     60.0
 
 # Hold repair may also use the kit's delay cells, which the general bar on
 # the weakest cells excludes. The port paths need some 60 ps each behind a
