@@ -1682,6 +1682,33 @@ module bobolink_spf_tb;
             finish_run(1);
         endtask
 
+        // Two reads parked on held fills take entries 0 to 7 and 8 to 15 of
+        // every slice, so that each upper entry is allocated by its rank
+        // among the free entries of a half-full queue.
+        task automatic upper_entries_by_rank();
+            logic [47:0] trained [8];
+
+            start_run(0);
+            reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd0, 8'd16});
+            for (int n = 0; n < 8; n++) begin
+                trained[n] = 48'h0000_1600_0000 + 48'(n) * 48'h1_0000 + 48'(8 * n);
+                hold_range(trained[n] + 48'd192, trained[n] + 48'd264);
+            end
+            for (int r = 0; r < 3; r++) begin
+                for (int n = 0; n < 8; n++) void'(push_read(trained[n] + 48'(64 * r), 7));
+            end
+            for (int n = 0; n < 8; n++) wait_requested(trained[n] + 48'd263, 1000);
+            for (int n = 0; n < 8; n++) begin
+                void'(push_read(trained[n] + 48'd192, 7, EXPECT_LATE));
+                void'(push_read(trained[n] + 48'd256, 7, EXPECT_LATE));
+            end
+            while (host_queue.size() != 0) @(posedge clk);
+            wait_cycles(40);
+            holds_released = 1;
+            wait_commands();
+            finish_run(0);
+        endtask
+
         task automatic test_fill_timeout();
             logic [47:0] errored;
             logic [47:0] never;
@@ -2558,6 +2585,7 @@ module bobolink_spf_tb;
                 runs.test_queued_reads(0);
                 runs.test_queued_reads(1);
                 runs.test_queued_reads(2);
+                runs.upper_entries_by_rank();
             end
             "fill_timeout": runs.test_fill_timeout();
             "streams33":    runs.test_streams33();
