@@ -1709,6 +1709,76 @@ module bobolink_spf_tb;
             finish_run(0);
         endtask
 
+        // Every slot of slices 0 and 1 is filled, and eight slots of each in
+        // turn hold reads queued behind a stalled hd_ while a new stream in
+        // the slice takes victims, which must pass over those slots. Two
+        // slices keep the run short, as hd_ takes every queued sector. The
+        // bypass read keeps its credit until its last beat, so eight slots a
+        // round leave the eight credits that the new stream's reads need.
+        // Read-ahead is off while the reads go in, so that no insert takes
+        // the slot of a read between its prediction and its lookup.
+        task automatic busy_slots_against_victims();
+            logic [47:0] filling [2];
+            logic [47:0] taking;
+            int unsigned requested;
+            int          still;
+            int          slot;
+
+            start_run(0);
+            reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd0, 8'(SLOTS)});
+            for (int r = 0; r < 3; r++) begin
+                for (int n = 0; n < 2; n++) begin
+                    filling[n] = 48'h0000_1680_0000 + 48'(n) * 48'h1_0000 + 48'(8 * n);
+                    void'(push_read(filling[n] + 48'(64 * r), 7));
+                end
+            end
+            wait_request_count(2 * SLOTS, SLOTS * 80);
+            wait_quiet();
+            check_queued = 1;
+            check_duplicates = 1;
+            reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd0, 8'd16});
+
+            for (int g = 0; g < SLOTS / 8; g++) begin
+                // reads on slots 8g to 8g + 7
+                reg_write(REG_CTRL, 32'd0);
+                read_ahead_closed = 1;
+                hd_budget = 0;
+                for (int k = 0; k < 8; k++) begin
+                    slot = 8 * g + k;
+                    for (int n = 0; n < 2; n++) begin
+                        if (slot_state[n][slot] == SLOT_VALID && !slot_stale[n][slot]) begin
+                            void'(push_read(slot_lba[n][slot], 0, EXPECT_PREDICT));
+                        end
+                    end
+                end
+                while (host_queue.size() != 0) @(posedge clk);
+                wait_cycles(20);
+
+                // sixteen inserts a slice
+                read_ahead_closed = 0;
+                reg_write(REG_CTRL, 32'd1);
+                requested = count_requests;
+                for (int r = 0; r < 3; r++) begin
+                    for (int n = 0; n < 2; n++) begin
+                        taking = filling[n] + 48'(g + 1) * 48'h10_0000;
+                        void'(push_read(taking + 48'(64 * r), 7));
+                    end
+                end
+                wait_request_count(requested + 2 * 16, 4000);
+                still = 0;
+                while (still < 100) begin
+                    @(posedge clk);
+                    if (backends_quiet() && links_idle) still++;
+                    else still = 0;
+                end
+
+                hd_budget = -1;
+                wait_commands();
+                wait_quiet();
+            end
+            finish_run(0);
+        endtask
+
         task automatic test_fill_timeout();
             logic [47:0] errored;
             logic [47:0] never;
@@ -2586,6 +2656,7 @@ module bobolink_spf_tb;
                 runs.test_queued_reads(1);
                 runs.test_queued_reads(2);
                 runs.upper_entries_by_rank();
+                runs.busy_slots_against_victims();
             end
             "fill_timeout": runs.test_fill_timeout();
             "streams33":    runs.test_streams33();
