@@ -2252,6 +2252,37 @@ module bobolink_spf_tb;
             finish_run(0);
         endtask
 
+        // With read-ahead off, each command of a confirmed stream finds the
+        // position at its own start and moves it one stride on. Once
+        // read-ahead is on, the inserts are those of the command after the
+        // last one, and none is of a command already read. The commands are
+        // spaced, so that each compares the position it reads.
+        task automatic position_follows_commands();
+            logic [47:0] base;
+
+            start_run(0);
+            reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd1, 8'd8});
+            reg_write(REG_CTRL, 32'd0);
+            read_ahead_closed = 1;
+            base = 48'h0000_1800_0000;
+            for (int i = 0; i < 8; i++) begin
+                void'(push_read(base + 48'(8 * i), 7));
+                wait_cycles(12);
+            end
+            wait_quiet();
+
+            read_ahead_closed = 0;
+            reg_write(REG_CTRL, 32'd1);
+            wait_requested(base + 48'd71, 400);
+            wait_quiet();
+            for (int i = 24; i < 64; i++) begin
+                if (mirror_find(base + 48'(i)) >= 0) begin
+                    fail($sformatf("read-ahead of LBA %h, which a command had already read", base + 48'(i)));
+                end
+            end
+            finish_run(0);
+        endtask
+
         task automatic test_collisions();
             logic [47:0] base;
             logic [47:0] lba;
@@ -2660,7 +2691,10 @@ module bobolink_spf_tb;
             end
             "fill_timeout": runs.test_fill_timeout();
             "streams33":    runs.test_streams33();
-            "edges":        runs.test_edges();
+            "edges": begin
+                runs.test_edges();
+                runs.position_follows_commands();
+            end
             "collisions":   runs.test_collisions();
             "reset_core":   runs.test_reset_core();
             "reset_fabric": runs.test_reset_fabric();
