@@ -1879,6 +1879,9 @@ module bobolink_spf_tb;
             restart_core();
             every_slot_evicted_and_timed_out(48'h0000_1400_0000);
             finish_run(1);
+            restart_core();
+            timeouts_beside_stray_fills(48'h0000_1500_0000);
+            finish_run(0);
         endtask
 
         // A read whose lookup finds a slot pending and whose result cycle
@@ -2022,6 +2025,49 @@ module bobolink_spf_tb;
             if (value != 0) fail($sformatf("TIMEOUT reads %0d before the third tick", value));
             while (cycle < written + 4 * period + 150) @(posedge clk);
             expect_timeouts = 8 * SLOTS;
+        endtask
+
+        // Slots 0 to 62 of every slice wait on fills that never come and
+        // time out at the fourth tick, one a cycle, while every back end
+        // sends one-beat fills for the free slot 63 without pause. Such a
+        // beat ends a fill at the head of the fill buffer, but never the fill
+        // of the slot being timed out, so no time-out may wait for it.
+        task automatic timeouts_beside_stray_fills(logic [47:0] base);
+            logic [47:0] stream [8];
+            int unsigned requested;
+            int          period;
+            longint      written;
+            logic [31:0] value;
+            int          response;
+
+            reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd0, 8'(SLOTS - 1)});
+            for (int n = 0; n < 8; n++) begin
+                stream[n] = base + 48'(n) * 48'h1_0000 + 48'(8 * n);
+                for (int r = 3; r < 3 + SLOTS / 8; r++) begin
+                    for (int j = 0; j < 8; j++) lba_policy[stream[n] + 48'(64 * r + j)] = '{FILL_NEVER, 0};
+                end
+            end
+            requested = count_requests;
+            for (int r = 0; r < 3; r++) begin
+                for (int n = 0; n < 8; n++) void'(push_read(stream[n] + 48'(64 * r), 7));
+            end
+            wait_request_count(requested + 8 * (SLOTS - 1), 8 * SLOTS * 8);
+            wait_quiet(20);
+
+            period = 129;
+            reg_write(REG_TICK, period - 1);
+            written = cycle;
+            while (cycle < written + 3 * period + period / 2) @(posedge clk);
+            for (int n = 0; n < 8; n++) begin
+                for (int i = 0; i < 400; i++) order_stray(n, SLOTS - 1, stream[n], FILL_SHORT_AT, 0);
+            end
+            while (cycle < written + 4 * period + 150) @(posedge clk);
+            ahb_read(REG_TIMEOUT, value, response);
+            if (value != 8 * (SLOTS - 1)) begin
+                fail($sformatf("TIMEOUT reads %0d beside the stray fills, expected %0d", value, 8 * (SLOTS - 1)));
+            end
+            wait_quiet();
+            expect_timeouts = 8 * (SLOTS - 1);
         endtask
 
         task automatic test_streams33();
