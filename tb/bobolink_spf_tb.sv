@@ -1684,9 +1684,13 @@ module bobolink_spf_tb;
 
         // Two reads parked on held fills take entries 0 to 7 and 8 to 15 of
         // every slice, so that each upper entry is allocated by its rank
-        // among the free entries of a half-full queue.
+        // among the free entries of a half-full queue. Then a one-sector read
+        // parks in entry 0, so that the last two sectors of a stripe unit
+        // take entries 1 and 2 at ranks 0 and 1, and seven sectors of the
+        // next unit take entries 3 to 9 at ranks 0 to 6.
         task automatic upper_entries_by_rank();
             logic [47:0] trained [8];
+            logic [47:0] offset;
 
             start_run(0);
             reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd0, 8'd16});
@@ -1706,6 +1710,27 @@ module bobolink_spf_tb;
             wait_cycles(40);
             holds_released = 1;
             wait_commands();
+
+            // ranks from a queue with entry 0 taken
+            wait_quiet();
+            for (int n = 0; n < 8; n++) begin
+                offset = trained[n] + 48'h8_0000;
+                hold_range(offset + 48'd192, offset + 48'd264);
+            end
+            for (int r = 0; r < 3; r++) begin
+                for (int n = 0; n < 8; n++) void'(push_read(trained[n] + 48'h8_0000 + 48'(64 * r), 7));
+            end
+            for (int n = 0; n < 8; n++) wait_requested(trained[n] + 48'h8_0000 + 48'd263, 1000);
+            for (int n = 0; n < 8; n++) begin
+                offset = trained[n] + 48'h8_0000;
+                void'(push_read(offset + 48'd192, 0, EXPECT_LATE));
+                void'(push_read(offset + 48'd198, 1, EXPECT_LATE));
+                void'(push_read(offset + 48'd257, 6, EXPECT_LATE));
+            end
+            while (host_queue.size() != 0) @(posedge clk);
+            wait_cycles(40);
+            holds_released = 1;
+            wait_commands(4000);
             finish_run(0);
         endtask
 
