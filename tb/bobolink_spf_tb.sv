@@ -1682,6 +1682,128 @@ module bobolink_spf_tb;
             finish_run(1);
         endtask
 
+        // Two reads parked on held fills take entries 0 to 7 and 8 to 15 of
+        // every slice, so that each upper entry is allocated by its rank
+        // among the free entries of a half-full queue. Then a one-sector read
+        // parks in entry 0, so that the last two sectors of a stripe unit
+        // take entries 1 and 2 at ranks 0 and 1, and seven sectors of the
+        // next unit take entries 3 to 9 at ranks 0 to 6.
+        task automatic upper_entries_by_rank();
+            logic [47:0] trained [8];
+            logic [47:0] offset;
+
+            start_run(0);
+            reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd0, 8'd16});
+            for (int n = 0; n < 8; n++) begin
+                trained[n] = 48'h0000_1600_0000 + 48'(n) * 48'h1_0000 + 48'(8 * n);
+                hold_range(trained[n] + 48'd192, trained[n] + 48'd264);
+            end
+            for (int r = 0; r < 3; r++) begin
+                for (int n = 0; n < 8; n++) void'(push_read(trained[n] + 48'(64 * r), 7));
+            end
+            for (int n = 0; n < 8; n++) wait_requested(trained[n] + 48'd263, 1000);
+            for (int n = 0; n < 8; n++) begin
+                void'(push_read(trained[n] + 48'd192, 7, EXPECT_LATE));
+                void'(push_read(trained[n] + 48'd256, 7, EXPECT_LATE));
+            end
+            while (host_queue.size() != 0) @(posedge clk);
+            wait_cycles(40);
+            holds_released = 1;
+            wait_commands();
+
+            // ranks from a queue with entry 0 taken
+            wait_quiet();
+            for (int n = 0; n < 8; n++) begin
+                offset = trained[n] + 48'h8_0000;
+                hold_range(offset + 48'd192, offset + 48'd264);
+            end
+            for (int r = 0; r < 3; r++) begin
+                for (int n = 0; n < 8; n++) void'(push_read(trained[n] + 48'h8_0000 + 48'(64 * r), 7));
+            end
+            for (int n = 0; n < 8; n++) wait_requested(trained[n] + 48'h8_0000 + 48'd263, 1000);
+            for (int n = 0; n < 8; n++) begin
+                offset = trained[n] + 48'h8_0000;
+                void'(push_read(offset + 48'd192, 0, EXPECT_LATE));
+                void'(push_read(offset + 48'd198, 1, EXPECT_LATE));
+                void'(push_read(offset + 48'd257, 6, EXPECT_LATE));
+            end
+            while (host_queue.size() != 0) @(posedge clk);
+            wait_cycles(40);
+            holds_released = 1;
+            wait_commands(4000);
+            finish_run(0);
+        endtask
+
+        // Every slot of slices 0 and 1 is filled, and eight slots of each in
+        // turn hold reads queued behind a stalled hd_ while a new stream in
+        // the slice takes victims, which must pass over those slots. Two
+        // slices keep the run short, as hd_ takes every queued sector. The
+        // bypass read keeps its credit until its last beat, so eight slots a
+        // round leave the eight credits that the new stream's reads need.
+        // Read-ahead is off while the reads go in, so that no insert takes
+        // the slot of a read between its prediction and its lookup.
+        task automatic busy_slots_against_victims();
+            logic [47:0] filling [2];
+            logic [47:0] taking;
+            int unsigned requested;
+            int          still;
+            int          slot;
+
+            start_run(0);
+            reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd0, 8'(SLOTS)});
+            for (int r = 0; r < 3; r++) begin
+                for (int n = 0; n < 2; n++) begin
+                    filling[n] = 48'h0000_1680_0000 + 48'(n) * 48'h1_0000 + 48'(8 * n);
+                    void'(push_read(filling[n] + 48'(64 * r), 7));
+                end
+            end
+            wait_request_count(2 * SLOTS, SLOTS * 80);
+            wait_quiet();
+            check_queued = 1;
+            check_duplicates = 1;
+            reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd0, 8'd16});
+
+            for (int g = 0; g < SLOTS / 8; g++) begin
+                // reads on slots 8g to 8g + 7
+                reg_write(REG_CTRL, 32'd0);
+                read_ahead_closed = 1;
+                hd_budget = 0;
+                for (int k = 0; k < 8; k++) begin
+                    slot = 8 * g + k;
+                    for (int n = 0; n < 2; n++) begin
+                        if (slot_state[n][slot] == SLOT_VALID && !slot_stale[n][slot]) begin
+                            void'(push_read(slot_lba[n][slot], 0, EXPECT_PREDICT));
+                        end
+                    end
+                end
+                while (host_queue.size() != 0) @(posedge clk);
+                wait_cycles(20);
+
+                // sixteen inserts a slice
+                read_ahead_closed = 0;
+                reg_write(REG_CTRL, 32'd1);
+                requested = count_requests;
+                for (int r = 0; r < 3; r++) begin
+                    for (int n = 0; n < 2; n++) begin
+                        taking = filling[n] + 48'(g + 1) * 48'h10_0000;
+                        void'(push_read(taking + 48'(64 * r), 7));
+                    end
+                end
+                wait_request_count(requested + 2 * 16, 4000);
+                still = 0;
+                while (still < 100) begin
+                    @(posedge clk);
+                    if (backends_quiet() && links_idle) still++;
+                    else still = 0;
+                end
+
+                hd_budget = -1;
+                wait_commands();
+                wait_quiet();
+            end
+            finish_run(0);
+        endtask
+
         task automatic test_fill_timeout();
             logic [47:0] errored;
             logic [47:0] never;
@@ -1782,6 +1904,9 @@ module bobolink_spf_tb;
             restart_core();
             every_slot_evicted_and_timed_out(48'h0000_1400_0000);
             finish_run(1);
+            restart_core();
+            timeouts_beside_stray_fills(48'h0000_1500_0000);
+            finish_run(0);
         endtask
 
         // A read whose lookup finds a slot pending and whose result cycle
@@ -1925,6 +2050,49 @@ module bobolink_spf_tb;
             if (value != 0) fail($sformatf("TIMEOUT reads %0d before the third tick", value));
             while (cycle < written + 4 * period + 150) @(posedge clk);
             expect_timeouts = 8 * SLOTS;
+        endtask
+
+        // Slots 0 to 62 of every slice wait on fills that never come and
+        // time out at the fourth tick, one a cycle, while every back end
+        // sends one-beat fills for the free slot 63 without pause. Such a
+        // beat ends a fill at the head of the fill buffer, but never the fill
+        // of the slot being timed out, so no time-out may wait for it.
+        task automatic timeouts_beside_stray_fills(logic [47:0] base);
+            logic [47:0] stream [8];
+            int unsigned requested;
+            int          period;
+            longint      written;
+            logic [31:0] value;
+            int          response;
+
+            reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd0, 8'(SLOTS - 1)});
+            for (int n = 0; n < 8; n++) begin
+                stream[n] = base + 48'(n) * 48'h1_0000 + 48'(8 * n);
+                for (int r = 3; r < 3 + SLOTS / 8; r++) begin
+                    for (int j = 0; j < 8; j++) lba_policy[stream[n] + 48'(64 * r + j)] = '{FILL_NEVER, 0};
+                end
+            end
+            requested = count_requests;
+            for (int r = 0; r < 3; r++) begin
+                for (int n = 0; n < 8; n++) void'(push_read(stream[n] + 48'(64 * r), 7));
+            end
+            wait_request_count(requested + 8 * (SLOTS - 1), 8 * SLOTS * 8);
+            wait_quiet(20);
+
+            period = 129;
+            reg_write(REG_TICK, period - 1);
+            written = cycle;
+            while (cycle < written + 3 * period + period / 2) @(posedge clk);
+            for (int n = 0; n < 8; n++) begin
+                for (int i = 0; i < 400; i++) order_stray(n, SLOTS - 1, stream[n], FILL_SHORT_AT, 0);
+            end
+            while (cycle < written + 4 * period + 150) @(posedge clk);
+            ahb_read(REG_TIMEOUT, value, response);
+            if (value != 8 * (SLOTS - 1)) begin
+                fail($sformatf("TIMEOUT reads %0d beside the stray fills, expected %0d", value, 8 * (SLOTS - 1)));
+            end
+            wait_quiet();
+            expect_timeouts = 8 * (SLOTS - 1);
         endtask
 
         task automatic test_streams33();
@@ -2152,6 +2320,37 @@ module bobolink_spf_tb;
 
             expect_late = 0;
             expect_evictions_exact = 1;
+            finish_run(0);
+        endtask
+
+        // With read-ahead off, each command of a confirmed stream finds the
+        // position at its own start and moves it one stride on. Once
+        // read-ahead is on, the inserts are those of the command after the
+        // last one, and none is of a command already read. The commands are
+        // spaced, so that each compares the position it reads.
+        task automatic position_follows_commands();
+            logic [47:0] base;
+
+            start_run(0);
+            reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd1, 8'd8});
+            reg_write(REG_CTRL, 32'd0);
+            read_ahead_closed = 1;
+            base = 48'h0000_1800_0000;
+            for (int i = 0; i < 8; i++) begin
+                void'(push_read(base + 48'(8 * i), 7));
+                wait_cycles(12);
+            end
+            wait_quiet();
+
+            read_ahead_closed = 0;
+            reg_write(REG_CTRL, 32'd1);
+            wait_requested(base + 48'd71, 400);
+            wait_quiet();
+            for (int i = 24; i < 64; i++) begin
+                if (mirror_find(base + 48'(i)) >= 0) begin
+                    fail($sformatf("read-ahead of LBA %h, which a command had already read", base + 48'(i)));
+                end
+            end
             finish_run(0);
         endtask
 
@@ -2558,10 +2757,15 @@ module bobolink_spf_tb;
                 runs.test_queued_reads(0);
                 runs.test_queued_reads(1);
                 runs.test_queued_reads(2);
+                runs.upper_entries_by_rank();
+                runs.busy_slots_against_victims();
             end
             "fill_timeout": runs.test_fill_timeout();
             "streams33":    runs.test_streams33();
-            "edges":        runs.test_edges();
+            "edges": begin
+                runs.test_edges();
+                runs.position_follows_commands();
+            end
             "collisions":   runs.test_collisions();
             "reset_core":   runs.test_reset_core();
             "reset_fabric": runs.test_reset_fabric();
