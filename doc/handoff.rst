@@ -9,8 +9,8 @@ Bobolink-SPF hand-off tables
 Bobolink-SPF is handed to chip integration as one routed top level with
 eight placements of one hardened slice. These tables give the slice's port
 budgets, the top-side slack at each placement's pins and the clock that
-each placement sees. They come from the first full pass of commit 4088570
-(runs/first_pass.rst), and are a first version: the top is not signed off,
+each placement sees. They come from run ``top_pads`` of commit 5331fff
+(runs/top_signoff.rst), and are a first version: the top is not signed off,
 and the figures will move with the next layout.
 
 1 Views
@@ -74,28 +74,30 @@ placement are listed in the following table (ps, pin group in brackets).
 =========  ================  ================  ================  ================
 Instance   Setup in, SS      Setup out, SS     Hold in, FF       Hold out, SS
 =========  ================  ================  ================  ================
-u_slice0   82.3 (fl\_)       69.8 (ra\_)       14.4 (fl\_)       12.7 (fl\_)
-u_slice1   82.9 (fl\_)       69.3 (ra\_)       15.2 (fl\_)       10.3 (fl\_)
-u_slice2   50.2 (fl\_)       69.4 (ra\_)       7.2 (fl\_)        10.3 (fl\_)
-u_slice3   39.4 (fl\_)       59.4 (dt\_)       5.5 (fl\_)        13.4 (fl\_)
-u_slice4   47.0 (fl\_)       92.4 (dt\_)       0.9 (fl\_)        -13.0 (fl\_)
-u_slice5   32.5 (fl\_)       79.7 (dt\_)       -24.1 (fl\_)      -3.3 (fl\_)
-u_slice6   34.5 (fl\_)       88.1 (ev\_)       -19.2 (fl\_)      -6.5 (fl\_)
-u_slice7   -24.2 (fl\_)      37.7 (ra\_)       50.1 (lk\_)       19.6 (dt\_)
+u_slice0   46.1 (fl\_)       63.4 (ra\_)       29.3 (fl\_)       19.7 (fl\_)
+u_slice1   41.3 (fl\_)       60.1 (ra\_)       28.7 (fl\_)       22.3 (fl\_)
+u_slice2   16.7 (lk\_)       34.1 (dt\_)       28.3 (fl\_)       13.1 (fl\_)
+u_slice3   -7.3 (fl\_)       8.7 (dt\_)        24.9 (fl\_)       6.6 (fl\_)
+u_slice4   47.2 (fl\_)       69.0 (ra\_)       29.1 (fl\_)       18.1 (fl\_)
+u_slice5   -7.9 (fl\_)       74.2 (dt\_)       15.4 (fl\_)       13.7 (fl\_)
+u_slice6   -1.2 (fl\_)       56.7 (ra\_)       6.9 (fl\_)        31.0 (fl\_)
+u_slice7   -0.6 (fl\_)       35.9 (ra\_)       42.0 (fl\_)       24.6 (dt\_)
 =========  ================  ================  ================  ================
 
-``u_slice7``'s fill inputs come from ``be7_`` pins on the bottom edge and
-cross ``u_slice6`` on M7, where no repeater can stand, so the 100 ps of
-route in the slice's 525 ps is not enough there. The fill inputs and credit
-outputs of ``u_slice4`` to ``u_slice6`` run straight down to their pins on
-the bottom edge, and miss hold against a minimum delay of 0. The full
-report, every pin group at SS and FF, is
+Every fill input of the slices now passes a ``BUFx12f`` at its back-end
+port, and 396 of them one more ``BUFx2`` in front of the slice pin for hold
+(runs/top_signoff.rst, section 4). With that buffer the fill inputs of
+``u_slice3`` and ``u_slice5`` to ``u_slice7`` miss the budget at SS by up
+to 7.9 ps on the router's extraction, and ``u_slice3``'s link inputs by
+4.2 ps. ``u_slice7``'s fill inputs, which cross ``u_slice6`` on M7, miss by
+0.6 ps. The
+full report, every pin group at SS and FF, is
 ``build/handoff/reports/slice_ports_ss.rpt`` and ``_ff.rpt``.
 
 4 Clock at each placement
 =========================
 
-The flat clock, ``make check-flat-clock`` on the router's extraction of
+The flat clock, ``make check-flat-clock`` on the sign-off extraction of
 both routed levels, gives each placement's clock in the following table
 (late rising arrival from the ``clk`` pin, ps, 5% derate). The pin column is
 the arrival at the first cells of the slice's own tree, and the SRAM columns
@@ -104,29 +106,30 @@ give the range over the eight SRAM clock pins.
 =========  =======  =======  =======  =======  =============  =======  =======  =============
 Instance   Pin SS   Mean SS  Min SS   Max SS   SRAMs SS       Pin FF   Mean FF  SRAMs FF
 =========  =======  =======  =======  =======  =============  =======  =======  =============
-top        n/a      546.3    529.2    669.1    n/a            n/a      319.0    n/a
-u_slice0   273.8    531.1    518.6    550.0    536.6-543.1    160.4    315.9    317.6-325.9
-u_slice1   273.0    530.3    517.9    549.3    535.9-542.3    159.7    315.3    316.9-325.2
-u_slice2   271.5    529.0    516.5    547.9    534.5-540.9    170.7    326.3    328.0-336.3
-u_slice3   272.2    529.6    517.2    548.6    535.1-541.6    174.9    330.5    332.1-340.4
-u_slice4   269.3    526.7    514.3    545.7    532.2-538.7    165.0    320.6    322.2-330.5
-u_slice5   277.6    535.9    523.5    554.9    541.5-547.9    189.6    345.7    347.3-355.6
-u_slice6   273.1    531.2    518.8    550.2    536.7-543.2    184.9    340.9    342.5-350.8
-u_slice7   270.3    527.6    515.2    546.6    533.2-539.6    170.8    326.4    328.0-336.3
+top        n/a      538.1    524.1    612.0    n/a            n/a      318.1    n/a
+u_slice0   272.2    529.3    517.6    550.0    533.9-540.8    160.2    316.6    317.4-328.0
+u_slice1   276.2    533.4    521.7    554.0    537.9-544.8    163.0    319.5    320.2-330.8
+u_slice2   277.1    534.6    522.9    555.3    539.2-546.1    175.6    332.3    333.0-343.6
+u_slice3   274.8    532.2    520.5    552.9    536.8-543.7    183.2    339.8    340.5-351.2
+u_slice4   274.3    531.7    520.0    552.3    536.2-543.1    170.4    326.9    327.6-338.3
+u_slice5   265.0    523.1    511.4    543.8    527.7-534.6    185.6    342.6    343.3-353.9
+u_slice6   281.6    539.6    527.9    560.3    544.2-551.1    193.5    350.4    351.1-361.7
+u_slice7   270.2    527.5    515.8    548.2    532.0-539.0    174.8    331.3    332.0-342.6
 =========  =======  =======  =======  =======  =============  =======  =======  =============
 
-At SS every slice register and SRAM lies between 514.3 and 554.9 ps. The
-top's registers reach 669.1 ps, so the flat insertion misses 650 ps and the
-skew of the core domain is 154.9 ps against 120 ps. The latest top register
-is a data register of the link stage of ``u_slice5``, behind that stage's
-clock gate. At FF the insertion is 429.8 ps and the skew 124.6 ps.
+At SS every slice register and SRAM lies between 511.4 and 560.3 ps, and
+the top's registers between 524.1 and 612.0 ps. The flat insertion is
+612.0 ps against 650 ps, and the skew of the core domain 100.6 ps against
+120 ps. At FF the insertion is 388.8 ps and the skew 83.8 ps.
 
 5 Hold at each placement
 ========================
 
 Hold inside each slice is met at every corner in the slice's own sign-off
 run (+9.1 ps worst). At the top, the hold of the paths into and out of each
-placement is given in section 3. Flat hold across both levels misses by
-21.0 ps at FF on the back-end fill inputs of the bottom slices, and hold
-buffers take 5.1% of the slice's cell area, 4.2% of the top's and 4.9% of
-the flat whole, against the limit of 7%.
+placement is given in section 3. Flat hold across both levels, on the
+sign-off extraction, is +16.7 ps at SS and misses by 0.7 ps at FF on one
+scan path between two link-stage registers of ``g_link[6]``; the worst
+path across a slice boundary holds. Hold buffers take 5.1% of the slice's
+cell area, 4.4% of the top's and 4.9% of the flat whole, against the limit
+of 7%.

@@ -135,8 +135,12 @@ Ports                                        Input      Output
 ===========================================  =========  ==========
 
 The back-end ports get the top's 425 ps and 100 ps for the route from the
-top pin to the slice pin, which covers ``be7`` crossing ``u_slice6`` on M7
-without a repeater. In shift mode every slice port has 3.0 ns.
+top pin to the slice pin. Every back-end input is buffered at its port by a
+``BUFx12f``, and every back-end output by a buffer at its slice pin or at
+its port. ``be7``'s fill inputs cross ``u_slice6`` on M7 without a
+repeater, and the 100 ps is not yet enough there: the top's whole sign-off
+run misses them by up to 18.4 ps at SS (Bobolink-SPF hand-off tables,
+section 3). In shift mode every slice port has 3.0 ns.
 
 3.3 Resets and the register crossing
 ------------------------------------
@@ -218,8 +222,9 @@ Ports                                   Clock      Chains
 
 The tester holds ``scan_en`` at 1 for the whole shift, at up to 100 MHz on
 both clocks, and at 0 in functional mode. The four flops of the two reset
-synchronizers are not scanned. A shift simulation through every chain is not
-built yet.
+synchronizers are not scanned, nor are the eight reset stages of the slice
+links. ``make scan`` shifts a pattern through every chain of both routed
+netlists, without delays; no capture pattern has been simulated.
 
 7 Registers
 ===========

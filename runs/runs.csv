@@ -24,3 +24,11 @@ slice_lvt,spf_slice,6_final,0.018,0.000,0.009,n/a,0,29497,runs/first_pass.rst
 top_lvt,bobolink_spf,3_place,-0.019,-0.056,-0.007,n/a,not routed,494681,runs/first_pass.rst
 top_lvt,bobolink_spf,4_clock,-0.080,-7.269,-0.005,n/a,not routed,494681,runs/first_pass.rst
 top_lvt,bobolink_spf,6_final,-0.018,-0.354,-0.027,n/a,0,494681,runs/first_pass.rst
+top_ports,bobolink_spf,3_place,-0.349,-0.485,-0.004,n/a,not routed,494681,runs/top_signoff.rst
+top_ports,bobolink_spf,4_clock,-0.076,-6.944,0.008,n/a,not routed,494681,runs/top_signoff.rst
+top_ports,bobolink_spf,5_groute,-0.089,-1.431,-0.040,83,not routed,494681,runs/top_signoff.rst
+top_ports,bobolink_spf,6_final,-0.017,-0.552,-0.005,n/a,1,494681,runs/top_signoff.rst
+top_pads,bobolink_spf,3_place,-0.352,-0.513,-0.004,n/a,not routed,494681,runs/top_signoff.rst
+top_pads,bobolink_spf,4_clock,-0.068,-5.122,0.004,n/a,not routed,494681,runs/top_signoff.rst
+top_pads,bobolink_spf,5_groute,-0.067,-2.958,-0.043,81,not routed,494681,runs/top_signoff.rst
+top_pads,bobolink_spf,6_final,-0.013,-0.219,0.002,n/a,1,494681,runs/top_signoff.rst
