@@ -76,3 +76,8 @@ min = 0.99
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 10
+
+# Outline: the L's bounding box, 690.336 x 716.580 um, from the slice outline and 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 494700

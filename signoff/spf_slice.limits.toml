@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at 62% utilization: 222.048 x 132.840 um
+[[goal]]
+figure = "die_area_um2"
+max = 29500
