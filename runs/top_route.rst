@@ -274,7 +274,7 @@ pins over. The static drop on ``VDD`` was 0.55%, and ``VSS`` was not reached.
   reset registers against 120 ps (section 2). Both add the slice's mean to its pin, and flat timing across
   both levels was not run.
 * ``equiv`` and ``rtl`` fail on ``u_regs.count_error[21]``, which lies in
-  the synthesized netlist, and eqcheck was not run on the routed netlist.
+  the synthesized netlist, and the equivalence check was not run on the routed netlist.
 * The top's floorplan check fails ``notch_blocked``, because the signal
   layers' obstruction stands 0.2 um back from the notch, which the check
   does not allow.
