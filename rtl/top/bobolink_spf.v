@@ -234,6 +234,11 @@ module bobolink_spf (
     wire [7:0]    slice_ev_fill_error;
     wire [7:0]    slice_ev_timeout;
     wire [7:0]    slice_rst_n;
+    wire [7:0]    slice_fl_valid;
+    wire [47:0]   slice_fl_slot;
+    wire [1023:0] slice_fl_data;
+    wire [7:0]    slice_fl_last;
+    wire [7:0]    slice_fl_error;
 
     // ------------------------------------------------------------------------
     // Intake and issue
@@ -537,6 +542,45 @@ module bobolink_spf (
     endgenerate
 
     // ------------------------------------------------------------------------
+    // Fill stages
+    // ------------------------------------------------------------------------
+
+    // Every back end gets the stage, so that the eight fill links keep one
+    // latency and the slices one budget. The valid is cleared by the core
+    // reset, which is asserted with the slice's own and released two edges
+    // before it, so the stage never drops a beat that a running slice would
+    // count.
+    wire [7:0]    be_fl_valid = {be7_fl_valid, be6_fl_valid, be5_fl_valid, be4_fl_valid,
+                                 be3_fl_valid, be2_fl_valid, be1_fl_valid, be0_fl_valid};
+    wire [47:0]   be_fl_slot  = {be7_fl_slot, be6_fl_slot, be5_fl_slot, be4_fl_slot,
+                                 be3_fl_slot, be2_fl_slot, be1_fl_slot, be0_fl_slot};
+    wire [1023:0] be_fl_data  = {be7_fl_data, be6_fl_data, be5_fl_data, be4_fl_data,
+                                 be3_fl_data, be2_fl_data, be1_fl_data, be0_fl_data};
+    wire [7:0]    be_fl_last  = {be7_fl_last, be6_fl_last, be5_fl_last, be4_fl_last,
+                                 be3_fl_last, be2_fl_last, be1_fl_last, be0_fl_last};
+    wire [7:0]    be_fl_error = {be7_fl_error, be6_fl_error, be5_fl_error, be4_fl_error,
+                                 be3_fl_error, be2_fl_error, be1_fl_error, be0_fl_error};
+
+    generate
+        for (s = 0; s < 8; s = s + 1) begin : g_fill
+            spf_fill_stage u_fill (
+                .clk            (clk),
+                .reset          (core_reset),
+                .be_fl_valid    (be_fl_valid[s]),
+                .be_fl_slot     (be_fl_slot[s*6 +: 6]),
+                .be_fl_data     (be_fl_data[s*128 +: 128]),
+                .be_fl_last     (be_fl_last[s]),
+                .be_fl_error    (be_fl_error[s]),
+                .slice_fl_valid (slice_fl_valid[s]),
+                .slice_fl_slot  (slice_fl_slot[s*6 +: 6]),
+                .slice_fl_data  (slice_fl_data[s*128 +: 128]),
+                .slice_fl_last  (slice_fl_last[s]),
+                .slice_fl_error (slice_fl_error[s])
+            );
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
     // Slices
     // ------------------------------------------------------------------------
 
@@ -577,11 +621,11 @@ module bobolink_spf (
         .ra_ready      (be0_ra_ready),
         .ra_slot       (be0_ra_slot),
         .ra_addr       (be0_ra_addr),
-        .fl_valid      (be0_fl_valid),
-        .fl_slot       (be0_fl_slot),
-        .fl_data       (be0_fl_data),
-        .fl_last       (be0_fl_last),
-        .fl_error      (be0_fl_error),
+        .fl_valid      (slice_fl_valid[0]),
+        .fl_slot       (slice_fl_slot[5:0]),
+        .fl_data       (slice_fl_data[127:0]),
+        .fl_last       (slice_fl_last[0]),
+        .fl_error      (slice_fl_error[0]),
         .fl_credit     (be0_fl_credit),
         .link_up       (be0_link_up)
     );
@@ -623,11 +667,11 @@ module bobolink_spf (
         .ra_ready      (be1_ra_ready),
         .ra_slot       (be1_ra_slot),
         .ra_addr       (be1_ra_addr),
-        .fl_valid      (be1_fl_valid),
-        .fl_slot       (be1_fl_slot),
-        .fl_data       (be1_fl_data),
-        .fl_last       (be1_fl_last),
-        .fl_error      (be1_fl_error),
+        .fl_valid      (slice_fl_valid[1]),
+        .fl_slot       (slice_fl_slot[11:6]),
+        .fl_data       (slice_fl_data[255:128]),
+        .fl_last       (slice_fl_last[1]),
+        .fl_error      (slice_fl_error[1]),
         .fl_credit     (be1_fl_credit),
         .link_up       (be1_link_up)
     );
@@ -669,11 +713,11 @@ module bobolink_spf (
         .ra_ready      (be2_ra_ready),
         .ra_slot       (be2_ra_slot),
         .ra_addr       (be2_ra_addr),
-        .fl_valid      (be2_fl_valid),
-        .fl_slot       (be2_fl_slot),
-        .fl_data       (be2_fl_data),
-        .fl_last       (be2_fl_last),
-        .fl_error      (be2_fl_error),
+        .fl_valid      (slice_fl_valid[2]),
+        .fl_slot       (slice_fl_slot[17:12]),
+        .fl_data       (slice_fl_data[383:256]),
+        .fl_last       (slice_fl_last[2]),
+        .fl_error      (slice_fl_error[2]),
         .fl_credit     (be2_fl_credit),
         .link_up       (be2_link_up)
     );
@@ -715,11 +759,11 @@ module bobolink_spf (
         .ra_ready      (be3_ra_ready),
         .ra_slot       (be3_ra_slot),
         .ra_addr       (be3_ra_addr),
-        .fl_valid      (be3_fl_valid),
-        .fl_slot       (be3_fl_slot),
-        .fl_data       (be3_fl_data),
-        .fl_last       (be3_fl_last),
-        .fl_error      (be3_fl_error),
+        .fl_valid      (slice_fl_valid[3]),
+        .fl_slot       (slice_fl_slot[23:18]),
+        .fl_data       (slice_fl_data[511:384]),
+        .fl_last       (slice_fl_last[3]),
+        .fl_error      (slice_fl_error[3]),
         .fl_credit     (be3_fl_credit),
         .link_up       (be3_link_up)
     );
@@ -761,11 +805,11 @@ module bobolink_spf (
         .ra_ready      (be4_ra_ready),
         .ra_slot       (be4_ra_slot),
         .ra_addr       (be4_ra_addr),
-        .fl_valid      (be4_fl_valid),
-        .fl_slot       (be4_fl_slot),
-        .fl_data       (be4_fl_data),
-        .fl_last       (be4_fl_last),
-        .fl_error      (be4_fl_error),
+        .fl_valid      (slice_fl_valid[4]),
+        .fl_slot       (slice_fl_slot[29:24]),
+        .fl_data       (slice_fl_data[639:512]),
+        .fl_last       (slice_fl_last[4]),
+        .fl_error      (slice_fl_error[4]),
         .fl_credit     (be4_fl_credit),
         .link_up       (be4_link_up)
     );
@@ -807,11 +851,11 @@ module bobolink_spf (
         .ra_ready      (be5_ra_ready),
         .ra_slot       (be5_ra_slot),
         .ra_addr       (be5_ra_addr),
-        .fl_valid      (be5_fl_valid),
-        .fl_slot       (be5_fl_slot),
-        .fl_data       (be5_fl_data),
-        .fl_last       (be5_fl_last),
-        .fl_error      (be5_fl_error),
+        .fl_valid      (slice_fl_valid[5]),
+        .fl_slot       (slice_fl_slot[35:30]),
+        .fl_data       (slice_fl_data[767:640]),
+        .fl_last       (slice_fl_last[5]),
+        .fl_error      (slice_fl_error[5]),
         .fl_credit     (be5_fl_credit),
         .link_up       (be5_link_up)
     );
@@ -853,11 +897,11 @@ module bobolink_spf (
         .ra_ready      (be6_ra_ready),
         .ra_slot       (be6_ra_slot),
         .ra_addr       (be6_ra_addr),
-        .fl_valid      (be6_fl_valid),
-        .fl_slot       (be6_fl_slot),
-        .fl_data       (be6_fl_data),
-        .fl_last       (be6_fl_last),
-        .fl_error      (be6_fl_error),
+        .fl_valid      (slice_fl_valid[6]),
+        .fl_slot       (slice_fl_slot[41:36]),
+        .fl_data       (slice_fl_data[895:768]),
+        .fl_last       (slice_fl_last[6]),
+        .fl_error      (slice_fl_error[6]),
         .fl_credit     (be6_fl_credit),
         .link_up       (be6_link_up)
     );
@@ -899,11 +943,11 @@ module bobolink_spf (
         .ra_ready      (be7_ra_ready),
         .ra_slot       (be7_ra_slot),
         .ra_addr       (be7_ra_addr),
-        .fl_valid      (be7_fl_valid),
-        .fl_slot       (be7_fl_slot),
-        .fl_data       (be7_fl_data),
-        .fl_last       (be7_fl_last),
-        .fl_error      (be7_fl_error),
+        .fl_valid      (slice_fl_valid[7]),
+        .fl_slot       (slice_fl_slot[47:42]),
+        .fl_data       (slice_fl_data[1023:896]),
+        .fl_last       (slice_fl_last[7]),
+        .fl_error      (slice_fl_error[7]),
         .fl_credit     (be7_fl_credit),
         .link_up       (be7_link_up)
     );
