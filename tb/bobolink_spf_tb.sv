@@ -16,6 +16,9 @@ module bobolink_spf_tb;
     localparam byte EXPECT_LATE    = 3;
     localparam byte EXPECT_PREDICT = 4;
 
+    // edges from a fill beat sent on an idle link to the one that counts its credit
+    localparam int FILL_CREDIT_LOOP = 6;
+
     localparam int RESPONSE_OKAY    = 0;
     localparam int RESPONSE_ERROR   = 1;
     localparam int RESPONSE_ABORTED = 2;
@@ -296,6 +299,62 @@ module bobolink_spf_tb;
     // Read from the sequences' class through one module net, which the
     // simulator then scopes in every build of the design.
     wire links_idle = (ra_valid == 8'h00) && (fl_valid == 8'h00);
+
+    // ========================================================================
+    // Fill stages
+    // ========================================================================
+
+    // the bench's own copy of the core reset synchronizer
+    logic core_sync1;
+    logic core_sync2;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            core_sync1 <= 1'b0;
+            core_sync2 <= 1'b0;
+        end else begin
+            core_sync1 <= 1'b1;
+            core_sync2 <= core_sync1;
+        end
+    end
+
+    // valid, slot, data, last and error at each slice's fill pins
+    wire [136:0] slice_fill [8];
+
+    assign slice_fill[0] = {dut.u_slice0.fl_valid, dut.u_slice0.fl_slot, dut.u_slice0.fl_data,
+                            dut.u_slice0.fl_last, dut.u_slice0.fl_error};
+    assign slice_fill[1] = {dut.u_slice1.fl_valid, dut.u_slice1.fl_slot, dut.u_slice1.fl_data,
+                            dut.u_slice1.fl_last, dut.u_slice1.fl_error};
+    assign slice_fill[2] = {dut.u_slice2.fl_valid, dut.u_slice2.fl_slot, dut.u_slice2.fl_data,
+                            dut.u_slice2.fl_last, dut.u_slice2.fl_error};
+    assign slice_fill[3] = {dut.u_slice3.fl_valid, dut.u_slice3.fl_slot, dut.u_slice3.fl_data,
+                            dut.u_slice3.fl_last, dut.u_slice3.fl_error};
+    assign slice_fill[4] = {dut.u_slice4.fl_valid, dut.u_slice4.fl_slot, dut.u_slice4.fl_data,
+                            dut.u_slice4.fl_last, dut.u_slice4.fl_error};
+    assign slice_fill[5] = {dut.u_slice5.fl_valid, dut.u_slice5.fl_slot, dut.u_slice5.fl_data,
+                            dut.u_slice5.fl_last, dut.u_slice5.fl_error};
+    assign slice_fill[6] = {dut.u_slice6.fl_valid, dut.u_slice6.fl_slot, dut.u_slice6.fl_data,
+                            dut.u_slice6.fl_last, dut.u_slice6.fl_error};
+    assign slice_fill[7] = {dut.u_slice7.fl_valid, dut.u_slice7.fl_slot, dut.u_slice7.fl_data,
+                            dut.u_slice7.fl_last, dut.u_slice7.fl_error};
+
+    // A beat taken at a back-end port outside the core reset reaches its
+    // slice's pins exactly one edge later, and no other beat does.
+    logic [136:0] fill_taken [8];
+
+    always @(posedge clk) begin
+        for (int n = 0; n < 8; n++) begin
+            if (checks_on) begin
+                if (slice_fill[n][136] !== fill_taken[n][136]) begin
+                    fail($sformatf("slice %0d: fl_valid %b at its pins, expected %b one edge after the port",
+                                   n, slice_fill[n][136], fill_taken[n][136]));
+                end else if (fill_taken[n][136] && slice_fill[n][135:0] !== fill_taken[n][135:0]) begin
+                    fail($sformatf("slice %0d: fill beat at its pins differs from the one taken at the port", n));
+                end
+            end
+            fill_taken[n] = {fl_valid[n] && core_sync2, fl_slot[n], fl_data[n], fl_last[n], fl_error[n]};
+        end
+    end
 
     // read-ahead requests against the stream model
     spf_stream_table model;
@@ -1281,6 +1340,7 @@ module bobolink_spf_tb;
             expect_late = -1;
             expect_timeouts = -1;
             expect_evictions_exact = 0;
+            fill_timing_clear();
             hd_ready_percent = 100;
             mf_ready_percent = 100;
             hd_budget = -1;
@@ -1436,6 +1496,63 @@ module bobolink_spf_tb;
             reg_write(REG_CTRL, 32'd1);
         endtask
 
+        // Eight sectors of stray fills at every back end at once. No slot is
+        // pending, so each beat leaves the fill buffer in the cycle in which
+        // it reaches the head, and the credit loop alone sets the rate.
+        function automatic void order_long_fills(logic [47:0] base);
+            for (int n = 0; n < 8; n++) begin
+                for (int k = 0; k < 8; k++) order_stray(n, k, base + 48'(64 * n + k));
+            end
+        endfunction
+
+        task automatic long_fills(bit report);
+            longint beats [8];
+            real    rate;
+            real    slowest;
+            int     longest;
+
+            fill_timing_clear();
+            for (int n = 0; n < 8; n++) beats[n] = fill_beats[n];
+            order_long_fills(48'h0000_0B00_0000);
+            wait_quiet(50);
+            slowest = 1.0;
+            longest = 0;
+            for (int n = 0; n < 8; n++) begin
+                beats[n] = fill_beats[n] - beats[n];
+                if (beats[n] != 256 || fill_first_cycle[n] < 0) begin
+                    fail($sformatf("back end %0d sent %0d beats of its long fills, expected 256", n, beats[n]));
+                    continue;
+                end
+                rate = real'(beats[n]) / real'(fill_last_cycle[n] - fill_first_cycle[n] + 1);
+                if (rate < slowest) slowest = rate;
+                if (credit_loop[n] > longest) longest = credit_loop[n];
+                if (credit_waits[n] != 0 || rate < 1.0) begin
+                    fail($sformatf("back end %0d: long fills at %0.4f beats a cycle, %0d cycles waiting for a credit",
+                                   n, rate, credit_waits[n]));
+                end
+                if (credit_loop[n] != FILL_CREDIT_LOOP) begin
+                    fail($sformatf("back end %0d: credit counted %0d cycles after its beat on an idle link, expected %0d",
+                                   n, credit_loop[n], FILL_CREDIT_LOOP));
+                end
+            end
+            if (report) begin
+                $display("FIGURE fill_beats_per_cycle %0.4f", slowest);
+                $display("FIGURE fill_credit_loop_cycles %0d", longest);
+            end
+        endtask
+
+        // A core reset in the middle of long fills leaves beats in the fill
+        // stages and buffers. Each link must still come back with exactly
+        // eight credits, which the back ends check, and run as before.
+        task automatic reset_in_long_fills();
+            order_long_fills(48'h0000_0C00_0000);
+            wait_cycles(40);
+            if (fl_valid !== 8'hFF) fail($sformatf("fl_valid %b before the core reset, expected every back end filling",
+                                                   fl_valid));
+            restart_core(0);
+            long_fills(0);
+        endtask
+
         function automatic real phase_rate(int phase);
             if (hd_phase_first[phase] < 0) return 0.0;
             return real'(hd_phase_beats[phase]) / real'(hd_phase_last[phase] - hd_phase_first[phase] + 1);
@@ -1456,6 +1573,7 @@ module bobolink_spf_tb;
             real         rate;
 
             start_run(0);
+            long_fills(1);
             reg_write(REG_WINDOW, 32'h0830_0430);
             check_victim_order = 1;
             expect_evictions_exact = 1;
@@ -2476,6 +2594,7 @@ module bobolink_spf_tb;
             int          response;
 
             start_run(0);
+            reset_in_long_fills();
             random_backends(80, 70, 10);
             hd_ready_percent = 85;
             mf_ready_percent = 85;

@@ -48,6 +48,8 @@ module spf_backend #(
     bit     link_seen;
     longint link_rise;
     bit     link_checked;
+    bit     loop_open;
+    longint loop_start;
 
     initial begin
         ra_ready = 1'b0;
@@ -62,6 +64,7 @@ module spf_backend #(
         waiting = 0;
         link_seen = 0;
         link_checked = 1;
+        loop_open = 0;
     end
 
     // ------------------------------------------------------------------------
@@ -173,6 +176,7 @@ module spf_backend #(
             credit_pulses = 0;
             waiting = 0;
             link_seen = 0;
+            loop_open = 0;
         end else begin
             if (!link_seen) begin
                 link_seen = 1;
@@ -181,6 +185,10 @@ module spf_backend #(
             end
 
             if (fl_credit) begin
+                if (loop_open) begin
+                    credit_loop[INDEX] = int'(cycle - loop_start);
+                    loop_open = 0;
+                end
                 credits++;
                 credit_pulses++;
                 if (checks_on && credits > 8) begin
@@ -241,6 +249,7 @@ module spf_backend #(
                 end
             end
 
+            if (filling && credits == 0) credit_waits[INDEX]++;
             if (filling && credits > 0 && int'($urandom_range(99)) >= gap_percent[INDEX]) begin
                 last_beat = 31;
                 if (current.kind == FILL_ERROR_AT || current.kind == FILL_SHORT_AT) last_beat = current.value;
@@ -249,9 +258,17 @@ module spf_backend #(
                 fl_data <= sector_pattern(current.lba, beat);
                 fl_last <= (beat == last_beat);
                 fl_error <= (beat == last_beat) && current.kind == FILL_ERROR_AT;
+                // With all eight credits held nothing is in flight, so the
+                // next credit counted is this beat's own.
+                if (credits == 8 && !loop_open) begin
+                    loop_open = 1;
+                    loop_start = cycle;
+                end
                 credits--;
                 fill_beats[INDEX]++;
                 last_fill_cycle = cycle;
+                if (fill_first_cycle[INDEX] < 0) fill_first_cycle[INDEX] = cycle;
+                fill_last_cycle[INDEX] = cycle;
                 if (beat == last_beat) begin
                     filling = 0;
                     if (!current.stray && slot_state[INDEX][current.slot] == SLOT_PENDING &&

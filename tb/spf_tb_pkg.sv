@@ -92,6 +92,23 @@ package spf_tb_pkg;
     // fill beats sent since the link came up, which sets each fill buffer's write pointer
     longint fill_beats      [BACKENDS];
 
+    // Fill link timing since the last clear: the first and last beat, the
+    // cycles in which a fill waited for a credit, and the credit loop, from a
+    // beat sent with all eight credits held to the edge that counts its credit
+    longint fill_first_cycle [BACKENDS];
+    longint fill_last_cycle  [BACKENDS];
+    longint credit_waits     [BACKENDS];
+    int     credit_loop      [BACKENDS];
+
+    function automatic void fill_timing_clear();
+        for (int n = 0; n < BACKENDS; n++) begin
+            fill_first_cycle[n] = -1;
+            fill_last_cycle[n] = -1;
+            credit_waits[n] = 0;
+            credit_loop[n] = -1;
+        end
+    endfunction
+
     // sectors in [hold_low, hold_high) are held until released
     logic [47:0] hold_low[$];
     logic [47:0] hold_high[$];
