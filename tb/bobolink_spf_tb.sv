@@ -300,62 +300,6 @@ module bobolink_spf_tb;
     // simulator then scopes in every build of the design.
     wire links_idle = (ra_valid == 8'h00) && (fl_valid == 8'h00);
 
-    // ========================================================================
-    // Fill stages
-    // ========================================================================
-
-    // the bench's own copy of the core reset synchronizer
-    logic core_sync1;
-    logic core_sync2;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            core_sync1 <= 1'b0;
-            core_sync2 <= 1'b0;
-        end else begin
-            core_sync1 <= 1'b1;
-            core_sync2 <= core_sync1;
-        end
-    end
-
-    // valid, slot, data, last and error at each slice's fill pins
-    wire [136:0] slice_fill [8];
-
-    assign slice_fill[0] = {dut.u_slice0.fl_valid, dut.u_slice0.fl_slot, dut.u_slice0.fl_data,
-                            dut.u_slice0.fl_last, dut.u_slice0.fl_error};
-    assign slice_fill[1] = {dut.u_slice1.fl_valid, dut.u_slice1.fl_slot, dut.u_slice1.fl_data,
-                            dut.u_slice1.fl_last, dut.u_slice1.fl_error};
-    assign slice_fill[2] = {dut.u_slice2.fl_valid, dut.u_slice2.fl_slot, dut.u_slice2.fl_data,
-                            dut.u_slice2.fl_last, dut.u_slice2.fl_error};
-    assign slice_fill[3] = {dut.u_slice3.fl_valid, dut.u_slice3.fl_slot, dut.u_slice3.fl_data,
-                            dut.u_slice3.fl_last, dut.u_slice3.fl_error};
-    assign slice_fill[4] = {dut.u_slice4.fl_valid, dut.u_slice4.fl_slot, dut.u_slice4.fl_data,
-                            dut.u_slice4.fl_last, dut.u_slice4.fl_error};
-    assign slice_fill[5] = {dut.u_slice5.fl_valid, dut.u_slice5.fl_slot, dut.u_slice5.fl_data,
-                            dut.u_slice5.fl_last, dut.u_slice5.fl_error};
-    assign slice_fill[6] = {dut.u_slice6.fl_valid, dut.u_slice6.fl_slot, dut.u_slice6.fl_data,
-                            dut.u_slice6.fl_last, dut.u_slice6.fl_error};
-    assign slice_fill[7] = {dut.u_slice7.fl_valid, dut.u_slice7.fl_slot, dut.u_slice7.fl_data,
-                            dut.u_slice7.fl_last, dut.u_slice7.fl_error};
-
-    // A beat taken at a back-end port outside the core reset reaches its
-    // slice's pins exactly one edge later, and no other beat does.
-    logic [136:0] fill_taken [8];
-
-    always @(posedge clk) begin
-        for (int n = 0; n < 8; n++) begin
-            if (checks_on) begin
-                if (slice_fill[n][136] !== fill_taken[n][136]) begin
-                    fail($sformatf("slice %0d: fl_valid %b at its pins, expected %b one edge after the port",
-                                   n, slice_fill[n][136], fill_taken[n][136]));
-                end else if (fill_taken[n][136] && slice_fill[n][135:0] !== fill_taken[n][135:0]) begin
-                    fail($sformatf("slice %0d: fill beat at its pins differs from the one taken at the port", n));
-                end
-            end
-            fill_taken[n] = {fl_valid[n] && core_sync2, fl_slot[n], fl_data[n], fl_last[n], fl_error[n]};
-        end
-    end
-
     // read-ahead requests against the stream model
     spf_stream_table model;
 

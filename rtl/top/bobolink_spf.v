@@ -976,4 +976,26 @@ module bobolink_spf (
         end
     endgenerate
 
+    // ------------------------------------------------------------------------
+    // Fill stage timing
+    // ------------------------------------------------------------------------
+
+    // A beat taken at a back-end port outside the core reset reaches its
+    // slice's fl_ pins at the next edge, and no other beat does. Checked
+    // here in every bench run, because the bench sees only the ports.
+    generate
+        for (s = 0; s < 8; s = s + 1) begin : g_fill_check
+            a_fill_passed: assert property (
+                @(posedge clk) $past(be_fl_valid[s] & core_rst_n) |->
+                    slice_fl_valid[s] &&
+                    {slice_fl_slot[s*6 +: 6], slice_fl_data[s*128 +: 128], slice_fl_last[s], slice_fl_error[s]} ==
+                    $past({be_fl_slot[s*6 +: 6], be_fl_data[s*128 +: 128], be_fl_last[s], be_fl_error[s]})
+            ) else $error("slice %0d: a fill beat taken at its port is not at its fl_ pins one edge later", s);
+
+            a_fill_dropped: assert property (
+                @(posedge clk) !$past(be_fl_valid[s] & core_rst_n) |-> !slice_fl_valid[s]
+            ) else $error("slice %0d: fl_valid at its pins without a beat taken at its port one edge before", s);
+        end
+    endgenerate
+
 endmodule
