@@ -70,9 +70,23 @@ and M for minor. Bench runs are those of ``make sim``.
      - The top's 425 ps and a half-period slice budget left no time for
        ``be7`` across ``u_slice6``.
      - S
-     - Slice back-end ports budgeted at 525 ps, the top's 425 ps and 100 ps
-       of route.
-     - Slice constraints and sign-off configuration. ``make
+     - Slice back-end ports budgeted at 525 ps. The fill inputs of every
+       back end pass a register stage at the top (``spf_fill_stage``,
+       ``g_fill[N].u_fill``) placed beside the back-end pins, so the 525 ps
+       is spent on a registered path, the stage's clock-to-output delay and
+       the route. ``ra_*``, ``fl_credit`` and ``link_up`` keep the top's
+       425 ps and 100 ps of route. The fill credit loop grows from five to
+       six cycles, within the eight credits (specification, section 5.1).
+     - Slice constraints and sign-off configuration. Assertions
+       ``a_fill_passed`` and ``a_fill_dropped`` in ``bobolink_spf`` check in
+       every bench run that a beat taken at a port outside the core reset
+       reaches its slice's pins one edge later, and that no other beat does.
+       Bench run ``workload`` sends long fills at every back end
+       and prints ``FIGURE fill_beats_per_cycle`` and
+       ``fill_credit_loop_cycles``, and ``reset_core`` resets the core in
+       the middle of such fills. No layout with the stage has been timed
+       yet, and the last whole sign-off run, ``top_pads_signoff``, made
+       before it, missed ``be7``'s fill inputs by 18.4 ps at SS. ``make
        check-flat-timing`` times the ``be7`` paths flat across both levels
        at SS and FF, on the sign-off extraction (runs/checks.rst).
    * - DR-6

@@ -55,8 +55,10 @@ following table for the functional mode. In shift mode every port has
 Ports                                        Input       Output      Top side
 ===========================================  ==========  ==========  ==================================
 ``lk_*``, ``rs_*``, ``dt_*``, ``ev_*``       425.5 ps    425.5 ps    link stage beside the slice
-``ra_*``, ``fl_*``, ``link_up``              525 ps      525 ps      top port ``beN_`` at 425 ps, and
+``ra_*``, ``fl_credit``, ``link_up``         525 ps      525 ps      top port ``beN_`` at 425 ps, and
                                                                      100 ps of route
+``fl_*`` inputs                              525 ps      n/a         fill stage beside the top port
+                                                                     ``beN_``
 ``scan_in``, ``scan_out``                    425.5 ps    425.5 ps    scan port beside the slice
 ``rst_n``                                    851 ps      n/a         reset stage beside the slice,
                                                                      425.5 ps to reach the pin
@@ -92,7 +94,10 @@ to 7.9 ps on the router's extraction, and ``u_slice3``'s link inputs by
 4.2 ps. ``u_slice7``'s fill inputs, which cross ``u_slice6`` on M7, miss by
 0.6 ps. The
 full report, every pin group at SS and FF, is
-``build/handoff/reports/slice_ports_ss.rpt`` and ``_ff.rpt``.
+``build/handoff/reports/slice_ports_ss.rpt`` and ``_ff.rpt``. These figures
+are of run ``top_pads``, whose top drives the ``fl_`` pins straight from the
+back-end ports. The RTL now registers them in a fill stage beside each
+port, and no layout with the stages has been built yet.
 
 4 Clock at each placement
 =========================

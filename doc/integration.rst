@@ -79,7 +79,7 @@ Pin            Requirement
 Each reset is released through a two-stage synchronizer in its own domain.
 The first command is accepted at the third ``clk`` edge after ``rst_n``
 rises. ``hc_link_up`` rises after the second of those edges and every
-``beN_link_up`` after the fourth. The first AHB-Lite address phase that the
+``beN_link_up`` after the fifth. The first AHB-Lite address phase that the
 slave takes is the one sampled at the third ``hclk`` edge after ``hresetn``
 rises. Before that edge the slave shows ``ahb_hreadyout`` high with OKAY but
 takes no transfer, so the master must not start one earlier. Either reset may
@@ -134,13 +134,18 @@ Ports                                        Input      Output
 ``scan_in``, ``scan_out``                    425.5 ps   425.5 ps
 ===========================================  =========  ==========
 
-The back-end ports get the top's 425 ps and 100 ps for the route from the
-top pin to the slice pin. Every back-end input is buffered at its port by a
-``BUFx12f``, and every back-end output by a buffer at its slice pin or at
-its port. ``be7``'s fill inputs cross ``u_slice6`` on M7 without a
-repeater, and the 100 ps is not yet enough there: the top's whole sign-off
-run misses them by up to 18.4 ps at SS (Bobolink-SPF hand-off tables,
-section 3). In shift mode every slice port has 3.0 ns.
+The back-end ports ``ra_*``, ``fl_credit`` and ``link_up`` get the top's
+425 ps and 100 ps for the route between the top pin and the slice pin. The
+fill inputs ``fl_*`` are registered at the top, in a fill stage beside each
+back end's pins, so their 525 ps covers the stage's clock-to-output delay
+and the route to the slice pin. ``be7``'s route crosses ``u_slice6`` on M7
+without a repeater. In the layout of run ``top_pads`` every back-end input
+is buffered at its port by a ``BUFx12f``, and every back-end output by a
+buffer at its slice pin or at its port. The top's whole sign-off run
+``top_pads_signoff``, made before the fill stages, missed those inputs by up
+to 18.4 ps at SS through 100 ps of route (Bobolink-SPF hand-off tables,
+section 3), and no layout with the stages has been built yet. In shift mode
+every slice port has 3.0 ns.
 
 3.3 Resets and the register crossing
 ------------------------------------
@@ -185,11 +190,12 @@ Instance       Cell        Orientation  Origin (um)          Back-end pins of th
 =============  ==========  ===========  ===================  ======================================
 
 The ``beN_`` ports pass through the top to the pins of ``u_sliceN`` without
-logic. The clock latency that each instance sees at its clock pin and at its
-SRAM clock pins is given per instance in the Bobolink-SPF hand-off tables.
-The routed slice is 1.08 um taller than the one of run ``top_place_64``, so
-the die is now 690.336 x 716.580 um and the origins of the upper rows move
-up accordingly.
+logic, except the fill inputs, which pass the fill stage beside the back
+end's pins. The clock latency that each instance sees at its clock pin and
+at its SRAM clock pins is given per instance in the Bobolink-SPF hand-off
+tables. The routed slice is 1.08 um taller than the one of run
+``top_place_64``, so the die is now 690.336 x 716.580 um and the origins of
+the upper rows move up accordingly.
 
 5 Supply and bumps
 ==================
@@ -258,7 +264,9 @@ naming a slot and a slice-local sector address, and returns each as one fill
 of 32 beats on ``beN_fl_`` that names the same slot. A fill ends with
 ``fl_last``, or early with ``fl_error``. Fill beats are sent only against
 credits, which ``beN_fl_credit`` returns one at a time, and the slice holds
-eight. While ``beN_link_up`` is low the back end drops every outstanding
+eight. A credit comes back six cycles after its beat at the earliest, so a
+back end that reuses each credit at the edge that counts it can send one
+beat a cycle. While ``beN_link_up`` is low the back end drops every outstanding
 request and fill and clears its credits, and it must have finished before
 ``beN_link_up`` rises. The rules are given in the Bobolink-SPF interface
 definition, section 4.

@@ -89,12 +89,16 @@ Port                Dir   Width  Function
 ==================  ====  =====  =================================================
 
 The ``beN_`` ports of back end N pass through the top to the pins of
-``u_sliceN`` without logic. ``scan_in[7*N+6:7*N]`` and ``scan_out[7*N+6:7*N]``
-are the seven chains of ``u_sliceN``, ``scan_in[78:56]`` and ``scan_out[78:56]``
-are the top's 23 chains on ``clk``, and ``scan_in[79]`` and ``scan_out[79]`` the
-top's chain on ``hclk``. The counts keep every chain under 1,200 flops at
-``SLOTS`` = 64: 8,089 slice flops make chains of 1,155 and 1,156, and the top's
-24,025 flops make chains of at most 1,041 (run ``top_place_64``).
+``u_sliceN`` without logic, except the fill inputs ``beN_fl_valid``,
+``beN_fl_slot``, ``beN_fl_data``, ``beN_fl_last`` and ``beN_fl_error``, which
+pass one register stage at the top (section 4.2). ``scan_in[7*N+6:7*N]`` and
+``scan_out[7*N+6:7*N]`` are the seven chains of ``u_sliceN``,
+``scan_in[78:56]`` and ``scan_out[78:56]`` are the top's 23 chains on ``clk``,
+and ``scan_in[79]`` and ``scan_out[79]`` the top's chain on ``hclk``. The
+counts keep every chain under 1,200 flops at ``SLOTS`` = 64: 8,089 slice flops
+make chains of 1,155 and 1,156, and the top's 24,025 flops make chains of at
+most 1,041 (run ``top_place_64``). The fill stages add 1,096 flops to the top,
+which gives chains of at most 1,089, a derived figure.
 
 3 Host command interface
 ========================
@@ -251,7 +255,10 @@ credits returned.
 
 The fill link is credit based. A back end sends a beat only while it holds a
 credit, and each ``beN_fl_credit`` pulse gives it one more. The slice holds
-eight beats of fill buffer.
+eight beats of fill buffer. A beat taken at the ``beN_fl_`` ports is
+registered once at the top and reaches the slice's ``fl_`` pins at the next
+edge. Its credit comes back six cycles after the beat at the earliest
+(section 5), so eight credits keep one beat a cycle.
 
 4.3 Link reset
 --------------
@@ -261,7 +268,9 @@ end must drop every outstanding request, abandon any fill in progress and
 clear its credits, and it must have finished doing so before
 ``beN_link_up`` rises, because a later fill would name a slot of a new
 allocation. After the reset ``beN_link_up`` rises, and the slice then
-returns all eight credits, one pulse per cycle.
+returns all eight credits, one pulse per cycle. A beat that was still in the
+top's register stage or in the slice when the reset began is dropped and
+returns no credit.
 
 4.4 Fill time-out
 -----------------
@@ -304,6 +313,27 @@ The block accepts one command per cycle while the intake queue has room.
 READs of up to 8 sectors that miss keep that rate, because each is one issue
 group and one run. A longer command takes one cycle per issue group. Hits
 leave ``hd_`` at one beat per cycle while ``hd_ready`` is high.
+
+A fill beat and its credit pass the stages in the following table, counted
+from the edge at which the back end sends the beat (edge 0), on a link whose
+fill buffer is empty and whose write waits for no read.
+
+=====  ====================================================================
+Edge   Register stage
+=====  ====================================================================
+0      back end sends the beat on ``beN_fl_``
+1      top fill stage beside the back-end port
+2      slice input register
+3      fill-buffer entry, written to its SRAM or dropped in the next cycle
+4      count of credits owed
+5      ``fl_credit`` register, pulse on ``beN_fl_credit``
+6      credit counted by the back end, which may send with it
+=====  ====================================================================
+
+The credit loop is therefore six cycles. A write that waits for a read of
+its SRAM lengthens it by the cycles it waits. With eight credits a back end
+keeps one beat per cycle as long as such waits add no more than two cycles
+to the loop.
 
 6 AHB-Lite registers
 ====================

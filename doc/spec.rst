@@ -31,6 +31,7 @@ SRAMs a slice                        8       ``SLOTS/8`` of ``fakeram_256x128``
 stream-table entries                 32      5-bit stream number, 2-bit generation
 read-queue entries a slice           16      one per queued or parked sector read
 fill buffer a slice                  8       beats, credit based
+fill stage a back end, at the top    1       register stage on the ``beN_fl_`` inputs
 return buffer a slice, at the top    8       beats, credit based
 intake queue                         4       commands
 miss descriptors                     8       issue groups waiting for their miss runs
@@ -66,7 +67,10 @@ No chain may hold more than 1,200 flops. A slice has 8,089 registers at
 ``SLOTS`` = 64, so seven chains of 1,155 and 1,156 flops are used. The top's
 24,025 registers, of which 85 are on ``hclk``, form 23 chains on ``clk`` of
 1,040 and 1,041 flops and one chain on ``hclk`` (run ``top_place_64``). The 56 slice chains
-pass through the top to its ports, which gives 80 chains in all.
+pass through the top to its ports, which gives 80 chains in all. The fill
+stages of section 5.1 add 1,096 flops on ``clk``, which makes the 23 chains
+1,088 and 1,089 flops long. That figure is derived and has not been stitched
+yet.
 
 2 Slice
 =======
@@ -325,6 +329,36 @@ section 4 see them at the same edge as before. ``rs_credit`` and the ``ev_``
 event leave one edge later, from registers loaded at the end of the result
 cycle.
 
+5.1 Fill link
+-------------
+
+Each back end's fill inputs pass one register stage at the top, the fill
+stage ``g_fill[N].u_fill``, before the slice's own input register. The stage
+stands beside the back-end port, so that the wire to the slice pin starts
+from a register (section 6.2). Every back end has the stage, so the eight
+links have one latency and the one slice netlist keeps one budget. The
+stage's valid is cleared by the core reset, and its slot, data, last and
+error fields load every cycle, as the slice's input register does.
+
+A beat passes the fill stage, the slice input register and a fill-buffer
+entry, and it leaves the buffer in the cycle in which it is at the head,
+unless its write waits for a read of the same SRAM. The pop raises the
+count of credits owed, the credit register sends the pulse at the next edge,
+and the back end counts it at the edge after that and may send again with
+it. The loop is therefore six cycles from the edge that sends a beat to the
+edge that counts its credit, one more than the five of the link without the
+stage. The edges are listed in the Bobolink-SPF interface definition,
+section 5.
+
+Eight credits cover a loop of up to eight cycles. A back end that sends
+one beat a cycle therefore holds two spare credits, and it does not wait
+while fill writes are held back by reads for up to two cycles in all. Every
+beat in the fill stage, the slice input register or the buffer was sent
+against a credit that has not yet come back, so the buffer never holds more
+than its eight beats. Neither the buffer depth nor the credit count needs to
+change. Fills complete, and parked reads on them wake, one cycle later than
+without the stage. The hit latency is unchanged.
+
 6 Floorplan
 ===========
 
@@ -459,6 +493,16 @@ slice scan chains                               beside each slice's scan pins: t
 The top routes signals on M2 to M7 and clock nets on M4 to M7. Over a slice
 it can route only on M7, which is vertical, so horizontal buses use the
 channels and the band. M8 and M9 carry only power.
+
+The fill stage of each back end (section 5.1) is placed beside its
+``beN_`` pins. ``be7_``'s pins lie below ``u_slice6``, and the wire from its
+stage to the ``fl_`` pins of ``u_slice7`` crosses ``u_slice6`` on M7, where
+no repeater can stand. The slice's 525 ps budget of its back-end pins was
+set for an unregistered path, the top's 425 ps port budget and 100 ps of
+route. The fill pins now take it on a registered path, which gives the
+stage's clock-to-output delay and that wire the whole 525 ps instead of
+100 ps. The other back-end pins (``ra_*``, ``fl_credit`` and ``link_up``)
+still pass the top without a register, with 100 ps of route.
 
 7 Clocking and test
 ===================
@@ -606,6 +650,7 @@ core synchronizer output rises, top leaves reset    2nd ``clk`` edge
 ``hc_ready`` and ``hc_link_up`` high                after the 2nd
 first command accepted on ``hc_``                   3rd ``clk`` edge
 slice ``rst_n`` pins rise                           3rd ``clk`` edge
+fill stages take the ``beN_fl_`` ports              3rd ``clk`` edge
 slice registers leave reset                         4th ``clk`` edge
 ``beN_link_up`` high                                after the 5th
 eight ``beN_fl_credit`` pulses                      after the 6th to the 13th
@@ -617,6 +662,13 @@ core half of the crossing leaves reset              2nd ``clk`` edge after the
 
 While the fabric synchronizer is still low after ``hresetn`` rises, the
 slave shows ``ahb_hreadyout`` high with OKAY and takes no transfer.
+
+The fill stages follow the core synchronizer. They are cleared together
+with the slices' ``rst_n`` pins and take the ports from the 3rd edge, two
+edges before the slice input registers take the stages. A beat taken at the
+3rd edge reaches a slice still in reset and is dropped. ``beN_link_up``
+stays low until after the 5th edge, and a back end holds no credit before
+it, so no beat is offered in that window.
 
 8.3 Minimum length
 ------------------
@@ -656,16 +708,17 @@ exactly 8 ns and longer.
 --------------------
 
 A core reset clears the intake queue and its read-queue credits, the issue
-register, the stream table and its issuer, the link stages, the return
-buffers, the miss runs and descriptors, the whole-command forwarder and the
-``hd_`` and ``mf_`` registers. In each slice it clears the directory state,
-the allocation pointer, the read queue, the read engine with its eight data
-credits, the fill buffer, the ages and time-outs and the requested flags, and
-owes the back end eight fill credits. The SRAM contents are kept, which is
-safe because every slot is then free. The configuration registers return to
-their reset values, the counters to zero, and the tick counter restarts. The
-core half of the register crossing (request synchronizer and acknowledge) is
-cleared.
+register, the stream table and its issuer, the link stages, the fill stages'
+valid, the return buffers, the miss runs and descriptors, the whole-command
+forwarder and the ``hd_`` and ``mf_`` registers. In each slice it clears the
+directory state, the allocation pointer, the read queue, the read engine
+with its eight data credits, the fill buffer, the ages and time-outs and the
+requested flags, and owes the back end eight fill credits. A beat in a fill
+stage or a slice when the reset begins is dropped and owes no credit. The
+SRAM contents are kept, which is safe because every slot is then free. The
+configuration registers return to their reset values, the counters to zero,
+and the tick counter restarts. The core half of the register crossing
+(request synchronizer and acknowledge) is cleared.
 
 The fabric domain sees the core reset through its two-stage copy. While the
 copy shows it, the fabric half of the crossing (request and acknowledge

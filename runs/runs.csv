@@ -32,3 +32,5 @@ top_pads,bobolink_spf,3_place,-0.352,-0.513,-0.004,n/a,not routed,494681,runs/to
 top_pads,bobolink_spf,4_clock,-0.068,-5.122,0.004,n/a,not routed,494681,runs/top_signoff.rst
 top_pads,bobolink_spf,5_groute,-0.067,-2.958,-0.043,81,not routed,494681,runs/top_signoff.rst
 top_pads,bobolink_spf,6_final,-0.013,-0.219,0.002,n/a,1,494681,runs/top_signoff.rst
+synth_top_fill_before,bobolink_spf,synthesis,-0.057,n/a,n/a,n/a,not routed,11708,runs/synthesis.rst
+synth_top_fill,bobolink_spf,synthesis,-0.099,n/a,n/a,n/a,not routed,12074,runs/synthesis.rst

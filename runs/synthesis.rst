@@ -101,3 +101,47 @@ The top's counts are of commit d6f3b27 (run ``top_place_64``), whose SLVT share 
 synthesis was not read. The slice stays 6% below 35,000 cells. The top is 90% above the plan's
 35,000, for the reasons of section 4: the return buffers and the stream
 table are register arrays that the plan's estimate did not count in full.
+
+6 Fill stages
+=============
+
+The top's whole sign-off run ``top_pads_signoff`` missed setup by 18.4 ps
+at SS on ``be7``'s fill inputs into ``u_slice7``, whose wire from the
+bottom-edge ports crosses ``u_slice6`` on M7 with no room for a repeater.
+The RTL now registers every back end's fill inputs at the top in
+``spf_fill_stage`` (``g_fill[N].u_fill``), so that wire starts from a
+register. The top was synthesized before and after the change with the same
+script, two threads and ``spf_slice`` as a black box, because the build
+folder held no slice view. The commands were these.
+
+.. code-block:: sh
+
+   make synth-top SYNTH_THREADS=2 TOP_SYNTH_DIR=build/bobolink_spf/synth_before   # commit before the stage
+   make synth-top SYNTH_THREADS=2                                                  # with the stage
+
+The counts are listed in the following table, with the synthesis tool's
+slack estimate of the layout.
+
+==========================  ======  ===========  =========  =====  ==========  ==========
+Run                         Cells   Logic cells  Registers  SLVT   Area (um2)  Slack (ps)
+==========================  ======  ===========  =========  =====  ==========  ==========
+``synth_top_fill_before``   66,893  66,739       24,269     3.8%   11,708      -57
+``synth_top_fill``          69,190  69,036       25,365     4.8%   12,074      -99
+==========================  ======  ===========  =========  =====  ==========  ==========
+
+The stages add 1,096 registers, 137 a back end (valid, six slot bits, 128
+data bits, last and error), all kept under their own names, for example
+``g_fill[7].u_fill.slice_fl_data[0]$_DFF_P_`` and
+``g_fill[7].u_fill.slice_fl_valid$_SDFF_PP0_``. Every one is a ``DFFHQN``
+whose output the tool inverts, and inverters rise by 1,280. The logic that
+did not change maps to 79 cells fewer. The tool's worst paths lie in the
+stream table (``u_streams``) in both runs, none of the four paths that it
+reports passes a fill stage, and its total negative slack by ideal clocks
+grew from -14.5 ns to -73.4 ns, which was not traced further. An OpenSTA
+run of both netlists with the functional SDC and ideal clocks, without
+wires, found no failing endpoint in either, and gives the stage's data
+input ``g_fill[7].u_fill.slice_fl_data[0]`` a setup slack of 371.7 ps at
+SS.
+
+Neither netlist was placed, and no run timed the stage's wire across
+``u_slice6``.
