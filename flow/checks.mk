@@ -59,7 +59,7 @@ check-flat-timing:
 			log=$(CHECK_OUT)/flat_timing_$${corner}_$$mode.log; \
 			$(CHECK_RUN) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
 				$(CHECK_PIN) $(PNR) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
-			grep -E '^(FAIL|ok|note|  |parasitics)' $$log || { echo "FAIL  flat timing $$corner $$mode: no figures, see $$log"; status=1; }; \
+			grep -E '^(FAIL|ok|note|  |parasitics|reference)' $$log || { echo "FAIL  flat timing $$corner $$mode: no figures, see $$log"; status=1; }; \
 			grep -E '^\[WARNING [A-Z]+-[0-9]+\] .*\.sdc line' $$log | sed 's/^\[WARNING [A-Z0-9-]*\] /note: constraint warning, /' || true; \
 		done; \
 	done; \

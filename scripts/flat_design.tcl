@@ -133,12 +133,40 @@ proc read_flat_parasitics {} {
 # The SDC picks the reference register of its port budgets from the clock
 # latencies, so the parasitics are read before it. Its set_load is timed
 # wrongly until the SPEF is read again, so they are read once more after it.
+# The slice clock pins are held at 0 while the SDC is read, so that the
+# reference is one of the top's own registers, as in the hierarchical run.
+# Flat, the register nearest the mean would sit in a slice, and its clock
+# shares no path with the top's port registers beyond the clk port.
 proc read_flat_constraints {mode} {
+    global slice_instances
     read_flat_parasitics
     set ::clock_tree_built 1
+    set slice_clocks [get_pins [lmap instance $slice_instances {string cat $instance /clk}]]
+    set_case_analysis 0 $slice_clocks
     read_sdc constraints/bobolink_spf_$mode.sdc
+    unset_case_analysis $slice_clocks
     set_propagated_clock [all_clocks]
     read_flat_parasitics
+    check_port_reference
+}
+
+# Every port budget must count from a register of the top. The SDC keeps
+# the reference of each clock in its variables core and fabric.
+proc check_port_reference {} {
+    global slice_instances
+    foreach {name clock} {core clk fabric hclk} {
+        if {![info exists ::$name] || [set at [lsearch -exact [set ::$name] -reference_pin]] < 0} {
+            fail "the port budgets of $clock have no reference register"
+            continue
+        }
+        set pin [get_full_name [lindex [set ::$name] $at+1]]
+        puts "reference: $clock $pin"
+        foreach instance $slice_instances {
+            if {[string match $instance/* $pin]} {
+                fail "the port budgets of $clock count from $pin, inside $instance"
+            }
+        }
+    }
 }
 
 # Drivers of constant nets and of nets without loads carry no parasitics,
