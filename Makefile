@@ -232,7 +232,7 @@ signoff: synth
 	status=0; \
 	$(SIGNOFF) run signoff/$(SLICE).toml --out $(SIGNOFF_DIR)/$(SLICE) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
-	for target in check-physical check-drc-markers scan xcheck slice-ports; do \
+	for target in check-power-sources check-physical check-drc-markers scan xcheck slice-ports; do \
 		$(MAKE) $$target || status=1; \
 	done; \
 	exit $$status

@@ -119,6 +119,23 @@ $(TOP_PNR_DIR)/5_eco.odb: $(TOP_PNR_DIR)/$(TOP_ECO_STAGE).odb $(TOP_FLOW_DIR)/ec
 	$(call top_stage,5_eco,eco.tcl)
 
 # ----------------------------------------------------------------------------
+# Bump feed points for sign-off
+# ----------------------------------------------------------------------------
+
+# The grid stage writes the bumps' feed points, and sign-off reads the copy
+# kept in signoff/. The check fails when the two differ.
+TOP_POWER_SOURCES ?= signoff/bobolink_spf.power.toml
+
+.PHONY: power-sources check-power-sources
+
+power-sources: $(TOP_PNR_DIR)/2_pdn.odb
+	cp $(TOP_PNR_DIR)/power_sources.toml $(TOP_POWER_SOURCES)
+
+check-power-sources: $(TOP_PNR_DIR)/2_pdn.odb
+	cmp $(TOP_PNR_DIR)/power_sources.toml $(TOP_POWER_SOURCES) \
+		|| { echo "FAIL  $(TOP_POWER_SOURCES) differs from the grid's feed points: make power-sources"; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Picture, floorplan check and early sign-off
 # ----------------------------------------------------------------------------
 

@@ -2,7 +2,7 @@
 # bobolink_spf.toml   Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/bobolink_spf.limits.toml"
+include = ["signoff/bobolink_spf.limits.toml", "signoff/bobolink_spf.power.toml"]
 design  = "design.json"
 
 [vars]
