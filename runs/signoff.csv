@@ -1,6 +1,8 @@
 name,figure,value
 bobolink_spf,bench_commands_per_cycle,1
-bobolink_spf,bench_cycles,41214
+bobolink_spf,bench_cycles,41518
+bobolink_spf,bench_fill_beats_per_cycle,1
+bobolink_spf,bench_fill_credit_loop_cycles,6
 bobolink_spf,bench_hit_beats_per_cycle,1
 bobolink_spf,bench_hit_latency_cycles,10
 bobolink_spf,cell_area_um2,16837.9
@@ -18,7 +20,9 @@ bobolink_spf,synth_cells,67338
 bobolink_spf,timed_endpoints,102716
 bobolink_spf,wire_length_um,1.25783e+06
 spf_slice,bench_commands_per_cycle,1
-spf_slice,bench_cycles,41214
+spf_slice,bench_cycles,41518
+spf_slice,bench_fill_beats_per_cycle,1
+spf_slice,bench_fill_credit_loop_cycles,6
 spf_slice,bench_hit_beats_per_cycle,1
 spf_slice,bench_hit_latency_cycles,10
 spf_slice,cell_area_um2,6447.23
