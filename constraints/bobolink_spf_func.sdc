@@ -124,6 +124,15 @@ set slice_gated_ports  [get_ports {be*_ra_valid be*_fl_credit be*_link_up}]
 set_multicycle_path -setup 2 -from $slice_reset_stages -to $slice_gated_ports
 set_multicycle_path -hold  1 -from $slice_reset_stages -to $slice_gated_ports
 
+# The same gate holds the slice's rs_valid, rs_credit, dt_valid and ev_
+# valid, fill-error and time-out outputs, which the link stage registers.
+# Assertion a_release_quiet_link checks their two quiet cycles.
+set slice_gated_links [get_pins {g_link*u_link.core_rs_valid*/D g_link*u_link.core_rs_credit*/D
+                                 g_link*u_link.core_dt_valid*/D g_link*u_link.core_ev_valid*/D
+                                 g_link*u_link.core_ev_fill_error*/D g_link*u_link.core_ev_timeout*/D}]
+set_multicycle_path -setup 2 -from $slice_reset_stages -to $slice_gated_links
+set_multicycle_path -hold  1 -from $slice_reset_stages -to $slice_gated_links
+
 # ============================================================================
 # Register crossing between hclk and clk
 # ============================================================================

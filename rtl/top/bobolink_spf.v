@@ -957,9 +957,10 @@ module bobolink_spf (
     // ------------------------------------------------------------------------
 
     // The constraints give the release of each slice's rst_n two cycles to
-    // reach beN_ra_valid, beN_fl_credit and beN_link_up. That holds only
-    // while the slice keeps those outputs low for the two cycles after the
-    // release, which is checked here in every bench run.
+    // reach beN_ra_valid, beN_fl_credit and beN_link_up, and the link
+    // stage's registers of its gated link outputs. That holds only while the
+    // slice keeps those outputs low for the two cycles after the release,
+    // which is checked here in every bench run.
     wire [7:0] be_ra_valid  = {be7_ra_valid, be6_ra_valid, be5_ra_valid, be4_ra_valid,
                                be3_ra_valid, be2_ra_valid, be1_ra_valid, be0_ra_valid};
     wire [7:0] be_fl_credit = {be7_fl_credit, be6_fl_credit, be5_fl_credit, be4_fl_credit,
@@ -968,11 +969,26 @@ module bobolink_spf (
                                be3_link_up, be2_link_up, be1_link_up, be0_link_up};
     wire [7:0] be_gated     = be_ra_valid | be_fl_credit | be_link_up;
 
+    reg  [7:0] link_gated;
+    integer    gated_slice;
+
+    always @(*) begin
+        for (gated_slice = 0; gated_slice < 8; gated_slice = gated_slice + 1) begin
+            link_gated[gated_slice] = slice_rs_valid[gated_slice] | (|slice_rs_credit[gated_slice*4 +: 4])
+                                    | slice_dt_valid[gated_slice] | slice_ev_valid[gated_slice]
+                                    | slice_ev_fill_error[gated_slice] | slice_ev_timeout[gated_slice];
+        end
+    end
+
     generate
         for (s = 0; s < 8; s = s + 1) begin : g_release
             a_release_quiet: assert property (
                 @(posedge clk) (slice_rst_n[s] && !$past(slice_rst_n[s], 2)) |-> (be_gated[s] == 1'b0)
             ) else $error("slice %0d drives a back-end handshake within two cycles of its reset release", s);
+
+            a_release_quiet_link: assert property (
+                @(posedge clk) (slice_rst_n[s] && !$past(slice_rst_n[s], 2)) |-> (link_gated[s] == 1'b0)
+            ) else $error("slice %0d drives a link valid, credit or event within two cycles of its reset release", s);
         end
     endgenerate
 
