@@ -2212,6 +2212,82 @@ module bobolink_spf_tb;
                                                             count_unused_evictions));
         endtask
 
+        // The workload's three figures, taken on sectors that every SLOTS can
+        // hold, and the read-ahead reach, which must be exactly SLOTS.
+        task automatic test_sizing();
+            logic [47:0] unit [8];
+            logic [12:0] tag;
+            int          worst;
+            longint      first;
+            longint      last;
+            int          taken;
+            real         rate;
+
+            start_run(0);
+
+            // reach of a stream whose sectors all fall in one slice, with no window limit
+            window_within_one_slice(48'h0000_1C00_0018);
+            $display("FIGURE read_ahead_reach_sectors %0d", count_requests);
+            restart_core();
+
+            // one stripe unit read ahead in each slice by a stream of stride 64, window 8
+            reg_write(REG_WINDOW, {8'd8, 8'd8, 8'd0, 8'd8});
+            for (int n = 0; n < 8; n++) begin
+                unit[n] = 48'h0000_2000_0000 + 48'(n) * 48'h10_0000 + 48'(8 * n);
+                for (int r = 0; r < 3; r++) void'(push_read(unit[n] + 48'(64 * r), 7));
+                unit[n] += 48'd192;
+            end
+            wait_quiet();
+            close_read_ahead();
+
+            // sustained hits on the held units, slice after slice, three commands in flight
+            host_max_live = 3;
+            for (int i = 0; i < 120; i++) void'(push_read(unit[i % 8], 7, EXPECT_HIT, 1));
+            wait_commands();
+            host_max_live = 0;
+            rate = phase_rate(1);
+            $display("FIGURE hit_beats_per_cycle %0.4f", rate);
+            if (rate < 0.99) fail($sformatf("hit phase gave %0.4f beats per cycle", rate));
+
+            // hit latency on an idle block, in every slice
+            worst = 0;
+            for (int n = 0; n < 8; n++) begin
+                wait_quiet(100);
+                tag = push_read(unit[n] + 48'(n), 0, EXPECT_HIT);
+                wait_commands();
+                if (!latency_of.exists(int'(tag))) continue;
+                if (latency_of[int'(tag)] != 10) begin
+                    fail($sformatf("hit latency in slice %0d is %0d cycles, the specification gives 10",
+                                   n, latency_of[int'(tag)]));
+                end
+                if (latency_of[int'(tag)] > worst) worst = latency_of[int'(tag)];
+            end
+            $display("FIGURE hit_latency_cycles %0d", worst);
+
+            // 4 KiB misses offered every cycle, aligned and unaligned, as in the workload
+            wait_quiet();
+            accept_cycles.delete();
+            accept_phase.delete();
+            for (int i = 0; i < 256; i++) begin
+                void'(push_read(48'h0000_4000_0000 + 48'(i * 8192 + (i % 8) * 8 + ((i % 2) ? 5 : 0)), 7,
+                                EXPECT_MISS, 2));
+            end
+            wait_commands();
+            first = -1;
+            last = 0;
+            taken = 0;
+            foreach (accept_cycles[i]) begin
+                if (accept_phase[i] != 2) continue;
+                if (first < 0) first = accept_cycles[i];
+                last = accept_cycles[i];
+                taken++;
+            end
+            rate = real'(taken) / real'(last - first + 1);
+            $display("FIGURE commands_per_cycle %0.4f", rate);
+            if (rate < 0.99) fail($sformatf("miss burst took %0.4f commands per cycle", rate));
+            finish_run(0);
+        endtask
+
         task automatic test_edges();
             logic [47:0] top;
             logic [47:0] held;
@@ -2771,6 +2847,7 @@ module bobolink_spf_tb;
             "reset_fabric": runs.test_reset_fabric();
             "reset_both":   runs.test_reset_both();
             "reset_sweep":  runs.test_reset_sweep();
+            "sizing":       runs.test_sizing();
             default:        fail($sformatf("unknown test %s", test));
         endcase
 
