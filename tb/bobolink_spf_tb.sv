@@ -926,6 +926,42 @@ module bobolink_spf_tb;
         end
     end
 
+    // ========================================================================
+    // First transfer after a fabric reset
+    // ========================================================================
+
+    // The slave may take its first address phase at the first hclk edge
+    // after its synchronizer rises, which master_sync2 mirrors. A transfer
+    // to a core register that it took holds hreadyout low in the next cycle,
+    // whereas one that it dropped ends at once with stale read data.
+    bit          first_access_check;
+    bit          first_access_due;
+    bit          first_access_core;
+    logic [11:0] first_access_address;
+    int          first_access_count;
+
+    always @(posedge hclk) begin
+        if (first_access_core && ahb_hreadyout !== 1'b0) begin
+            fail($sformatf("the transfer to %h offered in the first cycle after the fabric reset was not taken",
+                           first_access_address));
+        end
+        first_access_core = 0;
+        if (!hresetn) begin
+            first_access_due = 1;
+        end else if (first_access_due && master_sync2) begin
+            first_access_due = 0;
+            if (first_access_check) begin
+                if (ahb_hsel && ahb_htrans == 2'b10) begin
+                    first_access_count++;
+                    first_access_address = ahb_haddr;
+                    first_access_core = ahb_haddr != REG_ID && ahb_haddr != REG_STATUS;
+                end else begin
+                    fail("no transfer offered in the first cycle after the fabric reset");
+                end
+            end
+        end
+    end
+
     // Sequences run as methods of one object, which the simulator keeps as
     // single routines instead of copying them into every caller.
     class run_sequence;
@@ -2600,6 +2636,8 @@ module bobolink_spf_tb;
             reg_write(REG_TICK, 32'h0000_7FFF);
             previous = 32'h0830_0418;
             reg_write(REG_WINDOW, previous);
+            first_access_check = 1;
+            first_access_count = 0;
 
             fork
                 random_traffic(300, 3);
@@ -2632,6 +2670,9 @@ module bobolink_spf_tb;
                     if (core_activity != accepted) active_rounds++;
                 end
             join
+            first_access_check = 0;
+            if (first_access_count != 8) fail($sformatf("%0d of 8 fabric resets had a transfer in their first cycle",
+                                                        first_access_count));
             if (active_rounds == 0) fail("the core moved no command or data in any fabric reset");
             finish_run(0);
         endtask
@@ -2668,8 +2709,8 @@ module bobolink_spf_tb;
             finish_run(0);
         endtask
 
-        // each reset asserted at each clk cycle of a core-register write
-        task automatic test_reset_sweep();
+        // each reset asserted at each clk cycle of a core-register write, or of a read
+        task automatic test_reset_sweep(bit reads = 0);
             realtime     begun;
             realtime     length;
             int          steps;
@@ -2678,8 +2719,11 @@ module bobolink_spf_tb;
             logic [31:0] value;
             int          response;
             int          response_write;
+            logic [31:0] read_value;
 
             start_run(0);
+            first_access_check = 1;
+            first_access_count = 0;
             begun = $realtime;
             reg_write(REG_WINDOW, 32'h0830_0410);
             length = $realtime - begun;
@@ -2692,7 +2736,8 @@ module bobolink_spf_tb;
                              (model.maximum << 16) | (model.step << 24);
                     written = {8'd8, 8'd40, 8'(1 + k % 4), 8'(8 + k)};
                     fork
-                        ahb_write(REG_WINDOW, written, response_write);
+                        if (reads) ahb_read(REG_WINDOW, read_value, response_write);
+                        else ahb_write(REG_WINDOW, written, response_write);
                         begin
                             @(posedge hclk);
                             #(real'(k) * clk_period_ns + 0.013);
@@ -2713,6 +2758,9 @@ module bobolink_spf_tb;
                             end
                         end
                     join
+                    if (reads && response_write == RESPONSE_OKAY && read_value != previous) begin
+                        fail($sformatf("WINDOW read across a reset returned %h, expected %h", read_value, previous));
+                    end
 
                     // an access in the first cycle after the reset
                     ahb_read(REG_WINDOW, value, response);
@@ -2732,6 +2780,10 @@ module bobolink_spf_tb;
                     end
                     wait_quiet(60);
                 end
+            end
+            first_access_check = 0;
+            if (first_access_count != steps) begin
+                fail($sformatf("%0d of %0d fabric resets had a transfer in their first cycle", first_access_count, steps));
             end
             finish_run(0);
         endtask
@@ -2794,6 +2846,9 @@ module bobolink_spf_tb;
         host_enable = 0;
         host_junk = 0;
         host_offer_queued = 0;
+        first_access_check = 0;
+        first_access_due = 0;
+        first_access_core = 0;
         watchdog_cycles = 300000;
         rst_n = 1'b0;
         hresetn = 1'b0;
@@ -2846,7 +2901,10 @@ module bobolink_spf_tb;
             "reset_core":   runs.test_reset_core();
             "reset_fabric": runs.test_reset_fabric();
             "reset_both":   runs.test_reset_both();
-            "reset_sweep":  runs.test_reset_sweep();
+            "reset_sweep": begin
+                runs.test_reset_sweep();
+                runs.test_reset_sweep(1);
+            end
             "sizing":       runs.test_sizing();
             default:        fail($sformatf("unknown test %s", test));
         endcase
