@@ -38,7 +38,7 @@
       "+test=collisions",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=reset_both",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_sweep"
     ]
   },

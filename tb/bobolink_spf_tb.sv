@@ -1300,7 +1300,7 @@ module bobolink_spf_tb;
         // Run set-up
         // ========================================================================
 
-        task automatic start_run(bit random_start);
+        task automatic start_run(bit random_start, bit power_up = 0);
             checks_on = 0;
             ahb_checks = 0;
             host_enable = 0;
@@ -1354,6 +1354,14 @@ module bobolink_spf_tb;
                 for (int n = 0; n < 8; n++) ready_percent[n] = 100;
                 checks_on = 1;
                 ahb_checks = 1;
+            end else if (power_up) begin
+                // both resets have just fallen, and rise together at their minimum length
+                checks_on = 1;
+                ahb_checks = 1;
+                host_enable = 1;
+                #8.0;
+                rst_n_next = 1'b1; -> rst_n_event;
+                hresetn_next = 1'b1; -> hresetn_event;
             end else begin
                 rst_n_next = 1'b0; -> rst_n_event;
                 hresetn_next = 1'b0; -> hresetn_event;
@@ -2709,6 +2717,42 @@ module bobolink_spf_tb;
             finish_run(0);
         endtask
 
+        // Power-up from the state that the simulator fills in: both resets
+        // fall at once and rise together at their minimum length, a command
+        // waits on hc_ and an ID read is offered in the first cycle of each
+        // domain. Outputs of all zeros at time 0 mean that the run was
+        // started without the fill.
+        task automatic reset_from_random_state();
+            // The pins start high and fall 2 ps later, because a clear that
+            // is low from time 0 sees no edge in simulation and would act
+            // only at the first clock edge, where silicon clears at once.
+            rst_n_next = 1'b1; -> rst_n_event;
+            hresetn_next = 1'b1; -> hresetn_event;
+            #0.001;
+            if ($countones({hd_data, hd_sector, mf_lba, ra_addr[0], ra_addr[7], ahb_hrdata}) == 0) begin
+                fail("data outputs all zero at time 0, so the run did not start from a random state");
+            end
+            #0.001;
+            rst_n_next = 1'b0; -> rst_n_event;
+            hresetn_next = 1'b0; -> hresetn_event;
+            first_access_check = 1;
+            first_access_count = 0;
+            fork
+                check_first_command();
+                start_run(0, 1);
+                begin
+                    @(posedge hresetn);
+                    reg_expect(REG_ID, ID_VALUE, '1, "ID in the first cycle after power-up");
+                end
+            join
+            first_access_check = 0;
+            if (first_access_count != 1) fail("no ID read in the first fabric cycle after power-up");
+            check_reset_values();
+            streams_setup(48'h0000_0F80_0000);
+            random_traffic(40, 2);
+            finish_run(0);
+        endtask
+
         // each reset asserted at each clk cycle of a core-register write, or of a read
         task automatic test_reset_sweep(bit reads = 0);
             realtime     begun;
@@ -2900,7 +2944,10 @@ module bobolink_spf_tb;
             "collisions":   runs.test_collisions();
             "reset_core":   runs.test_reset_core();
             "reset_fabric": runs.test_reset_fabric();
-            "reset_both":   runs.test_reset_both();
+            "reset_both": begin
+                runs.reset_from_random_state();
+                runs.test_reset_both();
+            end
             "reset_sweep": begin
                 runs.test_reset_sweep();
                 runs.test_reset_sweep(1);
