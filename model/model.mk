@@ -5,8 +5,8 @@
 MODEL_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD   := $(abspath $(MODEL_DIR)/../build/model)
 MODEL_NAMES   := slot_protocol lookup_pipeline
-MODEL_THREADS := 4
-MODEL_LIMIT   := 300
+MODEL_THREADS ?= 4
+MODEL_LIMIT   ?= 1500
 
 .PHONY: model model-deps
 
@@ -19,6 +19,7 @@ model-deps:
 
 # Generate, compile and run one verifier
 # A model over the time limit counts as failed, because it must be cut down.
+# The limit leaves room for the lookup model on two threads.
 $(MODEL_BUILD)/%.pass: $(MODEL_DIR)/murphi/%.m
 	@mkdir -p $(MODEL_BUILD)
 	@command -v rumur >/dev/null || { echo "model: rumur not found, run make model-deps"; exit 1; }

@@ -89,9 +89,18 @@ type
     data : SectorData;
   end;
 
+  -- An insert's victim and address, decided in the lookup cycle and written
+  -- into the slot at the end of the result cycle
+  Held : record
+    on   : boolean;
+    slot : SlotId;
+    addr : Addr;
+  end;
+
 var
   slots          : array[SlotId] of Slot;
   pointer        : SlotId;
+  held           : Held;
   queue          : array[EntryId] of Entry;
   input          : Operation;
   result         : Result;
@@ -118,9 +127,22 @@ var
 -- Helpers
 -- ----------------------------------------------------------------------------
 
+function held_now(s: SlotId): boolean;
+begin
+  return held.on & held.slot = s;
+end;
+
+-- The held victim is compared through the held address, because its own
+-- fields still belong to the previous allocation.
 function matches(s: SlotId; a: Addr): boolean;
 begin
-  return (slots[s].valid | slots[s].pending) & !slots[s].stale & slots[s].addr = a;
+  return (slots[s].valid | slots[s].pending) & !slots[s].stale & slots[s].addr = a
+         & !held_now(s);
+end;
+
+function held_matches(a: Addr): boolean;
+begin
+  return held.on & held.addr = a;
 end;
 
 function entries_on(s: SlotId): 0..QUEUE_DEPTH;
@@ -168,7 +190,7 @@ end;
 
 function victim_class(s: SlotId): 0..4;
 begin
-  if slots[s].pending | slots[s].reads > 0 then return 4; endif;
+  if slots[s].pending | held_now(s) | slots[s].reads > 0 then return 4; endif;
   if !slots[s].valid then return 0; endif;
   if slots[s].stale then return 1; endif;
   if slots[s].used then return 2; endif;
@@ -230,6 +252,8 @@ startstate "after core reset"
     backend[s].live := false;
   end;
   pointer := 0;
+  undefine held;
+  held.on := false;
   for e: EntryId do
     free_entry(e);
   end;
@@ -295,12 +319,19 @@ var
   pulse_in     : boolean;
   taken        : boolean;
   beat_out     : FillBeat;
+  held_read    : boolean;
+  held_stale   : boolean;
+  allocated    : Held;
 begin
   undefine done_slot;
   undefine error_slot;
   undefine timeout_slot;
   undefine new_entry;
   undefine victim;
+  undefine allocated;
+  allocated.on := false;
+  held_read := false;
+  held_stale := false;
   new_entry_on := false;
   released := 0;
   pulse_in := credit_pulse;
@@ -344,11 +375,14 @@ begin
       "read returned another allocation";
   end;
 
+  assert isundefined(done_slot) | !held_now(done_slot) "fill completes on a held victim";
+
   -- Fill error at the buffer head
   if buffer_count > 0 then
     if buffer[0].failed then
       assert slots[buffer[0].slot].pending "fill error for a slot that is not pending";
       error_slot := buffer[0].slot;
+      assert !held_now(error_slot) "fill error on a held victim";
     end;
   end;
 
@@ -372,7 +406,7 @@ begin
 
   -- Time-out, one slot a cycle, skipped once the fill has ended
   for s: SlotId do
-    if isundefined(timeout_slot) & slots[s].timeout_due then
+    if isundefined(timeout_slot) & slots[s].timeout_due & !held_now(s) then
       timeout_slot := s;
     end;
   end;
@@ -388,6 +422,13 @@ begin
   switch input.kind
   case READ:
     result.kind := RESULT_MISS;
+    if held_matches(input.addr) then
+      result.kind := RESULT_PEND;
+      result.slot := held.slot;
+      result.addr := input.addr;
+      result.incarnation := !slots[held.slot].incarnation;
+      held_read := true;
+    end;
     for s: SlotId do
       if matches(s, input.addr) then
         result.kind := slots[s].valid ? RESULT_HIT : RESULT_PEND;
@@ -402,6 +443,7 @@ begin
     end;
 
   case INVALIDATE:
+    held_stale := held_matches(input.addr);
     for s: SlotId do
       if matches(s, input.addr) then
         slots[s].stale := true;
@@ -409,7 +451,7 @@ begin
     end;
 
   case INSERT:
-    if !(exists s: SlotId do matches(s, input.addr) endexists) then
+    if !held_matches(input.addr) & !(exists s: SlotId do matches(s, input.addr) endexists) then
       best := 4;
       for step: 0..SLOT_COUNT-1 do
         candidate := (pointer + step) % SLOT_COUNT;
@@ -419,16 +461,9 @@ begin
         end;
       end;
       if best < 4 then
-        slots[victim].valid := false;
-        slots[victim].pending := true;
-        slots[victim].stale := false;
-        slots[victim].requested := false;
-        slots[victim].used := false;
-        slots[victim].addr := input.addr;
-        slots[victim].age := 0;
-        slots[victim].timeout_due := false;
-        slots[victim].incarnation := !slots[victim].incarnation;
-        undefine memory[victim];
+        allocated.on := true;
+        allocated.slot := victim;
+        allocated.addr := input.addr;
         pointer := (victim + 1) % SLOT_COUNT;
       end;
     end;
@@ -507,7 +542,7 @@ begin
   -- Time-out tick
   if tick then
     for s: SlotId do
-      if slots[s].pending then
+      if slots[s].pending & !held_now(s) then
         if slots[s].age < AGE_LIMIT then
           slots[s].age := slots[s].age + 1;
         elsif !slots[s].stale | slots[s].reads > 0 then
@@ -518,11 +553,12 @@ begin
   end;
 
   -- Read-ahead request of the lowest unrequested slot, taken when the back
-  -- end is ready
+  -- end is ready. The held victim waits, because its address field is still
+  -- the previous allocation's.
   taken := false;
   if take_request then
     for s: SlotId do
-      if !taken & slots[s].pending & !slots[s].requested then
+      if !taken & !held_now(s) & slots[s].pending & !slots[s].requested then
         assert !backend[s].live "second request for one slot";
         slots[s].requested := true;
         backend[s].live := true;
@@ -565,6 +601,25 @@ begin
     backend_credits := backend_credits + 1;
   end;
 
+  -- Held allocation written into its slot; a read or invalidate of this
+  -- cycle that met the held address has already counted against it.
+  if held.on then
+    slots[held.slot].valid := false;
+    slots[held.slot].pending := true;
+    slots[held.slot].stale := held_stale;
+    slots[held.slot].requested := false;
+    slots[held.slot].used := held_read;
+    slots[held.slot].addr := held.addr;
+    slots[held.slot].age := 0;
+    slots[held.slot].timeout_due := false;
+    slots[held.slot].incarnation := !slots[held.slot].incarnation;
+    if held_read then
+      slots[held.slot].reads := slots[held.slot].reads + 1;
+    end;
+    undefine memory[held.slot];
+  end;
+  held := allocated;
+
   -- Top: read-queue credits, next operation
   read_credits := read_credits + read_released;
   read_released := released;
@@ -601,6 +656,16 @@ invariant "at most one non-stale slot per address"
       endforall
     endforall
   endforall;
+
+invariant "a held victim has no reads, no fill and no request"
+  held.on
+    -> (!slots[held.slot].pending & slots[held.slot].reads = 0
+        & entries_on(held.slot) = 0 & result_on(held.slot) = 0
+        & !backend[held.slot].live & !fill_outstanding(held.slot))
+  ;
+
+invariant "no slot matches the held address"
+  held.on -> forall s: SlotId do !matches(s, held.addr) endforall;
 
 invariant "valid and pending are exclusive"
   forall s: SlotId do !(slots[s].valid & slots[s].pending) endforall;
@@ -651,6 +716,15 @@ cover "a late hit enters the queue as its fill completes"
 cover "a late hit enters the queue as its fill fails"
   result.kind = RESULT_PEND & buffer_count > 0 & buffer[0].failed
     & buffer[0].slot = result.slot;
+
+cover "a read meets the held allocation"
+  held.on & input.kind = READ & input.addr = held.addr;
+
+cover "an invalidate meets the held allocation"
+  held.on & input.kind = INVALIDATE & input.addr = held.addr;
+
+cover "an insert of the held address meets it"
+  held.on & input.kind = INSERT & input.addr = held.addr;
 
 cover "a late hit enters the queue as its slot times out"
   result.kind = RESULT_PEND & slots[result.slot].timeout_due;
