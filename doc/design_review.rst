@@ -153,8 +153,14 @@ and M for minor. Bench runs are those of ``make sim``.
      - Bench run ``streams33`` sets a maximum of 255 and checks every window
        against ``SLOTS``, and reads one stream whose sectors all fall in
        one slice, which must issue exactly ``SLOTS`` requests without
-       evicting its own unread sectors, at ``SLOTS`` = 64. The bench cannot
-       override parameters, so no committed run covers ``SLOTS`` = 8.
+       evicting its own unread sectors, at ``SLOTS`` = 64. The sizing run of
+       ``make sim-slots`` repeats that stream at ``SLOTS`` = 8, 32 and 64
+       (runs ``slots8``, ``slots32`` and ``slots64``, runs/bench_slots.rst):
+       the reach is 8, 32 and 64 sectors with no unused eviction, while hits
+       give 1.0000 beats a cycle, 4 KiB misses 1.0000 commands a cycle and
+       the idle hit latency 10 cycles at all three. ``make sim-slots
+       SLOTS=8`` runs in CI. The other bench runs assume 64 slots, and seven
+       of them fail at ``SLOTS`` = 8 (README, open points).
    * - DR-15
      - A fill completed or failed in the cycle of a lookup that found its
        slot pending.

@@ -787,3 +787,103 @@ the top, and placement leaves 1.4% in the slice (run ``slice_place_64``) and
 0.4% at the top (run ``top_place_64``), because repair resizes SLVT cells to
 the other two. Hold buffers must stay under
 7% of cell area.
+
+10 Verification
+===============
+
+10.1 Bench runs
+---------------
+
+The self-checking testbench checks every sector on ``hd_`` and every run on
+``mf_`` against its command, every read-ahead request against a reference
+model of the stream table, the counters and stream-table entries against that
+model, and the outputs that must be low in reset. Each run is selected by
+``+test=``. The runs are listed in the following table. The sign-off command
+takes at most twelve runs, so the sizing run is made only by the simulator
+flow (``make sim-slots``).
+
+================  =============================================================
+Run               Content
+================  =============================================================
+``workload``      sustained hits of one stream over all slices, the idle hit
+                  latency in each slice, reads held for read-queue credits
+                  behind a stalled ``hd_``, and 256 4 KiB misses offered every
+                  cycle
+``random``        mixed commands around four streams, with random back-end
+                  latency, readiness and fill errors, ``STAT_CLEAR``, and
+                  read-ahead switched off and on (seed 1)
+``slow_fill``     hits of one stream beside a read parked on a held fill, and
+                  requests held on ``ra_`` by every back end
+``queued_reads``  reads queued on one slot with ``hd_`` held, inserts that need
+                  victims, unused evictions, read-queue entries taken by rank
+                  and busy slots against victims
+``fill_timeout``  fills that never come, late fills, stray fills and the time
+                  of each time-out
+``streams33``     33 streams in round robin, generations, window limits,
+                  ``WINDOW`` writes, a core reset with every entry confirmed
+                  and a stream confined to one slice
+``edges``         ranges at 2^45 and 2^48, read and invalidate of one sector in
+                  both orders, a 4,096-sector forward and the read-ahead
+                  position
+``collisions``    fills that complete or fail at 24 offsets around the lookup
+                  of a read of their slot, and the slot-protocol cases
+``reset_core``    core resets in mid-traffic
+``reset_fabric``  fabric resets in mid-traffic and in register accesses
+``reset_both``    power-up from a random register state, then both resets
+                  together from a state reached with random inputs
+``reset_sweep``   each reset at each ``clk`` cycle of a core-register write and
+                  of a core-register read
+``sizing``        the three figures of section 5 and the read-ahead reach, at
+                  any ``SLOTS`` (simulator flow only)
+================  =============================================================
+
+The sizing run takes sustained hits, the idle hit latency and 4 KiB misses
+on sectors that every ``SLOTS`` value can hold, one stripe unit read ahead in
+each slice. It fails when hits give fewer than 0.99 beats a cycle, misses
+fewer than 0.99 commands a cycle, or a hit's latency differs from 10 cycles.
+It also reads one stream confined to one slice with no window limit, and
+fails unless that stream reads ahead exactly ``SLOTS`` sectors without
+evicting any of them.
+
+10.2 Reset cases
+----------------
+
+The reset cases of the Bobolink-SPF statement of work are mapped to runs in
+the following table. Every reset is asserted at a random point of a clock
+cycle unless the table gives its time.
+
+===================================  ==============  ==============================================
+Case                                 Run             Sequence and check
+===================================  ==============  ==============================================
+core reset alone in mid-traffic      reset_core      four resets in random traffic, of 8 to 28 ns
+                                                     and one of 60 ns; outputs checked 1 ps after
+                                                     ``rst_n`` falls, ``ID`` and ``STATUS`` served
+                                                     and ``CTRL`` refused during the long one, and
+                                                     every later sector checked
+fabric reset alone in mid-traffic    reset_fabric    eight resets of 8 to 16 ns in random traffic,
+                                                     each within 30 ns of the start of a ``WINDOW``
+                                                     read or write; the core must move commands or
+                                                     data during at least one and keep its
+                                                     configuration
+access in the first cycle after a    reset_core,     a command waiting on ``hc_`` is taken at the
+core reset                           reset_both,     third ``clk`` edge after ``rst_n`` rises
+                                     reset_sweep
+access in the first cycle after a    reset_fabric,   a transfer offered at the first ``hclk`` edge
+fabric reset                         reset_both,     after the fabric synchronizer rises is taken
+                                     reset_sweep     there: ``ahb_hreadyout`` low in the next cycle
+                                                     for a core register, the ``ID`` value for
+                                                     ``ID``
+each reset alone at minimum length   reset_sweep     ``rst_n`` and ``hresetn`` each held exactly
+                                                     8.0 ns
+both resets at minimum length        reset_both      both held exactly 8.0 ns and released
+together                                             together, at power-up and from a running block
+from a random start state            reset_both      every register filled at random by the
+                                                     simulator (seed 5), both resets falling 2 ps
+                                                     after time 0; the run fails when the data
+                                                     outputs are all zero at time 0
+in each cycle of a transfer between  reset_sweep     each reset asserted k ``clk`` periods and
+the clocks                                           13 ps after an ``hclk`` edge, for every k up to
+                                                     the cycles that a ``WINDOW`` write spans plus
+                                                     four, once in a ``WINDOW`` write (20 points)
+                                                     and once in a ``WINDOW`` read (21 points)
+===================================  ==============  ==============================================
