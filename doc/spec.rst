@@ -852,38 +852,48 @@ The reset cases of the Bobolink-SPF statement of work are mapped to runs in
 the following table. Every reset is asserted at a random point of a clock
 cycle unless the table gives its time.
 
-===================================  ==============  ==============================================
-Case                                 Run             Sequence and check
-===================================  ==============  ==============================================
-core reset alone in mid-traffic      reset_core      four resets in random traffic, of 8 to 28 ns
-                                                     and one of 60 ns; outputs checked 1 ps after
-                                                     ``rst_n`` falls, ``ID`` and ``STATUS`` served
-                                                     and ``CTRL`` refused during the long one, and
-                                                     every later sector checked
-fabric reset alone in mid-traffic    reset_fabric    eight resets of 8 to 16 ns in random traffic,
-                                                     each within 30 ns of the start of a ``WINDOW``
-                                                     read or write; the core must move commands or
-                                                     data during at least one and keep its
-                                                     configuration
-access in the first cycle after a    reset_core,     a command waiting on ``hc_`` is taken at the
-core reset                           reset_both,     third ``clk`` edge after ``rst_n`` rises
-                                     reset_sweep
-access in the first cycle after a    reset_fabric,   a transfer offered at the first ``hclk`` edge
-fabric reset                         reset_both,     after the fabric synchronizer rises is taken
-                                     reset_sweep     there: ``ahb_hreadyout`` low in the next cycle
-                                                     for a core register, the ``ID`` value for
-                                                     ``ID``
-each reset alone at minimum length   reset_sweep     ``rst_n`` and ``hresetn`` each held exactly
-                                                     8.0 ns
-both resets at minimum length        reset_both      both held exactly 8.0 ns and released
-together                                             together, at power-up and from a running block
-from a random start state            reset_both      every register filled at random by the
-                                                     simulator (seed 5), both resets falling 2 ps
-                                                     after time 0; the run fails when the data
-                                                     outputs are all zero at time 0
-in each cycle of a transfer between  reset_sweep     each reset asserted k ``clk`` periods and
-the clocks                                           13 ps after an ``hclk`` edge, for every k up to
-                                                     the cycles that a ``WINDOW`` write spans plus
-                                                     four, once in a ``WINDOW`` write (20 points)
-                                                     and once in a ``WINDOW`` read (21 points)
-===================================  ==============  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Case
+     - Run
+     - Sequence and check
+   * - Core reset alone in mid-traffic
+     - ``reset_core``
+     - Four resets in random traffic, of 8 to 28 ns and one of 60 ns. Outputs
+       are checked 1 ps after ``rst_n`` falls, ``ID`` and ``STATUS`` are
+       served and ``CTRL`` refused during the long one, and every later
+       sector is checked.
+   * - Fabric reset alone in mid-traffic
+     - ``reset_fabric``
+     - Eight resets of 8 to 16 ns in random traffic, each within 30 ns of the
+       start of a ``WINDOW`` read or write. The core must move commands or
+       data during at least one and keep its configuration.
+   * - Access in the first cycle after a core reset
+     - ``reset_core``, ``reset_both``, ``reset_sweep``
+     - A command waiting on ``hc_`` is taken at the third ``clk`` edge after
+       ``rst_n`` rises.
+   * - Access in the first cycle after a fabric reset
+     - ``reset_fabric``, ``reset_both``, ``reset_sweep``
+     - A transfer offered at the first ``hclk`` edge after the fabric
+       synchronizer rises is taken there, with ``ahb_hreadyout`` low in the
+       next cycle for a core register and the ``ID`` value for ``ID``.
+   * - Each reset alone at its minimum length
+     - ``reset_sweep``
+     - ``rst_n`` and ``hresetn`` each held exactly 8.0 ns.
+   * - Both resets at their minimum length together
+     - ``reset_both``
+     - Both held exactly 8.0 ns and released together, at power-up and from a
+       running block.
+   * - From a random start state
+     - ``reset_both``
+     - Every register filled at random by the simulator (seed 5), both resets
+       falling 2 ps after time 0. The run fails when the data outputs are all
+       zero at time 0.
+   * - In each cycle of a transfer between the clocks
+     - ``reset_sweep``
+     - Each reset asserted k ``clk`` periods and 13 ps after an ``hclk``
+       edge, for every k up to the cycles that a ``WINDOW`` write spans plus
+       four, once in a ``WINDOW`` write (20 points) and once in a ``WINDOW``
+       read (21 points).

@@ -39,17 +39,16 @@ Each of the four checks was seen to fail once on a changed copy of the RTL
 built at ``SLOTS`` = 8. The changes and the messages are listed in the
 following table.
 
-==========================================  ==================================================
-Change                                      Message
-==========================================  ==================================================
-window limit of the stream table at 64,     ``14 read-ahead requests into one slice of 8
-not ``SLOTS``                               slots``, then the stream's own sectors forwarded
-return unit holds ``hd_`` off for a cycle   ``hit phase gave 0.5000 beats per cycle``
-after each beat
-hit bypass of the read engine off           ``hit latency in slice 0 is 11 cycles, the
-                                            specification gives 10``
-``hc_ready`` low every second cycle         ``miss burst took 0.5010 commands per cycle``
-==========================================  ==================================================
+===============================================  ==================================================
+Change                                           Message
+===============================================  ==================================================
+window limit of the stream table 64, not SLOTS   ``14 read-ahead requests into one slice of 8
+                                                 slots``, then the stream's own sectors forwarded
+``hd_`` held off for a cycle after each beat     ``hit phase gave 0.5000 beats per cycle``
+hit bypass of the read engine off                ``hit latency in slice 0 is 11 cycles, the
+                                                 specification gives 10``
+``hc_ready`` low every second cycle              ``miss burst took 0.5010 commands per cycle``
+===============================================  ==================================================
 
 2 Other runs at other SLOTS
 ===========================
