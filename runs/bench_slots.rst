@@ -12,8 +12,8 @@ the bench with ``SPF_SLOTS`` defined at build time (``make sim-slots
 SLOTS=N``) and runs the sizing run, which measures the three figures of the
 specification, section 5, on sectors that every ``SLOTS`` value can hold,
 and the read-ahead reach of one stream confined to one slice. The runs below
-were made at commit e9c4d70 on one core of a loaded machine. Times are CPU
-seconds.
+were made with the bench and RTL of commit efcc145, which commit e9c4d70
+leaves unchanged, on one core of a loaded machine. Times are CPU seconds.
 
 1 Figures by SLOTS
 ==================
@@ -98,7 +98,7 @@ following table. The totals move by some seconds between measurements on
 this machine, so only the two reset runs' differences are taken from it.
 
 ==============  ================  ===============
-Run             Before (971049b)  After (e9c4d70)
+Run             Before (971049b)  After (efcc145)
 ==============  ================  ===============
 reset_both      0.48 s            0.72 s
 reset_sweep     0.85 s            1.77 s
