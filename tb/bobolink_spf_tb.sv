@@ -929,6 +929,42 @@ module bobolink_spf_tb;
         end
     end
 
+    // ========================================================================
+    // First transfer after a fabric reset
+    // ========================================================================
+
+    // The slave may take its first address phase at the first hclk edge
+    // after its synchronizer rises, which master_sync2 mirrors. A transfer
+    // to a core register that it took holds hreadyout low in the next cycle,
+    // whereas one that it dropped ends at once with stale read data.
+    bit          first_access_check;
+    bit          first_access_due;
+    bit          first_access_core;
+    logic [11:0] first_access_address;
+    int          first_access_count;
+
+    always @(posedge hclk) begin
+        if (first_access_core && ahb_hreadyout !== 1'b0) begin
+            fail($sformatf("the transfer to %h offered in the first cycle after the fabric reset was not taken",
+                           first_access_address));
+        end
+        first_access_core = 0;
+        if (!hresetn) begin
+            first_access_due = 1;
+        end else if (first_access_due && master_sync2) begin
+            first_access_due = 0;
+            if (first_access_check) begin
+                if (ahb_hsel && ahb_htrans == 2'b10) begin
+                    first_access_count++;
+                    first_access_address = ahb_haddr;
+                    first_access_core = ahb_haddr != REG_ID && ahb_haddr != REG_STATUS;
+                end else begin
+                    fail("no transfer offered in the first cycle after the fabric reset");
+                end
+            end
+        end
+    end
+
     // Sequences run as methods of one object, which the simulator keeps as
     // single routines instead of copying them into every caller.
     class run_sequence;
@@ -1267,7 +1303,7 @@ module bobolink_spf_tb;
         // Run set-up
         // ========================================================================
 
-        task automatic start_run(bit random_start);
+        task automatic start_run(bit random_start, bit power_up = 0);
             checks_on = 0;
             ahb_checks = 0;
             host_enable = 0;
@@ -1322,6 +1358,14 @@ module bobolink_spf_tb;
                 for (int n = 0; n < 8; n++) ready_percent[n] = 100;
                 checks_on = 1;
                 ahb_checks = 1;
+            end else if (power_up) begin
+                // both resets have just fallen, and rise together at their minimum length
+                checks_on = 1;
+                ahb_checks = 1;
+                host_enable = 1;
+                #8.0;
+                rst_n_next = 1'b1; -> rst_n_event;
+                hresetn_next = 1'b1; -> hresetn_event;
             end else begin
                 rst_n_next = 1'b0; -> rst_n_event;
                 hresetn_next = 1'b0; -> hresetn_event;
@@ -2274,6 +2318,82 @@ module bobolink_spf_tb;
                                                             count_unused_evictions));
         endtask
 
+        // The workload's three figures, taken on sectors that every SLOTS can
+        // hold, and the read-ahead reach, which must be exactly SLOTS.
+        task automatic test_sizing();
+            logic [47:0] unit [8];
+            logic [12:0] tag;
+            int          worst;
+            longint      first;
+            longint      last;
+            int          taken;
+            real         rate;
+
+            start_run(0);
+
+            // reach of a stream whose sectors all fall in one slice, with no window limit
+            window_within_one_slice(48'h0000_1C00_0018);
+            $display("FIGURE read_ahead_reach_sectors %0d", count_requests);
+            restart_core();
+
+            // one stripe unit read ahead in each slice by a stream of stride 64, window 8
+            reg_write(REG_WINDOW, {8'd8, 8'd8, 8'd0, 8'd8});
+            for (int n = 0; n < 8; n++) begin
+                unit[n] = 48'h0000_2000_0000 + 48'(n) * 48'h10_0000 + 48'(8 * n);
+                for (int r = 0; r < 3; r++) void'(push_read(unit[n] + 48'(64 * r), 7));
+                unit[n] += 48'd192;
+            end
+            wait_quiet();
+            close_read_ahead();
+
+            // sustained hits on the held units, slice after slice, three commands in flight
+            host_max_live = 3;
+            for (int i = 0; i < 120; i++) void'(push_read(unit[i % 8], 7, EXPECT_HIT, 1));
+            wait_commands();
+            host_max_live = 0;
+            rate = phase_rate(1);
+            $display("FIGURE hit_beats_per_cycle %0.4f", rate);
+            if (rate < 0.99) fail($sformatf("hit phase gave %0.4f beats per cycle", rate));
+
+            // hit latency on an idle block, in every slice
+            worst = 0;
+            for (int n = 0; n < 8; n++) begin
+                wait_quiet(100);
+                tag = push_read(unit[n] + 48'(n), 0, EXPECT_HIT);
+                wait_commands();
+                if (!latency_of.exists(int'(tag))) continue;
+                if (latency_of[int'(tag)] != 10) begin
+                    fail($sformatf("hit latency in slice %0d is %0d cycles, the specification gives 10",
+                                   n, latency_of[int'(tag)]));
+                end
+                if (latency_of[int'(tag)] > worst) worst = latency_of[int'(tag)];
+            end
+            $display("FIGURE hit_latency_cycles %0d", worst);
+
+            // 4 KiB misses offered every cycle, aligned and unaligned, as in the workload
+            wait_quiet();
+            accept_cycles.delete();
+            accept_phase.delete();
+            for (int i = 0; i < 256; i++) begin
+                void'(push_read(48'h0000_4000_0000 + 48'(i * 8192 + (i % 8) * 8 + ((i % 2) ? 5 : 0)), 7,
+                                EXPECT_MISS, 2));
+            end
+            wait_commands();
+            first = -1;
+            last = 0;
+            taken = 0;
+            foreach (accept_cycles[i]) begin
+                if (accept_phase[i] != 2) continue;
+                if (first < 0) first = accept_cycles[i];
+                last = accept_cycles[i];
+                taken++;
+            end
+            rate = real'(taken) / real'(last - first + 1);
+            $display("FIGURE commands_per_cycle %0.4f", rate);
+            if (rate < 0.99) fail($sformatf("miss burst took %0.4f commands per cycle", rate));
+            finish_run(0);
+        endtask
+
         task automatic test_edges();
             logic [47:0] top;
             logic [47:0] held;
@@ -2587,6 +2707,8 @@ module bobolink_spf_tb;
             reg_write(REG_TICK, 32'h0000_7FFF);
             previous = 32'h0830_0418;
             reg_write(REG_WINDOW, previous);
+            first_access_check = 1;
+            first_access_count = 0;
 
             fork
                 random_traffic(300, 3);
@@ -2619,6 +2741,9 @@ module bobolink_spf_tb;
                     if (core_activity != accepted) active_rounds++;
                 end
             join
+            first_access_check = 0;
+            if (first_access_count != 8) fail($sformatf("%0d of 8 fabric resets had a transfer in their first cycle",
+                                                        first_access_count));
             if (active_rounds == 0) fail("the core moved no command or data in any fabric reset");
             finish_run(0);
         endtask
@@ -2655,8 +2780,44 @@ module bobolink_spf_tb;
             finish_run(0);
         endtask
 
-        // each reset asserted at each clk cycle of a core-register write
-        task automatic test_reset_sweep();
+        // Power-up from the state that the simulator fills in: both resets
+        // fall at once and rise together at their minimum length, a command
+        // waits on hc_ and an ID read is offered in the first cycle of each
+        // domain. Outputs of all zeros at time 0 mean that the run was
+        // started without the fill.
+        task automatic reset_from_random_state();
+            // The pins start high and fall 2 ps later, because a clear that
+            // is low from time 0 sees no edge in simulation and would act
+            // only at the first clock edge, where silicon clears at once.
+            rst_n_next = 1'b1; -> rst_n_event;
+            hresetn_next = 1'b1; -> hresetn_event;
+            #0.001;
+            if ($countones({hd_data, hd_sector, mf_lba, ra_addr[0], ra_addr[7], ahb_hrdata}) == 0) begin
+                fail("data outputs all zero at time 0, so the run did not start from a random state");
+            end
+            #0.001;
+            rst_n_next = 1'b0; -> rst_n_event;
+            hresetn_next = 1'b0; -> hresetn_event;
+            first_access_check = 1;
+            first_access_count = 0;
+            fork
+                check_first_command();
+                start_run(0, 1);
+                begin
+                    @(posedge hresetn);
+                    reg_expect(REG_ID, ID_VALUE, '1, "ID in the first cycle after power-up");
+                end
+            join
+            first_access_check = 0;
+            if (first_access_count != 1) fail("no ID read in the first fabric cycle after power-up");
+            check_reset_values();
+            streams_setup(48'h0000_0F80_0000);
+            random_traffic(40, 2);
+            finish_run(0);
+        endtask
+
+        // each reset asserted at each clk cycle of a core-register write, or of a read
+        task automatic test_reset_sweep(bit reads = 0);
             realtime     begun;
             realtime     length;
             int          steps;
@@ -2665,8 +2826,11 @@ module bobolink_spf_tb;
             logic [31:0] value;
             int          response;
             int          response_write;
+            logic [31:0] read_value;
 
             start_run(0);
+            first_access_check = 1;
+            first_access_count = 0;
             begun = $realtime;
             reg_write(REG_WINDOW, 32'h0830_0410);
             length = $realtime - begun;
@@ -2679,7 +2843,8 @@ module bobolink_spf_tb;
                              (model.maximum << 16) | (model.step << 24);
                     written = {8'd8, 8'd40, 8'(1 + k % 4), 8'(8 + k)};
                     fork
-                        ahb_write(REG_WINDOW, written, response_write);
+                        if (reads) ahb_read(REG_WINDOW, read_value, response_write);
+                        else ahb_write(REG_WINDOW, written, response_write);
                         begin
                             @(posedge hclk);
                             #(real'(k) * clk_period_ns + 0.013);
@@ -2700,6 +2865,9 @@ module bobolink_spf_tb;
                             end
                         end
                     join
+                    if (reads && response_write == RESPONSE_OKAY && read_value != previous) begin
+                        fail($sformatf("WINDOW read across a reset returned %h, expected %h", read_value, previous));
+                    end
 
                     // an access in the first cycle after the reset
                     ahb_read(REG_WINDOW, value, response);
@@ -2719,6 +2887,10 @@ module bobolink_spf_tb;
                     end
                     wait_quiet(60);
                 end
+            end
+            first_access_check = 0;
+            if (first_access_count != steps) begin
+                fail($sformatf("%0d of %0d fabric resets had a transfer in their first cycle", first_access_count, steps));
             end
             finish_run(0);
         endtask
@@ -2781,6 +2953,9 @@ module bobolink_spf_tb;
         host_enable = 0;
         host_junk = 0;
         host_offer_queued = 0;
+        first_access_check = 0;
+        first_access_due = 0;
+        first_access_core = 0;
         watchdog_cycles = 300000;
         rst_n = 1'b0;
         hresetn = 1'b0;
@@ -2832,8 +3007,15 @@ module bobolink_spf_tb;
             "collisions":   runs.test_collisions();
             "reset_core":   runs.test_reset_core();
             "reset_fabric": runs.test_reset_fabric();
-            "reset_both":   runs.test_reset_both();
-            "reset_sweep":  runs.test_reset_sweep();
+            "reset_both": begin
+                runs.reset_from_random_state();
+                runs.test_reset_both();
+            end
+            "reset_sweep": begin
+                runs.test_reset_sweep();
+                runs.test_reset_sweep(1);
+            end
+            "sizing":       runs.test_sizing();
             default:        fail($sformatf("unknown test %s", test));
         endcase
 
