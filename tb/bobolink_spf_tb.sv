@@ -2354,6 +2354,121 @@ module bobolink_spf_tb;
             finish_run(0);
         endtask
 
+        // A stream fills the slots of slice 0 in turn, two of its fills held
+        // (slots 28 and 62 at 64 slots), and slots 0 and 36 are read once.
+        // A second stream must take the read slots first and then the unread
+        // ones from slot 37 on, wrapping to slot 1, so that once the held
+        // fill of slot 28 is let in it is the only unread valid slot, and a
+        // third stream's insert must find it behind the wrap. Slot 0 then
+        // errors under a parked read, is refilled and read again, and must be
+        // the next victim, so that a read count that a clear leaves behind
+        // shows whatever it held before. A read parks on slot 62 last.
+        task automatic victim_classes_and_wrap();
+            logic [47:0] stream [5];
+            int          wrap_slot;
+            int          used_slot;
+            int          late_slot;
+            int          expected [$];
+            int          slot;
+
+            start_run(0);
+            for (int k = 0; k < 5; k++) stream[k] = 48'h0000_2100_0000 + 48'(k) * 48'h10_0000;
+            wrap_slot = 7 * SLOTS / 16;
+            used_slot = 9 * SLOTS / 16;
+            late_slot = SLOTS - 2;
+            expect_evictions_exact = 1;
+
+            // every slot in turn, two fills held
+            reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd0, 8'(SLOTS)});
+            lba_policy[stream_insert(stream[0], wrap_slot)] = '{FILL_HOLD, 0};
+            lba_policy[stream_insert(stream[0], late_slot)] = '{FILL_HOLD, 0};
+            check_victim_order = 1;
+            for (int r = 0; r < 3; r++) void'(push_read(stream[0] + 48'(64 * r), 7));
+            wait_request_count(SLOTS, 8 * SLOTS * 8);
+            wait_quiet();
+            check_victim_order = 0;
+
+            // The read of the upper slot comes first, so that the stream
+            // is unconfirmed and the read of slot 0 does not restart it.
+            close_read_ahead();
+            void'(push_read(stream_insert(stream[0], used_slot), 0, EXPECT_HIT));
+            void'(push_read(stream_insert(stream[0], 0), 0, EXPECT_HIT));
+            wait_commands();
+            open_read_ahead();
+
+            // read slots first, then unread ones from the pointer, wrapping
+            expected.push_back(0);
+            expected.push_back(used_slot);
+            for (int s = used_slot + 1; s < SLOTS; s++) if (s != late_slot) expected.push_back(s);
+            for (int s = 1; s < used_slot; s++) if (s != wrap_slot) expected.push_back(s);
+            reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd0, 8'(SLOTS - 2)});
+            hold_range(stream[1] + 48'd192, stream[1] + 48'(192 + 8 * SLOTS));
+            for (int r = 0; r < 3; r++) void'(push_read(stream[1] + 48'(64 * r), 7));
+            wait_request_count(2 * SLOTS - 2, 8 * SLOTS * 8);
+            wait_quiet();
+            foreach (expected[j]) begin
+                slot = mirror_find(stream_insert(stream[1], j));
+                if (slot != expected[j]) begin
+                    fail($sformatf("slice 0: insert %0d of the second stream in slot %0d, expected slot %0d",
+                                   j, slot, expected[j]));
+                end
+            end
+
+            // the one unread valid slot, found behind the wrap
+            order_fill(stream_insert(stream[0], wrap_slot), FILL_NORMAL, 0);
+            wait_quiet();
+            reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd0, 8'd1});
+            for (int r = 0; r < 3; r++) void'(push_read(stream[2] + 48'(64 * r), 7));
+            wait_requested(stream[2] + 48'd192);
+            slot = mirror_find(stream[2] + 48'd192);
+            if (slot != wrap_slot) fail($sformatf("slice 0: insert behind the wrap in slot %0d, expected slot %0d",
+                                                  slot, wrap_slot));
+            wait_quiet();
+
+            // Slot 0 errors under a parked read. The miss before it leaves
+            // the second stream unconfirmed, so that no insert follows.
+            close_read_ahead();
+            void'(push_read(stream[1] + 48'd129, 0, EXPECT_MISS));
+            void'(push_read(stream[1] + 48'd192, 0, EXPECT_LATE));
+            while (host_queue.size() != 0) @(posedge clk);
+            wait_cycles(30);
+            order_fill(stream[1] + 48'd192, FILL_ERROR_AT, 0);
+            wait_commands();
+
+            // refilled, read once, then the next victim
+            open_read_ahead();
+            for (int r = 0; r < 3; r++) void'(push_read(stream[3] + 48'(64 * r), 7));
+            wait_requested(stream[3] + 48'd192);
+            wait_quiet();
+            close_read_ahead();
+            void'(push_read(stream[3] + 48'd129, 0, EXPECT_MISS));
+            void'(push_read(stream[3] + 48'd192, 0, EXPECT_HIT));
+            wait_commands();
+            open_read_ahead();
+            for (int r = 0; r < 3; r++) void'(push_read(stream[4] + 48'(64 * r), 7));
+            wait_requested(stream[4] + 48'd192);
+            slot = mirror_find(stream[4] + 48'd192);
+            if (slot != 0) fail($sformatf("slice 0: insert after a read of slot 0 in slot %0d, expected slot 0", slot));
+            wait_quiet();
+
+            // late hit on the other held slot
+            close_read_ahead();
+            void'(push_read(stream_insert(stream[0], late_slot), 0, EXPECT_HIT));
+            while (host_queue.size() != 0) @(posedge clk);
+            wait_cycles(40);
+            order_fill(stream_insert(stream[0], late_slot), FILL_NORMAL, 0);
+            wait_commands();
+
+            holds_released = 1;
+            expect_late = 2;
+            finish_run(0);
+        endtask
+
+        // insert i of a stream of 8-sector commands a stripe row apart
+        function automatic logic [47:0] stream_insert(logic [47:0] base, int i);
+            return base + 48'(192 + 64 * (i / 8) + i % 8);
+        endfunction
+
         task automatic test_collisions();
             logic [47:0] base;
             logic [47:0] lba;
@@ -2765,6 +2880,7 @@ module bobolink_spf_tb;
             "edges": begin
                 runs.test_edges();
                 runs.position_follows_commands();
+                runs.victim_classes_and_wrap();
             end
             "collisions":   runs.test_collisions();
             "reset_core":   runs.test_reset_core();
