@@ -2508,6 +2508,10 @@ module bobolink_spf_tb;
             error_on_last_beat_at_every_entry(48'h0000_1E00_0000);
             runs_behind_hits_in_every_unit(48'h0000_1F00_0000);
             finish_run(0);
+
+            restart_core();
+            good_fill_behind_error_at_every_entry(48'h0000_2000_0000);
+            finish_run(0);
         endtask
 
         // Sectors 1 and 7 of each stripe unit of an issue group miss and the
@@ -2580,6 +2584,44 @@ module bobolink_spf_tb;
             foreach (missed[i]) void'(push_read(missed[i], 3, EXPECT_PREDICT));
             wait_commands();
             holds_released = 1;
+        endtask
+
+        // In slice 0, a fill fails on the beat that lands in each entry of
+        // the fill buffer in turn, and a good fill follows it. Reads of the
+        // same SRAM hold the failing fill back, so the buffer runs full and
+        // the good fill's first beats become heads from stored entries, with
+        // the failed beat's entry still holding its error flag.
+        task automatic good_fill_behind_error_at_every_entry(logic [47:0] base);
+            logic [47:0] unit;
+            logic [12:0] tag;
+            longint      pointer;
+
+            reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd4, 8'(SLOTS)});
+            for (int u = 0; u < SLOTS / 8; u++) hold_range(base + 48'(192 + 64 * u + 4), base + 48'(192 + 64 * u + 6));
+            for (int r = 0; r < 3; r++) void'(push_read(base + 48'(64 * r), 7));
+            wait_request_count(SLOTS, 8 * SLOTS * 8);
+            close_read_ahead();
+
+            for (int u = 0; u < SLOTS / 8; u++) begin
+                unit = base + 48'(192 + 64 * u);
+                if (mirror_find(unit + 48'd4) / 8 != mirror_find(unit) / 8) begin
+                    fail($sformatf("slice 0: LBA %h not beside its valid sectors in one SRAM", unit + 48'd4));
+                end
+                tag = push_read(unit, 3, EXPECT_HIT);
+                while (host_queue.size() != 0 || (commands.exists(int'(tag)) && commands[int'(tag)].first_data < 0)) begin
+                    @(posedge clk);
+                end
+
+                // At least one beat before the error, so that the failing
+                // fill stops at the head and the error beat stays stored.
+                pointer = fill_beats[0];
+                order_fill(unit + 48'd4, FILL_ERROR_AT, int'((longint'(u) - pointer - 1) % 8 + 8) % 8 + 1);
+                order_fill(unit + 48'd5, FILL_NORMAL, 0);
+                wait_commands();
+                wait_quiet(20);
+                void'(push_read(unit + 48'd5, 0, EXPECT_HIT));
+                wait_commands();
+            end
         endtask
 
         // ========================================================================
