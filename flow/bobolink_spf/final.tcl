@@ -50,8 +50,17 @@ tool_settings final_repair
 set_dont_use $hold_cells
 
 # ----------------------------------------------------------------------------
-# Hold pads at the slice pins
+# Hold buffers off setup misses, hold pads at the slice and fill pins
 # ----------------------------------------------------------------------------
+
+global_route -start_incremental
+trim_hold_buffers $trim_hold_margin $trim_delay_ratio
+set placed {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend placed $inst
+    }
+}
 
 # Hold into a slice pin is judged against the slice view's hold time of
 # some 100 ps at FF. On the short back-end fill nets sign-off read up to
@@ -59,14 +68,10 @@ set_dont_use $hold_cells
 # extraction and from the register that sets the port budgets' reference,
 # so the pads keep that much more in hand at the slice clock pins.
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $slice_hold_margin}] [get_pins u_slice*/clk]
-set placed {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend placed $inst
-    }
-}
-global_route -start_incremental
 set padded [pad_slice_hold $hold_pad_cell $hold_pad_room]
+unset_clock_uncertainty -hold [get_pins u_slice*/clk]
+pad_fill_hold $fill_hold_cells $fill_hold_margin
+
 foreach inst $placed {
     $inst setPlacementStatus LOCKED
 }
@@ -76,7 +81,6 @@ foreach inst $placed {
 }
 global_route -end_incremental
 detailed_route -output_drc $reports_dir/6_final_pad_drc.rpt -verbose 0
-unset_clock_uncertainty -hold [get_pins u_slice*/clk]
 
 # ----------------------------------------------------------------------------
 # Fillers

@@ -161,8 +161,10 @@ foreach {name column row orient} $slice_cells {
 # bottom pins. Top logic that global placement spread into them took the
 # horizontal tracks where they open into the band and the column channel,
 # and global routing overflowed there, so a soft blockage keeps it out.
+# It starts past the fill stage below the slice's fill pins.
 foreach {lower upper} {u_slice4 u_slice0 u_slice0 u_slice1 u_slice1 u_slice2 u_slice2 u_slice3} {
-    set box [list 0.0 [instance_box $lower ymax] [instance_box $upper xmax] [instance_box $upper ymin]]
+    set start [lindex [fill_stage_box $upper $fill_margin] 2]
+    set box [list $start [instance_box $lower ymax] [instance_box $upper xmax] [instance_box $upper ymin]]
     create_blockage -region $box -soft
     puts [format "row channel above %s: (%.1f %.1f) (%.1f %.1f)" $lower {*}$box]
 }
@@ -174,7 +176,7 @@ foreach {lower upper} {u_slice4 u_slice0 u_slice0 u_slice1 u_slice1 u_slice2 u_s
 # Bottom edge: each pin right below its slice pin, so the route is one
 # straight M5 wire across the bottom margin.
 foreach slice {u_slice4 u_slice5 u_slice6} {
-    foreach {port layer x y} [slice_port_pins $slice] {
+    foreach {port layer x y} [slice_port_pins $slice be* 1] {
         place_pin -pin_name $port -layer $layer -location [list $x [expr {$pin_length / 2.0}]] \
             -pin_size [pin_size $layer horizontal]
     }
@@ -184,7 +186,7 @@ foreach slice {u_slice4 u_slice5 u_slice6} {
 # to the bottom pins do not cross.
 foreach {slice below} {u_slice0 u_slice4 u_slice1 u_slice0 u_slice2 u_slice1 u_slice3 u_slice2} {
     set ports {}
-    foreach {port layer x y} [lsort -stride 4 -index 2 -real -decreasing [slice_port_pins $slice]] {
+    foreach {port layer x y} [lsort -stride 4 -index 2 -real -decreasing [slice_port_pins $slice be* 1]] {
         lappend ports $port
     }
     set top    [expr {[instance_box $slice ymin] - 0.5}]
@@ -193,8 +195,8 @@ foreach {slice below} {u_slice0 u_slice4 u_slice1 u_slice0 u_slice2 u_slice1 u_s
 }
 
 # be7 runs over u_slice6 on M7, beside the be6 pins.
-set be6_left [lindex [lsort -real [lmap {port layer x y} [slice_port_pins u_slice6] {set x}]] 0]
-set be7_ports [lmap {port layer x y} [slice_port_pins u_slice7] {set port}]
+set be6_left [lindex [lsort -real [lmap {port layer x y} [slice_port_pins u_slice6 be* 1] {set x}]] 0]
+set be7_ports [lmap {port layer x y} [slice_port_pins u_slice7 be* 1] {set port}]
 set be7_width [expr {[llength $be7_ports] * 0.128}]
 place_pin_span $be7_ports horizontal 0.0 1 \
     [expr {$be6_left - 4.0 - $be7_width}] [expr {$be6_left - 4.0}] {M7}

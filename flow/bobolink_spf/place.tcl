@@ -60,10 +60,134 @@ foreach slice [get_cells u_slice*] {
 }
 
 # ----------------------------------------------------------------------------
+# Fill stages
+# ----------------------------------------------------------------------------
+
+# Each back end's fill stage stands right below its slice's fill pins, so it
+# reaches them at once. The wire from the port has the period less the
+# port budget, which covers be7's route across u_slice6: that one gets the
+# strong buffer at its port, as the slices' own inputs do. The stages are
+# placed freely and then moved into their boxes.
+set stage_boxes {}
+foreach slice [lsort -dictionary [lmap cell [get_cells u_slice*] {get_full_name $cell}]] {
+    regexp {(\d+)$} $slice -> index
+    lappend stage_boxes "g_fill\[$index\]." [fill_stage_box $slice $fill_margin]
+}
+foreach port [lmap port [get_ports -filter "direction == input" be*_fl_*] {get_full_name $port}] {
+    regexp {^be(\d+)_} $port -> index
+    lassign [fill_stage_box u_slice$index $fill_margin] x0 y0 x1 y1
+    lassign [port_centre $port] port_x port_y
+    set reach [expr {abs($port_x - ($x0 + $x1) / 2.0) + abs($port_y - ($y0 + $y1) / 2.0)}]
+    if {$reach >= $be_crossing && $port ni $be_inputs} {
+        set_dont_touch [get_nets -of_objects [get_ports $port]]
+        lappend be_inputs $port {*}[inside_die $port_x $port_y $port_buffer_inset] $reach
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Miss-forward registers
+# ----------------------------------------------------------------------------
+
+# The mf_ pins stand at the foot of the channel between u_slice5 and
+# u_slice6, some 140 um below the return unit. Moved to the channel, the
+# output registers took mf_ready's mux, which merges with the return unit's
+# logic, away from that logic (-31 ps at the head, -145 ps at the pins), so
+# they stay with the unit. Repair strung up to six weak buffers on each
+# output's wire (-43 ps), so every output gets a chain of strong repeaters
+# from its driver through the channel's head down to its pin, which
+# repair leaves alone.
+set channel_x    [expr {([instance_box u_slice5 xmax] + [instance_box u_slice6 xmin]) / 2.0}]
+set channel_head [list $channel_x [expr {[instance_box u_slice5 ymax] + $reset_chain_clearance}]]
+set mf_outputs {}
+foreach port [lmap port [get_ports -filter "direction == output" {mf_lba* mf_tag* mf_count*}] {get_full_name $port}] {
+    set_dont_touch [get_nets -of_objects [get_ports $port]]
+    lappend mf_outputs $port
+}
+
+# ----------------------------------------------------------------------------
+# Reset gate of mf_valid
+# ----------------------------------------------------------------------------
+
+# rst_n gates mf_valid at once, from the inner corner to the bottom edge,
+# within the output budget. The gate stands at the port, and its reset
+# input gets a repeater chain of its own through the core area and down
+# the middle of the channel above the port, clear of the pin fields on
+# either side, which repair leaves alone. They stay where they are through
+# global placement and are legalized with the rest. The gate's data input
+# is kept too, and gets its own chain once the registers are placed.
+set gate     [get_property [get_pins -of_objects [get_nets -of_objects [get_ports mf_valid]] \
+                  -filter "direction == output"] instance]
+set gate     [$block findInst [get_full_name $gate]]
+set gate_at  [inside_die {*}[port_centre mf_valid] $port_buffer_inset]
+set reset_at [inside_die {*}[port_centre rst_n] $port_buffer_inset]
+set channel_bottom [list $channel_x [expr {[lindex $gate_at 1] + $reset_chain_clearance}]]
+$gate setLocation [dbu [lindex $gate_at 0]] [dbu [expr {[lindex $gate_at 1] + $reset_chain_clearance}]]
+$gate setPlacementStatus FIRM
+foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && "rst_n" in [lmap bterm [$net getBTerms] {$bterm getName}]} {
+        $iterm disconnect
+        set last [buffer_path mf_reset $reset_chain_buffer $net [list $reset_at $channel_head $channel_bottom $gate_at] $reset_chain_step]
+        $iterm connect $last
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match mf_reset_* [$inst getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        $output setSigType SIGNAL
+        set_dont_touch [get_nets [$output getName]]
+        set_dont_touch [get_cells [$inst getName]]
+        $inst setPlacementStatus FIRM
+    }
+}
+puts "mf_valid gate at ([join $gate_at {, }]), reset chain of [llength [get_cells mf_reset_*]] buffers"
+set gate_data {}
+foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && ![string match mf_reset_* [$net getName]]} {
+        set gate_data [$net getName]
+        set_dont_touch [get_nets $gate_data]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Fill stages into their boxes. Timing-driven placement strung buffers onto
+# their nets for the places it left, so those go, and repair buffers the
+# nets again.
+set moved {}
+foreach {prefix box} $stage_boxes {
+    lappend moved {*}[clamp_into_box $prefix {*}$box]
+}
+set stranded [chained_buffers $moved rebuffer*]
+puts "placement buffers on the moved stages' nets: [llength $stranded] removed"
+if {[llength $stranded]} {
+    remove_buffers {*}[lmap inst $stranded {get_cells [$inst getName]}]
+}
+
+foreach port $mf_outputs {
+    set net    [get_nets -of_objects [get_ports $port]]
+    set driver [$block findInst [get_full_name [get_property [get_pins -of_objects $net -filter "direction == output"] instance]]]
+    lassign [$driver getLocation] x y
+    drive_along [get_full_name $net] $be_buffer \
+        [list [list [microns $x] [microns $y]] $channel_head [inside_die {*}[port_centre $port] $port_buffer_inset]] \
+        $mf_chain_step
+}
+set driver [$block findInst [get_full_name [get_property [get_pins -of_objects [get_nets $gate_data] -filter "direction == output"] instance]]]
+lassign [$driver getLocation] x y
+drive_along $gate_data $be_buffer [list [list [microns $x] [microns $y]] $channel_head $gate_at] $mf_chain_step
+puts "mf_ outputs: [expr {[llength $mf_outputs] + 1}] driven down the channel, [llength [get_cells chain*]] repeaters"
+
+# the reset gate and its chain, legalized with the rest
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 foreach {port pin_x pin_y} $be_outputs {
     set net  [get_nets -of_objects [get_ports $port]]

@@ -57,6 +57,13 @@ proc port_names {pattern} {
     return [lsort -dictionary $names]
 }
 
+proc port_centre {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set box   [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                 [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
 proc pin_size {layer_name edge} {
     global pin_length
     set layer [[[ord::get_db] getTech] findLayer $layer_name]
@@ -105,17 +112,26 @@ proc place_pin_span {ports edge at inward from to layers} {
 }
 
 # Port, layer and centre of each pin of one slice that a top-level port
-# matching the pattern drives or reads.
-proc slice_port_pins {instance_name {pattern be*}} {
+# matching the pattern drives or reads. With through_fill, the fill inputs,
+# which reach their ports through the fill stage, are paired with their
+# ports by name (pin fl_data[0] of u_slice3 with port be3_fl_data[0]).
+proc slice_port_pins {instance_name {pattern be*} {through_fill 0}} {
     set result {}
-    set instance [[ord::get_db_block] findInst $instance_name]
+    set block [ord::get_db_block]
+    set instance [$block findInst $instance_name]
+    regexp {(\d+)$} $instance_name -> index
     foreach iterm [$instance getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || $net eq ""} {
             continue
         }
-        foreach bterm [$net getBTerms] {
-            set port [$bterm getName]
+        set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+        set pin [[$iterm getMTerm] getName]
+        if {$through_fill && [string match fl_* $pin] && [llength $ports] == 0
+                && [$block findBTerm be${index}_$pin] ne "NULL"} {
+            set ports [list be${index}_$pin]
+        }
+        foreach port $ports {
             if {![string match $pattern $port]} {
                 continue
             }
@@ -170,6 +186,105 @@ proc link_pin_field {instance_name} {
     set right [instance_box $instance_name xmax]
     set side  [expr {abs($edge_x - $right) < abs($edge_x - $left) ? 1 : -1}]
     return [list [expr {$side > 0 ? $right : $left}] $low $high $side]
+}
+
+# Span of a slice's fill pins along its bottom edge: lowest and highest x,
+# and the edge's y
+proc fill_pin_span {slice} {
+    set low  ""
+    set high ""
+    foreach iterm [[[ord::get_db_block] findInst $slice] getITerms] {
+        if {![string match fl_* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        if {$low eq "" || $x < $low} {
+            set low $x
+        }
+        if {$high eq "" || $x > $high} {
+            set high $x
+        }
+    }
+    return [list $low $high [instance_box $slice ymin]]
+}
+
+# Box for a slice's fill stage, right below its fill pins: in the bottom
+# margin, a row channel of the left column or the channel between u_slice6
+# and u_slice7, reaching `margin` um past the pins on either side
+proc fill_stage_box {slice margin} {
+    global macro_halo
+    lassign [fill_pin_span $slice] low high edge
+    set block  [ord::get_db_block]
+    set die    [$block getDieArea]
+    set bottom [microns [$die yMin]]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {![[$inst getMaster] isBlock] || [microns [$box xMax]] <= $low || [microns [$box xMin]] >= $high} {
+            continue
+        }
+        if {[microns [$box yMax]] <= $edge} {
+            set bottom [expr {max($bottom, [microns [$box yMax]] + $macro_halo)}]
+        }
+    }
+    set left  [expr {max([microns [$die xMin]] + 0.5, $low - $margin)}]
+    set right [expr {min([microns [$die xMax]] - 0.5, $high + $margin)}]
+    return [list $left $bottom $right [expr {$edge - $macro_halo}]]
+}
+
+# Moves every instance whose name, without escapes, starts with the prefix
+# and lies outside the box to the box's nearest point; legalization then
+# spreads them. Returns the instances moved.
+proc clamp_into_box {prefix x0 y0 x1 y1} {
+    set left   [dbu [expr {min($x0, $x1)}]]
+    set right  [dbu [expr {max($x0, $x1)}]]
+    set bottom [dbu [expr {min($y0, $y1)}]]
+    set top    [dbu [expr {max($y0, $y1)}]]
+    set moved  {}
+    set count  0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string first $prefix [string map {\\ {}} [$inst getName]]] != 0} {
+            continue
+        }
+        incr count
+        set box [$inst getBBox]
+        lassign [$inst getLocation] x y
+        set x_new [expr {max($left, min($right - [$box getDX], $x))}]
+        set y_new [expr {max($bottom, min($top - [$box getDY], $y))}]
+        if {$x_new != $x || $y_new != $y} {
+            $inst setLocation $x_new $y_new
+            lappend moved $inst
+        }
+    }
+    puts [format "%s: %d of %d cells moved into (%.1f, %.1f) to (%.1f, %.1f)" $prefix [llength $moved] $count \
+        [microns $left] [microns $bottom] [microns $right] [microns $top]]
+    return $moved
+}
+
+# Buffers whose names match the pattern and that sit on the nets of the
+# given instances, directly or through other such buffers
+proc chained_buffers {instances pattern} {
+    set found {}
+    set seen  {}
+    set queue $instances
+    while {[llength $queue]} {
+        set queue [lassign $queue inst]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            foreach other [$net getITerms] {
+                set buffer [$other getInst]
+                if {[string match $pattern [$buffer getName]] && $buffer ni $found} {
+                    lappend found $buffer
+                    lappend queue $buffer
+                }
+            }
+        }
+    }
+    return $found
 }
 
 # ----------------------------------------------------------------------------
@@ -350,19 +465,15 @@ proc place_buffer {name master_name input_net x y} {
     return $buffer
 }
 
-# A head buffer at the first point of a path and repeaters spread evenly
-# along it, at most `step` um apart, the last at its end; returns the output
-# net of the last one.
-proc buffer_path {prefix master_name input_net points step} {
+# Points spread evenly along a path, at most `step` um apart: the first
+# point of the path, then one each step, the last at its end
+proc path_points {points step} {
     set length 0.0
     foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
         set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
     }
-    set count [expr {max(1, int(ceil($length / $step)))}]
-
-    lassign [lindex $points 0] x y
-    set head [place_buffer ${prefix}_0 $master_name $input_net $x $y]
-    set net  [[$head findITerm Y] getNet]
+    set count  [expr {max(1, int(ceil($length / $step)))}]
+    set result [list [lindex $points 0]]
     set walked 0.0
     set next   [expr {$length / $count}]
     set index  1
@@ -372,16 +483,49 @@ proc buffer_path {prefix master_name input_net points step} {
         set part [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
         while {$index <= $count && $next <= $walked + $part + 1e-6} {
             set share [expr {$part > 0 ? ($next - $walked) / $part : 0.0}]
-            set at_x  [expr {$x0 + ($x1 - $x0) * $share}]
-            set at_y  [expr {$y0 + ($y1 - $y0) * $share}]
-            set buffer [place_buffer ${prefix}_$index $master_name $net $at_x $at_y]
-            set net [[$buffer findITerm Y] getNet]
+            lappend result [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
             incr index
             set next [expr {$length * $index / $count}]
         }
         set walked [expr {$walked + $part}]
     }
+    return $result
+}
+
+# A head buffer at the first point of a path and repeaters spread evenly
+# along it, at most `step` um apart, the last at its end; returns the output
+# net of the last one.
+proc buffer_path {prefix master_name input_net points step} {
+    set index 0
+    set net   $input_net
+    foreach point [path_points $points $step] {
+        set buffer [place_buffer ${prefix}_$index $master_name $net {*}$point]
+        set net [[$buffer findITerm Y] getNet]
+        incr index
+    }
     return $net
+}
+
+# Repeaters on a net from its driver along a path to its loads, at most
+# `step` um apart; every buffer and net of the chain is kept from repair.
+proc drive_along {net_name master_name points step} {
+    set net     $net_name
+    set buffers {}
+    set nets    {}
+    unset_dont_touch [get_nets $net]
+    foreach point [path_points $points $step] {
+        set buffer [insert_buffer -buffer_cell $master_name -net $net -location $point \
+                        -buffer_name chain -net_name chain]
+        lappend buffers $buffer
+        lappend nets {*}[get_nets -of_objects [get_pins -of_objects $buffer]]
+        set net [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+    }
+    foreach buffer $buffers {
+        set_dont_touch $buffer
+    }
+    foreach net $nets {
+        set_dont_touch $net
+    }
 }
 
 # Puts a buffer in front of one input pin, beside it; returns the buffer.
@@ -499,6 +643,83 @@ proc pad_slice_hold {cell setup_room} {
 # ----------------------------------------------------------------------------
 # Useful skew
 # ----------------------------------------------------------------------------
+
+# Repair's hold buffers on paths that miss setup, where hold keeps the
+# margin without them. Rounds of repair on estimated wires left up to five
+# delay cells on port paths that hold needed one or two for. Each buffer's
+# delay at the fast corner is taken as its delay on the setup path divided
+# by the ratio, which overstates it, and only buffers that drive one pin are
+# taken out.
+proc trim_hold_buffers {margin ratio} {
+    set removed {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                      -slack_max 0 -sort_by_slack] {
+        set hold [get_property [get_property $path endpoint] slack_min]
+        if {$hold eq "INF"} {
+            continue
+        }
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin     [get_property $point pin]
+            set arrival [get_property $point arrival]
+            set name    [get_full_name $pin]
+            if {[regexp {^(hold\d+)/Y$} $name -> buffer] && $previous ne "" && $buffer ni $removed
+                    && [llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] == 1} {
+                set fast [expr {($arrival - $previous) / $ratio}]
+                if {$hold - $fast >= $margin} {
+                    lappend removed $buffer
+                    set hold [expr {$hold - $fast}]
+                }
+            }
+            set previous $arrival
+        }
+    }
+    puts "hold buffers taken off paths that miss setup: [llength $removed]"
+    if {[llength $removed]} {
+        foreach buffer $removed {
+            foreach net [get_nets -of_objects [get_pins $buffer/*]] {
+                set wire [[[ord::get_db_block] findNet [get_full_name $net]] getWire]
+                if {$wire ne "NULL" && $wire ne ""} {
+                    odb::dbWire_destroy $wire
+                }
+            }
+        }
+        remove_buffers {*}[get_cells $removed]
+    }
+    return [llength $removed]
+}
+
+# Hold pads in front of the fill stage's inputs whose nets are kept, which
+# repair leaves alone: be7's, across u_slice6. Pads go beside the register,
+# one after another from the list, until hold has the margin.
+proc pad_fill_hold {cells margin} {
+    set block  [ord::get_db_block]
+    set padded 0
+    foreach pin [get_pins -quiet g_fill*/D] {
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        if {$net eq "NULL" || ![$net isDoNotTouch]} {
+            continue
+        }
+        set name [get_full_name $pin]
+        set instance [$block findInst [get_full_name [get_property $pin instance]]]
+        lassign [$instance getLocation] x y
+        foreach cell $cells {
+            set hold [get_property [get_pins $name] slack_min]
+            if {$hold eq "INF" || $hold >= $margin} {
+                break
+            }
+            set driver [get_nets -of_objects [get_pins $name]]
+            unset_dont_touch $driver
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+                -location [list [microns $x] [microns [expr {$y - [dbu 0.3]}]]] \
+                -buffer_name fill_hold -net_name fill_hold
+            set_dont_touch $driver
+            incr padded
+        }
+    }
+    puts "fill hold pads: $padded"
+    return $padded
+}
 
 proc slice_pin_arrivals {} {
     set arrivals [dict create]

@@ -126,6 +126,11 @@ set scan_buffer      BUFx4_ASAP7_75t_R
 set scan_fanout      24
 
 set place_density     0.55
+set fill_margin       15.0
+set mf_chain_step     90.0
+set reset_chain_buffer    BUFx12f_ASAP7_75t_L
+set reset_chain_step      90.0
+set reset_chain_clearance 3.0
 set be_buffer         BUFx12f_ASAP7_75t_L
 set port_buffer       BUFx4f_ASAP7_75t_R
 set be_buffer_reach   20.0
@@ -141,6 +146,10 @@ set hold_uncertainty  8.0
 set slice_hold_margin 27.0
 set hold_pad_cell     BUFx2_ASAP7_75t_R
 set hold_pad_room     60.0
+set fill_hold_cells   {HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+set fill_hold_margin  10.0
+set trim_hold_margin  15.0
+set trim_delay_ratio  2.0
 
 # Hold repair may also use the kit's delay cells, which the general bar on
 # the weakest cells excludes. The port paths need some 60 ps each behind a
