@@ -34,3 +34,20 @@ top_pads,bobolink_spf,5_groute,-0.067,-2.958,-0.043,81,not routed,494681,runs/to
 top_pads,bobolink_spf,6_final,-0.013,-0.219,0.002,n/a,1,494681,runs/top_signoff.rst
 synth_top_fill_before,bobolink_spf,synthesis,-0.057,n/a,n/a,n/a,not routed,11708,runs/synthesis.rst
 synth_top_fill,bobolink_spf,synthesis,-0.099,n/a,n/a,n/a,not routed,12074,runs/synthesis.rst
+top_link_regions,bobolink_spf,4_clock,-0.755,-193.509,0.007,13204,not routed,494681,runs/top_closure.rst
+top_link_box,bobolink_spf,4_clock,-0.086,-9.742,0.008,39,not routed,494681,runs/top_closure.rst
+top_fill,bobolink_spf,3_place,-0.000,-0.001,-0.007,n/a,not routed,494681,runs/top_closure.rst
+top_fill,bobolink_spf,4_clock,-0.052,-0.275,0.007,n/a,not routed,494681,runs/top_closure.rst
+top_fill,bobolink_spf,5_groute,-0.093,-5.272,-0.040,0,not routed,494681,runs/top_closure.rst
+top_fill,bobolink_spf,6_final,-0.032,-3.977,-0.029,n/a,1,494681,runs/top_closure.rst
+top_fill_trim,bobolink_spf,4_clock,-0.065,-3.380,0.005,n/a,not routed,494681,runs/top_closure.rst
+top_fill_trim,bobolink_spf,5_groute,-0.112,-7.720,-0.029,0,not routed,494681,runs/top_closure.rst
+top_fill_trim,bobolink_spf,6_final,-0.052,-3.254,0.002,n/a,1,494681,runs/top_closure.rst
+top_link_drive,bobolink_spf,4_clock,-0.151,-15.439,0.005,586,not routed,494681,runs/top_closure.rst
+top_link_drive150,bobolink_spf,5_groute,-0.377,-20.733,-0.042,568,not routed,494681,runs/top_closure.rst
+top_mf_pins,bobolink_spf,4_clock,-0.145,-13.595,0.005,77,not routed,494681,runs/top_closure.rst
+top_mf_middle,bobolink_spf,4_clock,-0.095,-7.170,0.007,31,not routed,494681,runs/top_closure.rst
+top_mf_chains,bobolink_spf,3_place,-0.036,-0.178,-0.007,n/a,not routed,494681,runs/top_closure.rst
+top_mf_chains,bobolink_spf,4_clock,-0.058,-0.145,0.008,n/a,not routed,494681,runs/top_closure.rst
+top_mf_chains,bobolink_spf,5_groute,-0.109,-9.520,-0.074,0,not routed,494681,runs/top_closure.rst
+top_mf_chains,bobolink_spf,6_final,-0.029,-0.933,0.002,n/a,1,494681,runs/top_closure.rst

@@ -1,0 +1,182 @@
+.. ===========================================================================
+.. top_closure.rst   Top-level closure by violation class, run record
+.. ===========================================================================
+
+================================================
+Top-level closure by violation class, run record
+================================================
+
+The top's whole sign-off run ``top_pads_signoff`` failed slack, electrical
+and drc. This record covers the fixes by class that followed: a register
+stage on the back-end fill inputs, the ``mf_`` ports and the reset gate of
+``mf_valid``, the hold buffers on port paths, the link stages, and the
+runs that judged them. Every run below used the slice's views and GDS of
+run ``slice_lvt`` and four threads. Figures are the router's, at SS for
+setup and over both corners for hold; the final stage's are on its own
+extraction.
+
+1 Runs
+======
+
+The runs are listed in the following table. A run that was stopped or
+failed is listed too.
+
+=====================  ======================================================================
+Run                    What it covers
+=====================  ======================================================================
+``top_link_regions``   netlist of ``top_pads``; each link stage bound as a placement region
+                       beside its slice's link pins
+``top_link_box``       the same netlist; link stages placed freely and moved into boxes
+                       within 100 um of their pins
+``top_fill``           netlist with the fill stages; fill stages moved below their slices'
+                       fill pins, repeater chain for the reset of ``mf_valid``
+``top_fill_trim``      as ``top_fill``, output registers of ``mf_`` at the channel's head,
+                       hold buffers taken off setup misses, delay cells at ``be7``'s fill
+                       registers
+``top_link_drive``     as ``top_fill_trim``, strong buffers at every slice link output whose
+                       load stands 60 um or more away (150 um in ``top_link_drive150``)
+``top_mf_pins``        output registers of ``mf_`` at the pins (``top_mf_middle``: halfway
+                       down the channel, with strong drivers)
+``top_mf_chains``      output registers of ``mf_`` left with the return unit, repeater chains
+                       from their inverters to the pins, flow of commit 0000237
+=====================  ======================================================================
+
+The figures of each stage are listed in the following table (ps; area is
+the die's; overflow is global route's after its last iteration).
+
+=====================  ========  =========  ==========  =======  ========  ==================
+Run                    Stage     WNS        TNS         Hold     Overflow  Result
+=====================  ========  =========  ==========  =======  ========  ==================
+``top_link_regions``   4_clock   -755.4     -193,509    +6.9     13,204    stopped
+``top_link_box``       4_clock   -86.2      -9,742      +8.1     39        stopped
+``top_fill``           6_final   -31.7      -3,977      -28.7    0         routed
+``top_fill_trim``      6_final   -52.3      -3,254      +2.3     0         routed
+``top_link_drive``     4_clock   -150.8     -15,439     +5.1     586       stopped
+``top_link_drive150``  5_groute  -377.1     -20,733     -41.9    568       stopped
+``top_mf_pins``        4_clock   -145.1     -13,595     +5.2     77        global route failed
+``top_mf_middle``      4_clock   -95.0      -7,170      +6.6     31        global route failed
+``top_mf_chains``      6_final   -28.7      -933        +2.1     0         routed, 1 marker
+=====================  ========  =========  ==========  =======  ========  ==================
+
+2 Fill inputs across ``u_slice6``
+=================================
+
+``be7``'s fill inputs missed setup by 18.4 ps at SS in
+``top_pads_signoff``, on an unrepeated M7 route across ``u_slice6`` that the
+plan allowed 100 ps (review item DR-5). The RTL now registers every back
+end's fill inputs in the top (``g_fill[N].u_fill``, interface definition,
+section 4.2). The flow moves each stage below its slice's fill pins after
+global placement: in the bottom margin for ``u_slice4`` to ``u_slice6``,
+in the row channels for ``u_slice0`` to ``u_slice3``, and in the channel
+below ``u_slice7`` for ``be7``. The port's strong buffer now drives the
+route across ``u_slice6`` into a register, with the period less the
+425 ps port budget instead of the 100 ps allowance, and no fill input is
+among the failing ends of ``top_mf_chains``.
+
+The port nets and the wires across the slice are kept from repair, so
+repair could not pad their hold, and ``top_fill`` missed hold by 28.7 ps
+there::
+
+    be7_fl_data[112] (in)                      465.98
+    be7_fl_data_112_in13854/Y (BUFx10)   37.48  503.46
+    g_fill[7]...slice_fl_data[112]/D     15.02  518.48
+    library hold time                              547.21   slack -28.73
+
+The final stage now puts delay cells in front of those registers until
+hold has 10 ps (131 in ``top_mf_chains``).
+
+3 Hold buffers on port paths
+============================
+
+Repair pads hold on estimated wires in three rounds, and the fill inputs
+of ``be5`` and ``be6`` ended with up to five delay cells (330 ps at SS)
+where the fast corner then had 74 ps of hold to spare, which cost 27.5 ps
+of setup in ``top_fill``. The cause is the port budget's reference: the
+input's launch is the reference register's clock, early for hold and late
+for setup, and the timer gives no common-path credit against the capture
+register, so a port path loses some 74 ps at SS to the derates and needs
+hold padding at FF that the estimates overstate. The final stage now
+takes off repair's hold buffers on paths that miss setup wherever hold
+keeps 15 ps without them, counting each buffer's fast delay as half its
+slow one (139 buffers in ``top_mf_chains``). The port paths of ``be5`` and
+``be6`` then miss by up to 8.6 ps, against 27.5 ps before.
+
+4 Link stages
+=============
+
+Two placements of the link stages beside their slices were tried.
+
+* Bound as placement regions (``top_link_regions``), the stages first
+  exceeded the rows beside the pin fields, which the turn-in blockages hold
+  free (GPL-0301), and just past those strips they moved the core-side
+  paths out: the far slices' miss bits to the miss-run clock gates missed
+  by 157 ps after the tree. Regions within 100 um of the pins stalled
+  global placement, whose total slack fell to -1 us after 575 iterations,
+  and the run was stopped.
+* Placed freely and then moved into boxes within 100 um of the pins
+  (``top_link_box``), the same clock-gate enables missed by 86 ps after the
+  tree, and global route overflowed beside ``u_slice6``'s pin field.
+* Strong buffers at the slice link outputs whose loads stand 60 um or more
+  away (``top_link_drive``) or 150 um (``top_link_drive150``) overflowed
+  global route on 586 and 568 edges, in the turn-in strips.
+
+The core side of a far slice's link carries the miss-run and event logic
+behind its registers, with a clock gate's earlier clock, so a stage at the
+slice leaves that logic too little of the period. The stages stay where
+timing-driven placement puts them, and the slice-side paths into them miss
+by up to 19.8 ps in ``top_mf_chains``.
+
+5 Miss-forward ports and the reset gate
+=======================================
+
+The ``mf_`` pins stand at the foot of the channel between ``u_slice5`` and
+``u_slice6``. ``mf_ready`` loads only the output registers, but synthesis
+merges its select into the data logic of the return unit, so moving the
+registers towards the pins moved ``mf_ready``'s path out: -31 ps with the
+registers at the channel's head, -145 ps at the pins, where global route
+also failed. The registers stay with the return unit. Each output and the
+gate's data input get a chain of strong repeaters through the channel
+(253 in ``top_mf_chains``), and the gate of ``mf_valid`` stands at its pin
+with a chain of its own for ``rst_n``. On the router's extraction the
+``rst_n`` path to ``mf_valid`` meets its bound with 45.8 ps to spare
+(``top_fill``), against -6.7 ps in ``top_pads_signoff``.
+
+6 Slice reset release into the link stages
+==========================================
+
+In ``top_fill_trim`` the release of ``g_link[5]``'s reset stage reached
+``core_ev_fill_error`` through the slice's output gate and some 200 um of
+wire, 52.3 ps late. The slice keeps its gated link outputs low for the two
+edges after the release, as it does the back-end handshakes, so the
+constraints give these paths two cycles too, with assertion
+``a_release_quiet_link`` in the top checking every release in the bench
+(commit 67e1e36). A slice whose ``rs_valid`` follows ``rst_n`` fails run
+``reset_core`` on it.
+
+7 What is open
+==============
+
+The failing ends of ``top_mf_chains`` on the router's extraction are
+listed in the following table.
+
+==========================================================  ====  ========
+Class                                                       Ends  Worst ps
+==========================================================  ====  ========
+``u_return.mf_lba``, ``mf_tag`` registers to their pins      15    -28.7
+``u_return.mf_valid`` to its pin                             1     -23.1
+``mf_ready`` to the ``mf_`` output registers                 17    -22.4
+``u_slice2`` and ``u_slice3`` link outputs into the stages   33    -19.8
+``hd_ready`` to ``slice_dt_credit`` of the far links         2     -18.2
+slice scan outputs to their ports, scan inputs               6     -16.9
+``be5``, ``be1``, ``be3`` fill inputs                        9     -8.6
+clock-gate enables in the miss runs and stream table         10    -4.7
+==========================================================  ====  ========
+
+One chain segment of ``mf_lba[12]`` takes 163.7 ps on 52 fF, so some
+chain repeaters stand far from their planned points after legalization in
+the crowded channel; this was not traced further. The router's output
+checks are some 36 ps harder than the sign-off timer's on ports that the
+top drives (run record of the port budget reference in flat timing), so
+the first three rows read differently there. Run ``top_mf_chains`` was
+built from the netlist synthesized before commit 67e1e36, whose new
+multicycle paths change synthesis's timing; its logic is the same.
