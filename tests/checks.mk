@@ -102,3 +102,26 @@ test-check-drc-markers:
 test-checks-estimate: check-estimate
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k test-checks CHECK_SLICE_DIR=$(CHECK_ESTIMATE_DIR)/spf_slice \
 		CHECK_TOP_DIR=$(CHECK_ESTIMATE_DIR)/bobolink_spf
+
+# ----------------------------------------------------------------------------
+# Hand-off constraints
+# ----------------------------------------------------------------------------
+
+# On a finished hand-off, a copy of the slice's constraints at SS gives
+# fl_data[0] 5 ps more input delay, so the paths from that port must be
+# found 5 ps off sign-off. A missing SPEF must fail too.
+.PHONY: test-check-handoff-sdc
+
+HANDOFF_TEST_DIR ?= build/handoff/tests
+
+test-check-handoff-sdc: handoff-liberty
+	mkdir -p $(HANDOFF_TEST_DIR)
+	cp $(HANDOFF_DIR)/$(SLICE)/$(SLICE)_func_ss.sdc $(HANDOFF_TEST_DIR)/planted.sdc
+	echo 'set_input_delay 530 -clock [get_clocks {clk_inputs}] -max [get_ports {fl_data[0]}]' \
+		>> $(HANDOFF_TEST_DIR)/planted.sdc
+	$(CHECK_EXPECT) --log $(HANDOFF_TEST_DIR)/planted.log --fail-line '^FAIL  fl_data\[0\] -> .* \(max\)' -- \
+		env $(call handoff_check_env,$(SLICE),func,ss) CHECK_SDC=$(HANDOFF_TEST_DIR)/planted.sdc \
+		CHECK_REPORT=$(HANDOFF_TEST_DIR)/planted.rpt taskset -c $(HANDOFF_CPUS) $(STA) -no_splash -exit scripts/check_handoff_sdc.tcl
+	$(CHECK_EXPECT) --log $(HANDOFF_TEST_DIR)/missing.log --fail-line '^FAIL  missing input' -- \
+		env $(call handoff_check_env,$(SLICE),func,ss) CHECK_SPEF=$(HANDOFF_TEST_DIR)/none.spef \
+		CHECK_REPORT=$(HANDOFF_TEST_DIR)/missing.rpt taskset -c $(HANDOFF_CPUS) $(STA) -no_splash -exit scripts/check_handoff_sdc.tcl
