@@ -209,16 +209,116 @@ slice-ports:
 	done; \
 	exit $$status
 
-# Hand-off views of both levels, collected from the flows' final stages
-HANDOFF_DIR ?= build/handoff
+# ============================================================================
+# Hand-off views
+# ============================================================================
 
-handoff: flow
-	mkdir -p $(HANDOFF_DIR)/$(SLICE) $(HANDOFF_DIR)/$(TOP)
-	cp build/$(SLICE)/pnr/6_final.gds build/$(SLICE)/pnr/6_final.v build/$(SLICE)/pnr/6_final.spef \
-		build/$(SLICE)/views/$(SLICE).lef build/$(SLICE)/views/$(SLICE)_*.lib \
-		constraints/$(SLICE)_*.sdc $(HANDOFF_DIR)/$(SLICE)/
-	cp build/$(TOP)/pnr/6_final.gds build/$(TOP)/pnr/6_final.v build/$(TOP)/pnr/6_final.spef \
-		constraints/$(TOP)_*.sdc $(HANDOFF_DIR)/$(TOP)/
+# Views of both levels for chip integration, from each level's flow and its
+# whole sign-off run. The inputs are checked for rather than made, so that a
+# hand-off never starts a flow or a sign-off run of its own.
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_MODES   ?= func shift
+HANDOFF_CORNERS ?= ss tt ff
+HANDOFF_CPUS    ?= 14
+STA             ?= sta
+
+HANDOFF_SIGNOFF_$(SLICE) ?= $(SIGNOFF_DIR)/$(SLICE)
+HANDOFF_SIGNOFF_$(TOP)   ?= $(SIGNOFF_DIR)/$(TOP)
+
+corner_tag  = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+corner_name = $(subst ss,slow,$(subst tt,typical,$(subst ff,fast,$(1))))
+signoff_of  = $(HANDOFF_SIGNOFF_$(1))
+first_view  = $(and $(filter $(firstword $(HANDOFF_MODES)),$(1)),$(filter $(firstword $(HANDOFF_CORNERS)),$(2)))
+
+# Each input as FILE=TARGET, the target that writes it
+HANDOFF_INPUTS = \
+	$(foreach level,$(SLICE) $(TOP),$(foreach suffix,odb def gds,build/$(level)/pnr/6_final.$(suffix)=flow)) \
+	build/$(SLICE)/views/$(SLICE).lef=slice-views \
+	$(foreach corner,$(HANDOFF_CORNERS),build/$(SLICE)/views/$(SLICE)_$(corner).lib=slice-views) \
+	$(foreach level,$(SLICE) $(TOP),$(call signoff_of,$(level))/layout/final.def=signoff \
+		$(foreach corner,$(HANDOFF_CORNERS),$(call signoff_of,$(level))/parasitics/$(call corner_tag,$(corner)).spef=signoff \
+			$(foreach mode,$(HANDOFF_MODES),$(foreach file,effective.sdc sta.tsv,\
+				$(call signoff_of,$(level))/timing/$(mode)/$(call corner_tag,$(corner))/$(file)=signoff))))
+
+# $(call handoff_write,LEVEL,MODE,CORNER): constraints of one mode and
+# corner, with the netlist in the first session and the slice's clock notes
+# in each functional one
+define handoff_write
+log=$(HANDOFF_DIR)/reports/write_$(1)_$(2)_$(3).log; \
+env HANDOFF_DESIGN=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(call corner_name,$(3)) \
+	HANDOFF_ODB=build/$(1)/pnr/6_final.odb \
+	HANDOFF_SPEF=$(call signoff_of,$(1))/parasitics/$(call corner_tag,$(3)).spef \
+	HANDOFF_SDC=constraints/$(1)_$(2).sdc \
+	HANDOFF_REFERENCE_SDC=$(call signoff_of,$(1))/timing/$(2)/$(call corner_tag,$(3))/effective.sdc \
+	HANDOFF_SLICE_LIB=$(if $(filter $(TOP),$(1)),build/$(SLICE)/views/$(SLICE)_$(3).lib) \
+	HANDOFF_OUT=$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc \
+	HANDOFF_NETLIST=$(if $(call first_view,$(2),$(3)),$(HANDOFF_DIR)/$(1)/$(1).v) \
+	HANDOFF_CLOCK_REPORT=$(if $(and $(filter $(SLICE),$(1)),$(filter func,$(2))),$(HANDOFF_DIR)/$(1)/$(1)_clock_$(3).rpt) \
+	taskset -c $(HANDOFF_CPUS) $(PNR) scripts/write_handoff.tcl > $$log 2>&1 \
+	|| { tail -20 $$log; exit 1; }; \
+grep '^handoff:' $$log;
+endef
+
+# $(call handoff_check_env,LEVEL,MODE,CORNER): the written views alone,
+# against the sign-off run's slack at every port path
+handoff_check_env = CHECK_DESIGN=$(1) CHECK_CORNER=$(call corner_name,$(3)) \
+	CHECK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v CHECK_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
+	CHECK_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc \
+	CHECK_SLICE_LIB=$(if $(filter $(TOP),$(1)),$(HANDOFF_DIR)/$(SLICE)/$(SLICE)_$(3).lib) \
+	CHECK_SIGNOFF_SLACK=$(call signoff_of,$(1))/timing/$(2)/$(call corner_tag,$(3))/sta.tsv \
+	CHECK_REPORT=$(HANDOFF_DIR)/reports/sdc_check_$(1)_$(2)_$(3).rpt CHECK_LIBERTY_DIR=$(HANDOFF_LIBERTY_DIR)
+
+define handoff_check
+log=$(HANDOFF_DIR)/reports/sdc_check_$(1)_$(2)_$(3).log; \
+env $(call handoff_check_env,$(1),$(2),$(3)) \
+	taskset -c $(HANDOFF_CPUS) $(STA) -no_splash -exit scripts/check_handoff_sdc.tcl > $$log 2>&1 || status=1; \
+grep -E '^(FAIL|check_handoff_sdc)' $$log || { echo "FAIL  $(1) $(2) $(3): no verdict, see $$log"; status=1; };
+endef
+
+.PHONY: handoff-inputs handoff-views handoff-liberty handoff-check
+
+handoff-inputs:
+	@status=0; \
+	for entry in $(HANDOFF_INPUTS); do \
+		test -s $${entry%=*} || { echo "handoff: $${entry%=*} is missing, make $${entry##*=} writes it"; status=1; }; \
+	done; \
+	exit $$status
+	@$(foreach level,$(SLICE) $(TOP),cmp -s build/$(level)/pnr/6_final.def $(call signoff_of,$(level))/layout/final.def \
+		|| { echo "handoff: $(call signoff_of,$(level)) signed off another layout than build/$(level)/pnr/6_final.def"; exit 1; };)
+
+handoff-views: handoff-inputs
+	rm -rf $(HANDOFF_DIR)/$(SLICE) $(HANDOFF_DIR)/$(TOP)
+	mkdir -p $(HANDOFF_DIR)/$(SLICE) $(HANDOFF_DIR)/$(TOP) $(HANDOFF_DIR)/reports
+	cp build/$(SLICE)/views/$(SLICE).lef $(HANDOFF_DIR)/$(SLICE)/
+	$(foreach corner,$(HANDOFF_CORNERS),cp build/$(SLICE)/views/$(SLICE)_$(corner).lib $(HANDOFF_DIR)/$(SLICE)/;)
+	$(foreach level,$(SLICE) $(TOP),cp build/$(level)/pnr/6_final.gds $(HANDOFF_DIR)/$(level)/$(level).gds;)
+	$(foreach level,$(SLICE) $(TOP),$(foreach corner,$(HANDOFF_CORNERS),\
+		cp $(call signoff_of,$(level))/parasitics/$(call corner_tag,$(corner)).spef $(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef;))
+	@$(foreach level,$(SLICE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+		$(call handoff_write,$(level),$(mode),$(corner)))))
+
+# The kit's clock gates pass the clock under a condition on their enables,
+# which OpenSTA takes as false where scan_en holds them open, so the check
+# reads copies of the sequential libraries without it, as sign-off does.
+HANDOFF_LIBERTY_DIR ?= $(HANDOFF_DIR)/reports/liberty
+
+handoff-liberty:
+	mkdir -p $(HANDOFF_LIBERTY_DIR)
+	for lib in $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_*VT_*_nldm_*.lib; do \
+		awk '!(previous ~ /timing_type : combinational/ && /when : "\(ENA\) \+ \(!ENA \* SE\)";/) {print} {previous = $$0}' \
+			$$lib > $(HANDOFF_LIBERTY_DIR)/$$(basename $$lib); \
+	done
+
+# Every mode and corner is checked before the verdict.
+handoff-check: handoff-liberty
+	@status=0; \
+	$(foreach level,$(SLICE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+		$(call handoff_check,$(level),$(mode),$(corner))))) \
+	exit $$status
+
+handoff: handoff-views
+	$(MAKE) handoff-check
+	cd $(HANDOFF_DIR) && find $(SLICE) $(TOP) -type f | sort | xargs sha256sum > SHA256SUMS
 	ls -l $(HANDOFF_DIR)/$(SLICE) $(HANDOFF_DIR)/$(TOP)
 
 # What CI runs, in its order
