@@ -272,7 +272,7 @@ define handoff_check
 log=$(HANDOFF_DIR)/reports/sdc_check_$(1)_$(2)_$(3).log; \
 env $(call handoff_check_env,$(1),$(2),$(3)) \
 	taskset -c $(HANDOFF_CPUS) $(STA) -no_splash -exit scripts/check_handoff_sdc.tcl > $$log 2>&1 || status=1; \
-grep -E '^(FAIL|check_handoff_sdc)' $$log || { echo "FAIL  $(1) $(2) $(3): no verdict, see $$log"; status=1; };
+grep -E '^(FAIL|Error|check_handoff_sdc)' $$log || { echo "FAIL  $(1) $(2) $(3): no verdict, see $$log"; status=1; };
 endef
 
 .PHONY: handoff-inputs handoff-views handoff-liberty handoff-check
