@@ -213,6 +213,22 @@ foreach direction {in out} {
     }
 }
 puts $channel ""
+puts $channel "Least slack at sign-off"
+puts $channel [format "%8s %4s %-4s %10s %10s  %s" diff dir side signoff handoff path]
+foreach direction {in out} {
+    foreach side {max min} {
+        set group [lmap entry $compared {
+            if {[lindex $entry 1] ne $direction || [lindex $entry 2] ne $side} continue
+            set entry
+        }]
+        foreach entry [lrange [lsort -real -index 3 $group] 0 2] {
+            lassign $entry diff - - signoff slack startpoint endpoint
+            puts $channel [format "%8.3f %4s %-4s %10.3f %10.3f  %s -> %s" $diff $direction $side $signoff $slack \
+                $startpoint $endpoint]
+        }
+    }
+}
+puts $channel ""
 puts $channel "Largest differences"
 puts $channel [format "%8s %4s %-4s %10s %10s  %s" diff dir side signoff handoff path]
 set ranked [lsort -real -decreasing -index 0 [lmap entry $compared {linsert $entry 0 [expr {abs([lindex $entry 0])}]}]]
