@@ -16,31 +16,14 @@ and the figures will move with the next layout.
 1 Views
 =======
 
-``make handoff`` collects the views of both levels under ``build/handoff``.
-They are listed in the following table.
-
-=================  ==================================  ==========================================
-Level              View                                Source
-=================  ==================================  ==========================================
-``spf_slice``      GDS                                 ``build/spf_slice/pnr/6_final.gds``
-``spf_slice``      abstract                            ``build/spf_slice/views/spf_slice.lef``
-``spf_slice``      timing, SS, TT, FF                  ``build/spf_slice/views/spf_slice_*.lib``
-``spf_slice``      netlist, with scan                  ``build/spf_slice/pnr/6_final.v``
-``spf_slice``      parasitics                          ``build/spf_slice/pnr/6_final.spef``
-``spf_slice``      constraints, func and shift         ``constraints/spf_slice_*.sdc``
-``bobolink_spf``   GDS, with the slice GDS             ``build/bobolink_spf/pnr/6_final.gds``
-``bobolink_spf``   netlist, with scan                  ``build/bobolink_spf/pnr/6_final.v``
-``bobolink_spf``   parasitics                          ``build/bobolink_spf/pnr/6_final.spef``
-``bobolink_spf``   constraints, func and shift         ``constraints/bobolink_spf_*.sdc``
-=================  ==================================  ==========================================
-
-Each timing view is written in a session with one corner loaded, from the
-routed slice's extraction, and from constraints without the driving cell
-on the clock port. The SRAM has a typical view only, so every figure that
-passes through it is an estimate. The constraints source the sign-off
-command's procedures for the mean clock arrival (``at_mean_arrival``), so
-they are read where that command is installed. The parasitics are the
-router's own extraction, with one set of wire values for every corner.
+``make handoff`` writes the views of both levels under ``build/handoff``,
+as the Bobolink-SPF integration notes list them in section 1.2. Their
+parasitics are the sign-off runs' extraction, and their constraints hold
+the clock arrivals as numbers, so they are read without the sign-off
+command. Each timing view of the slice is written in a session with one
+corner loaded, from the routed slice's extraction, and from constraints
+without the driving cell on the clock port. The SRAM has a typical view
+only, so every figure that passes through it is an estimate.
 
 2 Slice port budgets
 ====================

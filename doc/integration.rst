@@ -22,8 +22,8 @@ interface definition. The block is not signed off yet (section 9).
 -----------------------
 
 The views that the Makefile builds are listed in the following table. Files
-are written under ``build/``, and ``make handoff`` collects the hand-off set
-under ``build/handoff``.
+are written under ``build/``, and the hand-off set of section 1.2 under
+``build/handoff``.
 
 =============================  ===========================  ===================================================
 View                           Target                       File
@@ -49,14 +49,134 @@ The other targets are listed in the Bobolink-SPF README, section 4. The
 slice's port budgets, the top-side slack at each placement and the clock
 that each placement sees are given in the Bobolink-SPF hand-off tables.
 
-1.2 Limits of the views
+1.2 Hand-off set
+----------------
+
+``make handoff`` writes the hand-off set of each level into
+``build/handoff/LEVEL`` from the level's flow and its whole sign-off run
+(``make signoff``, ``build/signoff/LEVEL``). It makes neither. It stops
+where an input is missing, naming the target that writes it, and where the
+sign-off run judged another layout than the flow's last one. The files of
+each level are listed in the following table.
+
+=====================  ======================================  ==============================================
+View                   File                                    Made by
+=====================  ======================================  ==============================================
+GDS                    ``LEVEL.gds``                           the flow's final stage; the top's holds the
+                                                               slice's GDS
+slice abstract         ``spf_slice.lef``                       ``make slice-views``
+slice timing views     ``spf_slice_ss.lib``, ``_tt``, ``_ff``  ``make slice-views``, one corner a session
+netlist, with scan     ``LEVEL.v``                             written from the routed layout without its
+                                                               fillers and taps
+parasitics             ``LEVEL_ss.spef``, ``_tt``, ``_ff``     the sign-off run's extraction
+constraints            ``LEVEL_MODE_CORNER.sdc``, modes        ``scripts/write_handoff.tcl``
+                       ``func`` and ``shift``
+slice clock latency    ``spf_slice_clock_CORNER.rpt``          ``scripts/write_handoff.tcl``, functional mode
+checksums              ``build/handoff/SHA256SUMS``            ``make handoff``
+=====================  ======================================  ==============================================
+
+The project's constraints count the port budgets from the register nearest
+the mean clock arrival, which a procedure of the sign-off command finds
+(section 3.3). The hand-off constraints do without it. For each mode and
+corner the script reads the routed layout with the sign-off extraction and
+the project's SDC, takes the reference register of the sign-off run from
+the constraints that run timed, and writes every port delay on one of two
+virtual clocks per clock, ``CLOCK_inputs`` and ``CLOCK_outputs``, whose
+latency is that register's clock arrival. A ``-ignore_clock_latency`` bound
+leaves this latency out, as the sign-off run left out the reference
+register's. The sign-off timer takes the reference arrival late for setup
+and early for hold, at inputs and outputs alike. The output clock therefore
+carries the late arrival, and each output's ``-min`` delay is raised by the
+spread between the two arrivals. The header of each file names the register
+and gives both arrivals.
+
+Every hand-off SDC is then read in OpenSTA with the hand-off netlist,
+Liberty and SPEF alone, and the worst slack at every endpoint of a port path
+is compared with the sign-off run's. A difference over 2 ps fails ``make
+handoff``. The reports are ``build/handoff/reports/sdc_check_*.rpt``.
+``make test-check-handoff-sdc`` adds 5 ps to one input delay of the slice's
+SS constraints, and passes only when the check fails on that port.
+
+On the outputs of runs ``slice_lvt_signoff`` and ``top_pads_signoff``,
+``make handoff`` took 16 minutes on one core and compared the port paths
+counted in the following table, with the largest difference from the
+sign-off run's slack in ps. Every path lay within 0.1 ps.
+
+=================  =====  =====================  ==========  ==========  ==========
+Level              Mode   Port paths, SS, TT,    Largest     Largest     Largest
+                          FF                     difference  difference  difference
+                                                 at SS       at TT       at FF
+=================  =====  =====================  ==========  ==========  ==========
+``spf_slice``      func   1,338 at each          0.094       0.063       0.044
+``spf_slice``      shift  1,338 at each          0.095       0.063       0.045
+``bobolink_spf``   func   5,335, 5,377, 5,315    0.100       0.039       0.020
+``bobolink_spf``   shift  5,432, 5,377, 5,315    0.100       0.039       0.020
+=================  =====  =====================  ==========  ==========  ==========
+
+A few of these paths at SS in functional mode are listed in the following
+table (ps). The last is the top's known miss at ``be7``'s fill inputs.
+
+==================================================================  ========  ========
+Path, check                                                         Sign-off  Hand-off
+==================================================================  ========  ========
+``fl_data[16]`` to ``u_inputs.fill_data[16]``, slice, setup         65.769    65.675
+``u_ra_requester.ra_addr[2]`` to ``ra_addr[2]``, slice, setup       153.445   153.539
+``be5_fl_valid`` to ``u_slice5/fl_valid``, top, setup               7.287     7.187
+``mf_ready`` to ``u_return.mf_tag[9]``, top, setup                  32.289    32.189
+``u_return.mf_lba[12]`` to ``mf_lba[12]``, top, setup               33.585    33.684
+``be7_fl_data[76]`` to ``u_slice7/fl_data[76]``, top, setup         -18.430   -18.529
+==================================================================  ========  ========
+
+The slice's Liberty carries its clock insertion as the ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs of ``clk``. The clock notes give the latency
+from ``clk`` to every register and to each SRAM clock pin, with the pin
+driven as the constraints drive it, for the top's registers to be balanced
+against.
+
+The latencies in the clock notes written from run ``slice_lvt_signoff`` are
+listed in the following table (ps). Early and late are the two sides of the
+5% derate.
+
+======  ==========  ==========  ==========  ==========  ==============
+Corner  Registers   Registers   Registers   Registers   SRAM clock
+        early min   early mean  late mean   late max    pins
+======  ==========  ==========  ==========  ==========  ==============
+SS      212.3       223.6       265.8       286.4       232.0 to 277.2
+TT      158.0       168.0       197.9       215.3       172.8 to 209.2
+FF      126.9       137.0       160.4       178.5       139.4 to 171.7
+======  ==========  ==========  ==========  ==========  ==============
+
+No SDC of the project limits the clock-path slew (``set_max_transition
+-clock_path``), so ``make signoff`` has no clock-tree slew limit of the
+statement of work to measure.
+
+1.3 Limits of the views
 -----------------------
 
 The SRAM inside the slice has a typical view only, and ships no layout, so
 its cell in the GDS is empty and every timing or power figure that passes
-through it is an estimate. The parasitics are the router's own extraction,
-with one set of wire values for every corner. The top is not signed off
-(Bobolink-SPF README, section 1).
+through it is an estimate. The parasitics are the sign-off command's
+extraction, with one set of wire values for every corner, so the three SPEF
+files of a level are the same. The top is handed on as its netlist, SPEF,
+constraints and GDS, without an abstract or a timing view of its own. The
+top is not signed off (Bobolink-SPF README, section 1).
+
+The output budgets keep the sign-off reading, with the reference register's
+late arrival for setup and its early one for hold. Read as a capture clock
+under on-chip variation, early for setup and late for hold, every output
+budget would be tighter by that register's spread. At SS the spread is
+78.0 ps on the top's ``clk``, and 59 of the top's outputs would then miss
+setup by up to 44.4 ps, from the slack of run ``top_pads_signoff``. Every
+other level, mode and corner keeps at least 11.5 ps under that reading.
+
+The kit's clock gates pass the clock under a condition on their enables.
+With the kit's own sequential libraries, OpenSTA takes that condition as
+false where ``scan_en`` holds the gates open, and leaves the registers
+behind them untimed in shift mode. A first hand-off run on the kit's files
+found 6 port paths of the slice untimed at each corner, and 74 of the top
+at TT and FF. The sign-off command and the hand-off check read copies of
+those libraries without the condition, and a tool that reads the kit's
+files must do the same.
 
 2 Clocks and resets at the pins
 ===============================
@@ -160,7 +280,8 @@ between ``hclk`` and ``clk``, both ways                851 ps               not 
 =====================================================  ===================  ==========
 
 The constraints source the sign-off command's SDC procedures for the mean
-clock arrival, so they are read where that command is installed.
+clock arrival, so they are read where that command is installed. The
+hand-off constraints of section 1.2 hold the arrivals as numbers.
 
 4 Slice placements
 ==================
