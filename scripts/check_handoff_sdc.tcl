@@ -119,7 +119,11 @@ set channel [open $slack_file r]
 set rows {}
 foreach line [split [read $channel] \n] {
     set fields [split $line \t]
-    if {[lindex $fields 0] ne "slack" || [llength $fields] != 7} {
+    if {[lindex $fields 0] ne "slack"} {
+        continue
+    }
+    if {[llength $fields] != 7 || ![string is double -strict [lindex $fields 4]]} {
+        fail "unread line of $slack_file: $line"
         continue
     }
     lassign $fields - side role flag value endpoint startpoint
