@@ -169,18 +169,34 @@ if {[llength $stranded]} {
     remove_buffers {*}[lmap inst $stranded {get_cells [$inst getName]}]
 }
 
-foreach port $mf_outputs {
-    set net    [get_nets -of_objects [get_ports $port]]
-    set driver [$block findInst [get_full_name [get_property [get_pins -of_objects $net -filter "direction == output"] instance]]]
+# Each output's inverter joins its register, and the chain starts there.
+# Placement had put some inverters towards the pins, behind six buffers.
+set mf_nets [concat [lmap port $mf_outputs {[$block findBTerm $port] getNet}] [list [$block findNet $gate_data]]]
+set mf_starts {}
+set stranded  {}
+foreach net $mf_nets {
+    lassign [driver_behind $net rebuffer*] driver passed
+    lappend stranded {*}$passed
+    if {[string match INV* [[$driver getMaster] getName]]} {
+        lassign [driver_behind [[$driver findITerm A] getNet] rebuffer*] register passed
+        lappend stranded {*}$passed
+        $driver setLocation {*}[$register getLocation]
+    }
     lassign [$driver getLocation] x y
-    drive_along [get_full_name $net] $be_buffer \
-        [list [list [microns $x] [microns $y]] $channel_head [inside_die {*}[port_centre $port] $port_buffer_inset]] \
-        $mf_chain_step
+    lappend mf_starts [list [microns $x] [microns $y]]
 }
-set driver [$block findInst [get_full_name [get_property [get_pins -of_objects [get_nets $gate_data] -filter "direction == output"] instance]]]
-lassign [$driver getLocation] x y
-drive_along $gate_data $be_buffer [list [list [microns $x] [microns $y]] $channel_head $gate_at] $mf_chain_step
-puts "mf_ outputs: [expr {[llength $mf_outputs] + 1}] driven down the channel, [llength [get_cells chain*]] repeaters"
+if {[llength $stranded]} {
+    remove_buffers {*}[lmap inst [lsort -unique $stranded] {get_cells [$inst getName]}]
+}
+foreach start $mf_starts port [concat $mf_outputs [list {}]] {
+    if {$port eq ""} {
+        drive_along $gate_data $be_buffer [list $start $channel_head $gate_at] $mf_chain_step
+    } else {
+        drive_along [get_full_name [get_nets -of_objects [get_ports $port]]] $be_buffer \
+            [list $start $channel_head [inside_die {*}[port_centre $port] $port_buffer_inset]] $mf_chain_step
+    }
+}
+puts "mf_ outputs: [llength $mf_nets] driven down the channel, [llength [get_cells chain*]] repeaters, [llength [lsort -unique $stranded]] placement buffers removed"
 
 # the reset gate and its chain, legalized with the rest
 foreach inst [$block getInsts] {

@@ -261,6 +261,24 @@ proc clamp_into_box {prefix x0 y0 x1 y1} {
     return $moved
 }
 
+# Driver of a net, traced back through buffers whose names match the
+# pattern; returns the driving instance and the buffers passed
+proc driver_behind {net pattern} {
+    set passed {}
+    while 1 {
+        set iterm [$net getFirstOutput]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            return [list "" $passed]
+        }
+        set inst [$iterm getInst]
+        if {![string match $pattern [$inst getName]]} {
+            return [list $inst $passed]
+        }
+        lappend passed $inst
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
 # Buffers whose names match the pattern and that sit on the nets of the
 # given instances, directly or through other such buffers
 proc chained_buffers {instances pattern} {
