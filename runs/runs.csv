@@ -51,3 +51,9 @@ top_mf_chains,bobolink_spf,3_place,-0.036,-0.178,-0.007,n/a,not routed,494681,ru
 top_mf_chains,bobolink_spf,4_clock,-0.058,-0.145,0.008,n/a,not routed,494681,runs/top_closure.rst
 top_mf_chains,bobolink_spf,5_groute,-0.109,-9.520,-0.074,0,not routed,494681,runs/top_closure.rst
 top_mf_chains,bobolink_spf,6_final,-0.029,-0.933,0.002,n/a,1,494681,runs/top_closure.rst
+top_mf_chains_resynth,bobolink_spf,4_clock,-0.242,-5.556,0.003,n/a,not routed,494681,runs/top_closure.rst
+top_mf_chains_resynth,bobolink_spf,6_final,-0.224,-2.264,0.003,n/a,1,494681,runs/top_closure.rst
+top_mf_join,bobolink_spf,3_place,-0.017,-0.032,-0.007,n/a,not routed,494681,runs/top_closure.rst
+top_mf_join,bobolink_spf,4_clock,-0.255,-4.761,0.001,n/a,not routed,494681,runs/top_closure.rst
+top_mf_join,bobolink_spf,5_groute,-0.195,-8.788,-0.029,0,not routed,494681,runs/top_closure.rst
+top_mf_join,bobolink_spf,6_final,-0.070,-4.432,-0.000,n/a,1,494681,runs/top_closure.rst

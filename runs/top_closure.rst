@@ -39,6 +39,10 @@ Run                    What it covers
                        down the channel, with strong drivers)
 ``top_mf_chains``      output registers of ``mf_`` left with the return unit, repeater chains
                        from their inverters to the pins, flow of commit 0000237
+``top_mf_chains_res``  the same flow on the netlist synthesized with the constraints of
+                       commit 67e1e36 (run ``top_mf_chains_resynth`` in the run table)
+``top_mf_join``        each output's inverter moved to its register before the chain,
+                       flow of commit c9813ab, same netlist
 =====================  ======================================================================
 
 The figures of each stage are listed in the following table (ps; area is
@@ -56,6 +60,8 @@ Run                    Stage     WNS        TNS         Hold     Overflow  Resul
 ``top_mf_pins``        4_clock   -145.1     -13,595     +5.2     77        global route failed
 ``top_mf_middle``      4_clock   -95.0      -7,170      +6.6     31        global route failed
 ``top_mf_chains``      6_final   -28.7      -933        +2.1     0         routed, 1 marker
+``top_mf_chains_res``  6_final   -224.2     -2,264      +2.5     0         routed, 1 marker
+``top_mf_join``        6_final   -70.3      -4,432      -0.0     0         routed, 1 marker
 =====================  ========  =========  ==========  =======  ========  ==================
 
 2 Fill inputs across ``u_slice6``
@@ -171,6 +177,17 @@ slice scan outputs to their ports, scan inputs               6     -16.9
 ``be5``, ``be1``, ``be3`` fill inputs                        9     -8.6
 clock-gate enables in the miss runs and stream table         10    -4.7
 ==========================================================  ====  ========
+
+The same flow on the netlist that synthesis gives with the constraints of
+commit 67e1e36 (``top_mf_chains_resynth``) missed by 224.2 ps on
+``mf_lba[46]``: placement had put that output's inverter six buffers away
+from its register, towards the pin, and the chain from the inverter
+doubled back up the channel. The inverter now joins its register
+(``top_mf_join``, -70.3 ps), and the worst ends are then ``mf_ready`` into
+the output registers (-70.3 ps), the outputs (-43.7 ps on ``mf_valid``)
+and ``u_slice3``'s link outputs (-40.5 ps). The ``mf_`` paths swing by tens
+of picoseconds between placements of one flow, because both the input and
+the outputs span the 140 um of the crowded channel within a port budget.
 
 One chain segment of ``mf_lba[12]`` takes 163.7 ps on 52 fF, so some
 chain repeaters stand far from their planned points after legalization in
