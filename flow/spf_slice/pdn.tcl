@@ -46,6 +46,63 @@ add_pdn_connect -grid memory -layers {M5 M6}
 
 pdngen
 
+# ----------------------------------------------------------------------------
+# Memory pin vias
+# ----------------------------------------------------------------------------
+
+# pdngen draws each memory via's M4 as tall as the pin, 96 nm, which rule
+# M4.W.3 forbids on a shape of its own.  Such vias are swapped for a copy
+# 72 nm tall on M4, inside the pin, so that the slice stays clean in a
+# layout where the memory's pins are not drawn.
+set block       [ord::get_db_block]
+set m4          [[ord::get_db_tech] findLayer M4]
+set m4_landing  [dbu 0.072]
+set landings    {}
+
+foreach via [$block getVias] {
+    set boxes [$via getBoxes]
+    set tall  0
+    foreach box $boxes {
+        if {[$box getTechLayer] eq $m4 && [$box getDY] > $m4_landing} {
+            set tall 1
+        }
+    }
+    if {!$tall} {
+        continue
+    }
+
+    set landing [odb::dbVia_create $block [$via getName]_M4_72]
+    foreach box $boxes {
+        set bottom [$box yMin]
+        set top    [$box yMax]
+        if {[$box getTechLayer] eq $m4} {
+            set middle [expr {($bottom + $top) / 2}]
+            set bottom [expr {$middle - $m4_landing / 2}]
+            set top    [expr {$middle + $m4_landing / 2}]
+        }
+        odb::dbBox_create $landing [$box getTechLayer] [$box xMin] $bottom [$box xMax] $top
+    }
+    dict set landings $via $landing
+}
+
+set swapped 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || ![dict exists $landings [$box getBlockVia]]} {
+                continue
+            }
+            set landing [dict get $landings [$box getBlockVia]]
+            lassign [$box getViaXY] x y
+            set type [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $landing $x $y $type
+            incr swapped
+        }
+    }
+}
+puts "memory vias: $swapped swapped to an M4 landing of [microns $m4_landing] um"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
