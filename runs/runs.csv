@@ -32,3 +32,6 @@ top_pads,bobolink_spf,3_place,-0.352,-0.513,-0.004,n/a,not routed,494681,runs/to
 top_pads,bobolink_spf,4_clock,-0.068,-5.122,0.004,n/a,not routed,494681,runs/top_signoff.rst
 top_pads,bobolink_spf,5_groute,-0.067,-2.958,-0.043,81,not routed,494681,runs/top_signoff.rst
 top_pads,bobolink_spf,6_final,-0.013,-0.219,0.002,n/a,1,494681,runs/top_signoff.rst
+slice_landing,spf_slice,5_groute,0.001,0.000,0.009,3,not routed,29497,runs/sram_landing.rst
+slice_landing,spf_slice,6_final,0.011,0.000,0.009,n/a,0,29497,runs/sram_landing.rst
+top_landing_drc,bobolink_spf,signoff drc,n/a,n/a,n/a,n/a,0,494681,runs/sram_landing.rst
