@@ -57,3 +57,6 @@ top_mf_join,bobolink_spf,3_place,-0.017,-0.032,-0.007,n/a,not routed,494681,runs
 top_mf_join,bobolink_spf,4_clock,-0.255,-4.761,0.001,n/a,not routed,494681,runs/top_closure.rst
 top_mf_join,bobolink_spf,5_groute,-0.195,-8.788,-0.029,0,not routed,494681,runs/top_closure.rst
 top_mf_join,bobolink_spf,6_final,-0.070,-4.432,-0.000,n/a,1,494681,runs/top_closure.rst
+slice_landing,spf_slice,5_groute,0.001,0.000,0.009,3,not routed,29497,runs/sram_landing.rst
+slice_landing,spf_slice,6_final,0.011,0.000,0.009,n/a,0,29497,runs/sram_landing.rst
+top_landing_drc,bobolink_spf,signoff drc,n/a,n/a,n/a,n/a,0,494681,runs/sram_landing.rst
