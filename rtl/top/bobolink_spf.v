@@ -546,10 +546,10 @@ module bobolink_spf (
     // ------------------------------------------------------------------------
 
     // Every back end gets the stage, so that the eight fill links keep one
-    // latency and the slices one budget. The valid is cleared by the core
-    // reset, which is asserted with the slice's own and released two edges
-    // before it, so the stage never drops a beat that a running slice would
-    // count.
+    // latency and the slices one budget. The valid is cleared from the
+    // slice's own rst_n, not the core reset, because the core reset ends one
+    // edge earlier and a beat taken then would reach a slice input register
+    // still in reset and be lost.
     wire [7:0]    be_fl_valid = {be7_fl_valid, be6_fl_valid, be5_fl_valid, be4_fl_valid,
                                  be3_fl_valid, be2_fl_valid, be1_fl_valid, be0_fl_valid};
     wire [47:0]   be_fl_slot  = {be7_fl_slot, be6_fl_slot, be5_fl_slot, be4_fl_slot,
@@ -565,7 +565,7 @@ module bobolink_spf (
         for (s = 0; s < 8; s = s + 1) begin : g_fill
             spf_fill_stage u_fill (
                 .clk            (clk),
-                .reset          (core_reset),
+                .reset          (~slice_rst_n[s]),
                 .be_fl_valid    (be_fl_valid[s]),
                 .be_fl_slot     (be_fl_slot[s*6 +: 6]),
                 .be_fl_data     (be_fl_data[s*128 +: 128]),
@@ -996,20 +996,20 @@ module bobolink_spf (
     // Fill stage timing
     // ------------------------------------------------------------------------
 
-    // A beat taken at a back-end port outside the core reset reaches its
-    // slice's fl_ pins at the next edge, and no other beat does. Checked
-    // here in every bench run, because the bench sees only the ports.
+    // A beat taken at a back-end port while its slice's rst_n is high
+    // reaches the slice's fl_ pins at the next edge, and no other beat does.
+    // Checked here in every bench run, because the bench sees only the ports.
     generate
         for (s = 0; s < 8; s = s + 1) begin : g_fill_check
             a_fill_passed: assert property (
-                @(posedge clk) $past(be_fl_valid[s] & core_rst_n) |->
+                @(posedge clk) $past(be_fl_valid[s] & slice_rst_n[s]) |->
                     slice_fl_valid[s] &&
                     {slice_fl_slot[s*6 +: 6], slice_fl_data[s*128 +: 128], slice_fl_last[s], slice_fl_error[s]} ==
                     $past({be_fl_slot[s*6 +: 6], be_fl_data[s*128 +: 128], be_fl_last[s], be_fl_error[s]})
             ) else $error("slice %0d: a fill beat taken at its port is not at its fl_ pins one edge later", s);
 
             a_fill_dropped: assert property (
-                @(posedge clk) !$past(be_fl_valid[s] & core_rst_n) |-> !slice_fl_valid[s]
+                @(posedge clk) !$past(be_fl_valid[s] & slice_rst_n[s]) |-> !slice_fl_valid[s]
             ) else $error("slice %0d: fl_valid at its pins without a beat taken at its port one edge before", s);
         end
     endgenerate
