@@ -120,6 +120,7 @@ module bobolink_spf_tb;
     wire  [5:0]   ra_slot  [8];
     wire  [41:0]  ra_addr  [8];
     wire  [7:0]   fl_valid;
+    wire  [7:0]   model_fl_valid;
     wire  [5:0]   fl_slot  [8];
     wire  [127:0] fl_data  [8];
     wire  [7:0]   fl_last;
@@ -286,7 +287,7 @@ module bobolink_spf_tb;
             .ra_ready     (ra_ready[n]),
             .ra_slot      (ra_slot[n]),
             .ra_addr      (ra_addr[n]),
-            .fl_valid     (fl_valid[n]),
+            .fl_valid     (model_fl_valid[n]),
             .fl_slot      (fl_slot[n]),
             .fl_data      (fl_data[n]),
             .fl_last      (fl_last[n]),
@@ -294,6 +295,64 @@ module bobolink_spf_tb;
             .fl_credit    (fl_credit[n]),
             .link_up      (link_up[n])
         );
+    end
+
+    // ========================================================================
+    // Fill beats across a core reset
+    // ========================================================================
+
+    // Every back end offers a beat at each edge from the one before rst_n
+    // falls to the 5th after it rises, beside its model. Only the beats
+    // taken at the 4th and 5th edges after the release may reach a running
+    // slice and return a credit. The design's own fill-stage assertions
+    // check each edge inside.
+    logic [7:0] probe_fl_valid;
+    event       fill_probe_start;
+    bit         fill_probe_done;
+
+    assign fl_valid = model_fl_valid | probe_fl_valid;
+
+    initial begin
+        int released;
+
+        probe_fl_valid = 8'h00;
+        forever begin
+            @(fill_probe_start);
+            @(posedge clk);
+            #0.1;
+            probe_fl_valid = 8'hFF;
+            @(posedge clk);
+            #($urandom_range(int'(clk_period_ns * 1000.0) - 2, 1) / 1000.0);
+            rst_n_next = 1'b0; -> rst_n_event;
+            fork
+                // released in mid-cycle, so that the edge count is exact
+                begin
+                    #8.0;
+                    @(posedge clk);
+                    #(clk_period_ns / 2.0);
+                    rst_n_next = 1'b1; -> rst_n_event;
+                end
+            join_none
+
+            released = 0;
+            while (released < 6) begin
+                @(posedge clk);
+                if (rst_n) released++;
+                if (released == 5) begin
+                    #0.1;
+                    probe_fl_valid = 8'h00;
+                end
+            end
+
+            // The beats taken at the 4th and 5th edges reach running slices,
+            // which drop them as strays and return their credits. The back
+            // ends' count of credits at a quiet block then checks both.
+            for (int n = 0; n < 8; n++) begin
+                beside_beats[n] += 2;
+                fill_beats[n] += 2;
+            end
+            fill_probe_done = 1;
+        end
     end
 
     // Read from the sequences' class through one module net, which the
@@ -2844,7 +2903,21 @@ module bobolink_spf_tb;
                 check_reset_values();
                 reg_write(REG_WINDOW, 32'h0830_0420);
             end
+            fill_beats_across_reset();
             finish_run(0);
+        endtask
+
+        task automatic fill_beats_across_reset();
+            wait_quiet(50);
+            fill_probe_done = 0;
+            -> fill_probe_start;
+            wait (!rst_n);
+            core_reset_taken();
+            wait (fill_probe_done);
+            repeat (30) @(posedge clk);
+            if (link_up !== 8'hFF || hc_link_up !== 1'b1) begin
+                fail($sformatf("link_up %b hc_link_up %b 30 cycles after a core reset", link_up, hc_link_up));
+            end
         endtask
 
         task automatic test_reset_fabric();

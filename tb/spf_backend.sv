@@ -184,7 +184,10 @@ module spf_backend #(
                 link_checked = 0;
             end
 
-            if (fl_credit) begin
+            if (fl_credit && beside_beats[INDEX] > 0) begin
+                beside_beats[INDEX]--;
+                credit_pulses++;
+            end else if (fl_credit) begin
                 if (loop_open) begin
                     credit_loop[INDEX] = int'(cycle - loop_start);
                     loop_open = 0;

@@ -92,6 +92,9 @@ package spf_tb_pkg;
     // fill beats sent since the link came up, which sets each fill buffer's write pointer
     longint fill_beats      [BACKENDS];
 
+    // beats that the bench sent beside a model, whose credits the model must not count
+    int     beside_beats    [BACKENDS];
+
     // Fill link timing since the last clear: the first and last beat, the
     // cycles in which a fill waited for a credit, and the credit loop, from a
     // beat sent with all eight credits held to the edge that counts its credit
