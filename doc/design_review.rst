@@ -9,8 +9,10 @@ Bobolink-SPF design review
 Findings DR-1 to DR-17 come from the review of the Bobolink-SPF architecture
 plan (Bobolink-SPF design review), which worked concrete cases through the
 plan before design work, and the plan was changed as each finding states.
-Cases SR-1 to SR-5 come from a second review of the plan and the Bobolink-SPF
-statement of work, made by reading them. This record gives, for each, the fix
+Findings DR-18 to DR-26 come from a review of the changed plan for the fill
+stage, which read the specification and the interface definition against the
+statement of work. Cases SR-1 to SR-5 come from a second review of the plan
+and the Bobolink-SPF statement of work, made by reading them. This record gives, for each, the fix
 and the test or run of this project that covers it, and says where that test
 or run does not exist yet.
 
@@ -18,7 +20,8 @@ or run does not exist yet.
 =============================
 
 The findings are listed in the following table. Severity is S for serious
-and M for minor. Bench runs are those of ``make sim``.
+and M for minor, and L for an inconsistency between documents. Bench runs
+are those of ``make sim``.
 
 .. list-table::
    :header-rows: 1
@@ -197,6 +200,107 @@ and M for minor. Bench runs are those of ``make sim``.
      - The reason was corrected in the plan.
      - Specification, section 6.2. ``make top-check`` prints the notch
        share (38.9% in run ``top_place_standin``).
+   * - DR-18
+     - The fill stage's valid was cleared by the core reset, which ends at
+       the 2nd edge after release, so the stage took the ports from the 3rd
+       edge while the slice registers still loaded reset values at the 3rd
+       and 4th. A beat taken at the 3rd edge was lost in the slice input
+       register, so the port took a transfer while the logic behind it was
+       in reset. The specification also had the stages clear together with
+       the slice ``rst_n`` pins, which fall at once while the stage clears
+       at the next edge.
+     - S
+     - The valid is cleared synchronously from the same back end's
+       ``slice_rst_n``. The stage takes the ports from the 4th edge, and
+       that beat reaches the slice at the 5th, its first edge out of reset.
+       The assertions ``a_fill_passed`` and ``a_fill_dropped`` follow the
+       slice's ``rst_n``. Specification, sections 5.1 and 8.2, and the
+       interface definition, section 4.3.
+     - Bench run ``reset_core``, which offers a beat on every back end at
+       each edge from the one before ``rst_n`` falls to the 5th after it
+       rises and checks the returned credits, with the two assertions at
+       every edge. The assertions failed on the core-reset valid, and the
+       credit count and ``a_fill_passed`` on a valid released one edge late.
+   * - DR-19
+     - The fill table counted the credit loop from the back end's launch,
+       while the hit table counts from the edge that takes a transfer. A
+       bench built on "six cycles after the beat" would fail correct RTL,
+       where the credit is counted at T+5 from the edge T that takes the
+       beat.
+     - M
+     - Figures at the ports, from the edge T: credit high in the cycle after
+       T+4, counted at T+5, the next beat taken at T+6. Interface
+       definition, sections 4.2 and 5, the specification, section 5.1, and
+       the integration notes.
+     - Bench run ``workload``, whose long fills measure the loop from a beat
+       sent with all eight credits to the edge that counts its credit (six
+       edges from the launch, five from the taking edge).
+   * - DR-20
+     - When a fill ends, as seen at the ports, was not defined, and the fill
+       stage moved it by one edge.
+     - M
+     - Rule added: a READ accepted at or after the edge that takes the last
+       or error beat sees the fill ended, one accepted the edge before is a
+       late hit. Interface definition, sections 3.5 and 5, and the
+       specification, section 5.1.
+     - Measured on the current RTL by a probe of run ``collisions`` with
+       the read at two sets of offsets: accepted at the last beat's edge, a
+       good fill hits and an error fill misses, and accepted one edge
+       earlier both are late. No run checks the boundary itself, which
+       stays open. Runs ``collisions`` and ``fill_timeout`` pass.
+   * - DR-21
+     - The slice's 525 ps fill budget is referenced to its clock pin, but
+       the stage launches with the top's registers, one slice register mean
+       later, and the plan gave the stage and its wire the whole 525 ps.
+     - M
+     - Reference edges stated for each budget. The stage and its wire have
+       525 - 351 = 174 ps. Specification, section 6.2, the integration
+       notes and the hand-off tables.
+     - None yet. No layout with the stages has been built.
+   * - DR-22
+     - No delay figure was given for the ``be7_`` crossing, about 149 um of
+       unrepeated M7 over ``u_slice6``, which also carries ``be7_``'s
+       ``ra_*``, ``ra_ready``, ``fl_credit`` and ``link_up`` under the old
+       100 ps allowance.
+     - M
+     - Not fixed. The crossing and its 52 wires are stated, and the delay
+       needs the top's layout. Specification, section 6.2.
+     - None yet.
+   * - DR-23
+     - Hold from the ports to the stages and from the stages to the slice
+       input registers was not planned.
+     - M
+     - Reference edges of both hold checks stated. The margins need the
+       top's layout. Specification, section 6.2.
+     - None yet.
+   * - DR-24
+     - The top's clock tree reaches the far stages, ``be7_``'s about 670 um
+       from the inner corner, with no planned insertion figure.
+     - M
+     - Not fixed. The stages are held to the top tree's target, and the
+       branch figure needs the top's layout. Specification, section 7.2.
+     - None yet.
+   * - DR-25
+     - Hold of the top's scan shift paths between distant stage groups was
+       not planned.
+     - M
+     - Not fixed. Stated as open in the specification, section 7.4, until
+       the top is laid out with the stages.
+     - None yet.
+   * - DR-26
+     - No test covered a beat in the stage at the first edge after ``rst_n``
+       falls, beats offered at the 3rd and 4th edges after release, or the
+       fill link at one beat a cycle with SRAM waits. The sizing run's
+       "three figures of section 5" had become ambiguous, and the interface
+       definition had every core register cleared within three edges where
+       the specification gives two.
+     - L
+     - The reset cases are in run ``reset_core`` (DR-18). The sizing run
+       names its figures, and the interface definition, section 7.1, says
+       two edges. No run drives the fill link at one beat a cycle while
+       fill writes wait for reads of their SRAM.
+     - Bench run ``reset_core`` for the reset cases. The case with SRAM
+       waits has none yet.
 
 2 Second review
 ===============

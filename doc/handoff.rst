@@ -41,7 +41,8 @@ Ports                                        Input       Output      Top side
 ``ra_*``, ``fl_credit``, ``link_up``         525 ps      525 ps      top port ``beN_`` at 425 ps, and
                                                                      100 ps of route
 ``fl_*`` inputs                              525 ps      n/a         fill stage beside the top port
-                                                                     ``beN_``
+                                                                     ``beN_``, 174 ps from the
+                                                                     stage's own clock edge
 ``scan_in``, ``scan_out``                    425.5 ps    425.5 ps    scan port beside the slice
 ``rst_n``                                    851 ps      n/a         reset stage beside the slice,
                                                                      425.5 ps to reach the pin

@@ -257,8 +257,10 @@ Ports                                        Input      Output
 The back-end ports ``ra_*``, ``fl_credit`` and ``link_up`` get the top's
 425 ps and 100 ps for the route between the top pin and the slice pin. The
 fill inputs ``fl_*`` are registered at the top, in a fill stage beside each
-back end's pins, so their 525 ps covers the stage's clock-to-output delay
-and the route to the slice pin. ``be7``'s route crosses ``u_slice6`` on M7
+back end's pins. Their 525 ps is referenced to the slice's clock pin, and the
+stage launches with the top's registers, 351 ps after it, so the stage's
+clock-to-output delay and the route to the slice pin have 174 ps
+(Bobolink-SPF specification, section 6.2). ``be7``'s route crosses ``u_slice6`` on M7
 without a repeater. In the layout of run ``top_pads`` every back-end input
 is buffered at its port by a ``BUFx12f``, and every back-end output by a
 buffer at its slice pin or at its port. The top's whole sign-off run
@@ -385,9 +387,10 @@ naming a slot and a slice-local sector address, and returns each as one fill
 of 32 beats on ``beN_fl_`` that names the same slot. A fill ends with
 ``fl_last``, or early with ``fl_error``. Fill beats are sent only against
 credits, which ``beN_fl_credit`` returns one at a time, and the slice holds
-eight. A credit comes back six cycles after its beat at the earliest, so a
-back end that reuses each credit at the edge that counts it can send one
-beat a cycle. While ``beN_link_up`` is low the back end drops every outstanding
+eight. A beat taken at the ports at edge T returns its credit on
+``beN_fl_credit`` in the cycle after edge T+4 at the earliest, and the back
+end counts it at T+5, so a back end that reuses each credit at the edge that
+counts it can send one beat a cycle. While ``beN_link_up`` is low the back end drops every outstanding
 request and fill and clears its credits, and it must have finished before
 ``beN_link_up`` rises. The rules are given in the Bobolink-SPF interface
 definition, section 4.

@@ -192,7 +192,8 @@ READ, then INVALIDATE of the sector            the READ returns the slot's data 
                                                late hit) or forwards it; never both
 INVALIDATE, then READ of the sector            the READ misses, unless a read-ahead
                                                issued after the INVALIDATE holds it
-READ and the fill of its slot in one cycle     the lookup sees the completed fill: a hit
+READ accepted at the edge that takes the       the READ sees the fill ended: a hit, or a
+last beat of its slot's fill                   miss after an error (section 5)
 two read-aheads of one LBA                     the second finds the first's slot and is
                                                dropped; one slot per non-stale LBA
 read-ahead and READ of one sector              whichever is looked up first decides; the
@@ -255,10 +256,12 @@ credits returned.
 
 The fill link is credit based. A back end sends a beat only while it holds a
 credit, and each ``beN_fl_credit`` pulse gives it one more. The slice holds
-eight beats of fill buffer. A beat taken at the ``beN_fl_`` ports is
-registered once at the top and reaches the slice's ``fl_`` pins at the next
-edge. Its credit comes back six cycles after the beat at the earliest
-(section 5), so eight credits keep one beat a cycle.
+eight beats of fill buffer. A beat taken at the ``beN_fl_`` ports at edge T
+is registered once at the top and reaches the slice's ``fl_`` pins after T.
+Its credit pulse is high in the cycle after edge T+4 at the earliest, and
+the back end counts it at T+5 (section 5). A beat sent with that credit is
+taken at T+6, so six credits cover the loop and eight keep one beat a cycle
+with two to spare.
 
 4.3 Link reset
 --------------
@@ -271,6 +274,13 @@ allocation. After the reset ``beN_link_up`` rises, and the slice then
 returns all eight credits, one pulse per cycle. A beat that was still in the
 top's register stage or in the slice when the reset began is dropped and
 returns no credit.
+
+The ports take no beat while the logic behind them is in reset. Counting
+the first ``clk`` edge after ``rst_n`` rises as the 1st, the ``beN_fl_``
+ports take no beat from the first edge after ``rst_n`` falls to
+the 3rd edge after it rises, and take a beat again from the 4th edge, which
+reaches the slice at the 5th. ``beN_link_up`` rises after the 5th edge, so a
+back end that keeps the rules above offers no beat before it.
 
 4.4 Fill time-out
 -----------------
@@ -315,25 +325,34 @@ group and one run. A longer command takes one cycle per issue group. Hits
 leave ``hd_`` at one beat per cycle while ``hd_ready`` is high.
 
 A fill beat and its credit pass the stages in the following table, counted
-from the edge at which the back end sends the beat (edge 0), on a link whose
-fill buffer is empty and whose write waits for no read.
+from the rising edge at which the ``beN_fl_`` ports take the beat (edge T),
+on a link whose fill buffer is empty and whose write waits for no read.
 
 =====  ====================================================================
 Edge   Register stage
 =====  ====================================================================
-0      back end sends the beat on ``beN_fl_``
-1      top fill stage beside the back-end port
-2      slice input register
-3      fill-buffer entry, written to its SRAM or dropped in the next cycle
-4      count of credits owed
-5      ``fl_credit`` register, pulse on ``beN_fl_credit``
-6      credit counted by the back end, which may send with it
+T      top fill stage beside the back-end port; the beat is taken
+T      a last or error beat ends its fill for every READ accepted here or
+       later
+T+1    slice input register
+T+2    fill-buffer entry, written to its SRAM or dropped in the next cycle
+T+3    count of credits owed
+T+4    ``fl_credit`` register; ``beN_fl_credit`` is high in the next cycle
+T+5    credit counted by the back end, which may send with it
+T+6    earliest edge that takes a beat sent with that credit
 =====  ====================================================================
 
-The credit loop is therefore six cycles. A write that waits for a read of
-its SRAM lengthens it by the cycles it waits. With eight credits a back end
-keeps one beat per cycle as long as such waits add no more than two cycles
-to the loop.
+The credit loop is therefore six edges, from taking a beat to taking the
+beat sent with its credit. A write that waits for a read of its SRAM
+lengthens it by the cycles it waits. With eight credits a back end keeps
+one beat per cycle as long as such waits add no more than two cycles to the
+loop.
+
+The end of a fill is seen at the ports as follows. A READ accepted on
+``hc_`` at or after the edge that takes the fill's last or error beat sees
+the fill ended, so its sector hits after a good fill and is forwarded as a
+miss after an error. A READ accepted one edge earlier finds the slot pending
+and is a late hit, returned or forwarded when the fill ends.
 
 6 AHB-Lite registers
 ====================
@@ -402,7 +421,8 @@ synchronizer in its own domain, and is also synchronized, on both edges, into
 the other domain. Each reset must be held low for at least 8 ns with both
 clocks running. That is four ``hclk`` periods, enough for the other domain's
 two-stage copy to capture it, and more than nine ``clk`` periods, well above
-the three ``clk`` edges in which every core register is cleared.
+the two ``clk`` edges after ``rst_n`` falls in which every core register is
+cleared.
 
 7.2 Core reset alone
 --------------------

@@ -337,17 +337,24 @@ stage ``g_fill[N].u_fill``, before the slice's own input register. The stage
 stands beside the back-end port, so that the wire to the slice pin starts
 from a register (section 6.2). Every back end has the stage, so the eight
 links have one latency and the one slice netlist keeps one budget. The
-stage's valid is cleared by the core reset, and its slot, data, last and
-error fields load every cycle, as the slice's input register does.
+stage's valid is cleared synchronously from its own slice's ``rst_n`` (the
+``slice_rst_n`` register of the same back end's link stage), and its slot,
+data, last and error fields load every cycle, as the slice's input register
+does. The valid follows the slice rather than the core reset because the
+core reset ends one edge earlier, and a beat taken at that edge would reach
+a slice input register still in reset (section 8.2).
 
-A beat passes the fill stage, the slice input register and a fill-buffer
-entry, and it leaves the buffer in the cycle in which it is at the head,
-unless its write waits for a read of the same SRAM. The pop raises the
-count of credits owed, the credit register sends the pulse at the next edge,
-and the back end counts it at the edge after that and may send again with
-it. The loop is therefore six cycles from the edge that sends a beat to the
-edge that counts its credit, one more than the five of the link without the
-stage. The edges are listed in the Bobolink-SPF interface definition,
+Edges of the fill link are counted from the edge at which the fill stage
+takes a beat at the ``beN_fl_`` ports (edge T), as the hit latency is
+counted from the edge that accepts a command. The beat is in the slice input
+register at T+1 and in a fill-buffer entry at T+2, and it leaves the buffer
+in the cycle in which it is at the head, unless its write waits for a read
+of the same SRAM. The pop raises the count of credits owed at T+3, the
+credit register loads at T+4, so ``beN_fl_credit`` is high in the cycle
+after T+4, and the back end counts the credit at T+5. A beat sent with that
+credit is taken at T+6 at the earliest. The loop is therefore six edges from
+taking a beat to taking the beat sent with its credit, one more than without
+the stage. The edges are listed in the Bobolink-SPF interface definition,
 section 5.
 
 Eight credits cover a loop of up to eight cycles. A back end that sends
@@ -357,7 +364,10 @@ beat in the fill stage, the slice input register or the buffer was sent
 against a credit that has not yet come back, so the buffer never holds more
 than its eight beats. Neither the buffer depth nor the credit count needs to
 change. Fills complete, and parked reads on them wake, one cycle later than
-without the stage. The hit latency is unchanged.
+without the stage. Seen at the ports, a READ accepted at or after the edge
+that takes a fill's last or error beat sees the fill ended, so it hits, or
+misses after an error, and a READ accepted one edge earlier is a late hit.
+The hit latency is unchanged.
 
 6 Floorplan
 ===========
@@ -497,12 +507,44 @@ channels and the band. M8 and M9 carry only power.
 The fill stage of each back end (section 5.1) is placed beside its
 ``beN_`` pins. ``be7_``'s pins lie below ``u_slice6``, and the wire from its
 stage to the ``fl_`` pins of ``u_slice7`` crosses ``u_slice6`` on M7, where
-no repeater can stand. The slice's 525 ps budget of its back-end pins was
-set for an unregistered path, the top's 425 ps port budget and 100 ps of
-route. The fill pins now take it on a registered path, which gives the
-stage's clock-to-output delay and that wire the whole 525 ps instead of
-100 ps. The other back-end pins (``ra_*``, ``fl_credit`` and ``link_up``)
-still pass the top without a register, with 100 ps of route.
+no repeater can stand. That wire is about 149 um of M7.
+
+The slice's 525 ps budget of its back-end pins was set for an unregistered
+path, the top's 425 ps port budget and 100 ps of route, and it is referenced
+to the clock edge at the slice's clock pin. The top's port budgets are
+referenced to the mean clock arrival at the top's registers, which the top
+tree holds at the mean slice pin plus the slice's own register mean, 351 ps
+from the routed slice (run ``top_route``). The fill stage launches on that
+later edge, so the stage's clock-to-output delay and the wire to the
+``fl_*`` pins have 525 - 351 = 174 ps, not the whole 525 ps. The budgets and
+their reference edges are listed in the following table.
+
+==================================  ================================  ==========
+Path                                Reference edge                    Budget
+==================================  ================================  ==========
+``beN_fl_*`` port to fill stage     mean top register arrival         425 ps
+                                                                      input
+                                                                      delay
+fill stage to slice ``fl_*`` pins   slice clock pin                   525 ps
+same, from the stage's own edge     mean top register arrival         174 ps
+``ra_*``, ``fl_credit``,            slice clock pin, to the port      100 ps of
+``link_up`` through the top                                           route
+==================================  ================================  ==========
+
+The other back-end pins (``ra_*``, ``fl_credit`` and ``link_up``) still pass
+the top without a register, with 100 ps of route. For ``be7_`` that route is
+the same crossing of ``u_slice6`` and carries 52 wires (49 of ``ra_*``,
+``ra_ready``, ``fl_credit`` and ``link_up``). No delay of the crossing has
+been extracted yet, so whether its fill wire fits 174 ps and its other wires
+100 ps is open until the top is laid out with the stages.
+
+Hold is referenced to the same edges. The ports have a minimum input delay
+of 0 ps at the mean top register arrival, so the path from a ``beN_fl_`` port
+to its stage must cover the stage's lateness behind that mean and the hold
+time. The path from the stage to the slice input register must cover the
+hold figure of the slice's timing view at its ``fl_*`` pins, less the
+351 ps by which the stage launches after the slice clock pin. Neither
+margin has a figure before the top's layout.
 
 7 Clocking and test
 ===================
@@ -557,6 +599,13 @@ trunk from the inner corner to a slice clock pin (planned)      300 ps
 clock pin to a slice's registers and SRAMs (planned)            200 ps
 ==============================================================  ==========
 
+The fill stages are top flops and take the top's tree, so their arrival
+is held to the mean slice pin plus the slice register mean, within the
+tree's 40 ps bound. The stage of ``be7_`` lies about 670 um from the inner
+corner, the farthest of the top's flops. No insertion figure has been
+planned for that branch, and it is open until the top is laid out with the
+stages.
+
 ``hclk`` has a small tree of its own for the register block at the inner
 corner, and its skew is not part of the core domain.
 
@@ -604,7 +653,11 @@ Ports                                Clock      Flops
 ===================================  =========  ===================================
 
 During the slice's hold repair after the clock tree the case analysis on
-``scan_en`` is lifted, so hold is repaired on the shift paths too.
+``scan_en`` is lifted, so hold is repaired on the shift paths too. The fill
+stages join the top's chains, which are stitched by location, so a chain can
+pass between stage groups at distant back ends, with the clock skew of the
+far branches between them. The hold of those shift paths has not been
+planned and is open until the top is laid out with the stages.
 
 8 Resets
 ========
@@ -650,8 +703,9 @@ core synchronizer output rises, top leaves reset    2nd ``clk`` edge
 ``hc_ready`` and ``hc_link_up`` high                after the 2nd
 first command accepted on ``hc_``                   3rd ``clk`` edge
 slice ``rst_n`` pins rise                           3rd ``clk`` edge
-fill stages take the ``beN_fl_`` ports              3rd ``clk`` edge
-slice registers leave reset                         4th ``clk`` edge
+slice registers load their reset values             up to the 4th ``clk`` edge
+fill stages take the ``beN_fl_`` ports              4th ``clk`` edge
+slice input registers take the fill stages          5th ``clk`` edge
 ``beN_link_up`` high                                after the 5th
 eight ``beN_fl_credit`` pulses                      after the 6th to the 13th
 fabric synchronizer output rises                    2nd ``hclk`` edge
@@ -663,12 +717,16 @@ core half of the crossing leaves reset              2nd ``clk`` edge after the
 While the fabric synchronizer is still low after ``hresetn`` rises, the
 slave shows ``ahb_hreadyout`` high with OKAY and takes no transfer.
 
-The fill stages follow the core synchronizer. They are cleared together
-with the slices' ``rst_n`` pins and take the ports from the 3rd edge, two
-edges before the slice input registers take the stages. A beat taken at the
-3rd edge reaches a slice still in reset and is dropped. ``beN_link_up``
-stays low until after the 5th edge, and a back end holds no credit before
-it, so no beat is offered in that window.
+Each fill stage follows its own slice's ``rst_n`` pin, one edge behind it.
+The pin falls with ``rst_n`` at once, and the stage's valid is cleared at the
+first edge after that, so a beat that the stage took before the reset began
+reaches the slice input register at that edge and is cleared with the slice.
+After the release the stage takes the port from the 4th edge, and a beat
+taken there reaches the slice input register at the 5th, its first edge out
+of reset. No beat is taken while the logic behind the port is in reset.
+``beN_link_up`` stays low until after the 5th edge, and a back end holds no
+credit before it, so a conforming back end offers no beat in that window
+anyway.
 
 8.3 Minimum length
 ------------------
@@ -685,7 +743,8 @@ own-domain registers             one edge of reset at each register, given by   
                                  the synchronizer, which holds its output low   clears the
                                  to the 2nd edge after release                  synchronizer
 slice registers                  one edge more, through the slice's register    as above
-                                 of ``rst_n``
+                                 of ``rst_n``, so every core register is
+                                 cleared by the 2nd edge after ``rst_n`` falls
 fabric copy of the core reset    core synchronizer output low across two        ``rst_n`` at least
                                  ``hclk`` edges, 4.0 ns, and it stays low at    3.15 ns
                                  least 0.851 ns after ``rst_n`` rises
@@ -880,14 +939,16 @@ Run               Content
                   position
 ``collisions``    fills that complete or fail at 24 offsets around the lookup
                   of a read of their slot, and the slot-protocol cases
-``reset_core``    core resets in mid-traffic
+``reset_core``    core resets in mid-traffic, and one with a fill beat offered on
+                  every back end at each edge from the one before ``rst_n``
+                  falls to the 5th after it rises
 ``reset_fabric``  fabric resets in mid-traffic and in register accesses
 ``reset_both``    power-up from a random register state, then both resets
                   together from a state reached with random inputs
 ``reset_sweep``   each reset at each ``clk`` cycle of a core-register write and
                   of a core-register read
-``sizing``        the three figures of section 5 and the read-ahead reach, at
-                  any ``SLOTS`` (simulator flow only)
+``sizing``        hit and miss throughput, the idle hit latency and the
+                  read-ahead reach, at any ``SLOTS`` (simulator flow only)
 ================  =============================================================
 
 The sizing run takes sustained hits, the idle hit latency and 4 KiB misses
@@ -927,6 +988,13 @@ cycle unless the table gives its time.
      - ``reset_core``, ``reset_both``, ``reset_sweep``
      - A command waiting on ``hc_`` is taken at the third ``clk`` edge after
        ``rst_n`` rises.
+   * - Fill beat offered across a core reset
+     - ``reset_core``
+     - Every back end offers a beat at each edge from the one before
+       ``rst_n`` falls to the 5th after it rises. The back ends' credit count
+       must show that exactly the beats taken at the 4th and 5th edges after
+       the release reached the slices, and the design's fill-stage
+       assertions check each edge at the stages.
    * - Access in the first cycle after a fabric reset
      - ``reset_fabric``, ``reset_both``, ``reset_sweep``
      - A transfer offered at the first ``hclk`` edge after the fabric
