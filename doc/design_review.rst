@@ -244,7 +244,8 @@ are those of ``make sim``.
        late hit. Interface definition, sections 3.5 and 5, and the
        specification, section 5.1.
      - Measured on the current RTL by a probe of run ``collisions`` with
-       the read at two sets of offsets: accepted at the last beat's edge, a
+       the read at two sets of offsets (Fill stage release and fill-link
+       edges, run record, section 3): accepted at the last beat's edge, a
        good fill hits and an error fill misses, and accepted one edge
        earlier both are late. No run checks the boundary itself, which
        stays open. Runs ``collisions`` and ``fill_timeout`` pass.

@@ -60,3 +60,4 @@ top_mf_join,bobolink_spf,6_final,-0.070,-4.432,-0.000,n/a,1,494681,runs/top_clos
 slice_landing,spf_slice,5_groute,0.001,0.000,0.009,3,not routed,29497,runs/sram_landing.rst
 slice_landing,spf_slice,6_final,0.011,0.000,0.009,n/a,0,29497,runs/sram_landing.rst
 top_landing_drc,bobolink_spf,signoff drc,n/a,n/a,n/a,n/a,0,494681,runs/sram_landing.rst
+synth_top_fill_reset,bobolink_spf,synthesis,-0.056,n/a,n/a,n/a,not routed,12081,runs/fill_reset.rst
