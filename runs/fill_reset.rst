@@ -38,10 +38,10 @@ the repository, with the results in the following table.
 ==========================================  ====================================================
 Bad input                                   First failure in run ``reset_core``
 ==========================================  ====================================================
-valid cleared by the core reset, as before  ``a_fill_dropped``: fl_valid at its pins without a
+valid cleared by the core reset, as before  ``a_fill_dropped``: ``fl_valid`` at its pins without a
                                             beat taken at its port one edge before
 valid released one edge late                ``a_fill_passed``: a fill beat taken at its port is
-                                            not at its fl_ pins one edge later
+                                            not at its ``fl_`` pins one edge later
 same, with the assertions removed           back end 0 holds 7 credits at a quiet block,
                                             expected 8
 ==========================================  ====================================================
