@@ -61,3 +61,7 @@ slice_landing,spf_slice,5_groute,0.001,0.000,0.009,3,not routed,29497,runs/sram_
 slice_landing,spf_slice,6_final,0.011,0.000,0.009,n/a,0,29497,runs/sram_landing.rst
 top_landing_drc,bobolink_spf,signoff drc,n/a,n/a,n/a,n/a,0,494681,runs/sram_landing.rst
 synth_top_fill_reset,bobolink_spf,synthesis,-0.056,n/a,n/a,n/a,not routed,12081,runs/fill_reset.rst
+top_review,bobolink_spf,3_place,-0.047,-0.112,-0.010,n/a,not routed,494681,runs/top_closure.rst
+top_review,bobolink_spf,4_clock,-0.088,-2.684,0.008,n/a,not routed,494681,runs/top_closure.rst
+top_review,bobolink_spf,5_groute,-0.135,-5.874,-0.071,0,not routed,494681,runs/top_closure.rst
+top_review,bobolink_spf,6_final,-0.066,-1.160,0.002,n/a,1,494681,runs/top_closure.rst

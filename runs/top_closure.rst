@@ -43,6 +43,8 @@ Run                    What it covers
                        commit 67e1e36 (run ``top_mf_chains_resynth`` in the run table)
 ``top_mf_join``        each output's inverter moved to its register before the chain,
                        flow of commit c9813ab, same netlist
+``top_review``         the same flow on the netlist with the fill stage's reset of review
+                       item DR-18, as a clean build of this commit gives it
 =====================  ======================================================================
 
 The figures of each stage are listed in the following table (ps; area is
@@ -62,6 +64,7 @@ Run                    Stage     WNS        TNS         Hold     Overflow  Resul
 ``top_mf_chains``      6_final   -28.7      -933        +2.1     0         routed, 1 marker
 ``top_mf_chains_res``  6_final   -224.2     -2,264      +2.5     0         routed, 1 marker
 ``top_mf_join``        6_final   -70.3      -4,432      -0.0     0         routed, 1 marker
+``top_review``         6_final   -65.9      -1,160      +2.2     0         routed, 1 marker
 =====================  ========  =========  ==========  =======  ========  ==================
 
 2 Fill inputs across ``u_slice6``
@@ -197,3 +200,42 @@ top drives (run record of the port budget reference in flat timing), so
 the first three rows read differently there. Run ``top_mf_chains`` was
 built from the netlist synthesized before commit 67e1e36, whose new
 multicycle paths change synthesis's timing; its logic is the same.
+
+8 Whole sign-off run and this commit's layout
+=============================================
+
+``top_mf_chains_signoff`` ran the whole sign-off command on run
+``top_mf_chains`` with eight cores and ``--record``, from 13:21, with the
+pending list of commit 0000237. It read the slice's GDS from before the SRAM
+landing. Its checks are listed in the following table.
+
+===========  =======  ==============================================================
+Check        Result   Item or note
+===========  =======  ==============================================================
+@WHOLE@
+===========  =======  ==============================================================
+
+The layout that the flow of this commit builds is run ``top_review``,
+which has the fill stage's reset of review item DR-18. Only the sign-off
+command's placement, slack and electrical items judged it
+(``top_review_routed``), and signoff/pending is written for its results:
+
+===========  =======  ==============================================================
+Check        Result   Item or note
+===========  =======  ==============================================================
+placement    pass
+slack        open     setup -63.8 ps at SS, 148 ends (``u_slice3`` ``rs_miss[6]`` into
+                      ``g_link[3]``); output setup -4.6 ps (``mf_lba[21]``); hold met
+electrical   open     3 pins over 320 ps in every mode and corner, worst
+                      ``_109679_/B1`` at 467.3 ps at SS
+===========  =======  ==============================================================
+
+Early sign-off of its placement (``top_review_early``) passed placement,
+constrained, exceptions and sdc, and ``make equiv`` proved its routed
+netlist equivalent to the RTL of this commit.
+
+The project's checks on the whole run's outputs (``checks_mf_chains``)
+gave flat setup -33.1 ps at SS (the ``mf_lba`` outputs on the router's
+timer) and hold -1.6 ps at FF, flat insertion 633.9 ps and skew 120.2 ps at
+SS (0.2 ps over), hold buffers 8.2% of the top's cell area (over 7%), SLVT
+0.2%, and every scan chain shifts (``make scan``).
