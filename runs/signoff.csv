@@ -1,24 +1,24 @@
 name,figure,value
 bobolink_spf,bench_commands_per_cycle,1
-bobolink_spf,bench_cycles,41518
+bobolink_spf,bench_cycles,41520
 bobolink_spf,bench_fill_beats_per_cycle,1
 bobolink_spf,bench_fill_credit_loop_cycles,6
 bobolink_spf,bench_hit_beats_per_cycle,1
 bobolink_spf,bench_hit_latency_cycles,10
-bobolink_spf,cell_area_um2,16837.9
+bobolink_spf,cell_area_um2,18085.6
 bobolink_spf,core_area_um2,494308
 bobolink_spf,die_area_um2,494681
-bobolink_spf,excepted_endpoints,2274
-bobolink_spf,exceptions,21
-bobolink_spf,hold_slack_ns,-0.000724
+bobolink_spf,excepted_endpoints,2418
+bobolink_spf,exceptions,23
+bobolink_spf,hold_slack_ns,-0.001648
 bobolink_spf,max_delays_ns,10.2765
 bobolink_spf,multicycles,3
 bobolink_spf,period_ns,0.851
-bobolink_spf,power_mw,544.243
-bobolink_spf,setup_slack_ns,-0.01843
-bobolink_spf,synth_cells,67338
-bobolink_spf,timed_endpoints,102716
-bobolink_spf,wire_length_um,1.25783e+06
+bobolink_spf,power_mw,548.278
+bobolink_spf,setup_slack_ns,-0.035188
+bobolink_spf,synth_cells,69668
+bobolink_spf,timed_endpoints,107100
+bobolink_spf,wire_length_um,1.30349e+06
 spf_slice,bench_commands_per_cycle,1
 spf_slice,bench_cycles,41518
 spf_slice,bench_fill_beats_per_cycle,1

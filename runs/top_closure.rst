@@ -207,12 +207,47 @@ multicycle paths change synthesis's timing; its logic is the same.
 ``top_mf_chains_signoff`` ran the whole sign-off command on run
 ``top_mf_chains`` with eight cores and ``--record``, from 13:21, with the
 pending list of commit 0000237. It read the slice's GDS from before the SRAM
-landing. Its checks are listed in the following table.
+landing, and ended in 2 h 57 min with SIGNOFF FAIL. Its checks are listed
+in the following table.
 
 ===========  =======  ==============================================================
 Check        Result   Item or note
 ===========  =======  ==============================================================
-@WHOLE@
+lock         pass
+size         pass
+structure    pass
+design       pass     14 items
+bench        pass     16 items
+equiv        pass     6 items
+placement    pass
+coverage     pass
+crossings    pass
+rtl          pass
+gatesim      pass     24 items
+mutants      pass
+lvs          pass     7 items
+power        pass     548.3 mW
+grid         pass
+macros       pass
+ir           pass     VDD 1.66%, VSS 1.61%, fed at the 274 and 202 bump points of
+                      power.sources
+parasitics   pass
+electrical   open     ``chain13207/A`` 321.9 ps at SS, func and shift, on an ``mf_``
+                      repeater chain
+slack        FAIL     setup -35.2 ps at SS, 120 ends (``u_slice3`` ``rs_miss[1]``
+                      into ``g_link[3]``); hold -1.6 ps at FF, 5 scan ends; the
+                      output-setup row of the pending list no longer failed
+corners      pass
+drc          open     M4.W.3, 20,891 markers on the old slice GDS
+exceptions   pass     the two new multicycle paths rest on ``a_release_quiet_link``
+clocks       pass
+constrained  pass
+sdc          pass
+routing      pass
+levels       FAIL     the slice's last whole run predates a change to the top RTL
+                      that its bench reads
+goals        pass     die area of both levels within the outline
+antenna      n/a      the kit has no antenna rules
 ===========  =======  ==============================================================
 
 The layout that the flow of this commit builds is run ``top_review``,
