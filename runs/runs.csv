@@ -65,3 +65,7 @@ top_review,bobolink_spf,3_place,-0.047,-0.112,-0.010,n/a,not routed,494681,runs/
 top_review,bobolink_spf,4_clock,-0.088,-2.684,0.008,n/a,not routed,494681,runs/top_closure.rst
 top_review,bobolink_spf,5_groute,-0.135,-5.874,-0.071,0,not routed,494681,runs/top_closure.rst
 top_review,bobolink_spf,6_final,-0.066,-1.160,0.002,n/a,1,494681,runs/top_closure.rst
+top_clean,bobolink_spf,3_place,-0.039,-0.139,-0.009,n/a,not routed,494681,runs/top_closure.rst
+top_clean,bobolink_spf,4_clock,-0.061,-1.527,0.004,n/a,not routed,494681,runs/top_closure.rst
+top_clean,bobolink_spf,5_groute,-0.131,-8.603,-0.120,0,not routed,494681,runs/top_closure.rst
+top_clean,bobolink_spf,6_final,-0.044,-4.053,0.003,n/a,1,494681,runs/top_closure.rst

@@ -44,7 +44,10 @@ Run                    What it covers
 ``top_mf_join``        each output's inverter moved to its register before the chain,
                        flow of commit c9813ab, same netlist
 ``top_review``         the same flow on the netlist with the fill stage's reset of review
-                       item DR-18, as a clean build of this commit gives it
+                       item DR-18, synthesized with the slice as a black box, because the
+                       slice's view in that build folder was older than its netlist
+``top_clean``          the CI steps (``.ci/run``) in a clean clone of commit 48f19a9, whose
+                       synthesis reads the slice's view
 =====================  ======================================================================
 
 The figures of each stage are listed in the following table (ps; area is
@@ -65,6 +68,7 @@ Run                    Stage     WNS        TNS         Hold     Overflow  Resul
 ``top_mf_chains_res``  6_final   -224.2     -2,264      +2.5     0         routed, 1 marker
 ``top_mf_join``        6_final   -70.3      -4,432      -0.0     0         routed, 1 marker
 ``top_review``         6_final   -65.9      -1,160      +2.2     0         routed, 1 marker
+``top_clean``          6_final   -43.6      -4,053      +2.5     0         routed, 1 marker
 =====================  ========  =========  ==========  =======  ========  ==================
 
 2 Fill inputs across ``u_slice6``
@@ -250,10 +254,9 @@ goals        pass     die area of both levels within the outline
 antenna      n/a      the kit has no antenna rules
 ===========  =======  ==============================================================
 
-The layout that the flow of this commit builds is run ``top_review``,
-which has the fill stage's reset of review item DR-18. Only the sign-off
-command's placement, slack and electrical items judged it
-(``top_review_routed``), and signoff/pending is written for its results:
+Run ``top_review`` has the fill stage's reset of review item DR-18, on a
+netlist synthesized with the slice as a black box. The sign-off command's
+placement, slack and electrical items judged it (``top_review_routed``):
 
 ===========  =======  ==============================================================
 Check        Result   Item or note
@@ -274,3 +277,17 @@ gave flat setup -33.1 ps at SS (the ``mf_lba`` outputs on the router's
 timer) and hold -1.6 ps at FF, flat insertion 633.9 ps and skew 120.2 ps at
 SS (0.2 ps over), hold buffers 8.2% of the top's cell area (over 7%), SLVT
 0.2%, and every scan chain shifts (``make scan``).
+
+The clean build of commit 48f19a9 in the CI steps, run ``top_clean``, read
+the slice's view in synthesis (69,462 cells) and reached -43.6 ps on the
+router's extraction. Its routed items at SS and FF in func mode gave
+setup -64.3 ps at SS (``u_slice3`` into its link stage), hold -3.3 ps at FF
+on scan paths into ``g_link[5]``, and every slew within 320 ps (306.3 ps
+at most); signoff/pending follows this run.
+
+The CI steps of commit 48f19a9 ran in a clean clone with an empty HOME in
+46 min 41 s (run ``top_clean``). Seventeen steps passed. ``routed-top``
+failed on that commit's pending rows, written for run ``top_review``: its
+slew and output-setup rows no longer failed and its hold items had no
+row. The rows of the next commit follow ``top_clean``; CI was not run
+again on them.
