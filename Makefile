@@ -35,7 +35,9 @@ SLICE_SYNTH     := $(SLICE_SYNTH_DIR)/$(SLICE).v
 TOP_SYNTH       := $(TOP_SYNTH_DIR)/$(TOP).v
 
 # The top takes the slice as a black box until the slice's slow view is
-# newer than its netlist.
+# newer than its netlist. The view is then a prerequisite of the top's
+# netlist, so that a netlist made against the black box is made again once
+# the view is written, whatever order the targets ran in.
 SLICE_SLOW_VIEW := build/$(SLICE)/views/$(SLICE)_ss.lib
 TOP_SLICE_VIEW   = $(shell test -f $(SLICE_SYNTH) && test $(SLICE_SLOW_VIEW) -nt $(SLICE_SYNTH) && echo $(SLICE_SLOW_VIEW))
 
@@ -48,7 +50,7 @@ synth-top:   $(TOP_SYNTH)
 $(SLICE_SYNTH): $(DEFS) $(COMMON_RTL) $(SLICE_RTL) constraints/$(SLICE)_func.sdc $(SYNTH_SCRIPT)
 	$(call synthesize,$(SLICE),$(@D),$(SLOTS),)
 
-$(TOP_SYNTH): $(DEFS) $(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL) constraints/$(TOP)_func.sdc $(SYNTH_SCRIPT)
+$(TOP_SYNTH): $(DEFS) $(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL) constraints/$(TOP)_func.sdc $(SYNTH_SCRIPT) $(TOP_SLICE_VIEW)
 	$(call synthesize,$(TOP),$(@D),$(SLOTS),$(TOP_SLICE_VIEW))
 
 # Sizing trials of the slice, e.g. make synth-trial SLOTS=64
@@ -325,13 +327,24 @@ handoff: handoff-views
 check:
 	bash .ci/run
 
-# Whole sign-off from the sources, slice first, then the project's own
-# scripts on the sign-off outputs; every step runs, and any failure fails
-signoff: synth
+# Whole sign-off from the sources: the slice's flow and views first, so
+# that the top is synthesized against the slice's timing view, then both
+# levels' sign-off side by side (the slice on SIGNOFF_SLICE_CORES, the top
+# on SIGNOFF_TOP_CORES), then the project's own scripts on the sign-off
+# outputs; every step runs, and any failure fails.
+SIGNOFF_SLICE_CORES ?= 4
+SIGNOFF_TOP_CORES   ?= 8
+SIGNOFF_WHOLE_ARGS  ?=
+
+signoff:
 	$(MAKE) flow
+	mkdir -p $(SIGNOFF_DIR)
 	status=0; \
-	$(SIGNOFF) run signoff/$(SLICE).toml --out $(SIGNOFF_DIR)/$(SLICE) || status=1; \
-	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
+	$(SIGNOFF) run signoff/$(SLICE).toml -j $(SIGNOFF_SLICE_CORES) $(SIGNOFF_WHOLE_ARGS) --out $(SIGNOFF_DIR)/$(SLICE) \
+		> $(SIGNOFF_DIR)/$(SLICE).log 2>&1 & slice_pid=$$!; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_WHOLE_ARGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
+	wait $$slice_pid || status=1; \
+	echo "==== sign-off of $(SLICE):"; cat $(SIGNOFF_DIR)/$(SLICE).log; \
 	for target in check-power-sources check-physical check-drc-markers scan xcheck slice-ports; do \
 		$(MAKE) $$target || status=1; \
 	done; \
