@@ -101,3 +101,62 @@ proc buffer_logic_ports {buffer_master {block_master ""} {reach 100.0} {inset 3.
     puts "ports: [llength $buffered] buffered, [join [lrange $buffered 0 9] { }]"
     return $buffered
 }
+
+# A block's outputs drive long wires at the level above, which its own
+# constraints see only as a small load.  Each output therefore gets
+# `master` placed `inset` um inside the die from its pin, with the net to
+# the pin kept, so that the timing view's drive is that of one strong
+# cell at the pin, and repair buffers the block's own wire up to it.  The
+# buffers are listed in ::pin_drivers with their points, since the
+# placer moves them; return_pin_drivers puts them back.
+proc drive_output_ports {master {inset 3.0}} {
+    set block [ord::get_db_block]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set ::pin_drivers {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getIoType] ne "OUTPUT" || $name in $clock_ports} {
+            continue
+        }
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lassign [inside_die [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                     [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $inset] x y
+        set buffer [insert_buffer -buffer_cell $master -load_pins [get_ports $name] \
+            -location [list $x $y] -buffer_name pin_driver -net_name pin_net]
+        set_dont_touch [get_nets -of_objects [get_ports $name]]
+        set_dont_touch $buffer
+        lappend ::pin_drivers [list [get_full_name $buffer] $x $y]
+    }
+    puts "ports: [llength $::pin_drivers] outputs driven by $master at their pins"
+    return [llength $::pin_drivers]
+}
+
+# Puts the pin drivers back at their points; the next legalization moves
+# each to the nearest free site.
+proc return_pin_drivers {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach entry $::pin_drivers {
+        lassign $entry name x y
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "ports: pin driver $name is gone"
+        }
+        set master [$inst getMaster]
+        set dbu [$block getDefUnits]
+        $inst setLocation [expr {round($x * $dbu) - [$master getWidth] / 2}] \
+                          [expr {round($y * $dbu) - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    puts "ports: $moved pin drivers returned to their pins"
+}

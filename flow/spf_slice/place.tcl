@@ -21,6 +21,7 @@ global_placement -density $place_density -skip_io
 
 stitch_scan_chains $scan_in_ports $scan_out_ports $scan_lanes $scan_last_avoid
 buffer_scan_enable scan_en $scan_buffer $scan_fanout
+drive_output_ports $pin_driver $pin_driver_inset
 buffer_logic_ports $port_buffer
 
 # ----------------------------------------------------------------------------
@@ -34,6 +35,8 @@ foreach {layer adjustment} $route_reserve {
 }
 global_placement -density $place_density -timing_driven -routability_driven \
     -routability_target_rc_metric $routability
+return_pin_drivers
+detailed_placement
 estimate_parasitics -placement
 
 repair_design

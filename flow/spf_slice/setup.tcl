@@ -103,6 +103,13 @@ set scan_buffer     BUFx4_ASAP7_75t_R
 set scan_fanout     24
 set port_buffer     BUFx2_ASAP7_75t_R
 
+# Each output is driven by one strong cell at its pin, since the top's
+# wires from the pins run some 200 um to the link stages and back-end
+# ports (the slice's rs_ outputs had a weak cell 107 um inside the pin,
+# 230 ps of slew at the top's load, in run top_clean).
+set pin_driver       BUFx6f_ASAP7_75t_L
+set pin_driver_inset 3.0
+
 # The placer spreads cells until the route demand of its worst gcells
 # falls to this share of their capacity.
 set place_density   0.66
