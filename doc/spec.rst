@@ -425,6 +425,14 @@ Pins                                   Edge                               Layer
 The slice uses M1 to M6. Signals route on M2 to M6 and clock nets on M4 to
 M6. The power grid uses M1, M2, M5 and M6 (section 9).
 
+Every output pin is driven by one ``BUFx6f_ASAP7_75t_L``
+placed 3 um inside the pin, whose net to the pin is kept from repair. The
+slice's own constraints load an output with 4 fF only, while the top's
+wires from the pins run up to some 230 um to the link stages and back-end
+ports; without the strong cell at the pin, the slice's timing view gave an
+output 230 ps of slew and some 500 ps of clock-to-output at the top's load
+(run ``top_clean``; the top-level closure run record, section 9).
+
 6.2 Top
 -------
 

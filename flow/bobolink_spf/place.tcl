@@ -198,6 +198,11 @@ foreach start $mf_starts port [concat $mf_outputs [list {}]] {
 }
 puts "mf_ outputs: [llength $mf_nets] driven down the channel, [llength [get_cells chain*]] repeaters, [llength [lsort -unique $stranded]] placement buffers removed"
 
+# Link outputs whose link stage stands far from the slice get strong
+# repeaters: repair had strung nine BUFx2 and BUFx3 on the 230 um from
+# u_slice3's dt_ pins to its stage, 486 ps at SS on sign-off's extraction.
+chain_link_outputs $link_chain_pins $link_chain_buffer $link_chain_reach $link_chain_step
+
 # the reset gate and its chain, legalized with the rest
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {

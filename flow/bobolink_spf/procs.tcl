@@ -842,3 +842,110 @@ proc protect_clock_trunk {on} {
     }
 }
 
+
+# ----------------------------------------------------------------------------
+# Repeaters on the link outputs of the slices
+# ----------------------------------------------------------------------------
+
+# Loads of a net, traced forward through buffers whose names match the
+# pattern; returns the loads and the buffers passed.
+proc loads_ahead {net pattern} {
+    set loads  {}
+    set passed {}
+    set queue  [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match $pattern [$inst getName]]} {
+                lappend passed $inst
+                lappend queue [[$inst findITerm Y] getNet]
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    return [list $loads $passed]
+}
+
+# Whether the straight line between two points (um) stays off every block
+proc line_clear_of_blocks {from to} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+        }
+    }
+    set steps [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / 2.0)))}]
+    for {set i 1} {$i < $steps} {incr i} {
+        set x [expr {$x0 + ($x1 - $x0) * $i / double($steps)}]
+        set y [expr {$y0 + ($y1 - $y0) * $i / double($steps)}]
+        foreach box $boxes {
+            lassign $box left bottom right top
+            if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# Each link output of a slice whose one load stands more than `reach` um
+# from the pin, on a line clear of the blocks, gets repeaters of `master`
+# from the pin to the load, at most `step` um apart, in place of the
+# buffers that placement strung on it; returns the number of nets.
+proc chain_link_outputs {pins master reach step} {
+    set block    [ord::get_db_block]
+    set chains   {}
+    set stranded {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            set wanted 0
+            foreach pattern $pins {
+                if {[string match $pattern $pin]} {
+                    set wanted 1
+                }
+            }
+            if {!$wanted} {
+                continue
+            }
+            lassign [loads_ahead [$iterm getNet] rebuffer*] loads passed
+            if {[llength $loads] != 1} {
+                continue
+            }
+            lassign [iterm_location $iterm] x0 y0
+            lassign [iterm_location [lindex $loads 0]] x1 y1
+            set from [list [microns $x0] [microns $y0]]
+            set to   [list [microns $x1] [microns $y1]]
+            if {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1]) <= $reach
+                || ![line_clear_of_blocks $from $to]} {
+                continue
+            }
+            lappend stranded {*}$passed
+            lappend chains [list $inst $pin $from $to]
+        }
+    }
+    if {[llength $stranded]} {
+        remove_buffers {*}[lmap inst [lsort -unique $stranded] {get_cells [$inst getName]}]
+    }
+    foreach chain $chains {
+        lassign $chain inst pin from to
+        set net [[$inst findITerm $pin] getNet]
+        drive_along [$net getName] $master [list $from $to] $step
+    }
+    puts "link outputs: [llength $chains] nets over $reach um chained, [llength [lsort -unique $stranded]] placement buffers removed"
+    return [llength $chains]
+}

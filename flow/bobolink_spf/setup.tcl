@@ -128,6 +128,13 @@ set scan_fanout      24
 set place_density     0.55
 set fill_margin       15.0
 set mf_chain_step     90.0
+
+# Link outputs of a slice whose load stands over link_chain_reach um away
+# get repeaters at most link_chain_step um apart.
+set link_chain_pins   {rs_* dt_* ev_*}
+set link_chain_buffer BUFx6f_ASAP7_75t_L
+set link_chain_reach  100.0
+set link_chain_step   90.0
 set reset_chain_buffer    BUFx12f_ASAP7_75t_L
 set reset_chain_step      90.0
 set reset_chain_clearance 3.0
