@@ -69,3 +69,13 @@ top_clean,bobolink_spf,3_place,-0.039,-0.139,-0.009,n/a,not routed,494681,runs/t
 top_clean,bobolink_spf,4_clock,-0.061,-1.527,0.004,n/a,not routed,494681,runs/top_closure.rst
 top_clean,bobolink_spf,5_groute,-0.131,-8.603,-0.120,0,not routed,494681,runs/top_closure.rst
 top_clean,bobolink_spf,6_final,-0.044,-4.053,0.003,n/a,1,494681,runs/top_closure.rst
+top_slice_out,bobolink_spf,3_place,-0.036,-0.214,-0.008,n/a,not routed,494681,runs/top_closure.rst
+top_slice_out,bobolink_spf,4_clock,-0.051,-1.806,0.003,n/a,not routed,494681,runs/top_closure.rst
+top_slice_out,bobolink_spf,5_groute,-0.150,-4.280,-0.052,3,not routed,494681,runs/top_closure.rst
+top_slice_out,bobolink_spf,6_final,-0.009,-0.093,0.002,n/a,1,494681,runs/top_closure.rst
+top_margin15,bobolink_spf,6_final,-0.034,-1.989,0.001,n/a,1,494681,runs/top_closure.rst
+top_scan_order,bobolink_spf,5_groute,-0.139,-2.710,n/a,n/a,not routed,494681,runs/top_closure.rst
+top_link_chains,bobolink_spf,3_place,-0.038,-0.259,-0.009,n/a,not routed,494681,runs/top_closure.rst
+top_link_chains,bobolink_spf,4_clock,-0.024,-0.510,0.000,n/a,not routed,494681,runs/top_closure.rst
+top_link_chains,bobolink_spf,5_groute,-0.078,-1.024,-0.041,2,not routed,494681,runs/top_closure.rst
+top_link_chains,bobolink_spf,6_final,-0.003,-0.010,0.002,n/a,1,494681,runs/top_closure.rst

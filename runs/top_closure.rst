@@ -291,3 +291,85 @@ failed on that commit's pending rows, written for run ``top_review``: its
 slew and output-setup rows no longer failed and its hold items had no
 row. The rows of the next commit follow ``top_clean``; CI was not run
 again on them.
+
+9 Slice output drive and link repeaters
+=======================================
+
+The routed items of run ``top_clean`` failed setup on ``u_slice3``'s and
+``u_slice2``'s link outputs into their link stages. The worst path, on the
+router's extraction, left the slice pin ``rs_miss[1]`` 499.5 ps after the
+slice's clock pin with 229.6 ps of slew at 24.8 fF: inside the slice a
+``BUFx2`` 107 um from the pin drove it, since the slice's own constraints
+load an output with 4 fF only. Of the slice's 258 outputs, the ``rs_``
+outputs stood a median 86 um from their drivers and the ``ra_`` outputs
+116 um. Behind the pin, repair had strung nine ``BUFx2`` and ``BUFx3`` over
+the 230 um to the stage.
+
+Two fixes followed, each judged by the router and by sign-off's routed
+items (placement, slack and electrical, ``make routed-top``):
+
+* Every slice output is driven by one ``BUFx6f_ASAP7_75t_L`` 3 um inside
+  its pin, with the net to the pin kept from repair, and the slice's own
+  repair buffers the wire up to it (commit 028b983, run ``top_slice_out``).
+  The slice passed its routed items (``make routed-slice``) at 0.0 ps of
+  setup slack and +11.4 ps of hold on the router.
+* Each slice link output (``rs_``, ``dt_``, ``ev_``) whose one load stands
+  over 100 um from the pin, on a line clear of the blocks, gets
+  ``BUFx6f_ASAP7_75t_L`` repeaters at most 90 um apart from the pin to the
+  load, in place of the buffers that timing-driven placement strung on it
+  (commit b6e2e06, run ``top_link_chains``): 634 nets, 1,270 placement
+  buffers removed.
+
+A setup margin of 15 ps in every repair of the top, on the flow of commit
+028b983 (run ``top_margin15``), reached -34.4 ps at the final stage against
+-9.3 ps without it, the ``mf_ready`` paths moving out, and was not kept.
+Ordering each top scan chain by the clock arrival at its flops, latest
+first in 15 ps bins, after the tree (run ``top_scan_order``, stopped after
+global route) moved 3,779 scan inputs; the hold ends after the tree fell
+from 1,171 to 1,111, the hold buffers of global route rose from 21,362 to
+21,462, and setup after the tree fell from -24.1 to -45.4 ps, so it was not
+kept. The figures of the runs are listed in the following table (ps; overflow
+is the gcell edges over capacity after global route's last iteration).
+
+=====================  ========  =========  ==========  =======  ========  ==================
+Run                    Stage     WNS        TNS         Hold     Overflow  Result
+=====================  ========  =========  ==========  =======  ========  ==================
+``top_slice_out``      4_clock   -51.3      -1,806      +2.8     n/a       
+``top_slice_out``      6_final   -9.3       -93         +2.3     3 edges   routed, 1 marker
+``top_margin15``       6_final   -34.4      -1,989      +1.0     n/a       routed
+``top_scan_order``     5_groute  -139.2     -2,710      n/a      n/a       stopped
+``top_link_chains``    4_clock   -24.1      -510        +0.0     n/a
+``top_link_chains``    6_final   -3.1       -10         +2.3     2 edges   routed, 1 marker
+=====================  ========  =========  ==========  =======  ========  ==================
+
+Sign-off's routed items read the following (SS for setup, FF for hold):
+
+=====================  ============================================  ==========  ==========
+Run                    Setup at SS                                   Hold at FF  Electrical
+=====================  ============================================  ==========  ==========
+``top_clean``          -64.3 ps, 138 ends, ``u_slice3`` into its     -3.3 ps     pass
+                       link stage
+``top_slice_out``      -43.1 ps, 83 ends, ``u_slice3`` ``dt_data``   +0.8 ps     pass
+                       into its link stage
+``top_link_chains``    -12.5 ps, ``mf_ready`` into the ``mf_``       +0.8 ps     RESULT
+                       output registers
+=====================  ============================================  ==========  ==========
+
+On the sign-off extraction of ``top_link_chains`` (``checks_link_chains``:
+``make check-physical`` on the routed items' outputs of both levels), flat
+setup misses by 10.0 ps at SS on the same ``mf_ready`` paths and every
+other flat check of timing and clock passes: hold +18.4 ps at SS and
++0.9 ps at FF, every path across a slice boundary met (+1.6 ps at SS on
+``u_slice3``'s ``ra_addr`` outputs), flat insertion 573.2 ps and skew
+72.7 ps at SS, 378.6 and 82.3 ps at FF. ``make slice-ports`` finds every
+placement within the one slice budget at SS and FF. The hold buffers are
+9.4% of the top's cell area (5.6% of the slice's, 6.6% flat), over the
+7% bar; 17,138 of the top's 25,996 sit on scan inputs.
+
+The ``mf_ready`` input counts from the mean clock arrival at the top's
+registers, 578 ps at SS, while the tree clocks the ``mf_`` output registers
+at 488 ps, so the input loses some 90 ps of its 425 ps budget before it
+reaches the 64 register enables some 140 um from its pin. The outputs that
+the same registers launch keep 46 ps at sign-off. A later clock on those
+registers, or an output stage whose registers take ``mf_ready`` through one
+flop of state, are the next candidates; neither was built.
