@@ -323,6 +323,26 @@ handoff: handoff-views
 	cd $(HANDOFF_DIR) && find $(SLICE) $(TOP) -type f | sort | xargs sha256sum > SHA256SUMS
 	ls -l $(HANDOFF_DIR)/$(SLICE) $(HANDOFF_DIR)/$(TOP)
 
+# Hand-off tables of one run, e.g.
+#   make handoff-tables HANDOFF_RUN=name HANDOFF_COMMIT=hash
+HANDOFF_RUN          ?=
+HANDOFF_COMMIT       ?=
+HANDOFF_TABLE_SLICE  ?= $(call signoff_of,$(SLICE))
+HANDOFF_TABLE_DEF    ?= $(call signoff_of,$(TOP))/layout/final.def
+HANDOFF_TABLE_PORTS  ?= build/handoff/reports
+HANDOFF_TABLE_CHECKS ?= build/checks/reports
+HANDOFF_TABLE_OUT    ?= doc/handoff_tables.rst
+
+HANDOFF_TABLE_ARGS = --run '$(HANDOFF_RUN)' --commit '$(HANDOFF_COMMIT)' \
+	--slice-signoff $(HANDOFF_TABLE_SLICE) --ports $(HANDOFF_TABLE_PORTS) \
+	--checks $(HANDOFF_TABLE_CHECKS) --top-def $(HANDOFF_TABLE_DEF) \
+	--platform $(FLOW_HOME)/platforms/asap7
+
+.PHONY: handoff-tables
+
+handoff-tables:
+	$(PYTHON) scripts/handoff_tables.py $(HANDOFF_TABLE_ARGS) --out $(HANDOFF_TABLE_OUT)
+
 # What CI runs, in its order
 check:
 	bash .ci/run
