@@ -327,6 +327,20 @@ def top_slack(ports_dir):
 # Clock at each placement, from the flat clock reports
 # ============================================================================
 
+TIMING_INPUT = re.compile(r"^(top|slice):\s+(\S+), (\S+)$")
+
+
+def check_levels(path, inputs, slice_dir, top_def):
+    """The flat session must have read the sign-off folders of the tables."""
+    expected = {"slice": slice_dir, "top": os.path.dirname(os.path.dirname(top_def))}
+    for level, folder in expected.items():
+        if level not in inputs:
+            raise InputError(f"{path}: no {level} netlist line")
+        read = os.path.dirname(os.path.dirname(inputs[level][0]))
+        if os.path.realpath(read) != os.path.realpath(folder):
+            raise InputError(f"{path}: the flat session read {read}, not {folder}")
+
+
 CLOCK_FIRST = re.compile(r"^corner (\w+), insertion (-?\d+\.\d) ps \((\S+)\), skew (-?\d+\.\d) ps \(earliest (\S+)\)$")
 CLOCK_HEADER = "instance pin_ps flops mean_ps min_ps max_ps SRAM banks 0 to 7 (ps)"
 CLOCK_TOP = re.compile(r"^top\s+-\s+(\d+)\s+(-?\d+\.\d)\s+(-?\d+\.\d)\s+(-?\d+\.\d)$")
@@ -396,13 +410,20 @@ def read_flat_clock(path, corner):
     return summary, rows
 
 
-def clock_tables(checks_dir):
+def clock_tables(checks_dir, slice_dir, top_def):
     reports = {}
     paths = []
     for corner in CORNERS:
         path = os.path.join(checks_dir, f"flat_clock_{corner}.rpt")
         reports[corner] = read_flat_clock(path, corner)
         paths.append(path)
+        log = os.path.join(checks_dir, f"flat_clock_{corner}.log")
+        inputs = {}
+        for line in read_lines(log):
+            level = TIMING_INPUT.match(line)
+            if level:
+                inputs[level.group(1)] = (level.group(2), level.group(3))
+        check_levels(log, inputs, slice_dir, top_def)
 
     text = [section(4, "Clock at each placement"),
             "",
@@ -594,7 +615,6 @@ TIMING_VERDICT = re.compile(r"^(ok|FAIL)\s+flat (\w+)\s+(\w+)\s+(setup|hold)\s+W
 TIMING_LIST = re.compile(r"^  worst (setup|hold) paths( across a slice boundary| \(slack ps, start -> end\))$")
 TIMING_PATH = re.compile(r"^\s+(-?\d+\.\d+)  (\S+) -> (\S+)$")
 TIMING_END = re.compile(r"^flat_timing: (passed|\d+ failed)$")
-TIMING_INPUT = re.compile(r"^(top|slice):\s+(\S+), (\S+)$")
 
 
 def read_flat_timing(path, corner, mode):
@@ -621,7 +641,7 @@ def read_flat_timing(path, corner, mode):
         elif path_line and current is not None:
             current.append((float(path_line.group(1)), path_line.group(2), path_line.group(3)))
         elif level:
-            inputs[level.group(1)] = level.group(3)
+            inputs[level.group(1)] = (level.group(2), level.group(3))
         elif TIMING_END.match(line):
             ended = True
             current = None
@@ -641,14 +661,15 @@ def read_flat_timing(path, corner, mode):
     return figures, inputs
 
 
-def flat_timing(checks_dir):
+def flat_timing(checks_dir, slice_dir, top_def):
     rows, paths_rows, sources, parasitics = [], [], [], []
     for corner in CORNERS:
         for mode in MODES:
             path = os.path.join(checks_dir, f"flat_timing_{corner}_{mode}.log")
             figures, inputs = read_flat_timing(path, corner, mode)
             sources.append(path)
-            parasitics += [inputs["top"], inputs["slice"]]
+            check_levels(path, inputs, slice_dir, top_def)
+            parasitics += [inputs["top"][1], inputs["slice"][1]]
             setup, hold = figures["setup"], figures["hold"]
             rows.append([corner, mode, ps(setup["wns"]), ps(setup["tns"]), ps(hold["wns"]), ps(hold["tns"]),
                          ps(setup["boundary"][0][0]), ps(hold["boundary"][0][0])])
@@ -699,10 +720,10 @@ def main():
 
     budgets, slice_inputs = slice_budgets(options.slice_signoff)
     slack_text, worst, port_sources = top_slack(options.ports)
-    clock_text, clock_reports, clock_sources = clock_tables(options.checks)
+    clock_text, clock_reports, clock_sources = clock_tables(options.checks, options.slice_signoff, options.top_def)
     buffers = hold_buffers(options.top_def, options.platform, slice_inputs)
     summary = placement_summary(worst, clock_reports, buffers, options.top_def, port_sources + clock_sources)
-    timing = flat_timing(options.checks)
+    timing = flat_timing(options.checks, options.slice_signoff, options.top_def)
 
     banner = "=" * 75
     head = [f".. {banner}",
