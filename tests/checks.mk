@@ -125,3 +125,36 @@ test-check-handoff-sdc: handoff-liberty
 	$(CHECK_EXPECT) --log $(HANDOFF_TEST_DIR)/missing.log --fail-line '^FAIL  missing input' -- \
 		env $(call handoff_check_env,$(SLICE),func,ss) CHECK_SPEF=$(HANDOFF_TEST_DIR)/none.spef \
 		CHECK_REPORT=$(HANDOFF_TEST_DIR)/missing.rpt taskset -c $(HANDOFF_CPUS) $(STA) -no_splash -exit scripts/check_handoff_sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Hand-off tables
+# ----------------------------------------------------------------------------
+
+# The tables are written from the run's own reports first. A copy of the
+# slice-ports report at SS cut inside its last line, and a checks folder
+# without the flat clock report at FF, must then stop the generator with the
+# file named and no table written.
+.PHONY: test-handoff-tables
+
+HANDOFF_TABLE_TEST_DIR ?= build/handoff/table_tests
+HANDOFF_TABLE_TEST = $(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) handoff-tables HANDOFF_RUN=$(or $(HANDOFF_RUN),test) \
+                     HANDOFF_COMMIT=$(or $(HANDOFF_COMMIT),test)
+
+test-handoff-tables:
+	rm -rf $(HANDOFF_TABLE_TEST_DIR)
+	mkdir -p $(HANDOFF_TABLE_TEST_DIR)/ports $(HANDOFF_TABLE_TEST_DIR)/checks
+	$(HANDOFF_TABLE_TEST) HANDOFF_TABLE_OUT=$(HANDOFF_TABLE_TEST_DIR)/whole.rst
+	cp $(HANDOFF_TABLE_PORTS)/slice_ports_ff.rpt $(HANDOFF_TABLE_TEST_DIR)/ports/
+	head -c -20 $(HANDOFF_TABLE_PORTS)/slice_ports_ss.rpt > $(HANDOFF_TABLE_TEST_DIR)/ports/slice_ports_ss.rpt
+	$(CHECK_EXPECT) --log $(HANDOFF_TABLE_TEST_DIR)/truncated.log \
+		--fail-line '^FAIL  handoff tables: $(HANDOFF_TABLE_TEST_DIR)/ports/slice_ports_ss.rpt line [0-9]+: unparsed' -- \
+		$(HANDOFF_TABLE_TEST) HANDOFF_TABLE_PORTS=$(HANDOFF_TABLE_TEST_DIR)/ports \
+		HANDOFF_TABLE_OUT=$(HANDOFF_TABLE_TEST_DIR)/truncated.rst
+	for file in $(filter-out %/flat_clock_FF.rpt,$(wildcard $(HANDOFF_TABLE_CHECKS)/*)); do \
+		ln -s $$(realpath $$file) $(HANDOFF_TABLE_TEST_DIR)/checks/; \
+	done
+	$(CHECK_EXPECT) --log $(HANDOFF_TABLE_TEST_DIR)/missing.log \
+		--fail-line '^FAIL  handoff tables: $(HANDOFF_TABLE_TEST_DIR)/checks/flat_clock_FF.rpt: missing input' -- \
+		$(HANDOFF_TABLE_TEST) HANDOFF_TABLE_CHECKS=$(HANDOFF_TABLE_TEST_DIR)/checks \
+		HANDOFF_TABLE_OUT=$(HANDOFF_TABLE_TEST_DIR)/missing.rst
+	test ! -e $(HANDOFF_TABLE_TEST_DIR)/truncated.rst && test ! -e $(HANDOFF_TABLE_TEST_DIR)/missing.rst
