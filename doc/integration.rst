@@ -265,9 +265,9 @@ without a repeater. In the layout of run ``top_pads`` every back-end input
 is buffered at its port by a ``BUFx12f``, and every back-end output by a
 buffer at its slice pin or at its port. The top's whole sign-off run
 ``top_pads_signoff``, made before the fill stages, missed those inputs by up
-to 18.4 ps at SS through 100 ps of route (Bobolink-SPF hand-off tables,
-section 3), and no layout with the stages has been built yet. In shift mode
-every slice port has 3.0 ns.
+to 18.4 ps at SS through 100 ps of route (Top level through whole sign-off
+runs, run record, section 5), and no layout with the stages has been built
+yet. In shift mode every slice port has 3.0 ns.
 
 3.3 Resets and the register crossing
 ------------------------------------
