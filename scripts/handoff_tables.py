@@ -32,10 +32,12 @@ def read_lines(path):
     if not os.path.isfile(path):
         raise InputError(f"{path}: missing input")
     with open(path) as text:
-        lines = text.read().splitlines()
-    if not lines:
+        content = text.read()
+    if not content:
         raise InputError(f"{path}: empty")
-    return lines
+    if not content.endswith("\n"):
+        raise InputError(f"{path}: ends inside a line, so it was cut short")
+    return content.splitlines()
 
 
 def unparsed(path, number, line):
@@ -346,7 +348,7 @@ CLOCK_HEADER = "instance pin_ps flops mean_ps min_ps max_ps SRAM banks 0 to 7 (p
 CLOCK_TOP = re.compile(r"^top\s+-\s+(\d+)\s+(-?\d+\.\d)\s+(-?\d+\.\d)\s+(-?\d+\.\d)$")
 CLOCK_SLICE = re.compile(r"^(u_slice\d+)\s+(-?\d+\.\d)\s+(\d+)\s+(-?\d+\.\d)\s+(-?\d+\.\d)\s+(-?\d+\.\d)"
                          r"((?:\s+-?\d+\.\d)*)$")
-CLOCK_SINK = re.compile(r"^\s*(-?\d+\.\d)  (\S+)$")
+CLOCK_SINK = re.compile(r"^\s*(-?\d+\.\d)  (\S+/(?:CLK|clk))$")
 
 
 def mean(values):
@@ -419,10 +421,13 @@ def clock_tables(checks_dir, slice_dir, top_def):
         paths.append(path)
         log = os.path.join(checks_dir, f"flat_clock_{corner}.log")
         inputs = {}
-        for line in read_lines(log):
+        lines = read_lines(log)
+        for line in lines:
             level = TIMING_INPUT.match(line)
             if level:
                 inputs[level.group(1)] = (level.group(2), level.group(3))
+        if not re.match(r"^flat_clock: (passed|\d+ failed)$", lines[-1]):
+            raise InputError(f"{log}: no closing flat_clock line, so the session did not finish")
         check_levels(log, inputs, slice_dir, top_def)
 
     text = [section(4, "Clock at each placement"),
@@ -469,7 +474,7 @@ def read_top_def(path):
     masters = {}
     slices = set()
     nets = []
-    sections = set()
+    declared, counted, ended = {}, {}, set()
     section_name = None
     connections = None
     with open(path) as text:
@@ -478,12 +483,18 @@ def read_top_def(path):
                 words = line.split()
                 if words and words[0] in ("COMPONENTS", "NETS"):
                     section_name = words[0]
-                    sections.add(section_name)
+                    declared[section_name] = int(words[1])
+                    counted[section_name] = 0
+                elif words[:2] == ["END", "DESIGN"]:
+                    ended.add("DESIGN")
                 continue
             if line.startswith("END "):
+                ended.add(section_name)
                 section_name = None
                 continue
             stripped = line.lstrip()
+            if stripped.startswith("- "):
+                counted[section_name] += 1
             if section_name == "COMPONENTS":
                 if stripped.startswith("- "):
                     words = stripped.split()
@@ -503,8 +514,11 @@ def read_top_def(path):
             connections.extend(DEF_CONNECTION.findall(head[0]))
             if len(head) > 1:
                 connections = None
-    if sections != {"COMPONENTS", "NETS"}:
-        raise InputError(f"{path}: no COMPONENTS or no NETS section")
+    if ended != {"COMPONENTS", "NETS", "DESIGN"}:
+        raise InputError(f"{path}: no complete COMPONENTS and NETS sections, or no END DESIGN")
+    for name, count in declared.items():
+        if counted[name] != count:
+            raise InputError(f"{path}: {counted[name]} {name} statements, not the {count} declared")
     if sorted(slices) != INSTANCES:
         raise InputError(f"{path}: slice placements {', '.join(sorted(slices)) or 'none'}, not u_slice0 to u_slice7")
     nets = [net for net in nets if any(comp in masters or comp in slices for comp, _ in net)]
