@@ -131,25 +131,31 @@ test-check-handoff-sdc: handoff-liberty
 # ----------------------------------------------------------------------------
 
 # The tables are written from the run's own reports first. A copy of the
-# slice-ports report at SS cut inside its last line, and a checks folder
-# without the flat clock report at FF, must then stop the generator with the
-# file named and no table written.
+# slice-ports report at SS cut inside its last line, the same report without
+# its last line, and a checks folder without the flat clock report at FF
+# must then stop the generator with the file named and no table written.
 .PHONY: test-handoff-tables
 
 HANDOFF_TABLE_TEST_DIR ?= build/handoff/table_tests
 HANDOFF_TABLE_TEST = $(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) handoff-tables HANDOFF_RUN=$(or $(HANDOFF_RUN),test) \
                      HANDOFF_COMMIT=$(or $(HANDOFF_COMMIT),test)
 
+# $(call handoff_table_cut,NAME,COMMAND,FAIL_LINE)
+define handoff_table_cut
+mkdir -p $(HANDOFF_TABLE_TEST_DIR)/$(1)
+cp $(HANDOFF_TABLE_PORTS)/slice_ports_ff.rpt $(HANDOFF_TABLE_TEST_DIR)/$(1)/
+$(2) $(HANDOFF_TABLE_PORTS)/slice_ports_ss.rpt > $(HANDOFF_TABLE_TEST_DIR)/$(1)/slice_ports_ss.rpt
+$(CHECK_EXPECT) --log $(HANDOFF_TABLE_TEST_DIR)/$(1).log \
+	--fail-line '^FAIL  handoff tables: $(HANDOFF_TABLE_TEST_DIR)/$(1)/slice_ports_ss.rpt: $(3)' -- \
+	$(HANDOFF_TABLE_TEST) HANDOFF_TABLE_PORTS=$(HANDOFF_TABLE_TEST_DIR)/$(1) HANDOFF_TABLE_OUT=$(HANDOFF_TABLE_TEST_DIR)/$(1).rst
+endef
+
 test-handoff-tables:
 	rm -rf $(HANDOFF_TABLE_TEST_DIR)
-	mkdir -p $(HANDOFF_TABLE_TEST_DIR)/ports $(HANDOFF_TABLE_TEST_DIR)/checks
+	mkdir -p $(HANDOFF_TABLE_TEST_DIR)/checks
 	$(HANDOFF_TABLE_TEST) HANDOFF_TABLE_OUT=$(HANDOFF_TABLE_TEST_DIR)/whole.rst
-	cp $(HANDOFF_TABLE_PORTS)/slice_ports_ff.rpt $(HANDOFF_TABLE_TEST_DIR)/ports/
-	head -c -20 $(HANDOFF_TABLE_PORTS)/slice_ports_ss.rpt > $(HANDOFF_TABLE_TEST_DIR)/ports/slice_ports_ss.rpt
-	$(CHECK_EXPECT) --log $(HANDOFF_TABLE_TEST_DIR)/truncated.log \
-		--fail-line '^FAIL  handoff tables: $(HANDOFF_TABLE_TEST_DIR)/ports/slice_ports_ss.rpt line [0-9]+: unparsed' -- \
-		$(HANDOFF_TABLE_TEST) HANDOFF_TABLE_PORTS=$(HANDOFF_TABLE_TEST_DIR)/ports \
-		HANDOFF_TABLE_OUT=$(HANDOFF_TABLE_TEST_DIR)/truncated.rst
+	$(call handoff_table_cut,cut_line,head -c -20,ends inside a line)
+	$(call handoff_table_cut,last_line,head -n -1,pin groups of u_slice7 differ)
 	for file in $(filter-out %/flat_clock_FF.rpt,$(wildcard $(HANDOFF_TABLE_CHECKS)/*)); do \
 		ln -s $$(realpath $$file) $(HANDOFF_TABLE_TEST_DIR)/checks/; \
 	done
@@ -157,4 +163,6 @@ test-handoff-tables:
 		--fail-line '^FAIL  handoff tables: $(HANDOFF_TABLE_TEST_DIR)/checks/flat_clock_FF.rpt: missing input' -- \
 		$(HANDOFF_TABLE_TEST) HANDOFF_TABLE_CHECKS=$(HANDOFF_TABLE_TEST_DIR)/checks \
 		HANDOFF_TABLE_OUT=$(HANDOFF_TABLE_TEST_DIR)/missing.rst
-	test ! -e $(HANDOFF_TABLE_TEST_DIR)/truncated.rst && test ! -e $(HANDOFF_TABLE_TEST_DIR)/missing.rst
+	for name in cut_line last_line missing; do \
+		test ! -e $(HANDOFF_TABLE_TEST_DIR)/$$name.rst || { echo "FAIL  $$name.rst was written"; exit 1; }; \
+	done
