@@ -125,3 +125,44 @@ test-check-handoff-sdc: handoff-liberty
 	$(CHECK_EXPECT) --log $(HANDOFF_TEST_DIR)/missing.log --fail-line '^FAIL  missing input' -- \
 		env $(call handoff_check_env,$(SLICE),func,ss) CHECK_SPEF=$(HANDOFF_TEST_DIR)/none.spef \
 		CHECK_REPORT=$(HANDOFF_TEST_DIR)/missing.rpt taskset -c $(HANDOFF_CPUS) $(STA) -no_splash -exit scripts/check_handoff_sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Hand-off tables
+# ----------------------------------------------------------------------------
+
+# The tables are written from the run's own reports first. A copy of the
+# slice-ports report at SS cut inside its last line, the same report without
+# its last line, and a checks folder without the flat clock report at FF
+# must then stop the generator with the file named and no table written.
+.PHONY: test-handoff-tables
+
+HANDOFF_TABLE_TEST_DIR ?= build/handoff/table_tests
+HANDOFF_TABLE_TEST = $(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) handoff-tables HANDOFF_RUN=$(or $(HANDOFF_RUN),test) \
+                     HANDOFF_COMMIT=$(or $(HANDOFF_COMMIT),test)
+
+# $(call handoff_table_cut,NAME,COMMAND,FAIL_LINE)
+define handoff_table_cut
+mkdir -p $(HANDOFF_TABLE_TEST_DIR)/$(1)
+cp $(HANDOFF_TABLE_PORTS)/slice_ports_ff.rpt $(HANDOFF_TABLE_TEST_DIR)/$(1)/
+$(2) $(HANDOFF_TABLE_PORTS)/slice_ports_ss.rpt > $(HANDOFF_TABLE_TEST_DIR)/$(1)/slice_ports_ss.rpt
+$(CHECK_EXPECT) --log $(HANDOFF_TABLE_TEST_DIR)/$(1).log \
+	--fail-line '^FAIL  handoff tables: $(HANDOFF_TABLE_TEST_DIR)/$(1)/slice_ports_ss.rpt: $(3)' -- \
+	$(HANDOFF_TABLE_TEST) HANDOFF_TABLE_PORTS=$(HANDOFF_TABLE_TEST_DIR)/$(1) HANDOFF_TABLE_OUT=$(HANDOFF_TABLE_TEST_DIR)/$(1).rst
+endef
+
+test-handoff-tables:
+	rm -rf $(HANDOFF_TABLE_TEST_DIR)
+	mkdir -p $(HANDOFF_TABLE_TEST_DIR)/checks
+	$(HANDOFF_TABLE_TEST) HANDOFF_TABLE_OUT=$(HANDOFF_TABLE_TEST_DIR)/whole.rst
+	$(call handoff_table_cut,cut_line,head -c -20,ends inside a line)
+	$(call handoff_table_cut,last_line,head -n -1,pin groups of u_slice7 differ)
+	for file in $(filter-out %/flat_clock_FF.rpt,$(wildcard $(HANDOFF_TABLE_CHECKS)/*)); do \
+		ln -s $$(realpath $$file) $(HANDOFF_TABLE_TEST_DIR)/checks/; \
+	done
+	$(CHECK_EXPECT) --log $(HANDOFF_TABLE_TEST_DIR)/missing.log \
+		--fail-line '^FAIL  handoff tables: $(HANDOFF_TABLE_TEST_DIR)/checks/flat_clock_FF.rpt: missing input' -- \
+		$(HANDOFF_TABLE_TEST) HANDOFF_TABLE_CHECKS=$(HANDOFF_TABLE_TEST_DIR)/checks \
+		HANDOFF_TABLE_OUT=$(HANDOFF_TABLE_TEST_DIR)/missing.rst
+	for name in cut_line last_line missing; do \
+		test ! -e $(HANDOFF_TABLE_TEST_DIR)/$$name.rst || { echo "FAIL  $$name.rst was written"; exit 1; }; \
+	done
