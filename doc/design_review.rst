@@ -91,7 +91,7 @@ are those of ``make sim``.
        yet, and the last whole sign-off run, ``top_pads_signoff``, made
        before it, missed ``be7``'s fill inputs by 18.4 ps at SS. ``make
        check-flat-timing`` times the ``be7`` paths flat across both levels
-       at SS and FF, on the sign-off extraction (runs/checks.rst).
+       at SS and FF, on the sign-off extraction (the physical checks run record).
    * - DR-6
      - A core reset alone lost the fill credits and let an old fill land in
        a reused slot.
@@ -172,7 +172,7 @@ are those of ``make sim``.
        one slice, which must issue exactly ``SLOTS`` requests without
        evicting its own unread sectors, at ``SLOTS`` = 64. The sizing run of
        ``make sim-slots`` repeats that stream at ``SLOTS`` = 8, 32 and 64
-       (runs ``slots8``, ``slots32`` and ``slots64``, runs/bench_slots.rst):
+       (runs ``slots8``, ``slots32`` and ``slots64``, in the run record of the bench at other SLOTS values):
        the reach is 8, 32 and 64 sectors with no unused eviction, while hits
        give 1.0000 beats a cycle, 4 KiB misses 1.0000 commands a cycle and
        the idle hit latency 10 cycles at all three. ``make sim-slots

@@ -404,7 +404,7 @@ the input and output registers and keeps the clock pin clear of the row.
 Above the top-facing pins the strip is closed to cells, except for its top
 row, because the read-data select of all eight banks settled there and
 overflowed global routing with some 770 wires up and down the strip
-(runs/slice_route.rst). The
+(slice routing run record). The
 directory, lookup and fill buffer lie below the row, between the back-end
 pins and the top-facing pins, so fill data flows in from the lower left and
 hit data leaves at the right. Tap cells stand every 25 um.
@@ -463,7 +463,7 @@ notch covers the upper three cells of the right two columns. A band of the
 top runs between the left column and the notch and holds the turn-ins to the
 pins of ``u_slice1`` to ``u_slice3``. It is 24 um wide, twice the minimum of
 12 um, because some 600 wires a slice turn from M4 into it and a band of
-12 um overflowed at its foot (runs/top_place.rst). The links of ``u_slice2`` and ``u_slice3`` may run over the left
+12 um overflowed at its foot (top level placement run record). The links of ``u_slice2`` and ``u_slice3`` may run over the left
 column on M7 and enter through the row channels. The outline is derived from
 the slice abstract as listed in the following table, with the values from run
 ``top_place_64``.

@@ -14,7 +14,7 @@ commit 37edffb and the flow of the commits named below, in order: the slice
 flow, the slice's whole sign-off run, the top flow against the slice's
 routed views and GDS, the top's whole sign-off run, and the project's own
 checks on the outputs of both. Runs ``slice_route_64`` and
-``top_route_signoff`` (runs/slice_route.rst and runs/top_route.rst) came
+``top_route_signoff`` (the slice routing and the top level routing run records) came
 before, on separate builds, and found the faults that this pass mends.
 
 =====================  ============  ==========================================
@@ -37,7 +37,7 @@ Run                    Level         What it covers
 The routed slice of run ``slice_route_64`` clocked its registers at a mean
 of 351 ps at SS with an RVT tree, and the flat insertion delay across both
 levels then read 726 to 746 ps against the limit of 650 ps
-(runs/checks.rst). On the same placement a tree of LVT buffers
+(the physical checks run record). On the same placement a tree of LVT buffers
 (``BUFx16f`` root, ``BUFx6f``, ``BUFx8`` and ``BUFx12f``) reached a register
 mean of 266.0 ps after routing, with setup met before repair. The
 memories' offsets from the register mean are 5.5 to 12.0 ps.
@@ -63,7 +63,7 @@ Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Utilization
 The slice's whole sign-off run gave SIGNOFF PASS: 27 checks passed and the
 rest had nothing to judge (frozen, antenna, rebuilt, levels, goals, faults,
 record). Its main figures are listed in the following table. The first run
-on this layout failed only on the missing row of runs/signoff.csv, which it
+on this layout failed only on the missing row of the sign-off figures table, which it
 wrote with ``--record``.
 
 ===============================  ============

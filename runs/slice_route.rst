@@ -134,7 +134,7 @@ routing, DRC, LVS            0 violations, 0 markers beyond stock rules, pass
 IR drop                      0.131% on VSS, 0.130% on VDD, limit 0.75%
 power                        64.6 mW at TT on the workload, 58.4 mW of memories
 equivalence, bench, mutants  pass
-record                       no row for the slice in runs/signoff.csv (fail)
+record                       no row for the slice in the figures table (fail)
 ===========================  ==================================================
 
 The memory clock pins arrive against the mean of the 8,089 register clock

@@ -58,7 +58,7 @@ the largest accepted value is the nearest. SLOTS = 64 is proposed, which
 gives 33,471 cells, 4% below 35,000, and ``rtl/spf_defs.vh`` now holds 64.
 
 The SRAMs at 64 slots stand in one row of eight along the top edge of the
-slice (runs/slice_place.rst). The SLVT share of the slice was 24.6% here,
+slice (slice placement run record). The SLVT share of the slice was 24.6% here,
 against the specification's limit of 28%.
 
 4 Open points of these runs

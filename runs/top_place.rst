@@ -148,8 +148,8 @@ the hit path, and the bench figures stayed at 1.0000, 9 and 1.0000.
 5 Slice result stage
 ====================
 
-The figures above are of the slice before its result stage (section 3 of
-runs/slice_place.rst), whose abstract is the same size. On the slice with
+The figures above are of the slice before its result stage (the slice
+placement run record, section 3), whose abstract is the same size. On the slice with
 the result stage, the same top RTL placed at -93.2 ps (worst group the
 stream table's block compare ``s1_high_less`` to ``equal_q`` at -96.8 ps,
 then the window adder at -73.6 ps and the miss runs' mask at -55.7 ps), which

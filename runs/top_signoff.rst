@@ -9,7 +9,7 @@ Top level through whole sign-off runs, run record
 1 Runs
 ======
 
-The first full pass (runs/first_pass.rst) left the top's whole sign-off run
+The first full pass (its run record) left the top's whole sign-off run
 without a verdict and four open faults: an LVS short, 718 back-end inputs
 without a port buffer, setup on ``be7``'s fill inputs and hold on the bottom
 slices' fill inputs. This record covers the fixes and the runs that judged
