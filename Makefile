@@ -187,17 +187,13 @@ ROUTED_CHECKS ?= placement,constrained,sdc,slack,electrical
 # whole sign-off run.
 ROUTED_CHECKS_TOP ?= placement,slack,electrical
 
-# On one core the top's slack and electrical items took 31 minutes, one
-# timing session a mode and corner after another.
-ROUTED_CORES ?= 4
-
 routed: routed-slice routed-top
 
 routed-slice:
-	$(SIGNOFF) run signoff/$(SLICE).toml -j $(ROUTED_CORES) --only $(ROUTED_CHECKS) --out $(SIGNOFF_DIR)/$(SLICE).routed
+	$(SIGNOFF) run signoff/$(SLICE).toml --only $(ROUTED_CHECKS) --out $(SIGNOFF_DIR)/$(SLICE).routed
 
 routed-top:
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(ROUTED_CORES) --only $(ROUTED_CHECKS_TOP) --out $(SIGNOFF_DIR)/$(TOP).routed
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(ROUTED_CHECKS_TOP) --out $(SIGNOFF_DIR)/$(TOP).routed
 
 # Top-side slack at every slice placement's pins against the one slice budget
 PORTS_REPORT_DIR ?= build/handoff/reports

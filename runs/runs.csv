@@ -79,3 +79,10 @@ top_link_chains,bobolink_spf,3_place,-0.038,-0.259,-0.009,n/a,not routed,494681,
 top_link_chains,bobolink_spf,4_clock,-0.024,-0.510,0.000,n/a,not routed,494681,runs/top_closure.rst
 top_link_chains,bobolink_spf,5_groute,-0.078,-1.024,-0.041,2,not routed,494681,runs/top_closure.rst
 top_link_chains,bobolink_spf,6_final,-0.003,-0.010,0.002,n/a,1,494681,runs/top_closure.rst
+top_link_chains2,bobolink_spf,6_final,-0.041,-2.633,0.003,n/a,1,494681,runs/top_closure.rst
+top_mf_skew,bobolink_spf,4_clock,-0.044,-1.908,0.000,n/a,not routed,494681,runs/top_closure.rst
+top_mf_skew,bobolink_spf,6_final,-0.033,-0.109,0.002,n/a,1,494681,runs/top_closure.rst
+top_link_paths,bobolink_spf,4_clock,-0.053,-0.610,-0.001,n/a,not routed,494681,runs/top_closure.rst
+top_link_paths,bobolink_spf,6_final,-0.039,-0.483,0.000,n/a,1,494681,runs/top_closure.rst
+top_link_paths_skew1,bobolink_spf,4_clock,-0.053,-2.357,-0.001,n/a,not routed,494681,runs/top_closure.rst
+top_link_paths_skew1,bobolink_spf,6_final,-0.029,-0.299,0.002,n/a,1,494681,runs/top_closure.rst

@@ -344,16 +344,16 @@ Run                    Stage     WNS        TNS         Hold     Overflow  Resul
 
 Sign-off's routed items read the following (SS for setup, FF for hold):
 
-=====================  ============================================  ==========  ==========
-Run                    Setup at SS                                   Hold at FF  Electrical
-=====================  ============================================  ==========  ==========
-``top_clean``          -64.3 ps, 138 ends, ``u_slice3`` into its     -3.3 ps     pass
-                       link stage
-``top_slice_out``      -43.1 ps, 83 ends, ``u_slice3`` ``dt_data``   +0.8 ps     pass
-                       into its link stage
-``top_link_chains``    -12.5 ps, ``mf_ready`` into the ``mf_``       +0.8 ps     RESULT
-                       output registers
-=====================  ============================================  ==========  ==========
+===================  ===========================================  ==========  ========================
+Run                  Setup at SS                                  Hold at FF  Electrical
+===================  ===========================================  ==========  ========================
+``top_clean``        -64.3 ps, 138 ends, ``u_slice3`` into its    -3.3 ps     pass
+                     link stage
+``top_slice_out``    -43.1 ps, 83 ends, ``u_slice3`` ``dt_data``  +0.8 ps     pass
+                     into its link stage
+``top_link_chains``  -12.5 ps, 49 ends, ``mf_ready`` into the     +0.8 ps     34 slews over 320 ps,
+                     ``mf_`` output registers                                 ``mf_ready`` port buffer
+===================  ===========================================  ==========  ========================
 
 On the sign-off extraction of ``top_link_chains`` (``checks_link_chains``:
 ``make check-physical`` on the routed items' outputs of both levels), flat
@@ -373,3 +373,58 @@ reaches the 64 register enables some 140 um from its pin. The outputs that
 the same registers launch keep 46 ps at sign-off. A later clock on those
 registers, or an output stage whose registers take ``mf_ready`` through one
 flop of state, are the next candidates; neither was built.
+
+10 Runs after the release layout
+================================
+
+Three runs followed the release layout (``top_link_chains``) on a branch
+of the flow, each judged by the sign-off command's routed items. None of
+them closes the top, and none is merged: the flow of the release stays.
+
+* ``top_mf_skew``: the 67 registers behind ``mf_ready`` (the ``mf_``
+  output registers, ``spare_valid`` and ``miss_valid``) get their clock
+  through two ``BUFx2_ASAP7_75t_L`` in front of their pins on each of their
+  nine leaf nets, inserted after the tree, since the tree clocks them some
+  90 ps before the mean arrival that the input's budget counts from.
+* ``top_link_paths``: as ``top_mf_skew``, and a link output whose straight
+  line to its load crosses a block or the notch gets its repeaters along an
+  L through the channel beside the slice, since repeaters placed on lines
+  across the notch were legalized up to 47 um away; the ports get their
+  buffers again after repair at global route, where repair had taken
+  placement's buffer off ``mf_ready``.
+* ``top_link_paths_skew1``: as ``top_link_paths`` with one skew buffer.
+
+The figures of these runs are listed in the following tables (ps).
+
+=========================  ========  =========  ==========  =======  ==================
+Run                        Stage     WNS        TNS         Hold     Result
+=========================  ========  =========  ==========  =======  ==================
+``top_mf_skew``            4_clock   -44.2      -1,908      +0.4
+``top_mf_skew``            6_final   -32.8      -109        +2.1     routed
+``top_link_paths``         4_clock   -52.8      -610        -1.2
+``top_link_paths``         6_final   -38.7      -483        +0.1     routed
+``top_link_paths_skew1``   4_clock   -53.2      -2,357      -1.4
+``top_link_paths_skew1``   6_final   -28.8      -299        +2.2     routed
+=========================  ========  =========  ==========  =======  ==================
+
+========================  =================================  ===================  ========================
+Run                       Setup at SS                        Hold at FF           Electrical
+========================  =================================  ===================  ========================
+``top_link_chains``       -12.5, 49 ends, ``mf_ready``       +0.8                 34 slews over 320 ps,
+(release)                                                                         ``mf_ready`` port buffer
+``top_mf_skew``           -4.7, 2 ends, ``scan_in[57]``;     -1.1, 4 scan ends    40 slews over 320 ps
+                          output -2.8, ``mf_lba[17]``
+``top_link_paths``        -16.1, 46 ends, ``hd_ready`` into  -2.0, ``hc_lba[1]``  pass
+                          ``g_link[5]``; output -38.8,
+                          ``rst_n`` to ``mf_valid``
+``top_link_paths_skew1``  -36.0, 45 ends, ``hd_ready`` into  +0.8                 one slew of 352.6 ps at
+                          ``g_link[5]``                                           ``g_fill[7]``
+========================  =================================  ===================  ========================
+
+The skew clears the ``mf_ready`` ends in every run, and the L paths clear
+the repeater slews. What remains moves with each placement: ``hd_ready``
+into the credit registers of the far link stages, the reset path to
+``mf_valid`` and the ``mf_`` outputs, each some tens of picoseconds from
+one run to the next. ``hd_ready`` drives the credit return of all eight
+link stages from the host-side pins, and the stage of ``u_slice5`` stands
+farthest from them.
