@@ -366,6 +366,6 @@ signoff:
 	wait $$slice_pid || status=1; \
 	echo "==== sign-off of $(SLICE):"; cat $(SIGNOFF_DIR)/$(SLICE).log; \
 	for target in check-power-sources check-physical check-drc-markers scan xcheck slice-ports; do \
-		$(MAKE) $$target || status=1; \
+		$(MAKE) -k $$target || status=1; \
 	done; \
 	exit $$status

@@ -97,24 +97,26 @@ handoff``. The reports are ``build/handoff/reports/sdc_check_*.rpt``.
 ``make test-check-handoff-sdc`` adds 5 ps to one input delay of the slice's
 SS constraints, and passes only when the check fails on that port.
 
-On the outputs of runs ``slice_lvt_signoff`` and ``top_pads_signoff``,
-``make handoff`` took 16 minutes on one core and compared the port paths
-counted in the following table, with the largest difference from the
-sign-off run's slack in ps. Every path lay within 0.1 ps.
+On the outputs of the release run ``release_1_0``, ``make handoff`` took
+13.5 minutes on one core and compared the port paths counted in the
+following table, with the largest difference from the sign-off run's slack
+in ps. Every path lay within 0.14 ps.
 
 =================  =====  =====================  ==========  ==========  ==========
 Level              Mode   Port paths, SS, TT,    Largest     Largest     Largest
                           FF                     difference  difference  difference
                                                  at SS       at TT       at FF
 =================  =====  =====================  ==========  ==========  ==========
-``spf_slice``      func   1,338 at each          0.094       0.063       0.044
-``spf_slice``      shift  1,338 at each          0.095       0.063       0.045
-``bobolink_spf``   func   5,335, 5,377, 5,315    0.100       0.039       0.020
-``bobolink_spf``   shift  5,432, 5,377, 5,315    0.100       0.039       0.020
+``spf_slice``      func   1,338 at each          0.060       0.058       0.036
+``spf_slice``      shift  1,338 at each          0.060       0.058       0.037
+``bobolink_spf``   func   5,272, 5,335, 5,358    0.015       0.137       0.016
+``bobolink_spf``   shift  5,378, 5,335, 5,358    0.015       0.137       0.016
 =================  =====  =====================  ==========  ==========  ==========
 
-A few of these paths at SS in functional mode are listed in the following
-table (ps). The last is the top's known miss at ``be7``'s fill inputs.
+A few port paths at SS in functional mode from the earlier runs
+``slice_lvt_signoff`` and ``top_pads_signoff`` are listed in the following
+table (ps). The last is that run's miss at ``be7``'s fill inputs, which
+the fill stages have since removed.
 
 ==================================================================  ========  ========
 Path, check                                                         Sign-off  Hand-off
@@ -133,7 +135,7 @@ from ``clk`` to every register and to each SRAM clock pin, with the pin
 driven as the constraints drive it, for the top's registers to be balanced
 against.
 
-The latencies in the clock notes written from run ``slice_lvt_signoff`` are
+The latencies in the clock notes written from run ``release_1_0`` are
 listed in the following table (ps). Early and late are the two sides of the
 5% derate.
 
@@ -141,9 +143,9 @@ listed in the following table (ps). Early and late are the two sides of the
 Corner  Registers   Registers   Registers   Registers   SRAM clock
         early min   early mean  late mean   late max    pins
 ======  ==========  ==========  ==========  ==========  ==============
-SS      212.3       223.6       265.8       286.4       232.0 to 277.2
-TT      158.0       168.0       197.9       215.3       172.8 to 209.2
-FF      126.9       137.0       160.4       178.5       139.4 to 171.7
+SS      217.8       233.8       278.1       306.6       238.8 to 293.7
+TT      163.0       175.8       207.0       233.6       177.9 to 218.4
+FF      130.8       143.3       167.6       192.7       143.5 to 176.1
 ======  ==========  ==========  ==========  ==========  ==============
 
 No SDC of the project limits the clock-path slew (``set_max_transition
@@ -243,8 +245,12 @@ clocks.
 
 One slice netlist and one budget serve all eight placements. The slice's
 budgets in functional mode are listed in the following table. Every slice
-port is registered inside the slice, and every link stage of the top stands
-beside the slice that it serves.
+port is registered inside the slice, and every output pin is driven by one
+``BUFx6f_ASAP7_75t_L`` 3 um inside it, so that the timing views' drive is
+that of one strong cell at the pin. The link stages of the far slices stand
+up to some 230 um from their pins, and a link output whose stage stands
+over 100 um away reaches it through ``BUFx6f`` repeaters at most 90 um
+apart.
 
 ===========================================  =========  ==========
 Ports                                        Input      Output
@@ -261,13 +267,12 @@ back end's pins. Their 525 ps is referenced to the slice's clock pin, and the
 stage launches with the top's registers, 351 ps after it, so the stage's
 clock-to-output delay and the route to the slice pin have 174 ps
 (Bobolink-SPF specification, section 6.2). ``be7``'s route crosses ``u_slice6`` on M7
-without a repeater. In the layout of run ``top_pads`` every back-end input
-is buffered at its port by a ``BUFx12f``, and every back-end output by a
-buffer at its slice pin or at its port. The top's whole sign-off run
-``top_pads_signoff``, made before the fill stages, missed those inputs by up
-to 18.4 ps at SS through 100 ps of route (Top level through whole sign-off
-runs, run record, section 5), and no layout with the stages has been built
-yet. In shift mode every slice port has 3.0 ns.
+without a repeater. In the release layout (run ``release_1_0``) every
+back-end input is buffered at its port by a ``BUFx12f``, and every
+back-end output by a buffer at its slice pin or at its port. Every slice
+placement meets these budgets at SS and FF on the router's extraction
+(``make slice-ports``), and no fill input misses setup or hold at sign-off.
+In shift mode every slice port has 3.0 ns.
 
 3.3 Resets and the register crossing
 ------------------------------------

@@ -5,36 +5,36 @@ bobolink_spf,bench_fill_beats_per_cycle,1
 bobolink_spf,bench_fill_credit_loop_cycles,6
 bobolink_spf,bench_hit_beats_per_cycle,1
 bobolink_spf,bench_hit_latency_cycles,10
-bobolink_spf,cell_area_um2,18085.6
+bobolink_spf,cell_area_um2,18223.6
 bobolink_spf,core_area_um2,494308
 bobolink_spf,die_area_um2,494681
 bobolink_spf,excepted_endpoints,2418
 bobolink_spf,exceptions,23
-bobolink_spf,hold_slack_ns,-0.001648
+bobolink_spf,hold_slack_ns,0.000815
 bobolink_spf,max_delays_ns,10.2765
 bobolink_spf,multicycles,3
 bobolink_spf,period_ns,0.851
-bobolink_spf,power_mw,548.278
-bobolink_spf,setup_slack_ns,-0.035188
-bobolink_spf,synth_cells,69668
+bobolink_spf,power_mw,548.188
+bobolink_spf,setup_slack_ns,-0.012539
+bobolink_spf,synth_cells,69352
 bobolink_spf,timed_endpoints,107100
-bobolink_spf,wire_length_um,1.30349e+06
+bobolink_spf,wire_length_um,1.29949e+06
 spf_slice,bench_commands_per_cycle,1
-spf_slice,bench_cycles,41518
+spf_slice,bench_cycles,41520
 spf_slice,bench_fill_beats_per_cycle,1
 spf_slice,bench_fill_credit_loop_cycles,6
 spf_slice,bench_hit_beats_per_cycle,1
 spf_slice,bench_hit_latency_cycles,10
-spf_slice,cell_area_um2,6447.23
+spf_slice,cell_area_um2,6490.3
 spf_slice,core_area_um2,27982.4
 spf_slice,die_area_um2,29496.9
 spf_slice,excepted_endpoints,68
 spf_slice,exceptions,7
-spf_slice,hold_slack_ns,0.009056
+spf_slice,hold_slack_ns,0.008673
 spf_slice,max_delays_ns,7.851
 spf_slice,period_ns,0.851
-spf_slice,power_mw,64.812
-spf_slice,setup_slack_ns,0.017585
+spf_slice,power_mw,64.8202
+spf_slice,setup_slack_ns,0.008275
 spf_slice,synth_cells,33011
 spf_slice,timed_endpoints,35258
-spf_slice,wire_length_um,459658
+spf_slice,wire_length_um,443838
