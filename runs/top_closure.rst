@@ -378,8 +378,9 @@ flop of state, are the next candidates; neither was built.
 ================================
 
 Three runs followed the release layout (``top_link_chains``) on a branch
-of the flow, each judged by the sign-off command's routed items. None of
-them closes the top, and none is merged: the flow of the release stays.
+of the flow (commit 0d11afc, branch ``mf-skew``), each judged by the
+sign-off command's routed items. None of them closes the top, and none is
+merged: the flow of the release stays.
 
 * ``top_mf_skew``: the 67 registers behind ``mf_ready`` (the ``mf_``
   output registers, ``spare_valid`` and ``miss_valid``) get their clock
