@@ -35,6 +35,10 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
+
+# Repair took placement's buffer off mf_ready's net and left the port on
+# two gates (run top_link_chains), so ports get their buffers again.
+buffer_logic_ports $port_buffer $be_buffer
 detailed_placement
 check_placement -verbose
 global_connect

@@ -872,13 +872,21 @@ proc loads_ahead {net pattern} {
 }
 
 # Whether the straight line between two points (um) stays off every block
+# and hard placement blockage, the notch included
 proc line_clear_of_blocks {from to} {
     lassign $from x0 y0
     lassign $to x1 y1
     set boxes {}
-    foreach inst [[ord::get_db_block] getInsts] {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             set box [$inst getBBox]
+            lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            set box [$blockage getBBox]
             lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
         }
     }
@@ -894,6 +902,31 @@ proc line_clear_of_blocks {from to} {
         }
     }
     return 1
+}
+
+# The straight line between two points if it is clear, else an L along
+# the channel beside the first point or along the row of the first point;
+# empty where none is clear. Repeaters on a line across the notch were
+# legalized 47 um off it (run top_link_chains).
+proc clear_path {from to} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set side [expr {$x1 >= $x0 ? 6.0 : -6.0}]
+    foreach path [list [list $from $to] \
+                      [list $from [list [expr {$x0 + $side}] $y0] [list [expr {$x0 + $side}] $y1] $to] \
+                      [list $from [list $x1 $y0] $to]] {
+        set clear 1
+        foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+            if {![line_clear_of_blocks $a $b]} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            return $path
+        }
+    }
+    return {}
 }
 
 # Each link output of a slice whose one load stands more than `reach` um
@@ -930,21 +963,24 @@ proc chain_link_outputs {pins master reach step} {
             lassign [iterm_location [lindex $loads 0]] x1 y1
             set from [list [microns $x0] [microns $y0]]
             set to   [list [microns $x1] [microns $y1]]
-            if {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1]) <= $reach
-                || ![line_clear_of_blocks $from $to]} {
+            if {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1]) <= $reach} {
+                continue
+            }
+            set points [clear_path $from $to]
+            if {![llength $points]} {
                 continue
             }
             lappend stranded {*}$passed
-            lappend chains [list $inst $pin $from $to]
+            lappend chains [list $inst $pin $points]
         }
     }
     if {[llength $stranded]} {
         remove_buffers {*}[lmap inst [lsort -unique $stranded] {get_cells [$inst getName]}]
     }
     foreach chain $chains {
-        lassign $chain inst pin from to
+        lassign $chain inst pin points
         set net [[$inst findITerm $pin] getNet]
-        drive_along [$net getName] $master [list $from $to] $step
+        drive_along [$net getName] $master $points $step
     }
     puts "link outputs: [llength $chains] nets over $reach um chained, [llength [lsort -unique $stranded]] placement buffers removed"
     return [llength $chains]
