@@ -250,7 +250,8 @@ port is registered inside the slice, and every output pin is driven by one
 that of one strong cell at the pin. The link stages of the far slices stand
 up to some 230 um from their pins, and a link output whose stage stands
 over 100 um away reaches it through ``BUFx6f`` repeaters at most 90 um
-apart.
+apart, along an L through the channel beside the slice where the straight
+line would cross a block or the notch.
 
 ===========================================  =========  ==========
 Ports                                        Input      Output

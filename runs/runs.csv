@@ -86,3 +86,14 @@ top_link_paths,bobolink_spf,4_clock,-0.053,-0.610,-0.001,n/a,not routed,494681,r
 top_link_paths,bobolink_spf,6_final,-0.039,-0.483,0.000,n/a,1,494681,runs/top_closure.rst
 top_link_paths_skew1,bobolink_spf,4_clock,-0.053,-2.357,-0.001,n/a,not routed,494681,runs/top_closure.rst
 top_link_paths_skew1,bobolink_spf,6_final,-0.029,-0.299,0.002,n/a,1,494681,runs/top_closure.rst
+top_lpath,bobolink_spf,4_clock,-0.052,-2.355,-0.002,n/a,not routed,494681,runs/top_closure.rst
+top_lpath,bobolink_spf,5_groute,-0.143,-9.128,-0.039,n/a,not routed,494681,runs/top_closure.rst
+top_lpath,bobolink_spf,6_final,0.000,0.000,0.002,n/a,1,494681,runs/top_closure.rst
+top_ready_load,bobolink_spf,6_final,-0.045,-2.952,-0.028,n/a,1,494681,runs/top_closure.rst
+top_mf_feed,bobolink_spf,6_final,-0.019,-0.100,0.003,n/a,1,494681,runs/top_closure.rst
+top_mf_head,bobolink_spf,6_final,-0.029,-0.224,-0.008,n/a,n/a,494681,runs/top_closure.rst
+top_scan_leaf,bobolink_spf,5_groute,-0.346,-65.652,-0.038,n/a,not routed,494681,runs/top_closure.rst
+top_scan_leaf,bobolink_spf,6_final,-0.286,-7.801,0.007,n/a,1,494681,runs/top_closure.rst
+top_mf_head_leaf,bobolink_spf,5_groute,-0.070,-0.527,-0.111,n/a,not routed,494681,runs/top_closure.rst
+top_lpath_margin,bobolink_spf,6_final,-0.009,-0.030,0.002,n/a,n/a,494681,runs/top_closure.rst
+top_lpath_skew,bobolink_spf,6_final,-0.024,-0.252,0.002,n/a,1,494681,runs/top_closure.rst

@@ -429,3 +429,110 @@ into the credit registers of the far link stages, the reset path to
 one run to the next. ``hd_ready`` drives the credit return of all eight
 link stages from the host-side pins, and the stage of ``u_slice5`` stands
 farthest from them.
+
+11 Ready paths, scan order by clock leaf, and a later clock at the final stage
+==============================================================================
+
+The runs of this section start from the release flow (run ``top_link_chains``)
+and take the slice of release 1.0 as their slice views. The first runs of
+the same day had used slice views of an older commit, from before the slice
+output drivers of section 9, by mistake; their figures are not comparable
+and were set aside without rows.
+
+* ``top_lpath``: the release flow with the two fixes of ``top_link_paths``
+  (section 10) and without its useful skew, that is link repeaters along an
+  L through the channel where the straight line crosses a block or the
+  notch, and port buffers again after repair at global route.
+* ``top_ready_load``: ``top_lpath`` with a return unit in which ``hd_ready``
+  and ``mf_ready`` load only the output registers, which take no other
+  condition, and a spare register behind ``hd_``, so that ``hd_ready`` no
+  longer reaches the link credits.
+* ``top_mf_feed``: as ``top_ready_load``, with a feed register beside the
+  merge and the ``mf_`` output and skid registers behind it, so that
+  ``mf_ready`` reaches only those registers and the valids.
+* ``top_mf_head``: ``top_mf_feed`` with the 131 registers behind
+  ``mf_ready`` set in columns beside the head of the channel before global
+  placement.
+* ``top_scan_leaf``: ``top_lpath`` with the inside of each top chain
+  reordered after the tree so that the flops under one clock leaf follow
+  one another, to cut the hold buffers on scan inputs.
+* ``top_mf_head_leaf``: ``top_mf_head`` with the same scan order.
+* ``top_lpath_margin``: ``top_lpath`` with the repair on routed wires
+  seeing ``mf_ready`` 20 ps later than its budget.
+* ``top_lpath_skew``: ``top_lpath`` with one ``BUFx2_ASAP7_75t_L`` in front
+  of the clock pins of the 67 registers behind ``mf_ready`` on each of
+  their eight leaf nets, inserted at the final stage on the routed design,
+  where nothing else moves.
+
+The figures of the runs are listed in the following table (ps, on the
+router's extraction; hold buffers are those that repair inserted at global
+route).
+
+======================  ========  =========  ==========  =======  ============  ==========================
+Run                     Stage     WNS        TNS         Hold     Hold buffers  Result
+======================  ========  =========  ==========  =======  ============  ==========================
+``top_lpath``           4_clock   -52.5      -2,355      -1.9
+``top_lpath``           5_groute  -143.0     -9,128      -39.1    20,120
+``top_lpath``           6_final   0.0        0           +2.1                   routed
+``top_ready_load``      6_final   -45.2      -2,952      -27.9    13,698        routed
+``top_mf_feed``         6_final   -19.3      -100        +3.0     12,712        routed, ``mf_`` outputs
+``top_mf_head``         6_final   -28.6      -224        -7.8     16,877        routed, ``mf_`` outputs
+``top_scan_leaf``       5_groute  -346.4     -65,652     -38.4    9,904
+``top_scan_leaf``       6_final   -286.0     -7,801      +6.9                   routed, ``hd_ready``
+``top_mf_head_leaf``    5_groute  -69.8      -527        -111.2   7,475         final stopped, 27 shorts
+``top_lpath_margin``    6_final   -9.5       -30         +2.1                   routed
+``top_lpath_skew``      6_final   -24.0      -252        +2.2                   routed, ``mf_`` outputs
+======================  ========  =========  ==========  =======  ============  ==========================
+
+Sign-off's routed items (placement, slack and electrical) on ``top_lpath``
+read setup -6.7 ps at SS on 62 endpoints, every one ``mf_ready`` into the
+``mf_`` output registers, hold +1.7 ps at FF, and no electrical miss: the
+slews of the repeaters and the port buffer of ``mf_ready`` are mended. The
+``mf_`` outputs that the same registers launch keep +48.0 ps.
+
+The return unit's ready changes moved the misses rather than removing them.
+With the output registers free of the merge, placement drew them towards
+the merge and the ``mf_`` outputs missed instead (-19.3 and -28.6 ps on the
+router, which reads outputs some 36 ps harsher than sign-off). Set beside
+the channel head, the 131 registers crowded the channel's mouth, and with
+the scan order as well the final stage stopped on 27 shorts there.
+
+Ordering the chains by clock leaf halved the hold buffers at global route
+(9,904 against 20,120), because a hop between flops under one leaf takes no
+on-chip variation of the clock. Setup at global route fell to -346 ps, and
+the final stage ended at -286 ps on ``hd_ready`` into the credit register of
+``g_link[5]``, behind eight weak buffers that repair strung on it. The
+repair at global route undid its own setup steps because they cost hold
+slack, so the order was not kept.
+
+The later clock at the final stage cleared every ``mf_ready`` end, but the
+repair on routed wires that follows it moved other ends: sign-off's routed
+items on ``top_lpath_skew`` read setup -27.6 ps at SS on 69 endpoints,
+``hd_ready`` into the credit register of ``g_link[5]`` and back-end fill
+inputs into the fill stages of ``be2`` and ``be4`` (-9.1 ps), with hold at
++1.7 ps and no electrical miss. Seeing ``mf_ready`` 20 ps later in that
+repair (``top_lpath_margin``) left -9.5 ps on the router, on ``mf_ready``
+and ``hc_count``.
+
+Sign-off's routed items read the following for the runs that reached them
+(SS for setup, FF for hold).
+
+=====================  ===========================================  ==========  ==========================
+Run                    Setup at SS                                  Hold at FF  Electrical
+=====================  ===========================================  ==========  ==========================
+``top_link_chains``    -12.5 ps, 49 ends, ``mf_ready``              +0.8 ps     34 slews, ``mf_ready``
+(release 1.0)                                                                   without a port buffer
+``top_lpath``          -6.7 ps, 62 ends, ``mf_ready``; outputs      +1.7 ps     pass
+                       +48.0 ps
+``top_lpath_skew``     -27.6 ps, 69 ends, ``hd_ready`` into         +1.7 ps     pass
+                       ``g_link[5]``, fill inputs of ``be2``
+=====================  ===========================================  ==========  ==========================
+
+``top_lpath`` is the layout of the next release, since it mends the
+electrical item and halves the setup miss. Its flow is commit 1a3d006.
+The other runs stay on branches of their own: ``ready-stage``
+(``top_ready_load``), ``ready-skid`` (``top_mf_head``, whose RTL on the
+flow of ``ready-stage`` is ``top_mf_feed``), ``scan-leaf``
+(``top_mf_head_leaf``), ``scan-leaf-lpath`` (``top_scan_leaf``) and
+``link-paths-eco`` (``top_lpath_skew``). The margin of
+``top_lpath_margin`` was not kept.
