@@ -97,3 +97,6 @@ top_scan_leaf,bobolink_spf,6_final,-0.286,-7.801,0.007,n/a,1,494681,runs/top_clo
 top_mf_head_leaf,bobolink_spf,5_groute,-0.070,-0.527,-0.111,n/a,not routed,494681,runs/top_closure.rst
 top_lpath_margin,bobolink_spf,6_final,-0.009,-0.030,0.002,n/a,n/a,494681,runs/top_closure.rst
 top_lpath_skew,bobolink_spf,6_final,-0.024,-0.252,0.002,n/a,1,494681,runs/top_closure.rst
+top_hd_spare_leaf,bobolink_spf,5_groute,-0.181,-19.713,-0.047,n/a,not routed,494681,runs/top_closure.rst
+top_hd_spare_leaf,bobolink_spf,6_final,-0.021,-0.858,0.003,n/a,1,494681,runs/top_closure.rst
+top_hd_spare_leaf_skew,bobolink_spf,6_final,-0.058,-7.959,0.003,n/a,n/a,494681,runs/top_closure.rst

@@ -468,21 +468,24 @@ The figures of the runs are listed in the following table (ps, on the
 router's extraction; hold buffers are those that repair inserted at global
 route).
 
-======================  ========  =========  ==========  =======  ============  ==========================
-Run                     Stage     WNS        TNS         Hold     Hold buffers  Result
-======================  ========  =========  ==========  =======  ============  ==========================
-``top_lpath``           4_clock   -52.5      -2,355      -1.9
-``top_lpath``           5_groute  -143.0     -9,128      -39.1    20,120
-``top_lpath``           6_final   0.0        0           +2.1                   routed
-``top_ready_load``      6_final   -45.2      -2,952      -27.9    13,698        routed
-``top_mf_feed``         6_final   -19.3      -100        +3.0     12,712        routed, ``mf_`` outputs
-``top_mf_head``         6_final   -28.6      -224        -7.8     16,877        routed, ``mf_`` outputs
-``top_scan_leaf``       5_groute  -346.4     -65,652     -38.4    9,904
-``top_scan_leaf``       6_final   -286.0     -7,801      +6.9                   routed, ``hd_ready``
-``top_mf_head_leaf``    5_groute  -69.8      -527        -111.2   7,475         final stopped, 27 shorts
-``top_lpath_margin``    6_final   -9.5       -30         +2.1                   routed
-``top_lpath_skew``      6_final   -24.0      -252        +2.2                   routed, ``mf_`` outputs
-======================  ========  =========  ==========  =======  ============  ==========================
+==========================  ========  =========  ==========  =======  ============  ==========================
+Run                         Stage     WNS        TNS         Hold     Hold buffers  Result
+==========================  ========  =========  ==========  =======  ============  ==========================
+``top_lpath``               4_clock   -52.5      -2,355      -1.9
+``top_lpath``               5_groute  -143.0     -9,128      -39.1    20,120
+``top_lpath``               6_final   0.0        0           +2.1                   routed
+``top_ready_load``          6_final   -45.2      -2,952      -27.9    13,698        routed
+``top_mf_feed``             6_final   -19.3      -100        +3.0     12,712        routed, ``mf_`` outputs
+``top_mf_head``             6_final   -28.6      -224        -7.8     16,877        routed, ``mf_`` outputs
+``top_scan_leaf``           5_groute  -346.4     -65,652     -38.4    9,904
+``top_scan_leaf``           6_final   -286.0     -7,801      +6.9                   routed, ``hd_ready``
+``top_mf_head_leaf``        5_groute  -69.8      -527        -111.2   7,475         final stopped, 27 shorts
+``top_lpath_margin``        6_final   -9.5       -30         +2.1                   routed
+``top_lpath_skew``          6_final   -24.0      -252        +2.2                   routed, ``mf_`` outputs
+``top_hd_spare_leaf``       5_groute  -180.8     -19,713     -47.1    11,750
+``top_hd_spare_leaf``       6_final   -21.0      -858        +2.7                   routed, ``mf_ready``
+``top_hd_spare_leaf_skew``  6_final   -58.1      -7,959      +2.6                   routed
+==========================  ========  =========  ==========  =======  ============  ==========================
 
 Sign-off's routed items (placement, slack and electrical) on ``top_lpath``
 read setup -6.7 ps at SS on 62 endpoints, every one ``mf_ready`` into the
@@ -526,7 +529,21 @@ Run                    Setup at SS                                  Hold at FF  
                        +48.0 ps
 ``top_lpath_skew``     -27.6 ps, 69 ends, ``hd_ready`` into         +1.7 ps     pass
                        ``g_link[5]``, fill inputs of ``be2``
+``top_hd_spare_leaf``  -18.4 ps, 72 ends, ``mf_ready``              +3.4 ps     pass
 =====================  ===========================================  ==========  ==========================
+
+A spare register behind ``hd_``, so that ``hd_ready`` reaches only the
+``hd_`` output registers and no longer the link credits, removes the path
+that broke ``top_scan_leaf``. With it and the scan order on the flow of
+``top_lpath`` (run ``top_hd_spare_leaf``), the top held 10,904 hold buffers
+against 24,077 in ``top_lpath`` (3,081 on scan inputs against 16,495) and
+579 um2 less cell area. Sign-off's routed items read setup -18.4 ps at SS on
+72 endpoints, all ``mf_ready`` again, hold +3.4 ps at FF and no electrical
+miss; the router read -21.0 ps at the final stage. The later clock at the
+final stage on that layout (``top_hd_spare_leaf_skew``) ended at -58.1 ps
+on the router, on the ``mf_`` outputs and paths that the repair after it
+moved. The spare register and the scan order are the candidates for the
+hold-buffer share; ``mf_ready`` stays the one class of setup ends.
 
 ``top_lpath`` is the layout of the next release, since it mends the
 electrical item and halves the setup miss. Its flow is commit 1a3d006.
@@ -534,5 +551,7 @@ The other runs stay on branches of their own: ``ready-stage``
 (``top_ready_load``), ``ready-skid`` (``top_mf_head``, whose RTL on the
 flow of ``ready-stage`` is ``top_mf_feed``), ``scan-leaf``
 (``top_mf_head_leaf``), ``scan-leaf-lpath`` (``top_scan_leaf``) and
-``link-paths-eco`` (``top_lpath_skew``). The margin of
+``link-paths-eco`` (``top_lpath_skew``), ``hd-spare-leaf``
+(``top_hd_spare_leaf``) and ``hd-spare-leaf-skew``
+(``top_hd_spare_leaf_skew``). The margin of
 ``top_lpath_margin`` was not kept.
