@@ -97,10 +97,10 @@ handoff``. The reports are ``build/handoff/reports/sdc_check_*.rpt``.
 ``make test-check-handoff-sdc`` adds 5 ps to one input delay of the slice's
 SS constraints, and passes only when the check fails on that port.
 
-On the outputs of the release run ``release_1_0``, ``make handoff`` took
-13.5 minutes on one core and compared the port paths counted in the
+On the outputs of the release run ``release_1_1``, ``make handoff`` took
+14.4 minutes on one core and compared the port paths counted in the
 following table, with the largest difference from the sign-off run's slack
-in ps. Every path lay within 0.14 ps.
+in ps. Every path lay within 0.12 ps.
 
 =================  =====  =====================  ==========  ==========  ==========
 Level              Mode   Port paths, SS, TT,    Largest     Largest     Largest
@@ -109,8 +109,8 @@ Level              Mode   Port paths, SS, TT,    Largest     Largest     Largest
 =================  =====  =====================  ==========  ==========  ==========
 ``spf_slice``      func   1,338 at each          0.060       0.058       0.036
 ``spf_slice``      shift  1,338 at each          0.060       0.058       0.037
-``bobolink_spf``   func   5,272, 5,335, 5,358    0.015       0.137       0.016
-``bobolink_spf``   shift  5,378, 5,335, 5,358    0.015       0.137       0.016
+``bobolink_spf``   func   5,321, 5,380, 5,376    0.116       0.085       0.020
+``bobolink_spf``   shift  5,372, 5,380, 5,376    0.116       0.085       0.020
 =================  =====  =====================  ==========  ==========  ==========
 
 A few port paths at SS in functional mode from the earlier runs
@@ -135,7 +135,7 @@ from ``clk`` to every register and to each SRAM clock pin, with the pin
 driven as the constraints drive it, for the top's registers to be balanced
 against.
 
-The latencies in the clock notes written from run ``release_1_0`` are
+The latencies in the clock notes written from run ``release_1_1`` are
 listed in the following table (ps). Early and late are the two sides of the
 5% derate.
 
@@ -268,7 +268,7 @@ back end's pins. Their 525 ps is referenced to the slice's clock pin, and the
 stage launches with the top's registers, 351 ps after it, so the stage's
 clock-to-output delay and the route to the slice pin have 174 ps
 (Bobolink-SPF specification, section 6.2). ``be7``'s route crosses ``u_slice6`` on M7
-without a repeater. In the release layout (run ``release_1_0``) every
+without a repeater. In the release layout (run ``release_1_1``) every
 back-end input is buffered at its port by a ``BUFx12f``, and every
 back-end output by a buffer at its slice pin or at its port. Every slice
 placement meets these budgets at SS and FF on the router's extraction

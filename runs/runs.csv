@@ -100,3 +100,5 @@ top_lpath_skew,bobolink_spf,6_final,-0.024,-0.252,0.002,n/a,1,494681,runs/top_cl
 top_hd_spare_leaf,bobolink_spf,5_groute,-0.181,-19.713,-0.047,n/a,not routed,494681,runs/top_closure.rst
 top_hd_spare_leaf,bobolink_spf,6_final,-0.021,-0.858,0.003,n/a,1,494681,runs/top_closure.rst
 top_hd_spare_leaf_skew,bobolink_spf,6_final,-0.058,-7.959,0.003,n/a,n/a,494681,runs/top_closure.rst
+release_1_1,spf_slice,signoff,0.008,0.000,0.009,n/a,0,29497,runs/release_1_1.rst
+release_1_1,bobolink_spf,signoff,-0.007,-0.191,0.002,n/a,0,494681,runs/release_1_1.rst

@@ -543,7 +543,10 @@ miss; the router read -21.0 ps at the final stage. The later clock at the
 final stage on that layout (``top_hd_spare_leaf_skew``) ended at -58.1 ps
 on the router, on the ``mf_`` outputs and paths that the repair after it
 moved. The spare register and the scan order are the candidates for the
-hold-buffer share; ``mf_ready`` stays the one class of setup ends.
+hold-buffer share; ``mf_ready`` stays the one class of setup ends. The
+bench passes on the RTL of ``top_ready_load``, ``top_mf_feed`` and
+``top_hd_spare_leaf``, and the mutant item passes on the last two with the
+two survivors of the release (``make mutants``, top level).
 
 ``top_lpath`` is the layout of the next release, since it mends the
 electrical item and halves the setup miss. Its flow is commit 1a3d006.
