@@ -550,7 +550,8 @@ two survivors of the release (``make mutants``, top level).
 
 ``top_lpath`` is the layout of the next release, since it mends the
 electrical item and halves the setup miss. Its flow is commit 1a3d006.
-The other runs stay on branches of their own: ``ready-stage``
+The other runs' changes are kept on local branches of the checkout,
+which do not land with the main line: ``ready-stage``
 (``top_ready_load``), ``ready-skid`` (``top_mf_head``, whose RTL on the
 flow of ``ready-stage`` is ``top_mf_feed``), ``scan-leaf``
 (``top_mf_head_leaf``), ``scan-leaf-lpath`` (``top_scan_leaf``) and
