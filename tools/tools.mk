@@ -108,3 +108,48 @@ cd $(realpath build/$(1)) && { \
 	status=$$?; echo "equivalence of $(1): $(2), exit $$status after $$(( $$(date +%s) - start )) s"; \
 	tail -1 equiv.log | cut -c1-400; exit $$status
 endef
+
+# ============================================================================
+# Equivalence of one unit against an earlier commit
+# ============================================================================
+
+# make equiv-unit UNIT=spf_return UNIT_RESET=reset UNIT_BASE=COMMIT proves
+# the unit of the working tree equal to the same unit at the base commit:
+# the base's RTL is the reference and the working tree's RTL is built to
+# cells for the job.
+UNIT       ?= spf_return
+UNIT_RESET ?= reset
+UNIT_BASE  ?= 4916dfb
+UNIT_RTL   ?= rtl
+UNIT_DIR   := build/equiv_unit/$(UNIT)
+
+.PHONY: equiv-unit
+equiv-unit:
+	rm -rf $(UNIT_DIR) && mkdir -p $(UNIT_DIR)/base $(UNIT_DIR)/in
+	git archive $(UNIT_BASE) rtl | tar -x -C $(UNIT_DIR)/base
+	$(SYNTH) ref --top $(UNIT) -I $(UNIT_DIR)/base/rtl $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+		--findings $(UNIT_DIR)/in/reference.found -o $(UNIT_DIR)/in/reference.v \
+		$(UNIT_DIR)/base/rtl/common/*.v $(UNIT_DIR)/base/rtl/slice/*.v $(UNIT_DIR)/base/rtl/top/*.v \
+		> $(UNIT_DIR)/reference.log 2>&1 || { tail -20 $(UNIT_DIR)/reference.log; exit 1; }
+	$(SYNTH) tools/equiv_unit.tcl unit=$(UNIT) rtl=$(UNIT_RTL) out=$(UNIT_DIR)/in/unit reset=$(UNIT_RESET) \
+		> $(UNIT_DIR)/unit.log 2>&1 || { tail -20 $(UNIT_DIR)/unit.log; exit 1; }
+	cd $(realpath $(UNIT_DIR)) && { \
+		echo "input_paths:"; \
+		echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+		echo "  - ['in/unit/unit.v', 'in/reference.v.boxes']"; \
+		echo "verilog_design1_top: '$(UNIT)'"; \
+		echo "verilog_design2_top: '$(UNIT)'"; \
+		echo "liberty_files: [$(subst $(space),$(comma),$(foreach lib,$(SLOW_LIBS),'$(lib)'))]"; \
+		echo "mode: replace"; \
+		echo "golden_x: dont_care"; \
+		echo "coarse_cells: true"; \
+		echo "clock: ['clk']"; \
+		echo "reset: {$(UNIT_RESET): 1}"; \
+		echo "reset_cycles: $(EQUIV_RESET_CYCLES)"; \
+		echo "constants: {scan_en: 0}"; \
+		echo "hints: ['in/unit/hints']"; \
+		echo "threads: $(EQUIV_THREADS)"; \
+		echo "budget_wall_s: $(EQUIV_BUDGET)"; \
+		} > equiv.yaml && $(EQUIV) --config equiv.yaml > equiv.log 2>&1; \
+		status=$$?; echo "equivalence of $(UNIT) against $(UNIT_BASE): exit $$status"; \
+		tail -1 equiv.log | cut -c1-400; exit $$status
