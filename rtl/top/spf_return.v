@@ -246,42 +246,49 @@ module spf_return (
         end
     end
 
-    // The spare register lets the merge run from registered state alone,
-    // so mf_ready reaches only the output stage.
-    wire mf_load = ~mf_valid | mf_ready;
-
     always @(posedge clk) begin
         if (reset) begin
-            mf_valid    <= 1'b0;
-            spare_valid <= 1'b0;
-            mf_next     <= 10'h3ff;
-        end else begin
-            if (mf_load) begin
-                mf_valid    <= spare_valid | mf_take;
-                spare_valid <= 1'b0;
-            end else if (mf_take) begin
-                spare_valid <= 1'b1;
-            end
-            if (mf_take) begin
-                mf_next <= ~((mf_pick << 1) - 10'd1);
-            end
+            mf_next <= 10'h3ff;
+        end else if (mf_take) begin
+            mf_next <= ~((mf_pick << 1) - 10'd1);
         end
     end
 
     // The spare takes every granted word whether it is needed or not, so
-    // that mf_ready, which arrives late from the bottom edge, loads only
-    // the output register.
+    // that mf_ready, which arrives late from the bottom edge, reaches only
+    // the last select in front of the output stage.
     always @(posedge clk) begin
-        if (mf_load) begin
-            if (spare_valid) begin
-                {mf_count, mf_tag, mf_lba} <= spare;
-            end else if (mf_take) begin
-                {mf_count, mf_tag, mf_lba} <= mf_word;
-            end
-        end
         if (mf_take) begin
             spare <= mf_word;
         end
+    end
+
+    // mf_ output stage
+    wire [63:0] mf_current = {mf_count, mf_tag, mf_lba};
+    wire [63:0] mf_fresh   = spare_valid ? spare :
+                             mf_take     ? mf_word :
+                                           mf_current;
+    wire        mf_more    = spare_valid | mf_take;
+
+    wire [66:0] mf_when_ready = {~reset & mf_valid,
+                                 1'b0,
+                                 ~reset & mf_more,
+                                 mf_fresh};
+    wire [66:0] mf_when_held  = {1'b0,
+                                 ~reset & mf_valid & mf_more,
+                                 ~reset & (mf_valid | mf_more),
+                                 mf_valid ? mf_current : mf_fresh};
+    wire [66:0] mf_stage;
+
+    spf_ready_select #(.WIDTH(67)) u_mf_select (
+        .ready      (mf_ready),
+        .when_ready (mf_when_ready),
+        .when_held  (mf_when_held),
+        .next       (mf_stage)
+    );
+
+    always @(posedge clk) begin
+        {miss_valid, spare_valid, mf_valid, mf_count, mf_tag, mf_lba} <= mf_stage;
     end
 
     // ------------------------------------------------------------------------
@@ -291,11 +298,9 @@ module spf_return (
     always @(posedge clk) begin
         if (reset) begin
             hit_sector   <= 1'b0;
-            miss_valid   <= 1'b0;
             miss_sectors <= 4'd0;
         end else begin
             hit_sector   <= hd_valid & hd_ready & hd_last;
-            miss_valid   <= mf_valid & mf_ready;
             miss_sectors <= {1'b0, mf_count} + 4'd1;
         end
     end
