@@ -96,9 +96,8 @@ pass one register stage at the top (section 4.2). ``scan_in[7*N+6:7*N]`` and
 ``scan_in[78:56]`` and ``scan_out[78:56]`` are the top's 23 chains on ``clk``,
 and ``scan_in[79]`` and ``scan_out[79]`` the top's chain on ``hclk``. The
 counts keep every chain under 1,200 flops at ``SLOTS`` = 64: 8,089 slice flops
-make chains of 1,155 and 1,156, and the top's 24,025 flops make chains of at
-most 1,041 (run ``top_place_64``). The fill stages add 1,096 flops to the top,
-which gives chains of at most 1,089, a derived figure.
+make chains of 1,155 and 1,156, and the top's 25,512 scan flops make chains of
+at most 1,105 (run ``top_closure2``, placed).
 
 3 Host command interface
 ========================
@@ -322,7 +321,11 @@ Edge   Register stage
 The block accepts one command per cycle while the intake queue has room.
 READs of up to 8 sectors that miss keep that rate, because each is one issue
 group and one run. A longer command takes one cycle per issue group. Hits
-leave ``hd_`` at one beat per cycle while ``hd_ready`` is high.
+leave ``hd_`` at one beat per cycle while ``hd_ready`` is high. Behind each of
+``hd_`` and ``mf_`` a spare register holds one more beat or run while the
+ready input is low, so the transfers go on at one a cycle from the edge at
+which ready rises again. ``hd_ready`` and ``mf_ready`` drive only the last
+multiplexer in front of the output registers.
 
 A fill beat and its credit pass the stages in the following table, counted
 from the rising edge at which the ``beN_fl_`` ports take the beat (edge T),

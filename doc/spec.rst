@@ -64,13 +64,12 @@ largest accepted value, 64, is used. It is set in ``rtl/spf_defs.vh``.
 ---------------
 
 No chain may hold more than 1,200 flops. A slice has 8,089 registers at
-``SLOTS`` = 64, so seven chains of 1,155 and 1,156 flops are used. The top's
-24,025 registers, of which 85 are on ``hclk``, form 23 chains on ``clk`` of
-1,040 and 1,041 flops and one chain on ``hclk`` (run ``top_place_64``). The 56 slice chains
-pass through the top to its ports, which gives 80 chains in all. The fill
-stages of section 5.1 add 1,096 flops on ``clk``, which makes the 23 chains
-1,088 and 1,089 flops long. That figure is derived and has not been stitched
-yet.
+``SLOTS`` = 64, so seven chains of 1,155 and 1,156 flops are used. The 56
+slice chains pass through the top to its ports, which gives 80 chains in
+all. The top's 25,512 scan flops (the fill stages of section 5.1 and the
+spare register behind ``hd_`` included), of which 101 are on ``hclk``, form
+23 chains on ``clk`` of 1,104 and 1,105 flops and one chain on ``hclk``
+(run ``top_closure2``, placed).
 
 2 Slice
 =======
@@ -279,6 +278,31 @@ rebuilt as a run of one sector. The miss runs of an issue group are formed
 from the ``rs_miss`` masks of all its slices, which return a fixed number of
 edges after the issue register (section 5), and up to eight issue groups may
 wait for their runs.
+
+Each of ``hd_`` and ``mf_`` leaves from an output stage with a spare
+register in front of it. The merge takes a beat or a run only while the
+spare register is empty, and every word that it takes is written into the
+spare register's data. The spare register becomes full only at an edge at
+which the output register holds a word, ready is low and the merge takes
+another. The output register loads from the spare register first, else
+straight from the merge, so a beat of an idle block passes from its return
+buffer to ``hd_`` in one edge, and while the host holds ``hd_ready`` or
+``mf_ready`` low one more beat or run waits in the spare register. A word
+in the spare register goes out at the edge after the transfer that ends the
+stall, with no idle cycle between them. A core reset empties both spare
+registers with the output registers.
+
+``hd_ready`` and ``mf_ready`` are used only as the select of the last 2:1
+multiplexer in front of each register of their output stage: the output
+word, its valid, the spare register's valid and the pulse that the
+statistics counters take for a returned sector or a forwarded run (161
+registers behind ``hd_ready`` and 67 behind ``mf_ready``). Both inputs of
+each multiplexer are computed from registered state. Neither ready reaches
+a return buffer, a link credit or a merge's arbitration, so the port's
+input budget is spent on its buffer tree and one cell. These registers take
+no clock gate, and synthesis keeps the multiplexers as a module of their
+own (``spf_ready_select``), because flat synthesis split some bits into two
+cells.
 
 5 Pipeline and hit latency
 ==========================

@@ -106,8 +106,13 @@ module spf_return (
     wire [7:0] hd_pick    = hd_from & (~hd_from + 8'd1);
     wire [7:0] hd_select  = locked ? current : hd_pick;
     wire       hd_avail   = |(hd_select & beat_ready);
-    wire       hd_load    = ~hd_valid | hd_ready;
-    wire       hd_take    = hd_load & hd_avail;
+
+    // The merge fills a spare register rather than the output, so that
+    // hd_ready reaches the output stage only and never the link credits.
+    reg         hd_spare_valid;
+    reg [157:0] hd_spare;
+
+    wire hd_take = hd_avail & ~hd_spare_valid;
 
     assign pop_hd = {8{hd_take}} & hd_select;
 
@@ -131,29 +136,52 @@ module spf_return (
 
     always @(posedge clk) begin
         if (reset) begin
-            hd_valid <= 1'b0;
-            locked   <= 1'b0;
-            current  <= 8'd0;
-            hd_next  <= 8'hff;
-        end else if (hd_load) begin
-            hd_valid <= hd_avail;
-            if (hd_take) begin
-                locked  <= ~selected_last;
-                current <= hd_select;
-                if (~locked) begin
-                    hd_next <= ~((hd_pick << 1) - 8'd1);
-                end
+            locked  <= 1'b0;
+            current <= 8'd0;
+            hd_next <= 8'hff;
+        end else if (hd_take) begin
+            locked  <= ~selected_last;
+            current <= hd_select;
+            if (~locked) begin
+                hd_next <= ~((hd_pick << 1) - 8'd1);
             end
         end
     end
 
     always @(posedge clk) begin
         if (hd_take) begin
-            hd_data   <= selected_data;
-            hd_tag    <= selected_tag;
-            hd_sector <= selected_sector;
-            hd_last   <= selected_last;
+            hd_spare <= {selected_last, selected_sector, selected_tag, selected_data};
         end
+    end
+
+    // hd_ output stage
+    // The merge's beat is the last choice of each arm, so that the late
+    // merge passes two cells to the output registers.
+    wire [157:0] hd_word     = {hd_last, hd_sector, hd_tag, hd_data};
+    wire [157:0] hd_selected = {selected_last, selected_sector, selected_tag, selected_data};
+    wire [157:0] hd_early    = hd_spare_valid ? hd_spare : hd_word;
+    wire [157:0] hd_kept     = hd_valid ? hd_word : hd_early;
+    wire         hd_more     = hd_spare_valid | hd_take;
+
+    wire [160:0] hd_when_ready = {~reset & hd_valid & hd_last,
+                                  1'b0,
+                                  ~reset & hd_more,
+                                  hd_take ? hd_selected : hd_early};
+    wire [160:0] hd_when_held  = {1'b0,
+                                  ~reset & hd_valid & hd_more,
+                                  ~reset & (hd_valid | hd_more),
+                                  (hd_take & ~hd_valid) ? hd_selected : hd_kept};
+    wire [160:0] hd_stage;
+
+    spf_ready_select #(.WIDTH(161)) u_hd_select (
+        .ready      (hd_ready),
+        .when_ready (hd_when_ready),
+        .when_held  (hd_when_held),
+        .next       (hd_stage)
+    );
+
+    always @(posedge clk) begin
+        {hit_sector, hd_spare_valid, hd_valid, hd_last, hd_sector, hd_tag, hd_data} <= hd_stage;
     end
 
     // ------------------------------------------------------------------------
@@ -264,20 +292,20 @@ module spf_return (
     end
 
     // mf_ output stage
+    // The merge's word is the last choice of each arm, as at hd_.
     wire [63:0] mf_current = {mf_count, mf_tag, mf_lba};
-    wire [63:0] mf_fresh   = spare_valid ? spare :
-                             mf_take     ? mf_word :
-                                           mf_current;
+    wire [63:0] mf_early   = spare_valid ? spare : mf_current;
+    wire [63:0] mf_kept    = mf_valid ? mf_current : mf_early;
     wire        mf_more    = spare_valid | mf_take;
 
     wire [66:0] mf_when_ready = {~reset & mf_valid,
                                  1'b0,
                                  ~reset & mf_more,
-                                 mf_fresh};
+                                 mf_take ? mf_word : mf_early};
     wire [66:0] mf_when_held  = {1'b0,
                                  ~reset & mf_valid & mf_more,
                                  ~reset & (mf_valid | mf_more),
-                                 mf_valid ? mf_current : mf_fresh};
+                                 (mf_take & ~mf_valid) ? mf_word : mf_kept};
     wire [66:0] mf_stage;
 
     spf_ready_select #(.WIDTH(67)) u_mf_select (
@@ -297,10 +325,8 @@ module spf_return (
 
     always @(posedge clk) begin
         if (reset) begin
-            hit_sector   <= 1'b0;
             miss_sectors <= 4'd0;
         end else begin
-            hit_sector   <= hd_valid & hd_ready & hd_last;
             miss_sectors <= {1'b0, mf_count} + 4'd1;
         end
     end
