@@ -40,9 +40,10 @@ CHECK_CELL_ARGS = --platform $(CHECK_PLATFORM) --slice-lef $(CHECK_SLICE_LEF) \
                   --top $(CHECK_TOP_DIR)/layout/final.def --slice $(CHECK_SLICE_DIR)/layout/final.def
 
 .PHONY: check-physical check-flat-timing check-flat-clock check-utilization check-slvt \
-        check-hold-buffers check-estimate check-physical-estimate check-drc-markers
+        check-hold-buffers check-ready-stage check-estimate check-physical-estimate check-drc-markers
 
-check-physical: check-flat-timing check-flat-clock check-utilization check-slvt check-hold-buffers
+check-physical: check-flat-timing check-flat-clock check-utilization check-slvt check-hold-buffers \
+                check-ready-stage
 
 # ----------------------------------------------------------------------------
 # Flat timing and clock
@@ -89,6 +90,11 @@ check-slvt:
 
 check-hold-buffers:
 	$(PYTHON) scripts/check_hold_buffers.py $(CHECK_CELL_ARGS) --limit $(CHECK_HOLD_MAX)
+
+# hd_ready and mf_ready reach their output registers through one cell
+# behind their buffer trees, and reach nothing else
+check-ready-stage:
+	$(PYTHON) scripts/check_ready_stage.py --netlist $(CHECK_TOP_DIR)/layout/final.v
 
 # ----------------------------------------------------------------------------
 # Placement estimates before routing
