@@ -1682,6 +1682,8 @@ module bobolink_spf_tb;
             hd_budget = -1;
             wait_commands();
 
+            output_stall_patterns(base);
+
             // 4 KiB misses offered every cycle, aligned and unaligned
             wait_quiet();
             accept_cycles.delete();
@@ -1708,6 +1710,156 @@ module bobolink_spf_tb;
 
             finish_run(0);
             $display("FIGURE cycles %0d", cycle);
+        endtask
+
+        // ========================================================================
+        // Output stall patterns
+        // ========================================================================
+
+        // cycles that hd_ready stays low at one beat, or -1 to toggle it
+        function automatic int hd_stall_plan(int sector, int beat);
+            case (sector % 4)
+                0:       return (beat == 8) ? 1 : ((beat == 20) ? 12 : 0);
+                1:       return -1;
+                2:       return (beat == 0 || beat == 15 || beat == 31) ? 2 : 0;
+                default: return (beat == 0 || beat == 15 || beat == 31) ? 7 : 0;
+            endcase
+        endfunction
+
+        // cycles that mf_ready stays low at one run of a burst, or -1 to toggle it
+        function automatic int mf_stall_plan(int run, int count);
+            if (run == 0 || run == count / 2 || run == count - 1) return 4;
+            if (run == 2) return 1;
+            if (run == 4) return 16;
+            if (run > 5 && run < count / 2) return -1;
+            return 0;
+        endfunction
+
+        // Hits of two stripe units and a burst of misses leave while hd_ready
+        // and mf_ready follow the plans above. The ready percentages are set
+        // just after an edge, so that the host driver applies them at the
+        // next one. The scoreboard checks every beat and run, and this loop
+        // checks the order of runs per source. A stall of two or more cycles
+        // inside a sector, or before a run that is not the last, must end
+        // with no gap, because the next word already waits in the spare
+        // register.
+        task automatic output_stall_patterns(logic [47:0] base);
+            logic [47:0]   unit;
+            logic [47:0]   lba;
+            int            length;
+            bit            whole;
+            bit            missed[$];
+            run_t          expected[$];
+            command_record record;
+            longint        started;
+            int            beats;
+            int            runs;
+            int            moved     [2];
+            int            held      [2];
+            longint        last_cycle [2];
+            logic [47:0]   last_lba   [2];
+            int            plan;
+            bit            valid;
+            bit            taken;
+            bit            ready;
+            bit            gap_due    [2];
+            int            resumed    [2];
+            int            resumes    [2];
+
+            wait_quiet(50);
+
+            // hits in slices 1 and 2, then misses from issue groups and whole commands
+            for (int n = 1; n < 3; n++) begin
+                unit = valid_unit(n, base, base + 48'h1000);
+                if (unit == '1) begin
+                    fail($sformatf("no valid stripe unit in slice %0d for the stall patterns", n));
+                    return;
+                end
+                void'(push_read(unit, 7, EXPECT_HIT));
+            end
+            beats = 16 * 32;
+            runs = 0;
+            for (int i = 0; i < 8; i++) begin
+                whole = i % 2;
+                lba = 48'h0000_2600_0000 + 48'(i) * 48'h1000;
+                length = whole ? 20 : 24;
+                void'(push_command(whole ? OP_READ_FUA : OP_READ, lba, length - 1, EXPECT_MISS, 0));
+                missed.delete();
+                for (int k = 0; k < length; k++) missed.push_back(1);
+                expected_runs(lba, length, whole, missed, expected);
+                runs += expected.size();
+            end
+
+            resumes = '{0, 0};
+            for (int g = 0; g < beats; g++) begin
+                if (g % 32 != 31 && hd_stall_plan(g / 32, g % 32) >= 2) resumes[0]++;
+            end
+            for (int r = 0; r < runs - 1; r++) begin
+                if (mf_stall_plan(r, runs) >= 2) resumes[1]++;
+            end
+
+            moved = '{0, 0};
+            held = '{0, 0};
+            last_cycle = '{-1, -1};
+            last_lba = '{0, 0};
+            gap_due = '{0, 0};
+            resumed = '{0, 0};
+            started = cycle;
+            while (moved[0] < beats || moved[1] < runs) begin
+                @(posedge clk);
+                #0.1;
+                if (gap_due[0] && !hd_valid) fail("hd_valid low in the cycle after a stall inside a sector ended");
+                if (gap_due[1] && !mf_valid) fail("mf_valid low in the cycle after a stall before a later run ended");
+                gap_due = '{0, 0};
+
+                // lane 0 is hd_, lane 1 is mf_
+                for (int lane = 0; lane < 2; lane++) begin
+                    valid = lane ? mf_valid : hd_valid;
+                    ready = lane ? mf_ready : hd_ready;
+                    taken = valid && ready;
+                    if (taken && held[lane] >= 2 && (lane ? moved[1] < runs - 1 : !hd_last)) begin
+                        gap_due[lane] = 1;
+                        resumed[lane]++;
+                    end
+                    if (taken && lane == 1 && commands.exists(int'(mf_tag))) begin
+                        record = commands[int'(mf_tag)];
+                        if (record.accepted < last_cycle[record.whole] ||
+                            (record.accepted == last_cycle[record.whole] && mf_lba <= last_lba[record.whole])) begin
+                            fail($sformatf("mf_ run of tag %0d at LBA %h left out of order", mf_tag, mf_lba));
+                        end
+                        last_cycle[record.whole] = record.accepted;
+                        last_lba[record.whole] = mf_lba;
+                    end
+                    if (taken) begin
+                        moved[lane]++;
+                        held[lane] = 0;
+                    end else if (valid) begin
+                        held[lane]++;
+                    end
+
+                    plan = lane ? mf_stall_plan(moved[1], runs) : hd_stall_plan(moved[0] / 32, moved[0] % 32);
+                    if (moved[lane] >= (lane ? runs : beats)) ready = 1;
+                    else if (plan < 0) ready = !ready;
+                    else ready = held[lane] >= plan;
+                    if (lane == 0) hd_ready_percent = ready ? 100 : 0;
+                    else mf_ready_percent = ready ? 100 : 0;
+                end
+
+                if (cycle - started > 6000) begin
+                    fail($sformatf("stall patterns: %0d of %0d beats and %0d of %0d runs left in 6000 cycles",
+                                   moved[0], beats, moved[1], runs));
+                    break;
+                end
+            end
+            hd_ready_percent = 100;
+            mf_ready_percent = 100;
+            wait_commands();
+
+            if (resumed != resumes) begin
+                fail($sformatf("stall patterns: %0d and %0d stalls ended on hd_ and mf_ with words behind, the plans have %0d and %0d",
+                               resumed[0], resumed[1], resumes[0], resumes[1]));
+            end
+            note($sformatf("stall patterns: %0d beats and %0d runs in %0d cycles", beats, runs, cycle - started));
         endtask
 
         task automatic test_random(int seed);
@@ -2875,6 +3027,7 @@ module bobolink_spf_tb;
 
             start_run(0);
             reset_in_long_fills();
+            reset_with_outputs_stalled();
             random_backends(80, 70, 10);
             hd_ready_percent = 85;
             mf_ready_percent = 85;
@@ -2918,6 +3071,68 @@ module bobolink_spf_tb;
             if (link_up !== 8'hFF || hc_link_up !== 1'b1) begin
                 fail($sformatf("link_up %b hc_link_up %b 30 cycles after a core reset", link_up, hc_link_up));
             end
+        endtask
+
+        // rst_n falls while hd_ and mf_ each hold a word at their pins and
+        // the merges have taken the next one into their spare registers. No
+        // word from before the reset may appear afterwards, and the first
+        // hit after it keeps the latency of 10 edges.
+        task automatic reset_with_outputs_stalled();
+            logic [47:0] base;
+            logic [12:0] tag;
+            int          waited;
+
+            // hits and misses stalled at both outputs
+            base = 48'h0000_2400_0000;
+            for (int r = 0; r < 3; r++) void'(push_read(base + 48'(8 * r), 7));
+            wait_requested(base + 48'd39, 2000);
+            wait_quiet(50);
+            hd_ready_percent = 0;
+            mf_ready_percent = 0;
+            void'(push_read(base + 48'd24, 7));
+            void'(push_read(base + 48'd32, 7));
+            void'(push_command(OP_READ_FUA, base + 48'h1_0000, 23, EXPECT_MISS, 0));
+            void'(push_read(base + 48'h2_0000, 23, EXPECT_MISS));
+            waited = 0;
+            while (waited < 20) begin
+                @(posedge clk);
+                if (hd_valid && mf_valid && host_queue.size() == 0) waited++;
+                else if (waited > 0 || cycle - last_accept_cycle > 400) break;
+            end
+            if (waited < 20) fail($sformatf("hd_valid %b mf_valid %b, expected both held for 20 cycles before the core reset",
+                                            hd_valid, mf_valid));
+
+            // Ready stays low over the release, so that a spare left full
+            // shows as a valid word, and then rises to let it leave.
+            core_reset(8.0);
+            for (int k = 0; k < 60; k++) begin
+                @(posedge clk);
+                if (k == 10) begin
+                    hd_ready_percent = 100;
+                    mf_ready_percent = 100;
+                end
+                if (hd_valid) fail($sformatf("hd_ tag %0d sector %0d at the pins after the core reset, before any command",
+                                             hd_tag, hd_sector));
+                if (mf_valid) fail($sformatf("mf_ tag %0d LBA %h at the pins after the core reset, before any command",
+                                             mf_tag, mf_lba));
+            end
+
+            // first hit after the reset, in another slice than the stalled sector
+            base = 48'h0000_2500_0000;
+            for (int r = 0; r < 3; r++) void'(push_read(base + 48'(8 * r), 7));
+            wait_requested(base + 48'd39, 2000);
+            reg_write(REG_CTRL, 32'd0);
+            wait_quiet();
+            if (count_sectors_hd != 0) fail($sformatf("%0d sectors on hd_ after the core reset before its first hit",
+                                                      count_sectors_hd));
+            tag = push_read(base + 48'd32, 0, EXPECT_HIT);
+            wait_commands();
+            if (!latency_of.exists(int'(tag))) fail("no hd_ data for the first hit after the core reset");
+            else if (latency_of[int'(tag)] != 10) begin
+                fail($sformatf("first hit after the core reset has a latency of %0d cycles, the specification gives 10",
+                               latency_of[int'(tag)]));
+            end
+            reg_write(REG_CTRL, 32'd1);
         endtask
 
         task automatic test_reset_fabric();
