@@ -12,9 +12,11 @@ plan before design work, and the plan was changed as each finding states.
 Findings DR-18 to DR-26 come from a review of the changed plan for the fill
 stage, which read the specification and the interface definition against the
 statement of work. Cases SR-1 to SR-5 come from a second review of the plan
-and the Bobolink-SPF statement of work, made by reading them. This record gives, for each, the fix
-and the test or run of this project that covers it, and says where that test
-or run does not exist yet.
+and the Bobolink-SPF statement of work, made by reading them. Findings RV-1
+to RV-20 come from a review of the changed plan for the return unit's output
+stages (section 3). This record gives, for each, the fix and the test or run
+of this project that covers it, and says where that test or run does not
+exist yet.
 
 1 Findings of the plan review
 =============================
@@ -364,3 +366,131 @@ its outcome and the test that shows it.
        synchronized into the other.
      - Bench runs ``reset_sweep`` (each reset at each ``clk`` cycle of a
        core-register write) and ``reset_fabric``.
+
+3 Review of the return unit's output stages
+===========================================
+
+The release 1.1 sign-off run missed setup on ``mf_ready`` into the ``mf_``
+output registers and on ``hd_ready`` into a link stage's credit register,
+because both ready inputs passed several gates before a register. The plan
+was changed so that a spare register stands in front of each output stage
+and each ready input is only the select of the last multiplexer in front of
+the stage's registers (specification, section 4). The review received the
+statement of work and the changed text of the specification, sections 4 and
+5, and of the interface definition, sections 1, 2, 5 and 7.2, with a note of
+what changed and why. It read nothing else and worked the cases by hand
+from next-state rules that it derived from the text. The excerpt that it
+received cut the two latency tables after edge 5, which the documents
+themselves do not.
+
+The findings are listed in the following table, with the severities of
+section 1 and N for a case that was worked and holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 4 30 30
+
+   * - Id
+     - Case
+     - Sev
+     - Outcome
+     - Shown by
+   * - RV-1
+     - If synthesis turned the hold multiplexers of the output registers
+       into a clock gate, the ready inputs would end at the gate's enable,
+       which is timed against an earlier clock, and the fix would not hold.
+     - S
+     - Fixed in the plan. The registers take no clock gate (synthesis infers
+       none in this project), and the multiplexers are kept as a module of
+       their own, because flat synthesis split one bit of ``hd_`` into two
+       cells.
+     - The project's ready-stage check on the routed netlist (one cell
+       between the pin's tree and 161 and 67 registers, no other load), and
+       the sign-off command's slack item.
+   * - RV-2
+     - Read literally, "writes the spare register" also set the spare's
+       valid, which would send a beat twice.
+     - M
+     - Fixed in the text. Every taken word is written into the spare's
+       data, and the spare becomes full only when the output holds a word,
+       ready is low and the merge takes another.
+     - Every bench run checks each sector on ``hd_`` and each run on
+       ``mf_`` against its command, under random ready.
+   * - RV-3
+     - "The output stays valid every cycle once ready rises" cannot hold
+       after the last beat or when the buffers run dry.
+     - L
+     - Fixed in the text. A word in the spare goes out at the edge after
+       the transfer that ends the stall.
+     - Bench run ``workload``, stall patterns on ``hd_`` and ``mf_`` (low
+       for one, two, seven and twelve cycles at beats 0, 8, 15, 20 and 31,
+       and toggling): the valid must be high at the edge after each stall
+       that leaves words behind, and runs of one source leave in order. A
+       spare that drains only into an empty output fails it.
+   * - RV-4
+     - A core reset with both spares full could hand a word of a command
+       from before the reset to the host.
+     - M
+     - Holds in the design. The output gates drop the valids from the
+       moment ``rst_n`` falls, and the core reset empties both spares with
+       the output registers. The text now says so.
+     - Bench run ``reset_core``: a core reset with ``hd_`` and ``mf_``
+       held for 20 cycles and both spares full, no transfer in the 60 edges
+       after it, and a first hit 10 cycles after its command. A spare valid
+       that the reset does not clear fails it at the pins.
+   * - RV-5
+     - A transfer in the cycle before a core reset might never be counted.
+     - M
+     - Holds. A core reset clears the statistics counters (specification,
+       section 8), so no count crosses a reset.
+     - Bench run ``reset_core`` reads the counters after each reset.
+   * - RV-6
+     - The chain lengths in the interface definition predate the fill
+       stages and the spare register.
+     - L
+     - Fixed. The figures now come from the placed layout of the closure
+       run.
+     - The floorplan check of the top (chains under 1,200 flops).
+   * - RV-7
+     - The latency tables stop at edge 5.
+     - M
+     - Not a finding of the documents. Both tables run to edge 10, and the
+       spare register is bypassed on an idle block, so the figure stays 10.
+     - Bench figure ``bench_hit_latency_cycles`` = 10 on every slice.
+   * - RV-8
+     - The return path's credit loop is not given, and hits in one slice
+       need it within eight cycles.
+     - M
+     - Open in the text. The bench measures it instead.
+     - Bench figure ``bench_hit_beats_per_cycle`` = 1.0 in ``workload``,
+       whose hits stay in one slice for a stripe unit at a time.
+   * - RV-9
+     - A gap between sectors would give 32/33 beats a cycle.
+     - M
+     - Holds. The merge takes the next sector's first beat in the cycle
+       after the last beat of the previous one.
+     - Bench figure ``bench_hit_beats_per_cycle`` = 1.0.
+   * - RV-10
+     - Beats and miss records share each slice's return buffer, so a miss
+       record behind a beat waits for ``hd_ready`` and the other way round.
+     - M
+     - Accepted, as before the change. A slice sends a miss record only
+       between sectors (interface definition, section 8.2).
+     - Bench runs ``queued_reads`` and ``slow_fill``.
+   * - RV-11
+     - The order of sectors and runs of one command is not stated.
+     - M
+     - Stated already. Sectors and runs may leave in any order, and the
+       beats of one sector leave in order (interface definition, sections 3.2
+       and 8.2).
+     - Every bench run's scoreboard.
+   * - RV-12 to RV-20
+     - Valid/ready under every ready pattern, a sector stalled in
+       progress, throughput, credits while ready is low, fairness of both
+       merges, the timing reason, the unchanged ``mf_`` function, widths
+       and reset of the outputs.
+     - N
+     - Hold. The ``mf_`` stage is proved equal to that of release 1.1.
+     - ``make equiv-unit`` (exit 0 on the new ``mf_`` stage, exit 1 on the
+       return unit with the ``hd_`` spare, whose function differs), and the
+       bench.
