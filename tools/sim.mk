@@ -73,8 +73,10 @@ sim: sim-build
 # ----------------------------------------------------------------------------
 
 # The sizing run measures the three throughput figures and the read-ahead
-# reach; SLOTS_RUNS may add others.
+# reach; SLOTS_RUNS may add others, and SLOTS_RUNS=all takes the twelve runs
+# of the sign-off configuration and the sizing run.
 SLOTS_RUNS  ?= test=sizing
+SLOTS_LIST   = $(if $(filter all,$(SLOTS_RUNS)),$(BENCH_RUNS) test=sizing,$(SLOTS_RUNS))
 SLOTS_BUILD  = $(SIM_BUILD)/slots$(SLOTS)
 
 sim-slots:
@@ -84,7 +86,7 @@ sim-slots:
 	$(VERILATE) $(VERILATOR_FLAGS) -DSPF_SLOTS=$(SLOTS) --top-module bobolink_spf_tb -Mdir $(SLOTS_BUILD)/verilator \
 	    $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) > $(SLOTS_BUILD).build.log 2>&1 || { tail -20 $(SLOTS_BUILD).build.log; exit 1; }
 	@echo "SLOTS = $(SLOTS)"
-	$(call bench_runs,$(SLOTS_BUILD),$(SLOTS_RUNS))
+	$(call bench_runs,$(SLOTS_BUILD),$(SLOTS_LIST))
 
 # ----------------------------------------------------------------------------
 # Four-state reset check in Poppy
