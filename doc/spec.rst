@@ -991,6 +991,19 @@ It also reads one stream confined to one slice with no window limit, and
 fails unless that stream reads ahead exactly ``SLOTS`` sectors without
 evicting any of them.
 
+The twelve runs and the sizing run pass at ``SLOTS`` = 8, 32 and 64 in the
+simulator flow (``make sim-slots SLOTS=N SLOTS_RUNS=all``), and CI runs them
+at 8. Each run checks the same function at every value, and takes its
+windows, counts of requests and expected hits from ``SLOTS``. The reference
+model gives each stream's window, held within ``min(maximum, SLOTS)``, and
+the windows that unused evictions lower. Sustained hits are offered once
+their sectors are requested, with no more commands in flight than the window
+reads ahead and one. A case that needs more slots of one slice than
+``SLOTS`` gives takes rounds, or streams that take turns, with a core reset
+between rounds where one stream would take another's slots. Below 16 slots
+``slow_fill`` reads half a stripe unit a command and ``queued_reads`` holds
+half a slice's slots a round. At 64 slots every run is unchanged.
+
 10.2 Reset cases
 ----------------
 

@@ -1600,6 +1600,29 @@ module bobolink_spf_tb;
             long_fills(0);
         endtask
 
+        // Sustained hits of a stream of commands of length sectors, one a
+        // stripe unit, from first on. A command is offered once the
+        // read-ahead has requested its sectors, and no more commands are live
+        // than the extra ones plus one beyond the commands that the stream's
+        // window reads ahead, and at most limit. With a window of one or two
+        // commands, as at SLOTS = 8, each command then still hits and hd_
+        // never waits for one.
+        task automatic stream_hits(logic [47:0] first, int count, int length, int extra, int limit, int phase);
+            int window;
+            window = 0;
+            for (int e = 0; e < ENTRIES; e++) begin
+                if (model.valid[e] && model.confirmed[e] && model.start[e] == first - 48'd8) window = model.window[e];
+            end
+            if (window < length) fail($sformatf("the stream before LBA %h reads ahead %0d sectors, not a command",
+                                                first, window));
+            host_max_live = extra + 1 + window / length;
+            if (host_max_live > limit) host_max_live = limit;
+            for (int i = 0; i < count; i++) begin
+                wait_requested(first + 48'(8 * i + length - 1), 2000);
+                void'(push_read(first + 48'(8 * i), length - 1, EXPECT_HIT, phase));
+            end
+        endtask
+
         function automatic real phase_rate(int phase);
             if (hd_phase_first[phase] < 0) return 0.0;
             return real'(hd_phase_beats[phase]) / real'(hd_phase_last[phase] - hd_phase_first[phase] + 1);
@@ -1630,10 +1653,9 @@ module bobolink_spf_tb;
             for (int i = 0; i < 16; i++) void'(push_read(base + 48'(8 * i), 7));
             wait_quiet();
 
-            // sustained hits, three commands in flight
+            // sustained hits, up to three commands in flight
             // The stream runs on until every slice has reused each of its slots.
-            host_max_live = 3;
-            for (int i = 16; i < 136; i++) void'(push_read(base + 48'(8 * i), 7, EXPECT_HIT, 1));
+            stream_hits(base + 48'd128, 120, 8, 0, 3, 1);
             wait_commands();
             host_max_live = 0;
             rate = phase_rate(1);
@@ -1897,30 +1919,35 @@ module bobolink_spf_tb;
             real         rate;
             logic [31:0] late;
             int          response;
+            int          length;
 
             start_run(0);
             reg_write(REG_WINDOW, 32'h0830_0430);
+
+            // Both streams read commands of length sectors, a stripe row
+            // apart. At SLOTS = 8 they read half a stripe unit, so that A's
+            // parked sectors and B's read-ahead share the slots of a slice.
+            length = (SLOTS < 16) ? SLOTS / 2 : 8;
 
             // Every back end refuses requests while stream B's first read-ahead
             // is inserted, so that each slice holds a request on ra_ with more
             // slots waiting behind it, and the request must not change.
             stream_b = 48'h0000_0300_0000;
             for (int n = 0; n < 8; n++) ready_percent[n] = 0;
-            for (int i = 0; i < 16; i++) void'(push_read(stream_b + 48'(8 * i), 7));
+            for (int i = 0; i < 16; i++) void'(push_read(stream_b + 48'(8 * i), length - 1));
             wait_cycles(300);
             for (int n = 0; n < 8; n++) ready_percent[n] = 100;
             wait_quiet();
 
             // stream A's read-ahead waits on a fill that is held back
             stream_a = 48'h0000_0500_0000 + 48'd16;
-            hold_range(stream_a + 48'd24, stream_a + 48'd32);
-            for (int i = 0; i < 3; i++) void'(push_read(stream_a + 48'(8 * i), 7));
+            hold_range(stream_a + 48'd24, stream_a + 48'(24 + length));
+            for (int i = 0; i < 3; i++) void'(push_read(stream_a + 48'(8 * i), length - 1));
             wait_quiet();
-            tag = push_read(stream_a + 48'd24, 7, EXPECT_HIT);
+            tag = push_read(stream_a + 48'd24, length - 1, EXPECT_HIT);
 
             // stream B keeps hitting while A is parked
-            host_max_live = 4;
-            for (int i = 16; i < 46; i++) void'(push_read(stream_b + 48'(8 * i), 7, EXPECT_HIT, 1));
+            stream_hits(stream_b + 48'd128, 30, length, 1, 4, 1);
             while (host_queue.size() != 0 || commands.size() > 1) @(posedge clk);
             host_max_live = 0;
             rate = phase_rate(1);
@@ -1931,7 +1958,7 @@ module bobolink_spf_tb;
             holds_released = 1;
             wait_commands();
             ahb_read(REG_SECT_LATE, late, response);
-            if (late < 8) fail($sformatf("SECT_LATE reads %0d, the parked read had 8 late sectors", late));
+            if (late < length) fail($sformatf("SECT_LATE reads %0d, the parked read had %0d late sectors", late, length));
             finish_run(0);
         endtask
 
@@ -2005,12 +2032,17 @@ module bobolink_spf_tb;
         // parks in entry 0, so that the last two sectors of a stripe unit
         // take entries 1 and 2 at ranks 0 and 1, and seven sectors of the
         // next unit take entries 3 to 9 at ranks 0 to 6.
+        // A window of 16 holds two stripe units in each slice. Where the
+        // model clamps it to the 8 slots of a slice, as at SLOTS = 8, both
+        // reads take the one unit, whose slots then hold two reads each.
         task automatic upper_entries_by_rank();
             logic [47:0] trained [8];
             logic [47:0] offset;
+            int          second;
 
             start_run(0);
             reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd0, 8'd16});
+            second = (model.clamp(16) >= 16) ? 64 : 0;
             for (int n = 0; n < 8; n++) begin
                 trained[n] = 48'h0000_1600_0000 + 48'(n) * 48'h1_0000 + 48'(8 * n);
                 hold_range(trained[n] + 48'd192, trained[n] + 48'd264);
@@ -2018,10 +2050,10 @@ module bobolink_spf_tb;
             for (int r = 0; r < 3; r++) begin
                 for (int n = 0; n < 8; n++) void'(push_read(trained[n] + 48'(64 * r), 7));
             end
-            for (int n = 0; n < 8; n++) wait_requested(trained[n] + 48'd263, 1000);
+            for (int n = 0; n < 8; n++) wait_requested(trained[n] + 48'(199 + second), 1000);
             for (int n = 0; n < 8; n++) begin
                 void'(push_read(trained[n] + 48'd192, 7, EXPECT_LATE));
-                void'(push_read(trained[n] + 48'd256, 7, EXPECT_LATE));
+                void'(push_read(trained[n] + 48'(192 + second), 7, EXPECT_LATE));
             end
             while (host_queue.size() != 0) @(posedge clk);
             wait_cycles(40);
@@ -2037,12 +2069,12 @@ module bobolink_spf_tb;
             for (int r = 0; r < 3; r++) begin
                 for (int n = 0; n < 8; n++) void'(push_read(trained[n] + 48'h8_0000 + 48'(64 * r), 7));
             end
-            for (int n = 0; n < 8; n++) wait_requested(trained[n] + 48'h8_0000 + 48'd263, 1000);
+            for (int n = 0; n < 8; n++) wait_requested(trained[n] + 48'h8_0000 + 48'(199 + second), 1000);
             for (int n = 0; n < 8; n++) begin
                 offset = trained[n] + 48'h8_0000;
                 void'(push_read(offset + 48'd192, 0, EXPECT_LATE));
                 void'(push_read(offset + 48'd198, 1, EXPECT_LATE));
-                void'(push_read(offset + 48'd257, 6, EXPECT_LATE));
+                void'(push_read(offset + 48'(193 + second), 6, EXPECT_LATE));
             end
             while (host_queue.size() != 0) @(posedge clk);
             wait_cycles(40);
@@ -2058,14 +2090,20 @@ module bobolink_spf_tb;
         // bypass read keeps its credit until its last beat, so eight slots a
         // round leave the eight credits that the new stream's reads need.
         // Read-ahead is off while the reads go in, so that no insert takes
-        // the slot of a read between its prediction and its lookup.
+        // the slot of a read between its prediction and its lookup. At
+        // SLOTS = 8 a round holds half the slots, and the new stream's window
+        // is the other half, so that every insert still finds a victim.
         task automatic busy_slots_against_victims();
             logic [47:0] filling [2];
             logic [47:0] taking;
             int unsigned requested;
             int          still;
             int          slot;
+            int          busy;
+            int          window;
 
+            busy = (SLOTS < 16) ? SLOTS / 2 : 8;
+            window = (SLOTS - busy < 16) ? SLOTS - busy : 16;
             start_run(0);
             reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd0, 8'(SLOTS)});
             for (int r = 0; r < 3; r++) begin
@@ -2078,15 +2116,15 @@ module bobolink_spf_tb;
             wait_quiet();
             check_queued = 1;
             check_duplicates = 1;
-            reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd0, 8'd16});
+            reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd0, 8'(window)});
 
-            for (int g = 0; g < SLOTS / 8; g++) begin
-                // reads on slots 8g to 8g + 7
+            for (int g = 0; g < SLOTS / busy; g++) begin
+                // reads on the busy slots of round g
                 reg_write(REG_CTRL, 32'd0);
                 read_ahead_closed = 1;
                 hd_budget = 0;
-                for (int k = 0; k < 8; k++) begin
-                    slot = 8 * g + k;
+                for (int k = 0; k < busy; k++) begin
+                    slot = busy * g + k;
                     for (int n = 0; n < 2; n++) begin
                         if (slot_state[n][slot] == SLOT_VALID && !slot_stale[n][slot]) begin
                             void'(push_read(slot_lba[n][slot], 0, EXPECT_PREDICT));
@@ -2096,7 +2134,7 @@ module bobolink_spf_tb;
                 while (host_queue.size() != 0) @(posedge clk);
                 wait_cycles(20);
 
-                // sixteen inserts a slice
+                // sixteen inserts a slice, the window
                 read_ahead_closed = 0;
                 reg_write(REG_CTRL, 32'd1);
                 requested = count_requests;
@@ -2106,7 +2144,7 @@ module bobolink_spf_tb;
                         void'(push_read(taking + 48'(64 * r), 7));
                     end
                 end
-                wait_request_count(requested + 2 * 16, 4000);
+                wait_request_count(requested + 2 * window, 4000);
                 still = 0;
                 while (still < 100) begin
                     @(posedge clk);
@@ -2159,9 +2197,13 @@ module bobolink_spf_tb;
             // parked reads leave between three and four tick periods after the
             // request. The period of 256 cycles outlasts the 128 inserts, and
             // the upper bound leaves room for 128 forwards on mf_.
+            // Below 64 slots the late stream starts span sectors further on,
+            // so that its window falls in other slices than that of the
+            // never stream, and no slice takes more pending sectors than it
+            // has slots.
             reg_write(REG_TICK, 32'd255);
             never = 48'h0000_0800_0000;
-            late = 48'h0000_0900_0000;
+            late = 48'h0000_0900_0000 + 48'(span % 64);
             for (int i = 24; i < 24 + span; i++) begin
                 lba_policy[never + 48'(i)] = '{FILL_NEVER, 0};
                 lba_policy[late + 48'(i)] = '{FILL_DELAY, 1300};
@@ -2243,6 +2285,7 @@ module bobolink_spf_tb;
             int unsigned requested;
             logic [31:0] value;
             int          response;
+            int          raised;
 
             reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd1, 8'd4});
             probe = base + 48'h80_0000;
@@ -2255,7 +2298,12 @@ module bobolink_spf_tb;
             for (int r = 0; r < 3; r++) void'(push_read(probe + 48'(64 * r), 7));
             wait_request_count(4, 400);
             tag = push_read(probe + 48'd192, 0, EXPECT_LATE);
-            wait_request_count(16, 400);
+
+            // The late hit raises the probe's window by the step, and its
+            // one-sector commands take the slots of slice 0 that the four
+            // pending ones leave, 12 of them at 64 slots and 4 at 8.
+            raised = model.clamp(4 + 8);
+            wait_request_count(4 + ((raised < SLOTS - 4) ? raised : SLOTS - 4), 400);
             wait_cycles(20);
 
             period = 321;
@@ -2460,6 +2508,20 @@ module bobolink_spf_tb;
             if (entry >= 0) void'(model.late_hit(entry, model.generation[entry]));
             else fail("stream 5 lost its entry previous its late hit");
             wait_cycles(80);
+
+            // Below 64 slots the four streams of a slice fill its slots, so
+            // the sectors that stream 5 inserts with its raised window evict
+            // unread sectors of the streams in the next slice, and each such
+            // eviction lowers the window of the stream that inserted it.
+            foreach (unused_evicted[k]) begin
+                entry = -1;
+                for (int e = 0; e < ENTRIES; e++) begin
+                    if (model.valid[e] && unused_evicted[k] > model.start[e] &&
+                        unused_evicted[k] - model.start[e] <= 48'(NEAR_DISTANCE)) entry = e;
+                end
+                if (entry < 0) fail($sformatf("unused eviction of LBA %h, which no stream inserted", unused_evicted[k]));
+                else void'(model.unused_eviction(entry, model.generation[entry]));
+            end
             check_stream_table(1);
             holds_released = 1;
             wait_quiet();
@@ -2610,6 +2672,7 @@ module bobolink_spf_tb;
             logic [47:0] held;
             logic [31:0] value;
             int          response;
+            int          together;
 
             start_run(0);
             reg_write(REG_WINDOW, 32'h0830_0430);
@@ -2621,12 +2684,19 @@ module bobolink_spf_tb;
             wait_quiet();
 
             // streams whose predicted commands carry into bits 24, 32 and 40
-            for (int b = 0; b < 3; b++) begin
-                for (int i = 0; i < 3; i++) void'(push_read((48'd1 << (24 + 8 * b)) - 48'd24 + 48'(8 * i), 7));
+            // The predicted commands all fall in slice 0, so below 24 slots
+            // the streams take turns, as many at once as its slots hold.
+            together = (SLOTS < 24) ? SLOTS / 8 : 3;
+            for (int first = 0; first < 3; first += together) begin
+                for (int b = first; b < 3 && b < first + together; b++) begin
+                    for (int i = 0; i < 3; i++) void'(push_read((48'd1 << (24 + 8 * b)) - 48'd24 + 48'(8 * i), 7));
+                end
+                wait_quiet();
+                for (int b = first; b < 3 && b < first + together; b++) begin
+                    void'(push_read(48'd1 << (24 + 8 * b), 7, EXPECT_HIT));
+                end
+                wait_quiet();
             end
-            wait_quiet();
-            for (int b = 0; b < 3; b++) void'(push_read(48'd1 << (24 + 8 * b), 7, EXPECT_HIT));
-            wait_quiet();
             close_read_ahead();
 
             // a READ that reaches 2^45 is forwarded whole
@@ -2910,10 +2980,19 @@ module bobolink_spf_tb;
         // Sectors 1 and 7 of each stripe unit of an issue group miss and the
         // others hit, so that each unit in turn holds the lowest misses left
         // in the group, with a hit between its two misses and one before.
+        // Where the model clamps the window below the group's 64 sectors,
+        // the stream reads its first units until the window ends with the
+        // group, and the units read stay valid in their slices.
         task automatic runs_behind_hits_in_every_unit(logic [47:0] base);
+            int window;
             wait_quiet(20);
             open_read_ahead();
+            window = model.clamp(64);
             for (int r = 0; r < 3; r++) void'(push_read(base + 48'(8 * r), 7));
+            for (int u = 3; u < 11 - window / 8; u++) begin
+                wait_requested(base + 48'(8 * u + 7), 2000);
+                void'(push_read(base + 48'(8 * u), 7, EXPECT_PREDICT));
+            end
             for (int i = 24; i < 88; i++) wait_requested(base + 48'(i), 2000);
             close_read_ahead();
             for (int u = 3; u < 11; u++) begin
@@ -2928,6 +3007,12 @@ module bobolink_spf_tb;
         // placed by a stray fill so that its last beat lands in another entry
         // of the fill buffer. Reads of the same SRAM hold the first fill back,
         // so the buffer runs full and every head is taken from a stored entry.
+        // The streams' window, as the model clamps it, reads ahead a group
+        // of slices at a time, all eight at 64 slots. Below 16 slots a slice
+        // cannot hold the four read sectors beside eight pending ones, so its
+        // eight fills come in two rounds of four, each on a stream of its own.
+        // A core reset ends each group or round before the next, so that the
+        // streams of one take no slot of the next.
         task automatic error_on_last_beat_at_every_entry(logic [47:0] base);
             logic [47:0] first;
             logic [47:0] second;
@@ -2936,46 +3021,71 @@ module bobolink_spf_tb;
             logic [12:0] tag;
             longint      pointer;
             int          pad;
+            int          window;
+            int          per;
+            int          slice;
+            int          spare;
+            int unsigned requested;
 
             reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd4, 8'd64});
-            first = base;
-            second = base + 48'h10_0000;
-            for (int u = 3; u < 11; u++) hold_range(first + 48'(8 * u + 4), first + 48'(8 * u + 8));
-            hold_range(second + 48'd24, second + 48'd88);
-            for (int r = 0; r < 3; r++) void'(push_read(first + 48'(8 * r), 7));
-            wait_request_count(64, 1000);
-            for (int r = 0; r < 3; r++) void'(push_read(second + 48'(8 * r), 7));
-            wait_request_count(128, 1000);
-            close_read_ahead();
+            window = model.clamp(64);
+            per = (SLOTS < 16) ? 4 : 8;
+            for (int group = 0; group * (window / 8) < 8; group++) begin
+                for (int round = 0; round < 8 / per; round++) begin
+                    first = base + 48'(group) * 48'h40_0000 + 48'(round) * 48'h20_0000 + 48'(window * group);
+                    second = first + 48'h10_0000;
+                    if (group > 0 || round > 0) begin
+                        holds_released = 1;
+                        restart_core();
+                        reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd4, 8'd64});
+                    end
+                    for (int u = 3; u < 3 + window / 8; u++) hold_range(first + 48'(8 * u + 4), first + 48'(8 * u + 8));
+                    if (per == 8) hold_range(second + 48'd24, second + 48'(24 + window));
+                    requested = count_requests;
+                    for (int r = 0; r < 3; r++) void'(push_read(first + 48'(8 * r), 7));
+                    wait_request_count(requested + window, 1000);
+                    if (per == 8) begin
+                        for (int r = 0; r < 3; r++) void'(push_read(second + 48'(8 * r), 7));
+                        wait_request_count(requested + 2 * window, 1000);
+                    end
+                    close_read_ahead();
 
-            for (int u = 3; u < 11; u++) begin
-                for (int i = 0; i < 4; i++) begin
-                    failed[i] = first + 48'(8 * u + 4 + i);
-                    failed[4 + i] = second + 48'(8 * u + i);
-                end
-                if (mirror_find(failed[0]) / 8 != mirror_find(failed[0] - 48'd4) / 8) begin
-                    fail($sformatf("slice %0d: LBA %h not beside its valid sectors in one SRAM", owner_slice(failed[0]), failed[0]));
-                end
-                tag = push_read(failed[0] - 48'd4, 3, EXPECT_HIT);
-                while (host_queue.size() != 0 || (commands.exists(int'(tag)) && commands[int'(tag)].first_data < 0)) begin
-                    @(posedge clk);
-                end
+                    for (int u = 3; u < 3 + window / 8 && group * (window / 8) + u < 11; u++) begin
+                        for (int i = 0; i < 4; i++) begin
+                            failed[i] = first + 48'(8 * u + 4 + i);
+                            failed[4 + i] = second + 48'(8 * u + i);
+                        end
+                        slice = owner_slice(failed[0]);
+                        if (mirror_find(failed[0]) / 8 != mirror_find(failed[0] - 48'd4) / 8) begin
+                            fail($sformatf("slice %0d: LBA %h not beside its valid sectors in one SRAM", slice, failed[0]));
+                        end
+                        tag = push_read(failed[0] - 48'd4, 3, EXPECT_HIT);
+                        while (host_queue.size() != 0 || (commands.exists(int'(tag)) && commands[int'(tag)].first_data < 0)) begin
+                            @(posedge clk);
+                        end
 
-                // fill i ends on entry i
-                pointer = fill_beats[owner_slice(failed[0])];
-                for (int i = 0; i < 8; i++) begin
-                    pad = int'((longint'(i + 1) - pointer) % 8 + 8) % 8;
-                    if (pad > 0) order_stray(owner_slice(failed[0]), SLOTS - 1, 48'd0, FILL_SHORT_AT, pad - 1);
-                    order_fill(failed[i], FILL_ERROR_AT, 31, 1);
-                    pointer += pad + 32;
+                        // the stray fills go to the highest slot that is not pending
+                        spare = SLOTS - 1;
+                        while (spare > 0 && slot_state[slice][spare] == SLOT_PENDING) spare--;
+
+                        // fill i ends on entry i
+                        pointer = fill_beats[slice];
+                        for (int i = per * round; i < per * round + per; i++) begin
+                            pad = int'((longint'(i + 1) - pointer) % 8 + 8) % 8;
+                            if (pad > 0) order_stray(slice, spare, 48'd0, FILL_SHORT_AT, pad - 1);
+                            order_fill(failed[i - per * round], FILL_ERROR_AT, 31, 1);
+                            pointer += pad + 32;
+                        end
+                        missed.push_back(failed[0]);
+                        if (per == 8) missed.push_back(failed[4]);
+                    end
+                    wait_commands();
+                    wait_quiet(20);
+                    foreach (missed[i]) void'(push_read(missed[i], 3, EXPECT_PREDICT));
+                    wait_commands();
+                    missed.delete();
                 end
-                missed.push_back(failed[0]);
-                missed.push_back(failed[4]);
             end
-            wait_commands();
-            wait_quiet(20);
-            foreach (missed[i]) void'(push_read(missed[i], 3, EXPECT_PREDICT));
-            wait_commands();
             holds_released = 1;
         endtask
 
@@ -2983,37 +3093,50 @@ module bobolink_spf_tb;
         // the fill buffer in turn, and a good fill follows it. Reads of the
         // same SRAM hold the failing fill back, so the buffer runs full and
         // the good fill's first beats become heads from stored entries, with
-        // the failed beat's entry still holding its error flag.
+        // the failed beat's entry still holding its error flag. The slice
+        // holds SLOTS / 8 stripe units, so below 64 slots the eight entries
+        // take rounds of up to that many, each on a stream of its own after a
+        // core reset.
         task automatic good_fill_behind_error_at_every_entry(logic [47:0] base);
+            logic [47:0] stream;
             logic [47:0] unit;
             logic [12:0] tag;
             longint      pointer;
+            int          entry;
 
-            reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd4, 8'(SLOTS)});
-            for (int u = 0; u < SLOTS / 8; u++) hold_range(base + 48'(192 + 64 * u + 4), base + 48'(192 + 64 * u + 6));
-            for (int r = 0; r < 3; r++) void'(push_read(base + 48'(64 * r), 7));
-            wait_request_count(SLOTS, 8 * SLOTS * 8);
-            close_read_ahead();
-
-            for (int u = 0; u < SLOTS / 8; u++) begin
-                unit = base + 48'(192 + 64 * u);
-                if (mirror_find(unit + 48'd4) / 8 != mirror_find(unit) / 8) begin
-                    fail($sformatf("slice 0: LBA %h not beside its valid sectors in one SRAM", unit + 48'd4));
+            for (int round = 0; round * (SLOTS / 8) < 8; round++) begin
+                stream = base + 48'(round) * 48'h10_0000;
+                if (round > 0) begin
+                    holds_released = 1;
+                    restart_core();
                 end
-                tag = push_read(unit, 3, EXPECT_HIT);
-                while (host_queue.size() != 0 || (commands.exists(int'(tag)) && commands[int'(tag)].first_data < 0)) begin
-                    @(posedge clk);
-                end
+                reg_write(REG_WINDOW, {8'd8, 8'd64, 8'd4, 8'(SLOTS)});
+                for (int u = 0; u < SLOTS / 8; u++) hold_range(stream + 48'(192 + 64 * u + 4), stream + 48'(192 + 64 * u + 6));
+                for (int r = 0; r < 3; r++) void'(push_read(stream + 48'(64 * r), 7));
+                wait_request_count(SLOTS, 8 * SLOTS * 8);
+                close_read_ahead();
 
-                // At least one beat before the error, so that the failing
-                // fill stops at the head and the error beat stays stored.
-                pointer = fill_beats[0];
-                order_fill(unit + 48'd4, FILL_ERROR_AT, int'((longint'(u) - pointer - 1) % 8 + 8) % 8 + 1);
-                order_fill(unit + 48'd5, FILL_NORMAL, 0);
-                wait_commands();
-                wait_quiet(20);
-                void'(push_read(unit + 48'd5, 0, EXPECT_HIT));
-                wait_commands();
+                for (int u = 0; u < SLOTS / 8 && round * (SLOTS / 8) + u < 8; u++) begin
+                    unit = stream + 48'(192 + 64 * u);
+                    entry = round * (SLOTS / 8) + u;
+                    if (mirror_find(unit + 48'd4) / 8 != mirror_find(unit) / 8) begin
+                        fail($sformatf("slice 0: LBA %h not beside its valid sectors in one SRAM", unit + 48'd4));
+                    end
+                    tag = push_read(unit, 3, EXPECT_HIT);
+                    while (host_queue.size() != 0 || (commands.exists(int'(tag)) && commands[int'(tag)].first_data < 0)) begin
+                        @(posedge clk);
+                    end
+
+                    // At least one beat before the error, so that the failing
+                    // fill stops at the head and the error beat stays stored.
+                    pointer = fill_beats[0];
+                    order_fill(unit + 48'd4, FILL_ERROR_AT, int'((longint'(entry) - pointer - 1) % 8 + 8) % 8 + 1);
+                    order_fill(unit + 48'd5, FILL_NORMAL, 0);
+                    wait_commands();
+                    wait_quiet(20);
+                    void'(push_read(unit + 48'd5, 0, EXPECT_HIT));
+                    wait_commands();
+                end
             end
         endtask
 

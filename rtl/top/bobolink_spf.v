@@ -999,6 +999,9 @@ module bobolink_spf (
     // A beat taken at a back-end port while its slice's rst_n is high
     // reaches the slice's fl_ pins at the next edge, and no other beat does.
     // Checked here in every bench run, because the bench sees only the ports.
+    // The second check starts at the second edge: at the first edge the
+    // stage's valid still holds its power-up value, which a simulator that
+    // samples before the edge sees from a random start state.
     generate
         for (s = 0; s < 8; s = s + 1) begin : g_fill_check
             a_fill_passed: assert property (
@@ -1009,7 +1012,7 @@ module bobolink_spf (
             ) else $error("slice %0d: a fill beat taken at its port is not at its fl_ pins one edge later", s);
 
             a_fill_dropped: assert property (
-                @(posedge clk) !$past(be_fl_valid[s] & slice_rst_n[s]) |-> !slice_fl_valid[s]
+                @(posedge clk) 1'b1 |=> $past(be_fl_valid[s] & slice_rst_n[s]) || !slice_fl_valid[s]
             ) else $error("slice %0d: fl_valid at its pins without a beat taken at its port one edge before", s);
         end
     endgenerate
