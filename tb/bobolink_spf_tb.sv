@@ -3204,16 +3204,18 @@ module bobolink_spf_tb;
             logic [47:0] base;
             logic [12:0] tag;
             int          waited;
+            int          hits;
 
-            // hits and misses stalled at both outputs
+            // hits and misses stalled at both outputs; below 16 slots the
+            // window holds one stripe unit of hits
+            hits = (SLOTS < 16) ? 1 : 2;
             base = 48'h0000_2400_0000;
             for (int r = 0; r < 3; r++) void'(push_read(base + 48'(8 * r), 7));
-            wait_requested(base + 48'd39, 2000);
+            wait_requested(base + 48'(24 + 8 * hits - 1), 2000);
             wait_quiet(50);
             hd_ready_percent = 0;
             mf_ready_percent = 0;
-            void'(push_read(base + 48'd24, 7));
-            void'(push_read(base + 48'd32, 7));
+            for (int r = 0; r < hits; r++) void'(push_read(base + 48'(24 + 8 * r), 7));
             void'(push_command(OP_READ_FUA, base + 48'h1_0000, 23, EXPECT_MISS, 0));
             void'(push_read(base + 48'h2_0000, 23, EXPECT_MISS));
             waited = 0;
@@ -3240,15 +3242,16 @@ module bobolink_spf_tb;
                                              mf_tag, mf_lba));
             end
 
-            // first hit after the reset, in another slice than the stalled sector
-            base = 48'h0000_2500_0000;
+            // first hit after the reset, in slice 4, beside the stalled
+            // sectors of slices 3 and 4 before it
+            base = 48'h0000_2500_0008;
             for (int r = 0; r < 3; r++) void'(push_read(base + 48'(8 * r), 7));
-            wait_requested(base + 48'd39, 2000);
+            wait_requested(base + 48'd31, 2000);
             reg_write(REG_CTRL, 32'd0);
             wait_quiet();
             if (count_sectors_hd != 0) fail($sformatf("%0d sectors on hd_ after the core reset before its first hit",
                                                       count_sectors_hd));
-            tag = push_read(base + 48'd32, 0, EXPECT_HIT);
+            tag = push_read(base + 48'd24, 0, EXPECT_HIT);
             wait_commands();
             if (!latency_of.exists(int'(tag))) fail("no hd_ data for the first hit after the core reset");
             else if (latency_of[int'(tag)] != 10) begin
