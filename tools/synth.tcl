@@ -88,7 +88,9 @@ switch -- $level {
 # The ready inputs' last select stays a module built on its own, so that
 # each bit is one cell behind the ready pin. Flat, synthesis split a bit
 # into an AND2 and an AO21 where its estimate showed time.
-set_keep_hierarchy -ports spf_ready_select
+if {$level eq "bobolink_spf"} {
+    set_keep_hierarchy -ports spf_ready_select
+}
 
 set_register_policy keep
 set_keep_registers
