@@ -73,6 +73,17 @@ estimate_parasitics -placement
 write_clock_report $reports_dir/4_clock_tree.rpt
 
 # ----------------------------------------------------------------------------
+# Scan order by clock leaf
+# ----------------------------------------------------------------------------
+
+# Chains stitched by place hop between leaves at almost every flop, and
+# each hop took hold buffers for the variation of two branches of the tree.
+if {$scan_by_leaf} {
+    group_chains_by_leaf $clk_chain_in $clk_chain_out $scan_last_avoid
+    group_chains_by_leaf $hclk_chain_in $hclk_chain_out $scan_last_avoid
+}
+
+# ----------------------------------------------------------------------------
 # Timing repair behind the tree
 # ----------------------------------------------------------------------------
 

@@ -50,11 +50,11 @@ tool_settings final_repair
 set_dont_use $hold_cells
 
 # ----------------------------------------------------------------------------
-# Hold buffers off setup misses, hold pads at the slice and fill pins
+# Hold buffers off near misses, hold pads at the slice and fill pins
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-trim_hold_buffers $trim_hold_margin $trim_delay_ratio
+trim_hold_buffers $trim_hold_margin $trim_delay_ratio $trim_setup_target
 set placed {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {

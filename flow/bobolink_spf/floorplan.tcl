@@ -154,6 +154,15 @@ foreach {name column row orient} $slice_cells {
 }
 
 # ----------------------------------------------------------------------------
+# Return unit above the channel head
+# ----------------------------------------------------------------------------
+
+if {$return_max_density > 0} {
+    create_blockage -region $return_area -max_density $return_max_density
+    puts [format "return area: (%.1f %.1f) (%.1f %.1f) at most %d%%" {*}$return_area $return_max_density]
+}
+
+# ----------------------------------------------------------------------------
 # Row channels of the left column
 # ----------------------------------------------------------------------------
 

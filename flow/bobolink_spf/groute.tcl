@@ -34,7 +34,17 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
+
+# Hold is repaired on placement estimates. Global route detoured clock nets
+# through the crowded channel between u_slice5 and u_slice6 by up to 377 ps
+# at SS (run top_closure2), and repair padded the link stages' data inputs
+# there against that clock: 479 delay cells in the channel, against 90 in
+# release 1.1, and detailed routing then left 5,278 violations in it. The
+# clock wires are priced on M5, as when the tree was built.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 repair_hold
+estimate_parasitics -global_routing
 
 # Repair took placement's buffer off mf_ready's net and left the port on
 # two gates (run top_link_chains), so ports get their buffers again.

@@ -115,46 +115,37 @@ foreach port [lmap port [get_ports -filter "direction == output" {mf_lba* mf_tag
 # either side, which repair leaves alone. They stay where they are through
 # global placement and are legalized with the rest. The gate's data input
 # is kept too, and gets its own chain once the registers are placed.
-set gate     [get_property [get_pins -of_objects [get_nets -of_objects [get_ports mf_valid]] \
-                  -filter "direction == output"] instance]
-set gate     [$block findInst [get_full_name $gate]]
-set gate_at  [inside_die {*}[port_centre mf_valid] $port_buffer_inset]
 set reset_at [inside_die {*}[port_centre rst_n] $port_buffer_inset]
+set gate_at  [inside_die {*}[port_centre mf_valid] $port_buffer_inset]
 set channel_bottom [list $channel_x [expr {[lindex $gate_at 1] + $reset_chain_clearance}]]
-$gate setLocation [dbu [lindex $gate_at 0]] [dbu [expr {[lindex $gate_at 1] + $reset_chain_clearance}]]
-$gate setPlacementStatus FIRM
-foreach iterm [$gate getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isInputSignal] && $net ne "NULL" && "rst_n" in [lmap bterm [$net getBTerms] {$bterm getName}]} {
-        $iterm disconnect
-        set last [buffer_path mf_reset $reset_chain_buffer $net [list $reset_at $channel_head $channel_bottom $gate_at] $reset_chain_step]
-        $iterm connect $last
-    }
-}
-foreach inst [$block getInsts] {
-    if {[string match mf_reset_* [$inst getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        $output setSigType SIGNAL
-        set_dont_touch [get_nets [$output getName]]
-        set_dont_touch [get_cells [$inst getName]]
-        $inst setPlacementStatus FIRM
-    }
-}
-puts "mf_valid gate at ([join $gate_at {, }]), reset chain of [llength [get_cells mf_reset_*]] buffers"
-set gate_data {}
-foreach iterm [$gate getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isInputSignal] && $net ne "NULL" && ![string match mf_reset_* [$net getName]]} {
-        set gate_data [$net getName]
-        set_dont_touch [get_nets $gate_data]
-    }
-}
+lassign [gate_valid_at_port mf_valid mf_reset [list $reset_at $channel_head $channel_bottom $gate_at]] \
+    gate gate_data
+set_dont_touch [get_nets $gate_data]
+
+# ----------------------------------------------------------------------------
+# Reset gate of hd_valid
+# ----------------------------------------------------------------------------
+
+# hd_valid's gate, placed freely, read -209 ps from rst_n after the tree
+# behind the reset tree and a shared inverter. It stands at its port too,
+# with a short chain along the notch edge from rst_n, which lies on the
+# same edge.
+set hd_gate_at [inside_die {*}[port_centre hd_valid] $port_buffer_inset]
+gate_valid_at_port hd_valid hd_reset [list $reset_at $hd_gate_at]
 
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -routability_driven -density $place_density
+
+# The return area's density holds for global placement only, because
+# detailed placement takes such a blockage for a hard one over the taps.
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 
 # Fill stages into their boxes. Timing-driven placement strung buffers onto
 # their nets for the places it left, so those go, and repair buffers the

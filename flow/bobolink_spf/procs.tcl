@@ -404,7 +404,7 @@ proc stitch_domain_chains {flops in_ports out_ports avoid_last} {
             if {[$scan_input getNet] ne "NULL"} {
                 $scan_input disconnect
             }
-            $scan_input connect $previous
+            connect_scan_input $scan_input $previous
             set output [$flop findITerm QN]
             set previous [$output getNet]
             if {$previous eq "NULL"} {
@@ -420,6 +420,297 @@ proc stitch_domain_chains {flops in_ports out_ports avoid_last} {
         lappend lengths [llength $order]
     }
     return $lengths
+}
+
+# A flop's output net may be kept from repair, as mf_valid's into its
+# reset gate is, and still takes the next scan input.
+proc connect_scan_input {scan_input net} {
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $scan_input connect $net
+    $net setDoNotTouch $kept
+}
+
+# The reset gate of a valid output stands at its port, FIRM through global
+# placement, and its reset input gets a chain of its own from rst_n along
+# the points, kept from repair. Synthesis may give the gate rst_n itself
+# or a shared inverter of it, and the chain then ends in an inverter of its
+# own. Returns the gate and the name of its data input's net.
+proc gate_valid_at_port {port prefix points} {
+    global reset_chain_buffer reset_chain_step reset_chain_clearance
+    set block [ord::get_db_block]
+    set gate [$block findInst [get_full_name [get_property [get_pins -of_objects \
+                  [get_nets -of_objects [get_ports $port]] -filter "direction == output"] instance]]]
+    set gate_at [lindex $points end]
+    $gate setLocation [dbu [lindex $gate_at 0]] [dbu [expr {[lindex $gate_at 1] + $reset_chain_clearance}]]
+    $gate setPlacementStatus FIRM
+    set reset_net [[$block findBTerm rst_n] getNet]
+    set form ""
+    set data ""
+    foreach iterm [$gate getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$form eq "" && $net eq $reset_net} {
+            set form direct
+        } elseif {$form eq "" && $driver ne "" && [string match INV* [[$driver getMaster] getName]]
+                  && [[$driver findITerm A] getNet] eq $reset_net} {
+            set form inverted
+        } else {
+            set data [$net getName]
+            continue
+        }
+        $iterm disconnect
+        set last [buffer_path $prefix $reset_chain_buffer $reset_net $points $reset_chain_step]
+        if {$form eq "inverted"} {
+            set last [[place_buffer ${prefix}_inv INVx3_ASAP7_75t_R $last {*}$gate_at] findITerm Y]
+            set last [$last getNet]
+        }
+        $iterm connect $last
+        remove_dead_drivers [$net getName]
+    }
+    if {$form eq "" || $data eq ""} {
+        error "$port: no gate with rst_n and a data input at the port"
+    }
+    set chain {}
+    foreach inst [$block getInsts] {
+        if {[string match ${prefix}_* [$inst getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            $output setSigType SIGNAL
+            set_dont_touch [get_nets [$output getName]]
+            set_dont_touch [get_cells [$inst getName]]
+            $inst setPlacementStatus FIRM
+            lappend chain $inst
+        }
+    }
+    puts "$port gate at ([join $gate_at {, }]), rst_n $form, reset chain of [llength $chain] cells"
+    return [list $gate $data]
+}
+
+# The scan input that a net leads to, directly or through buffers that
+# repair put on it.
+proc next_scan_input {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            return $iterm
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match {BUF*} [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                set found [next_scan_input $output]
+                if {$found ne ""} {
+                    return $found
+                }
+            }
+        }
+    }
+    return ""
+}
+
+proc chain_flops {in_port} {
+    set net [[[ord::get_db_block] findBTerm $in_port] getNet]
+    set order {}
+    while {[set scan_input [next_scan_input $net]] ne ""} {
+        set flop [$scan_input getInst]
+        if {$flop in $order} {
+            error "scan: chain from $in_port loops at [$flop getName]"
+        }
+        lappend order $flop
+        set net [[$flop findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+    }
+    return $order
+}
+
+# The pin that takes the last flop's output towards the scan output port:
+# the port itself, or the input of the first buffer behind that flop.
+proc chain_tail {out_port} {
+    set kind port
+    set sink [[ord::get_db_block] findBTerm $out_port]
+    set net [$sink getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set kind pin
+        set sink [[$driver getInst] findITerm A]
+        set net [$sink getNet]
+    }
+    return [list $kind $sink]
+}
+
+# Each chain keeps its flops and ports, and its flops are put in order of
+# clock leaf, so that a shift between neighbours sees no on-chip variation
+# of the tree. The leaves are visited by nearest neighbour from the port and
+# the tour is shortened by reversing stretches of it, and the flops of one
+# leaf by nearest neighbour, because leaves in the order of their mean place
+# in the stitched chain tripled the chains' wire (73.8 to 204.5 mm).
+proc manhattan {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc leaf_tour {port centres} {
+    set left [dict keys $centres]
+    set tour {}
+    set here $port
+    while {[llength $left]} {
+        set best ""
+        foreach leaf $left {
+            set distance [manhattan $here [dict get $centres $leaf]]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        lappend tour $best
+        set here [dict get $centres $best]
+        set left [lsearch -all -inline -exact -not $left $best]
+    }
+    set points [concat [list $port] [lmap leaf $tour {dict get $centres $leaf}] [list $port]]
+    set count [llength $tour]
+    set improved 1
+    while {$improved} {
+        set improved 0
+        for {set first 1} {$first < $count} {incr first} {
+            for {set last [expr {$first + 1}]} {$last <= $count} {incr last} {
+                set before [expr {[manhattan [lindex $points [expr {$first - 1}]] [lindex $points $first]]
+                                  + [manhattan [lindex $points $last] [lindex $points [expr {$last + 1}]]]}]
+                set after  [expr {[manhattan [lindex $points [expr {$first - 1}]] [lindex $points $last]]
+                                  + [manhattan [lindex $points $first] [lindex $points [expr {$last + 1}]]]}]
+                if {$after < $before - 0.001} {
+                    set points [concat [lrange $points 0 [expr {$first - 1}]] \
+                                    [lreverse [lrange $points $first $last]] [lrange $points [expr {$last + 1}] end]]
+                    set tour [concat [lrange $tour 0 [expr {$first - 2}]] \
+                                  [lreverse [lrange $tour [expr {$first - 1}] [expr {$last - 1}]]] [lrange $tour $last end]]
+                    set improved 1
+                }
+            }
+        }
+    }
+    return $tour
+}
+
+proc group_chains_by_leaf {in_ports out_ports avoid_last} {
+    set block  [ord::get_db_block]
+    set moved  0
+    set lengths {}
+    set wire_before 0.0
+    set wire_after  0.0
+    foreach in_port $in_ports out_port $out_ports {
+        set order [chain_flops $in_port]
+        set places [dict create]
+        set leaves [dict create]
+        foreach flop $order {
+            lassign [inst_center $flop] x y
+            dict set places $flop [list [microns $x] [microns $y]]
+            dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+        }
+        set centres [dict create]
+        dict for {leaf members} $leaves {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach flop $members {
+                lassign [dict get $places $flop] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            dict set centres $leaf [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+        }
+        set port [dict get $places [lindex $order 0]]
+        set grouped {}
+        set here $port
+        foreach leaf [leaf_tour $port $centres] {
+            set members [dict get $leaves $leaf]
+            while {[llength $members]} {
+                set best ""
+                foreach flop $members {
+                    set distance [manhattan $here [dict get $places $flop]]
+                    if {$best eq "" || $distance < $best_distance} {
+                        set best $flop
+                        set best_distance $distance
+                    }
+                }
+                lappend grouped $best
+                set here [dict get $places $best]
+                set members [lsearch -all -inline -exact -not $members $best]
+            }
+        }
+        foreach flop [lrange $order 1 end] previous_flop [lrange $order 0 end-1] {
+            set wire_before [expr {$wire_before + [manhattan [dict get $places $flop] [dict get $places $previous_flop]]}]
+        }
+        set end [expr {[llength $grouped] - 1}]
+        while {$end > 0 && [string match $avoid_last [[lindex $grouped $end] getName]]} {
+            set grouped [linsert [lreplace $grouped $end $end] 0 [lindex $grouped $end]]
+        }
+        foreach flop [lrange $grouped 1 end] previous_flop [lrange $grouped 0 end-1] {
+            set wire_after [expr {$wire_after + [manhattan [dict get $places $flop] [dict get $places $previous_flop]]}]
+        }
+
+        set previous [[$block findBTerm $in_port] getNet]
+        set head [next_scan_input $previous]
+        if {$head ne "" && [$head getNet] ne $previous} {
+            set previous [$head getNet]
+        }
+        set dropped {}
+        foreach flop $grouped old $order {
+            if {$flop ne $old} {
+                incr moved
+            }
+            set scan_input [$flop findITerm SI]
+            set old_net [$scan_input getNet]
+            if {$old_net ne $previous} {
+                if {$old_net ne "NULL"} {
+                    set kept [$old_net isDoNotTouch]
+                    $old_net setDoNotTouch 0
+                    $scan_input disconnect
+                    $old_net setDoNotTouch $kept
+                    lappend dropped [$old_net getName]
+                }
+                connect_scan_input $scan_input $previous
+            }
+            set previous [[$flop findITerm QN] getNet]
+        }
+        lassign [chain_tail $out_port] kind tail
+        set old [$tail getNet]
+        if {$old ne $previous} {
+            if {$kind eq "port"} {
+                connect_output_port $out_port $previous
+            } else {
+                set buffer [$tail getInst]
+                set kept [$buffer isDoNotTouch]
+                $buffer setDoNotTouch 0
+                $tail disconnect
+                connect_scan_input $tail $previous
+                $buffer setDoNotTouch $kept
+            }
+            lappend dropped [$old getName]
+        }
+        foreach name [lsort -unique $dropped] {
+            remove_dead_drivers $name
+        }
+        lappend lengths [llength $grouped]
+    }
+    puts [format "scan: chains grouped by clock leaf, %d flops moved, lengths %s, wire between flops %.0f um before and %.0f um after" \
+              $moved $lengths $wire_before $wire_after]
+    return $moved
 }
 
 # Removes a net that has lost its last load, with its driver where that is
@@ -460,6 +751,9 @@ proc remove_dead_drivers {net_name} {
                 odb::dbNet_destroy $net
                 return
             }
+        }
+        if {[$inst isDoNotTouch]} {
+            return
         }
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
@@ -662,16 +956,16 @@ proc pad_slice_hold {cell setup_room} {
 # Useful skew
 # ----------------------------------------------------------------------------
 
-# Repair's hold buffers on paths that miss setup, where hold keeps the
-# margin without them. Rounds of repair on estimated wires left up to five
-# delay cells on port paths that hold needed one or two for. Each buffer's
-# delay at the fast corner is taken as its delay on the setup path divided
-# by the ratio, which overstates it, and only buffers that drive one pin are
-# taken out.
-proc trim_hold_buffers {margin ratio} {
+# Repair's hold buffers on paths that keep less setup slack than the
+# target, where hold keeps the margin without them. Rounds of repair on
+# estimated wires left up to five delay cells on port paths that hold needed
+# one or two for. Each buffer's delay at the fast corner is taken as its
+# delay on the setup path divided by the ratio, which overstates it, and
+# only buffers that drive one pin are taken out.
+proc trim_hold_buffers {margin ratio setup_target} {
     set removed {}
     foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
-                      -slack_max 0 -sort_by_slack] {
+                      -slack_max $setup_target -sort_by_slack] {
         set hold [get_property [get_property $path endpoint] slack_min]
         if {$hold eq "INF"} {
             continue

@@ -17,5 +17,6 @@ global_route -congestion_iterations 50 \
     -congestion_report_file $reports_dir/5_route_congestion.rpt
 
 detailed_route -output_drc $reports_dir/5_route_drc.rpt -verbose 1
+tool_settings route_finish
 
 save_stage $pnr_dir 5_route

@@ -122,10 +122,17 @@ set clk_chain_out    [lmap bit $clk_chain_bits {format "scan_out\[%d\]" $bit}]
 set hclk_chain_in    {scan_in[79]}
 set hclk_chain_out   {scan_out[79]}
 set scan_last_avoid  {*stage1*}
+set scan_by_leaf     [env_or TOP_SCAN_BY_LEAF 1]
 set scan_buffer      BUFx4_ASAP7_75t_R
 set scan_fanout      24
 
-set place_density     0.55
+set place_density     [env_or TOP_PLACE_DENSITY 0.55]
+
+# The return unit's buffers and merges gathered above the channel head at
+# up to 4,700 cells a 40 um square (run top_closure2), where global route
+# then detoured the clock by up to 377 ps; the area is held to a density.
+set return_area        [env_or TOP_RETURN_AREA {360.0 110.0 470.0 250.0}]
+set return_max_density [env_or TOP_RETURN_DENSITY 45]
 set fill_margin       15.0
 set mf_chain_step     90.0
 
@@ -155,8 +162,15 @@ set hold_pad_cell     BUFx2_ASAP7_75t_R
 set hold_pad_room     60.0
 set fill_hold_cells   {HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 set fill_hold_margin  10.0
-set trim_hold_margin  15.0
 set trim_delay_ratio  2.0
+
+# Sign-off read the back-end fill inputs 5 ps short of setup with 55 to
+# 71 ps of hold slack at FF behind four delay cells (release 1.1), while the
+# router read them as met. Hold buffers come off paths that the router
+# gives less than the target, and the hold margin covers the 27 ps by which
+# the router reads hold on those nets more kindly than sign-off.
+set trim_setup_target 25.0
+set trim_hold_margin  42.0
 
 # Hold repair may also use the kit's delay cells, which the general bar on
 # the weakest cells excludes. The port paths need some 60 ps each behind a
