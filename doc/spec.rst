@@ -951,7 +951,8 @@ Run               Content
 ================  =============================================================
 ``workload``      sustained hits of one stream over all slices, the idle hit
                   latency in each slice, reads held for read-queue credits
-                  behind a stalled ``hd_``, and 256 4 KiB misses offered every
+                  behind a stalled ``hd_``, ``hd_ready`` and ``mf_ready`` held
+                  low in fixed patterns, and 256 4 KiB misses offered every
                   cycle
 ``random``        mixed commands around four streams, with random back-end
                   latency, readiness and fill errors, ``STAT_CLEAR``, and
@@ -971,9 +972,10 @@ Run               Content
                   position
 ``collisions``    fills that complete or fail at 24 offsets around the lookup
                   of a read of their slot, and the slot-protocol cases
-``reset_core``    core resets in mid-traffic, and one with a fill beat offered on
+``reset_core``    core resets in mid-traffic, one with a fill beat offered on
                   every back end at each edge from the one before ``rst_n``
-                  falls to the 5th after it rises
+                  falls to the 5th after it rises, and one with ``hd_`` and
+                  ``mf_`` stalled and both spare registers full
 ``reset_fabric``  fabric resets in mid-traffic and in register accesses
 ``reset_both``    power-up from a random register state, then both resets
                   together from a state reached with random inputs

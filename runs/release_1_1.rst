@@ -39,8 +39,14 @@ The lock item passed at both levels, since the clone stood beside the
 folder that holds the locked limits.
 
 The open item of the top reads as follows: setup -6.7 ps at SS on 62
-endpoints (0.191 ns in all), every one of them ``mf_ready`` into the
-``mf_`` output registers of the return unit. Hold is met at every corner
+endpoints (0.191 ns in all). Counted by class from the item's whole table
+of functional setup at SS, 49 of them are ``mf_ready`` into the ``mf_lba``
+(36) and ``mf_tag`` (13) output registers of the return unit (-6.7 ps), 12
+are back-end fill data inputs into the fill stages of ``be0`` (4, -5.3 ps),
+``be2`` (5, -1.0 ps) and ``be4`` (3, -2.9 ps), and one is ``hd_ready`` into
+the credit register of a link stage (-1.0 ps). An earlier version of this
+record said that every end was ``mf_ready``, from the paths that the
+report prints. Hold is met at every corner
 (+1.7 ps at FF), and so are the output budgets (+48.0 ps, ``mf_lba[28]``)
 and the reset recovery. No pin exceeds the slew, capacitance or fanout
 limits, and every port has its buffer.

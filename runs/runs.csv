@@ -102,3 +102,36 @@ top_hd_spare_leaf,bobolink_spf,6_final,-0.021,-0.858,0.003,n/a,1,494681,runs/top
 top_hd_spare_leaf_skew,bobolink_spf,6_final,-0.058,-7.959,0.003,n/a,n/a,494681,runs/top_closure.rst
 release_1_1,spf_slice,signoff,0.008,0.000,0.009,n/a,0,29497,runs/release_1_1.rst
 release_1_1,bobolink_spf,signoff,-0.007,-0.191,0.002,n/a,0,494681,runs/release_1_1.rst
+top_closure1,bobolink_spf,4_clock,-0.216,-2.601,0.001,n/a,not routed,n/a,runs/top_closure.rst
+top_closure1,bobolink_spf,5_groute,-0.272,-32.583,-0.050,4 edges,not routed,n/a,runs/top_closure.rst
+top_closure1,bobolink_spf,5_route,n/a,n/a,n/a,n/a,8,n/a,runs/top_closure.rst
+top_closure2,bobolink_spf,4_clock,-0.042,-0.542,0.007,n/a,not routed,n/a,runs/top_closure.rst
+top_closure2,bobolink_spf,5_groute,-0.404,-21.615,-0.145,9 edges,not routed,n/a,runs/top_closure.rst
+top_closure2,bobolink_spf,5_route,n/a,n/a,n/a,n/a,5278,n/a,runs/top_closure.rst
+top_closure3,bobolink_spf,4_clock,-0.046,-0.732,0.006,n/a,not routed,n/a,runs/top_closure.rst
+top_closure3,bobolink_spf,5_groute,-0.320,-7.007,-0.115,6 edges,not routed,n/a,runs/top_closure.rst
+top_closure3,bobolink_spf,5_route,n/a,n/a,n/a,n/a,4,n/a,runs/top_closure.rst
+top_closure4,bobolink_spf,4_clock,-0.028,-0.191,0.005,n/a,not routed,n/a,runs/top_closure.rst
+top_closure4,bobolink_spf,5_groute,-0.238,-15.199,-0.158,7 edges,not routed,n/a,runs/top_closure.rst
+top_closure4,bobolink_spf,6_final,-0.106,-15.419,-0.020,n/a,1,n/a,runs/top_closure.rst
+top_closure5,bobolink_spf,5_groute,-0.152,-7.029,-0.164,9 edges,not routed,n/a,runs/top_closure.rst
+top_closure5,bobolink_spf,5_route,n/a,n/a,n/a,n/a,16,n/a,runs/top_closure.rst
+top_closure6,bobolink_spf,4_clock,-0.045,-2.584,0.006,n/a,not routed,n/a,runs/top_closure.rst
+top_closure6,bobolink_spf,5_groute,-0.100,-4.262,-0.052,4 edges,not routed,n/a,runs/top_closure.rst
+top_closure6,bobolink_spf,6_final,-0.043,-3.156,0.006,n/a,0,n/a,runs/top_closure.rst
+top_closure7,bobolink_spf,4_clock,-0.144,-3.364,-0.029,n/a,not routed,n/a,runs/top_closure.rst
+top_closure7,bobolink_spf,5_groute,-0.224,-19.919,-0.139,3 edges,not routed,n/a,runs/top_closure.rst
+top_closure8,bobolink_spf,4_clock,-0.089,-14.437,-0.010,n/a,not routed,n/a,runs/top_closure.rst
+top_closure8,bobolink_spf,5_groute,-0.116,-9.481,-0.083,5 edges,not routed,n/a,runs/top_closure.rst
+top_closure8,bobolink_spf,5_route,n/a,n/a,n/a,n/a,38,n/a,runs/top_closure.rst
+top_closure9,bobolink_spf,4_clock,-0.095,-12.129,0.000,n/a,not routed,n/a,runs/top_closure.rst
+top_closure9,bobolink_spf,5_groute,-0.354,-107.244,-0.071,4 edges,not routed,n/a,runs/top_closure.rst
+top_closure10,bobolink_spf,4_clock,-0.087,-4.277,-0.000,n/a,not routed,n/a,runs/top_closure.rst
+top_closure10,bobolink_spf,5_groute,-0.272,-50.105,-0.034,2 edges,not routed,n/a,runs/top_closure.rst
+top_closure11,bobolink_spf,4_clock,-0.133,-3.315,0.000,n/a,not routed,n/a,runs/top_closure.rst
+top_closure11,bobolink_spf,5_groute,-0.324,-54.439,-0.167,2 edges,not routed,n/a,runs/top_closure.rst
+top_closure12,bobolink_spf,4_clock,-0.137,-1.781,0.008,n/a,not routed,n/a,runs/top_closure.rst
+top_closure12,bobolink_spf,5_groute,-0.271,-42.244,-0.166,3 edges,not routed,n/a,runs/top_closure.rst
+top_closure13,bobolink_spf,4_clock,-0.342,-26.001,0.001,n/a,not routed,n/a,runs/top_closure.rst
+top_closure13,bobolink_spf,5_groute,-0.287,-47.051,-0.040,n/a,not routed,n/a,runs/top_closure.rst
+top_closure6,bobolink_spf,routed items,-0.055,-3.540,0.003,n/a,0,494681,runs/top_closure.rst

@@ -488,8 +488,11 @@ Run                         Stage     WNS        TNS         Hold     Hold buffe
 ==========================  ========  =========  ==========  =======  ============  ==========================
 
 Sign-off's routed items (placement, slack and electrical) on ``top_lpath``
-read setup -6.7 ps at SS on 62 endpoints, every one ``mf_ready`` into the
-``mf_`` output registers, hold +1.7 ps at FF, and no electrical miss: the
+read setup -6.7 ps at SS on 62 endpoints, 49 of them ``mf_ready`` into the
+``mf_`` output registers, 12 back-end fill data inputs (``be0``, ``be2``
+and ``be4``) and one ``hd_ready`` into a link stage's credit register (the
+release run's whole table, section 12; this paragraph first said that every
+end was ``mf_ready``), hold +1.7 ps at FF, and no electrical miss: the
 slews of the repeaters and the port buffer of ``mf_ready`` are mended. The
 ``mf_`` outputs that the same registers launch keep +48.0 ps.
 
@@ -559,3 +562,200 @@ flow of ``ready-stage`` is ``top_mf_feed``), ``scan-leaf``
 (``top_hd_spare_leaf``) and ``hd-spare-leaf-skew``
 (``top_hd_spare_leaf_skew``). The margin of
 ``top_lpath_margin`` was not kept.
+
+12 Closure by class after release 1.1
+=====================================
+
+12.1 Reading of the release run
+-------------------------------
+
+The release run's setup table at SS (func) holds 62 failing ends, counted
+by class from the whole table: 49 ``mf_ready`` into ``mf_lba`` and
+``mf_tag`` (-6.7 ps), 12 back-end fill data inputs of ``be0`` (-5.3 ps),
+``be4`` (-2.9 ps) and ``be2`` (-1.0 ps), and one ``hd_ready`` into a link
+stage's credit register (-1.0 ps). Section 11 and the release record first
+said that every end was ``mf_ready``, from the paths that the report
+prints.
+
+The ``mf_ready`` path is logic. Its worst path takes 306.7 ps from the pin
+to D through eight cells, none loaded above 25 fF (port 17.5, BUFx12f
+29.8, OR2x6 54.5, BUFx12f 63.9, AND2x4 37.3, BUFx10 36.5 at fanout 35,
+OR2x2 34.4, OA331x1 21.3, INVx1 11.6 ps). The reference pin's 565.2 ps is
+its late arrival and the capture clock's 486.8 ps its early arrival, and
+about 52 ps of the 78 ps between them are the 5% late and early derates on
+some 520 ps of clock, which the report gives no common-path credit at the
+reference pin. Section 9's reading, that the tree clocks the capture
+registers some 90 ps early, is corrected by these figures: moving the
+registers or their clock only trades this input's slack against the
+outputs that they launch, as sections 10 and 11 found.
+
+The fill inputs are one class across the back-end ports. ``be0_fl_data[42]``
+passes the port (7.9 ps) and four delay cells (HB3 78.0, HB2 59.1, HB4
+109.1 and HB1 42.4 ps) to a fill register beside its pin, with wires of 0.5
+to 0.9 fF, and misses by 5.3 ps with 58.2 ps of hold slack at FF. Every
+failing fill end kept 55 to 71 ps of hold slack at FF: successive hold
+repairs on estimated wires stacked delay cells where hold needs one or two,
+and the fill registers stand at their pins.
+
+12.2 Changes
+------------
+
+* Return unit (commits a70aacc and 50115a6): ``mf_ready`` and ``hd_ready``
+  are only the select of the last multiplexer in front of their output
+  stages (``spf_ready_select``, kept as a module in synthesis), both
+  candidates from registered state, and a spare register stands behind
+  ``hd_``, so that ``hd_ready`` no longer reaches the link credits. The
+  ``mf_`` stage is proved equal to release 1.1's (``make equiv-unit``).
+* Reset gates of ``mf_valid`` and ``hd_valid`` at their ports. Synthesis
+  gave both gates a shared inverter of ``rst_n``, so the flow built no
+  reset chain for ``mf_valid`` (0 buffers) and ``hd_valid`` read -209 ps
+  from ``rst_n`` after the tree; the flow now builds each gate's chain for
+  either form and stops if it finds none.
+* Scan chains ordered by clock leaf after the tree, the leaves visited by
+  nearest neighbour from the port and the tour shortened by reversing
+  stretches of it. Leaves in the order of their mean place in the stitched
+  chain (run ``top_closure2``) tripled the chains' wire (73.8 to 204.5 mm
+  on the release placement) and missed setup by 1.1 ns on scan inputs
+  after the tree; the tour keeps it at 80 mm.
+* Hold repair at global route on placement estimates (section 12.3).
+* A density of 45% over the return unit's area above the channel head in
+  global placement (section 12.3).
+* The router's marker clean-up after detailed routing, because the final
+  stage's extraction refuses a layout with shorts.
+* Hold buffers come off paths that the router gives less than 25 ps of
+  setup, where hold keeps 42 ps without them.
+
+12.3 Runs
+---------
+
+The runs took the slice of release 1.1 (its netlist is unchanged). Each
+differs from the one before in the listed change.
+
+==================  ===================================================================
+Run                 Change
+==================  ===================================================================
+``top_closure1``    new return unit with the select flat in synthesis, chains by leaf
+                    in the order of their mean place
+``top_closure2``    select kept as a module, merge word last in both arms, reset
+                    gates at their ports
+``top_closure3``    chains by leaf in a nearest-neighbour tour (placement of
+                    ``top_closure2``)
+``top_closure4``    ``top_closure3`` without the scan order by leaf
+``top_closure5``    ``top_closure3`` with hold repair at global route on placement
+                    estimates
+``top_closure6``    ``top_closure5`` with a density of 45% over the return area
+``top_closure7``    ``top_closure6`` with global density 0.50 in place of the return
+                    area's, stopped after global route
+``top_closure8``    ``top_closure6`` with the ``mf_`` output stage in a box between
+                    the merge and the channel head, stopped after routing
+``top_closure9``    ``top_closure8`` with the return area at 55%, stopped after global
+                    route
+``top_closure10``   the return unit without the merge-word-last arms, no return
+                    area, stopped after global route
+``top_closure11``   ``top_closure10`` with the ``mf_`` box, stopped after global route
+``top_closure12``   ``top_closure6`` with the density area cut to the channel head
+                    (x 420 to 470, y 110 to 170), stopped after global route
+``top_closure13``   ``top_closure6`` with a repeater chain from ``mf_ready`` up the
+                    channel to the select cells, stopped after global route
+==================  ===================================================================
+
+The figures of the runs are listed in the following table (ps, on the
+router's extraction at the final stage; hold buffers are the top's at
+the final stage where it was reached).
+
+==================  ========  =========  ==========  =======  =========================================
+Run                 Stage     WNS        TNS         Hold     Result
+==================  ========  =========  ==========  =======  =========================================
+``top_closure1``    5_groute  -272.5     -32,583     -50.4
+``top_closure1``    5_route                                   8 markers, final extraction refused
+``top_closure2``    4_clock   -42.0      -542        +7.0     scan inputs -1,138 before repair
+``top_closure2``    5_groute  -403.7     -21,615     -145.4
+``top_closure2``    5_route                                   5,278 violations in the channel
+``top_closure3``    5_groute  -320.0     -7,007      -115.2   11,425 hold buffers at global route
+``top_closure3``    5_route                                   4 markers, final extraction refused
+``top_closure4``    5_groute  -237.8     -15,199     -157.5   20,650 hold buffers at global route
+``top_closure4``    6_final   -106.1     -15,419     -20.0    ``mf_`` outputs behind detoured chains
+``top_closure5``    5_groute  -152.5     -7,029      -164.0   3,063 hold buffers at global route
+``top_closure5``    5_route                                   16 markers, final extraction refused
+``top_closure6``    5_groute  -99.6      -4,262      -51.7
+``top_closure6``    6_final   -43.0      -3,156      +6.1     routed, no marker; 9,491 hold buffers
+``top_closure7``    5_groute  -223.9     -19,919     -139.5   stopped
+``top_closure8``    4_clock   -88.8      -14,437     -10.2
+``top_closure8``    5_route                                   38 markers, stopped
+``top_closure9``    5_groute  -354.3     -107,244    -71.5    stopped
+``top_closure10``   5_groute  -272.4     -50,105     -33.8    stopped
+``top_closure11``   5_groute  -324.3     -54,439     -167.1   stopped
+``top_closure12``   5_groute  -270.6     -42,244     -165.9   stopped
+``top_closure13``   5_groute  -287.0     -47,051     -39.7    stopped, ``mf_ready`` -287
+==================  ========  =========  ==========  =======  =========================================
+
+In ``top_closure2`` global route detoured the clock through the crowded
+channel between ``u_slice5`` and ``u_slice6``: against placement estimates
+the register clock arrivals rose by 48 ps on average and by up to 377 ps
+(``g_link[6]``), against 23 and 122 ps in release 1.1, and 6,249 sinks rose
+by more than 50 ps, against 279. The return unit's buffers and merges had
+gathered above the channel head (2,579 cells in x 400 to 470, y 100 to 160,
+against 1,984 in release 1.1). Hold repair at global route then put 479
+delay cells on the link stages' data inputs in the channel, against 90,
+and detailed routing left 5,278 violations there. Repair of hold on
+placement estimates cut the hold buffers of global route from 11,425 to
+3,063 (``top_closure5``), and the density over the return area cut the
+first routes' overflow from 43,645 to 18,946 tracks (``top_closure6``).
+
+12.4 Routed items of run top_closure6
+------------------------------------
+
+``top_closure6`` is the flow of this commit. Sign-off's routed items
+(placement, slack and electrical, ``make routed-top``) read placement PASS,
+setup -54.9 ps at SS on 147 ends (3.54 ns in all), hold +3.0 ps, and 34
+slews over 320 ps at SS (23 at FF). The failing setup ends by class, from
+the item's whole table at SS, are listed in the following table, with
+release 1.1 beside them.
+
+==============================================================  ====  ========  ===========
+Class                                                           Ends  Worst ps  Release 1.1
+==============================================================  ====  ========  ===========
+``mf_ready`` into the ``mf_`` output stage                      67    -54.9     -6.7 (49)
+``hd_`` merge (return buffer heads) into ``hd_data``            22    -29.7     met
+``u_regs.count_late`` counter                                   1     -22.4     met
+link and stream-table clock-gate enables                        35    -20.1     met
+link data into the return buffers                               8     -8.3      met
+back-end fill data inputs (``be1``, ``be4``, ``be5``, ``be6``)  12    -6.3      -5.3 (12)
+intake (``base_q`` into ``issue_addr``, ``hc_valid``)           2     -3.6      met
+``hd_ready`` into a link credit                                 0     met       -1.0 (1)
+``mf_`` outputs                                                 0     met       +48.0
+==============================================================  ====  ========  ===========
+
+``mf_ready`` now reaches its registers through one cell, but its budget
+goes on wire. On the router's extraction the path takes 322 ps from the
+pin: 19.1 ps at the port, the select's inverter 17.5 ps beside the pin, six
+repeaters of 265.4 ps (one of them 101.7 ps on a long wire) over some
+280 um up the channel and along the return unit, and the AO32 select
+38.8 ps. Its budget is the period less the input delay (426 ps), less the
+80.5 ps by which the reference register's late clock (561.0 ps) leads the
+capture register's early clock (480.5 ps), less 25 ps of uncertainty and
+17 ps of setup: 303.5 ps from the pin to D, against 341 ps used. The
+density over the return area moved the stage from x 374 to x 344 (mean of
+the ``mf_lba`` registers), beside the merge and further from the channel.
+A box for the stage between the merge and the channel head
+(``top_closure8`` and ``top_closure11``) took its hold loops out of reach
+of the arms (``mf_count`` to itself -133 ps after the tree), and a
+repeater chain from the pin to the select (``top_closure13``) met a local
+tree spread over the stage, -287 ps at global route.
+
+The top's hold buffers are 3.70% of its cell area (9,491 buffers, 637.2 of
+17,213.6 um2; slice 5.58%, flat 5.11%) on the final DEF of
+``top_closure6``, against 8.58% in release 1.1, so the scan order by clock
+leaf closes that class. ``make check-ready-stage`` passes on the routed
+netlist (161 and 67 registers behind one cell each), ``make equiv``
+proves the routed top equal to its RTL (28 s), and ``make scan-top`` shifts
+all 80 chains. Flat timing was not run on this layout.
+
+The flow of this commit is kept although its setup is worse than release
+1.1's, because it carries the return unit that the review accepted, the
+scan order that closes the hold-buffer share and the routing that
+completes without markers; release 1.1 stays the release. The reference
+model is unchanged: it predicts transfers, not the cycles at which beats
+leave the return buffers.
+
+
