@@ -727,15 +727,16 @@ intake (``base_q`` into ``issue_addr``, ``hc_valid``)           2     -3.6      
 ==============================================================  ====  ========  ===========
 
 ``mf_ready`` now reaches its registers through one cell, but its budget
-goes on wire. On the router's extraction the path takes 322 ps from the
-pin: 19.1 ps at the port, the select's inverter 17.5 ps beside the pin, six
-repeaters of 265.4 ps (one of them 101.7 ps on a long wire) over some
-280 um up the channel and along the return unit, and the AO32 select
-38.8 ps. Its budget is the period less the input delay (426 ps), less the
-80.5 ps by which the reference register's late clock (561.0 ps) leads the
-capture register's early clock (480.5 ps), less 25 ps of uncertainty and
-17 ps of setup: 303.5 ps from the pin to D, against 341 ps used. The
-density over the return area moved the stage from x 374 to x 344 (mean of
+goes on wire. In sign-off's worst path the reference register's late clock
+is 569.0 ps and the input delay 425 ps, so the pin's time starts at
+994.0 ps, and the capture register's early clock (480.4 ps) less 25 ps of
+uncertainty and 17.1 ps of setup requires D by 1,289.3 ps: 295.3 ps for the
+port, the tree and the select. The path takes 350.2 ps: 23.2 ps at the
+port, 12.8 ps in the select's inverter beside the pin, 276.4 ps in six
+BUFx12f repeaters (one of them 110.2 ps on a long wire) over some 280 um up
+the channel and along the return unit, and 37.6 ps in the AO32 select. Of
+the 88.6 ps between the two clocks, the 5% derates make some 52 ps, as in
+release 1.1. The density over the return area moved the stage from x 374 to x 344 (mean of
 the ``mf_lba`` registers), beside the merge and further from the channel.
 A box for the stage between the merge and the channel head
 (``top_closure8`` and ``top_closure11``) took its hold loops out of reach
