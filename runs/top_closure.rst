@@ -750,7 +750,12 @@ The top's hold buffers are 3.70% of its cell area (9,491 buffers, 637.2 of
 leaf closes that class. ``make check-ready-stage`` passes on the routed
 netlist (161 and 67 registers behind one cell each), ``make equiv``
 proves the routed top equal to its RTL (28 s), and ``make scan-top`` shifts
-all 80 chains. Flat timing was not run on this layout.
+all 80 chains. Flat timing (``make check-flat-timing`` on sign-off's
+extraction of these routed items and of the slice's routed items from the
+CI steps of commit 1501b88) misses setup by 56.5 ps at SS on the ``mf_``
+outputs and ``mf_ready``, and by 15.3 ps across a slice boundary
+(``g_link[5]``'s slice reset into its data gate's enable); flat hold is
++3.0 ps at FF.
 
 The flow of this commit is kept although its setup is worse than release
 1.1's, because it carries the return unit that the review accepted, the
