@@ -2975,6 +2975,14 @@ module bobolink_spf_tb;
             restart_core();
             good_fill_behind_error_at_every_entry(48'h0000_2000_0000);
             finish_run(0);
+
+            restart_core();
+            every_sram_read_twice(48'h0000_2100_0000);
+            finish_run(0);
+
+            restart_core();
+            reads_beside_inserts(48'h0000_2200_0010);
+            finish_run(0);
         endtask
 
         // Sectors 1 and 7 of each stripe unit of an issue group miss and the
@@ -3138,6 +3146,55 @@ module bobolink_spf_tb;
                     wait_commands();
                 end
             end
+        endtask
+
+        // A read also clocks the sector's SRAM, so a write enable held high
+        // on a read shows only when the same words are read again. After a
+        // core reset the slots fill in order, so each unit of the window
+        // lands in an SRAM of its own and one sector of each is read twice.
+        task automatic every_sram_read_twice(logic [47:0] start);
+            // every slot of the start's slice
+            reg_write(REG_WINDOW, {8'd255, 8'd255, 8'd1, 8'd255});
+            for (int r = 0; r < 3; r++) void'(push_read(start + 48'(64 * r), 7, EXPECT_MISS));
+            wait_request_count(SLOTS, 8 * SLOTS);
+            wait_quiet();
+            close_read_ahead();
+
+            // one sector of each SRAM, twice
+            for (int pass = 0; pass < 2; pass++) begin
+                for (int u = 0; u < SLOTS / 8; u++) begin
+                    void'(push_read(start + 48'(192 + 64 * u + u % 8), 0, EXPECT_HIT));
+                end
+            end
+            wait_commands();
+        endtask
+
+        // In the cycle after an insert, the lookup compares with the insert's
+        // held address. A stream of stride 64 inserts into one slice while
+        // reads alternate between the next slice and other stripes of the
+        // stream's slice, so an insert goes beside a read of the next slice
+        // and is followed by a read of another stripe. The gaps between the
+        // reads grow by about 64 sectors and stay below 4096, so no stream
+        // confirms and every read misses.
+        task automatic reads_beside_inserts(logic [47:0] start);
+            logic [47:0] lba;
+            logic [2:0]  slice;
+            int          window;
+            window = (SLOTS < 16) ? SLOTS : 16;
+
+            // stream in the start's slice
+            reg_write(REG_WINDOW, {8'd8, 8'(window), 8'(window), 8'(window)});
+            for (int r = 0; r < 3; r++) void'(push_read(start + 48'(64 * r), 7, EXPECT_MISS));
+
+            // reads of the next slice and of other stripes, in turn
+            lba = start + 48'h1_0000;
+            for (int i = 0; i < 64; i++) begin
+                lba += 48'(64 * i);
+                slice = (i % 2) ? start[5:3] : start[5:3] + 3'd1;
+                void'(push_read({lba[47:6], slice, 3'd0}, 7, EXPECT_MISS));
+            end
+            wait_request_count(window, 2000);
+            wait_quiet();
         endtask
 
         // ========================================================================
