@@ -6,7 +6,7 @@
 # extracted again; rounds that lose are taken back. Ends within reach are
 # closed where the worst one is not.
 set_opt_config -close_reachable 1
-repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin \
+repair_routed_timing -setup_margin $::routed_setup_margin -hold_margin $::hold_margin \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 
 # markers the rounds left
