@@ -54,7 +54,7 @@ set_dont_use $hold_cells
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-trim_hold_buffers $trim_hold_margin $trim_delay_ratio $trim_setup_target
+trim_hold_buffers $trim_hold_margin $trim_port_hold_margin $trim_delay_ratios $trim_setup_target
 set placed {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {

@@ -162,6 +162,9 @@ if {[llength $stranded]} {
 
 # Each output's inverter joins its register, and the chain starts there.
 # Placement had put some inverters towards the pins, behind six buffers.
+# The chain's repeaters stand at the register, above the channel's head and
+# at the port, none inside the channel: the wires into the repeaters that
+# stood in it went round it, 347 um for 80 um (run top_closure15).
 set mf_nets [concat [lmap port $mf_outputs {[$block findBTerm $port] getNet}] [list [$block findNet $gate_data]]]
 set mf_starts {}
 set stranded  {}
@@ -184,10 +187,77 @@ foreach start $mf_starts port [concat $mf_outputs [list {}]] {
         drive_along $gate_data $be_buffer [list $start $channel_head $gate_at] $mf_chain_step
     } else {
         drive_along [get_full_name [get_nets -of_objects [get_ports $port]]] $be_buffer \
-            [list $start $channel_head [inside_die {*}[port_centre $port] $port_buffer_inset]] $mf_chain_step
+            [list $start $channel_head [inside_die {*}[port_centre $port] $port_buffer_inset]] 0
     }
 }
 puts "mf_ outputs: [llength $mf_nets] driven down the channel, [llength [get_cells chain*]] repeaters, [llength [lsort -unique $stranded]] placement buffers removed"
+
+# mf_ready takes one chain of strong repeaters up the channel to the middle
+# of the select cells, where the select's inverter stands, and repair
+# builds only the tree over the select cells. Repair had taken the true and
+# the inverted ready up the channel apart, six buffers deep, and the router
+# ran one of their 69 um wires over 227 um (run top_closure6).
+set ready_net [[$block findBTerm mf_ready] getNet]
+set passed {}
+set queue  [list $ready_net]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend passed $inst
+            lappend queue [[$inst findITerm Y] getNet]
+        }
+    }
+}
+puts "mf_ready: placement buffers [lmap inst $passed {$inst getName}]"
+if {[llength $passed]} {
+    remove_buffers {*}[lmap inst $passed {get_cells [$inst getName]}]
+    set ready_net [[$block findBTerm mf_ready] getNet]
+}
+set select_x {}
+set select_y {}
+set ready_inverter ""
+foreach iterm [$ready_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match INV* [[$inst getMaster] getName]]} {
+        set ready_inverter $inst
+        continue
+    }
+    lassign [iterm_location $iterm] x y
+    lappend select_x [microns $x]
+    lappend select_y [microns $y]
+}
+if {$ready_inverter eq "" || [llength $select_x] < 67} {
+    error "mf_ready: expected its inverter and 67 select cells on the port's net, found [lmap iterm [$ready_net getITerms] {[$iterm getInst] getName}]"
+}
+set select_at [list [expr {[tcl::mathop::+ {*}$select_x] / [llength $select_x]}] \
+                    [expr {[tcl::mathop::+ {*}$select_y] / [llength $select_y]}]]
+$ready_inverter setLocation [dbu [lindex $select_at 0]] [dbu [lindex $select_at 1]]
+set ready_at [inside_die {*}[port_centre mf_ready] $port_buffer_inset]
+set chains_before [lmap cell [get_cells -quiet chain*] {get_full_name $cell}]
+drive_along [get_full_name [get_nets -of_objects [get_ports mf_ready]]] $be_buffer \
+    [list $ready_at [list $channel_x [lindex $ready_at 1]] $channel_head $select_at] $mf_chain_step
+set ready_tree [get_nets -of_objects [get_pins -of_objects [get_cells [$ready_inverter getName]] -filter "direction == input"]]
+unset_dont_touch $ready_tree
+puts [format "mf_ready: %d placement buffers removed, %d repeaters to (%.1f %.1f)" \
+          [llength $passed] [expr {[llength [get_cells chain*]] - [llength $chains_before]}] {*}$select_at]
+
+# The ready chain's nets keep to the upper layers and to little more than
+# their length, which the router's settings below hold. Given to the 278
+# output repeaters' nets too, the upper layers pushed the clock round the
+# channel's head at global route, by up to 280 ps at the link stages in the
+# channel (run top_closure14), and the lengths alone the return unit's
+# select nets, by up to 340 ps (run top_closure16).
+set ready_chain {}
+foreach cell [get_cells chain*] {
+    if {[get_full_name $cell] ni $chains_before} {
+        lappend ready_chain $cell
+    }
+}
+set late_nets [chain_net_lengths $ready_chain [get_full_name $ready_tree]]
+tool_settings late_nets
+puts "late nets: [expr {[llength $late_nets] / 2}] held to M6-M7 and their length"
 
 # Link outputs whose link stage stands far from the slice get strong
 # repeaters: repair had strung nine BUFx2 and BUFx3 on the 230 um from

@@ -819,13 +819,17 @@ proc buffer_path {prefix master_name input_net points step} {
 }
 
 # Repeaters on a net from its driver along a path to its loads, at most
-# `step` um apart; every buffer and net of the chain is kept from repair.
+# `step` um apart, or at the points themselves for a step of 0; every
+# buffer and net of the chain is kept from repair.
 proc drive_along {net_name master_name points step} {
     set net     $net_name
     set buffers {}
     set nets    {}
     unset_dont_touch [get_nets $net]
-    foreach point [path_points $points $step] {
+    if {$step > 0} {
+        set points [path_points $points $step]
+    }
+    foreach point $points {
         set buffer [insert_buffer -buffer_cell $master_name -net $net -location $point \
                         -buffer_name chain -net_name chain]
         lappend buffers $buffer
@@ -838,6 +842,34 @@ proc drive_along {net_name master_name points step} {
     foreach net $nets {
         set_dont_touch $net
     }
+}
+
+# Output nets of the cells, but the one to skip, each with a length of
+# 1.2 times its span and 10 um more
+proc chain_net_lengths {cells skip} {
+    set block   [ord::get_db_block]
+    set lengths {}
+    foreach net [lsort -unique [lmap pin [get_pins -of_objects $cells -filter "direction == output"] {get_full_name [get_nets -of_objects $pin]}]] {
+        if {$net eq $skip} {
+            continue
+        }
+        set db_net [$block findNet $net]
+        set xs {}
+        set ys {}
+        foreach iterm [$db_net getITerms] {
+            lassign [iterm_location $iterm] x y
+            lappend xs [microns $x]
+            lappend ys [microns $y]
+        }
+        foreach bterm [$db_net getBTerms] {
+            lassign [port_centre [$bterm getName]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        lappend lengths $net [format %.1f [expr {1.2 * $span + 10.0}]]
+    }
+    return $lengths
 }
 
 # Puts a buffer in front of one input pin, beside it; returns the buffer.
@@ -960,15 +992,31 @@ proc pad_slice_hold {cell setup_room} {
 # target, where hold keeps the margin without them. Rounds of repair on
 # estimated wires left up to five delay cells on port paths that hold needed
 # one or two for. Each buffer's delay at the fast corner is taken as its
-# delay on the setup path divided by the ratio, which overstates it, and
-# only buffers that drive one pin are taken out.
-proc trim_hold_buffers {margin ratio setup_target} {
+# delay on the setup path divided by the ratio of the first pattern that
+# its cell matches, and its full delay at the slow corner, where hold
+# binds on some inputs. Only buffers that drive one pin are taken out.
+# Paths from a port or a slice keep the larger margin, and paths into a
+# slice the slice hold margin on top, where the router reads hold more
+# kindly than sign-off.
+proc trim_hold_buffers {margin port_margin ratios setup_target} {
     set removed {}
     foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
                       -slack_max $setup_target -sort_by_slack] {
-        set hold [get_property [get_property $path endpoint] slack_min]
-        if {$hold eq "INF"} {
+        set endpoint [get_property $path endpoint]
+        set hold_paths [find_timing_paths -path_delay min -corner fast -to $endpoint]
+        set slow_paths [find_timing_paths -path_delay min -corner slow -to $endpoint]
+        if {![llength $hold_paths] || ![llength $slow_paths]} {
             continue
+        }
+        set hold      [get_property [lindex $hold_paths 0] slack]
+        set slow_hold [get_property [lindex $slow_paths 0] slack]
+        set keep $margin
+        set start [get_property $path startpoint]
+        if {[get_property $start is_port] || [get_property [get_property $start instance] ref_name] eq "spf_slice"} {
+            set keep $port_margin
+        }
+        if {[get_property [get_property $endpoint instance] ref_name] eq "spf_slice"} {
+            set keep [expr {$keep + $::slice_hold_margin}]
         }
         set previous ""
         foreach point [get_property $path points] {
@@ -977,10 +1025,20 @@ proc trim_hold_buffers {margin ratio setup_target} {
             set name    [get_full_name $pin]
             if {[regexp {^(hold\d+)/Y$} $name -> buffer] && $previous ne "" && $buffer ni $removed
                     && [llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] == 1} {
-                set fast [expr {($arrival - $previous) / $ratio}]
-                if {$hold - $fast >= $margin} {
+                set master [get_property [get_cells $buffer] ref_name]
+                set ratio  2.0
+                foreach {pattern value} $ratios {
+                    if {[string match $pattern $master]} {
+                        set ratio $value
+                        break
+                    }
+                }
+                set slow [expr {$arrival - $previous}]
+                set fast [expr {$slow / $ratio}]
+                if {$hold - $fast >= $keep && $slow_hold - $slow >= $keep} {
                     lappend removed $buffer
-                    set hold [expr {$hold - $fast}]
+                    set hold      [expr {$hold - $fast}]
+                    set slow_hold [expr {$slow_hold - $slow}]
                 }
             }
             set previous $arrival

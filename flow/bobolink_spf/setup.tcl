@@ -152,6 +152,10 @@ set port_buffer_inset 3.0
 set be_crossing       100.0
 set setup_margin      0.0
 
+# Repair on routed wires aims 10 ps over: sign-off read the hd_ merge 3.1 ps
+# short where the router read it as met (run top_closure17).
+set routed_setup_margin 10.0
+
 # A little hold margin covers the difference between the router's
 # extraction and sign-off's; from global route on the fast corner is
 # repaired directly, where the scan paths alone miss on some 10,000 ends.
@@ -162,15 +166,22 @@ set hold_pad_cell     BUFx2_ASAP7_75t_R
 set hold_pad_room     60.0
 set fill_hold_cells   {HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 set fill_hold_margin  10.0
-set trim_delay_ratio  2.0
 
 # Sign-off read the back-end fill inputs 5 ps short of setup with 55 to
 # 71 ps of hold slack at FF behind four delay cells (release 1.1), while the
 # router read them as met. Hold buffers come off paths that the router
-# gives less than the target, and the hold margin covers the 27 ps by which
-# the router reads hold on those nets more kindly than sign-off.
-set trim_setup_target 25.0
-set trim_hold_margin  42.0
+# gives less than the target, while hold keeps the margin. A delay cell's
+# delay at SS is 2.85 to 3.26 times its delay at FF on the fill paths (HB2
+# to HB4, run top_closure6), against some 2 for a buffer, so the trim
+# takes each cell's share at FF by its kind. From a port or a slice the
+# router read hold at FF at least 32 ps more kindly than sign-off, whose
+# port budgets counted from another reference register at FF (334 ps
+# against the router's 385 ps, run top_closure17): a margin of 20 ps left
+# 30 such ends up to 11.9 ps short. Those paths keep 42 ps, the others 20.
+set trim_delay_ratios     {HB* 2.8 * 2.0}
+set trim_setup_target     25.0
+set trim_hold_margin      20.0
+set trim_port_hold_margin 42.0
 
 # Hold repair may also use the kit's delay cells, which the general bar on
 # the weakest cells excludes. The port paths need some 60 ps each behind a
