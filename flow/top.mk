@@ -22,6 +22,7 @@ SLICE_GDS         ?= build/spf_slice/pnr/6_final.gds
 TOP_EARLY_DIR     ?= build/bobolink_spf/signoff_early
 TOP_ECO_STAGE     ?= 4_clock
 TOP_ECO_EDITS     ?=
+TOP_HOLD_ECO      ?= $(TOP_FLOW_DIR)/hold_eco.tsv
 
 TOP_SCRIPTS_COMMON = $(TOP_FLOW_DIR)/setup.tcl $(TOP_FLOW_DIR)/procs.tcl $(wildcard $(TOP_LIB_DIR)/*.tcl)
 
@@ -33,7 +34,7 @@ SLICE_CLOCK_MEAN   ?= $(shell awk '/^register mean/ {print $$NF}' $(SLICE_CLOCK_
 TOP_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_HOME=$(FLOW_HOME) \
           TOP_PNR_DIR=$(TOP_PNR_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
           SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_CLOCK_MEAN=$(SLICE_CLOCK_MEAN) \
-          TOP_ECO_STAGE=$(TOP_ECO_STAGE) TOP_ECO_EDITS=$(TOP_ECO_EDITS)
+          TOP_ECO_STAGE=$(TOP_ECO_STAGE) TOP_ECO_EDITS=$(TOP_ECO_EDITS) TOP_HOLD_ECO=$(TOP_HOLD_ECO)
 
 # Four threads, pinned to four cores of the shared machine.
 TOP_CPUS          ?= 4-7
@@ -84,7 +85,7 @@ $(TOP_PNR_DIR)/5_groute.odb: $(TOP_PNR_DIR)/4_clock.odb $(TOP_FLOW_DIR)/groute.t
 $(TOP_PNR_DIR)/5_route.odb: $(TOP_PNR_DIR)/5_groute.odb $(TOP_FLOW_DIR)/route.tcl
 	$(call top_stage,5_route,route.tcl)
 
-$(TOP_PNR_DIR)/6_final.odb: $(TOP_PNR_DIR)/5_route.odb $(TOP_FLOW_DIR)/final.tcl
+$(TOP_PNR_DIR)/6_final.odb: $(TOP_PNR_DIR)/5_route.odb $(TOP_FLOW_DIR)/final.tcl $(wildcard $(TOP_HOLD_ECO))
 	$(call top_stage,6_final,final.tcl)
 
 # ----------------------------------------------------------------------------
@@ -117,6 +118,23 @@ $(TOP_PNR_DIR)/6_final.gds: $(TOP_PNR_DIR)/6_final.odb $(TOP_LIB_DIR)/stream_gds
 # An ECO round on a saved stage; TOP_ECO_EDITS names its edit script.
 $(TOP_PNR_DIR)/5_eco.odb: $(TOP_PNR_DIR)/$(TOP_ECO_STAGE).odb $(TOP_FLOW_DIR)/eco.tcl $(TOP_ECO_EDITS)
 	$(call top_stage,5_eco,eco.tcl)
+
+# ----------------------------------------------------------------------------
+# Hold ECO list
+# ----------------------------------------------------------------------------
+
+# Sign-off's hold misses on a routed top become the final stage's pads: run
+# sign-off's routed items (make routed-top), then this, and route the final
+# stage again. HOLD_ECO_SOURCE names the run in the list's header.
+HOLD_ECO_RUN    ?= build/signoff/bobolink_spf.routed
+HOLD_ECO_MARGIN ?= 2.0
+
+.PHONY: hold-eco-list
+
+hold-eco-list:
+	test -n "$(HOLD_ECO_SOURCE)" || { echo "hold-eco-list: set HOLD_ECO_SOURCE to the run's name"; exit 1; }
+	$(PYTHON_EXE) scripts/hold_eco_list.py $(HOLD_ECO_RUN) --margin $(HOLD_ECO_MARGIN) \
+		--source $(HOLD_ECO_SOURCE) --out $(TOP_HOLD_ECO)
 
 # ----------------------------------------------------------------------------
 # Bump feed points for sign-off

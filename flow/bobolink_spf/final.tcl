@@ -72,6 +72,12 @@ set padded [pad_slice_hold $hold_pad_cell $hold_pad_room]
 unset_clock_uncertainty -hold [get_pins u_slice*/clk]
 pad_fill_hold $fill_hold_cells $fill_hold_margin
 
+# Ends that sign-off read short of hold on this flow's layout get delay
+# cells, from the list that its tables gave (make hold-eco-list).
+if {[file exists $hold_eco_file]} {
+    pad_listed_hold $hold_eco_file $hold_eco_cells $hold_eco_room
+}
+
 foreach inst $placed {
     $inst setPlacementStatus LOCKED
 }

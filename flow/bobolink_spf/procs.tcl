@@ -820,8 +820,9 @@ proc buffer_path {prefix master_name input_net points step} {
 
 # Repeaters on a net from its driver along a path to its loads, at most
 # `step` um apart, or at the points themselves for a step of 0; every
-# buffer and net of the chain is kept from repair.
-proc drive_along {net_name master_name points step} {
+# buffer and net of the chain is kept from repair. Given loads, the chain
+# drives those alone, and the net's other loads stay with its driver.
+proc drive_along {net_name master_name points step {loads {}}} {
     set net     $net_name
     set buffers {}
     set nets    {}
@@ -830,8 +831,14 @@ proc drive_along {net_name master_name points step} {
         set points [path_points $points $step]
     }
     foreach point $points {
-        set buffer [insert_buffer -buffer_cell $master_name -net $net -location $point \
-                        -buffer_name chain -net_name chain]
+        if {[llength $loads]} {
+            set buffer [insert_buffer -buffer_cell $master_name -load_pins $loads -location $point \
+                            -buffer_name chain -net_name chain]
+            set loads {}
+        } else {
+            set buffer [insert_buffer -buffer_cell $master_name -net $net -location $point \
+                            -buffer_name chain -net_name chain]
+        }
         lappend buffers $buffer
         lappend nets {*}[get_nets -of_objects [get_pins -of_objects $buffer]]
         set net [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
@@ -959,7 +966,7 @@ proc repair_hold {} {
 # 172 ps at SS. Returns the pins padded.
 proc pad_slice_hold {cell setup_room} {
     set padded {}
-    foreach pin [get_pins -filter "direction == input" u_slice*/*] {
+    foreach pin [get_pins -filter "direction == input && is_clock == 0" u_slice*/*] {
         set hold  [get_property $pin slack_min]
         set setup [get_property $pin slack_max]
         if {$hold eq "INF" || $hold >= 0 || $setup eq "INF" || $setup < $setup_room} {
@@ -1088,6 +1095,62 @@ proc pad_fill_hold {cells margin} {
         }
     }
     puts "fill hold pads: $padded"
+    return $padded
+}
+
+# Delay cells in front of the ends that a sign-off run of the layout read
+# short of hold, each the smallest of the list that covers the end's need
+# at FF, where setup keeps room for its delay at SS; returns the ends
+# padded.
+proc pad_listed_hold {file cells room} {
+    set block   [ord::get_db_block]
+    set padded  {}
+    set skipped {}
+    set stream  [open $file]
+    set lines   [split [read $stream] "\n"]
+    close $stream
+    foreach line $lines {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        lassign [split $line "\t"] name need
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            lappend skipped "$name (not a pin)"
+            continue
+        }
+        lassign [lrange $cells end-2 end] chosen fast slow
+        foreach {cell cell_fast cell_slow} $cells {
+            if {$cell_fast >= $need} {
+                lassign [list $cell $cell_fast $cell_slow] chosen fast slow
+                break
+            }
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup ne "INF" && $setup < $slow + $room} {
+            lappend skipped "$name (setup [format %.1f $setup] ps)"
+            continue
+        }
+        set iterm [$block findITerm $name]
+        lassign [iterm_location $iterm] x y
+        set net  [$iterm getNet]
+        set kept [$net isDoNotTouch]
+        set wire [$net getWire]
+        if {$wire ne "NULL" && $wire ne ""} {
+            odb::dbWire_destroy $wire
+        }
+        set driver [get_nets -of_objects $pin]
+        if {$kept} {
+            unset_dont_touch $driver
+        }
+        insert_buffer -buffer_cell $chosen -load_pins $pin -location [list [microns $x] [microns $y]] \
+            -buffer_name hold_eco -net_name hold_eco
+        if {$kept} {
+            set_dont_touch $driver
+        }
+        lappend padded $name
+    }
+    puts "hold ECO: [llength $padded] ends padded, [llength $skipped] skipped [join $skipped {, }]"
     return $padded
 }
 

@@ -167,6 +167,12 @@ set hold_pad_room     60.0
 set fill_hold_cells   {HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 set fill_hold_margin  10.0
 
+# Sign-off's hold misses on the layout before the pads, with the delay of
+# each cell at FF and SS on the routed fill paths (ps, run top_closure6)
+set hold_eco_file  [env_or TOP_HOLD_ECO flow/bobolink_spf/hold_eco.tsv]
+set hold_eco_cells {HB1xp67_ASAP7_75t_R 12 37 HB2xp67_ASAP7_75t_R 21 60 HB3xp67_ASAP7_75t_R 27 81 HB4xp67_ASAP7_75t_R 36 117}
+set hold_eco_room  10.0
+
 # Sign-off read the back-end fill inputs 5 ps short of setup with 55 to
 # 71 ps of hold slack at FF behind four delay cells (release 1.1), while the
 # router read them as met. Hold buffers come off paths that the router
@@ -174,10 +180,12 @@ set fill_hold_margin  10.0
 # delay at SS is 2.85 to 3.26 times its delay at FF on the fill paths (HB2
 # to HB4, run top_closure6), against some 2 for a buffer, so the trim
 # takes each cell's share at FF by its kind. From a port or a slice the
-# router read hold at FF at least 32 ps more kindly than sign-off, whose
-# port budgets counted from another reference register at FF (334 ps
-# against the router's 385 ps, run top_closure17): a margin of 20 ps left
-# 30 such ends up to 11.9 ps short. Those paths keep 42 ps, the others 20.
+# router read hold at FF up to 25 ps more kindly than sign-off (hc_lba[6]:
+# +13.2 against -12.0 ps, run top_closure19), in part because sign-off's
+# port budgets count from a register that is clocked 15 ps earlier at FF
+# (311.4 against 326.7 ps). A margin of 20 ps there left 30 ends up to
+# 11.9 ps short (run top_closure17), so those paths keep 42 ps, the others
+# 20 ps.
 set trim_delay_ratios     {HB* 2.8 * 2.0}
 set trim_setup_target     25.0
 set trim_hold_margin      20.0
