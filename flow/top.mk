@@ -124,8 +124,9 @@ $(TOP_PNR_DIR)/5_eco.odb: $(TOP_PNR_DIR)/$(TOP_ECO_STAGE).odb $(TOP_FLOW_DIR)/ec
 # ----------------------------------------------------------------------------
 
 # Sign-off's hold misses on a routed top become the final stage's pads: run
-# sign-off's routed items (make routed-top), then this, and route the final
-# stage again. HOLD_ECO_SOURCE names the run in the list's header.
+# sign-off's routed items (make routed-top) on the layout that the current
+# list built, then this, and route the final stage again. The needs add up
+# with the list's own. HOLD_ECO_SOURCE names the run in the list's header.
 HOLD_ECO_RUN    ?= build/signoff/bobolink_spf.routed
 HOLD_ECO_MARGIN ?= 2.0
 
@@ -134,7 +135,9 @@ HOLD_ECO_MARGIN ?= 2.0
 hold-eco-list:
 	test -n "$(HOLD_ECO_SOURCE)" || { echo "hold-eco-list: set HOLD_ECO_SOURCE to the run's name"; exit 1; }
 	$(PYTHON_EXE) scripts/hold_eco_list.py $(HOLD_ECO_RUN) --margin $(HOLD_ECO_MARGIN) \
-		--source $(HOLD_ECO_SOURCE) --out $(TOP_HOLD_ECO)
+		--source $(HOLD_ECO_SOURCE) $(if $(wildcard $(TOP_HOLD_ECO)),--add-to $(TOP_HOLD_ECO)) \
+		--out $(TOP_HOLD_ECO).new
+	mv $(TOP_HOLD_ECO).new $(TOP_HOLD_ECO)
 
 # ----------------------------------------------------------------------------
 # Bump feed points for sign-off

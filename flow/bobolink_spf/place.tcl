@@ -182,23 +182,12 @@ foreach net $mf_nets {
 if {[llength $stranded]} {
     remove_buffers {*}[lmap inst [lsort -unique $stranded] {get_cells [$inst getName]}]
 }
-# The chains drive the port or the gate alone. Driving every load of the
-# net, they had left the stage's own reads of its registers at the far
-# end, 260 um away in the channel, with 36 slews over the limit (run
-# top_closure19).
-set gate_pin {}
-foreach pin [get_pins -of_objects [get_nets $gate_data] -filter "direction == input"] {
-    if {[get_full_name [get_property $pin instance]] eq [$gate getName]} {
-        lappend gate_pin $pin
-    }
-}
 foreach start $mf_starts port [concat $mf_outputs [list {}]] {
     if {$port eq ""} {
-        drive_along $gate_data $be_buffer [list $start $channel_head $gate_at] $mf_chain_step $gate_pin
+        drive_along $gate_data $be_buffer [list $start $channel_head $gate_at] $mf_chain_step
     } else {
         drive_along [get_full_name [get_nets -of_objects [get_ports $port]]] $be_buffer \
-            [list $start $channel_head [inside_die {*}[port_centre $port] $port_buffer_inset]] 0 \
-            [get_ports $port]
+            [list $start $channel_head [inside_die {*}[port_centre $port] $port_buffer_inset]] 0
     }
 }
 puts "mf_ outputs: [llength $mf_nets] driven down the channel, [llength [get_cells chain*]] repeaters, [llength [lsort -unique $stranded]] placement buffers removed"
@@ -221,19 +210,10 @@ while {[llength $queue]} {
         }
     }
 }
-# The buffers go one by one from the port outwards, because the command
-# for it leaves those that drive a kept cell.
-foreach inst $passed {
-    set input  [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $input
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+puts "mf_ready: placement buffers [lmap inst $passed {$inst getName}]"
+if {[llength $passed]} {
+    remove_buffers {*}[lmap inst $passed {get_cells [$inst getName]}]
+    set ready_net [[$block findBTerm mf_ready] getNet]
 }
 set select_x {}
 set select_y {}
@@ -278,14 +258,6 @@ foreach cell [get_cells chain*] {
 set late_nets [chain_net_lengths $ready_chain [get_full_name $ready_tree]]
 tool_settings late_nets
 puts "late nets: [expr {[llength $late_nets] / 2}] held to M6-M7 and their length"
-
-# The last select in front of each hd_ and mf_ output register is kept as
-# it is from here on, so that the ready inputs pass one cell. Repair
-# otherwise rebuilt the selects with the logic in front of them, and
-# mf_ready passed three cells behind its tree (run top_closure19).
-set ready_selects [get_cells -filter "ref_name =~ AO*" {u_return.u_mf_select/* u_return.u_hd_select/*}]
-set_dont_touch $ready_selects
-puts "ready selects: [llength $ready_selects] kept"
 
 # Link outputs whose link stage stands far from the slice get strong
 # repeaters: repair had strung nine BUFx2 and BUFx3 on the 230 um from

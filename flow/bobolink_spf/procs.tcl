@@ -820,9 +820,8 @@ proc buffer_path {prefix master_name input_net points step} {
 
 # Repeaters on a net from its driver along a path to its loads, at most
 # `step` um apart, or at the points themselves for a step of 0; every
-# buffer and net of the chain is kept from repair. Given loads, the chain
-# drives those alone, and the net's other loads stay with its driver.
-proc drive_along {net_name master_name points step {loads {}}} {
+# buffer and net of the chain is kept from repair.
+proc drive_along {net_name master_name points step} {
     set net     $net_name
     set buffers {}
     set nets    {}
@@ -831,14 +830,8 @@ proc drive_along {net_name master_name points step {loads {}}} {
         set points [path_points $points $step]
     }
     foreach point $points {
-        if {[llength $loads]} {
-            set buffer [insert_buffer -buffer_cell $master_name -load_pins $loads -location $point \
-                            -buffer_name chain -net_name chain]
-            set loads {}
-        } else {
-            set buffer [insert_buffer -buffer_cell $master_name -net $net -location $point \
-                            -buffer_name chain -net_name chain]
-        }
+        set buffer [insert_buffer -buffer_cell $master_name -net $net -location $point \
+                        -buffer_name chain -net_name chain]
         lappend buffers $buffer
         lappend nets {*}[get_nets -of_objects [get_pins -of_objects $buffer]]
         set net [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
