@@ -135,3 +135,31 @@ top_closure12,bobolink_spf,5_groute,-0.271,-42.244,-0.166,3 edges,not routed,n/a
 top_closure13,bobolink_spf,4_clock,-0.342,-26.001,0.001,n/a,not routed,n/a,runs/top_closure.rst
 top_closure13,bobolink_spf,5_groute,-0.287,-47.051,-0.040,n/a,not routed,n/a,runs/top_closure.rst
 top_closure6,bobolink_spf,routed items,-0.055,-3.540,0.003,n/a,0,494681,runs/top_closure.rst
+top_closure14,bobolink_spf,4_clock,-0.021,-0.050,0.005,n/a,not routed,n/a,runs/top_closure.rst
+top_closure14,bobolink_spf,5_groute,-0.146,-9.486,-0.216,144 tracks,not routed,n/a,runs/top_closure.rst
+top_closure15,bobolink_spf,4_clock,-0.020,-0.063,0.003,n/a,not routed,n/a,runs/top_closure.rst
+top_closure15,bobolink_spf,5_groute,-0.118,-3.487,-0.070,162 tracks,not routed,n/a,runs/top_closure.rst
+top_closure15,bobolink_spf,6_final,-0.094,-1.744,0.002,n/a,0,n/a,runs/top_closure.rst
+top_closure15,bobolink_spf,routed items,-0.062,n/a,-0.002,n/a,0,n/a,runs/top_closure.rst
+top_closure16,bobolink_spf,4_clock,-0.020,-0.063,0.003,n/a,not routed,n/a,runs/top_closure.rst
+top_closure16,bobolink_spf,5_groute,-0.344,-58.356,-0.064,177 tracks,not routed,n/a,runs/top_closure.rst
+top_closure17,bobolink_spf,4_clock,-0.037,-0.066,0.004,n/a,not routed,n/a,runs/top_closure.rst
+top_closure17,bobolink_spf,5_groute,-0.173,-2.980,-0.159,43 tracks,not routed,n/a,runs/top_closure.rst
+top_closure17,bobolink_spf,6_final,-0.014,-0.243,-0.020,n/a,0,n/a,runs/top_closure.rst
+top_closure17,bobolink_spf,routed items,-0.003,-0.007,-0.012,n/a,0,n/a,runs/top_closure.rst
+top_closure18,bobolink_spf,4_clock,-0.095,-7.154,0.004,n/a,not routed,n/a,runs/top_closure.rst
+top_closure18,bobolink_spf,5_groute,-0.085,-10.246,-0.168,174 tracks,not routed,n/a,runs/top_closure.rst
+top_closure18,bobolink_spf,5_route,n/a,n/a,n/a,n/a,14 markers,n/a,runs/top_closure.rst
+top_closure19,bobolink_spf,4_clock,-0.037,-0.066,0.004,n/a,not routed,n/a,runs/top_closure.rst
+top_closure19,bobolink_spf,5_groute,-0.173,-2.980,-0.159,43 tracks,not routed,n/a,runs/top_closure.rst
+top_closure19,bobolink_spf,6_final,-0.014,-0.259,-0.020,n/a,0,n/a,runs/top_closure.rst
+top_closure19,bobolink_spf,routed items,0.002,0.000,-0.012,n/a,0,494681,runs/top_closure.rst
+top_closure20,bobolink_spf,4_clock,-0.034,-0.034,0.001,n/a,not routed,n/a,runs/top_closure.rst
+top_closure20,bobolink_spf,5_groute,-0.116,-7.608,-0.029,37 tracks,not routed,n/a,runs/top_closure.rst
+top_closure20,bobolink_spf,6_final,-0.041,-1.982,0.006,n/a,0,n/a,runs/top_closure.rst
+top_closure20,bobolink_spf,routed items,-0.046,-2.006,0.006,n/a,0,494681,runs/top_closure.rst
+top_closure21,bobolink_spf,6_final,-0.014,-0.259,-0.020,n/a,0,n/a,runs/top_closure.rst
+top_closure21,bobolink_spf,routed items,0.002,0.000,0.002,n/a,0,494681,runs/top_closure.rst
+top_closure22,bobolink_spf,4_clock,-0.028,-0.039,0.001,n/a,not routed,n/a,runs/top_closure.rst
+top_closure22,bobolink_spf,5_groute,-0.453,-142.605,-0.101,26 tracks,not routed,n/a,runs/top_closure.rst
+top_closure22,bobolink_spf,6_final,-0.046,-11.294,-0.003,n/a,0,n/a,runs/top_closure.rst
