@@ -319,8 +319,12 @@ Edge   Register stage
 =====  =========================================================
 
 The block accepts one command per cycle while the intake queue has room.
-READs of up to 8 sectors that miss keep that rate, because each is one issue
-group and one run. A longer command takes one cycle per issue group. Hits
+READs of up to 8 sectors that miss keep that rate at any address, because
+each is one issue group and one run and spends one read-queue credit of
+each slice that it covers. READ_FUA commands and READs that reach 2^45 keep
+it while each is one run, because the forwarder is free again in the cycle
+in which its last run is taken. A longer command takes one cycle per issue
+group or forwarded run. Hits
 leave ``hd_`` at one beat per cycle while ``hd_ready`` is high. Behind each of
 ``hd_`` and ``mf_`` a spare register holds one more beat or run while the
 ready input is low, so the transfers go on at one a cycle from the edge at
@@ -392,7 +396,8 @@ Offset  Name           Type  Reset        Content
 0x014   STAT_CLEAR     WO    0            writing 1 to [0] clears every counter
 0x018   STREAM_SEL     RW    0            [4:0] stream-table entry shown in STREAM_INFO
 0x01C   STREAM_INFO    RO    0            [0] valid, [1] confirmed, [3:2] generation,
-                                          [15:8] window, [27:16] stride
+                                          [15:8] window, [27:16] stride; 0 for an
+                                          entry that is not valid
 0x040   CMD_READ       RO    0            READ commands accepted
 0x044   CMD_INVAL      RO    0            INVALIDATE commands accepted
 0x048   CMD_OTHER      RO    0            READ_FUA and reserved commands accepted
@@ -490,7 +495,7 @@ Port                Dir   Width  Function
 ``rs_hit``          out   8      sectors found valid
 ``rs_pend``         out   8      sectors found pending (late hits)
 ``rs_miss``         out   8      sectors not held
-``rs_credit``       out   4      read-queue entries released this cycle
+``rs_credit``       out   4      read-queue credits returned this cycle, 0 to 2
 ``dt_valid``        out   1      a beat or a miss record
 ``dt_miss``         out   1      a forwarded parked read; ``dt_data[41:0]`` is its address
 ``dt_data``         out   128    beat data
@@ -518,12 +523,13 @@ every one; ``lk_`` has no ready. An operation sampled at edge t gives its
 ``rs_valid``, ``rs_hit``, ``rs_pend`` and ``rs_miss`` from the registers loaded
 at edge t+1, and its ``ev_`` event from the register loaded at edge t+2.
 A read with ``lk_mask`` bit j set asks for the sector at offset j of the
-stripe unit, whose command index is ``lk_sector + j`` modulo 2^16. The top
-sends a read only while it holds at least eight read-queue credits for the
-slice, and spends eight. The slice holds sixteen read-queue entries. It
-returns through ``rs_credit``, from the register loaded at edge t+2, every one of
-the eight credits that no queued read holds, whether its mask bit is set or
-not, and one credit for each queued read when it leaves.
+stripe unit, whose command index is ``lk_sector + j`` modulo 2^16. The slice
+holds eight read-queue entries, each for one read with queued sectors. The
+top holds one credit for each and sends a read only while it holds one for
+the slice, which the read spends. The slice returns the credit through
+``rs_credit``, from the register loaded at edge t+2 when the read takes no
+entry, or else from the register loaded at the second edge after the read
+engine takes the entry's last sector.
 
 8.2 Data link
 -------------

@@ -29,7 +29,7 @@ Parameter                            Value   Note
 ``SLOTS``, directory slots a slice   64      accepted 8 to 64 in steps of 8
 SRAMs a slice                        8       ``SLOTS/8`` of ``fakeram_256x128``
 stream-table entries                 32      5-bit stream number, 2-bit generation
-read-queue entries a slice           16      one per queued or parked sector read
+read-queue entries a slice           8       one per read with queued or parked sectors
 fill buffer a slice                  8       beats, credit based
 fill stage a back end, at the top    1       register stage on the ``beN_fl_`` inputs
 return buffer a slice, at the top    8       beats, credit based
@@ -115,16 +115,17 @@ the victim of an insert in that cycle.
 
 What uses the outcome runs in the next cycle, the result cycle, from the
 registered hit and pending masks and the slot of each sector. In the result
-cycle a hit may start its SRAM read, read-queue entries are made, unused
-credits are counted and the window event is formed. An insert's victim takes
+cycle a hit may start its SRAM read, the read's read-queue entry is made, a
+read that needs no entry gives its credit back and the window event is
+formed. An insert's victim takes
 its address, stream and generation from held registers in the result cycle.
 In that cycle the victim counts as pending for every other lookup, and the
 compare uses the held address.
 
 * Read: for each sector in the mask, a matching valid slot is a hit and a
   matching pending slot is a late hit. Either raises the slot's reads in the
-  lookup cycle and adds a read-queue entry in the result cycle. Any other
-  sector is a miss.
+  lookup cycle and is queued in the read's read-queue entry in the result
+  cycle. Any other sector is a miss.
 * Invalidate: every matching slot for a sector in the mask is marked stale.
 * Insert: if a slot matches the address, nothing happens. Otherwise a victim
   is chosen. If there is none, the insert is dropped. The victim gets the
@@ -145,20 +146,24 @@ allocated.
 2.4 Read engine
 ---------------
 
-A read-queue entry holds the slot, the tag and the sector index. It is parked
-while its slot is pending, ready once the slot is valid, and forwarded once
-its slot's fill fails. The engine serves one entry at a time. A ready entry
+A read-queue entry holds one read: its tag, command index and stripe unit,
+and the slot of each of its queued sectors. A queued sector is parked while
+its slot is pending, ready once the slot is valid, and forwarded once its
+slot's fill fails. The engine serves one sector at a time. A ready sector
 gives 32 beats, at one beat a cycle while data credits last, and a forwarded
-entry gives one miss record. Entries are taken in any order. The last beat or
-the miss record releases the entry and lowers the slot's reads. Reads take
-priority over fill writes at each SRAM.
+sector gives one miss record. Sectors are taken in any order. The design
+takes the entries in turn and the lowest sector of an entry first. The last
+beat or the miss record lowers the slot's reads. An entry is free once the
+engine has taken its last sector. Reads take priority over fill writes at
+each SRAM.
 
 When the engine is idle, holds a data credit and has no entry waiting, the
-lowest hit sector of a read bypasses the read queue and takes no entry. It
-starts its SRAM read at the end of its result cycle, one cycle after the
-lookup, so its first beat follows the stages of section 5. A read-queue entry
-made in the result cycle takes the fill completion, fill error and time-out
-of that cycle as a parked entry would, so it is made ready or forwarded.
+lowest hit sector of a read bypasses the read queue. It starts its SRAM
+read at the end of its result cycle, one cycle after the lookup, so its
+first beat follows the stages of section 5. A read with no other hit or late
+hit takes no entry. A sector queued in the result cycle takes the fill
+completion, fill error and time-out of that cycle as a parked sector would,
+so it is made ready or forwarded.
 
 2.5 Fill receiver and time-out
 ------------------------------
@@ -166,7 +171,7 @@ of that cycle as a parked entry would, so it is made ready or forwarded.
 Fill beats enter an eight-beat buffer and are written to the SRAM of their
 slot when no read uses it or may use it in that cycle. While the read engine
 is free, fill writes are held back from every SRAM that holds the slot of a
-ready read-queue entry or of a hit in the result cycle, so the write grant
+ready queued sector or of a hit in the result cycle, so the write grant
 never waits for the engine's choice. A fill
 completes in the cycle in which the SRAM takes the write of its last beat,
 which was granted in the cycle before, so the compare never depends on the
@@ -182,9 +187,9 @@ when the fill ends first. A stale pending slot with no reads is not timed
 out, because it has nothing to forward, so each slot gives at most one
 ``ev_timeout`` pulse. The lowest due slot also waits while the last beat of
 its fill is at the head of the fill buffer, and no other slot is processed
-before it. A slot starts to age in the cycle after its allocation. A
-read-queue entry is released, and its slot's reads lowered, in the cycle in
-which the SRAM takes the read of its last beat.
+before it. A slot starts to age in the cycle after its allocation. The
+reads of a queued sector's slot are lowered in the cycle in which the SRAM
+takes the read of its last beat.
 
 3 Stream table
 ==============
@@ -274,7 +279,9 @@ onto ``hd_``, taking the next sector from any slice whose buffer holds its
 first beat, round robin. The ``mf_`` output merges ten sources round robin:
 the miss runs of the issue groups, the whole-command forwarder (READ_FUA and
 READs that reach 2^45), and the miss records of the eight slices, each
-rebuilt as a run of one sector. The miss runs of an issue group are formed
+rebuilt as a run of one sector. The forwarder sends its command as runs of
+up to eight sectors and takes the next command in the cycle in which its
+last run is taken. The miss runs of an issue group are formed
 from the ``rs_miss`` masks of all its slices, which return a fixed number of
 edges after the issue register (section 5), and up to eight issue groups may
 wait for their runs.
@@ -311,8 +318,15 @@ A command accepted on ``hc_`` enters the intake queue, whose entry 0 is the
 intake register. The head command is split into issue groups of up to eight
 stripe units, at most one stripe unit a slice, and one group a cycle is
 loaded into the issue register. A READ issues only while every slice that it
-covers holds eight read-queue credits and fewer than eight issue groups wait
-for their miss runs. An operation then passes one link stage beside its
+covers holds a read-queue credit and fewer than eight issue groups wait for
+their miss runs. The intake holds one credit for each of a slice's eight
+read-queue entries and spends one for each read that it sends to the slice.
+A read that needs no entry gives its credit back from the ``rs_credit``
+register at the end of its result cycle, and an entry gives its credit back
+from that register at the second edge after the engine takes its last
+sector. A credit spent at edge 1 can be spent again at edge 8, so reads that
+miss hold at most seven of a slice's credits and issue at one a cycle, all
+in one slice included. An operation then passes one link stage beside its
 slice and the slice's input register before its lookup.
 
 The hit latency is counted from the edge that accepts the command (edge 0)

@@ -35,7 +35,6 @@ module spf_read_engine #(
 
     output wire               release_valid,
     output wire [5:0]         release_slot,
-    output wire               credit_release,
 
     output reg                out_valid,
     output reg                out_miss,
@@ -99,15 +98,12 @@ module spf_read_engine #(
     // beat, one cycle after the read is chosen.
     reg          release_pending;
     reg  [5:0]   release_target;
-    reg          credit_pending;
 
     always @(posedge clk) begin
         if (reset) begin
             release_pending <= 1'b0;
-            credit_pending  <= 1'b0;
         end else begin
             release_pending <= continuing & last_beat;
-            credit_pending  <= (continuing & last_beat) | take_forward;
         end
     end
 
@@ -117,7 +113,6 @@ module spf_read_engine #(
 
     assign release_valid  = release_pending;
     assign release_slot   = release_target;
-    assign credit_release = credit_pending;
 
     // ------------------------------------------------------------------------
     // Current sector

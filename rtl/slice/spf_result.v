@@ -23,7 +23,7 @@ module spf_result #(
     input  wire [SLOTS-1:0]     field_slots,
     input  wire [5*SLOTS-1:0]   slot_stream,
     input  wire [2*SLOTS-1:0]   slot_gen,
-    input  wire                 credit_release,
+    input  wire [1:0]           queue_credit,
 
     output reg                  rs_valid,
     output reg  [7:0]           rs_hit,
@@ -139,21 +139,6 @@ module spf_result #(
     assign hit_banks     = any_hit_bank;
 
     // ------------------------------------------------------------------------
-    // Credits
-    // ------------------------------------------------------------------------
-
-    // Every credit not held by a queued read comes back, masked or not.
-    wire [7:0] unqueued = ~(rs_hit | rs_pend) & {8{rs_valid}};
-    reg  [3:0] unqueued_count;
-
-    always @(*) begin
-        unqueued_count = {3'd0, credit_release};
-        for (sector = 0; sector < 8; sector = sector + 1) begin
-            unqueued_count = unqueued_count + {3'd0, unqueued[sector]};
-        end
-    end
-
-    // ------------------------------------------------------------------------
     // Window events
     // ------------------------------------------------------------------------
 
@@ -179,7 +164,7 @@ module spf_result #(
             rs_credit <= 4'd0;
             ev_valid  <= 1'b0;
         end else begin
-            rs_credit <= unqueued_count;
+            rs_credit <= {2'd0, queue_credit};
             ev_valid  <= late_event | evict;
         end
     end

@@ -152,7 +152,7 @@ module spf_slice #(
 
     wire                release_valid;
     wire [5:0]          release_slot;
-    wire                credit_release;
+    wire [1:0]          queue_credit;
 
     spf_directory #(
         .SLOTS (SLOTS)
@@ -229,7 +229,7 @@ module spf_slice #(
         .field_slots    (field_slots),
         .slot_stream    (slot_stream),
         .slot_gen       (slot_gen),
-        .credit_release (credit_release),
+        .queue_credit   (queue_credit),
         .rs_valid       (result_valid),
         .rs_hit         (result_hit),
         .rs_pend        (result_pend),
@@ -271,6 +271,7 @@ module spf_slice #(
         .clk               (clk),
         .reset             (reset),
         .scan_en           (scan_en),
+        .result_read       (result_valid),
         .result_hit        (result_hit),
         .result_pend       (result_pend),
         .result_slot       (result_slot),
@@ -292,7 +293,8 @@ module spf_slice #(
         .candidate_offset  (candidate_offset),
         .candidate_stripe  (candidate_stripe),
         .ready_banks       (ready_banks),
-        .queue_take        (queue_take)
+        .queue_take        (queue_take),
+        .credit_count      (queue_credit)
     );
 
     wire [BANKS-1:0]    read_enable;
@@ -334,7 +336,6 @@ module spf_slice #(
         .read_hold         (read_hold),
         .release_valid     (release_valid),
         .release_slot      (release_slot),
-        .credit_release    (credit_release),
         .out_valid         (out_valid),
         .out_miss          (out_miss),
         .out_last          (out_last),

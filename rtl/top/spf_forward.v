@@ -14,6 +14,7 @@ module spf_forward (
     output wire         busy,
 
     // toward the miss-forward merge
+    output wire         run_valid,
     output wire [47:0]  run_lba,
     output wire [2:0]   run_count,
     output wire [12:0]  run_tag,
@@ -48,7 +49,10 @@ module spf_forward (
         end
     end
 
-    assign busy      = active;
+    // The intake may start the next command in the cycle that the final run
+    // is taken, so a command of one run holds the forwarder for one cycle.
+    assign busy      = active & ~(run_taken & final_run);
+    assign run_valid = active;
     assign run_lba   = lba;
     assign run_count = final_run ? left[2:0] : 3'd7;
     assign run_tag   = tag;

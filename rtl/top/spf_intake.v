@@ -15,7 +15,7 @@ module spf_intake (
     input  wire [15:0]   hc_count,
     input  wire [12:0]   hc_tag,
 
-    // read-queue credits, four bits a slice
+    // read-queue entry credits, four bits a slice
     input  wire [31:0]   rs_credit,
 
     // miss descriptors released by the return unit
@@ -208,7 +208,7 @@ module spf_intake (
     // Per-slice lanes
     // ------------------------------------------------------------------------
 
-    reg  [4:0]  credit [0:7];
+    reg  [3:0]  credit [0:7];
     reg  [3:0]  reserved;
 
     wire [7:0]  active;
@@ -231,7 +231,7 @@ module spf_intake (
 
             assign active[s]    = ~last_group | (position <= last_unit);
             assign below[s]     = (unit[42:39] == 4'd0);
-            assign credit_ok[s] = ~active[s] | credit[s][4] | credit[s][3];
+            assign credit_ok[s] = ~active[s] | (credit[s] != 4'd0);
 
             assign lane_mask[s*8 +: 8] = (8'hff << low) & (8'hff >> (3'd7 - high));
 
@@ -293,9 +293,9 @@ module spf_intake (
             wire spend = read_go & active[s];
             always @(posedge clk) begin
                 if (reset) begin
-                    credit[s] <= 5'd16;
+                    credit[s] <= 4'd8;
                 end else begin
-                    credit[s] <= credit[s] - {spend, 3'd0} + {1'b0, rs_credit[s*4 +: 4]};
+                    credit[s] <= credit[s] - {3'd0, spend} + rs_credit[s*4 +: 4];
                 end
             end
         end

@@ -211,6 +211,7 @@ module spf_return (
         .run_taken       (run_taken)
     );
 
+    wire        whole_valid;
     wire [47:0] whole_lba;
     wire [2:0]  whole_count;
     wire [12:0] whole_tag;
@@ -224,6 +225,7 @@ module spf_return (
         .start_count (forward_count),
         .start_tag   (forward_tag),
         .busy        (forward_busy),
+        .run_valid   (whole_valid),
         .run_lba     (whole_lba),
         .run_count   (whole_count),
         .run_tag     (whole_tag),
@@ -236,7 +238,7 @@ module spf_return (
 
     // Sources: issue-group runs, whole commands, then each slice's parked
     // reads, rebuilt as one-sector runs.
-    wire [9:0]  mf_request = {head_valid & head_miss, forward_busy, run_valid};
+    wire [9:0]  mf_request = {head_valid & head_miss, whole_valid, run_valid};
     wire [639:0] mf_source;
 
     assign mf_source[63:0]   = {run_count, run_tag, run_lba};

@@ -319,8 +319,13 @@ module spf_stream_entry #(
     // The register and issuer reads take a copy, so that their long wires
     // stay off the window's own update.
     always @(posedge window_clk) begin
-        window      <= allocated ? window_init : limited;
-        window_read <= allocated ? window_init : limited;
+        if (reset) begin
+            window      <= 8'd0;
+            window_read <= 8'd0;
+        end else begin
+            window      <= allocated ? window_init : limited;
+            window_read <= allocated ? window_init : limited;
+        end
     end
 
 endmodule

@@ -916,12 +916,13 @@ module spf_stream_table (
         end
     end
 
+    // an entry that is not valid reads 0 in every field
     assign info = {4'd0,
-                   info_stride,
-                   info_window,
+                   info_stride & {12{info_valid}},
+                   info_window & {8{info_valid}},
                    4'd0,
-                   info_gen,
-                   info_confirmed,
+                   info_gen & {2{info_valid}},
+                   info_confirmed & info_valid,
                    info_valid};
 
 endmodule
