@@ -256,10 +256,16 @@ are those of ``make sim``.
        the stage launches with the top's registers, one slice register mean
        later, and the plan gave the stage and its wire the whole 525 ps.
      - M
-     - Reference edges stated for each budget. The stage and its wire have
-       525 - 351 = 174 ps. Specification, section 6.2, the integration
-       notes and the hand-off tables.
-     - None yet. No layout with the stages has been built.
+     - Reference edges stated for each budget, and the case does not hold.
+       The slice's functional constraints reference every back-end budget, ``fl_*`` included, to
+       the slice register nearest the mean register arrival, and the top's
+       tree clocks each stage within some 30 ps of its slice's register mean
+       (545.2 to 560.6 ps at SS in release 1.1), so the stage and its wire
+       have the 525 ps less the stage's lateness behind that mean.
+       Specification, section 6.2, the integration notes and the hand-off
+       tables.
+     - ``make slice-ports`` on release 1.1: every placement meets its
+       ``fl_*`` budgets at SS and FF on the router's extraction.
    * - DR-22
      - No delay figure was given for the ``be7_`` crossing, about 149 um of
        unrepeated M7 over ``u_slice6``, which also carries ``be7_``'s

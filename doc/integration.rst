@@ -264,10 +264,12 @@ Ports                                        Input      Output
 The back-end ports ``ra_*``, ``fl_credit`` and ``link_up`` get the top's
 425 ps and 100 ps for the route between the top pin and the slice pin. The
 fill inputs ``fl_*`` are registered at the top, in a fill stage beside each
-back end's pins. Their 525 ps is referenced to the slice's clock pin, and the
-stage launches with the top's registers, 351 ps after it, so the stage's
-clock-to-output delay and the route to the slice pin have 174 ps
-(Bobolink-SPF specification, section 6.2). ``be7``'s route crosses ``u_slice6`` on M7
+back end's pins. Their 525 ps is referenced, as every slice budget is, to the
+slice register nearest the mean register arrival. The stage takes the top's
+tree and launches within some 30 ps of its slice's register mean, so the
+stage's clock-to-output delay and the route to the slice pin have the 525 ps
+less the stage's lateness behind that mean (Bobolink-SPF specification,
+section 6.2). ``be7``'s route crosses ``u_slice6`` on M7
 without a repeater. In the release layout (run ``release_1_1``) every
 back-end input is buffered at its port by a ``BUFx12f``, and every
 back-end output by a buffer at its slice pin or at its port. Every slice

@@ -191,8 +191,8 @@ READ, then INVALIDATE of the sector            the READ returns the slot's data 
                                                late hit) or forwards it; never both
 INVALIDATE, then READ of the sector            the READ misses, unless a read-ahead
                                                issued after the INVALIDATE holds it
-READ accepted at the edge that takes the       the READ sees the fill ended: a hit, or a
-last beat of its slot's fill                   miss after an error (section 5)
+READ accepted at the edge that takes the       as section 5 gives the end of a fill: a
+last beat of its slot's fill                   hit, or a miss after an error
 two read-aheads of one LBA                     the second finds the first's slot and is
                                                dropped; one slot per non-stale LBA
 read-ahead and READ of one sector              whichever is looked up first decides; the
@@ -292,7 +292,8 @@ until its last or error beat arrives or the core is reset, because a late
 fill names only the slot and would otherwise land in the slot's next sector.
 A slot whose fill never comes stays out of use until the next core reset.
 A slot therefore times out between three and four tick periods (``TICK`` + 1
-cycles each) after its allocation.
+cycles each) after its allocation, or later while the lowest due slot's last
+beat waits at the head of the fill buffer.
 
 5 Latency and throughput
 ========================
@@ -300,7 +301,8 @@ cycles each) after its allocation.
 The hit latency is counted from the rising edge at which ``hc_`` accepts the
 command (edge 0) to the rising edge that first drives ``hd_valid`` high for
 that command. The register stages are fixed in the following table, and the
-figure is 10 cycles for a READ that hits on an idle block, in every slice.
+figure is 10 cycles for a READ with a hit in its first issue group on an idle
+block, in every slice. Each issue group before the first hit adds a cycle.
 
 =====  =========================================================
 Edge   Register stage
@@ -358,8 +360,10 @@ loop.
 The end of a fill is seen at the ports as follows. A READ accepted on
 ``hc_`` at or after the edge that takes the fill's last or error beat sees
 the fill ended, so its sector hits after a good fill and is forwarded as a
-miss after an error. A READ accepted one edge earlier finds the slot pending
-and is a late hit, returned or forwarded when the fill ends.
+miss after an error. This holds when the last beat's write waits for no read
+of its SRAM. Each cycle that the write waits moves that edge one later, and
+an error beat never waits. A READ accepted before that edge finds the slot
+pending and is a late hit, returned or forwarded when the fill ends.
 
 6 AHB-Lite registers
 ====================
@@ -382,7 +386,9 @@ response and takes no transfer.
 
 The registers are listed in the following table. Counters are 32 bits,
 wrap, and are cleared by a core reset and by ``STAT_CLEAR``. Writes to
-read-only registers are ignored with an OKAY response.
+read-only registers are ignored with an OKAY response while the core is out
+of reset (section 7.2). Bits that the table does not list read 0 and ignore
+writes, and ``STAT_CLEAR`` reads 0.
 
 ======  =============  ====  ===========  ===============================================
 Offset  Name           Type  Reset        Content
@@ -391,7 +397,8 @@ Offset  Name           Type  Reset        Content
 0x004   CTRL           RW    0x0000_0001  [0] read-ahead enable
 0x008   WINDOW         RW    0x0830_0410  [7:0] initial, [15:8] minimum, [23:16] maximum,
                                           [31:24] step, all in sectors
-0x00C   TICK           RW    0x0000_FFFF  [19:0] time-out tick period minus one, in cycles
+0x00C   TICK           RW    0x0000_FFFF  [19:0] time-out tick period minus one, in cycles;
+                                          a write starts a new period
 0x010   STATUS         RO    (state)      [0] core in reset
 0x014   STAT_CLEAR     WO    0            writing 1 to [0] clears every counter
 0x018   STREAM_SEL     RW    0            [4:0] stream-table entry shown in STREAM_INFO
@@ -430,7 +437,7 @@ the other domain. Each reset must be held low for at least 8 ns with both
 clocks running. That is four ``hclk`` periods, enough for the other domain's
 two-stage copy to capture it, and more than nine ``clk`` periods, well above
 the two ``clk`` edges after ``rst_n`` falls in which every core register is
-cleared.
+cleared. ``hclk`` may stop between transfers, outside a reset.
 
 7.2 Core reset alone
 --------------------
@@ -439,9 +446,10 @@ While the core is in reset, ``hc_ready``, ``hd_valid``, ``mf_valid``,
 ``beN_ra_valid``, ``beN_fl_credit``, ``beN_link_up`` and ``hc_link_up`` are
 low, from the moment ``rst_n`` falls. The stream table, the slices and every
 queue are cleared, and configuration registers return to their reset values.
-The fabric domain keeps working: ``ID`` and ``STATUS`` are served, and every
-other access gets ERROR until the second ``hclk`` edge after the core's
-synchronized reset ends, when the fabric's copy of it has risen. The core is
+The fabric domain keeps working: ``ID`` and ``STATUS`` are read, and every
+other access gets ERROR, writes to read-only registers included, until the
+second ``hclk`` edge after the core's synchronized reset ends, when the
+fabric's copy of it has risen. The core is
 ready
 for a command in the first cycle after its synchronized reset ends, with
 ``hc_ready`` high.

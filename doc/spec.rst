@@ -87,7 +87,7 @@ valid           1      the slot holds its sector
 pending         1      a fill is outstanding
 stale           1      invalidated or timed out, never matches a lookup
 requested       1      the read-ahead request has left on ``ra_``
-used            1      read at least once since it became valid
+used            1      set by a hit or a late hit since the slot's allocation
 addr            42     slice-local sector address
 stream          5      stream-table entry that inserted the slot
 gen             2      that entry's generation at the insert
@@ -258,7 +258,9 @@ window are ``min(maximum, SLOTS)``.
 ---------------------
 
 While read-ahead is enabled, the issuer picks a confirmed entry with fewer
-sectors issued ahead than its window, round robin over the entries, and sends
+sectors issued ahead than its window, round robin over the entries from
+entry 0 after a reset, each pick starting after the entry picked before (the
+order decides which slot each insert takes), and sends
 the sector at its read-ahead position to the owning slice as an insert. The
 insert goes in a cycle in which the issue group at the head of the intake
 queue does not cover that slice, whether or not that group issues. The issuer
@@ -402,10 +404,10 @@ beat in the fill stage, the slice input register or the buffer was sent
 against a credit that has not yet come back, so the buffer never holds more
 than its eight beats. Neither the buffer depth nor the credit count needs to
 change. Fills complete, and parked reads on them wake, one cycle later than
-without the stage. Seen at the ports, a READ accepted at or after the edge
-that takes a fill's last or error beat sees the fill ended, so it hits, or
-misses after an error, and a READ accepted one edge earlier is a late hit.
-The hit latency is unchanged.
+without the stage. The edge from which a READ accepted at the ports sees a
+fill ended is given in the Bobolink-SPF interface definition, section 5,
+with its condition that the last beat's write waits for no read. The hit
+latency is unchanged.
 
 6 Floorplan
 ===========
@@ -556,14 +558,17 @@ stage to the ``fl_`` pins of ``u_slice7`` crosses ``u_slice6`` on M7, where
 no repeater can stand. That wire is about 149 um of M7.
 
 The slice's 525 ps budget of its back-end pins was set for an unregistered
-path, the top's 425 ps port budget and 100 ps of route, and it is referenced
-to the clock edge at the slice's clock pin. The top's port budgets are
-referenced to the mean clock arrival at the top's registers, which the top
-tree holds at the mean slice pin plus the slice's own register mean, 351 ps
-from the routed slice (run ``top_route``). The fill stage launches on that
-later edge, so the stage's clock-to-output delay and the wire to the
-``fl_*`` pins have 525 - 351 = 174 ps, not the whole 525 ps. The budgets and
-their reference edges are listed in the following table.
+path, the top's 425 ps port budget and 100 ps of route. Like every budget of
+the slice's functional constraints, it is referenced to the clock arrival at
+the slice register nearest the mean register arrival. The fill stage is a
+top flop, and the top's tree holds its flops at the mean slice pin plus the
+slice's own register mean (section 7.1), so the stage launches close to that
+edge. The stage's clock-to-output delay and the wire to the ``fl_*`` pins
+therefore have the 525 ps less the stage's lateness behind its slice's
+register mean. In release 1.1 the stages are clocked at 545.2 to 560.6 ps at
+SS, from 29.3 ps before to 12.1 ps after their slice's register mean
+(Bobolink-SPF hand-off tables, section 4). The budgets and their reference
+edges are listed in the following table.
 
 ==================================  ================================  ==========
 Path                                Reference edge                    Budget
@@ -571,26 +576,23 @@ Path                                Reference edge                    Budget
 ``beN_fl_*`` port to fill stage     mean top register arrival         425 ps
                                                                       input
                                                                       delay
-fill stage to slice ``fl_*`` pins   slice clock pin                   525 ps
-same, from the stage's own edge     mean top register arrival         174 ps
-``ra_*``, ``fl_credit``,            slice clock pin, to the port      100 ps of
-``link_up`` through the top                                           route
+fill stage to slice ``fl_*`` pins   slice register mean arrival       525 ps
+``ra_*``, ``fl_credit``,            slice register mean arrival, to   100 ps of
+``link_up`` through the top         the port                          route
 ==================================  ================================  ==========
 
 The other back-end pins (``ra_*``, ``fl_credit`` and ``link_up``) still pass
 the top without a register, with 100 ps of route. For ``be7_`` that route is
 the same crossing of ``u_slice6`` and carries 52 wires (49 of ``ra_*``,
-``ra_ready``, ``fl_credit`` and ``link_up``). No delay of the crossing has
-been extracted yet, so whether its fill wire fits 174 ps and its other wires
-100 ps is open until the top is laid out with the stages.
+``ra_ready``, ``fl_credit`` and ``link_up``). In release 1.1 every slice
+placement meets these budgets at SS and FF on the router's extraction.
 
 Hold is referenced to the same edges. The ports have a minimum input delay
 of 0 ps at the mean top register arrival, so the path from a ``beN_fl_`` port
 to its stage must cover the stage's lateness behind that mean and the hold
 time. The path from the stage to the slice input register must cover the
-hold figure of the slice's timing view at its ``fl_*`` pins, less the
-351 ps by which the stage launches after the slice clock pin. Neither
-margin has a figure before the top's layout.
+hold figure of the slice's timing view at its ``fl_*`` pins and the lead of
+the stage's clock over the slice's register mean.
 
 7 Clocking and test
 ===================
