@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_hold_buffers.py   Area of hold-repair buffers, per level and flat
+# check_hold_buffers.py   Area of hold cells, per level and flat
 # ============================================================================
 
 import argparse
@@ -8,36 +8,60 @@ import re
 
 import layout_cells as cells
 
-# The repair names each buffer it inserts hold<N>, and the clock tree
-# builder names its buffers clkbuf_*.
-HOLD_NAME = re.compile(r"(^|/)hold\d+$")
+# A hold cell is one named as below by repair or the top's final stage, or any delay cell (HB*).
+HOLD_NAMES = (
+    ("repair",     re.compile(r"(^|/)hold\d+$")),
+    ("slice pins", re.compile(r"(^|/)hold_pad\d+$")),
+    ("fill",       re.compile(r"(^|/)fill_hold\d+$")),
+    ("listed",     re.compile(r"(^|/)hold_eco\d+$")),
+)
+DELAY_MASTER = re.compile(r"^HB\d")
+KINDS = [kind for kind, _ in HOLD_NAMES] + ["other delay"]
+
+# The clock tree builder names its buffers clkbuf_*.
 TREE_NAME = re.compile(r"(^|/)clkbuf_")
 
 
+def hold_kind(name, master):
+    for kind, pattern in HOLD_NAMES:
+        if pattern.search(name):
+            return kind
+    if DELAY_MASTER.match(master):
+        return "other delay"
+    return None
+
+
 def measure_level(layout, masters):
+    """Hold area, hold cells by kind and standard-cell area of one level."""
     total = 0.0
     hold = 0.0
-    hold_count = 0
+    counts = dict.fromkeys(KINDS, 0)
     tree_count = 0
     for name, master, location, orient in layout.components:
         if cells.kind_of(master, masters) != "logic":
             continue
         area = cells.area_of(master, masters)
         total += area
-        if HOLD_NAME.search(name):
+        kind = hold_kind(name, master)
+        if kind:
             hold += area
-            hold_count += 1
+            counts[kind] += 1
         if TREE_NAME.search(name):
             tree_count += 1
     if total == 0.0:
         raise cells.CheckError(f"no standard cell in {layout.path}")
+
     # A level without a tree has not been through hold repair, and one with a
-    # tree but no buffer of that name may have had them named otherwise.
+    # tree but no hold cell may have had them named otherwise.
     if tree_count == 0:
         raise cells.CheckError(f"no clock tree in {layout.path}, so hold repair has not run on it")
-    if hold_count == 0:
-        raise cells.CheckError(f"no cell named hold<N> in {layout.path}, although it holds a clock tree")
-    return hold, hold_count, total
+    if sum(counts.values()) == 0:
+        raise cells.CheckError(f"no hold cell in {layout.path}, although it holds a clock tree")
+    return hold, counts, total
+
+
+def kinds_line(label, counts):
+    return f"      {label:<22} " + "  ".join(f"{kind} {counts[kind]:>6}" for kind in KINDS)
 
 
 def main():
@@ -61,22 +85,24 @@ def main():
     if placements == 0:
         raise cells.CheckError(f"no {cells.SLICE_MASTER} in {top.path}")
 
-    top_hold, top_count, top_total = measure_level(top, masters)
-    slice_hold, slice_count, slice_total = measure_level(slice_layout, masters)
+    top_hold, top_counts, top_total = measure_level(top, masters)
+    slice_hold, slice_counts, slice_total = measure_level(slice_layout, masters)
     flat_hold = top_hold + placements * slice_hold
-    flat_count = top_count + placements * slice_count
+    flat_counts = {kind: top_counts[kind] + placements * slice_counts[kind] for kind in KINDS}
     flat_total = top_total + placements * slice_total
 
     failed = 0
-    print("Cell area of standard cells without fillers and taps; hold buffers by their repair names.")
-    for label, hold, count, total in (("spf_slice", slice_hold, slice_count, slice_total),
-                                      ("bobolink_spf", top_hold, top_count, top_total),
-                                      (f"flat, {placements} slices", flat_hold, flat_count, flat_total)):
+    print("Standard-cell area without fillers and taps. Hold cells are those named hold<N>, hold_pad<N>, "
+          "fill_hold<N> or hold_eco<N>, and every delay cell HB*.")
+    for label, hold, counts, total in (("spf_slice", slice_hold, slice_counts, slice_total),
+                                       ("bobolink_spf", top_hold, top_counts, top_total),
+                                       (f"flat, {placements} slices", flat_hold, flat_counts, flat_total)):
         share = 100.0 * hold / total
         verdict = "FAIL" if share >= options.limit else "ok"
         failed += verdict == "FAIL"
-        print(f"{verdict:<4}  hold {label:<16} {count:>7} buffers {hold:10.1f} of {total:11.1f} um2"
+        print(f"{verdict:<4}  hold {label:<16} {sum(counts.values()):>7} buffers {hold:10.1f} of {total:11.1f} um2"
               f"  {share:6.2f}%  limit under {options.limit:.1f}%")
+        print(kinds_line(label, counts))
     return 1 if failed else 0
 
 

@@ -20,8 +20,8 @@ SRAM_COUNT = 8
 PORT_GROUPS = ["lk_", "rs_", "dt_", "ev_", "ra_", "fl_", "link_up", "scan_", "rst_n"]
 UNBUDGETED_PORTS = {"clk", "scan_en"}
 
-# The top's hold repair names its buffers hold<N>.
-HOLD_NAME = re.compile(r"^hold\d+$")
+# Hold cells of the top: repair's hold<N> and the final stage's pads.
+HOLD_NAME = re.compile(r"^(hold|hold_pad|fill_hold|hold_eco)\d+$")
 
 
 class InputError(Exception):

@@ -70,12 +70,23 @@ test-check-slvt:
 		$(PYTHON) scripts/check_slvt.py $(call planted_args,slvt) --limit $(CHECK_SLVT_MAX)
 
 # Buffers named as the hold repair names them, 10% of the slice's cell area,
-# are added to the slice.
+# are added to the slice. A second copy takes the slice just over the limit
+# with the final stage's three kinds of pad and delay cells of another name,
+# in about equal areas, so that it fails only with every kind counted. A
+# slice without any hold cell must fail too.
 test-check-hold-buffers:
 	$(CHECK_PLANT) hold --out $(CHECK_TEST_DIR)/hold_buffers
 	$(CHECK_EXPECT) --log $(CHECK_TEST_DIR)/hold_buffers/check.log \
 		--fail-line '^FAIL  hold spf_slice' --mentions $(CHECK_TEST_DIR)/hold_buffers/mentions.txt -- \
 		$(PYTHON) scripts/check_hold_buffers.py $(call planted_args,hold_buffers) --limit $(CHECK_HOLD_MAX)
+	$(CHECK_PLANT) hold-pads --limit $(CHECK_HOLD_MAX) --out $(CHECK_TEST_DIR)/hold_pads
+	$(CHECK_EXPECT) --log $(CHECK_TEST_DIR)/hold_pads/check.log \
+		--fail-line '^FAIL  hold spf_slice' --mentions $(CHECK_TEST_DIR)/hold_pads/mentions.txt -- \
+		$(PYTHON) scripts/check_hold_buffers.py $(call planted_args,hold_pads) --limit $(CHECK_HOLD_MAX)
+	$(CHECK_PLANT) no-hold --out $(CHECK_TEST_DIR)/no_hold
+	$(CHECK_EXPECT) --log $(CHECK_TEST_DIR)/no_hold/check.log \
+		--fail-line '^FAIL  no hold cell in ' --mentions $(CHECK_TEST_DIR)/no_hold/mentions.txt -- \
+		$(PYTHON) scripts/check_hold_buffers.py $(call planted_args,no_hold) --limit $(CHECK_HOLD_MAX)
 
 # ----------------------------------------------------------------------------
 # DRC markers

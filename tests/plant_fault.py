@@ -11,7 +11,15 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
 import layout_cells as cells  # noqa: E402
-from check_hold_buffers import HOLD_NAME  # noqa: E402
+import check_hold_buffers as hold_check  # noqa: E402
+
+# Kind, name prefix and master of each planted hold pad
+HOLD_PADS = (
+    ("slice pins",  "hold_pad",    "BUFx2_ASAP7_75t_R"),
+    ("fill",        "fill_hold",   "HB3xp67_ASAP7_75t_R"),
+    ("listed",      "hold_eco",    "HB2xp67_ASAP7_75t_R"),
+    ("other delay", "delay_cell",  "HB1xp67_ASAP7_75t_L"),
+)
 
 # ----------------------------------------------------------------------------
 # Sign-off folder with links to the untouched files
@@ -185,19 +193,69 @@ def plant_cells(def_path, out_path, masters, prefix, master, share):
     return count
 
 
+def plant_hold_pads(def_path, out_path, masters, limit):
+    """Adds the final stage's pads and delay cells under another name, one
+    cell at a time to the kind that has the least area, until the level is
+    over the limit. Every kind must be needed for that, or nothing is
+    written. Returns the level's hold cells by kind."""
+    layout = cells.Layout(def_path)
+    hold, counts, total = hold_check.measure_level(layout, masters)
+    limit = limit / 100.0
+    if hold >= limit * total:
+        raise cells.CheckError(f"{def_path} is at the hold limit before the pads")
+
+    # The pads go a hundredth of a percent past the limit, so that the
+    # report's two decimals show the share over it.
+    target = limit + 0.0001
+    added = {kind: [] for kind, _, _ in HOLD_PADS}
+    areas = dict.fromkeys(added, 0.0)
+    while hold + sum(areas.values()) < target * (total + sum(areas.values())):
+        kind, prefix, master = min(HOLD_PADS, key=lambda pad: areas[pad[0]])
+        added[kind].append((f"{prefix}{900000 + len(added[kind])}", master))
+        areas[kind] += cells.area_of(master, masters)
+    planted = total + sum(areas.values())
+    for kind, area in areas.items():
+        if hold + sum(areas.values()) - area >= limit * planted:
+            raise cells.CheckError(f"{def_path} reaches the hold limit without the {kind} pads")
+
+    x, y = (int(value * layout.units) for value in layout.core()[:2])
+
+    def change(statement):
+        if statement is not None:
+            return [statement]
+        return [f"    - {name} {master} + PLACED ( {x} {y} ) N ;\n"
+                for pads in added.values() for name, master in pads]
+    rewrite_components(def_path, out_path, change)
+    for kind, pads in added.items():
+        counts[kind] += len(pads)
+    return counts
+
+
+def drop_hold_cells(def_path, out_path):
+    """Takes every hold cell out of a level."""
+    def change(statement):
+        if statement is None:
+            return []
+        words = statement.split()
+        return [] if hold_check.hold_kind(words[1], words[2]) else [statement]
+    rewrite_components(def_path, out_path, change)
+
+
 # ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["data-net", "clock-net", "slvt", "utilization", "hold"])
+    parser.add_argument("fault", choices=["data-net", "clock-net", "slvt", "utilization", "hold", "hold-pads",
+                                          "no-hold"])
     parser.add_argument("--top", required=True, help="sign-off folder of the top")
     parser.add_argument("--slice", required=True, help="sign-off folder of the slice")
     parser.add_argument("--out", required=True, help="folder for the doctored copies")
     parser.add_argument("--corner", default="SS")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--slice-lef", required=True)
+    parser.add_argument("--limit", type=float, help="hold limit, percent of cell area")
     options = parser.parse_args()
 
     top_out = os.path.join(options.out, "bobolink_spf")
@@ -226,14 +284,22 @@ def main():
         plant_cells(slice_def, os.path.join(slice_out, "layout", "final.def"), masters,
                     "planted", "BUFx24_ASAP7_75t_R", "core")
         mentions = ["FAIL  utilization spf_slice"]
-    else:
+    elif options.fault == "hold":
         # The slice is doctored, and the failing line must carry the planted
         # count, so that a level that fails already cannot pass the test.
-        existing = sum(1 for component in cells.Layout(slice_def).components if HOLD_NAME.search(component[0])
-                       and cells.kind_of(component[1], masters) == "logic")
+        _, counts, _ = hold_check.measure_level(cells.Layout(slice_def), masters)
         added = plant_cells(slice_def, os.path.join(slice_out, "layout", "final.def"), masters,
                             "hold", "BUFx2_ASAP7_75t_R", "0.10")
-        mentions = [f"FAIL  hold {'spf_slice':<16} {existing + added:>7} buffers"]
+        mentions = [f"FAIL  hold {'spf_slice':<16} {sum(counts.values()) + added:>7} buffers"]
+    elif options.fault == "hold-pads":
+        if options.limit is None:
+            raise cells.CheckError("hold-pads needs --limit")
+        counts = plant_hold_pads(slice_def, os.path.join(slice_out, "layout", "final.def"), masters,
+                                 options.limit)
+        mentions = [hold_check.kinds_line("spf_slice", counts)]
+    else:
+        drop_hold_cells(slice_def, os.path.join(slice_out, "layout", "final.def"))
+        mentions = [f"FAIL  no hold cell in {os.path.join(slice_out, 'layout', 'final.def')}"]
 
     with open(os.path.join(options.out, "mentions.txt"), "w") as text:
         text.write("\n".join(mentions) + "\n")
