@@ -19,6 +19,11 @@ module bobolink_spf_tb;
     // edges from a fill beat sent on an idle link to the one that counts its credit
     localparam int FILL_CREDIT_LOOP = 6;
 
+    // command-rate cases, commands offered in each, and those taken while the intake queue fills
+    localparam int RATE_CASES    = 5;
+    localparam int RATE_COMMANDS = 256;
+    localparam int RATE_SETTLE   = 8;
+
     localparam int RESPONSE_OKAY    = 0;
     localparam int RESPONSE_ERROR   = 1;
     localparam int RESPONSE_ABORTED = 2;
@@ -1629,6 +1634,167 @@ module bobolink_spf_tb;
         endfunction
 
         // ========================================================================
+        // Command rate
+        // ========================================================================
+
+        function automatic string rate_case_name(int kind);
+            case (kind)
+                0:       return "4 KiB misses in one slice";
+                1:       return "4 KiB misses at random LBAs";
+                2:       return "4 KiB misses in consecutive stripe units";
+                3:       return "READ_FUA of up to 8 sectors";
+                default: return "READs of up to 8 sectors at or above 2^45";
+            endcase
+        endfunction
+
+        // Commands of one case offered back to back, every sector a miss. The
+        // rate is taken from the accept of command RATE_SETTLE on, once the
+        // intake queue has filled.
+        task automatic rate_case(int kind, output real rate);
+            logic [2:0]  opcode;
+            logic [47:0] lba;
+            int          count;
+            longint      first;
+            longint      last;
+            int          taken;
+
+            wait_quiet(50);
+            accept_cycles.delete();
+            accept_phase.delete();
+            for (int i = 0; i < RATE_COMMANDS; i++) begin
+                opcode = OP_READ;
+                count = 7;
+                case (kind)
+                    0: lba = 48'h0010_0000_0000 + 48'(64 * i);
+                    1: lba = 48'h0020_0000_0000 + 48'($urandom_range(32'h3FFF_FFFF));
+                    2: lba = 48'h0030_0000_0000 + 48'(8 * i);
+                    3: begin
+                        opcode = OP_READ_FUA;
+                        count = int'($urandom_range(7));
+                        lba = {3'b000, 13'($urandom), $urandom};
+                    end
+                    default: begin
+                        count = int'($urandom_range(7));
+                        lba = {3'($urandom_range(7, 1)), 13'($urandom), $urandom};
+                    end
+                endcase
+                void'(push_command(opcode, lba, count, EXPECT_MISS, 2));
+            end
+            wait_commands();
+
+            first = -1;
+            last = 0;
+            taken = 0;
+            foreach (accept_cycles[i]) begin
+                if (accept_phase[i] != 2) continue;
+                taken++;
+                if (taken <= RATE_SETTLE) continue;
+                if (first < 0) first = accept_cycles[i];
+                last = accept_cycles[i];
+            end
+            rate = 0.0;
+            if (taken != RATE_COMMANDS) fail($sformatf("%s: %0d of %0d commands taken", rate_case_name(kind),
+                                                       taken, RATE_COMMANDS));
+            else rate = real'(taken - RATE_SETTLE) / real'(last - first + 1);
+        endtask
+
+        // lowest rate over the cases, with read-ahead closed and both outputs ready
+        task automatic command_rate();
+            real rate;
+            real lowest;
+
+            hd_ready_percent = 100;
+            mf_ready_percent = 100;
+            hd_budget = -1;
+            host_max_live = 0;
+            close_read_ahead();
+            lowest = 1.0;
+            for (int kind = 0; kind < RATE_CASES; kind++) begin
+                rate_case(kind, rate);
+                note($sformatf("%s: %0.4f commands a cycle", rate_case_name(kind), rate));
+                if (rate < 0.99) fail($sformatf("%s taken at %0.4f commands a cycle", rate_case_name(kind), rate));
+                if (rate < lowest) lowest = rate;
+            end
+            $display("FIGURE commands_per_cycle %0.4f", lowest);
+        endtask
+
+        // ========================================================================
+        // Stream table after a reset
+        // ========================================================================
+
+        // Every entry must read 0, the first one at the reset value of
+        // STREAM_SEL. Mismatches are counted into one failure, so that the
+        // run goes on.
+        task automatic stream_info_cleared(string when);
+            logic [31:0] value;
+            int          response;
+            int          wrong;
+            int          first_wrong;
+            logic [31:0] first_value;
+
+            wrong = 0;
+            first_wrong = -1;
+            first_value = '0;
+            for (int e = -1; e < ENTRIES; e++) begin
+                if (e >= 0) reg_write(REG_STREAM_SEL, e);
+                else reg_expect(REG_STREAM_SEL, 32'd0, 32'h1F, $sformatf("STREAM_SEL %s", when));
+                ahb_read(REG_STREAM_INFO, value, response);
+                if (response != RESPONSE_OKAY) begin
+                    fail($sformatf("STREAM_INFO %s: response %0d", when, response));
+                end else if (value != 32'd0) begin
+                    if (wrong == 0) begin
+                        first_wrong = (e < 0) ? 0 : e;
+                        first_value = value;
+                    end
+                    wrong++;
+                end
+            end
+            if (wrong != 0) begin
+                fail($sformatf("STREAM_INFO %s: %0d of %0d reads not 0, entry %0d reads %h", when, wrong,
+                               ENTRIES + 1, first_wrong, first_value));
+            end
+        endtask
+
+        // Streams are confirmed and shown with their windows, and the core
+        // is reset while their next commands are in flight. STREAM_SEL is
+        // left at the last of them, and no command follows the reset before
+        // the table has been read.
+        task automatic stream_info_after_reset();
+            logic [31:0] value;
+            int          response;
+            int          shown;
+
+            streams_setup(48'h0000_0D80_0000);
+            for (int r = 0; r < 4; r++) begin
+                for (int s = 0; s < 4; s++) begin
+                    void'(push_read(stream_next[s], stream_length[s] - 1));
+                    stream_next[s] += 48'(stream_stride[s]);
+                end
+            end
+            wait_commands();
+
+            shown = 0;
+            for (int e = 0; e < ENTRIES; e++) begin
+                if (!model.valid[e] || !model.confirmed[e]) continue;
+                reg_write(REG_STREAM_SEL, e);
+                ahb_read(REG_STREAM_INFO, value, response);
+                if (response == RESPONSE_OKAY && value[1:0] == 2'b11 && value[15:8] != 8'd0) shown++;
+            end
+            if (shown == 0) fail("no confirmed stream with a window shown before the core reset");
+
+            for (int r = 0; r < 6; r++) begin
+                for (int s = 0; s < 4; s++) begin
+                    void'(push_read(stream_next[s], stream_length[s] - 1));
+                    stream_next[s] += 48'(stream_stride[s]);
+                end
+            end
+            wait (host_queue.size() == 0);
+            if (commands.size() == 0) fail("no command in flight at the core reset");
+            restart_core(0);
+            stream_info_cleared("after a core reset in mid-traffic");
+        endtask
+
+        // ========================================================================
         // Runs
         // ========================================================================
 
@@ -1637,12 +1803,10 @@ module bobolink_spf_tb;
             logic [47:0] lba;
             logic [12:0] tag;
             int          worst;
-            longint      first;
-            longint      last;
-            int          taken;
             real         rate;
 
             start_run(0);
+            stream_info_cleared("after power-up");
             long_fills(1);
             reg_write(REG_WINDOW, 32'h0830_0430);
             check_victim_order = 1;
@@ -1706,29 +1870,7 @@ module bobolink_spf_tb;
 
             output_stall_patterns(base);
 
-            // 4 KiB misses offered every cycle, aligned and unaligned
-            wait_quiet();
-            accept_cycles.delete();
-            accept_phase.delete();
-            // Successive commands start in successive slices. Commands that all start in
-            // one slice are limited by its sixteen read-queue entries instead.
-            for (int i = 0; i < 256; i++) begin
-                void'(push_read(48'h0000_4000_0000 + 48'(i * 8192 + (i % 8) * 8 + ((i % 2) ? 5 : 0)), 7,
-                                EXPECT_MISS, 2));
-            end
-            wait_commands();
-            first = -1;
-            last = 0;
-            taken = 0;
-            foreach (accept_cycles[i]) begin
-                if (accept_phase[i] != 2) continue;
-                if (first < 0) first = accept_cycles[i];
-                last = accept_cycles[i];
-                taken++;
-            end
-            rate = real'(taken) / real'(last - first + 1);
-            $display("FIGURE commands_per_cycle %0.4f", rate);
-            if (rate < 0.99) fail($sformatf("miss burst took %0.4f commands per cycle", rate));
+            command_rate();
 
             finish_run(0);
             $display("FIGURE cycles %0d", cycle);
@@ -2597,9 +2739,6 @@ module bobolink_spf_tb;
             logic [47:0] unit [8];
             logic [12:0] tag;
             int          worst;
-            longint      first;
-            longint      last;
-            int          taken;
             real         rate;
 
             start_run(0);
@@ -2643,27 +2782,7 @@ module bobolink_spf_tb;
             end
             $display("FIGURE hit_latency_cycles %0d", worst);
 
-            // 4 KiB misses offered every cycle, aligned and unaligned, as in the workload
-            wait_quiet();
-            accept_cycles.delete();
-            accept_phase.delete();
-            for (int i = 0; i < 256; i++) begin
-                void'(push_read(48'h0000_4000_0000 + 48'(i * 8192 + (i % 8) * 8 + ((i % 2) ? 5 : 0)), 7,
-                                EXPECT_MISS, 2));
-            end
-            wait_commands();
-            first = -1;
-            last = 0;
-            taken = 0;
-            foreach (accept_cycles[i]) begin
-                if (accept_phase[i] != 2) continue;
-                if (first < 0) first = accept_cycles[i];
-                last = accept_cycles[i];
-                taken++;
-            end
-            rate = real'(taken) / real'(last - first + 1);
-            $display("FIGURE commands_per_cycle %0.4f", rate);
-            if (rate < 0.99) fail($sformatf("miss burst took %0.4f commands per cycle", rate));
+            command_rate();
             finish_run(0);
         endtask
 
@@ -3237,6 +3356,7 @@ module bobolink_spf_tb;
                 reg_write(REG_WINDOW, 32'h0830_0420);
             end
             fill_beats_across_reset();
+            stream_info_after_reset();
             finish_run(0);
         endtask
 
