@@ -14,7 +14,8 @@ stage, which read the specification and the interface definition against the
 statement of work. Cases SR-1 to SR-5 come from a second review of the plan
 and the Bobolink-SPF statement of work, made by reading them. Findings RV-1
 to RV-20 come from a review of the changed plan for the return unit's output
-stages (section 3). This record gives, for each, the fix and the test or run
+stages (section 3), and RQ-1 to RQ-12 from a review of the changed read
+queue, forwarder and ``STREAM_INFO`` (section 4). This record gives, for each, the fix and the test or run
 of this project that covers it, and says where that test or run does not
 exist yet.
 
@@ -500,3 +501,143 @@ section 1 and N for a case that was worked and holds.
      - ``make equiv-unit`` (exit 0 on the new ``mf_`` stage, exit 1 on the
        return unit with the ``hd_`` spare, whose function differs), and the
        bench.
+
+4 Review of the read queue, the forwarder and STREAM_INFO
+==========================================================
+
+READs of up to 8 sectors that miss were accepted at 0.29 commands a cycle
+when all fell in one slice and at 0.53 at random addresses, because the
+intake spent eight of a slice's sixteen read-queue credits on every read.
+READ_FUA commands and READs that reach 2^45 were accepted at one every two
+cycles, because the forwarder stayed busy for the cycle after its last run,
+and ``STREAM_INFO`` showed a window for entries that are not valid. The plan
+was changed so that a read-queue entry holds one read, the intake spends one
+of a slice's eight credits a read, the forwarder is free in the cycle that
+its last run is taken, and ``STREAM_INFO`` reads 0 for an entry that is not
+valid (specification, sections 1, 2.4, 4, 5 and 8.4, and interface
+definition, sections 5, 6.2 and 8.1). The review received the statement of
+work and the changed sections of both documents, with a note of what changed
+and why, read nothing else, and worked the cases edge by edge from
+next-state rules that it derived from the text.
+
+The findings are listed in the following table, with the severities of
+section 1 and N for a case that was worked and holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 4 30 30
+
+   * - Id
+     - Case
+     - Sev
+     - Outcome
+     - Shown by
+   * - RQ-1
+     - Read literally, a forwarded sector lowered its slot's reads a
+       second time, after the fill error or time-out had cleared them. A
+       slot could then keep a wrapped count and never be a victim again, or
+       a queued read could lose its count and its slot be reused under it.
+     - S
+     - Holds in the design, fixed in the text. Only the SRAM's take of a
+       sector's last beat lowers the reads, and a forwarded sector lowers
+       nothing (specification, section 2.4).
+     - Bench runs ``fill_timeout`` (time-outs under parked reads) and
+       ``collisions`` (a fill error on the last beat at every entry, and a
+       good fill behind it). No assertion checks that the count never falls
+       below 0.
+   * - RQ-2
+     - While ``mf_ready`` is low, a miss record at the head of a slice's
+       return buffer holds the beats of later hits behind it.
+     - M
+     - Accepted, as RV-10. A slice sends a miss record only between
+       sectors, and the return buffer is shared by design.
+     - Bench runs ``queued_reads`` and ``slow_fill``.
+   * - RQ-3
+     - A READ accepted at the edge that takes a fill's last beat finds the
+       slot pending when the last write waits for reads of its SRAM.
+     - M
+     - Fixed in the text. The interface definition, section 5, gives the
+       edge with its condition, and the collision table and the
+       specification, section 5.1, refer to it.
+     - Bench run ``collisions``.
+   * - RQ-4
+     - "Has no entry waiting" was not defined. If an entry holding only
+       parked sectors stopped the bypass, a hit on an idle block would take
+       11 cycles.
+     - L
+     - Fixed in the text. Only a ready or forwarded sector stops the bypass
+       (specification, section 2.4), as the design does.
+     - Bench figure ``bench_hit_latency_cycles`` = 10 in every slice.
+   * - RQ-5
+     - The text did not say that the engine keeps its own copy of the
+       sector in service, so an entry freed at the take could be rewritten
+       under the sector's later beats.
+     - L
+     - Holds in the design, fixed in the text (specification, section
+       2.4).
+     - Every bench run checks each beat on ``hd_`` against its tag and
+       sector.
+   * - RQ-6
+     - The edge at which the engine takes a sector was not defined, so the
+       timing of ``rs_credit`` could not be checked.
+     - L
+     - Fixed in the text. The engine takes a sector in the cycle in which
+       it chooses it, and the entry's credit leaves the ``rs_credit``
+       register at the second edge after.
+     - No test checks the edge itself. Bench runs ``queued_reads`` and
+       ``workload``, which hold reads for credits behind a stalled
+       ``hd_``, pass.
+   * - RQ-7
+     - ``rs_credit`` keeps four bits for a count of 0 to 2, and a slot's
+       reads keep five bits for a count that can no longer pass 10.
+     - L
+     - Accepted for this change. ``rs_credit`` keeps its four pins so that
+       the slice's pins and hand-off budgets stay, and its two upper bits
+       are 0 (interface definition, section 8.1). Narrowing the reads
+       count is left to the next change of the slice.
+     - None.
+   * - RQ-8
+     - "Clears the read-queue credits" at a core reset read literally
+       leaves the intake with none.
+     - L
+     - Fixed in the text. A core reset sets each slice's credits to eight
+       (specification, section 8.4).
+     - Bench runs ``reset_core``, ``reset_both`` and ``reset_sweep``.
+   * - RQ-9
+     - The credit check was stated per READ, so a READ of two issue groups
+       could send a second read to a slice with no credit left.
+     - L
+     - Fixed in the text. Each issue group checks and spends a credit in
+       every slice that it covers (specification, section 5), as the
+       design does.
+     - Bench runs ``workload`` and ``random``.
+   * - RQ-10
+     - The slot count differs from the statement of work's 48 slots and 48
+       SRAMs.
+     - L
+     - Not part of this change. The slot count and its reason are given in
+       the specification, section 1.1.
+     - None.
+   * - RQ-11
+     - Credit loop, overflow and lost credits: a credit spent at edge 1 is
+       spent again at edge 8, so reads that miss issue at one a cycle in one
+       slice with a credit spare; the queue cannot overflow; every read
+       returns exactly one credit; hits that fill the queue keep ``hd_`` at
+       one beat a cycle; late hits with a fill completion, error or time-out
+       in their result cycle; the bypass and the 10-cycle hit latency;
+       ``SLOTS`` = 8 and 64.
+     - N
+     - Hold.
+     - Bench runs at ``SLOTS`` 64, 32 and 8, figure
+       ``bench_commands_per_cycle`` (the lowest of five miss cases) = 1.0
+       and ``bench_hit_beats_per_cycle`` = 1.0; the Murphi model of the
+       lookup pipeline.
+   * - RQ-12
+     - The forwarder with ``mf_ready`` high and low, the output stage's
+       spare register, the miss-descriptor loop, a core reset in mid-traffic
+       and ``STREAM_INFO`` after it.
+     - N
+     - Hold.
+     - Bench runs ``workload`` (READ_FUA and READs at or above 2^45 at one
+       command a cycle, ``STREAM_INFO`` after power-up) and ``reset_core``
+       (``STREAM_INFO`` of every entry after a core reset).

@@ -503,7 +503,8 @@ Port                Dir   Width  Function
 ``rs_hit``          out   8      sectors found valid
 ``rs_pend``         out   8      sectors found pending (late hits)
 ``rs_miss``         out   8      sectors not held
-``rs_credit``       out   4      read-queue credits returned this cycle, 0 to 2
+``rs_credit``       out   4      read-queue credits returned this cycle, 0 to 2;
+                                 bits [3:2] are 0
 ``dt_valid``        out   1      a beat or a miss record
 ``dt_miss``         out   1      a forwarded parked read; ``dt_data[41:0]`` is its address
 ``dt_data``         out   128    beat data

@@ -152,13 +152,16 @@ its slot is pending, ready once the slot is valid, and forwarded once its
 slot's fill fails. The engine serves one sector at a time. A ready sector
 gives 32 beats, at one beat a cycle while data credits last, and a forwarded
 sector gives one miss record. Sectors are taken in any order. The design
-takes the entries in turn and the lowest sector of an entry first. The last
-beat or the miss record lowers the slot's reads. An entry is free once the
-engine has taken its last sector. Reads take priority over fill writes at
-each SRAM.
+takes the entries in turn and the lowest sector of an entry first. The
+engine takes a sector in the cycle in which it chooses it, and keeps the
+sector's tag, command index, slot and address itself, so an entry is free
+from the edge after the engine takes its last sector. The last beat lowers
+the slot's reads. A forwarded sector lowers nothing, because the fill error
+or time-out that forwarded it has cleared the slot's reads. Reads take
+priority over fill writes at each SRAM.
 
-When the engine is idle, holds a data credit and has no entry waiting, the
-lowest hit sector of a read bypasses the read queue. It starts its SRAM
+When the engine is idle, holds a data credit and has no ready or forwarded
+sector waiting, the lowest hit sector of a read bypasses the read queue. It starts its SRAM
 read at the end of its result cycle, one cycle after the lookup, so its
 first beat follows the stages of section 5. A read with no other hit or late
 hit takes no entry. A sector queued in the result cycle takes the fill
@@ -319,14 +322,14 @@ cells.
 A command accepted on ``hc_`` enters the intake queue, whose entry 0 is the
 intake register. The head command is split into issue groups of up to eight
 stripe units, at most one stripe unit a slice, and one group a cycle is
-loaded into the issue register. A READ issues only while every slice that it
-covers holds a read-queue credit and fewer than eight issue groups wait for
-their miss runs. The intake holds one credit for each of a slice's eight
+loaded into the issue register. An issue group of a READ issues only while
+every slice that it covers holds a read-queue credit and fewer than eight
+issue groups wait for their miss runs. The intake holds one credit for each of a slice's eight
 read-queue entries and spends one for each read that it sends to the slice.
 A read that needs no entry gives its credit back from the ``rs_credit``
 register at the end of its result cycle, and an entry gives its credit back
 from that register at the second edge after the engine takes its last
-sector. A credit spent at edge 1 can be spent again at edge 8, so reads that
+sector (section 2.4). A credit spent at edge 1 can be spent again at edge 8, so reads that
 miss hold at most seven of a slice's credits and issue at one a cycle, all
 in one slice included. An operation then passes one link stage beside its
 slice and the slice's input register before its lookup.
@@ -814,18 +817,18 @@ exactly 8 ns and longer.
 8.4 Core reset alone
 --------------------
 
-A core reset clears the intake queue and its read-queue credits, the issue
-register, the stream table and its issuer, the link stages, the fill stages'
-valid, the return buffers, the miss runs and descriptors, the whole-command
-forwarder and the ``hd_`` and ``mf_`` registers. In each slice it clears the
-directory state, the allocation pointer, the read queue, the read engine
-with its eight data credits, the fill buffer, the ages and time-outs and the
-requested flags, and owes the back end eight fill credits. A beat in a fill
-stage or a slice when the reset begins is dropped and owes no credit. The
-SRAM contents are kept, which is safe because every slot is then free. The
-configuration registers return to their reset values, the counters to zero,
-and the tick counter restarts. The core half of the register crossing
-(request synchronizer and acknowledge) is cleared.
+A core reset clears the intake queue, sets each slice's read-queue credits to
+eight, and clears the issue register, the stream table and its issuer, the
+link stages, the fill stages' valid, the return buffers, the miss runs and
+descriptors, the whole-command forwarder and the ``hd_`` and ``mf_``
+registers. In each slice it clears the directory state, the allocation
+pointer, the read queue, the read engine with its data credits back at eight,
+the fill buffer, the ages and time-outs and the requested flags, and owes the back end
+eight fill credits. A beat in a fill stage or a slice when the reset begins is
+dropped and owes no credit. The SRAM contents are kept, which is safe because
+every slot is then free. The configuration registers return to their reset
+values, the counters to zero, and the tick counter restarts. The core half of
+the register crossing (request synchronizer and acknowledge) is cleared.
 
 The fabric domain sees the core reset through its two-stage copy. While the
 copy shows it, the fabric half of the crossing (request and acknowledge
