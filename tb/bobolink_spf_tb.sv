@@ -3102,6 +3102,10 @@ module bobolink_spf_tb;
             restart_core();
             reads_beside_inserts(48'h0000_2200_0010);
             finish_run(0);
+
+            restart_core();
+            fill_beside_queued_sector(48'h0000_2300_0028);
+            finish_run(0);
         endtask
 
         // Sectors 1 and 7 of each stripe unit of an issue group miss and the
@@ -3285,6 +3289,73 @@ module bobolink_spf_tb;
                     void'(push_read(start + 48'(192 + 64 * u + u % 8), 0, EXPECT_HIT));
                 end
             end
+            wait_commands();
+        endtask
+
+        // While the engine is free, fill writes are kept off every SRAM that
+        // holds a ready queued sector. Entries 0 to 2 hold parked reads and
+        // entry 3 holds one ready sector, at position 1 in the last SRAM, so
+        // that nothing else holds that SRAM back. A fill of the same SRAM
+        // waits at the head of the fill buffer behind the bypass read of
+        // sector 0. A write granted as the engine takes sector 1 would land
+        // on that sector's first word and drop a beat of the fill, which
+        // only a second read of the unit shows. The stream's window covers
+        // every slot of a freshly reset slice, and the fills of all units but
+        // the last fail on their first beat, so the last unit lands in the
+        // last SRAM at little cost.
+        task automatic fill_beside_queued_sector(logic [47:0] start);
+            logic [47:0] unit;
+            logic [12:0] tag;
+            longint      sent;
+            longint      started;
+            int          slice;
+            int          last;
+            int          slot;
+
+            // a stream over every slot, its last unit partly held
+            slice = owner_slice(start);
+            last = SLOTS / 8 - 1;
+            unit = start + 48'(192 + 64 * last);
+            reg_write(REG_WINDOW, {8'd255, 8'd255, 8'd1, 8'd255});
+            for (int i = 0; i < 8 * last; i++) lba_policy[stream_insert(start, i)] = '{FILL_ERROR_AT, 0};
+            hold_range(unit + 48'd2, unit + 48'd5);
+            hold_range(unit + 48'd7, unit + 48'd8);
+            for (int r = 0; r < 3; r++) void'(push_read(start + 48'(64 * r), 7, EXPECT_MISS));
+            wait_requested(unit + 48'd7, 8 * SLOTS + 200);
+            close_read_ahead();
+            for (int i = 0; i < 8; i++) begin
+                if (mirror_find(unit + 48'(i)) / 8 != last) begin
+                    fail($sformatf("slice %0d: LBA %h not in the last SRAM", slice, unit + 48'(i)));
+                end
+            end
+            slot = mirror_find(unit + 48'd7);
+
+            // parked reads in entries 0 to 2
+            for (int i = 2; i < 5; i++) void'(push_read(unit + 48'(i), 0, EXPECT_LATE));
+            while (host_queue.size() != 0) @(posedge clk);
+            wait_cycles(10);
+
+            // Sector 0 bypasses and sector 1 queues in entry 3. The fill is
+            // released once sector 0 is on hd_, so that its first beat
+            // reaches the head about 20 cycles before the engine goes free.
+            tag = push_read(unit, 1, EXPECT_HIT);
+            while (host_queue.size() != 0 || (commands.exists(int'(tag)) && commands[int'(tag)].first_data < 0)) begin
+                @(posedge clk);
+            end
+            sent = fill_beats[slice];
+            order_fill(unit + 48'd7, FILL_NORMAL, 0);
+            wait_cycles(12);
+            started = fill_beats[slice] - sent;
+            while (commands.exists(int'(tag))) @(posedge clk);
+            if (started == 0 || slot_state[slice][slot] != SLOT_PENDING) begin
+                fail($sformatf("slice %0d: fill of LBA %h did not wait through the read of its SRAM (%0d beats in 12 cycles)",
+                               slice, unit + 48'd7, started));
+            end
+
+            // parked reads released, then the whole unit read again
+            for (int i = 2; i < 5; i++) order_fill(unit + 48'(i), FILL_NORMAL, 0);
+            wait_commands();
+            void'(push_read(unit, 7, EXPECT_HIT));
             wait_commands();
         endtask
 
