@@ -16,6 +16,10 @@ module bobolink_spf_tb;
     localparam byte EXPECT_LATE    = 3;
     localparam byte EXPECT_PREDICT = 4;
 
+    // late hits that must leave as data, or as a one-sector run
+    localparam byte EXPECT_FILLED    = 5;
+    localparam byte EXPECT_FORWARDED = 6;
+
     // edges from a fill beat sent on an idle link to the one that counts its credit
     localparam int FILL_CREDIT_LOOP = 6;
 
@@ -422,6 +426,9 @@ module bobolink_spf_tb;
     int              mf_ready_percent;
     byte             default_expect;
 
+    // expectation of a late hit whose fill the step decides, by LBA
+    byte             late_outcome[logic [47:0]];
+
     int unsigned     count_cmd_read;
     int unsigned     count_cmd_inval;
     int unsigned     count_cmd_other;
@@ -489,6 +496,7 @@ module bobolink_spf_tb;
             return EXPECT_HIT;
         end
         count_late_predicted++;
+        if (late_outcome.exists(lba)) return late_outcome[lba];
         return EXPECT_LATE;
     endfunction
 
@@ -568,7 +576,8 @@ module bobolink_spf_tb;
         for (int unsigned i = 0; i < record.length; i++) missed.push_back(record.expect_of[i] == EXPECT_MISS);
         expected_runs(record.lba, record.length, record.whole, missed, expected);
         foreach (record.runs[r]) begin
-            if (record.runs[r].count == 1 && record.expect_of[record.runs[r].index] == EXPECT_LATE) continue;
+            if (record.runs[r].count == 1 && (record.expect_of[record.runs[r].index] == EXPECT_LATE ||
+                                              record.expect_of[record.runs[r].index] == EXPECT_FORWARDED)) continue;
             observed.push_back(record.runs[r]);
         end
         if (observed.size() != expected.size()) begin
@@ -709,6 +718,9 @@ module bobolink_spf_tb;
                         end else if (record.expect_of[hd_current_index] == EXPECT_MISS) begin
                             fail($sformatf("tag %0d: sector %0d (LBA %h) returned on hd_, expected a miss",
                                            hd_tag, hd_sector, record.lba + 48'(hd_current_index)));
+                        end else if (record.expect_of[hd_current_index] == EXPECT_FORWARDED) begin
+                            fail($sformatf("tag %0d: sector %0d (LBA %h) returned on hd_, its fill failed",
+                                           hd_tag, hd_sector, record.lba + 48'(hd_current_index)));
                         end
                     end
                     hd_busy = 1;
@@ -820,7 +832,12 @@ module bobolink_spf_tb;
                                     fail($sformatf("tag %0d: sector %0d (LBA %h) forwarded, expected a hit",
                                                    mf_tag, i, record.lba + 48'(i)));
                                 end
-                                if (record.expect_of[i] == EXPECT_LATE && size != 1) begin
+                                if (record.expect_of[i] == EXPECT_FILLED) begin
+                                    fail($sformatf("tag %0d: sector %0d (LBA %h) forwarded, its fill completed",
+                                                   mf_tag, i, record.lba + 48'(i)));
+                                end
+                                if ((record.expect_of[i] == EXPECT_LATE || record.expect_of[i] == EXPECT_FORWARDED) &&
+                                    size != 1) begin
                                     fail($sformatf("tag %0d: parked sector %0d forwarded in a run of %0d",
                                                    mf_tag, i, size));
                                 end
@@ -2406,6 +2423,8 @@ module bobolink_spf_tb;
             every_slot_evicted_and_timed_out(48'h0000_1400_0000);
             finish_run(1);
             restart_core();
+            mixed_sectors_in_every_entry(48'h0000_2700_0000);
+            restart_core();
             timeouts_beside_stray_fills(48'h0000_1500_0000);
             finish_run(0);
         endtask
@@ -2600,6 +2619,83 @@ module bobolink_spf_tb;
             end
             wait_quiet();
             expect_timeouts = 8 * (SLOTS - 1);
+        endtask
+
+        // Each slice holds one stripe unit of held fills, and eight reads of
+        // the whole unit park in its entries 0 to 7, so that every entry has
+        // a parked sector at each position while no fill has ended. In slice
+        // n the fill of position n then completes, that of position
+        // (n + 4) % 8 never comes and times out, and each other position's
+        // fails on the beat of that position's number. Every entry thus holds
+        // ready, forwarded and parked sectors as the engine picks, and each
+        // late hit must leave as data or as a miss record, as its fill ended.
+        task automatic mixed_sectors_in_every_entry(logic [47:0] base);
+            logic [47:0] unit [8];
+            logic [47:0] lba;
+            int          never;
+            int          waiting;
+            int unsigned forwarded;
+            longint      written;
+
+            // one stream a slice, its window one stripe unit
+            reg_write(REG_WINDOW, {8'd0, 8'd8, 8'd0, 8'd8});
+            for (int n = 0; n < 8; n++) begin
+                unit[n] = base + 48'(n) * 48'h1_0000 + 48'(8 * n + 192);
+                hold_range(unit[n], unit[n] + 48'd8);
+                lba_policy[unit[n] + 48'((n + 4) % 8)] = '{FILL_NEVER, 0};
+            end
+            for (int r = 0; r < 3; r++) begin
+                for (int n = 0; n < 8; n++) void'(push_read(unit[n] - 48'(192 - 64 * r), 7, EXPECT_MISS));
+            end
+            wait_request_count(64, 1000);
+            close_read_ahead();
+
+            // eight late reads of each unit
+            for (int n = 0; n < 8; n++) begin
+                for (int p = 0; p < 8; p++) late_outcome[unit[n] + 48'(p)] = (p == n) ? EXPECT_FILLED : EXPECT_FORWARDED;
+            end
+            for (int k = 0; k < 8; k++) begin
+                for (int n = 0; n < 8; n++) void'(push_read(unit[n], 7, EXPECT_PREDICT));
+            end
+            forwarded = count_sectors_mf;
+            while (host_queue.size() != 0) @(posedge clk);
+            wait_cycles(30);
+            if (commands.size() != 64 || count_sectors_mf != forwarded || hd_busy) begin
+                fail($sformatf("sectors left before any fill of their unit ended (%0d reads live, %0d forwarded)",
+                               commands.size(), count_sectors_mf - forwarded));
+            end
+
+            // The tick count restarts here, so the fills released below end
+            // long before the fourth tick times out the one that never comes.
+            for (int n = 0; n < 8; n++) begin
+                never = (n + 4) % 8;
+                for (int p = 0; p < 8; p++) begin
+                    lba = unit[n] + 48'(p);
+                    if (p == n) order_fill(lba, FILL_NORMAL, 0);
+                    else if (p != never) order_fill(lba, FILL_ERROR_AT, p);
+                end
+            end
+            reg_write(REG_TICK, 32'd127);
+            written = cycle;
+
+            // unfilled sectors parked until the fourth tick, beside ready ones
+            while (cycle < written + 3 * 128 + 64) @(posedge clk);
+            waiting = 0;
+            foreach (commands[tag]) begin
+                never = (owner_slice(commands[tag].lba) + 4) % 8;
+                if (commands[tag].done[never]) begin
+                    fail($sformatf("tag %0d: sector %0d left before the time-out of its slot", tag, never));
+                end
+                if (!commands[tag].done[owner_slice(commands[tag].lba)]) waiting++;
+            end
+            if (waiting == 0) fail("every filled sector left before the time-outs");
+            wait_commands(6000);
+            for (int n = 0; n < 8; n++) mirror_timed_out(unit[n] + 48'((n + 4) % 8), 1);
+            late_outcome.delete();
+            expect_late = 8 * 64;
+            expect_timeouts = 8;
+            wait_quiet(20);
+            check_statistics();
         endtask
 
         task automatic test_streams33();
