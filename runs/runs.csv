@@ -163,3 +163,14 @@ top_closure21,bobolink_spf,routed items,0.002,0.000,0.002,n/a,0,494681,runs/top_
 top_closure22,bobolink_spf,4_clock,-0.028,-0.039,0.001,n/a,not routed,n/a,runs/top_closure.rst
 top_closure22,bobolink_spf,5_groute,-0.453,-142.605,-0.101,26 tracks,not routed,n/a,runs/top_closure.rst
 top_closure22,bobolink_spf,6_final,-0.046,-11.294,-0.003,n/a,0,n/a,runs/top_closure.rst
+slice_rate,spf_slice,5_groute,-0.017,-0.021,0.008,1 tracks,not routed,29497,runs/command_rate.rst
+slice_rate,spf_slice,6_final,0.000,0.000,0.006,n/a,0,29497,runs/command_rate.rst
+slice_rate,spf_slice,routed items,0.014,0.000,0.003,n/a,0,29497,runs/command_rate.rst
+top_rate1,bobolink_spf,3_place,-0.042,-0.263,-0.009,32 tracks,not routed,n/a,runs/command_rate.rst
+top_rate1,bobolink_spf,4_clock,-0.172,-2.444,0.001,n/a,not routed,n/a,runs/command_rate.rst
+top_rate1,bobolink_spf,5_groute,-0.265,-76.194,-0.072,85 tracks,not routed,n/a,runs/command_rate.rst
+top_rate2,bobolink_spf,3_place,-0.020,-0.094,-0.009,13 tracks,not routed,n/a,runs/command_rate.rst
+top_rate2,bobolink_spf,4_clock,-0.067,-0.810,0.002,n/a,not routed,n/a,runs/command_rate.rst
+top_rate2,bobolink_spf,5_groute,-0.025,-0.315,-0.045,34 tracks,not routed,n/a,runs/command_rate.rst
+top_rate2,bobolink_spf,6_final,-0.034,-0.052,0.002,n/a,1,n/a,runs/command_rate.rst
+top_rate2,bobolink_spf,routed items,-0.007,-0.024,-0.003,n/a,1,494681,runs/command_rate.rst

@@ -166,8 +166,9 @@ if {[llength $stranded]} {
 # at the port, none inside the channel: the wires into the repeaters that
 # stood in it went round it, 347 um for 80 um (run top_closure15).
 set mf_nets [concat [lmap port $mf_outputs {[$block findBTerm $port] getNet}] [list [$block findNet $gate_data]]]
-set mf_starts {}
-set stranded  {}
+set mf_starts  {}
+set mf_drivers {}
+set stranded   {}
 foreach net $mf_nets {
     lassign [driver_behind $net rebuffer*] driver passed
     lappend stranded {*}$passed
@@ -178,19 +179,47 @@ foreach net $mf_nets {
     }
     lassign [$driver getLocation] x y
     lappend mf_starts [list [microns $x] [microns $y]]
+    lappend mf_drivers $driver
 }
 if {[llength $stranded]} {
     remove_buffers {*}[lmap inst [lsort -unique $stranded] {get_cells [$inst getName]}]
 }
-foreach start $mf_starts port [concat $mf_outputs [list {}]] {
+
+# Synthesis reads some output registers inside the unit from the port's
+# net. Those loads go back to the driver's side of the chain, so that the
+# chain drives its port or gate alone and the reads stay beside the
+# registers, and repair may buffer them there.
+set internal_loads 0
+foreach start $mf_starts port [concat $mf_outputs [list {}]] driver $mf_drivers {
     if {$port eq ""} {
-        drive_along $gate_data $be_buffer [list $start $channel_head $gate_at] $mf_chain_step
+        drive_along $gate_data $be_buffer [list $start $channel_head $gate_at] 0
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+                && [string match chain* [[[[$iterm getNet] getFirstOutput] getInst] getName]]} {
+                set end_net [$iterm getNet]
+            }
+        }
     } else {
         drive_along [get_full_name [get_nets -of_objects [get_ports $port]]] $be_buffer \
             [list $start $channel_head [inside_die {*}[port_centre $port] $port_buffer_inset]] 0
+        set end_net [[$block findBTerm $port] getNet]
     }
+    set source_net [[$driver getFirstOutput] getNet]
+    set end_sta    [get_nets -of_objects [get_pins -of_objects [get_cells [[[$end_net getFirstOutput] getInst] getName]] -filter "direction == output"]]
+    unset_dont_touch $end_sta
+    unset_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == output"]]
+    foreach iterm [$end_net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || $inst eq $gate || [string match chain* [$inst getName]]} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $source_net
+        incr internal_loads
+    }
+    set_dont_touch $end_sta
 }
-puts "mf_ outputs: [llength $mf_nets] driven down the channel, [llength [get_cells chain*]] repeaters, [llength [lsort -unique $stranded]] placement buffers removed"
+puts "mf_ outputs: [llength $mf_nets] driven down the channel, [llength [get_cells chain*]] repeaters, $internal_loads reads moved to the drivers' side, [llength [lsort -unique $stranded]] placement buffers removed"
 
 # mf_ready takes one chain of strong repeaters up the channel to the middle
 # of the select cells, where the select's inverter stands, and repair

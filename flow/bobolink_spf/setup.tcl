@@ -152,9 +152,10 @@ set port_buffer_inset 3.0
 set be_crossing       100.0
 set setup_margin      0.0
 
-# Repair on routed wires aims 10 ps over: sign-off read the hd_ merge 3.1 ps
-# short where the router read it as met (run top_closure17).
-set routed_setup_margin 10.0
+# Repair on routed wires aims 20 ps over: sign-off read the miss runs'
+# clock-gate enables 14 ps below the router (run top_rate2), and the hd_
+# merge 3.1 ps short where the router read it as met (run top_closure17).
+set routed_setup_margin 20.0
 
 # A little hold margin covers the difference between the router's
 # extraction and sign-off's; from global route on the fast corner is

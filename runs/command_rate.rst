@@ -1,0 +1,126 @@
+.. ===========================================================================
+.. command_rate.rst   Command rate, STREAM_INFO and their layout, run record
+.. ===========================================================================
+
+===================================================
+Command rate, STREAM_INFO and their layout, run record
+===================================================
+
+Three faults were seen at the top's pins at ``SLOTS`` = 64 and 8 alike.
+READs of up to eight sectors that miss were accepted at 0.29 commands a
+cycle when every command fell in one slice and at 0.53 at random LBAs,
+READ_FUA commands and READs that reach 2^45 at 0.50, and ``STREAM_INFO``
+showed a window for entries that are not valid after reset. This record
+gives the cause of each, the change, the bench and model runs that judged
+it, and the layout runs of both levels that followed.
+
+1 Causes and changes
+====================
+
+The intake issued a READ group only while every slice that it covered held
+eight of its sixteen read-queue credits, and spent eight there whatever the
+lookup found. A credit spent at edge 1 came back at edge 8, so one slice
+took two READs in seven cycles, and the in-order intake queue held every
+later command behind them. A slice's read queue now holds eight entries,
+each for one read (tag, command index, stripe unit, and the slot and state
+of each of its eight sectors). The intake holds one credit an entry and
+spends one a read, and a read that needs no entry returns its credit from
+the result cycle (specification, sections 2.4 and 5).
+
+The forwarder's busy flag stayed high until the edge after its last run
+was taken, and the intake starts a forwarded command only while it is low,
+so a command of one run held the forwarder for two cycles. Busy now drops
+in the cycle that the last run is taken, and the merge still takes the
+request from the forwarder's active flag, which keeps the loop open.
+
+The window register of a stream entry had no reset, and ``STREAM_INFO``
+showed the window of entries that are not valid. The register is reset, and
+every field of an entry that is not valid reads 0.
+
+The change was reviewed (design review, section 4, RQ-1 to RQ-12). Its one
+serious case, a forwarded sector read as lowering its slot's reads twice,
+holds in the design, and the text now says so.
+
+2 Bench
+=======
+
+The command rate is taken over five cases of 256 back-to-back commands
+with read-ahead closed: 4 KiB READs all in one slice, at random LBAs and on
+consecutive stripe units, READ_FUA of 0 to 7 sectors, and READs of 0 to 7
+sectors at or above 2^45. ``FIGURE commands_per_cycle`` is the lowest case.
+``STREAM_INFO`` of every entry is read after power-up and after a core
+reset with confirmed streams in flight. The rates of the five cases before
+and after the change are listed in the following table (``workload`` run,
+``SLOTS`` = 64; ``SLOTS`` = 8 gives the same rates).
+
+============================  ==========  =========
+Case                          Before      After
+============================  ==========  =========
+4 KiB READs, one slice        0.2874      1.0000
+4 KiB READs, random LBAs      0.5243      1.0000
+4 KiB READs, consecutive      1.0000      1.0000
+READ_FUA, 0 to 7 sectors      0.5010      1.0000
+READs at or above 2^45        0.5010      1.0000
+============================  ==========  =========
+
+Before the change ``STREAM_INFO`` read 0x0000_0400 after power-up and
+0x0000_2000 (0x0000_0800 at ``SLOTS`` = 8) after the core reset. After it
+every read gives 0, the twelve runs pass at ``SLOTS`` = 64 and the twelve
+and the sizing run at 32 and 8. Random runs now return fewer hits, because
+commands pass faster than read-ahead fills (``reset_fabric`` 384 sectors on
+``hd_`` before, 83 after), which the coverage figures below absorb.
+
+The mutant items on the changed RTL left three new survivors in the read
+queue, and each got a bench step that kills it on the sign-off command's
+mutated netlist: slice mutant 23 (one term of the bank mask, caught by
+``fill_beside_queued_sector`` in ``collisions``) and top mutants 6 and 104
+(ready and forward flags of single sector positions in slices 4 and 5,
+caught by ``mixed_sectors_in_every_entry`` in ``fill_timeout``). Coverage
+is slice 100% of lines and branches and top 99.85% and 99.77%, as before.
+
+3 Slice layout
+==============
+
+The slice was laid out again from the changed RTL (run ``slice_rate``). Its
+cell area is 6,356.9 um2 at 63.01% utilization, against 63.48% in release
+1.1, because the eight entries hold fewer registers than the sixteen did.
+Sign-off's routed items pass: setup +14.3 ps at SS and hold +3.5 ps at FF,
+placement, electrical, constraints and SDC.
+
+4 Top layout
+============
+
+Run ``top_rate1`` took the committed top flow onto the changed netlist. It
+read -685 ps before placement repair and -265 ps at global route, with 85
+gcell edges short of tracks, and was stopped before detailed routing. The
+worst paths ran from the ``mf_`` output registers to the return unit's own
+reads of them: synthesis fed 140 internal loads from the nets of the
+output ports, and each output's repeater chain drove every load of its
+net, so those reads hung 140 um away at the chain's far end (a 610 ps wire
+into ``u_return.miss_sectors``). The same structure had left the 36 slews
+over 320 ps of the main line's electrical item. The placement stage now
+moves every load other than the port or the reset gate back to the
+driver's side of its chain, so that each chain drives its pin alone.
+
+Run ``top_rate2`` read -19.5 ps after placement, -24.6 ps at global route
+with 34 edges short of tracks, and -34.3 ps after the final stage on the
+router's extraction (the ``mf_valid`` output against a reference register
+138 ps early). Sign-off's routed items on it pass placement, and electrical
+has no slew over the limit, so the slew row of signoff/pending is removed.
+Slack misses setup by 7.1 ps at SS on five clock-gate enables of the miss
+runs behind ``g_link[5].u_link.core_rs_valid``, which the router read 14 ps
+higher, and hold by 2.9 ps at FF on 27 ends, most of them scan inputs in
+the stream table. The hold ECO list took those 27 ends and 28 others within
+2 ps of the margin, and the final repair now aims 20 ps over setup.
+
+=========================  ==========  ==========  ==========
+Run, stage                 WNS (ps)    TNS (ps)    Hold (ps)
+=========================  ==========  ==========  ==========
+``top_rate1``, 5_groute    -265.3      -76,193.7   -71.8
+``top_rate2``, 5_groute    -24.6       -315.2      -44.6
+``top_rate2``, 6_final     -34.3       -52.0       +2.3
+``top_rate2``, sign-off    -7.1        -24.0       -2.9
+=========================  ==========  ==========  ==========
+
+The router's check of ``top_rate2`` leaves one end-of-line keep-out on M3
+at (459.447, 0.500) between ``mf_lba[12]`` and VDD at the bottom edge.
