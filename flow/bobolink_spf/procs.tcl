@@ -535,19 +535,25 @@ proc chain_flops {in_port} {
 }
 
 # The pin that takes the last flop's output towards the scan output port:
-# the port itself, or the input of the first buffer behind that flop.
+# the port itself, or the input of the buffer nearest that flop whose net
+# carries the scan path alone. Repair buffers a flop's output for its
+# logic and the scan output together, and moving such a shared buffer to
+# another flop changed the logic (run release_rate).
 proc chain_tail {out_port} {
     set kind port
     set sink [[ord::get_db_block] findBTerm $out_port]
     set net [$sink getNet]
     while {$net ne "NULL"} {
         set driver ""
+        set sinks [llength [$net getBTerms]]
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
+            } else {
+                incr sinks
             }
         }
-        if {$driver eq "" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+        if {$sinks > 1 || $driver eq "" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
             break
         }
         set kind pin
