@@ -124,3 +124,33 @@ Run, stage                 WNS (ps)    TNS (ps)    Hold (ps)
 
 The router's check of ``top_rate2`` leaves one end-of-line keep-out on M3
 at (459.447, 0.500) between ``mf_lba[12]`` and VDD at the bottom edge.
+
+Run ``top_rate3`` repeated the final stage of ``top_rate2`` with those pads
+and the 20 ps aim. The router's figures hardly moved (-34.4 ps, hold
++2.6 ps): the repair resized four cells and stopped, because at the
+default price a share of the period was not worth its area, with 266% of
+the cells' area still free. The final repair now prices a period share at
+20 times its area, and the ``mf_valid`` gate's chain takes its repeaters at
+the register, above the channel's head and at the gate, as the data
+outputs do, instead of every 90 um (run ``top_rate4``). In ``top_rate4``
+the router reads the miss runs' enables at +46 to +63 ps, ``mf_ready`` into
+``mf_valid`` at -34.0 ps and paths into ``u_intake``'s issue register and
+credits at up to -13.5 ps (-22.3 ps and -172.5 ps in all, hold +1.9 ps).
+
+5 Scan reorder fault
+====================
+
+The clean-checkout ``make signoff`` of commit c47fa1d (run
+``release_rate``, the flow of ``top_rate4``) failed equiv: the next states
+of ``u_intake.credit[1][3:0]`` differed from the synthesized netlist, and
+gatesim and the rtl item failed with them. The run was stopped after these
+items. The equivalence checker then proved the placed netlist and the
+netlist right after the clock tree equal to the RTL, and the netlist after
+the scan reorder by clock leaf not. Repair had buffered
+``u_intake.credit[1][0]``'s output for its logic and for ``scan_out[56]``
+together, and the reorder walked back from the port through that shared
+buffer and moved its input to the chain's new last flop, so the credit
+logic read ``u_streams.event_hot[207]``. The walk now stops at the first
+net with another load, and the clock stage's netlist is proved equal to the
+RTL again. Runs ``top_rate2`` to ``top_rate4`` carry the fault, so their
+timing figures stand, but none of their netlists is the design.

@@ -174,3 +174,12 @@ top_rate2,bobolink_spf,4_clock,-0.067,-0.810,0.002,n/a,not routed,n/a,runs/comma
 top_rate2,bobolink_spf,5_groute,-0.025,-0.315,-0.045,34 tracks,not routed,n/a,runs/command_rate.rst
 top_rate2,bobolink_spf,6_final,-0.034,-0.052,0.002,n/a,1,n/a,runs/command_rate.rst
 top_rate2,bobolink_spf,routed items,-0.007,-0.024,-0.003,n/a,1,494681,runs/command_rate.rst
+top_rate3,bobolink_spf,6_final,-0.034,-0.052,0.003,n/a,1,n/a,runs/command_rate.rst
+top_rate4,bobolink_spf,3_place,-0.018,-0.135,-0.009,9 tracks,not routed,n/a,runs/command_rate.rst
+top_rate4,bobolink_spf,4_clock,-0.034,-0.070,-0.001,n/a,not routed,n/a,runs/command_rate.rst
+top_rate4,bobolink_spf,5_groute,-0.044,-1.046,-0.053,43 tracks,not routed,n/a,runs/command_rate.rst
+top_rate4,bobolink_spf,6_final,-0.022,-0.172,0.002,n/a,1,n/a,runs/command_rate.rst
+top_rate5,bobolink_spf,3_place,-0.018,-0.135,-0.009,9 tracks,not routed,n/a,runs/command_rate.rst
+top_rate5,bobolink_spf,4_clock,-0.040,-0.090,-0.001,n/a,not routed,n/a,runs/command_rate.rst
+top_rate5,bobolink_spf,5_groute,-0.046,-0.204,-0.047,43 tracks,not routed,n/a,runs/command_rate.rst
+top_rate5,bobolink_spf,6_final,-0.020,-0.020,0.003,n/a,1,n/a,runs/command_rate.rst
