@@ -4,8 +4,9 @@
 
 const
   SLOT_COUNT   : 2;
-  ADDR_COUNT   : 2;
-  QUEUE_DEPTH  : 2;
+  ADDR_COUNT   : 2;   -- sectors of the one stripe unit
+  ALL_SECTORS  : 3;   -- mask of every sector
+  QUEUE_DEPTH  : 2;   -- entries, one read operation each
   BEATS        : 1;   -- beats a sector
   FILL_BUFFER  : 1;   -- beats
   FILL_CREDITS : 1;
@@ -14,7 +15,9 @@ const
 type
   SlotId  : 0..SLOT_COUNT-1;
   Addr    : 0..ADDR_COUNT-1;
+  Mask    : 0..ALL_SECTORS;
   EntryId : scalarset(QUEUE_DEPTH);
+  Entries : 0..QUEUE_DEPTH;
   Beat    : 0..BEATS-1;
 
   -- The incarnation bit flips at every allocation of a slot, so a beat of an
@@ -39,42 +42,60 @@ type
     incarnation : boolean;
   end;
 
-  EntryState : enum { FREE, PARKED, READY, SERVING, FORWARD };
+  -- The sector's address is its index in the entry.
+  SectorState : enum { EMPTY, PARKED, READY, FORWARD };
+
+  QueueSector : record
+    state       : SectorState;
+    slot        : SlotId;
+    incarnation : boolean;
+  end;
 
   Entry : record
-    state       : EntryState;
-    slot        : SlotId;
-    addr        : Addr;
-    incarnation : boolean;
+    sector  : array[Addr] of QueueSector;
+    emptied : boolean;   -- freed in the cycle before
   end;
 
   OpKind : enum { NO_OP, READ, INVALIDATE, INSERT };
 
-  -- outcome of a read, held for one cycle behind the lookup
-  ResultKind : enum { NO_RESULT, RESULT_MISS, RESULT_HIT, RESULT_PEND };
+  -- outcome of a read, held for one cycle behind the lookup; a masked sector
+  -- counts as a miss
+  ResultKind : enum { RESULT_MISS, RESULT_HIT, RESULT_PEND };
 
-  Result : record
+  ResultSector : record
     kind        : ResultKind;
     slot        : SlotId;
-    addr        : Addr;
     incarnation : boolean;
   end;
 
+  Result : record
+    read   : boolean;
+    sector : array[Addr] of ResultSector;
+  end;
+
   Operation : record
-    kind   : OpKind;
-    addr   : Addr;
+    kind : OpKind;
+    mask : Mask;
   end;
 
   FillAction : enum { NO_BEAT, DATA_BEAT, ERROR_BEAT };
 
   PortOp : enum { IDLE, SRAM_READ, SRAM_WRITE };
 
+  -- A read carries the data that it must find.
   Port : record
-    op    : PortOp;
-    slot  : SlotId;
-    beat  : Beat;
-    data  : SectorData;   -- write
-    entry : EntryId;      -- read
+    op   : PortOp;
+    slot : SlotId;
+    beat : Beat;
+    data : SectorData;
+  end;
+
+  -- sector that the read engine holds between beats
+  Serving : record
+    on   : boolean;
+    slot : SlotId;
+    beat : Beat;
+    data : SectorData;
   end;
 
   FillBeat : record
@@ -105,12 +126,11 @@ var
   input          : Operation;
   result         : Result;
 
-  serving        : EntryId;   -- undefined while the read engine is idle
-  serving_beat   : Beat;
+  serving        : Serving;
   port           : Port;
   memory         : array[SlotId] of array[Beat] of SectorData;
-  read_credits   : 0..QUEUE_DEPTH;
-  read_released  : 0..QUEUE_DEPTH;   -- rs_credit register
+  read_credits   : Entries;
+  read_released  : Entries;   -- rs_credit register
 
   fill_input     : FillBeat;
   fill_input_on  : boolean;
@@ -145,17 +165,64 @@ begin
   return held.on & held.addr = a;
 end;
 
-function entries_on(s: SlotId): 0..QUEUE_DEPTH;
-var count: 0..QUEUE_DEPTH;
+function in_mask(mask: Mask; a: Addr): boolean;
+var rest: Mask;
+begin
+  rest := mask;
+  for i: Addr do
+    if i < a then
+      rest := rest / 2;
+    end;
+  end;
+  return rest % 2 = 1;
+end;
+
+function one_sector(mask: Mask): boolean;
+var count: 0..ADDR_COUNT;
 begin
   count := 0;
-  for e: EntryId do
-    if (queue[e].state = PARKED | queue[e].state = READY | queue[e].state = SERVING)
-       & queue[e].slot = s then
+  for a: Addr do
+    if in_mask(mask, a) then
       count := count + 1;
     end;
   end;
+  return count = 1;
+end;
+
+function occupied(e: EntryId): boolean;
+begin
+  return exists a: Addr do queue[e].sector[a].state != EMPTY endexists;
+end;
+
+function eligible(e: EntryId): boolean;
+begin
+  return exists a: Addr do
+    queue[e].sector[a].state = READY | queue[e].sector[a].state = FORWARD
+  endexists;
+end;
+
+-- sectors queued on a slot
+function entries_on(s: SlotId): Entries;
+var count: Entries;
+begin
+  count := 0;
+  for e: EntryId do
+    for a: Addr do
+      if (queue[e].sector[a].state = PARKED | queue[e].sector[a].state = READY)
+         & queue[e].sector[a].slot = s then
+        count := count + 1;
+      end;
+    end;
+  end;
   return count;
+end;
+
+function port_on(s: SlotId): 0..1;
+begin
+  if port.op = SRAM_READ & port.slot = s then
+    return 1;
+  end;
+  return 0;
 end;
 
 function fill_outstanding(s: SlotId): boolean;
@@ -168,20 +235,38 @@ begin
   return port.op = SRAM_WRITE & port.slot = s;
 end;
 
-function result_on(s: SlotId): 0..1;
+function result_on(s: SlotId): 0..ADDR_COUNT;
+var count: 0..ADDR_COUNT;
 begin
-  if (result.kind = RESULT_HIT | result.kind = RESULT_PEND) & result.slot = s then
-    return 1;
+  count := 0;
+  if result.read then
+    for a: Addr do
+      if result.sector[a].kind != RESULT_MISS & result.sector[a].slot = s then
+        count := count + 1;
+      end;
+    end;
   end;
-  return 0;
+  return count;
 end;
 
-function busy_entries(): 0..QUEUE_DEPTH;
-var count: 0..QUEUE_DEPTH;
+function occupied_entries(): Entries;
+var count: Entries;
 begin
   count := 0;
   for e: EntryId do
-    if queue[e].state != FREE then
+    if occupied(e) then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function emptied_entries(): Entries;
+var count: Entries;
+begin
+  count := 0;
+  for e: EntryId do
+    if queue[e].emptied then
       count := count + 1;
     end;
   end;
@@ -209,17 +294,21 @@ begin
   slots[s].incarnation := incarnation;
 end;
 
-procedure free_entry(e: EntryId);
+procedure clear_sector(e: EntryId; a: Addr);
 begin
-  undefine queue[e];
-  queue[e].state := FREE;
+  undefine queue[e].sector[a];
+  queue[e].sector[a].state := EMPTY;
 end;
 
 procedure forward_parked(s: SlotId);
 begin
   for e: EntryId do
-    if queue[e].state = PARKED & queue[e].slot = s then
-      queue[e].state := FORWARD;
+    for a: Addr do
+      if queue[e].sector[a].state = PARKED & queue[e].sector[a].slot = s then
+        queue[e].sector[a].state := FORWARD;
+        undefine queue[e].sector[a].slot;
+        undefine queue[e].sector[a].incarnation;
+      end;
     end;
   end;
   slots[s].reads := 0;
@@ -255,15 +344,18 @@ startstate "after core reset"
   undefine held;
   held.on := false;
   for e: EntryId do
-    free_entry(e);
+    for a: Addr do
+      clear_sector(e, a);
+    end;
+    queue[e].emptied := false;
   end;
-  undefine input;
   input.kind := NO_OP;
+  input.mask := 0;
   undefine result;
-  result.kind := NO_RESULT;
+  result.read := false;
 
   undefine serving;
-  undefine serving_beat;
+  serving.on := false;
   undefine port;
   port.op := IDLE;
   read_credits := QUEUE_DEPTH;
@@ -285,39 +377,44 @@ endstartstate;
 -- One clock cycle
 -- ----------------------------------------------------------------------------
 
--- The rule parameters are the inputs sampled at the end of the cycle: the
--- next lookup operation, the tick, the back end's beat and request handshake,
--- and the read engine's choice among waiting entries. The SRAM takes the
--- access held in the port register at the end of the cycle.
-ruleset kind: OpKind; addr: Addr;
-        tick: boolean; fill: FillAction; start_slot: SlotId;
-        take_request: boolean; choice: EntryId do
-rule "cycle"
-  (kind = NO_OP -> addr = 0)
-  & (tick -> exists s: SlotId do slots[s].pending endexists)
-  & (!isundefined(serving) -> choice = serving)
-  & ((isundefined(serving) & exists e: EntryId do
-        queue[e].state = READY | queue[e].state = FORWARD endexists)
-     -> (queue[choice].state = READY | queue[choice].state = FORWARD))
-  & (kind = READ -> read_credits > 0)
-  & ((fill = NO_BEAT | !isundefined(backend_slot)) -> start_slot = 0)
-  & (fill != NO_BEAT -> backend_credits > 0)
-  & ((fill != NO_BEAT & isundefined(backend_slot)) -> backend[start_slot].live)
-  & (take_request -> exists s: SlotId do slots[s].pending & !slots[s].requested endexists)
-==>
+-- The parameters are the inputs sampled at the end of the cycle: the next
+-- lookup operation, the tick, the back end's beat and request handshake, and
+-- the read engine's choice among entries with a sector to take. The SRAM
+-- takes the access held in the port register at the end of the cycle.
+function inputs_allowed(kind: OpKind; mask: Mask; tick: boolean; fill: FillAction;
+                        start_slot: SlotId; take_request: boolean): boolean;
+begin
+  return ((kind = NO_OP) = (mask = 0))
+    & (kind = INSERT -> one_sector(mask))
+    & (tick -> exists s: SlotId do slots[s].pending endexists)
+    & (kind = READ -> read_credits > 0)
+    & ((fill = NO_BEAT | !isundefined(backend_slot)) -> start_slot = 0)
+    & (fill != NO_BEAT -> backend_credits > 0)
+    & ((fill != NO_BEAT & isundefined(backend_slot)) -> backend[start_slot].live)
+    & (take_request -> exists s: SlotId do slots[s].pending & !slots[s].requested endexists);
+end;
+
+procedure clock(kind: OpKind; mask: Mask; tick: boolean; fill: FillAction;
+                start_slot: SlotId; take_request: boolean; pick: boolean; choice: EntryId);
 var
   done_slot    : SlotId;   -- fill whose last beat the SRAM takes this cycle
   error_slot   : SlotId;   -- fill that ends with an error this cycle
   timeout_slot : SlotId;
+  was_occupied : array[EntryId] of boolean;
+  taken        : QueueSector;   -- sector the read engine takes
+  taken_addr   : Addr;
+  taken_on     : boolean;
+  bypass_on    : boolean;
   new_entry    : EntryId;
   new_entry_on : boolean;
-  released     : 0..QUEUE_DEPTH;
+  needs_entry  : boolean;
+  released     : Entries;
   victim       : SlotId;
   best         : 0..4;
   candidate    : SlotId;
   started      : boolean;
   pulse_in     : boolean;
-  taken        : boolean;
+  requested    : boolean;
   beat_out     : FillBeat;
   held_read    : boolean;
   held_stale   : boolean;
@@ -326,37 +423,91 @@ begin
   undefine done_slot;
   undefine error_slot;
   undefine timeout_slot;
+  undefine taken;
+  undefine taken_addr;
   undefine new_entry;
   undefine victim;
   undefine allocated;
   allocated.on := false;
   held_read := false;
   held_stale := false;
+  taken_on := false;
+  bypass_on := false;
   new_entry_on := false;
   released := 0;
   pulse_in := credit_pulse;
 
-  -- Result stage: the read looked up last cycle enters the queue before
-  -- this cycle's fill events, so a completion, error or time-out now acts on
-  -- it as on any parked entry. A hit may be chosen by the engine below,
-  -- which is the bypass to the SRAM.
-  if result.kind = RESULT_HIT | result.kind = RESULT_PEND then
-    for e: EntryId do
-      if !new_entry_on & queue[e].state = FREE then
-        new_entry := e;
-        new_entry_on := true;
+  -- Credits of entries emptied last cycle, and occupancy as registered
+  for e: EntryId do
+    if queue[e].emptied then
+      released := released + 1;
+    end;
+    was_occupied[e] := occupied(e);
+  end;
+
+  -- Read engine pick, from the queue as registered
+  if pick then
+    for a: Addr do
+      if !taken_on
+         & (queue[choice].sector[a].state = READY | queue[choice].sector[a].state = FORWARD) then
+        taken := queue[choice].sector[a];
+        taken_addr := a;
+        taken_on := true;
       end;
     end;
-    assert new_entry_on "read queue overflow";
-    queue[new_entry].state := (result.kind = RESULT_HIT) ? READY : PARKED;
-    queue[new_entry].slot := result.slot;
-    queue[new_entry].addr := result.addr;
-    queue[new_entry].incarnation := result.incarnation;
-  elsif result.kind = RESULT_MISS then
-    released := released + 1;
+    clear_sector(choice, taken_addr);
+  elsif !serving.on & result.read then
+    for a: Addr do
+      if !bypass_on & result.sector[a].kind = RESULT_HIT then
+        taken.state := READY;
+        taken.slot := result.sector[a].slot;
+        taken.incarnation := result.sector[a].incarnation;
+        taken_addr := a;
+        taken_on := true;
+        bypass_on := true;
+      end;
+    end;
+  end;
+
+  -- Result stage: the read looked up last cycle takes the lowest entry free
+  -- at the start of the cycle, before this cycle's fill events, so a
+  -- completion, error or time-out now acts on it as on any parked sector.
+  -- The bypass sector needs no entry, and a read left without sectors
+  -- returns its credit at once.
+  if result.read then
+    needs_entry := false;
+    for a: Addr do
+      if result.sector[a].kind != RESULT_MISS & !(bypass_on & taken_addr = a) then
+        needs_entry := true;
+      end;
+    end;
+    if needs_entry then
+      for e: EntryId do
+        if !new_entry_on & !was_occupied[e] then
+          new_entry := e;
+          new_entry_on := true;
+        end;
+      end;
+      assert new_entry_on "read queue overflow";
+      for a: Addr do
+        if result.sector[a].kind != RESULT_MISS & !(bypass_on & taken_addr = a) then
+          queue[new_entry].sector[a].state := (result.sector[a].kind = RESULT_HIT) ? READY : PARKED;
+          queue[new_entry].sector[a].slot := result.sector[a].slot;
+          queue[new_entry].sector[a].incarnation := result.sector[a].incarnation;
+        end;
+      end;
+    else
+      released := released + 1;
+    end;
   end;
   undefine result;
-  result.kind := NO_RESULT;
+  result.read := false;
+
+  -- An entry occupied at the start of the cycle and free at its end returns
+  -- its credit in the next cycle, as occupied_last & ~occupied does in the RTL.
+  for e: EntryId do
+    queue[e].emptied := was_occupied[e] & !occupied(e);
+  end;
 
   -- SRAM access registered last cycle
   if port.op = SRAM_WRITE then
@@ -367,11 +518,10 @@ begin
       done_slot := port.slot;
     end;
   elsif port.op = SRAM_READ then
-    assert queue[port.entry].state = SERVING "SRAM read for an entry not in service";
     assert slots[port.slot].valid "SRAM read of a slot that is not valid";
     assert !isundefined(memory[port.slot][port.beat].addr) "read of a beat never written";
-    assert memory[port.slot][port.beat].addr = queue[port.entry].addr "read returned another address";
-    assert memory[port.slot][port.beat].incarnation = queue[port.entry].incarnation
+    assert memory[port.slot][port.beat].addr = port.data.addr "read returned another address";
+    assert memory[port.slot][port.beat].incarnation = port.data.incarnation
       "read returned another allocation";
   end;
 
@@ -393,8 +543,10 @@ begin
     slots[done_slot].timeout_due := false;
     undefine slots[done_slot].age;
     for e: EntryId do
-      if queue[e].state = PARKED & queue[e].slot = done_slot then
-        queue[e].state := READY;
+      for a: Addr do
+        if queue[e].sector[a].state = PARKED & queue[e].sector[a].slot = done_slot then
+          queue[e].sector[a].state := READY;
+        end;
       end;
     end;
   end;
@@ -421,103 +573,105 @@ begin
   -- Lookup; a read's outcome goes to the result register
   switch input.kind
   case READ:
-    result.kind := RESULT_MISS;
-    if held_matches(input.addr) then
-      result.kind := RESULT_PEND;
-      result.slot := held.slot;
-      result.addr := input.addr;
-      result.incarnation := !slots[held.slot].incarnation;
-      held_read := true;
-    end;
-    for s: SlotId do
-      if matches(s, input.addr) then
-        result.kind := slots[s].valid ? RESULT_HIT : RESULT_PEND;
-        result.slot := s;
-        result.addr := input.addr;
-        result.incarnation := slots[s].incarnation;
-        slots[s].reads := slots[s].reads + 1;
-        if slots[s].valid then
-          slots[s].used := true;
+    result.read := true;
+    for a: Addr do
+      result.sector[a].kind := RESULT_MISS;
+      if in_mask(input.mask, a) then
+        if held_matches(a) then
+          result.sector[a].kind := RESULT_PEND;
+          result.sector[a].slot := held.slot;
+          result.sector[a].incarnation := !slots[held.slot].incarnation;
+          held_read := true;
+        end;
+        for s: SlotId do
+          if matches(s, a) then
+            result.sector[a].kind := slots[s].valid ? RESULT_HIT : RESULT_PEND;
+            result.sector[a].slot := s;
+            result.sector[a].incarnation := slots[s].incarnation;
+            slots[s].reads := slots[s].reads + 1;
+            if slots[s].valid then
+              slots[s].used := true;
+            end;
+          end;
         end;
       end;
     end;
 
   case INVALIDATE:
-    held_stale := held_matches(input.addr);
-    for s: SlotId do
-      if matches(s, input.addr) then
-        slots[s].stale := true;
+    for a: Addr do
+      if in_mask(input.mask, a) then
+        if held_matches(a) then
+          held_stale := true;
+        end;
+        for s: SlotId do
+          if matches(s, a) then
+            slots[s].stale := true;
+          end;
+        end;
       end;
     end;
 
   case INSERT:
-    if !held_matches(input.addr) & !(exists s: SlotId do matches(s, input.addr) endexists) then
-      best := 4;
-      for step: 0..SLOT_COUNT-1 do
-        candidate := (pointer + step) % SLOT_COUNT;
-        if victim_class(candidate) < best then
-          best := victim_class(candidate);
-          victim := candidate;
+    for a: Addr do
+      if in_mask(input.mask, a)
+         & !held_matches(a) & !(exists s: SlotId do matches(s, a) endexists) then
+        best := 4;
+        for step: 0..SLOT_COUNT-1 do
+          candidate := (pointer + step) % SLOT_COUNT;
+          if victim_class(candidate) < best then
+            best := victim_class(candidate);
+            victim := candidate;
+          end;
         end;
-      end;
-      if best < 4 then
-        allocated.on := true;
-        allocated.slot := victim;
-        allocated.addr := input.addr;
-        pointer := (victim + 1) % SLOT_COUNT;
+        if best < 4 then
+          allocated.on := true;
+          allocated.slot := victim;
+          allocated.addr := a;
+          pointer := (victim + 1) % SLOT_COUNT;
+        end;
       end;
     end;
 
   else
   endswitch;
 
-  -- Read engine
+  -- Read engine: the SRAM read of a last beat releases its slot, and the
+  -- sector picked above, or else the bypass sector, registers its read. A
+  -- forwarded sector leaves as a miss record.
   if port.op = SRAM_READ & port.beat = BEATS - 1 then
     slots[port.slot].reads := slots[port.slot].reads - 1;
-    free_entry(port.entry);
-    released := released + 1;
   end;
   started := false;
-  if !isundefined(serving) then
-    undefine port;
+  undefine port;
+  port.op := IDLE;
+  if serving.on then
     port.op := SRAM_READ;
-    port.slot := queue[serving].slot;
-    port.beat := serving_beat;
-    port.entry := serving;
-    if serving_beat = BEATS - 1 then
-      undefine serving;
-      undefine serving_beat;
-    else
-      serving_beat := serving_beat + 1;
-    end;
+    port.slot := serving.slot;
+    port.beat := serving.beat;
+    port.data := serving.data;
     started := true;
+  elsif taken_on & taken.state = READY then
+    port.op := SRAM_READ;
+    port.slot := taken.slot;
+    port.beat := 0;
+    port.data.addr := taken_addr;
+    port.data.incarnation := taken.incarnation;
+    serving.slot := port.slot;
+    serving.data := port.data;
+    serving.beat := 0;
+    started := true;
+  end;
+  if started & serving.beat < BEATS - 1 then
+    serving.on := true;
+    serving.beat := serving.beat + 1;
   else
-    -- A hit of this cycle may be chosen here, so its read starts at once.
-    if queue[choice].state = FORWARD then
-      free_entry(choice);
-      released := released + 1;
-    elsif queue[choice].state = READY then
-      queue[choice].state := SERVING;
-      undefine port;
-      port.op := SRAM_READ;
-      port.slot := queue[choice].slot;
-      port.beat := 0;
-      port.entry := choice;
-      if BEATS > 1 then
-        serving := choice;
-        serving_beat := 1 % BEATS;
-      end;
-      started := true;
-    end;
+    undefine serving;
+    serving.on := false;
   end;
 
   -- Fill buffer head: an error beat leaves at once, a data beat is written
   -- when no read takes the port.
   credit_pulse := false;
-  if !started then
-    undefine port;
-    port.op := IDLE;
-  end;
   if buffer_count > 0 then
     if buffer[0].failed then
       pop_buffer();
@@ -555,16 +709,16 @@ begin
   -- Read-ahead request of the lowest unrequested slot, taken when the back
   -- end is ready. The held victim waits, because its address field is still
   -- the previous allocation's.
-  taken := false;
+  requested := false;
   if take_request then
     for s: SlotId do
-      if !taken & !held_now(s) & slots[s].pending & !slots[s].requested then
+      if !requested & !held_now(s) & slots[s].pending & !slots[s].requested then
         assert !backend[s].live "second request for one slot";
         slots[s].requested := true;
         backend[s].live := true;
         backend[s].data.addr := slots[s].addr;
         backend[s].data.incarnation := slots[s].incarnation;
-        taken := true;
+        requested := true;
       end;
     end;
   end;
@@ -620,19 +774,38 @@ begin
   end;
   held := allocated;
 
-  -- Top: read-queue credits, next operation
+  -- Top: one entry credit a READ, next operation
   read_credits := read_credits + read_released;
   read_released := released;
   input.kind := kind;
-  if kind = NO_OP then
-    undefine input.addr;
-  else
-    input.addr := addr;
-  end;
+  input.mask := mask;
   if kind = READ then
     read_credits := read_credits - 1;
   end;
-endrule;
+end;
+
+-- The read engine takes a queued sector whenever it is idle and one waits.
+ruleset kind: OpKind; mask: Mask;
+        tick: boolean; fill: FillAction; start_slot: SlotId; take_request: boolean do
+  rule "cycle"
+    inputs_allowed(kind, mask, tick, fill, start_slot, take_request)
+    & (serving.on | !exists e: EntryId do eligible(e) endexists)
+  ==>
+  var none: EntryId;
+  begin
+    undefine none;
+    clock(kind, mask, tick, fill, start_slot, take_request, false, none);
+  endrule;
+
+  ruleset choice: EntryId do
+    rule "cycle, queued sector taken"
+      inputs_allowed(kind, mask, tick, fill, start_slot, take_request)
+      & !serving.on & eligible(choice)
+    ==>
+    begin
+      clock(kind, mask, tick, fill, start_slot, take_request, true, choice);
+    endrule;
+  endruleset;
 endruleset;
 
 -- ----------------------------------------------------------------------------
@@ -640,13 +813,15 @@ endruleset;
 -- ----------------------------------------------------------------------------
 
 invariant "read count equals queued reads"
-  forall s: SlotId do slots[s].reads = entries_on(s) + result_on(s) endforall;
+  forall s: SlotId do
+    slots[s].reads = entries_on(s) + port_on(s) + result_on(s)
+  endforall;
 
 invariant "parked reads only on pending slots, ready reads only on valid slots"
-  forall e: EntryId do
-    (queue[e].state = PARKED -> slots[queue[e].slot].pending)
-    & ((queue[e].state = READY | queue[e].state = SERVING) -> slots[queue[e].slot].valid)
-  endforall;
+  forall e: EntryId do forall a: Addr do
+    (queue[e].sector[a].state = PARKED -> slots[queue[e].sector[a].slot].pending)
+    & (queue[e].sector[a].state = READY -> slots[queue[e].sector[a].slot].valid)
+  endforall endforall;
 
 invariant "at most one non-stale slot per address"
   forall a: Addr do
@@ -660,7 +835,7 @@ invariant "at most one non-stale slot per address"
 invariant "a held victim has no reads, no fill and no request"
   held.on
     -> (!slots[held.slot].pending & slots[held.slot].reads = 0
-        & entries_on(held.slot) = 0 & result_on(held.slot) = 0
+        & entries_on(held.slot) = 0 & port_on(held.slot) = 0 & result_on(held.slot) = 0
         & !backend[held.slot].live & !fill_outstanding(held.slot))
   ;
 
@@ -670,9 +845,10 @@ invariant "no slot matches the held address"
 invariant "valid and pending are exclusive"
   forall s: SlotId do !(slots[s].valid & slots[s].pending) endforall;
 
+-- An entry emptied last cycle holds its credit until this cycle's count.
 invariant "read credits balance"
-  read_credits + read_released + busy_entries() + (input.kind = READ ? 1 : 0)
-    + (result.kind = NO_RESULT ? 0 : 1) = QUEUE_DEPTH;
+  read_credits + read_released + emptied_entries() + occupied_entries()
+    + (input.kind = READ ? 1 : 0) + (result.read ? 1 : 0) = QUEUE_DEPTH;
 
 invariant "fill credits balance"
   backend_credits + (fill_input_on ? 1 : 0) + buffer_count + (credit_pulse ? 1 : 0)
@@ -686,45 +862,62 @@ invariant "back-end request belongs to the slot's current allocation"
           & slots[s].incarnation = backend[s].data.incarnation)
   endforall;
 
--- Progress is checked as invariants: the read engine takes work whenever it
--- is idle, so a read can only wait on a pending slot, and every pending slot
--- must have its fill on the way or its request still to leave.
+-- Progress is checked as invariants: the read engine takes a sector whenever
+-- it is idle, so a read can only wait on a pending slot, and every pending
+-- slot must have its fill on the way or its request still to leave.
 invariant "every pending slot can still get its fill"
   forall s: SlotId do
     (slots[s].pending & slots[s].requested) -> fill_outstanding(s)
-  endforall;
-
-invariant "every read in service holds the read engine"
-  forall e: EntryId do
-    queue[e].state = SERVING
-      -> ((port.op = SRAM_READ & port.entry = e) | (!isundefined(serving) & serving = e))
   endforall;
 
 cover "fill beat waits while a read holds the SRAM port"
   port.op = SRAM_READ & buffer_count > 0;
 
 cover "time-out forwards a parked read"
-  exists e: EntryId do queue[e].state = FORWARD endexists;
+  exists e: EntryId do exists a: Addr do queue[e].sector[a].state = FORWARD endexists endexists;
 
 cover "fill completes on a stale slot"
   exists s: SlotId do slots[s].valid & slots[s].stale endexists;
 
 cover "a late hit enters the queue as its fill completes"
-  result.kind = RESULT_PEND & port.op = SRAM_WRITE & port.slot = result.slot
-    & port.beat = BEATS - 1;
+  exists a: Addr do
+    result.read & result.sector[a].kind = RESULT_PEND
+    & port.op = SRAM_WRITE & port.slot = result.sector[a].slot & port.beat = BEATS - 1
+  endexists;
 
 cover "a late hit enters the queue as its fill fails"
-  result.kind = RESULT_PEND & buffer_count > 0 & buffer[0].failed
-    & buffer[0].slot = result.slot;
-
-cover "a read meets the held allocation"
-  held.on & input.kind = READ & input.addr = held.addr;
-
-cover "an invalidate meets the held allocation"
-  held.on & input.kind = INVALIDATE & input.addr = held.addr;
-
-cover "an insert of the held address meets it"
-  held.on & input.kind = INSERT & input.addr = held.addr;
+  exists a: Addr do
+    result.read & result.sector[a].kind = RESULT_PEND
+    & buffer_count > 0 & buffer[0].failed & buffer[0].slot = result.sector[a].slot
+  endexists;
 
 cover "a late hit enters the queue as its slot times out"
-  result.kind = RESULT_PEND & slots[result.slot].timeout_due;
+  exists a: Addr do
+    result.read & result.sector[a].kind = RESULT_PEND & slots[result.sector[a].slot].timeout_due
+  endexists;
+
+cover "a read meets the held allocation"
+  held.on & input.kind = READ & in_mask(input.mask, held.addr);
+
+cover "an invalidate meets the held allocation"
+  held.on & input.kind = INVALIDATE & in_mask(input.mask, held.addr);
+
+cover "an insert of the held address meets it"
+  held.on & input.kind = INSERT & in_mask(input.mask, held.addr);
+
+cover "a read of one hit takes no entry"
+  result.read & !serving.on & !(exists e: EntryId do eligible(e) endexists)
+  & exists a: Addr do
+      result.sector[a].kind = RESULT_HIT
+      & forall b: Addr do b != a -> result.sector[b].kind = RESULT_MISS endforall
+    endexists;
+
+cover "one entry holds a ready and a parked sector"
+  exists e: EntryId do
+    exists a: Addr do queue[e].sector[a].state = READY endexists
+    & exists a: Addr do queue[e].sector[a].state = PARKED endexists
+  endexists;
+
+cover "a late hit meets an entry freed in the cycle before"
+  result.read & exists e: EntryId do queue[e].emptied endexists
+  & exists a: Addr do result.sector[a].kind = RESULT_PEND endexists;

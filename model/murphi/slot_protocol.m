@@ -4,9 +4,8 @@
 
 const
   SLOT_COUNT   : 2;
-  ADDR_COUNT   : 2;
-  QUEUE_DEPTH  : 3;
-  LANES        : 2;   -- read-queue credits a read spends (stripe unit)
+  ADDR_COUNT   : 2;   -- sectors of the one stripe unit
+  QUEUE_DEPTH  : 3;   -- entries, one read operation each
   FILL_CREDITS : 2;   -- fills the back end may have on the link
 
 type
@@ -15,6 +14,7 @@ type
   EntryId   : scalarset(QUEUE_DEPTH);
   ReadCount : 0..QUEUE_DEPTH;
   Credits   : 0..FILL_CREDITS;
+  Entries   : 0..QUEUE_DEPTH;
 
   -- Data identity: the address whose fill wrote the slot, and whether an
   -- invalidate of that address was looked up after its request left.
@@ -34,14 +34,16 @@ type
     data      : SectorData;
   end;
 
-  EntryState : enum { FREE, PARKED, READY, FORWARD };
+  SectorState : enum { EMPTY, PARKED, READY, FORWARD };
 
-  Entry : record
-    state    : EntryState;
+  QueueSector : record
+    state    : SectorState;
     slot     : SlotId;
-    addr     : Addr;
-    overtook : boolean;   -- an invalidate of addr was looked up after this read
+    overtook : boolean;   -- an invalidate of the sector was looked up after this read
   end;
+
+  -- one read operation, a sector for each address of the stripe unit
+  Entry : array[Addr] of QueueSector;
 
   Request : record
     live : boolean;
@@ -55,7 +57,8 @@ var
   backend        : array[SlotId] of Request;
   backend_credits: Credits;
   credits_owed   : Credits;
-  read_credits   : 0..QUEUE_DEPTH;
+  read_credits   : Entries;
+  read_returning : Entries;   -- entry credits on their way to the top
   link_up        : boolean;
   resets_left    : 0..1;
 
@@ -68,24 +71,36 @@ begin
   return (slots[s].valid | slots[s].pending) & !slots[s].stale & slots[s].addr = a;
 end;
 
+function queued(e: EntryId; a: Addr): boolean;
+begin
+  return queue[e][a].state = PARKED | queue[e][a].state = READY;
+end;
+
 function entries_on(s: SlotId): ReadCount;
 var count: ReadCount;
 begin
   count := 0;
   for e: EntryId do
-    if (queue[e].state = PARKED | queue[e].state = READY) & queue[e].slot = s then
-      count := count + 1;
+    for a: Addr do
+      if queued(e, a) & queue[e][a].slot = s then
+        count := count + 1;
+      end;
     end;
   end;
   return count;
 end;
 
-function free_entries(): 0..QUEUE_DEPTH;
-var count: 0..QUEUE_DEPTH;
+function occupied(e: EntryId): boolean;
+begin
+  return exists a: Addr do queue[e][a].state != EMPTY endexists;
+end;
+
+function occupied_entries(): Entries;
+var count: Entries;
 begin
   count := 0;
   for e: EntryId do
-    if queue[e].state = FREE then
+    if occupied(e) then
       count := count + 1;
     end;
   end;
@@ -103,39 +118,33 @@ begin
   undefine slots[s].age;
 end;
 
-procedure clear_entry(e: EntryId);
+procedure clear_sector(e: EntryId; a: Addr);
 begin
-  queue[e].state := FREE;
-  undefine queue[e].slot;
-  undefine queue[e].addr;
-  undefine queue[e].overtook;
+  undefine queue[e][a];
+  queue[e][a].state := EMPTY;
+end;
+
+-- An entry frees with its last sector, and its credit heads back to the top.
+procedure take_sector(e: EntryId; a: Addr);
+begin
+  clear_sector(e, a);
+  if !occupied(e) then
+    read_returning := read_returning + 1;
+  end;
 end;
 
 procedure forward_parked(s: SlotId);
 begin
   for e: EntryId do
-    if queue[e].state = PARKED & queue[e].slot = s then
-      queue[e].state := FORWARD;
+    for a: Addr do
+      if queue[e][a].state = PARKED & queue[e][a].slot = s then
+        queue[e][a].state := FORWARD;
+        undefine queue[e][a].slot;
+        undefine queue[e][a].overtook;
+      end;
     end;
   end;
   slots[s].reads := 0;
-end;
-
-procedure queue_read(s: SlotId; a: Addr; parked: boolean);
-var placed: boolean;
-begin
-  placed := false;
-  for e: EntryId do
-    if !placed & queue[e].state = FREE then
-      queue[e].state := parked ? PARKED : READY;
-      queue[e].slot := s;
-      queue[e].addr := a;
-      queue[e].overtook := false;
-      placed := true;
-    end;
-  end;
-  assert placed "read queue overflow";
-  slots[s].reads := slots[s].reads + 1;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -152,11 +161,14 @@ begin
     undefine backend[s].old;
   end;
   for e: EntryId do
-    clear_entry(e);
+    for a: Addr do
+      clear_sector(e, a);
+    end;
   end;
   backend_credits := 0;
   credits_owed := FILL_CREDITS;
   read_credits := QUEUE_DEPTH;
+  read_returning := 0;
 end;
 
 startstate "after core reset"
@@ -170,31 +182,57 @@ endstartstate;
 -- ----------------------------------------------------------------------------
 
 -- A lookup names one address (first = second) or both, because every address
--- of the model lies in one stripe unit.
+-- of the model lies in one stripe unit. With bypass set, the read engine takes
+-- a hit of the first address straight from the lookup, without an entry.
 ruleset first: Addr; second: Addr do
-  rule "read lookup"
-    link_up & read_credits >= LANES
-  ==>
-  var queued: 0..LANES;
-  begin
-    queued := 0;
-    for a: Addr do
-      if a = first | a = second then
-        for s: SlotId do
-          if matches(s, a) then
-            if slots[s].valid then
-              assert slots[s].data.addr = a & !slots[s].data.old "hit on foreign data";
+  ruleset bypass: boolean do
+    rule "read lookup"
+      link_up & read_credits > 0
+    ==>
+    var
+      made        : Entry;
+      needs_entry : boolean;
+      placed      : boolean;
+    begin
+      read_credits := read_credits - 1;
+
+      needs_entry := false;
+      for a: Addr do
+        undefine made[a];
+        made[a].state := EMPTY;
+        if a = first | a = second then
+          for s: SlotId do
+            if matches(s, a) then
+              if slots[s].valid then
+                assert slots[s].data.addr = a & !slots[s].data.old "hit on foreign data";
+              end;
+              if !(bypass & a = first & slots[s].valid) then
+                made[a].state := slots[s].pending ? PARKED : READY;
+                made[a].slot := s;
+                made[a].overtook := false;
+                slots[s].reads := slots[s].reads + 1;
+                needs_entry := true;
+              end;
             end;
-            queue_read(s, a, slots[s].pending);
-            queued := queued + 1;
           end;
         end;
       end;
-    end;
 
-    -- Every credit not held by a queued read comes back at once, masked or not.
-    read_credits := read_credits - queued;
-  endrule;
+      -- A read left without sectors takes no entry and returns its credit.
+      if needs_entry then
+        placed := false;
+        for e: EntryId do
+          if !placed & !occupied(e) then
+            queue[e] := made;
+            placed := true;
+          end;
+        end;
+        assert placed "read queue overflow";
+      else
+        read_returning := read_returning + 1;
+      end;
+    endrule;
+  endruleset;
 
   rule "invalidate lookup"
     link_up
@@ -216,8 +254,8 @@ ruleset first: Addr; second: Addr do
           end;
         end;
         for e: EntryId do
-          if queue[e].state != FREE & queue[e].addr = a then
-            queue[e].overtook := true;
+          if queued(e, a) then
+            queue[e][a].overtook := true;
           end;
         end;
       end;
@@ -233,8 +271,9 @@ ruleset a: Addr; v: SlotId do
   ==>
   begin
     for e: EntryId do
-      assert !((queue[e].state = PARKED | queue[e].state = READY) & queue[e].slot = v)
-        "victim has a queued read";
+      for b: Addr do
+        assert !(queued(e, b) & queue[e][b].slot = v) "victim has a queued read";
+      end;
     end;
     slots[v].valid := false;
     slots[v].pending := true;
@@ -275,8 +314,10 @@ ruleset s: SlotId do
     slots[s].data.addr := backend[s].addr;
     slots[s].data.old := backend[s].old;
     for e: EntryId do
-      if queue[e].state = PARKED & queue[e].slot = s then
-        queue[e].state := READY;
+      for a: Addr do
+        if queue[e][a].state = PARKED & queue[e][a].slot = s then
+          queue[e][a].state := READY;
+        end;
       end;
     end;
 
@@ -339,29 +380,36 @@ endrule;
 -- Read engine
 -- ----------------------------------------------------------------------------
 
-ruleset e: EntryId do
+-- The sectors of all entries leave in any order.
+ruleset e: EntryId; a: Addr do
   rule "return sector"
-    link_up & queue[e].state = READY
+    link_up & queue[e][a].state = READY
   ==>
   var s: SlotId;
   begin
-    s := queue[e].slot;
+    s := queue[e][a].slot;
     assert slots[s].valid "read served from a slot that is not valid";
-    assert slots[s].data.addr = queue[e].addr "read returned another address";
-    assert !slots[s].data.old | queue[e].overtook "read returned data older than an invalidate";
+    assert slots[s].data.addr = a "read returned another address";
+    assert !slots[s].data.old | queue[e][a].overtook "read returned data older than an invalidate";
     slots[s].reads := slots[s].reads - 1;
-    clear_entry(e);
-    read_credits := read_credits + 1;
+    take_sector(e, a);
   endrule;
 
   rule "forward sector"
-    link_up & queue[e].state = FORWARD
+    link_up & queue[e][a].state = FORWARD
   ==>
   begin
-    clear_entry(e);
-    read_credits := read_credits + 1;
+    take_sector(e, a);
   endrule;
 endruleset;
+
+rule "read credit"
+  link_up & read_returning > 0
+==>
+begin
+  read_returning := read_returning - 1;
+  read_credits := read_credits + 1;
+endrule;
 
 -- ----------------------------------------------------------------------------
 -- Core reset
@@ -406,10 +454,10 @@ invariant "read count equals queued reads"
   forall s: SlotId do slots[s].reads = entries_on(s) endforall;
 
 invariant "parked reads only on pending slots, ready reads only on valid slots"
-  forall e: EntryId do
-    (queue[e].state = PARKED -> slots[queue[e].slot].pending)
-    & (queue[e].state = READY -> slots[queue[e].slot].valid)
-  endforall;
+  forall e: EntryId do forall a: Addr do
+    (queue[e][a].state = PARKED -> slots[queue[e][a].slot].pending)
+    & (queue[e][a].state = READY -> slots[queue[e][a].slot].valid)
+  endforall endforall;
 
 invariant "at most one non-stale slot per address"
   forall a: Addr do
@@ -435,13 +483,14 @@ invariant "valid and pending are exclusive"
   forall s: SlotId do !(slots[s].valid & slots[s].pending) endforall;
 
 invariant "read credits balance"
-  read_credits = free_entries();
+  read_credits + read_returning + occupied_entries() = QUEUE_DEPTH;
 
 invariant "fill credits balance"
   link_up -> backend_credits + credits_owed = FILL_CREDITS;
 
-liveness "every queued read can be returned or forwarded"
-  resets_left > 0 | forall e: EntryId do queue[e].state = FREE endforall;
+liveness "every queued read can leave and return its credit"
+  resets_left > 0
+  | (read_credits = QUEUE_DEPTH & forall e: EntryId do !occupied(e) endforall);
 
 liveness "every pending slot can end its fill"
   resets_left > 0 | forall s: SlotId do !slots[s].pending endforall;
@@ -450,10 +499,20 @@ cover "fill completes on a stale slot"
   exists s: SlotId do slots[s].valid & slots[s].stale & !isundefined(slots[s].data.addr) endexists;
 
 cover "parked read forwarded"
-  exists e: EntryId do queue[e].state = FORWARD endexists;
+  exists e: EntryId do exists a: Addr do queue[e][a].state = FORWARD endexists endexists;
 
 cover "read ordered before an invalidate returns its data"
-  exists e: EntryId do queue[e].state = READY & queue[e].overtook endexists;
+  exists e: EntryId do exists a: Addr do
+    queue[e][a].state = READY & queue[e][a].overtook
+  endexists endexists;
+
+cover "one entry holds a ready and a parked sector"
+  exists e: EntryId do exists a: Addr do exists b: Addr do
+    queue[e][a].state = READY & queue[e][b].state = PARKED
+  endexists endexists endexists;
+
+cover "every entry occupied"
+  forall e: EntryId do occupied(e) endforall;
 
 cover "stale pending slot beside a fresh slot of the same address"
   exists s: SlotId do exists t: SlotId do
