@@ -183,3 +183,10 @@ top_rate5,bobolink_spf,3_place,-0.018,-0.135,-0.009,9 tracks,not routed,n/a,runs
 top_rate5,bobolink_spf,4_clock,-0.040,-0.090,-0.001,n/a,not routed,n/a,runs/command_rate.rst
 top_rate5,bobolink_spf,5_groute,-0.046,-0.204,-0.047,43 tracks,not routed,n/a,runs/command_rate.rst
 top_rate5,bobolink_spf,6_final,-0.020,-0.020,0.003,n/a,1,n/a,runs/command_rate.rst
+top_rate6,bobolink_spf,3_place,-0.021,-0.109,-0.009,15 tracks,not routed,n/a,runs/command_rate.rst
+top_rate6,bobolink_spf,4_clock,-0.028,-0.296,0.009,n/a,not routed,n/a,runs/command_rate.rst
+top_rate6,bobolink_spf,5_groute,-0.099,-1.451,-0.049,33 tracks,not routed,n/a,runs/command_rate.rst
+top_rate6,bobolink_spf,6_final,0.000,0.000,0.003,n/a,1,n/a,runs/command_rate.rst
+top_rate6,bobolink_spf,routed items,0.006,0.000,-0.005,n/a,1,494681,runs/command_rate.rst
+top_rate7,bobolink_spf,6_final,0.000,0.000,0.003,n/a,1,n/a,runs/command_rate.rst
+top_rate7,bobolink_spf,routed items,0.006,0.000,0.000,n/a,1,494681,runs/command_rate.rst

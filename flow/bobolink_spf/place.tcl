@@ -176,6 +176,13 @@ foreach net $mf_nets {
         lassign [driver_behind [[$driver findITerm A] getNet] rebuffer*] register passed
         lappend stranded {*}$passed
         $driver setLocation {*}[$register getLocation]
+    } elseif {[$driver findITerm D] ne "NULL"} {
+        # A register that drives the chain itself was drawn to the far end
+        # of its net, 140 um from its select (mf_valid, -36.4 ps at
+        # sign-off in run release_rate2), so it joins the select.
+        lassign [driver_behind [[$driver findITerm D] getNet] rebuffer*] select passed
+        lappend stranded {*}$passed
+        $driver setLocation {*}[$select getLocation]
     }
     lassign [$driver getLocation] x y
     lappend mf_starts [list [microns $x] [microns $y]]
