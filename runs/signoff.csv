@@ -1,11 +1,11 @@
 name,figure,value
 bobolink_spf,bench_commands_per_cycle,1
-bobolink_spf,bench_cycles,41520
+bobolink_spf,bench_cycles,44892
 bobolink_spf,bench_fill_beats_per_cycle,1
 bobolink_spf,bench_fill_credit_loop_cycles,6
 bobolink_spf,bench_hit_beats_per_cycle,1
 bobolink_spf,bench_hit_latency_cycles,10
-bobolink_spf,cell_area_um2,18000.7
+bobolink_spf,cell_area_um2,17037.8
 bobolink_spf,core_area_um2,494308
 bobolink_spf,die_area_um2,494681
 bobolink_spf,excepted_endpoints,2418
@@ -16,16 +16,16 @@ bobolink_spf,multicycles,3
 bobolink_spf,period_ns,0.851
 bobolink_spf,power_mw,547.952
 bobolink_spf,setup_slack_ns,-0.006745
-bobolink_spf,synth_cells,69352
+bobolink_spf,synth_cells,71490
 bobolink_spf,timed_endpoints,107100
 bobolink_spf,wire_length_um,1.28603e+06
 spf_slice,bench_commands_per_cycle,1
-spf_slice,bench_cycles,41520
+spf_slice,bench_cycles,44892
 spf_slice,bench_fill_beats_per_cycle,1
 spf_slice,bench_fill_credit_loop_cycles,6
 spf_slice,bench_hit_beats_per_cycle,1
 spf_slice,bench_hit_latency_cycles,10
-spf_slice,cell_area_um2,6490.3
+spf_slice,cell_area_um2,6356.91
 spf_slice,core_area_um2,27982.4
 spf_slice,die_area_um2,29496.9
 spf_slice,excepted_endpoints,68
