@@ -63,8 +63,8 @@ largest accepted value, 64, is used. It is set in ``rtl/spf_defs.vh``.
 1.2 Scan chains
 ---------------
 
-No chain may hold more than 1,200 flops. A slice has 8,089 registers at
-``SLOTS`` = 64, so seven chains of 1,155 and 1,156 flops are used. The 56
+No chain may hold more than 1,200 flops. A slice has 7,928 registers at
+``SLOTS`` = 64, so seven chains of 1,132 and 1,133 flops are used. The 56
 slice chains pass through the top to its ports, which gives 80 chains in
 all. The top's 25,512 scan flops (the fill stages of section 5.1 and the
 spare register behind ``hd_`` included), of which 101 are on ``hclk``, form

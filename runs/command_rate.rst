@@ -2,9 +2,9 @@
 .. command_rate.rst   Command rate, STREAM_INFO and their layout, run record
 .. ===========================================================================
 
-===================================================
+======================================================
 Command rate, STREAM_INFO and their layout, run record
-===================================================
+======================================================
 
 Three faults were seen at the top's pins at ``SLOTS`` = 64 and 8 alike.
 READs of up to eight sectors that miss were accepted at 0.29 commands a
@@ -154,3 +154,100 @@ logic read ``u_streams.event_hot[207]``. The walk now stops at the first
 net with another load, and the clock stage's netlist is proved equal to the
 RTL again. Runs ``top_rate2`` to ``top_rate4`` carry the fault, so their
 timing figures stand, but none of their netlists is the design.
+
+Run ``top_rate5`` is the flow of commit 98333ef. The equivalence checker
+proves its routed netlist equal to the RTL, and its routed DEF is byte for
+byte that of both levels of run ``release_rate2``. The router reads -19.5 ps
+on one end (``mf_ready`` into ``mf_valid``) and hold +2.7 ps, and still
+leaves the keep-out marker of ``mf_lba[12]``.
+
+Run ``top_rate6`` places a register that drives an output chain itself
+beside its select after global placement (``mf_valid``, which placement had
+drawn 140 um away to the foot of its chain) and pads the hold ends of run
+``release_rate2``. The router reads no setup miss after the final stage
+(hold +2.8 ps), and the equivalence checker proves its routed netlist equal
+to the RTL. Sign-off's routed items pass placement and electrical, and
+setup (+6.0 ps at SS), and miss hold by 5.3 ps at FF on 38 ends, most of
+them scan inputs in the stream table (65.8 ps in all). Run ``top_rate7``
+repeats its final stage with those ends in the pad list (223 ends padded).
+The router reads no miss (hold +3.3 ps), and sign-off's routed items pass
+placement, electrical and slack: setup +5.9 ps at SS and hold +0.3 ps at FF
+over both modes and every corner. The equivalence checker proves its routed netlist equal to the RTL,
+``make check-ready-stage`` passes (161 and 67 select cells, one cell each),
+flat setup is met (+5.92 ps at SS), and flat hold is 1.16 ps short at FF on
+four ends (``u_slice1``'s ``ra_addr`` to ``be1_ra_addr`` and one descriptor
+base of the miss runs, 2.75 ps in all), which sign-off's hierarchical
+reading keeps. The router's keep-out marker of ``mf_lba[12]`` stays.
+
+=============================  ==========  ==========  ==========
+Run, stage                     WNS (ps)    TNS (ps)    Hold (ps)
+=============================  ==========  ==========  ==========
+``top_rate5``, 6_final         -19.5       -19.5       +2.7
+``release_rate2``, sign-off    -36.4       -36.4       -2.4
+``top_rate6``, 6_final         0.0         0.0         +2.8
+``top_rate6``, sign-off        +6.0        0.0         -5.3
+``top_rate7``, sign-off        +5.9        0.0         +0.3
+=============================  ==========  ==========  ==========
+
+6 Sign-off of commit 98333ef
+============================
+
+Run ``release_rate2`` cloned commit 98333ef into a folder of its own and ran
+``make signoff TOP_CPUS=0-3`` with an empty HOME, from 04:16 on 27 December
+2026. The make target rebuilt both levels from the RTL and ran the whole
+sign-off command on each, the slice on four cores and the top on eight,
+then the project's own checks. The clone did not stand beside the folder
+that holds the locked limits, so the lock item read N/A, and the run was
+made without ``--record``. The flows took 20 minutes, and both layouts are byte for byte those of
+runs ``slice_rate`` and ``top_rate5``. The run was stopped at the end of
+the session, at 07:03, before the top's sign-off and the project's checks
+behind it had ended.
+
+The verdicts are listed in the following table.
+
+================  ==============  ===================================================
+Level             Verdict         Checks
+================  ==============  ===================================================
+``spf_slice``     SIGNOFF FAIL    27 passed; record failed; not signed off
+``bobolink_spf``  not finished    20 reported: 19 passed, slack failed; routing, ir,
+                                  clocks, sdc, constrained, exceptions, levels, goals
+                                  and record not reached
+================  ==============  ===================================================
+
+The slice's record item failed on the two figures that the change moved:
+``bench_cycles`` 44,892 against the recorded 41,520 and ``cell_area_um2``
+6,356.9 against 6,490.3 um2. The top's slack item read setup -36.4 ps at SS
+on one end (``mf_ready`` into ``u_return.mf_valid``) and hold -2.4 ps at FF
+on one end (``u_slice0``'s ``ev_kind`` into its link stage), both in func
+and the hold in shift too. The figures of the slice are listed in the
+following table.
+
+=======================================  ================
+Figure                                   ``spf_slice``
+=======================================  ================
+setup slack, worst corner                +14.3 ps
+hold slack, worst corner                 +3.5 ps
+power at TT on the workload              64.95 mW
+static IR drop                           0.13%
+cells synthesized                        33,088
+cell area                                6,356.9 um2
+wire length                              449,975 um
+line and branch coverage                 100%, 100%
+mutants caught, all and control          100%, 95%
+bench run time (``rtl_simulation_s``)    28.0 s
+=======================================  ================
+
+The project's physical checks were run on the run's outputs beside it
+(``make -k check-physical`` with the run's sign-off folders). Flat setup
+misses by 37.7 ps at SS on the ``mf_valid`` end, flat hold by 1.6 ps at FF
+on two ends, and ``make check-ready-stage`` fails on one ``mf_ready`` pin
+behind a second cell (the select of ``mf_valid``, rebuilt by repair as an
+AND and an OR). Flat clock (585.0 ps insertion and 62.2 ps skew at SS),
+utilization (slice 38.19% of the core less its SRAMs, top 26.28% inside the
+L), SLVT (0.64%, 0.20%, 0.53%) and the hold-cell share (3.23%, 2.58%,
+3.07%) pass. The power feed points, the DRC marker retry, the scan shift,
+the four-state reset check and the slice-port slack were not run on it.
+
+The record's moved figures were written by the sign-off command's
+``--record`` on the bench, placement and size items of both levels of the
+identical layouts, so the next whole run can compare them.
