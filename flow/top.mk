@@ -127,8 +127,11 @@ $(TOP_PNR_DIR)/5_eco.odb: $(TOP_PNR_DIR)/$(TOP_ECO_STAGE).odb $(TOP_FLOW_DIR)/ec
 # sign-off's routed items (make routed-top) on the layout that the current
 # list built, then this, and route the final stage again. The needs add up
 # with the list's own. HOLD_ECO_SOURCE names the run in the list's header.
+# HOLD_ECO_FLAT names the reports of make check-flat-timing on the same
+# layout, whose hold misses at the top join the list.
 HOLD_ECO_RUN    ?= build/signoff/bobolink_spf.routed
 HOLD_ECO_MARGIN ?= 2.0
+HOLD_ECO_FLAT   ?=
 
 .PHONY: hold-eco-list
 
@@ -136,6 +139,7 @@ hold-eco-list:
 	test -n "$(HOLD_ECO_SOURCE)" || { echo "hold-eco-list: set HOLD_ECO_SOURCE to the run's name"; exit 1; }
 	$(PYTHON_EXE) scripts/hold_eco_list.py $(HOLD_ECO_RUN) --margin $(HOLD_ECO_MARGIN) \
 		--source $(HOLD_ECO_SOURCE) $(if $(wildcard $(TOP_HOLD_ECO)),--add-to $(TOP_HOLD_ECO)) \
+		$(if $(HOLD_ECO_FLAT),--flat $(HOLD_ECO_FLAT)) \
 		--out $(TOP_HOLD_ECO).new
 	mv $(TOP_HOLD_ECO).new $(TOP_HOLD_ECO)
 

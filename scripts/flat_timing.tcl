@@ -6,6 +6,7 @@ source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
 
 set check_mode $::env(CHECK_MODE)
 set path_count 5
+set hold_table_margin 5.0
 
 read_flat_constraints $check_mode
 check_annotation
@@ -83,6 +84,19 @@ foreach {side delay} {setup max hold min} {
     puts $channel "# worst $side paths across a slice boundary, $tag"
     puts $channel $crossing_text
     close $channel
+
+    # every hold end near or below zero, for the hold ECO list
+    if {$side eq "hold"} {
+        set near [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $hold_table_margin -sort_by_slack]
+        set channel [open $reports_dir/flat_${tag}_hold.tsv w]
+        puts $channel "# hold ends of $tag whose slack lies below $hold_table_margin ps: end, slack in ps, start"
+        foreach end $near {
+            puts $channel [format "%s\t%.2f\t%s" [get_full_name [get_property $end endpoint]] \
+                [get_property $end slack] [get_full_name [get_property $end startpoint]]]
+        }
+        close $channel
+    }
 }
 
 finish flat_timing

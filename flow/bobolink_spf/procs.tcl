@@ -1101,6 +1101,19 @@ proc pad_fill_hold {cells margin} {
 # short of hold, each the smallest of the list that covers the end's need
 # at FF, where setup keeps room for its delay at SS; returns the ends
 # padded.
+# An output port is padded at the input of the buffer that drives it.
+proc port_buffer_input {port} {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+        return {}
+    }
+    set inputs [get_pins -of_objects [get_cells -of_objects $drivers] -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+        return {}
+    }
+    return $inputs
+}
+
 proc pad_listed_hold {file cells room} {
     set block   [ord::get_db_block]
     set padded  {}
@@ -1114,10 +1127,14 @@ proc pad_listed_hold {file cells room} {
         }
         lassign [split $line "\t"] name need
         set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0 && [llength [get_ports -quiet $name]] == 1} {
+            set pin [port_buffer_input [get_ports $name]]
+        }
         if {[llength $pin] != 1} {
             lappend skipped "$name (not a pin)"
             continue
         }
+        set name [get_full_name $pin]
         lassign [lrange $cells end-2 end] chosen fast slow
         foreach {cell cell_fast cell_slow} $cells {
             if {$cell_fast >= $need} {
