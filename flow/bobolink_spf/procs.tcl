@@ -1159,8 +1159,17 @@ proc pad_listed_hold {file cells room} {
         if {$kept} {
             unset_dont_touch $driver
         }
+        # a port's own buffer is kept from repair, not from a pad at its input
+        set load [$iterm getInst]
+        set load_kept [$load isDoNotTouch]
+        if {$load_kept} {
+            $load setDoNotTouch 0
+        }
         insert_buffer -buffer_cell $chosen -load_pins $pin -location [list [microns $x] [microns $y]] \
             -buffer_name hold_eco -net_name hold_eco
+        if {$load_kept} {
+            $load setDoNotTouch 1
+        }
         if {$kept} {
             set_dont_touch $driver
         }
