@@ -5,20 +5,20 @@ bobolink_spf,bench_fill_beats_per_cycle,1
 bobolink_spf,bench_fill_credit_loop_cycles,6
 bobolink_spf,bench_hit_beats_per_cycle,1
 bobolink_spf,bench_hit_latency_cycles,10
-bobolink_spf,cell_area_um2,17037.8
+bobolink_spf,cell_area_um2,17197.1
 bobolink_spf,core_area_um2,494308
 bobolink_spf,die_area_um2,494681
-bobolink_spf,excepted_endpoints,2418
+bobolink_spf,excepted_endpoints,2422
 bobolink_spf,exceptions,23
-bobolink_spf,hold_slack_ns,0.001695
+bobolink_spf,hold_slack_ns,0.001604
 bobolink_spf,max_delays_ns,10.2765
 bobolink_spf,multicycles,3
 bobolink_spf,period_ns,0.851
-bobolink_spf,power_mw,547.952
-bobolink_spf,setup_slack_ns,-0.006745
+bobolink_spf,power_mw,550.472
+bobolink_spf,setup_slack_ns,0.005948
 bobolink_spf,synth_cells,71490
-bobolink_spf,timed_endpoints,107100
-bobolink_spf,wire_length_um,1.28603e+06
+bobolink_spf,timed_endpoints,107706
+bobolink_spf,wire_length_um,1.3086e+06
 spf_slice,bench_commands_per_cycle,1
 spf_slice,bench_cycles,44892
 spf_slice,bench_fill_beats_per_cycle,1
@@ -30,11 +30,11 @@ spf_slice,core_area_um2,27982.4
 spf_slice,die_area_um2,29496.9
 spf_slice,excepted_endpoints,68
 spf_slice,exceptions,7
-spf_slice,hold_slack_ns,0.008673
+spf_slice,hold_slack_ns,0.00347
 spf_slice,max_delays_ns,7.851
 spf_slice,period_ns,0.851
-spf_slice,power_mw,64.8202
-spf_slice,setup_slack_ns,0.008275
-spf_slice,synth_cells,33011
-spf_slice,timed_endpoints,35258
-spf_slice,wire_length_um,443838
+spf_slice,power_mw,64.9503
+spf_slice,setup_slack_ns,0.014292
+spf_slice,synth_cells,33088
+spf_slice,timed_endpoints,34594
+spf_slice,wire_length_um,449975
