@@ -251,3 +251,134 @@ the four-state reset check and the slice-port slack were not run on it.
 The record's moved figures were written by the sign-off command's
 ``--record`` on the bench, placement and size items of both levels of the
 identical layouts, so the next whole run can compare them.
+
+7 Flat hold and the sign-off run of commit 32016fb
+===================================================
+
+Run ``release_rate3`` cloned commit 32016fb beside the locked limits and
+ran ``make signoff TOP_CPUS=0-3 SIGNOFF_WHOLE_ARGS=--record`` with an empty
+HOME from 08:08 on 27 December 2026. Both layouts are byte for byte those
+of runs ``slice_rate`` and ``top_rate7``. The slice gives SIGNOFF PASS with
+28 checks passing, lock among them, and its record item wrote 19 figures
+without comparing them. The top had reported 19 checks, all passing (lock,
+size, design, structure, bench, equiv, coverage, rtl, crossings, gatesim,
+mutants, placement, lvs, power, parasitics, electrical, slack, corners and
+drc, with setup +5.9 ps at SS and hold +0.3 ps at FF), when it was stopped
+at 09:34 in its routing item, so that the whole run of the layout below
+had the machine to itself.
+
+The project's flat check fails on this layout at FF, in func and shift, on
+four ends. The same ends read the same in the router's own timer on the
+top's netlist with the slice's FF view (-0.98 ps on
+``u_return.u_runs.current_base[3]`` and -2.25 ps on ``be1_ra_addr[22]``),
+so the difference from sign-off's +12.5 ps and +43.3 ps comes from the
+timer, not from the flattening. OpenSTA, run by hand on the same netlist,
+views and extraction, reads +12.50 ps and +41.49 ps. Two readings differ,
+as the following lines from the two reports show.
+
+* For an output's hold, the router's timer takes the port budgets'
+  reference register at its late clock arrival (342.27 ps at
+  ``u_streams.g_entry[28].u_entry.window[0]``), and OpenSTA at its early
+  one (298.50 ps at the register that it picks). The run record of the
+  port budget reference in flat timing, section 2, found the same split
+  between the timers for an output's setup (36.3 ps) and noted that hold
+  goes the other way round.
+* On the path into ``current_base[3]`` the router's timer takes faster
+  arcs through two cells at the same load and slew: OA331x1 12.60 ps
+  against 18.98 ps, and AO332x1 7.66 ps against 14.56 ps.
+
+Since chip integration may time against either reading, the harsher one
+is closed. The flat check now writes every hold end under 5 ps to a
+table, the hold ECO list takes those ends at the margin of 2 ps beside
+sign-off's (an output is padded at the input of its port buffer), and the
+final stage of ``top_rate7`` was run again on its routed database with the
+new list (run ``top_rate8``, commit d93748e). It padded 252 listed ends and
+skipped three whose setup the router read under the delay cell's slow
+delay and room; their flat hold slack was positive. The first attempt
+stopped in the pad at ``be1_ra_addr[20]``'s buffer, which is dont_touch,
+and the pad now clears that flag on the one buffer around the insertion.
+
+=============================================  ==============  ==============
+Figure                                         ``top_rate7``   ``top_rate8``
+=============================================  ==============  ==============
+Sign-off, setup at SS                          +5.9 ps         +5.9 ps
+Sign-off, hold at FF                           +0.3 ps         +1.6 ps
+Flat setup at SS                               +5.92 ps        +5.95 ps
+Flat hold at FF                                -1.16 ps        +0.24 ps
+Router, hold after the final stage             +3.3 ps         +3.3 ps
+Router DRC markers                             1               1
+=============================================  ==============  ==============
+
+The router's one marker is the end-of-line keep-out at ``mf_lba[12]`` of
+section 4. The flat check of ``top_rate8`` passes at SS and FF in both
+modes. Sign-off's routed items (placement, electrical and slack) were run
+on it; the whole run follows in section 8.
+
+8 Sign-off of commit d93748e
+============================
+
+Run ``release_rate4`` cloned commit d93748e beside the locked limits and
+ran ``make signoff TOP_CPUS=0-3 SIGNOFF_WHOLE_ARGS=--record`` with an empty
+HOME from 09:34 on 27 December 2026. The make target rebuilt both levels
+from the RTL, ran the whole sign-off command on each (the slice on four
+cores, the top on eight) and then the project's own checks. The top's
+layout is byte for byte that of run ``top_rate8`` (the same DEF), and the
+slice's that of ``slice_rate``. The record items wrote the figures of
+both levels to runs/signoff.csv without comparing them, since ``--record``
+was given; that file is committed from this run.
+
+The verdicts are listed in the following table.
+
+================  ==============  ===================================================
+Level             Verdict         Checks
+================  ==============  ===================================================
+``spf_slice``     SIGNOFF PASS    28 passed; N/A: frozen, antenna, rebuilt, levels,
+                                  faults, record
+``bobolink_spf``  SIGNOFF FAIL    28 passed; clocks failed; N/A: frozen, antenna,
+                                  rebuilt, faults, record
+================  ==============  ===================================================
+
+The top's clocks item failed on its port skew in func at every corner:
+three of the 1,906 port registers lie over the 42.55 ps limit, worst
+``g_link[7].u_link.slice_rst_n`` at 587.9 ps against the mean 521.9 ps at
+SS (66.0 ps; 57.1 ps at TT, 51.4 ps at FF). OpenSTA, run by hand on the
+identical routed netlist and extraction at SS, puts the midpoints of the
+slice reset stages of links 5, 6 and 7 at 586.6, 585.3 and 587.9 ps and
+those of links 0 to 4 at 523.2 to 537.5 ps. The late three share a branch
+through ``clkbuf_8_19_0_clk``, a BUFx6f that takes 111.2 ps into its
+23.6 fF net. No earlier whole run of the command-rate layouts had reached
+the clocks item, and the item is now listed in signoff/pending. Every
+other check of the top passed, among them slack (setup +5.9 ps at SS, hold
++1.6 ps at FF), electrical, routing, IR drop from the bump feed points,
+DRC, LVS, power, constraints, exceptions, levels and every check of the
+function. The whole make target took 214 minutes.
+
+The figures of both levels are listed in the following table.
+
+=======================================  ================  ================
+Figure                                   ``spf_slice``     ``bobolink_spf``
+=======================================  ================  ================
+setup slack, worst corner                +14.3 ps          +5.9 ps
+hold slack, worst corner                 +3.5 ps           +1.6 ps
+power at TT on the workload              64.95 mW          550.5 mW
+static IR drop                           0.13%             1.78%
+cells synthesized                        33,088            71,490
+cell area                                6,356.9 um2       17,197.1 um2
+wire length                              449,975 um        1,308,600 um
+line and branch coverage                 100%, 100%        99.85%, 99.77%
+mutants caught, all and control          100%, 95%         96.7%, 100%
+bench run time (``rtl_simulation_s``)    25.1 s            22.1 s
+=======================================  ================  ================
+
+The project's checks that ``make signoff`` runs after the sign-off
+command all passed on the run's outputs: the bump feed points agree with
+the grid stage's, flat timing passes at SS and FF in both modes (setup
++5.95 ps at SS, hold +0.24 ps at FF), flat clock passes (628.3 ps insertion
+and 97.4 ps skew at SS, 395.9 ps and 83.1 ps at FF), utilization (slice
+38.19% of the core less its SRAMs, top 26.52% inside the L), SLVT (0.64%,
+0.19%, 0.53%), the hold-cell share (3.23%, 2.56%, 3.06%) and the ready
+stages (161 ``hd_ready`` and 67 ``mf_ready`` select cells, one each)
+pass, the DRC marker retry finds nothing to try again, all 7 slice chains
+and 80 top chains shift (longest 1,133 flops), the four-state reset check
+passes, and every slice placement meets the slice budget at SS and FF.
+The make target exits with an error only because of the top's verdict.
