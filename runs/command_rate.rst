@@ -346,7 +346,10 @@ identical routed netlist and extraction at SS, puts the midpoints of the
 slice reset stages of links 5, 6 and 7 at 586.6, 585.3 and 587.9 ps and
 those of links 0 to 4 at 523.2 to 537.5 ps. The late three share a branch
 through ``clkbuf_8_19_0_clk``, a BUFx6f that takes 111.2 ps into its
-23.6 fF net. No earlier whole run of the command-rate layouts had reached
+23.6 fF net. Its driver stands at (460, 120), beside the reset stages, but
+the buffer was placed at (457, 55), and it drives one buffer at (447, 3)
+by the bottom edge and ``clkbuf_9_61_0_clk`` back at (461, 128), which
+leads to the reset stages: some 140 um of detour. No earlier whole run of the command-rate layouts had reached
 the clocks item, and the item is now listed in signoff/pending. Every
 other check of the top passed, among them slack (setup +5.9 ps at SS, hold
 +1.6 ps at FF), electrical, routing, IR drop from the bump feed points,
