@@ -24,7 +24,7 @@ module bobolink_spf_tb;
     localparam int FILL_CREDIT_LOOP = 6;
 
     // command-rate cases, commands offered in each, and those taken while the intake queue fills
-    localparam int RATE_CASES    = 5;
+    localparam int RATE_CASES    = 8;
     localparam int RATE_COMMANDS = 256;
     localparam int RATE_SETTLE   = 8;
 
@@ -1660,7 +1660,10 @@ module bobolink_spf_tb;
                 1:       return "4 KiB misses at random LBAs";
                 2:       return "4 KiB misses in consecutive stripe units";
                 3:       return "READ_FUA of up to 8 sectors";
-                default: return "READs of up to 8 sectors at or above 2^45";
+                4:       return "READs of up to 8 sectors at or above 2^45";
+                5:       return "eight 4 KiB misses in consecutive stripe units, then eight READ_FUA";
+                6:       return "4 KiB misses and READ_FUA of up to 8 sectors at random";
+                default: return "4 KiB misses and READs of up to 8 sectors at or above 2^45 at random";
             endcase
         endfunction
 
@@ -1690,9 +1693,29 @@ module bobolink_spf_tb;
                         count = int'($urandom_range(7));
                         lba = {3'b000, 13'($urandom), $urandom};
                     end
-                    default: begin
+                    4: begin
                         count = int'($urandom_range(7));
                         lba = {3'($urandom_range(7, 1)), 13'($urandom), $urandom};
+                    end
+                    // groups of sixteen: eight READs in consecutive stripe
+                    // units, then eight one-sector READ_FUA
+                    5: begin
+                        if ((i % 16) < 8) begin
+                            lba = 48'h0040_0000_0000 + 48'(8 * ((i / 16) * 8 + i % 16));
+                        end else begin
+                            opcode = OP_READ_FUA;
+                            count = 0;
+                            lba = {3'b000, 13'($urandom), $urandom};
+                        end
+                    end
+                    // a 4 KiB miss or a forwarded command, drawn for each
+                    default: begin
+                        lba = {3'b000, 13'($urandom), $urandom};
+                        if ($urandom_range(1) == 1) begin
+                            count = int'($urandom_range(7));
+                            if (kind == 6) opcode = OP_READ_FUA;
+                            else lba = {3'($urandom_range(7, 1)), 13'($urandom), $urandom};
+                        end
                     end
                 endcase
                 void'(push_command(opcode, lba, count, EXPECT_MISS, 2));
