@@ -15,7 +15,8 @@ statement of work. Cases SR-1 to SR-5 come from a second review of the plan
 and the Bobolink-SPF statement of work, made by reading them. Findings RV-1
 to RV-20 come from a review of the changed plan for the return unit's output
 stages (section 3), and RQ-1 to RQ-12 from a review of the changed read
-queue, forwarder and ``STREAM_INFO`` (section 4). This record gives, for each, the fix and the test or run
+queue, forwarder and ``STREAM_INFO`` (section 4), and FQ-1 to FQ-14 from a
+review of the forwarder's queue (section 5). This record gives, for each, the fix and the test or run
 of this project that covers it, and says where that test or run does not
 exist yet.
 
@@ -641,3 +642,129 @@ section 1 and N for a case that was worked and holds.
      - Bench runs ``workload`` (READ_FUA and READs at or above 2^45 at one
        command a cycle, ``STREAM_INFO`` after power-up) and ``reset_core``
        (``STREAM_INFO`` of every entry after a core reset).
+
+5 Review of the forwarder's queue
+=================================
+
+Mixes of READs that miss with READ_FUA commands or READs that reach 2^45
+were accepted at 0.73 to 0.90 commands a cycle. A forwarded command's run
+met the runs of earlier READs at the round-robin ``mf_`` merge, the single
+forwarder stayed busy until its run was taken, and the in-order intake
+queue stopped behind it. The plan was changed so that a queue of eight whole
+commands waits behind the forwarder and the intake starts a forwarded
+command while the queue has room (specification, sections 1.2, 4 and 8.4,
+and interface definition, sections 2 and 5). The review received the
+statement of work, both documents and a note of what changed and why, read
+nothing else, and worked the cases edge by edge in a cycle model built from
+the rules in the text.
+
+The findings are listed in the following table, with the severities of
+section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 4 30 30
+
+   * - Id
+     - Case
+     - Sev
+     - Outcome
+     - Shown by
+   * - FQ-1
+     - Six READ misses, then one-sector READ_FUA every cycle. Eight
+       forwarded commands are held at once, so the queue is full if the
+       command being sent counts as one of the eight, and the claim that
+       it never fills was unclear.
+     - L
+     - Fixed in the text. The queue of eight waits behind the command
+       being sent, and the bound of seven waiting commands is derived
+       (specification, section 4).
+     - Bench command-rate cases at 1.0000. No assertion checks the count
+       of waiting commands.
+   * - FQ-2
+     - READ misses every cycle hold eight miss descriptors, which keeps one
+       a cycle only if a descriptor freed at an edge can be reserved soon
+       enough. The text gives no stages after the lookup result.
+     - L
+     - Accepted. The descriptor loop is unchanged and the text leaves its
+       stages to the design.
+     - Bench case of 4 KiB misses in consecutive stripe units, 1.0000 at
+       ``SLOTS`` 64, 32 and 8.
+   * - FQ-3
+     - Eight READ misses on consecutive stripe units, then eight one-sector
+       READ_FUA, repeated, with both readies high.
+     - N
+     - Holds. At most seven runs request at the merge.
+     - Bench command-rate case of that pattern, 1.0000.
+   * - FQ-4
+     - Random mixes of 4 KiB READ misses with forwarded commands of one to
+       eight sectors, below and at or above 2^45.
+     - N
+     - Holds.
+     - Bench command-rate cases of both mixes, 1.0000.
+   * - FQ-5
+     - "One cycle per run" for a long forwarded command holds only while no
+       other source requests, and the text did not say that the intake
+       stops once eight commands wait.
+     - L
+     - Fixed in the text (interface definition, section 5).
+     - Bench run ``edges`` (a 4,096-sector forward). No run holds nine
+       forwarded commands behind a long one.
+   * - FQ-6
+     - A long forwarded command and READ misses: does a source wait behind
+       another's long queue at the merge?
+     - N
+     - Holds. Round robin grants every requesting source within ten takes.
+     - Bench run ``edges``.
+   * - FQ-7
+     - ``mf_ready`` low for 200 cycles in a mixed stream, then high.
+     - N
+     - Holds. The intake stops, no run is lost or repeated, and the rate
+       returns once ``mf_ready`` rises.
+     - Bench run ``random`` (``mf_ready`` high 75% of cycles), which checks
+       every run on ``mf_``.
+   * - FQ-8
+     - Parked reads forwarded from the slices take turns at the merge, and
+       the rate then falls below one command a cycle.
+     - L
+     - Fixed in the text. The rate is stated for ``mf_ready`` high with no
+       parked read forwarded (interface definition, section 5).
+     - Bench runs ``fill_timeout`` and ``random``, every run checked.
+   * - FQ-9
+     - A core reset with forwarded commands queued: section 8.4 did not name
+       the queue.
+     - L
+     - Fixed in the text (specification, section 8.4).
+     - Bench run ``reset_core``. No case resets with the queue full.
+   * - FQ-10
+     - Order of runs on ``mf_`` between forwarded commands and READs.
+     - N
+     - Holds. No order across commands is promised, and forwarded commands
+       touch no slot or stream entry.
+     - Bench runs ``collisions`` and ``random``.
+   * - FQ-11
+     - No bench run measured a mix of READ misses and forwarded commands.
+     - M
+     - Fixed. The command-rate figure takes three mixed cases besides the
+       five single kinds, and stays the lowest of them.
+     - Bench runs ``workload`` and ``sizing``. The three mixed cases gave
+       0.7337, 0.9051 and 0.9018 on the design before the change.
+   * - FQ-12
+     - The flop counts in specification section 1.2 and interface
+       definition section 2 were out of date and disagreed for the slice.
+     - L
+     - Fixed in the text from the clock stage of run ``top_rate9``.
+     - Scan shift of every chain (``make scan``).
+   * - FQ-13
+     - A forwarded command started in the cycle in which the previous one's
+       last run is taken, with the queue empty, must go straight to the
+       forwarder to be requested one edge later.
+     - L
+     - Fixed in the text (specification, section 4), as the design does.
+     - Bench command-rate case of READ_FUA of up to 8 sectors, 1.0000.
+   * - FQ-14
+     - Hit latency, ``SLOTS`` 8 to 64 and the ``mf_`` port width.
+     - N
+     - Hold. The queue is off the hit path.
+     - Bench figure ``hit_latency_cycles`` = 10, run ``sizing`` at
+       ``SLOTS`` 8, 32 and 64.

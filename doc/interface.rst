@@ -95,9 +95,9 @@ pass one register stage at the top (section 4.2). ``scan_in[7*N+6:7*N]`` and
 ``scan_out[7*N+6:7*N]`` are the seven chains of ``u_sliceN``,
 ``scan_in[78:56]`` and ``scan_out[78:56]`` are the top's 23 chains on ``clk``,
 and ``scan_in[79]`` and ``scan_out[79]`` the top's chain on ``hclk``. The
-counts keep every chain under 1,200 flops at ``SLOTS`` = 64: 8,089 slice flops
-make chains of 1,155 and 1,156, and the top's 25,512 scan flops make chains of
-at most 1,105 (run ``top_closure2``, placed).
+counts keep every chain under 1,200 flops at ``SLOTS`` = 64: 7,928 slice flops
+make chains of 1,132 and 1,133, and the top's 26,130 scan flops make chains of
+at most 1,132 (run ``top_rate9``, clock stage).
 
 3 Host command interface
 ========================
@@ -324,9 +324,13 @@ The block accepts one command per cycle while the intake queue has room.
 READs of up to 8 sectors that miss keep that rate at any address, because
 each is one issue group and one run and spends one read-queue credit of
 each slice that it covers. READ_FUA commands and READs that reach 2^45 keep
-it while each is one run, because the forwarder is free again in the cycle
-in which its last run is taken. A longer command takes one cycle per issue
-group or forwarded run. Hits
+it while each is one run, in any order with the READs, because the
+forwarder's commands wait in a queue of eight while their runs wait for
+their turn at the round-robin ``mf_`` merge (specification, section 4). These
+rates hold while ``mf_ready`` is high and no parked read is forwarded. A
+longer READ takes one cycle per issue group. A longer forwarded command is
+sent one run at a time in its turn at the merge, and the intake stops once
+eight commands wait behind it. Hits
 leave ``hd_`` at one beat per cycle while ``hd_ready`` is high. Behind each of
 ``hd_`` and ``mf_`` a spare register holds one more beat or run while the
 ready input is low, so the transfers go on at one a cycle from the edge at

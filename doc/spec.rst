@@ -66,10 +66,10 @@ largest accepted value, 64, is used. It is set in ``rtl/spf_defs.vh``.
 No chain may hold more than 1,200 flops. A slice has 7,928 registers at
 ``SLOTS`` = 64, so seven chains of 1,132 and 1,133 flops are used. The 56
 slice chains pass through the top to its ports, which gives 80 chains in
-all. The top's 25,512 scan flops (the fill stages of section 5.1 and the
-spare register behind ``hd_`` included), of which 101 are on ``hclk``, form
-23 chains on ``clk`` of 1,104 and 1,105 flops and one chain on ``hclk``
-(run ``top_closure2``, placed).
+all. The top's 26,130 scan flops (the fill stages of section 5.1, the spare
+register behind ``hd_`` and the forwarder's queue included), of which 101 are
+on ``hclk``, form 23 chains on ``clk`` of 1,131 and 1,132 flops and one chain
+on ``hclk`` (run ``top_rate9``, clock stage).
 
 2 Slice
 =======
@@ -284,9 +284,18 @@ onto ``hd_``, taking the next sector from any slice whose buffer holds its
 first beat, round robin. The ``mf_`` output merges ten sources round robin:
 the miss runs of the issue groups, the whole-command forwarder (READ_FUA and
 READs that reach 2^45), and the miss records of the eight slices, each
-rebuilt as a run of one sector. The forwarder sends its command as runs of
-up to eight sectors and takes the next command in the cycle in which its
-last run is taken. The miss runs of an issue group are formed
+rebuilt as a run of one sector. The forwarder holds the command that it
+sends as runs of up to eight sectors, and a queue of eight whole commands
+waits behind it. It takes the next command in the cycle in which its last run
+is taken, from the queue, or straight from the intake when the queue is
+empty. The intake starts a forwarded command in every cycle in which fewer
+than eight wait in the queue. A forwarded command's first run is requested
+at the merge one edge after the intake starts it, and the runs of an issue
+group seven edges after it issues. Commands of one run each, in any order,
+therefore bring at most W + 6 runs to the merge in any W cycles, while the
+merge takes one a cycle with ``mf_ready`` high. With no parked read
+forwarded, at most six runs then wait besides the one taken and at most
+seven commands wait in the queue, so the intake never waits for it. The miss runs of an issue group are formed
 from the ``rs_miss`` masks of all its slices, which return a fixed number of
 edges after the issue register (section 5), and up to eight issue groups may
 wait for their runs.
@@ -820,7 +829,7 @@ exactly 8 ns and longer.
 A core reset clears the intake queue, sets each slice's read-queue credits to
 eight, and clears the issue register, the stream table and its issuer, the
 link stages, the fill stages' valid, the return buffers, the miss runs and
-descriptors, the whole-command forwarder and the ``hd_`` and ``mf_``
+descriptors, the whole-command forwarder and its queue, and the ``hd_`` and ``mf_``
 registers. In each slice it clears the directory state, the allocation
 pointer, the read queue, the read engine with its data credits back at eight,
 the fill buffer, the ages and time-outs and the requested flags, and owes the back end

@@ -246,7 +246,7 @@ module bobolink_spf (
 
     wire          hc_ready_core;
     wire [1:0]    descriptor_free;
-    wire          forward_busy;
+    wire          forward_full;
     wire          forward_start;
     wire [47:0]   forward_lba;
     wire [15:0]   forward_count;
@@ -275,7 +275,7 @@ module bobolink_spf (
         .hc_tag          (hc_tag),
         .rs_credit       (rs_credit),
         .descriptor_free (descriptor_free),
-        .forward_busy    (forward_busy),
+        .forward_full    (forward_full),
         .forward_start   (forward_start),
         .forward_lba     (forward_lba),
         .forward_count   (forward_count),
@@ -367,7 +367,7 @@ module bobolink_spf (
         .forward_lba     (forward_lba),
         .forward_count   (forward_count),
         .forward_tag     (forward_tag),
-        .forward_busy    (forward_busy),
+        .forward_full    (forward_full),
         .hd_valid        (hd_valid_q),
         .hd_ready        (hd_ready),
         .hd_data         (hd_data),

@@ -22,7 +22,7 @@ module spf_intake (
     input  wire [1:0]    descriptor_free,
 
     // whole-command forwarding
-    input  wire          forward_busy,
+    input  wire          forward_full,
     output wire          forward_start,
     output wire [47:0]   forward_lba,
     output wire [15:0]   forward_count,
@@ -246,7 +246,7 @@ module spf_intake (
 
     wire read_go  = head_valid & head_lookup & (&credit_ok) & ~reserved[3];
     wire inval_go = head_valid & head_inval;
-    wire whole_go = head_valid & head_whole & ~forward_busy;
+    wire whole_go = head_valid & head_whole & ~forward_full;
     wire drop_go  = head_valid & head_drop;
     wire group_go = read_go | inval_go;
 

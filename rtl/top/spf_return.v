@@ -29,7 +29,7 @@ module spf_return (
     input  wire [47:0]   forward_lba,
     input  wire [15:0]   forward_count,
     input  wire [12:0]   forward_tag,
-    output wire          forward_busy,
+    output wire          forward_full,
 
     // host data
     output reg           hd_valid,
@@ -220,11 +220,12 @@ module spf_return (
     spf_forward u_forward (
         .clk         (clk),
         .reset       (reset),
+        .scan_en     (scan_en),
         .start       (forward_start),
         .start_lba   (forward_lba),
         .start_count (forward_count),
         .start_tag   (forward_tag),
-        .busy        (forward_busy),
+        .full        (forward_full),
         .run_valid   (whole_valid),
         .run_lba     (whole_lba),
         .run_count   (whole_count),
