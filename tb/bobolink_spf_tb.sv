@@ -1892,9 +1892,9 @@ module bobolink_spf_tb;
             $display("FIGURE hit_latency_cycles %0d", worst);
 
             // reads queued behind a stalled hd_ wait for read-queue credits
-            // Two reads of a stripe unit fill fifteen of the sixteen entries
-            // of its slice, so the third must be held at the top until the
-            // first has left.
+            // Ten one-sector reads of a stripe unit are two more than the
+            // eight entries of its slice, so the last must be held at the top
+            // until the first have left, in every slice.
             hd_budget = 0;
             for (int n = 0; n < 8; n++) begin
                 lba = valid_unit(n, base, base + 48'h1000);
@@ -1902,7 +1902,7 @@ module bobolink_spf_tb;
                     fail($sformatf("no valid stripe unit in slice %0d for the credit check", n));
                     continue;
                 end
-                for (int r = 0; r < 3; r++) void'(push_read(lba, 7, EXPECT_HIT));
+                for (int r = 0; r < 10; r++) void'(push_read(lba + 48'(r % 8), 0, EXPECT_HIT));
             end
             wait_cycles(200);
             hd_budget = -1;
@@ -2978,6 +2978,14 @@ module bobolink_spf_tb;
             for (int i = 0; i < 24; i++) begin
                 void'(push_read({3'(i % 2 ? $urandom_range(7, 1) : 0), 45'({$urandom, $urandom})},
                                 int'($urandom_range(63)), EXPECT_PREDICT));
+            end
+            wait_commands();
+
+            // a long READ_FUA holds the forwarder while one-sector ones fill
+            // its queue of eight and then wait in the intake queue
+            void'(push_command(OP_READ_FUA, 48'h0000_0B00_0000, 4095, EXPECT_MISS, 0));
+            for (int i = 0; i < 12; i++) begin
+                void'(push_command(OP_READ_FUA, 48'h0000_0B10_0000 + 48'(16 * i), 0, EXPECT_MISS, 0));
             end
             wait_commands();
 
