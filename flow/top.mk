@@ -23,6 +23,7 @@ TOP_EARLY_DIR     ?= build/bobolink_spf/signoff_early
 TOP_ECO_STAGE     ?= 4_clock
 TOP_ECO_EDITS     ?=
 TOP_HOLD_ECO      ?= $(TOP_FLOW_DIR)/hold_eco.tsv
+TOP_SETUP_ECO     ?= $(TOP_FLOW_DIR)/setup_eco.tsv
 
 TOP_SCRIPTS_COMMON = $(TOP_FLOW_DIR)/setup.tcl $(TOP_FLOW_DIR)/procs.tcl $(wildcard $(TOP_LIB_DIR)/*.tcl)
 
@@ -34,7 +35,8 @@ SLICE_CLOCK_MEAN   ?= $(shell awk '/^register mean/ {print $$NF}' $(SLICE_CLOCK_
 TOP_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_HOME=$(FLOW_HOME) \
           TOP_PNR_DIR=$(TOP_PNR_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
           SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_CLOCK_MEAN=$(SLICE_CLOCK_MEAN) \
-          TOP_ECO_STAGE=$(TOP_ECO_STAGE) TOP_ECO_EDITS=$(TOP_ECO_EDITS) TOP_HOLD_ECO=$(TOP_HOLD_ECO)
+          TOP_ECO_STAGE=$(TOP_ECO_STAGE) TOP_ECO_EDITS=$(TOP_ECO_EDITS) TOP_HOLD_ECO=$(TOP_HOLD_ECO) \
+          TOP_SETUP_ECO=$(TOP_SETUP_ECO)
 
 # Four threads, pinned to four cores of the shared machine.
 TOP_CPUS          ?= 4-7
@@ -85,7 +87,8 @@ $(TOP_PNR_DIR)/5_groute.odb: $(TOP_PNR_DIR)/4_clock.odb $(TOP_FLOW_DIR)/groute.t
 $(TOP_PNR_DIR)/5_route.odb: $(TOP_PNR_DIR)/5_groute.odb $(TOP_FLOW_DIR)/route.tcl
 	$(call top_stage,5_route,route.tcl)
 
-$(TOP_PNR_DIR)/6_final.odb: $(TOP_PNR_DIR)/5_route.odb $(TOP_FLOW_DIR)/final.tcl $(wildcard $(TOP_HOLD_ECO))
+$(TOP_PNR_DIR)/6_final.odb: $(TOP_PNR_DIR)/5_route.odb $(TOP_FLOW_DIR)/final.tcl $(wildcard $(TOP_HOLD_ECO)) \
+                           $(wildcard $(TOP_SETUP_ECO))
 	$(call top_stage,6_final,final.tcl)
 
 # ----------------------------------------------------------------------------
@@ -142,6 +145,21 @@ hold-eco-list:
 		$(if $(HOLD_ECO_FLAT),--flat $(HOLD_ECO_FLAT)) \
 		--out $(TOP_HOLD_ECO).new
 	mv $(TOP_HOLD_ECO).new $(TOP_HOLD_ECO)
+
+# Sign-off's setup misses with hold to spare on a routed top, from the same
+# routed items, become the final stage's trim of hold buffers. The list is
+# written anew from each run; ends of the hold list are left to it.
+SETUP_ECO_MARGIN ?= 5.0
+SETUP_ECO_KEEP   ?= 10.0
+
+.PHONY: setup-eco-list
+
+setup-eco-list:
+	test -n "$(HOLD_ECO_SOURCE)" || { echo "setup-eco-list: set HOLD_ECO_SOURCE to the run's name"; exit 1; }
+	$(PYTHON_EXE) scripts/setup_eco_list.py $(HOLD_ECO_RUN) --margin $(SETUP_ECO_MARGIN) \
+		--keep $(SETUP_ECO_KEEP) --source $(HOLD_ECO_SOURCE) \
+		$(if $(wildcard $(TOP_HOLD_ECO)),--hold-list $(TOP_HOLD_ECO)) --out $(TOP_SETUP_ECO).new
+	mv $(TOP_SETUP_ECO).new $(TOP_SETUP_ECO)
 
 # ----------------------------------------------------------------------------
 # Bump feed points for sign-off

@@ -29,6 +29,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 balance_clock_trunk_routed $reports_dir/6_balance.spef
+delay_late_gates $gate_setup_target $trunk_pad_delay $gate_pads_most
 foreach inst $placed {
     $inst setPlacementStatus LOCKED
 }
@@ -55,6 +56,12 @@ set_dont_use $hold_cells
 
 global_route -start_incremental
 trim_hold_buffers $trim_hold_margin $trim_port_hold_margin $trim_delay_ratios $trim_setup_target
+
+# Ends that sign-off read short of setup with hold to spare lose hold
+# buffers within that room (make setup-eco-list).
+if {[file exists $setup_eco_file]} {
+    trim_listed_hold $setup_eco_file $trim_delay_ratios
+}
 set placed {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -75,7 +82,7 @@ pad_fill_hold $fill_hold_cells $fill_hold_margin
 # Ends that sign-off read short of hold on this flow's layout get delay
 # cells, from the list that its tables gave (make hold-eco-list).
 if {[file exists $hold_eco_file]} {
-    pad_listed_hold $hold_eco_file $hold_eco_cells $hold_eco_room
+    pad_listed_hold $hold_eco_file $hold_eco_cells $hold_eco_room $hold_eco_clear
 }
 
 foreach inst $placed {

@@ -1065,6 +1065,76 @@ proc trim_hold_buffers {margin port_margin ratios setup_target} {
     return [llength $removed]
 }
 
+# Hold buffers off the worst setup path of each end that a sign-off run
+# read short of setup with hold to spare, the slowest first, while their
+# delay at FF stays within the end's room; returns the buffers removed.
+# The room is sign-off's, so the list holds only for the layout that it
+# came from; the router read hold on the scan_in ends below sign-off.
+proc trim_listed_hold {file ratios} {
+    set stream [open $file]
+    set lines  [split [read $stream] "\n"]
+    close $stream
+    set removed {}
+    foreach line $lines {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        lassign [split $line "\t"] name room
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            puts "setup ECO: $name is not a pin"
+            continue
+        }
+        set paths [find_timing_paths -path_delay max -to $pin]
+        if {![llength $paths]} {
+            continue
+        }
+        set buffers {}
+        set previous ""
+        foreach point [get_property [lindex $paths 0] points] {
+            set arrival [get_property $point arrival]
+            set out     [get_property $point pin]
+            if {[regexp {^(hold\d+)/Y$} [get_full_name $out] -> buffer] && $previous ne "" && $buffer ni $removed
+                    && [llength [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"]] == 1} {
+                set master [get_property [get_cells $buffer] ref_name]
+                set ratio  2.0
+                foreach {pattern value} $ratios {
+                    if {[string match $pattern $master]} {
+                        set ratio $value
+                        break
+                    }
+                }
+                set slow [expr {$arrival - $previous}]
+                lappend buffers [list $buffer $slow [expr {$slow / $ratio}]]
+            }
+            set previous $arrival
+        }
+        set gained 0.0
+        foreach item [lsort -real -decreasing -index 1 $buffers] {
+            lassign $item buffer slow fast
+            if {$fast <= $room} {
+                lappend removed $buffer
+                set room   [expr {$room - $fast}]
+                set gained [expr {$gained + $slow}]
+            }
+        }
+        puts [format "setup ECO: %s gains %.1f ps at SS" $name $gained]
+    }
+    foreach buffer $removed {
+        foreach net [get_nets -of_objects [get_pins $buffer/*]] {
+            set wire [[[ord::get_db_block] findNet [get_full_name $net]] getWire]
+            if {$wire ne "NULL" && $wire ne ""} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+    if {[llength $removed]} {
+        remove_buffers {*}[get_cells $removed]
+    }
+    puts "setup ECO: [llength $removed] hold buffers removed"
+    return [llength $removed]
+}
+
 # Hold pads in front of the fill stage's inputs whose nets are kept, which
 # repair leaves alone: be7's, across u_slice6. Pads go beside the register,
 # one after another from the list, until hold has the margin.
@@ -1114,7 +1184,7 @@ proc port_buffer_input {port} {
     return $inputs
 }
 
-proc pad_listed_hold {file cells room} {
+proc pad_listed_hold {file cells room clear_at} {
     set block   [ord::get_db_block]
     set padded  {}
     set skipped {}
@@ -1127,8 +1197,10 @@ proc pad_listed_hold {file cells room} {
         }
         lassign [split $line "\t"] name need
         set pin [get_pins -quiet $name]
+        set clear $clear_at
         if {[llength $pin] == 0 && [llength [get_ports -quiet $name]] == 1} {
             set pin [port_buffer_input [get_ports $name]]
+            set clear INF
         }
         if {[llength $pin] != 1} {
             lappend skipped "$name (not a pin)"
@@ -1141,6 +1213,11 @@ proc pad_listed_hold {file cells room} {
                 lassign [list $cell $cell_fast $cell_slow] chosen fast slow
                 break
             }
+        }
+        set hold [get_property $pin slack_min]
+        if {$hold ne "INF" && $clear ne "INF" && $hold >= $clear} {
+            lappend skipped "$name (hold [format %.1f $hold] ps)"
+            continue
         }
         set setup [get_property $pin slack_max]
         if {$setup ne "INF" && $setup < $slow + $room} {
@@ -1262,6 +1339,55 @@ proc balance_clock_trunk_routed {spef} {
     puts [format "clock: %d pads on the slice chains, %d in front of the register tree (mean %.1f ps), target %.1f ps" \
         $pads $top_pads $top_mean $target]
     protect_clock_trunk 1
+}
+
+# A clock gate sits high in the tree, so its enable has less time than a
+# register's. A gate whose enable the routed extraction reads under the
+# target gets pads in front of its clock pin, which delay the registers
+# behind it alike, while the paths that those registers launch keep the
+# target; the final repair then sees both sides.
+proc delay_late_gates {target pad_delay most} {
+    global trunk_pad_buffer
+    set block  [ord::get_db_block]
+    set gates  0
+    set padded 0
+    foreach enable [get_pins -quiet */ENA] {
+        set slack [get_property $enable slack_max]
+        if {$slack eq "INF" || $slack >= $target} {
+            continue
+        }
+        set gate [get_full_name [get_property $enable instance]]
+        set sinks {}
+        foreach pin [get_fanout -from [get_pins $gate/GCLK] -flat -endpoints_only] {
+            if {[get_property $pin is_register_clock]} {
+                lappend sinks $pin
+            }
+        }
+        set room INF
+        if {[llength $sinks]} {
+            set paths [find_timing_paths -from $sinks -path_delay max -group_path_count 1 -sort_by_slack]
+            if {[llength $paths]} {
+                set room [get_property [lindex $paths 0] slack]
+            }
+        }
+        set count [expr {int(ceil(($target - $slack) / $pad_delay))}]
+        if {$room ne "INF"} {
+            set count [expr {min($count, int(floor(($room - $target) / $pad_delay)))}]
+        }
+        set count [expr {min($count, $most)}]
+        if {$count <= 0} {
+            puts [format "clock: gate %s enable %.1f ps, launch room %s ps, no pad" $gate $slack $room]
+            continue
+        }
+        set pin [$block findITerm $gate/CLK]
+        for {set index 0} {$index < $count} {incr index} {
+            pad_input clk_gate_pad_${gates}_$index $trunk_pad_buffer $pin
+        }
+        puts [format "clock: gate %s enable %.1f ps, launch room %s ps, %d pads" $gate $slack $room $count]
+        incr gates
+        incr padded $count
+    }
+    puts "clock: $padded pads in front of $gates clock gates"
 }
 
 # The trunk, its pads and the register tree's feed are kept from repair.

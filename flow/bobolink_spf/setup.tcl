@@ -174,6 +174,20 @@ set hold_eco_file  [env_or TOP_HOLD_ECO flow/bobolink_spf/hold_eco.tsv]
 set hold_eco_cells {HB1xp67_ASAP7_75t_R 12 37 HB2xp67_ASAP7_75t_R 21 60 HB3xp67_ASAP7_75t_R 27 81 HB4xp67_ASAP7_75t_R 36 117}
 set hold_eco_room  10.0
 
+# The list's ends came from earlier layouts. The router reads hold on them
+# up to 25 ps more kindly than sign-off, so an end that it reads 30 ps clear
+# after its own repair needs no pad. Stale pads on the back-end fill inputs
+# of slice 5 cost up to 19 ps of setup at SS with 60 to 68 ps of hold left
+# at FF (run top_rate9). Output ports are padded as listed, because the
+# router takes their reference clock 44 ps late at FF (run top_rate7).
+set hold_eco_clear 30.0
+
+# Sign-off's setup misses with hold to spare, where the trim's margins for
+# the router's kinder hold reading leave the buffers in place (scan_in
+# paths 8.6 ps short of setup at SS with 38 ps of hold at FF, run
+# top_rate9)
+set setup_eco_file [env_or TOP_SETUP_ECO flow/bobolink_spf/setup_eco.tsv]
+
 # Sign-off read the back-end fill inputs 5 ps short of setup with 55 to
 # 71 ps of hold slack at FF behind four delay cells (release 1.1), while the
 # router read them as met. Hold buffers come off paths that the router
@@ -233,6 +247,13 @@ set trunk_pad_buffer  BUFx4f_ASAP7_75t_L
 set trunk_step        150.0
 set trunk_tolerance   8.0
 set trunk_pad_delay   17.0
+
+# Clock gates of the stream entries' positions took their enables 0.7 ps
+# late at SS, and the final repair gave up at 4.7 ps short by its own
+# reading (run top_rate9). Such gates are delayed by pads on the routed
+# layout, at most two a gate, while the paths behind them keep the target.
+set gate_setup_target 15.0
+set gate_pads_most    2
 
 # Mean late arrival at the slice's registers behind its clock pin, from the
 # slice's final stage (ps, slow corner). The top registers are delayed
