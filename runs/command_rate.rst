@@ -10,9 +10,12 @@ Three faults were seen at the top's pins at ``SLOTS`` = 64 and 8 alike.
 READs of up to eight sectors that miss were accepted at 0.29 commands a
 cycle when every command fell in one slice and at 0.53 at random LBAs,
 READ_FUA commands and READs that reach 2^45 at 0.50, and ``STREAM_INFO``
-showed a window for entries that are not valid after reset. This record
-gives the cause of each, the change, the bench and model runs that judged
-it, and the layout runs of both levels that followed.
+showed a window for entries that are not valid after reset. A fourth
+fault, left by the mend of the second, was seen later: mixes of READs that
+miss with READ_FUA commands or READs that reach 2^45 were accepted at 0.73
+to 0.90 commands a cycle (section 9). This record gives the cause of each,
+the change, the bench and model runs that judged it, and the layout runs of
+both levels that followed.
 
 1 Causes and changes
 ====================
@@ -385,3 +388,87 @@ pass, the DRC marker retry finds nothing to try again, all 7 slice chains
 and 80 top chains shift (longest 1,133 flops), the four-state reset check
 passes, and every slice placement meets the slice budget at SS and FF.
 The make target exits with an error only because of the top's verdict.
+
+9 Mixed commands and the sign-off of commit 390dc5c
+====================================================
+
+Each kind of one-run command alone ran at one a cycle, but not a mix. The
+runs of a READ that misses reach the ``mf_`` merge seven edges after it
+issues, a forwarded command's run one edge after it starts. A forwarded
+command that followed READ misses met their runs at the round-robin merge
+and was granted every second cycle, the single forwarder stayed busy until
+then, and the in-order intake queue stopped behind it. A queue of eight
+whole commands now waits behind the forwarder, and the intake starts a
+forwarded command while the queue has room (commit 6e7293e; specification,
+sections 4 and 8.4; interface definition, section 5; review items FQ-1 to
+FQ-14). The merge stays round robin.
+
+The bench's command-rate figure takes three more cases, and stays the
+lowest of its eight cases. The rates of the new cases before and after the
+change are listed in the following table (run ``sizing``, ``SLOTS`` = 64,
+256 commands a case).
+
+==============================================  ==========  =========
+Case                                            Before      After
+==============================================  ==========  =========
+8 READ misses on stripe units, 8 READ_FUA       0.7337      1.0000
+4 KiB misses and READ_FUA at random             0.9051      1.0000
+4 KiB misses and READs at or above 2^45         0.9018      1.0000
+==============================================  ==========  =========
+
+With 1,024 commands a case the eight cases gave 1.0000 at ``SLOTS`` 64 and
+8, and a probe of the queue saw at most six commands waiting. The twelve
+runs and the sizing run pass at ``SLOTS`` 64, 32 and 8 (``make sim-slots
+SLOTS_RUNS=all``), lint and the four-state reset check pass. The mutant
+item on the new RTL left two new survivors at the top: bit 3 of the
+queue's count held at 0, so that the queue never reports full, and the lost
+reset of slice 6's read-queue credits. ``edges`` now sends a 4,096-sector
+READ_FUA followed by twelve one-sector ones, which fill the queue, and
+``workload`` ten one-sector hits to a stripe unit of every slice behind a
+stalled ``hd_``, two more than its read queue holds. With each mutant
+written into the RTL by hand both runs fail, and the sign-off command's
+mutant item then left only the survivor 10 of earlier runs.
+
+Layout run ``top_rate9`` is the top's flow on the new RTL (72,837 cells
+synthesized, 26,130 scan flops in 24 chains); the slice is unchanged. Its
+tree no longer has the detour of run ``release_rate4``: OpenSTA on the
+router's extraction at SS puts the slice reset stages of links 5 to 7
+24.5 ps after the mean of the top's registers and every port register
+within that of it, so the row of signoff/pending was removed. Sign-off's
+routed items missed setup at SS in func on ten ends (67.5 ps in all): the
+fill inputs of slice 5 by up to 19.4 ps, behind pads that the hold ECO
+list had carried over from earlier layouts while 60 to 68 ps of hold stayed
+at FF; four ``scan_in`` paths by up to 8.6 ps, behind the router's own hold
+buffers with 38 to 40 ps of hold left; and the enables of two clock gates
+by 0.7 ps, which the final repair left 4.7 ps short by its own reading.
+Hold passed everywhere (+8.5 ps at FF).
+
+Run ``top_rate10`` repeats the final stage with three changes (commit
+390dc5c). A clock gate whose enable the routed extraction reads under 15 ps
+gets up to two pads in front of its clock pin, while the paths that its
+registers launch keep the target: 61 pads at 48 gates, and the router then
+reads setup met. A listed hold end that the router already reads 30 ps clear
+is not padded (146 of 261 skipped), except at output ports, whose reference
+clock the router takes late. And ``make setup-eco-list`` lists sign-off's
+setup misses with hold to spare, with the hold delay that each can give up
+while 10 ps stay, and the final stage removes hold buffers within that room:
+7 buffers, 37 to 111 ps of setup gained at SS. Sign-off's routed items pass
+(setup +0.8 ps at SS on ``g_fill[2]``'s fill data, hold +1.4 ps at FF on the
+trimmed ``scan_in`` ends, which lost 37 ps where the list's ratio put
+29.5 ps), and the project's flat check passes on the same outputs (setup
++0.90 ps at SS, hold +1.70 ps at FF). The router, on its own extraction,
+reads those ``scan_in`` ends 6.4 ps short of hold.
+
+Two other attempts were taken back. A higher price of period against area
+in the final repair (40 for 20) left the gate enables worse (-4.67 ps by
+the router's reading), and a trim bounded by the router's own hold reading
+left the ``scan_in`` ends untrimmed, so they would have missed setup again.
+
+=============================  ==========  ==========  ==========
+Run, stage                     WNS (ps)    TNS (ps)    Hold (ps)
+=============================  ==========  ==========  ==========
+``top_rate9``, 6_final         -16.2       -50.2       +8.1
+``top_rate9``, routed items    -19.4       -67.5       +8.5
+``top_rate10``, 6_final        0.0         0.0         -6.4
+``top_rate10``, routed items   +0.8        0.0         +1.4
+=============================  ==========  ==========  ==========
