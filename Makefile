@@ -348,11 +348,13 @@ check:
 	bash .ci/run
 
 # Whole sign-off from the sources: the slice's flow and views first, so
-# that the top is synthesized against the slice's timing view, then both
-# levels' sign-off side by side (the slice on SIGNOFF_SLICE_CORES, the top
-# on SIGNOFF_TOP_CORES), then the project's own scripts on the sign-off
-# outputs; every step runs, and any failure fails.
-SIGNOFF_SLICE_CORES ?= 4
+# that the top is synthesized against the slice's timing view, then the
+# slice's sign-off, then the top's, then the project's own scripts on the
+# sign-off outputs; every step runs, and any failure fails. The top's
+# power and levels items read the slice's own report, which exists only
+# once the slice's run has ended: run side by side, the top read none,
+# counted no power in the slices and failed levels (run release_rate5).
+SIGNOFF_SLICE_CORES ?= 8
 SIGNOFF_TOP_CORES   ?= 8
 SIGNOFF_WHOLE_ARGS  ?=
 
@@ -361,10 +363,9 @@ signoff:
 	mkdir -p $(SIGNOFF_DIR)
 	status=0; \
 	$(SIGNOFF) run signoff/$(SLICE).toml -j $(SIGNOFF_SLICE_CORES) $(SIGNOFF_WHOLE_ARGS) --out $(SIGNOFF_DIR)/$(SLICE) \
-		> $(SIGNOFF_DIR)/$(SLICE).log 2>&1 & slice_pid=$$!; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_WHOLE_ARGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
-	wait $$slice_pid || status=1; \
+		> $(SIGNOFF_DIR)/$(SLICE).log 2>&1 || status=1; \
 	echo "==== sign-off of $(SLICE):"; cat $(SIGNOFF_DIR)/$(SLICE).log; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_WHOLE_ARGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
 	for target in check-power-sources check-physical check-drc-markers scan xcheck slice-ports; do \
 		$(MAKE) -k $$target || status=1; \
 	done; \
