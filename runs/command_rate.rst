@@ -472,3 +472,48 @@ Run, stage                     WNS (ps)    TNS (ps)    Hold (ps)
 ``top_rate10``, 6_final        0.0         0.0         -6.4
 ``top_rate10``, routed items   +0.8        0.0         +1.4
 =============================  ==========  ==========  ==========
+
+10 Sign-off of commit e47a157
+=============================
+
+Run ``release_rate5`` cloned commit e47a157 beside the locked limits and
+ran ``make signoff TOP_CPUS=0-3 SIGNOFF_WHOLE_ARGS=--record`` with an empty
+HOME, from 15:45 to 19:10 on 27 December 2026. Both levels' DEFs are byte
+for byte those of run ``top_rate10`` and of the slice before it. The
+verdicts are listed in the following table.
+
+================  ==============  ===================================================
+Level             Verdict         Checks
+================  ==============  ===================================================
+``spf_slice``     SIGNOFF PASS    28 passed; N/A: frozen, antenna, rebuilt, levels,
+                                  faults, record
+``bobolink_spf``  SIGNOFF FAIL    28 passed; levels failed; N/A: frozen, antenna,
+                                  rebuilt, faults, record
+================  ==============  ===================================================
+
+The top's levels item read "spf_slice: no run of its own has judged this
+GDS", though the slice's report of the same run names the same GDS digest
+and says PASS. ``make signoff`` started both levels side by side. The
+sign-off command reads the block's report once a run and keeps it, and the
+top's power item, done 2,020 s into the run (about 16:31), read it before
+the slice's run wrote it at 16:33. So the top also counted no power in the
+slices (``power_mw`` 30.8 mW) and an IR drop without their current (1.35%).
+In run ``release_rate4``, with the same order, the top found the slice's
+report. The levels item run alone on the same clone afterwards passes, and
+``make signoff`` now runs the slice's sign-off before the top's (commit
+56827f5). runs/signoff.csv keeps the figures of ``release_rate4``, because
+this run's top figures leave out the slices' power.
+
+Every other check passed at both levels, among them the top's slack (setup
++0.8 ps at SS, hold +1.4 ps at FF), clocks (port skew 23.3 ps against
+42.55 ps, clock skew 63.4 ps), electrical, routing, DRC, LVS, sdc,
+constrained, exceptions, equiv, gatesim, bench (``commands_per_cycle`` 1 at
+both levels), coverage (99.85% and 99.77%) and mutants (96.7% and 100%).
+The project's checks after the sign-off command all passed: the bump feed
+points, flat timing (setup +0.90 ps at SS, hold +1.70 ps at FF), flat clock
+(590.6 ps insertion and 70.8 ps skew at SS, 367.9 ps and 58.7 ps at FF),
+utilization (slice 38.19%, top 27.41%), SLVT (0.64%, 0.28%, 0.55%), the
+hold-cell share (3.23%, 3.84%, 3.39%), the ready stages, the DRC marker
+retry, the scan shift of all 87 chains (longest 1,133), the four-state
+reset check and the slice ports at SS and FF. The make target exits with an
+error only because of the top's verdict.
