@@ -495,8 +495,8 @@ The top's levels item read "spf_slice: no run of its own has judged this
 GDS", though the slice's report of the same run names the same GDS digest
 and says PASS. ``make signoff`` started both levels side by side. The
 sign-off command reads the block's report once a run and keeps it, and the
-top's power item, done 2,020 s into the run (about 16:31), read it before
-the slice's run wrote it at 16:33. So the top also counted no power in the
+top's power item, done 2,020 s into the run (about 16:30:40), read it some
+three minutes before the slice's run wrote it at 16:33:52. So the top also counted no power in the
 slices (``power_mw`` 30.8 mW) and an IR drop without their current (1.35%).
 In run ``release_rate4``, with the same order, the top found the slice's
 report. The levels item run alone on the same clone afterwards passes, and
