@@ -499,9 +499,10 @@ top's power item, done 2,020 s into the run (about 16:30:40), read it some
 three minutes before the slice's run wrote it at 16:33:52. So the top also counted no power in the
 slices (``power_mw`` 30.8 mW) and an IR drop without their current (1.35%).
 In run ``release_rate4``, with the same order, the top found the slice's
-report. The levels item run alone on the same clone afterwards passes, and
-``make signoff`` now runs the slice's sign-off before the top's (commit
-56827f5). runs/signoff.csv keeps the figures of ``release_rate4``, because
+report. The power, IR and levels items run alone on the same clone afterwards
+(``--only power,ir,levels``, 19:08 to 19:47) pass: 550.5 mW, 519.8 mW of it
+in the slices, and 1.70% (11.87 mV) of static drop. ``make signoff`` now
+runs the slice's sign-off before the top's (commit 56827f5). runs/signoff.csv keeps the figures of ``release_rate4``, because
 this run's top figures leave out the slices' power.
 
 Every other check passed at both levels, among them the top's slack (setup
