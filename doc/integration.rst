@@ -13,7 +13,9 @@ placements, ``u_slice0`` to ``u_slice7``, of one hardened slice
 1.175 GHz on ``clk`` in ASAP7, with an AHB-Lite register port on the
 asynchronous ``hclk``. The design is given in the Bobolink-SPF
 specification, and every port, transfer and register in the Bobolink-SPF
-interface definition. The block is not signed off yet (section 9).
+interface definition. The block is signed off at commit 39948fb by the
+clean-checkout sign-off run ``release_rate7`` (Bobolink-SPF README,
+section 1), and its open points are listed in section 9.
 
 1 Deliverables
 ==============
@@ -97,37 +99,36 @@ handoff``. The reports are ``build/handoff/reports/sdc_check_*.rpt``.
 ``make test-check-handoff-sdc`` adds 5 ps to one input delay of the slice's
 SS constraints, and passes only when the check fails on that port.
 
-On the outputs of the release run ``release_1_1``, ``make handoff`` took
-14.4 minutes on one core and compared the port paths counted in the
-following table, with the largest difference from the sign-off run's slack
-in ps. Every path lay within 0.12 ps.
+On the outputs of the sign-off run ``release_rate7``, ``make handoff`` took
+18 minutes on one core, beside that run's last items, and compared the port
+paths counted in the following table, with the largest difference from the
+sign-off run's slack in ps. Every path lay within 0.08 ps.
 
 =================  =====  =====================  ==========  ==========  ==========
 Level              Mode   Port paths, SS, TT,    Largest     Largest     Largest
                           FF                     difference  difference  difference
                                                  at SS       at TT       at FF
 =================  =====  =====================  ==========  ==========  ==========
-``spf_slice``      func   1,338 at each          0.060       0.058       0.036
-``spf_slice``      shift  1,338 at each          0.060       0.058       0.037
-``bobolink_spf``   func   5,321, 5,380, 5,376    0.116       0.085       0.020
-``bobolink_spf``   shift  5,372, 5,380, 5,376    0.116       0.085       0.020
+``spf_slice``      func   1,338 at each          0.048       0.018       0.027
+``spf_slice``      shift  1,338 at each          0.048       0.019       0.027
+``bobolink_spf``   func   5,105, 5,168, 5,139    0.018       0.028       0.075
+``bobolink_spf``   shift  5,175, 5,168, 5,139    0.018       0.028       0.075
 =================  =====  =====================  ==========  ==========  ==========
 
-A few port paths at SS in functional mode from the earlier runs
-``slice_lvt_signoff`` and ``top_pads_signoff`` are listed in the following
-table (ps). The last is that run's miss at ``be7``'s fill inputs, which
-the fill stages have since removed.
+Port paths from the least-slack lists of the same run's reports at SS in
+functional mode are listed in the following table (ps).
 
-==================================================================  ========  ========
-Path, check                                                         Sign-off  Hand-off
-==================================================================  ========  ========
-``fl_data[16]`` to ``u_inputs.fill_data[16]``, slice, setup         65.769    65.675
-``u_ra_requester.ra_addr[2]`` to ``ra_addr[2]``, slice, setup       153.445   153.539
-``be5_fl_valid`` to ``u_slice5/fl_valid``, top, setup               7.287     7.187
-``mf_ready`` to ``u_return.mf_tag[9]``, top, setup                  32.289    32.189
-``u_return.mf_lba[12]`` to ``mf_lba[12]``, top, setup               33.585    33.684
-``be7_fl_data[76]`` to ``u_slice7/fl_data[76]``, top, setup         -18.430   -18.529
-==================================================================  ========  ========
+=========================================================================  ========  ========
+Path, check                                                                Sign-off  Hand-off
+=========================================================================  ========  ========
+``rst_n`` to ``ra_valid``, slice, setup                                    37.358    37.358
+``scan_in[6]`` to ``u_read_queue.forward[1][0]``, slice, hold              36.985    37.032
+``u_ra_requester.ra_addr[1]`` to ``ra_addr[1]``, slice, setup              98.570    98.616
+``be2_fl_data[65]`` to ``g_fill[2].u_fill.slice_fl_data[65]``, top, setup  0.829     0.836
+``mf_ready`` to ``u_return.mf_tag[0]``, top, setup                         1.462     1.469
+``u_return.mf_lba[4]`` to ``mf_lba[4]``, top, setup                        91.166    91.159
+``u_slice2/ra_addr[10]`` to ``be2_ra_addr[10]``, top, hold                 93.314    93.297
+=========================================================================  ========  ========
 
 The slice's Liberty carries its clock insertion as the ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs of ``clk``. The clock notes give the latency
@@ -135,7 +136,7 @@ from ``clk`` to every register and to each SRAM clock pin, with the pin
 driven as the constraints drive it, for the top's registers to be balanced
 against.
 
-The latencies in the clock notes written from run ``release_1_1`` are
+The latencies in the clock notes written from run ``release_rate7`` are
 listed in the following table (ps). Early and late are the two sides of the
 5% derate.
 
@@ -143,9 +144,9 @@ listed in the following table (ps). Early and late are the two sides of the
 Corner  Registers   Registers   Registers   Registers   SRAM clock
         early min   early mean  late mean   late max    pins
 ======  ==========  ==========  ==========  ==========  ==============
-SS      217.8       233.8       278.1       306.6       238.8 to 293.7
-TT      163.0       175.8       207.0       233.6       177.9 to 218.4
-FF      130.8       143.3       167.6       192.7       143.5 to 176.1
+SS      220.6       231.5       275.2       291.0       241.7 to 290.0
+TT      162.9       173.7       204.4       218.9       179.7 to 215.2
+FF      131.1       141.5       165.2       179.4       145.2 to 173.4
 ======  ==========  ==========  ==========  ==========  ==============
 
 No SDC of the project limits the clock-path slew (``set_max_transition
@@ -160,16 +161,21 @@ its cell in the GDS is empty and every timing or power figure that passes
 through it is an estimate. The parasitics are the sign-off command's
 extraction, with one set of wire values for every corner, so the three SPEF
 files of a level are the same. The top is handed on as its netlist, SPEF,
-constraints and GDS, without an abstract or a timing view of its own. The
-top is not signed off (Bobolink-SPF README, section 1).
+constraints and GDS, without an abstract or a timing view of its own.
 
 The output budgets keep the sign-off reading, with the reference register's
 late arrival for setup and its early one for hold. Read as a capture clock
 under on-chip variation, early for setup and late for hold, every output
-budget would be tighter by that register's spread. At SS the spread is
-78.0 ps on the top's ``clk``, and 59 of the top's outputs would then miss
-setup by up to 44.4 ps, from the slack of run ``top_pads_signoff``. Every
-other level, mode and corner keeps at least 11.5 ps under that reading.
+budget would be tighter by that register's spread. In the hand-off
+constraints of run ``release_rate7`` the spread on ``clk`` is 80.4 ps at SS
+and 45.3 ps at FF at the top, and 46.6 ps and 24.8 ps at the slice; on
+``hclk`` it is 5.5 ps at FF. The least output setup slack at SS is 91.2 ps
+at the top (``mf_lba[4]``) and 98.6 ps at the slice, so every output would
+keep at least 10.7 ps of setup under that reading. The least output hold
+slack at FF is 44.6 ps at the top, on ``hclk`` outputs, with every ``clk``
+output at 45.4 ps or more, and 42.3 ps at the slice, so every output would
+keep hold, the top's ``clk`` outputs by as little as 0.2 ps. These figures
+come from the least-slack lists of the hand-off check's reports.
 
 The kit's clock gates pass the clock under a condition on their enables.
 With the kit's own sequential libraries, OpenSTA takes that condition as
@@ -270,9 +276,10 @@ tree and launches within some 30 ps of its slice's register mean, so the
 stage's clock-to-output delay and the route to the slice pin have the 525 ps
 less the stage's lateness behind that mean (Bobolink-SPF specification,
 section 6.2). ``be7``'s route crosses ``u_slice6`` on M7
-without a repeater. In the release layout (run ``release_1_1``) every
-back-end input is buffered at its port by a ``BUFx12f``, and every
-back-end output by a buffer at its slice pin or at its port. Every slice
+without a repeater. In the layout of run ``release_rate7`` each
+back-end port's net joins the port to one cell alone, a buffer
+(``BUFx2`` to ``BUFx12f``) or a hold cell (``HB1xp67`` to ``HB4xp67``),
+as counted from the routed DEF. Every slice
 placement meets these budgets at SS and FF on the router's extraction
 (``make slice-ports``), and no fill input misses setup or hold at sign-off.
 In shift mode every slice port has 3.0 ns.
