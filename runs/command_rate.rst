@@ -518,3 +518,55 @@ hold-cell share (3.23%, 3.84%, 3.39%), the ready stages, the DRC marker
 retry, the scan shift of all 87 chains (longest 1,133), the four-state
 reset check and the slice ports at SS and FF. The make target exits with an
 error only because of the top's verdict.
+
+11 Sign-off of commit 39948fb
+=============================
+
+Run ``release_rate6`` cloned commit 39948fb and ran ``make signoff
+TOP_CPUS=0-3 SIGNOFF_WHOLE_ARGS=--record`` with an empty HOME from 21:25
+on 27 December 2026. The flow and the slice's sign-off ran (SIGNOFF PASS,
+28 checks); some 15 minutes into the top's sign-off the disk filled, and
+its drc and mutants items stopped with "No space left on device". The run
+was stopped by hand at 22:24, and the build folders of earlier runs were
+removed. It judged nothing at the top.
+
+Run ``release_rate7`` cloned the same commit and ran the same command with
+an empty HOME, from 22:25 on 27 December to 02:09 on 28 December 2026; the
+make target exited with 0. The flow took 16 minutes, the slice's sign-off
+22 and the top's 3 hours 5 minutes, one after the other. Both levels' DEFs
+are byte for byte those of runs ``release_rate5`` and ``top_rate10``. The
+verdicts are listed in the following table.
+
+================  ==============  ===================================================
+Level             Verdict         Checks
+================  ==============  ===================================================
+``spf_slice``     SIGNOFF PASS    28 passed; N/A: frozen, antenna, rebuilt, levels,
+                                  faults, record
+``bobolink_spf``  SIGNOFF PASS    29 passed; N/A: frozen, antenna, rebuilt, faults,
+                                  record
+================  ==============  ===================================================
+
+The top's power item counted each slice with the 64.97 mW of the slice's
+run (550.5 mW in all, 519.8 mW of it in the slices), its IR item the
+slices' current (1.70%, 11.87 mV), and its levels item passed. The other
+figures equal those of run ``release_rate5``: setup +0.8 ps at SS and hold
++1.4 ps at FF at the top, +14.3 ps and +3.5 ps at the slice, port skew
+23.3 ps, clock skew 63.4 ps, coverage 99.85% and 99.77% at the top,
+mutants 96.7% and 100% at the top and 100% and 95% at the slice, with the
+known survivors 10 and 98. The bench's ``rtl_simulation_s`` read 26.1 s at
+the slice and 31.0 s at the top. The recorded figures are in
+runs/signoff.csv.
+
+The project's checks after the sign-off command all passed: the bump feed
+points, flat timing (setup +0.90 ps at SS, hold +1.70 ps at FF), flat
+clock (590.6 ps insertion and 70.8 ps skew at SS, 367.9 ps and 58.7 ps at
+FF), utilization (slice 38.19%, top 27.41%), SLVT (0.64%, 0.28%, 0.55%),
+the hold-cell share (3.23%, 3.84%, 3.39%), the ready stages, the DRC marker retry, the
+scan shift of all 87 chains (longest 1,133), the four-state reset check and
+the slice ports at SS and FF.
+
+``make handoff`` then ran on the same clone's outputs, on one core beside
+the top's last sign-off items (18 minutes), and passed: every port path of
+the hand-off constraints agreed with sign-off within 0.08 ps at every
+level, mode and corner. ``make handoff-tables HANDOFF_RUN=release_rate7
+HANDOFF_COMMIT=39948fb`` wrote the hand-off tables from the run's outputs.

@@ -202,3 +202,7 @@ top_rate10,bobolink_spf,6_final,0.000,0.000,-0.006,n/a,1,n/a,runs/command_rate.r
 top_rate10,bobolink_spf,routed items,0.001,0.000,0.001,n/a,1,494681,runs/command_rate.rst
 release_rate5,spf_slice,sign-off,0.014,0.000,0.003,n/a,0,29497,runs/command_rate.rst
 release_rate5,bobolink_spf,sign-off,0.001,0.000,0.001,n/a,0,494681,runs/command_rate.rst
+release_rate6,spf_slice,sign-off,0.014,0.000,0.003,n/a,0,29497,runs/command_rate.rst
+release_rate6,bobolink_spf,sign-off (stopped: disk full),n/a,n/a,n/a,n/a,not judged,494681,runs/command_rate.rst
+release_rate7,spf_slice,sign-off,0.014,0.000,0.003,n/a,0,29497,runs/command_rate.rst
+release_rate7,bobolink_spf,sign-off,0.001,0.000,0.001,n/a,0,494681,runs/command_rate.rst
