@@ -561,9 +561,87 @@ The project's checks after the sign-off command all passed: the bump feed
 points, flat timing (setup +0.90 ps at SS, hold +1.70 ps at FF), flat
 clock (590.6 ps insertion and 70.8 ps skew at SS, 367.9 ps and 58.7 ps at
 FF), utilization (slice 38.19%, top 27.41%), SLVT (0.64%, 0.28%, 0.55%),
-the hold-cell share (3.23%, 3.84%, 3.39%), the ready stages, the DRC marker retry, the
-scan shift of all 87 chains (longest 1,133), the four-state reset check and
-the slice ports at SS and FF.
+the hold-cell share (3.23%, 3.84%, 3.39%), the ready stages, the DRC
+marker retry, the scan shift of all 87 chains (longest 1,133), the
+four-state reset check and the slice ports at SS and FF.
+
+The verdict lines of the two sign-off logs of run ``release_rate7`` are
+given below, without their notes (excerpt of build/signoff/spf_slice.log
+and of the top's run in the make output).
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 22 s
+   PASS  size         2 of 2 items passed, 30 s
+   PASS  structure    6 of 6 items passed, 32 s
+   PASS  grid         7 of 7 items passed, 37 s
+   PASS  design       14 of 14 items passed, 39 s
+   PASS  equiv        6 of 6 items passed, 139 s
+   PASS  crossings    3 of 3 items passed, 173 s
+   PASS  electrical   13 of 13 items passed, 185 s
+   PASS  parasitics   3 of 3 items passed, 186 s
+   PASS  corners      11 of 11 items passed, 187 s
+   PASS  slack        36 of 36 items passed, 188 s
+   PASS  lvs          7 of 7 items passed, 201 s
+   PASS  macros       7 of 7 items passed, 322 s
+   PASS  rtl          6 of 6 items passed, 506 s
+   PASS  routing      6 of 6 items passed, 577 s
+   PASS  bench        15 of 15 items passed, 663 s
+   PASS  exceptions   3 of 3 items passed, 713 s
+   PASS  constrained  19 of 19 items passed, 714 s
+   PASS  clocks       10 of 10 items passed, 714 s
+   PASS  sdc          20 of 20 items passed, 714 s
+   PASS  coverage     3 of 3 items passed, 817 s
+   PASS  gatesim      24 of 24 items passed, 1014 s
+   PASS  drc          3 of 3 items passed, 1149 s
+   PASS  power        3 of 3 items passed, 1180 s
+   PASS  mutants      2 of 2 items passed, 1267 s
+   PASS  ir           2 of 2 items passed, 1332 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS spf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 77 s
+   PASS  size         2 of 2 items passed, 78 s
+   PASS  structure    7 of 7 items passed, 92 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 202 s
+   PASS  coverage     3 of 3 items passed, 265 s
+   PASS  equiv        6 of 6 items passed, 273 s
+   PASS  rtl          6 of 6 items passed, 462 s
+   PASS  crossings    6 of 6 items passed, 618 s
+   PASS  gatesim      24 of 24 items passed, 851 s
+   PASS  grid         7 of 7 items passed, 903 s
+   PASS  macros       7 of 7 items passed, 997 s
+   PASS  mutants      2 of 2 items passed, 1228 s
+   PASS  placement    4 of 4 items passed, 3010 s
+   PASS  lvs          7 of 7 items passed, 3227 s
+   PASS  electrical   13 of 13 items passed, 3552 s
+   PASS  parasitics   3 of 3 items passed, 3557 s
+   PASS  corners      11 of 11 items passed, 3561 s
+   PASS  slack        42 of 42 items passed, 3562 s
+   PASS  drc          3 of 3 items passed, 5172 s
+   PASS  clocks       16 of 16 items passed, 9555 s
+   PASS  exceptions   3 of 3 items passed, 9555 s
+   PASS  constrained  19 of 19 items passed, 9555 s
+   PASS  sdc          21 of 21 items passed, 9556 s
+   PASS  power        4 of 4 items passed, 9782 s
+   PASS  ir           2 of 2 items passed, 10414 s
+   PASS  routing      6 of 6 items passed, 11069 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bobolink_spf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 ``make handoff`` then ran on the same clone's outputs, on one core beside
 the top's last sign-off items (18 minutes), and passed: every port path of
